@@ -1,0 +1,477 @@
+Mode-decision unit: specification
+=================================
+
+The mode-decision unit (``mdu``) chooses, for each macroblock of an AVS+
+broadcast-profile encoder (4:2:0, 8-bit, 1080i25), between the best intra
+coding and the best of up to eight inter candidates from motion estimation. It
+weighs each by the SATD of its residual plus λ times its estimated bits, sends
+the chosen mode, vectors and run-level pairs to the entropy coder, and the
+chosen reconstruction to deblocking. The ports, packets and registers are in
+the interface description (``interface.rst``). This page gives the function
+that the reference model computes, the pipeline, the memories, and the physical
+plan on IHP SG13G2.
+
+The function follows the AVS video standard, GB/T 20090.2 "Information
+technology, Advanced coding of audio and video, Part 2: Video", in its intra
+prediction, transform, quantization and 2D-VLC clauses. Where this page and
+the standard differ, the difference is listed under `Departures from the
+standard`_. The reference model (``model/mdu_model.py``) is the executable form
+of this page and is bit-exact to the RTL at both output streams.
+
+Rate
+----
+
+A 1080i25 picture pair is 120 macroblocks wide and 68 high, so the unit must
+decide 120 x 68 x 25 = 204,000 macroblocks a second. At 140 MHz that is one
+macroblock every 686 cycles. The unit is built for one every 640 cycles with
+eight candidates, which leaves 7% for bubbles and output stalls.
+
+Function
+--------
+
+Pixels, blocks and neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macroblock has four 8x8 luma blocks, numbered 0 to 3 in raster order, and one
+8x8 Cb (block 4) and one 8x8 Cr (block 5) block. Neighbours are available
+inside the picture only: the left macroblock when ``mb_x`` > 0, the upper one
+when ``mb_y`` > 0, the upper-right one when ``mb_y`` > 0 and ``mb_x`` < 119.
+The whole picture is one slice.
+
+Intra references
+~~~~~~~~~~~~~~~~
+
+For a luma block, ``r[0..16]`` is the row above (``r[0]`` the corner,
+``r[1..8]`` above the block, ``r[9..16]`` above and to the right) and
+``c[0..16]`` the column to the left (``c[0] = r[0]``, ``c[1..8]`` beside the
+block, ``c[9..16]`` below and to the left). All are reconstructed pixels.
+
+.. list-table:: Luma reference availability
+   :header-rows: 1
+
+   * - Block
+     - Above
+     - Above right
+     - Left
+     - Below left
+     - Corner
+   * - 0
+     - upper MB
+     - upper MB
+     - left MB
+     - left MB
+     - upper and left MB
+   * - 1
+     - upper MB
+     - upper-right MB
+     - yes
+     - no
+     - upper MB
+   * - 2
+     - yes
+     - yes
+     - left MB
+     - no
+     - left MB
+   * - 3
+     - yes
+     - no
+     - yes
+     - no
+     - yes
+
+Unavailable pixels are replaced before use: above right by ``r[8]``, below
+left by ``c[8]``. Where the row above is unavailable, ``r[1..16]`` is 128, and
+where the column is unavailable, ``c[1..16]`` is 128. An unavailable corner is
+``r[1]`` if the row above is available, else ``c[1]`` if the column is, else
+128.
+
+The filtered references are ``rf[i] = (r[i-1] + 2*r[i] + r[i+1] + 2) >> 2``
+and ``cf[i] = (c[i-1] + 2*c[i] + c[i+1] + 2) >> 2`` for ``i`` = 1 to 16, with
+``r[17] = r[16]`` and ``c[17] = c[16]``, and
+``rf[0] = cf[0] = (r[1] + 2*r[0] + c[1] + 2) >> 2``. The replacements above are
+made first.
+
+Chroma blocks use ``r[0..8]`` and ``c[0..8]`` of their own plane, with the
+same replacements and filter and ``r[9] = r[8]``, ``c[9] = c[8]``.
+
+Luma intra modes
+~~~~~~~~~~~~~~~~
+
+For ``x``, ``y`` = 0 to 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - Needs
+     - Prediction ``p[y][x]``
+   * - 0
+     - vertical
+     - above
+     - ``r[x+1]``
+   * - 1
+     - horizontal
+     - left
+     - ``c[y+1]``
+   * - 2
+     - DC
+     - nothing
+     - ``(rf[x+1] + cf[y+1] + 1) >> 1`` with both, ``rf[x+1]`` with above alone, ``cf[y+1]`` with left alone, else 128
+   * - 3
+     - down left
+     - above and left
+     - ``(rf[x+y+2] + cf[x+y+2] + 1) >> 1``
+   * - 4
+     - down right
+     - above and left
+     - ``rf[x-y]`` for ``x > y``, ``cf[y-x]`` for ``x < y``, ``rf[0]`` for ``x = y``
+
+"Above" and "left" mean ``r[1..8]`` and ``c[1..8]`` as in the availability
+table. A mode whose needs are not met is not tried.
+
+The predicted mode of a block is the smaller of the modes of the block above
+and the block to the left. A neighbour outside the picture, or in an inter
+macroblock, counts as mode 2. A luma mode costs 1 bit when it equals the
+predicted mode and 3 bits otherwise.
+
+Chroma intra modes
+~~~~~~~~~~~~~~~~~~
+
+One chroma mode serves both Cb and Cr.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - Needs
+     - Prediction
+   * - 0
+     - DC
+     - nothing
+     - as luma mode 2 on ``r[1..8]`` and ``c[1..8]``
+   * - 1
+     - horizontal
+     - left
+     - ``c[y+1]``
+   * - 2
+     - vertical
+     - above
+     - ``r[x+1]``
+   * - 3
+     - plane
+     - above and left
+     - ``clip((a + (x-3)*b + (y-3)*c + 16) >> 5)``
+
+For the plane mode, ``a = (r[8] + c[8]) << 4``,
+``h = sum over i = 0..3 of (i+1)*(r[5+i] - r[3-i])``,
+``v = sum over i = 0..3 of (i+1)*(c[5+i] - c[3-i])``,
+``b = (17*h + 16) >> 5`` and ``c = (17*v + 16) >> 5``. ``clip`` limits to 0 to
+255 and ``>>`` is an arithmetic shift. A chroma mode costs ``ue`` of its number
+in bits. Modes whose bit in ``ENABLE`` is clear are not tried, except DC.
+
+Intra search
+~~~~~~~~~~~~
+
+Luma blocks are searched and coded one at a time in block order, since each
+block's references include the reconstruction of the blocks before it. For
+each allowed mode the search forms the sum of absolute differences (SAD)
+between the source block and the prediction, and the cost
+``J = 16*SAD + λ_intra * bits``. The mode with the lowest ``J`` wins, and the
+lowest mode number wins a tie. Chroma uses ``SAD(Cb) + SAD(Cr)`` in the same
+way. The chosen prediction goes through the transform loop, whose
+reconstruction becomes the reference for the next block.
+
+The intra SATD of the macroblock is the sum, over the 16 luma and 8 chroma 4x4
+blocks, of the SATD of source minus chosen prediction.
+
+Transform loop
+~~~~~~~~~~~~~~
+
+Each 8x8 block runs through the same loop: residual, forward transform,
+quantization, dequantization, inverse transform, reconstruction. ``T`` is the
+standard's 8x8 integer matrix:
+
+.. code-block:: text
+
+    8   8   8   8   8   8   8   8
+   10   9   6   2  -2  -6  -9 -10
+   10   4  -4 -10 -10  -4   4  10
+    9  -2 -10  -6   6  10   2  -9
+    8  -8  -8   8   8  -8  -8   8
+    6 -10   2   9  -9  -2  10  -6
+    4 -10  10  -4  -4  10 -10   4
+    2  -6   9 -10  10  -9   6  -2
+
+With residual ``e[y][x]`` = source minus prediction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Definition
+     - Range
+   * - forward rows
+     - ``a[y][u] = (sum over x of T[u][x]*e[y][x] + 4) >> 3``
+     - ±1722
+   * - forward columns
+     - ``f[v][u] = (sum over y of T[v][y]*a[y][u] + 32) >> 6``
+     - ±1453
+   * - quantization
+     - ``q[v][u] = sign(f) * ((abs(f)*K[qp][v][u] + D) >> 15)``
+     - ±2047
+   * - dequantization
+     - ``w[v][u] = clip16((q*DQ[qp] + 2^(S[qp]-1)) >> S[qp])``
+     -
+   * - inverse columns
+     - ``g[i][u] = (sum over v of T[v][i]*w[v][u] + 4) >> 3``
+     -
+   * - inverse rows
+     - ``h[i][j] = (sum over u of T[u][j]*g[i][u] + 64) >> 7``
+     -
+   * - reconstruction
+     - ``clip(prediction + h)``
+     - 0 to 255
+
+``DQ`` and ``S`` are the standard's dequantization and shift tables. The
+quantization is the encoder's own choice and is made the inverse of them:
+``K[qp][v][u] = floor((2^(S[qp]+2) * M[v mod 4][u mod 4] + DQ[qp]) / (2*DQ[qp]))``,
+that is ``2^(S+1) * M / DQ`` rounded, where ``M`` evens out the norms of the rows
+of ``T``:
+
+.. code-block:: text
+
+   32768  37958  36158  37958
+   37958  43969  41884  43969
+   36158  41884  39898  41884
+   37958  43969  41884  43969
+
+At QP 0 a flat residual of 1 gives a level of 8. ``D`` is 10922 (a third of
+2^15) for intra blocks and 5461 (a sixth) for inter blocks. ``clip16`` limits
+to -32768 to 32767 and ``sign(0)`` is 0.
+
+Scan, levels and bits
+~~~~~~~~~~~~~~~~~~~~~
+
+The levels ``q`` are read in the standard's zigzag order, or its field order
+when ``SCAN`` says so. A block with a nonzero level is coded: its bit in
+``cbp`` is set, and its run-level pairs are formed in reverse scan order as the
+interface description defines.
+
+The bit estimate of a coded block follows the standard's 2D-VLC. The table set
+is intra luma, inter luma or chroma by the block. The table index starts at 0.
+For each pair in order, the bits of its code in the current table are added,
+and the table index then moves to the one that the standard gives for the
+largest level magnitude so far. The end-of-block code of the final table is
+added last. A pair outside the current table costs the standard's escape code.
+The exact code lengths are in the model's tables.
+
+Inter cost
+~~~~~~~~~~
+
+For each candidate, the SATD is the sum over the same 24 4x4 blocks of the
+Hadamard SATD of source minus candidate, ``(sum of abs(H) + 1) >> 1`` for each
+4x4 block with ``H`` its 4x4 Hadamard transform.
+
+The vector predictor is the component-wise median of the left (A), upper (B)
+and upper-right (C) macroblocks' partition-0 vectors of the same direction.
+Where C is outside the picture, the upper-left macroblock stands in. A
+macroblock outside the picture, or intra, gives a zero vector. The same
+predictor serves every partition.
+
+.. list-table:: Side bits of a candidate
+   :header-rows: 1
+
+   * - Shape
+     - Bits
+   * - skip, B direct
+     - ``ue(shape)``
+   * - others in a P picture
+     - ``ue(shape)`` plus, for each partition, ``se(mvx - pmvx) + se(mvy - pmvy)`` of the forward vector and 1 bit of reference (2 in a field picture)
+   * - symmetric in a B picture
+     - ``ue(shape)`` plus, for each partition, the forward vector's ``se`` bits
+   * - others in a B picture
+     - ``ue(shape)`` plus, for each partition, the forward and backward vectors' ``se`` bits
+
+``ue(v)`` is ``2*floor(log2(v+1)) + 1`` bits and ``se(v)`` is ``ue`` of
+``2v-1`` for ``v > 0`` and of ``-2v`` otherwise. The candidate cost is
+``J = 16*SATD + λ_inter * side_bits``, and a candidate replaces the best one
+only with a strictly lower cost. Candidates whose shape is disabled in
+``ENABLE`` are received and not compared.
+
+Decision
+~~~~~~~~
+
+``J_intra = 16*SATD_intra + λ_intra * (luma mode bits + chroma mode bits + ue(cbp_intra) + intra block bits)``
+
+``J_inter = 16*SATD_best + λ_inter * (side_bits + ue(cbp_inter) + inter block bits)``
+
+The macroblock is inter when the picture is P or B, some candidate was
+compared, and ``J_inter <= J_intra``. Otherwise it is intra. Costs are exact
+unsigned integers. λ has four fraction bits, which the factor 16 on the SATD
+matches.
+
+Neighbour state
+~~~~~~~~~~~~~~~
+
+After the decision, the chosen reconstruction's right column becomes the next
+macroblock's left references, its bottom row is stored as the upper references
+of the macroblock below, and its modes and vectors are kept for the intra mode
+prediction and the vector predictor. An intra macroblock stores zero vectors.
+An inter macroblock stores the vectors of its partition 0.
+
+Departures from the standard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To be completed from the reference model's review of the standard.
+
+Units
+-----
+
+The top ``mdu`` instantiates each unit below once (the estimator twice) and the
+nine memory wrappers. Units talk by the protocols in this section, which are
+what each unit's own tests drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Work
+   * - ``u_src_in``
+     - ``mdu_src_in``
+     - header decode, writes the idle source slot, keeps each slot's header and settings
+   * - ``u_inter``
+     - ``mdu_inter_cost`` with ``mdu_cand_in``, ``mdu_satd4``, ``mdu_mv_pred``
+     - candidate bus, candidate slots, SATD, side bits, best candidate, ``u_upnb``
+   * - ``u_intra``
+     - ``mdu_intra_search`` with ``mdu_intra_ref``, ``mdu_intra_lane``, ``mdu_satd4``
+     - references and ``u_uprow_*``, lanes, mode choice, intra SATD, feeds intra blocks to the loop
+   * - ``u_loop``
+     - ``mdu_xform_loop`` with ``mdu_fwd_transform8``, ``mdu_inv_transform8``, ``mdu_transpose8``, ``mdu_quant``, ``mdu_dequant``, ``mdu_recon``, ``mdu_level_buffer``
+     - the block loop, inter row fetch, reconstruction writes, level buffers and levels-memory writes
+   * - ``u_est_intra``, ``u_est_inter``
+     - ``mdu_vlc_est`` with ``mdu_vlc_rom``
+     - bits of each block, one pair a cycle
+   * - ``u_decide``
+     - ``mdu_decide``
+     - the decision and the result of the macroblock
+   * - ``u_ent_out``, ``u_rec_out``
+     - ``mdu_ent_out``, ``mdu_rec_out``
+     - the two output streams
+   * - ``u_ctrl``
+     - ``mdu_mb_ctrl``
+     - macroblock schedule, inter block commands, memory arbitration
+   * - ``u_regs``, ``u_reg_cdc``
+     - ``mdu_regs``, ``mdu_reg_cdc``
+     - register file and the register-port crossing
+
+Macroblock schedule
+~~~~~~~~~~~~~~~~~~~
+
+``u_ctrl`` starts a macroblock with a one-cycle ``mb_start`` once its source
+slot is full and the previous macroblock's result has been taken by both
+outputs. ``mb_header``, ``mb_settings``, ``mb_slot`` (source slot) and
+``mb_lvl_intra`` (the levels memory for intra levels) hold for the whole
+macroblock. Intra levels go to the levels memory that is not held for output,
+and inter levels to the one that is, once the output has left it. ``u_intra``
+and ``u_inter`` start on ``mb_start``. When ``intra_done`` and ``inter_done``
+have both been seen and ``inter_valid`` is high, ``u_ctrl`` sends the six inter
+blocks of ``best_slot`` to the loop. ``u_decide`` decides once it has every
+result it waits for, and gives ``decision_valid`` for one cycle, on which
+``u_ctrl`` releases the source slot, ``u_intra`` and ``u_inter`` update their
+neighbour state, and both outputs take the result (``u_decide`` holds it until
+``ent_ready`` and ``rec_ready`` are both high, and raises ``decision_valid`` in
+that cycle).
+
+Memory clients
+~~~~~~~~~~~~~~
+
+A client raises ``req`` with its address, write flag, data and mask (a bit for
+each macro of a pair: bit 0 the low macro, bit 1 the high one), and holds them
+until a cycle in which ``grant`` is high. That cycle performs the access. Read
+data of a granted read is on the shared ``read_data`` in the second cycle after
+the grant, marked by the client's ``read_valid``. ``u_ctrl`` arbitrates each
+macro separately by fixed priority: the loop, then the intra search, the
+reconstruction output, the candidate input and the source input; for the levels
+memories, the loop's writer before the entropy output.
+
+Transform loop
+~~~~~~~~~~~~~~
+
+A block enters by a command (``loop_cmd_t``) on a valid and ready handshake:
+intra blocks from ``u_intra``, which then gives the block's eight rows of
+source and prediction on ``intra_row_*`` (a valid and ready handshake, rows 0
+to 7 in order); inter blocks from ``u_ctrl``, whose rows the loop reads itself.
+Intra commands go first when both wait. Every reconstructed row leaves on
+``rec_valid`` with its tag, and ``u_intra`` takes it without backpressure. The
+loop writes the reconstruction into memory itself: intra luma to candidate
+words 48 to 63, intra chroma to source words 24 to 31 of the slot, inter blocks
+over the candidate slot they came from.
+
+A block's levels go into one of two level buffers, in scan order. The loop
+raises ``est_valid`` for the estimator of the block's kind (0 intra, 1 inter)
+with the block number and a mask of its nonzero levels in scan order; the
+estimator reads any level by ``est_index`` (combinational ``est_level``) and
+pulses ``est_done``. A buffer is free again once its estimator is done and its
+words up to the last nonzero level have been written to the levels memory.
+
+A writer never passes an output reader. ``rec_busy`` marks each region that
+the reconstruction output still has to read (bits ``REGION_*`` of the
+package), and ``ent_busy`` each levels memory that the entropy output still has
+to read. A write into a busy region waits.
+
+Estimators
+~~~~~~~~~~
+
+``mdu_vlc_est`` walks the nonzero mask from the highest set position down,
+one pair a cycle, and sums the code lengths from ``mdu_vlc_rom``. With
+``block_done`` it gives the block's bits, whether it is coded, and the scan
+index of its last nonzero level. ``mdu_vlc_rom`` is combinational and is
+written by ``model/gen_vlc_rom.py`` from the model's tables.
+
+Clock gating
+~~~~~~~~~~~~
+
+``u_intra``, ``u_loop``, ``u_inter`` and the estimators each run on a gated
+clock. Each raises ``busy`` whenever a register of it may change without a
+new input, and the top enables its gate on ``busy`` or any of its input
+strobes. ``scan_en`` opens every gate.
+
+Pipeline
+--------
+
+To be completed: slot tables for 5 and 3 lanes, and the luma turnaround count.
+
+Memories
+--------
+
+All nine memories are IHP single-port macros, with read data captured in the
+flip-flop right after the macro, two cycles after the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Map
+   * - ``u_src0``, ``u_src1``
+     - 64x64
+     - Word ``32*s + k`` of slot ``s``: ``k`` = 0 to 23 the source in candidate beat layout (``u_src0`` pixels 0 to 7, ``u_src1`` pixels 8 to 15), ``k`` = 24 to 31 the intra chroma reconstruction in the layout of ``k`` = 16 to 23
+   * - ``u_cand0``, ``u_cand1``
+     - 64x64
+     - Words 0 to 23 candidate slot 0, 24 to 47 slot 1 (beat ``k`` at ``24*slot + k``), 48 to 63 intra luma reconstruction rows 0 to 15; ``u_cand0`` pixels 0 to 7, ``u_cand1`` pixels 8 to 15
+   * - ``u_lvl0``, ``u_lvl1``
+     - 256x32
+     - Word ``32*b + j`` holds the levels of block ``b`` at scan positions ``2j`` (bits 15:0) and ``2j+1`` (bits 31:16), written up to the last nonzero level
+   * - ``u_uprow_luma``
+     - 256x64
+     - Words ``2x`` and ``2x+1``: pixels 0 to 7 and 8 to 15 of the bottom luma row of column ``x``
+   * - ``u_uprow_chroma``
+     - 256x64
+     - Words ``2x`` and ``2x+1``: bottom Cb row and bottom Cr row of column ``x``
+   * - ``u_upnb``
+     - 256x64
+     - Word ``2x``: bit 0 intra, bits 3:1 and 6:4 the modes of blocks 2 and 3; word ``2x+1``: partition 0's forward x, forward y, backward x, backward y, 11 bits each from bit 0
