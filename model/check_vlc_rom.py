@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Exhaustive check of rtl/mdu_vlc_rom.sv against the model"""
+
+import os
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import avs_tables  # noqa: E402
+import mdu_model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+WORK = os.path.join(ROOT, "build", "model", "vlc_rom")
+MAGNITUDES = 2048
+RUNS = 64
+
+TESTBENCH = """// Exhaustive ROM check, written by model/check_vlc_rom.py
+module vlc_rom_check;
+  localparam int TABLES = %(tables)d;
+  localparam int ENTRIES = TABLES * %(runs)d * %(magnitudes)d;
+
+  logic [1:0]  table_set;
+  logic [2:0]  table_index;
+  logic [5:0]  run;
+  logic [10:0] magnitude;
+  logic [5:0]  code_length;
+  logic [2:0]  next_index;
+  logic [8:0]  expected [ENTRIES];
+  logic [4:0]  table_ids [TABLES];
+  int          errors;
+  int          checked;
+  int          entry;
+
+  mdu_vlc_rom dut (.*);
+
+  initial begin
+    $readmemh("%(expected)s", expected);
+    $readmemh("%(ids)s", table_ids);
+    errors = 0;
+    checked = 0;
+    for (int table_number = 0; table_number < TABLES; table_number++) begin
+      table_set = table_ids[table_number][4:3];
+      table_index = table_ids[table_number][2:0];
+      for (int run_value = 0; run_value < %(runs)d; run_value++) begin
+        run = 6'(run_value);
+        for (int magnitude_value = 0; magnitude_value < %(magnitudes)d; magnitude_value++) begin
+          magnitude = 11'(magnitude_value);
+          #1;
+          entry = (table_number * %(runs)d + run_value) * %(magnitudes)d + magnitude_value;
+          checked++;
+          if ({code_length, next_index} !== expected[entry]) begin
+            errors++;
+            if (errors <= 10) begin
+              $display("mismatch set %%0d table %%0d run %%0d magnitude %%0d: length %%0d next %%0d, model %%0d %%0d",
+                       table_set, table_index, run, magnitude, code_length, next_index,
+                       expected[entry][8:3], expected[entry][2:0]);
+            end
+          end
+        end
+      end
+      $display("table %%0d.%%0d done, %%0d inputs so far", table_set, table_index, checked);
+    end
+    $display("vlc_rom_check: %%0d inputs checked, %%0d mismatches", checked, errors);
+    if (errors != 0) begin
+      $fatal(1, "vlc_rom_check: FAIL");
+    end
+    $display("vlc_rom_check: PASS");
+    $finish;
+  end
+endmodule
+"""
+
+
+def main():
+    rom_path = os.path.abspath(sys.argv[1]) if len(sys.argv) > 1 else os.path.join(ROOT, "rtl", "mdu_vlc_rom.sv")
+    if shutil.which("verilator") is None:
+        print("check_vlc_rom: verilator is not installed, the check cannot run")
+        return 1
+    os.makedirs(WORK, exist_ok=True)
+
+    # Write the model's answer for every input that can occur
+    tables = [(table_set, table_index) for table_set, sets in enumerate(avs_tables.VLC_TABLES)
+              for table_index in range(len(sets))]
+    print("check_vlc_rom: writing %d expected entries" % (len(tables) * RUNS * MAGNITUDES))
+    expected_path = os.path.join(WORK, "expected.hex")
+    with open(expected_path, "w") as handle:
+        for table_set, table_index in tables:
+            for run in range(RUNS):
+                for magnitude in range(MAGNITUDES):
+                    length = mdu_model.vlc_code_length(table_set, table_index, run, magnitude)
+                    following = mdu_model.vlc_next_index(table_set, table_index, magnitude)
+                    handle.write("%03x\n" % ((length << 3) | following))
+    ids_path = os.path.join(WORK, "tables.hex")
+    with open(ids_path, "w") as handle:
+        for table_set, table_index in tables:
+            handle.write("%02x\n" % ((table_set << 3) | table_index))
+    bench_path = os.path.join(WORK, "vlc_rom_check.sv")
+    with open(bench_path, "w") as handle:
+        handle.write(TESTBENCH % {"tables": len(tables), "runs": RUNS, "magnitudes": MAGNITUDES,
+                                  "expected": expected_path, "ids": ids_path})
+
+    # Build and run
+    print("check_vlc_rom: building with verilator")
+    build = subprocess.run(["verilator", "--binary", "--timing", "-Wall", "-Wno-fatal", "--top-module", "vlc_rom_check",
+                            "--Mdir", os.path.join(WORK, "obj"), "-j", "2",
+                            rom_path, bench_path],
+                           cwd=WORK, capture_output=True, text=True)
+    if build.returncode != 0:
+        print(build.stdout[-3000:])
+        print(build.stderr[-3000:])
+        print("check_vlc_rom: FAIL (build)")
+        return 1
+    print("check_vlc_rom: running")
+    result = subprocess.run([os.path.join(WORK, "obj", "Vvlc_rom_check")], cwd=WORK, capture_output=True, text=True)
+    print(result.stdout, end="")
+    print(result.stderr, end="")
+    # Accept only a run that visited every input
+    total = len(tables) * RUNS * MAGNITUDES
+    counted = "vlc_rom_check: %d inputs checked, 0 mismatches" % total in result.stdout
+    passed = result.returncode == 0 and counted and "vlc_rom_check: PASS" in result.stdout
+    print("check_vlc_rom: %s" % ("PASS" if passed else "FAIL"))
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
