@@ -443,7 +443,92 @@ strobes. ``scan_en`` opens every gate.
 Pipeline
 --------
 
-To be completed: slot tables for 5 and 3 lanes, and the luma turnaround count.
+A macroblock occupies a slot of 640 cycles. The source of the next macroblock
+loads into the other half of the source memories during the whole slot, so the
+slot holds only the decision work. The tables give the plan in steady state with
+eight candidates. Cycle numbers count from ``mb_start``.
+
+.. list-table:: Slot, five lanes
+   :header-rows: 1
+
+   * - Cycles
+     - Work
+   * - 0 to 30
+     - previous macroblock's reconstruction out; its entropy packet drains from the held levels memory through the slot
+   * - 0 to 224
+     - intra luma, four blocks one after another, 56 cycles each
+   * - 224 to 300
+     - intra chroma: SAD of four chroma modes over Cb and Cr (16 cycles), then Cb and Cr through the loop back to back
+   * - 0 to about 300
+     - inter SATD of eight candidates at 16 pixels a cycle, with a pause of about 8 cycles at each candidate boundary and the cycles that intra reads take from the source memories
+   * - 300 to 400
+     - best inter's six blocks through the loop, one every 8 cycles
+   * - behind the loop
+     - each estimator reads pairs from the level buffers, one a cycle
+   * - about 450
+     - decision; the slot's remaining cycles absorb output stalls
+
+With three lanes the luma search of each block takes two passes (modes 0 to 2,
+then 3 and 4) and the block takes 66 cycles, so intra luma ends near cycle
+264, intra chroma (two passes of 16 cycles and the loop) near 360, the inter
+loop near 460 and the decision near 510. The rate is unchanged.
+
+.. list-table:: Accesses in one slot, each macro of a pair
+   :header-rows: 1
+
+   * - Memory
+     - Accesses
+     - Total
+   * - ``u_src0``, ``u_src1``
+     - source writes 24, candidate SATD reads 192, intra luma reads 16, intra chroma reads 8, inter source reads 24, intra chroma reconstruction writes 8 and reads 8
+     - 280
+   * - ``u_cand0``, ``u_cand1``
+     - candidate writes 192, inter prediction reads 24, inter reconstruction writes 24, intra luma reconstruction writes 16, reconstruction output reads 24
+     - 280
+   * - ``u_lvl0``, ``u_lvl1``
+     - level writes up to 192, entropy output reads up to 192
+     - up to 384
+   * - ``u_uprow_luma``, ``u_uprow_chroma``, ``u_upnb``
+     - three reads and two writes, or two and two
+     - 4 to 5
+
+The window from cycle 0 to 300 is the busiest for the source memories: 192
+SATD reads, 24 intra reads, up to 24 source writes and 8 output reads, about
+250 of 300 cycles. With three lanes the window stretches to 360 cycles with the
+same accesses. The counts are exact for the candidate and source traffic and
+are maxima for the levels memories. The workload run measures the rate that
+results.
+
+Luma turnaround
+~~~~~~~~~~~~~~~
+
+A luma block's turnaround runs from its first source-row read to its
+reconstructed edge pixels reaching the next block's predictors, and must not
+exceed 56 cycles (66 at three lanes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - source rows read (two-cycle memory latency, eight rows)
+     - 10
+   * - row SAD of the last row, mode choice
+     - 3
+   * - forward row pass and first transpose
+     - 10
+   * - forward column pass, quantization, dequantization, inverse column pass
+     - 14
+   * - second transpose and inverse row pass
+     - 10
+   * - reconstruction and edge registers
+     - 2
+   * - total
+     - 49
+
+The next block's source rows are read while the loop works on the current
+block, so only its SAD and mode choice wait for the edge pixels.
+
 
 Memories
 --------
@@ -475,3 +560,168 @@ flip-flop right after the macro, two cycles after the request.
    * - ``u_upnb``
      - 256x64
      - Word ``2x``: bit 0 intra, bits 3:1 and 6:4 the modes of blocks 2 and 3; word ``2x+1``: partition 0's forward x, forward y, backward x, backward y, 11 bits each from bit 0
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Port
+     - Reset
+   * - ``clk``
+     - 7.142 ns (140 MHz)
+     - ``clk``
+     - ``rst_n``
+   * - ``reg_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ``reg_clk``
+     - ``reg_rst_n``
+
+Both resets are active low, asserted asynchronously and released through two
+flip-flops in their own domain. In test mode the pin drives the reset
+directly, so that scan controls it. The register file lives in the ``clk``
+domain. The register port crosses by a four-phase handshake with two-stage
+synchronizers each way, and its address, data and read data are held stable
+by the handshake. The crossing paths are bounded with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 7.142 ns, ``reg_clk`` 40 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both 40 ns, eight chains
+
+Timing budget
+-------------
+
+The targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also
+at the fast corner. Setup uncertainty is 214 ps and hold uncertainty 50 ps.
+
+At the slow corner the SRAMs' clock-to-output is 5.15 ns, or 5.41 ns with the
+5% derate, against 6.93 ns of period after uncertainty. A read is therefore
+captured in the flip-flop right after the macro, with no logic between. The
+SRAMs' input hold is 0.85 ns on the address and 1.05 ns on the data at the
+slow corner, so their clock pins hang on a branch of their own that arrives
+about 1.1 ns before the mean register arrival (about 0.5 ns at the fast
+corner). The early clock adds the same time to the read path, which it can
+afford, and takes it from the address and data paths, which keep over 3 ns.
+
+Port budgets count from the mean clock arrival at the registers, so insertion
+delay cancels. The launch clock's 5% late derate (0.14 ns at 2.7 ns of
+insertion) and a port register's offset from the mean (at most 214 ps) do not,
+and they come out of the time inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside (ns)
+     - Left inside (ns)
+   * - source
+     - 3.57
+     - 3.00
+   * - candidates, revision A and B
+     - 2.86 and 3.71
+     - 3.71 and 2.86
+   * - reconstruction
+     - 3.21
+     - 3.36
+   * - entropy, revision A and B
+     - 3.21 and 3.57
+     - 3.36 and 3.00
+   * - register port (``reg_clk``)
+     - 20 each way
+     - 19.6
+
+Every input is registered in the first flip-flop after its pin and every
+output leaves from a flip-flop, and port registers sit within 100 um of their
+pins. The RTL cuts the long paths: the quantizer's multiply (two stages), the
+transform butterflies, the lane SAD adder tree, the Hadamard, and the
+estimator's table switch, which stays a one-cycle loop with the level fetched
+a cycle ahead. No multicycle path is used.
+
+Floorplan
+---------
+
+The block is one flat level. The core is L-shaped: the northeast corner, about
+40% of the width and 45% of the height, belongs to motion estimation's
+search-window memories and holds nothing of this block.
+
+.. list-table:: Zones
+   :header-rows: 1
+
+   * - Zone
+     - Contents
+   * - west column, north to south
+     - ``u_uprow_luma``, ``u_uprow_chroma``, ``u_upnb``, ``u_src1``, ``u_src0``, in pairs facing each other across channels of 80 to 100 um
+   * - northwest leg, east strip
+     - intra references, vector predictor, decision
+   * - south band, west
+     - source input and register port behind their pins, then the intra lanes beside the source memories
+   * - south band, centre
+     - transform loop as one straight pipeline, away from the inside corner
+   * - inside corner
+     - candidate input registers, reachable from both notch edges, and SATD between them and the source memories
+   * - south band, east
+     - ``u_cand0``, ``u_cand1`` near the corner, ``u_lvl0``, ``u_lvl1`` along the east edge, estimators and entropy output
+
+Macros are placed R0 or MX, never rotated, with their pins toward their logic
+and a halo of at least 20 um. Pins sit by interface: source, register port and
+test pins on the west edge; reconstruction, entropy, ``clk`` and ``rst_n`` on
+the south edge (``clk`` below the L's centroid); the 194 candidate pins on the
+notch's horizontal inner edge, packed toward the inside corner. Signals route
+on Metal1 to Metal5.
+
+The outline follows from the synthesized area at 52% starting utilization.
+The macros take 580,481 um2 (four 64x64 at 784.48 by 64.36 um, three 256x64 at
+784.48 by 118.78 um, two 256x32 at 416.64 by 118.78 um). The flow's floorplan
+script computes the core from the cell area, the macros and their halos, and
+writes the result to its log; the frozen figures are recorded at RTL freeze.
+
+Power grid
+----------
+
+Metal1 rails feed the rows. Metal5 straps run east to west and also cross the
+SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), which run north to south
+on Metal4. TopMetal1 straps run north to south over the whole L and carry the
+block's supply pins. TopMetal2 is left to the chip. The static drop is held to
+3% of the slow corner's 1.08 V, 32.4 mV per rail, which is tighter than 3% of
+the typical supply that the sign-off measures. The chip shares its own drop
+budget with the block, so the block's 32.4 mV is its share.
+
+Clock tree and scan
+-------------------
+
+The ``clk`` tree starts at the south pin, with at most eight loads a buffer,
+insertion at most 2.7 ns at the slow corner, and every port register within
+214 ps of the mean arrival. The SRAM clock pins hang on their own branch,
+about 1.1 ns early at the slow corner. Clock gates (``sg13g2_slgcp_1``, test
+enable from ``scan_en``) gate the intra search, the transform loop, the inter
+cost and each estimator. ``reg_clk`` has a small tree near its west pins.
+
+Eight chains of balanced length are stitched by location after placement. A
+chain changes clock only through a lockup latch, and no chain ends on a
+synchronizer's first stage.
+
+Revision B
+----------
+
+Revision B moves the 194 candidate pins, in the same order, to the notch's
+vertical inner edge, and tightens the candidate budget to 3.71 ns and the
+entropy budget to 3.57 ns. It is a script on revision A's routed database:
+it moves the pins, reroutes their nets, and repairs with at most 500 cells
+added, resized or moved. The clock-tree cells, their masters and locations,
+the macros, the outline and every other pin stay as they are. Because the
+candidate pins on both edges are packed toward the inside corner where the
+candidate input registers sit, the move lengthens no path by more than the
+corner region.

@@ -1,0 +1,382 @@
+// Candidate input
+module mdu_cand_in
+  import mdu_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  output logic               busy,
+
+  input  logic [127:0]       cand_tdata,
+  input  logic [63:0]        cand_tuser,
+  input  logic               cand_tvalid,
+  output logic               cand_tready,
+
+  // Macroblock in process
+  input  logic               mb_start,
+  input  mb_header_t         mb_header,
+  input  logic               mb_slot,
+  input  logic               resync,
+  input  logic               best_slot,
+
+  // Source read client
+  output logic               src_req,
+  output logic [5:0]         src_address,
+  input  logic               src_grant,
+  input  logic [127:0]       src_read_data,
+  input  logic               src_read_valid,
+
+  // Candidate memory write client
+  output logic               cand_req,
+  output logic [5:0]         cand_address,
+  output logic [127:0]       cand_write_data,
+  input  logic               cand_grant,
+  input  logic [4:0]         rec_busy,
+
+  // Source minus candidate, one beat of 16 pixels
+  output logic               difference_valid,
+  output logic [4:0]         difference_beat,
+  output logic signed [8:0]  difference [16],
+
+  // Candidate being received
+  output logic               motion_valid,
+  output logic [2:0]         cand_shape,
+  output part_motion_t [3:0] cand_motion,
+  output logic               cand_slot,
+  output logic               writes_idle,
+
+  // Compare of the finished candidate
+  input  logic               compare_next,
+  input  logic               compare_done,
+  input  logic               compare_won,
+  output logic               mb_done
+);
+
+  localparam logic [4:0] LAST_BEAT = 5'd23;
+
+  // Pin registers
+  logic               in_valid;
+  logic [127:0]       in_data;
+  logic [59:0]        in_user;
+
+  logic               user_first;
+  logic               user_last;
+  logic [3:0]         user_address;
+  logic [2:0]         user_shape;
+  part_motion_t       user_motion;
+  logic               user_picture_first;
+
+  // Macroblock and candidate state
+  logic               taking;
+  logic               drop_mode;
+  logic [3:0]         mb_address;
+  logic               mb_picture_first;
+  logic               source_slot;
+  logic               cand_active;
+  logic [4:0]         beat_count;
+  logic               cand_last;
+  logic               compare_pending;
+  logic               ending;
+
+  logic               match;
+  logic               take;
+  logic               drop;
+  logic               keep;
+  logic               in_leave;
+  logic [4:0]         take_beat;
+  logic [2:0]         take_shape;
+  logic               skip_mb;
+
+  // Beat queue in front of the memories
+  logic [1:0]         queue_count;
+  logic [127:0]       queue_data [2];
+  logic [4:0]         queue_beat [2];
+  logic               queue_slot [2];
+  logic               queue_write;
+  logic               queue_read;
+  logic [127:0]       head_data;
+  logic [4:0]         head_beat;
+  logic               head_slot;
+  logic               head_valid;
+  logic               head_written;
+  logic               head_read;
+  logic               pop;
+  logic [1:0]         queue_count_next;
+
+  // Beats on their way to the source read data
+  logic               pipe_valid;
+  logic [127:0]       pipe_data [2];
+  logic [4:0]         pipe_beat [2];
+
+  logic               taking_next;
+  logic               cand_active_next;
+  logic [4:0]         beat_count_next;
+  logic               ending_next;
+  logic               compare_pending_next;
+  logic               boundary_next;
+  logic               drop_mode_next;
+  logic               in_valid_next;
+
+  // Capture the pins whenever ready
+  always_ff @(posedge clk) begin
+    if (cand_tready) begin
+      in_data <= cand_tdata;
+      in_user <= cand_tuser[59:0];
+    end
+  end
+
+  assign in_valid_next = cand_tready ? cand_tvalid : (in_valid & ~in_leave);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= in_valid_next;
+    end
+  end
+
+  // Decode the sideband
+  assign user_first          = in_user[0];
+  assign user_last           = in_user[1];
+  assign user_address        = in_user[5:2];
+  assign user_shape          = in_user[8:6];
+  assign user_motion.ref_fwd = in_user[12:11];
+  assign user_motion.ref_bwd = in_user[14:13];
+  assign user_motion.fwd.x   = in_user[25:15];
+  assign user_motion.fwd.y   = in_user[36:26];
+  assign user_motion.bwd.x   = in_user[47:37];
+  assign user_motion.bwd.y   = in_user[58:48];
+  assign user_picture_first  = in_user[59];
+
+  // A candidate belongs here when its address and picture start agree
+  assign match = (user_address == mb_address) & (user_picture_first == mb_picture_first);
+
+  // Sort the beat in the pin registers. Between macroblocks it waits, or is
+  // dropped while resynchronizing unless it starts a picture's candidates.
+  always_comb begin
+    take = 1'b0;
+    drop = 1'b0;
+    keep = 1'b0;
+    if (in_valid) begin
+      if (!taking) begin
+        if (drop_mode) begin
+          keep = user_first & user_picture_first;
+          drop = ~keep;
+        end
+      end else if (user_first) begin
+        if (!compare_pending) begin
+          take = match & (queue_count != 2'd2);
+          drop = ~match;
+        end
+      end else if (cand_active) begin
+        take = (queue_count != 2'd2);
+      end else begin
+        drop = 1'b1;
+      end
+    end
+  end
+
+  assign in_leave   = take | drop;
+  assign take_beat  = user_first ? 5'd0 : beat_count;
+  assign take_shape = user_first ? user_shape : cand_shape;
+
+  // Follow the candidate, beat by beat
+  always_comb begin
+    cand_active_next = cand_active;
+    beat_count_next  = beat_count;
+    ending_next      = ending;
+    if (mb_start) begin
+      cand_active_next = 1'b0;
+      ending_next      = 1'b0;
+    end else if (take) begin
+      cand_active_next = (take_beat != LAST_BEAT);
+      beat_count_next  = take_beat + 5'd1;
+      if (take_beat == LAST_BEAT) begin
+        ending_next = cand_last;
+      end
+    end else if (drop & user_first) begin
+      cand_active_next = 1'b0;
+    end
+  end
+
+  assign compare_pending_next = ~mb_start & ~compare_done &
+                                (compare_pending | (take & (take_beat == LAST_BEAT)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_active     <= 1'b0;
+      beat_count      <= 5'd0;
+      compare_pending <= 1'b0;
+      ending          <= 1'b0;
+    end else begin
+      cand_active     <= cand_active_next;
+      beat_count      <= beat_count_next;
+      compare_pending <= compare_pending_next;
+      ending          <= ending_next;
+    end
+  end
+
+  // Keep the shape, last flag and each partition's motion from beats 0 to 3
+  always_ff @(posedge clk) begin
+    if (take & user_first) begin
+      cand_shape <= user_shape;
+      cand_last  <= user_last;
+    end
+    if (take & (take_beat < 5'd4)) begin
+      if (take_beat[2:0] < partition_count(take_shape)) begin
+        cand_motion[take_beat[1:0]] <= user_motion;
+      end else begin
+        cand_motion[take_beat[1:0]] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      motion_valid <= 1'b0;
+    end else begin
+      motion_valid <= take & (take_beat == 5'd3);
+    end
+  end
+
+  // Start and end the macroblock. An I macroblock takes no candidates, nor
+  // does one started while resynchronizing that does not begin a picture.
+  assign skip_mb = (mb_header.pic_type == PIC_I) |
+                   (drop_mode & ((mb_header.mb_x != 7'd0) | (mb_header.mb_y != 7'd0)));
+
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      mb_address       <= mb_header.mb_addr[3:0];
+      mb_picture_first <= (mb_header.mb_x == 7'd0) & (mb_header.mb_y == 7'd0);
+      source_slot      <= mb_slot;
+    end
+  end
+
+  assign taking_next = mb_start ? ~skip_mb : (taking & ~(compare_done & ending));
+  assign drop_mode_next = resync | (drop_mode & ~(in_valid & user_first & user_picture_first & (keep | take)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taking    <= 1'b0;
+      drop_mode <= 1'b1;
+      mb_done   <= 1'b0;
+    end else begin
+      taking    <= taking_next;
+      drop_mode <= drop_mode_next;
+      mb_done   <= (mb_start & skip_mb) | (compare_done & ending);
+    end
+  end
+
+  // Alternate the slots, starting away from the last best one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_slot <= 1'b0;
+    end else if (mb_start) begin
+      cand_slot <= ~best_slot;
+    end else if (compare_done & compare_won) begin
+      cand_slot <= ~cand_slot;
+    end
+  end
+
+  // Request the write and the source read of the head beat. The queue is
+  // circular so that a grant moves only pointers and flags, not data.
+  assign head_data       = queue_data[queue_read];
+  assign head_beat       = queue_beat[queue_read];
+  assign head_slot       = queue_slot[queue_read];
+  assign head_valid      = (queue_count != 2'd0);
+  assign cand_req        = head_valid & ~head_written & ~rec_busy[head_slot ? REGION_CAND_SLOT1 : REGION_CAND_SLOT0];
+  assign cand_address    = head_slot ? 6'(head_beat) + 6'd24 : 6'(head_beat);
+  assign cand_write_data = head_data;
+  assign src_req         = head_valid & ~head_read;
+  assign src_address     = {source_slot, head_beat};
+  assign pop             = head_valid & (head_written | cand_grant) & (head_read | src_grant);
+  assign writes_idle     = ~head_valid;
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (take & ~pop) begin
+      queue_count_next = queue_count + 2'd1;
+    end else if (pop & ~take) begin
+      queue_count_next = queue_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count  <= 2'd0;
+      queue_write  <= 1'b0;
+      queue_read   <= 1'b0;
+      head_written <= 1'b0;
+      head_read    <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      if (take) begin
+        queue_write <= ~queue_write;
+      end
+      if (pop) begin
+        queue_read <= ~queue_read;
+      end
+      if (pop) begin
+        head_written <= 1'b0;
+        head_read    <= 1'b0;
+      end else begin
+        head_written <= head_written | cand_grant;
+        head_read    <= head_read | src_grant;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      queue_data[queue_write] <= in_data;
+      queue_beat[queue_write] <= take_beat;
+      queue_slot[queue_write] <= cand_slot;
+    end
+  end
+
+  // Carry the head beat along two cycles, which lines up the beat granted
+  // its source read with the read data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= 1'b0;
+    end else begin
+      pipe_valid <= src_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_data[0] <= head_data;
+    pipe_beat[0] <= head_beat;
+    pipe_data[1] <= pipe_data[0];
+    pipe_beat[1] <= pipe_beat[0];
+  end
+
+  assign difference_valid = src_read_valid;
+  assign difference_beat  = pipe_beat[1];
+
+  always_comb begin
+    for (int pixel = 0; pixel < 16; pixel++) begin
+      difference[pixel] = $signed({1'b0, src_read_data[8 * pixel +: 8]}) - $signed({1'b0, pipe_data[1][8 * pixel +: 8]});
+    end
+  end
+
+  // Hold ready low from the last beat of a candidate until its compare is
+  // a cycle away, and between macroblocks. The last beat is known from the
+  // count, so no beat past it is taken early. While resynchronizing take one
+  // beat at a time so that each can be sorted before the next.
+  assign boundary_next = (compare_pending_next & ~(compare_next & ~ending)) |
+                         (cand_active_next & (beat_count_next == LAST_BEAT) & in_valid_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_tready <= 1'b0;
+    end else if (taking_next) begin
+      cand_tready <= ~boundary_next & (queue_count_next != 2'd2);
+    end else begin
+      cand_tready <= drop_mode_next & ~in_valid_next;
+    end
+  end
+
+  assign busy = (in_valid & (taking | drop_mode)) | head_valid | pipe_valid | mb_done | motion_valid |
+                (resync & ~drop_mode);
+
+endmodule

@@ -1,0 +1,268 @@
+// Mode decision
+module mdu_decide
+  import mdu_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // Macroblock in process
+  input  logic               mb_start,
+  input  mb_header_t         mb_header,
+  input  mb_settings_t       mb_settings,
+  input  logic               mb_slot,
+  input  logic               mb_lvl_intra,
+
+  // Intra result
+  input  logic               intra_done,
+  input  logic [3:0][2:0]    intra_luma_mode,
+  input  logic [1:0]         intra_chroma_mode,
+  input  logic [7:0]         intra_mode_bits,
+  input  logic [19:0]        intra_satd,
+
+  // Best candidate
+  input  logic               inter_done,
+  input  logic               inter_valid,
+  input  logic               best_slot,
+  input  logic [2:0]         best_shape,
+  input  logic [19:0]        best_satd,
+  input  logic [15:0]        best_side_bits,
+  input  part_motion_t [3:0] best_motion,
+
+  // Estimated bits, 0 intra and 1 inter
+  input  logic [1:0]         est_result_valid,
+  input  logic [1:0][2:0]    est_result_block,
+  input  logic [1:0]         est_result_coded,
+  input  logic [1:0][5:0]    est_result_last,
+  input  logic [1:0][11:0]   est_result_bits,
+
+  // Decision
+  output logic               decision_valid,
+  output mb_result_t         decision,
+  input  logic               ent_ready,
+  input  logic               rec_ready
+);
+
+  localparam int COST_BITS = 34;
+  localparam int RATE_BITS = 17;
+
+  logic                       active;
+  logic                       intra_seen;
+  logic                       inter_seen;
+  logic                       inter_usable;
+  logic [15:0]                lambda_intra;
+  logic [15:0]                lambda_inter;
+  logic [3:0][2:0]            luma_mode;
+  logic [1:0]                 chroma_mode;
+  logic [7:0]                 mode_bits;
+  logic [19:0]                satd_intra;
+  logic [19:0]                satd_inter;
+  logic [15:0]                side_bits;
+
+  logic [1:0][5:0]            received;
+  logic [1:0][5:0]            coded;
+  logic [1:0][5:0][5:0]       last_index;
+  logic [1:0][14:0]           block_bits;
+
+  logic                       intra_ready;
+  logic                       inter_ready;
+  logic                       intra_cost_valid;
+  logic                       inter_cost_valid;
+  logic [COST_BITS-1:0]       intra_cost;
+
+  logic                       multiply_busy;
+  logic                       multiply_inter;
+  logic [4:0]                 multiply_count;
+  logic [15:0]                multiplicand;
+  logic [24+RATE_BITS:0]      product;
+  logic [25:0]                partial;
+  logic                       multiply_start;
+  logic                       multiply_for_inter;
+  logic [RATE_BITS-1:0]       intra_rate;
+  logic [RATE_BITS-1:0]       inter_rate;
+  logic                       multiply_last;
+  logic                       multiply_done;
+
+  logic                       decided;
+  logic                       decided_intra;
+
+  // Capture the settings and clear the collection at the start
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      lambda_intra <= mb_settings.lambda_intra;
+      lambda_inter <= mb_settings.lambda_inter;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active     <= 1'b0;
+      intra_seen <= 1'b0;
+      inter_seen <= 1'b0;
+    end else if (mb_start) begin
+      active     <= 1'b1;
+      intra_seen <= 1'b0;
+      inter_seen <= 1'b0;
+    end else begin
+      if (decision_valid) begin
+        active <= 1'b0;
+      end
+      if (intra_done) begin
+        intra_seen <= 1'b1;
+      end
+      if (inter_done) begin
+        inter_seen <= 1'b1;
+      end
+    end
+  end
+
+  // Collect the unit results
+  always_ff @(posedge clk) begin
+    if (intra_done) begin
+      luma_mode   <= intra_luma_mode;
+      chroma_mode <= intra_chroma_mode;
+      mode_bits   <= intra_mode_bits;
+      satd_intra  <= intra_satd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inter_done) begin
+      inter_usable <= inter_valid;
+      satd_inter   <= best_satd;
+      side_bits    <= best_side_bits;
+    end
+  end
+
+  for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        received[kind] <= '0;
+      end else if (mb_start) begin
+        received[kind] <= '0;
+      end else if (est_result_valid[kind]) begin
+        received[kind][est_result_block[kind]] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (mb_start) begin
+        block_bits[kind] <= 15'd0;
+      end else if (est_result_valid[kind]) begin
+        block_bits[kind] <= block_bits[kind] + 15'(est_result_bits[kind]);
+      end
+      if (est_result_valid[kind]) begin
+        coded[kind][est_result_block[kind]]      <= est_result_coded[kind];
+        last_index[kind][est_result_block[kind]] <= est_result_last[kind];
+      end
+    end
+  end
+
+  assign intra_ready = active & intra_seen & (&received[0]);
+  assign inter_ready = active & inter_seen & (~inter_usable | (&received[1]));
+
+  // Rate of each side in bits
+  assign intra_rate = RATE_BITS'(mode_bits) + RATE_BITS'(ue_length(16'(coded[0]))) + RATE_BITS'(block_bits[0]);
+  assign inter_rate = RATE_BITS'(side_bits) + RATE_BITS'(ue_length(16'(coded[1]))) + RATE_BITS'(block_bits[1]);
+
+  // Multiply lambda by the rate one bit a cycle, intra first. The product
+  // starts as 16 times the SATD in the upper half and shifts right while the
+  // rate shifts out at the bottom, so it ends as the whole cost.
+  // The intra cost starts before the inter result is known, and is skipped
+  // once it is known that no candidate can compete
+  assign multiply_start = ~multiply_busy & ~multiply_done & ~decided & (
+                            (intra_ready & ~intra_cost_valid & (~inter_seen | inter_usable)) |
+                            (intra_cost_valid & ~inter_cost_valid & inter_ready & inter_usable));
+  assign multiply_for_inter = intra_cost_valid;
+  assign multiply_last = multiply_busy & (multiply_count == 5'(RATE_BITS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_busy    <= 1'b0;
+      multiply_done    <= 1'b0;
+      intra_cost_valid <= 1'b0;
+      inter_cost_valid <= 1'b0;
+    end else if (mb_start) begin
+      multiply_busy    <= 1'b0;
+      multiply_done    <= 1'b0;
+      intra_cost_valid <= 1'b0;
+      inter_cost_valid <= 1'b0;
+    end else begin
+      multiply_done <= multiply_last;
+      if (multiply_start) begin
+        multiply_busy <= 1'b1;
+      end else if (multiply_last) begin
+        multiply_busy <= 1'b0;
+      end
+      if (multiply_done) begin
+        if (multiply_inter) begin
+          inter_cost_valid <= 1'b1;
+        end else begin
+          intra_cost_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign multiplicand = multiply_inter ? lambda_inter : lambda_intra;
+  assign partial = 26'(product[24+RATE_BITS:RATE_BITS]) + (product[0] ? 26'(multiplicand) : 26'd0);
+
+  always_ff @(posedge clk) begin
+    if (multiply_start) begin
+      multiply_inter <= multiply_for_inter;
+      multiply_count <= 5'd0;
+      if (multiply_for_inter) begin
+        product <= {1'b0, satd_inter, 4'd0, inter_rate};
+      end else begin
+        product <= {1'b0, satd_intra, 4'd0, intra_rate};
+      end
+    end else if (multiply_busy) begin
+      multiply_count <= multiply_count + 5'd1;
+      product        <= {partial, product[RATE_BITS-1:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (multiply_done & ~multiply_inter) begin
+      intra_cost <= COST_BITS'(product);
+    end
+  end
+
+  // Decide; inter wins a tie. Without a usable candidate the intra coding
+  // needs no cost at all.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided       <= 1'b0;
+      decided_intra <= 1'b1;
+    end else if (mb_start | decision_valid) begin
+      decided <= 1'b0;
+    end else if (~decided) begin
+      if (intra_ready & inter_ready & ~inter_usable) begin
+        decided       <= 1'b1;
+        decided_intra <= 1'b1;
+      end else if (multiply_done & multiply_inter) begin
+        decided       <= 1'b1;
+        decided_intra <= COST_BITS'(product) > intra_cost;
+      end
+    end
+  end
+
+  assign decision_valid = decided & ent_ready & rec_ready;
+
+  // Form the result; the header, slots and motion come from registers that
+  // hold until the next macroblock starts
+  always_comb begin
+    decision.header      = mb_header;
+    decision.scan_field  = mb_settings.scan_field;
+    decision.intra       = decided_intra;
+    decision.shape       = decided_intra ? 3'd0 : best_shape;
+    decision.luma_mode   = decided_intra ? luma_mode : '0;
+    decision.chroma_mode = decided_intra ? chroma_mode : 2'd0;
+    decision.cbp         = decided_intra ? coded[0] : coded[1];
+    decision.last_index  = decided_intra ? last_index[0] : last_index[1];
+    decision.motion      = best_motion;
+    decision.lvl_mem     = decided_intra ? mb_lvl_intra : ~mb_lvl_intra;
+    decision.cand_slot   = best_slot;
+    decision.src_slot    = mb_slot;
+  end
+
+endmodule

@@ -1,0 +1,735 @@
+// Intra references
+module mdu_intra_ref
+  import mdu_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  output logic            busy,
+
+  // Macroblock in process
+  input  logic            mb_start,
+  input  logic [6:0]      mb_x,
+  input  logic            has_upper,
+
+  // Upper-row memories
+  output logic            uprow_luma_enable,
+  output logic            uprow_luma_write,
+  output logic [7:0]      uprow_luma_address,
+  output logic [63:0]     uprow_luma_write_data,
+  input  logic [63:0]     uprow_luma_read_data,
+  output logic            uprow_chroma_enable,
+  output logic            uprow_chroma_write,
+  output logic [7:0]      uprow_chroma_address,
+  output logic [63:0]     uprow_chroma_write_data,
+  input  logic [63:0]     uprow_chroma_read_data,
+
+  // Reconstructed rows of every block
+  input  logic            rec_valid,
+  input  rec_tag_t        rec_tag,
+  input  logic [63:0]     rec_row,
+
+  // Decided macroblock
+  input  logic            decision_valid,
+  input  logic            decision_intra,
+  input  logic [6:0]      decision_mb_x,
+
+  // Readiness for the search
+  output logic            upper_ready,
+  output logic            left_ready,
+  output logic            plane_ready,
+  output logic [2:0]      block_done,
+
+  // Active references: luma block 0 to 3, Cb 4, Cr 5
+  input  logic            load,
+  input  logic [2:0]      select,
+
+  // Row candidates of one row of the active block, rows 0 to 7 in order
+  input  logic            row_load,
+  input  logic [2:0]      row,
+  output logic [63:0]     vertical,
+  output logic [7:0]      horizontal,
+  output logic [63:0]     dc,
+  output logic [63:0]     diagonal,
+  output logic [63:0]     down_right
+);
+
+  // Upper macroblock row, upper right and corners
+  logic [7:0] upper_luma [16];
+  logic [7:0] upper_right [8];
+  logic [7:0] upper_cb [8];
+  logic [7:0] upper_cr [8];
+  logic [7:0] corner_luma;
+  logic [7:0] corner_cb;
+  logic [7:0] corner_cr;
+
+  // Left column, then this macroblock's intra right column as it arrives
+  logic [7:0] left_luma [16];
+  logic [7:0] left_cb [8];
+  logic [7:0] left_cr [8];
+  logic [7:0] left_corner;
+
+  // Bottom rows of intra blocks 0 and 1
+  logic [7:0] block0_bottom [8];
+  logic [7:0] block1_bottom [8];
+
+  // Edges of the inter reconstruction
+  logic [7:0] inter_right_luma [16];
+  logic [7:0] inter_bottom_luma [16];
+  logic [7:0] inter_right_cb [8];
+  logic [7:0] inter_bottom_cb [8];
+  logic [7:0] inter_right_cr [8];
+  logic [7:0] inter_bottom_cr [8];
+
+  // Reconstruction progress and commit
+  logic [1:0] complete;
+  logic [6:0] intra_column;
+  logic       commit_pending;
+  logic       commit_intra;
+  logic [6:0] commit_column;
+  logic       commit_now;
+  logic       commit_copy;
+
+  // Upper-row port
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_WRITE1,
+    PORT_READ1,
+    PORT_READ2
+  } port_state_t;
+
+  port_state_t port_state;
+  port_state_t next_port_state;
+  logic        bottom_write;
+  logic        next_luma_enable;
+  logic        next_chroma_enable;
+  logic        next_write;
+  logic        next_read;
+  logic [1:0]  next_step;
+  logic        take_write;
+  logic        take_read;
+  logic        write_pending;
+  logic        read_pending;
+  logic [1:0]  port_step;
+  logic        port_read;
+  logic [1:0]  read_valid_stage;
+  logic [1:0]  read_step_stage [2];
+
+  // Plane parameters by chroma plane
+  logic               plane_start;
+  logic               plane_started;
+  logic               plane_busy;
+  logic               plane_issue_cr;
+  logic [2:0]         plane_valid;
+  logic [2:0]         plane_token;
+  logic signed [8:0]  plane_dh [4];
+  logic signed [8:0]  plane_dv [4];
+  logic signed [12:0] plane_h;
+  logic signed [12:0] plane_v;
+  logic signed [11:0] plane_b_stage;
+  logic signed [11:0] plane_c_stage;
+  logic signed [11:0] plane_b [2];
+  logic signed [11:0] plane_c [2];
+  logic signed [15:0] plane_base [2];
+
+  // Active references
+  logic [7:0]         active_above [8];
+  logic [7:0]         active_left [8];
+  logic [7:0]         active_rf [9];
+  logic [7:0]         active_cf [9];
+  logic [127:0]       active_far;
+  logic signed [11:0] active_plane_c;
+  logic               active_has_above;
+  logic               active_has_left;
+  logic               active_chroma;
+  logic signed [15:0] plane_offset;
+
+  function automatic logic [7:0] pixel(input logic [63:0] word, input int index);
+    return word[8 * index +: 8];
+  endfunction
+
+  function automatic logic [7:0] smooth(input logic [7:0] first, input logic [7:0] centre, input logic [7:0] last);
+    logic [9:0] sum;
+    sum = 10'(first) + {1'b0, centre, 1'b0} + 10'(last) + 10'd2;
+    return sum[9:2];
+  endfunction
+
+  function automatic logic [7:0] average(input logic [7:0] first, input logic [7:0] second);
+    logic [8:0] sum;
+    sum = 9'(first) + 9'(second) + 9'd1;
+    return sum[8:1];
+  endfunction
+
+  // Track finished reconstructions and the intra blocks of this macroblock
+  // The loop is serial, so rows after a macroblock's first intra row are its
+  // own until block 5 row 7 of each kind. The decision can come before the
+  // winner's last rows, so the commit waits for that row.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete   <= '0;
+      block_done <= '0;
+    end else begin
+      if (rec_valid && rec_tag.intra && rec_tag.block == 3'd0 && rec_tag.row == 3'd0) begin
+        complete <= '0;
+      end else if (rec_valid && rec_tag.block == 3'd5 && rec_tag.row == 3'd7) begin
+        complete[rec_tag.intra] <= 1'b1;
+      end
+      if (mb_start) begin
+        block_done <= '0;
+      end else if (rec_valid && rec_tag.intra && rec_tag.row == 3'd7 && rec_tag.block < 3'd3) begin
+        block_done[rec_tag.block[1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_valid && rec_tag.intra && rec_tag.block == 3'd0 && rec_tag.row == 3'd0) begin
+      intra_column <= mb_x;
+    end
+  end
+
+  // Hold the decision until the winner's reconstruction is complete
+  assign commit_now  = commit_pending && complete[commit_intra];
+  assign commit_copy = commit_now && !commit_intra;
+  assign left_ready  = !commit_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+      commit_intra   <= 1'b0;
+      commit_column  <= '0;
+    end else if (decision_valid) begin
+      commit_pending <= 1'b1;
+      commit_intra   <= decision_intra;
+      commit_column  <= decision_mb_x;
+    end else if (commit_now) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  // Take each intra right column into the left registers
+  // Each part of the left column is no longer read once its last block has
+  // loaded its references, so it can hold the column that the next block or
+  // macroblock needs. Block 2's corner is saved before block 0 overwrites it.
+  always_ff @(posedge clk) begin
+    if (commit_copy) begin
+      for (int i = 0; i < 16; i++) begin
+        left_luma[i] <= inter_right_luma[i];
+      end
+      for (int i = 0; i < 8; i++) begin
+        left_cb[i] <= inter_right_cb[i];
+        left_cr[i] <= inter_right_cr[i];
+      end
+    end else if (rec_valid && rec_tag.intra) begin
+      case (rec_tag.block)
+        3'd0,
+        3'd1:    left_luma[{1'b0, rec_tag.row}] <= pixel(rec_row, 7);
+        3'd2,
+        3'd3:    left_luma[{1'b1, rec_tag.row}] <= pixel(rec_row, 7);
+        3'd4:    left_cb[rec_tag.row] <= pixel(rec_row, 7);
+        default: left_cr[rec_tag.row] <= pixel(rec_row, 7);
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_valid && rec_tag.intra && rec_tag.row == 3'd7) begin
+      if (rec_tag.block == 3'd0) begin
+        left_corner <= left_luma[7];
+        for (int x = 0; x < 8; x++) begin
+          block0_bottom[x] <= pixel(rec_row, x);
+        end
+      end
+      if (rec_tag.block == 3'd1) begin
+        for (int x = 0; x < 8; x++) begin
+          block1_bottom[x] <= pixel(rec_row, x);
+        end
+      end
+    end
+  end
+
+  // Capture the edges of the inter reconstruction
+  always_ff @(posedge clk) begin
+    if (rec_valid && !rec_tag.intra) begin
+      case (rec_tag.block)
+        3'd1:    inter_right_luma[{1'b0, rec_tag.row}] <= pixel(rec_row, 7);
+        3'd3:    inter_right_luma[{1'b1, rec_tag.row}] <= pixel(rec_row, 7);
+        3'd4:    inter_right_cb[rec_tag.row] <= pixel(rec_row, 7);
+        3'd5:    inter_right_cr[rec_tag.row] <= pixel(rec_row, 7);
+        default: begin
+        end
+      endcase
+      if (rec_tag.row == 3'd7) begin
+        for (int x = 0; x < 8; x++) begin
+          case (rec_tag.block)
+            3'd2:    inter_bottom_luma[x] <= pixel(rec_row, x);
+            3'd3:    inter_bottom_luma[8 + x] <= pixel(rec_row, x);
+            3'd4:    inter_bottom_cb[x] <= pixel(rec_row, x);
+            3'd5:    inter_bottom_cr[x] <= pixel(rec_row, x);
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // Sequence the upper-row ports, writes ahead of reads
+  // Intra bottom rows are written to column x as they arrive, because its old
+  // row has already been read, and an inter winner overwrites them at the
+  // commit.
+  assign bottom_write = rec_valid && rec_tag.intra && rec_tag.row == 3'd7 && (rec_tag.block[2] || rec_tag.block[1]);
+
+  always_comb begin
+    next_port_state    = port_state;
+    next_luma_enable   = 1'b0;
+    next_chroma_enable = 1'b0;
+    next_write         = 1'b0;
+    next_read          = 1'b0;
+    next_step          = 2'd0;
+    take_write         = 1'b0;
+    take_read          = 1'b0;
+    if (bottom_write) begin
+      next_luma_enable   = !rec_tag.block[2];
+      next_chroma_enable = rec_tag.block[2];
+      next_write         = 1'b1;
+      next_step          = {1'b0, rec_tag.block[0]};
+    end else begin
+      case (port_state)
+        PORT_WRITE1: begin
+          next_port_state    = PORT_IDLE;
+          next_luma_enable   = 1'b1;
+          next_chroma_enable = 1'b1;
+          next_write         = 1'b1;
+          next_step          = 2'd1;
+        end
+        PORT_READ1: begin
+          next_port_state    = PORT_READ2;
+          next_luma_enable   = 1'b1;
+          next_chroma_enable = 1'b1;
+          next_read          = 1'b1;
+          next_step          = 2'd1;
+        end
+        PORT_READ2: begin
+          next_port_state  = PORT_IDLE;
+          next_luma_enable = 1'b1;
+          next_read        = 1'b1;
+          next_step        = 2'd2;
+        end
+        default: begin
+          if (write_pending) begin
+            next_port_state    = PORT_WRITE1;
+            next_luma_enable   = 1'b1;
+            next_chroma_enable = 1'b1;
+            next_write         = 1'b1;
+            take_write         = 1'b1;
+          end else if (read_pending) begin
+            next_port_state    = PORT_READ1;
+            next_luma_enable   = 1'b1;
+            next_chroma_enable = 1'b1;
+            next_read          = 1'b1;
+            take_read          = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_state          <= PORT_IDLE;
+      write_pending       <= 1'b0;
+      read_pending        <= 1'b0;
+      port_read           <= 1'b0;
+      uprow_luma_enable   <= 1'b0;
+      uprow_luma_write    <= 1'b0;
+      uprow_chroma_enable <= 1'b0;
+      uprow_chroma_write  <= 1'b0;
+    end else begin
+      port_state          <= next_port_state;
+      port_read           <= next_read;
+      uprow_luma_enable   <= next_luma_enable;
+      uprow_luma_write    <= next_write;
+      uprow_chroma_enable <= next_chroma_enable;
+      uprow_chroma_write  <= next_write;
+      if (commit_copy) begin
+        write_pending <= 1'b1;
+      end else if (take_write) begin
+        write_pending <= 1'b0;
+      end
+      if (mb_start) begin
+        read_pending <= 1'b1;
+      end else if (take_read) begin
+        read_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Address and data of each access
+  always_ff @(posedge clk) begin
+    if (next_luma_enable || next_chroma_enable) begin
+      port_step <= next_step;
+      if (bottom_write) begin
+        uprow_luma_address   <= {intra_column, next_step[0]};
+        uprow_chroma_address <= {intra_column, next_step[0]};
+      end else if (next_write) begin
+        uprow_luma_address   <= {commit_column, next_step[0]};
+        uprow_chroma_address <= {commit_column, next_step[0]};
+      end else begin
+        uprow_luma_address   <= {mb_x, 1'b0} + 8'(next_step);
+        uprow_chroma_address <= {mb_x, next_step[0]};
+      end
+    end
+    if (bottom_write) begin
+      uprow_luma_write_data   <= rec_row;
+      uprow_chroma_write_data <= rec_row;
+    end else if (next_write) begin
+      for (int x = 0; x < 8; x++) begin
+        uprow_luma_write_data[8 * x +: 8]   <= inter_bottom_luma[8 * 32'(next_step[0]) + x];
+        uprow_chroma_write_data[8 * x +: 8] <= next_step[0] ? inter_bottom_cr[x] : inter_bottom_cb[x];
+      end
+    end
+  end
+
+  // Follow each read to its data, two cycles after the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_stage <= '0;
+      upper_ready      <= 1'b0;
+    end else begin
+      read_valid_stage <= {read_valid_stage[0], port_read};
+      if (mb_start) begin
+        upper_ready <= 1'b0;
+      end else if (read_valid_stage[1] && read_step_stage[1] == 2'd2) begin
+        upper_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_step_stage[0] <= port_step;
+    read_step_stage[1] <= read_step_stage[0];
+  end
+
+  // Load the upper row, its corners and the upper right
+  // Column x-1's row is still in the registers when the new one arrives, so
+  // its last pixels become the corners.
+  always_ff @(posedge clk) begin
+    if (read_valid_stage[1]) begin
+      case (read_step_stage[1])
+        2'd0: begin
+          corner_luma <= upper_luma[15];
+          corner_cb   <= upper_cb[7];
+          for (int x = 0; x < 8; x++) begin
+            upper_luma[x] <= pixel(uprow_luma_read_data, x);
+            upper_cb[x]   <= pixel(uprow_chroma_read_data, x);
+          end
+        end
+        2'd1: begin
+          corner_cr <= upper_cr[7];
+          for (int x = 0; x < 8; x++) begin
+            upper_luma[8 + x] <= pixel(uprow_luma_read_data, x);
+            upper_cr[x]       <= pixel(uprow_chroma_read_data, x);
+          end
+        end
+        default: begin
+          for (int x = 0; x < 8; x++) begin
+            upper_right[x] <= mb_x == 7'd119 ? upper_luma[15] : pixel(uprow_luma_read_data, x);
+          end
+        end
+      endcase
+    end
+  end
+
+  // Compute the plane parameters of Cb, then Cr, once both neighbours are in
+  assign plane_start = !plane_ready && !plane_started && upper_ready && !commit_pending;
+  assign plane_busy  = plane_issue_cr || (|plane_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_issue_cr <= 1'b0;
+      plane_valid    <= '0;
+      plane_token    <= '0;
+      plane_ready    <= 1'b0;
+      plane_started  <= 1'b0;
+    end else begin
+      plane_issue_cr <= plane_start;
+      plane_valid    <= {plane_valid[1:0], plane_start || plane_issue_cr};
+      plane_token    <= {plane_token[1:0], plane_issue_cr};
+      if (mb_start) begin
+        plane_ready   <= 1'b0;
+        plane_started <= 1'b0;
+      end else begin
+        if (plane_start) begin
+          plane_started <= 1'b1;
+        end
+        if (plane_valid[2] && plane_token[2]) begin
+          plane_ready <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Take differences across the centre of the row and the column
+  always_ff @(posedge clk) begin
+    logic [7:0] above [9];
+    logic [7:0] beside [9];
+    above[0]  = plane_issue_cr ? corner_cr : corner_cb;
+    beside[0] = above[0];
+    for (int i = 0; i < 8; i++) begin
+      above[i + 1]  = plane_issue_cr ? upper_cr[i] : upper_cb[i];
+      beside[i + 1] = plane_issue_cr ? left_cr[i] : left_cb[i];
+    end
+    if (plane_start || plane_issue_cr) begin
+      for (int i = 0; i < 4; i++) begin
+        plane_dh[i] <= 9'(above[5 + i]) - 9'(above[3 - i]);
+        plane_dv[i] <= 9'(beside[5 + i]) - 9'(beside[3 - i]);
+      end
+    end
+  end
+
+  // Weight the differences into h and v, then scale to b and c
+  always_ff @(posedge clk) begin
+    if (plane_valid[0]) begin
+      plane_h <= 13'(plane_dh[0]) + 13'(plane_dh[1]) * 13'sd2 + 13'(plane_dh[2]) * 13'sd3 + 13'(plane_dh[3]) * 13'sd4;
+      plane_v <= 13'(plane_dv[0]) + 13'(plane_dv[1]) * 13'sd2 + 13'(plane_dv[2]) * 13'sd3 + 13'(plane_dv[3]) * 13'sd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [17:0] scaled_h;
+    logic signed [17:0] scaled_v;
+    scaled_h = 18'(plane_h) * 18'sd17 + 18'sd16;
+    scaled_v = 18'(plane_v) * 18'sd17 + 18'sd16;
+    if (plane_valid[1]) begin
+      plane_b_stage <= 12'(scaled_h >>> 5);
+      plane_c_stage <= 12'(scaled_v >>> 5);
+    end
+  end
+
+  // Store b, c and the value before rounding at x = y = 0
+  always_ff @(posedge clk) begin
+    logic [7:0]         corner_above;
+    logic [7:0]         corner_left;
+    logic signed [15:0] start;
+    corner_above = plane_token[2] ? upper_cr[7] : upper_cb[7];
+    corner_left  = plane_token[2] ? left_cr[7] : left_cb[7];
+    start = ((16'(corner_above) + 16'(corner_left)) <<< 4) + 16'sd16
+          - 16'(plane_b_stage) * 16'sd3 - 16'(plane_c_stage) * 16'sd3;
+    if (plane_valid[2]) begin
+      plane_b[plane_token[2]]    <= plane_b_stage;
+      plane_c[plane_token[2]]    <= plane_c_stage;
+      plane_base[plane_token[2]] <= start;
+    end
+  end
+
+  // Form the references of the selected block with the replacements applied
+  logic [7:0] raw_corner;
+  logic [7:0] raw_above [16];
+  logic [7:0] raw_left [16];
+  logic       raw_has_above;
+  logic       raw_has_left;
+  logic [7:0] reference_above [18];
+  logic [7:0] reference_left [18];
+  logic [7:0] filtered_above [17];
+  logic [7:0] filtered_left [17];
+
+  always_comb begin
+    raw_corner    = corner_luma;
+    raw_has_above = has_upper;
+    raw_has_left  = mb_x != 7'd0;
+    for (int i = 0; i < 16; i++) begin
+      raw_above[i] = upper_luma[i];
+      raw_left[i]  = left_luma[i];
+    end
+    case (select)
+      3'd0: begin
+      end
+      3'd1: begin
+        raw_corner   = upper_luma[7];
+        raw_has_left = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+          raw_above[i]     = upper_luma[8 + i];
+          raw_above[8 + i] = upper_right[i];
+          raw_left[8 + i]  = left_luma[7];
+        end
+      end
+      3'd2: begin
+        raw_corner    = left_corner;
+        raw_has_above = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+          raw_above[i]     = block0_bottom[i];
+          raw_above[8 + i] = block1_bottom[i];
+          raw_left[i]      = left_luma[8 + i];
+          raw_left[8 + i]  = left_luma[15];
+        end
+      end
+      3'd3: begin
+        raw_corner    = block0_bottom[7];
+        raw_has_above = 1'b1;
+        raw_has_left  = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+          raw_above[i]     = block1_bottom[i];
+          raw_above[8 + i] = block1_bottom[7];
+          raw_left[i]      = left_luma[8 + i];
+          raw_left[8 + i]  = left_luma[15];
+        end
+      end
+      3'd4: begin
+        raw_corner = corner_cb;
+        for (int i = 0; i < 8; i++) begin
+          raw_above[i]     = upper_cb[i];
+          raw_above[8 + i] = upper_cb[7];
+          raw_left[i]      = left_cb[i];
+          raw_left[8 + i]  = left_cb[7];
+        end
+      end
+      default: begin
+        raw_corner = corner_cr;
+        for (int i = 0; i < 8; i++) begin
+          raw_above[i]     = upper_cr[i];
+          raw_above[8 + i] = upper_cr[7];
+          raw_left[i]      = left_cr[i];
+          raw_left[8 + i]  = left_cr[7];
+        end
+      end
+    endcase
+  end
+
+  // Replace what is missing, then filter
+  always_comb begin
+    for (int i = 1; i <= 16; i++) begin
+      reference_above[i] = raw_has_above ? raw_above[i - 1] : 8'd128;
+      reference_left[i]  = raw_has_left ? raw_left[i - 1] : 8'd128;
+    end
+    if (raw_has_above && raw_has_left) begin
+      reference_above[0] = raw_corner;
+    end else if (raw_has_above) begin
+      reference_above[0] = raw_above[0];
+    end else if (raw_has_left) begin
+      reference_above[0] = raw_left[0];
+    end else begin
+      reference_above[0] = 8'd128;
+    end
+    reference_left[0]   = reference_above[0];
+    reference_above[17] = reference_above[16];
+    reference_left[17]  = reference_left[16];
+    filtered_above[0]   = smooth(reference_above[1], reference_above[0], reference_left[1]);
+    filtered_left[0]    = filtered_above[0];
+    for (int i = 1; i <= 16; i++) begin
+      filtered_above[i] = smooth(reference_above[i - 1], reference_above[i], reference_above[i + 1]);
+      filtered_left[i]  = smooth(reference_left[i - 1], reference_left[i], reference_left[i + 1]);
+    end
+  end
+
+  // Load the active references
+  // Chroma uses no reference beyond index 8, so its far half holds the
+  // plane's unrounded values of row 0 instead.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int i = 0; i < 8; i++) begin
+        active_above[i] <= reference_above[i + 1];
+        active_left[i]  <= reference_left[i + 1];
+      end
+      for (int i = 0; i <= 8; i++) begin
+        active_rf[i] <= filtered_above[i];
+        active_cf[i] <= filtered_left[i];
+      end
+      active_has_above <= raw_has_above;
+      active_has_left  <= raw_has_left;
+      active_chroma    <= select[2];
+      active_plane_c   <= plane_c[select[0]];
+      if (select[2]) begin
+        for (int x = 0; x < 8; x++) begin
+          active_far[16 * x +: 16] <= plane_base[select[0]] + 16'(plane_b[select[0]]) * 16'(x);
+        end
+      end else begin
+        for (int i = 0; i < 8; i++) begin
+          active_far[8 * i +: 8]      <= filtered_above[9 + i];
+          active_far[64 + 8 * i +: 8] <= filtered_left[9 + i];
+        end
+      end
+    end
+  end
+
+  // Step the plane's row offset by c for each row
+  always_ff @(posedge clk) begin
+    if (load) begin
+      plane_offset <= '0;
+    end else if (row_load) begin
+      plane_offset <= plane_offset + 16'(active_plane_c);
+    end
+  end
+
+  // Form every mode's candidate row
+  // Rows come in order, so down left and down right shift by a pixel from
+  // row to row and take one new pixel.
+  logic [7:0] full_rf [17];
+  logic [7:0] full_cf [17];
+
+  always_comb begin
+    for (int i = 0; i <= 8; i++) begin
+      full_rf[i] = active_rf[i];
+      full_cf[i] = active_cf[i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      full_rf[9 + i] = active_far[8 * i +: 8];
+      full_cf[9 + i] = active_far[64 + 8 * i +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_load) begin
+      logic [7:0]         beside;
+      logic [7:0]         first;
+      logic [7:0]         second;
+      logic signed [15:0] plane_value;
+      beside     = full_cf[32'(row) + 1];
+      horizontal <= active_left[row];
+      for (int x = 0; x < 8; x++) begin
+        vertical[8 * x +: 8] <= active_above[x];
+
+        // DC from whichever neighbours exist
+        if (active_has_above) begin
+          first = full_rf[x + 1];
+        end else if (active_has_left) begin
+          first = beside;
+        end else begin
+          first = 8'd128;
+        end
+        second = active_has_left ? beside : first;
+        dc[8 * x +: 8] <= average(first, second);
+
+        // Down left for luma, plane for chroma
+        if (active_chroma) begin
+          plane_value = $signed(active_far[16 * x +: 16]) + plane_offset;
+          if (plane_value < 0) begin
+            diagonal[8 * x +: 8] <= 8'd0;
+          end else if (plane_value > 16'sd8191) begin
+            diagonal[8 * x +: 8] <= 8'd255;
+          end else begin
+            diagonal[8 * x +: 8] <= plane_value[12:5];
+          end
+        end else if (row == 3'd0) begin
+          diagonal[8 * x +: 8] <= average(full_rf[x + 2], full_cf[x + 2]);
+        end else if (x < 7) begin
+          diagonal[8 * x +: 8] <= diagonal[8 * (x + 1) +: 8];
+        end else begin
+          diagonal[8 * x +: 8] <= average(full_rf[32'(row) + 9], full_cf[32'(row) + 9]);
+        end
+
+        // Down right along the diagonal through the corner
+        if (row == 3'd0) begin
+          down_right[8 * x +: 8] <= full_rf[x];
+        end else if (x > 0) begin
+          down_right[8 * x +: 8] <= down_right[8 * (x - 1) +: 8];
+        end else begin
+          down_right[8 * x +: 8] <= full_cf[32'(row)];
+        end
+      end
+    end
+  end
+
+  assign busy = (port_state != PORT_IDLE) || write_pending || read_pending || (|read_valid_stage)
+              || uprow_luma_enable || uprow_chroma_enable || commit_now || plane_busy || plane_start;
+
+endmodule

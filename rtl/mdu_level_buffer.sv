@@ -1,0 +1,265 @@
+// Level buffers
+module mdu_level_buffer (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic              busy,
+
+  // Allocation as a block's first column enters the quantizer
+  output logic              available,
+  output logic              allocate_buffer,
+  input  logic              allocate,
+  input  logic              allocate_intra,
+  input  logic [2:0]        allocate_block,
+  input  logic              allocate_memory,
+  input  logic              allocate_field,
+
+  // Level columns from the quantizer
+  input  logic              column_valid,
+  input  logic              column_buffer,
+  input  logic [2:0]        column_index,
+  input  logic signed [11:0] column_level [8],
+
+  // Commands taken into the loop, 0 intra and 1 inter
+  input  logic [1:0]        block_accepted,
+
+  // Reconstruction of the oldest block is in memory
+  input  logic              block_stored,
+
+  // Estimators, 0 intra and 1 inter
+  output logic [1:0]        est_valid,
+  output logic [1:0][2:0]   est_block,
+  output logic [1:0][63:0]  est_mask,
+  input  logic [1:0][5:0]   est_index,
+  output logic [1:0][11:0]  est_level,
+  input  logic [1:0]        est_done,
+
+  // Levels memory writes
+  output logic              lvl_req,
+  output logic              lvl_select,
+  output logic [7:0]        lvl_address,
+  output logic [31:0]       lvl_write_data,
+  input  logic              lvl_grant,
+  input  logic [1:0]        ent_busy
+);
+
+  // Zigzag and field scans of GB/T 20090.2, Information technology,
+  // Advanced coding of audio and video, Part 2: Video, clause on the scan of
+  // transform coefficients. Each entry is the raster index 8*v + u of the
+  // coefficient at that scan position.
+  localparam logic [5:0] ZIGZAG_SCAN [64] = '{
+    6'd0,  6'd1,  6'd8,  6'd16, 6'd9,  6'd2,  6'd3,  6'd10,
+    6'd17, 6'd24, 6'd32, 6'd25, 6'd18, 6'd11, 6'd4,  6'd5,
+    6'd12, 6'd19, 6'd26, 6'd33, 6'd40, 6'd48, 6'd41, 6'd34,
+    6'd27, 6'd20, 6'd13, 6'd6,  6'd7,  6'd14, 6'd21, 6'd28,
+    6'd35, 6'd42, 6'd49, 6'd56, 6'd57, 6'd50, 6'd43, 6'd36,
+    6'd29, 6'd22, 6'd15, 6'd23, 6'd30, 6'd37, 6'd44, 6'd51,
+    6'd58, 6'd59, 6'd52, 6'd45, 6'd38, 6'd31, 6'd39, 6'd46,
+    6'd53, 6'd60, 6'd61, 6'd54, 6'd47, 6'd55, 6'd62, 6'd63
+  };
+
+  localparam logic [5:0] FIELD_SCAN [64] = '{
+    6'd0,  6'd8,  6'd16, 6'd1,  6'd24, 6'd32, 6'd9,  6'd17,
+    6'd40, 6'd48, 6'd25, 6'd2,  6'd10, 6'd56, 6'd33, 6'd18,
+    6'd3,  6'd41, 6'd49, 6'd26, 6'd11, 6'd19, 6'd4,  6'd57,
+    6'd34, 6'd12, 6'd42, 6'd27, 6'd20, 6'd50, 6'd35, 6'd28,
+    6'd5,  6'd13, 6'd58, 6'd43, 6'd36, 6'd21, 6'd6,  6'd29,
+    6'd51, 6'd44, 6'd14, 6'd22, 6'd37, 6'd59, 6'd52, 6'd30,
+    6'd45, 6'd60, 6'd38, 6'd53, 6'd46, 6'd61, 6'd54, 6'd7,
+    6'd62, 6'd15, 6'd23, 6'd31, 6'd39, 6'd47, 6'd55, 6'd63
+  };
+
+  // A buffer is occupied from allocation until its estimator is done and
+  // its words are in the levels memory. The youngest block of each kind goes
+  // to its estimator only once its levels and reconstruction are in memory.
+  // Both kinds of write follow block order, so the last estimate of a
+  // macroblock then means that every block of it is stored, and the decision
+  // can never send data not yet written. Older blocks go at once.
+  logic [1:0]               occupied;
+  logic [1:0]               full;
+  logic [1:0]               written;
+  logic [1:0]               estimated;
+  logic [1:0][3:0]          waiting;
+  logic [1:0]               intra;
+  logic [1:0][2:0]          block;
+  logic [1:0]               memory;
+  logic [1:0]               field;
+  logic                     older;
+  logic [3:0]               unstored;
+  logic [1:0][3:0]          stores_ahead;
+  logic [1:0]               stored;
+  logic signed [11:0]       level [2][64];
+  logic [1:0][63:0]         nonzero;
+
+  assign available       = !(occupied[0] && occupied[1]);
+  assign allocate_buffer = occupied[0];
+
+  // Stores come in allocation order, so a block is stored once the stores
+  // still due at its allocation, its own included, have all come.
+  assign stored[0] = stores_ahead[0] == 4'd0;
+  assign stored[1] = stores_ahead[1] == 4'd0;
+
+  // Write each column into its scan positions
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (column_valid && column_buffer == 1'(b)) begin
+        for (int n = 0; n < 64; n++) begin
+          logic [5:0] raster;
+          raster = field[b] ? FIELD_SCAN[n] : ZIGZAG_SCAN[n];
+          if (raster[2:0] == column_index) begin
+            level[b][n]   <= column_level[raster[5:3]];
+            nonzero[b][n] <= column_level[raster[5:3]] != 12'sd0;
+          end
+        end
+      end
+    end
+  end
+
+  // Keep each block's description
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      intra[allocate_buffer]  <= allocate_intra;
+      block[allocate_buffer]  <= allocate_block;
+      memory[allocate_buffer] <= allocate_memory;
+      field[allocate_buffer]  <= allocate_field;
+    end
+  end
+
+  // Offer ready blocks to their estimators, oldest first
+  // A buffer holds one block, so it is read by one estimator at a time and
+  // each buffer needs only one read port for both.
+  logic [1:0][1:0]    offered;
+  logic [1:0]         estimate_buffer;
+  logic [1:0][5:0]    read_index;
+  logic signed [11:0] read_level [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        offered[k][b] = occupied[b] && full[b] && !estimated[b] && intra[b] == (k == 0) &&
+                        ((stored[b] && written[b]) || waiting[k] >= 4'd2);
+      end
+      estimate_buffer[k] = offered[k][older] ? older : !older;
+      est_valid[k]       = offered[k][0] || offered[k][1];
+    end
+    for (int b = 0; b < 2; b++) begin
+      read_index[b] = (est_valid[0] && estimate_buffer[0] == 1'(b)) ? est_index[0] : est_index[1];
+      read_level[b] = level[b][read_index[b]];
+    end
+    for (int k = 0; k < 2; k++) begin
+      est_block[k] = block[estimate_buffer[k]];
+      est_mask[k]  = nonzero[estimate_buffer[k]];
+      est_level[k] = read_level[estimate_buffer[k]];
+    end
+  end
+
+  // Write the words up to the last nonzero level, oldest block first
+  logic        write_buffer;
+  logic        write_active;
+  logic        write_hold;
+  logic [4:0]  word;
+  logic [4:0]  last_word;
+  logic        any_level;
+  logic [31:0] word_nonzero;
+
+  always_comb begin
+    write_buffer = (occupied[older] && full[older] && !written[older]) ? older : !older;
+    write_active = occupied[write_buffer] && full[write_buffer] && !written[write_buffer];
+    for (int j = 0; j < 32; j++) begin
+      word_nonzero[j] = nonzero[write_buffer][2 * j] || nonzero[write_buffer][2 * j + 1];
+    end
+    any_level = word_nonzero != 32'd0;
+    last_word = 5'd0;
+    for (int j = 1; j < 32; j++) begin
+      if (word_nonzero[j]) begin
+        last_word = 5'(j);
+      end
+    end
+  end
+
+  assign lvl_req        = write_hold || (write_active && any_level && !ent_busy[memory[write_buffer]]);
+  assign lvl_select     = memory[write_buffer];
+  assign lvl_address    = {block[write_buffer], word};
+  assign lvl_write_data = {16'(level[write_buffer][{word, 1'b1}]), 16'(level[write_buffer][{word, 1'b0}])};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word       <= 5'd0;
+      write_hold <= 1'b0;
+    end else begin
+      write_hold <= lvl_req && !lvl_grant;
+      if (lvl_req && lvl_grant) begin
+        word <= (word == last_word) ? 5'd0 : word + 5'd1;
+      end
+    end
+  end
+
+  // Track each buffer through its block's life
+  logic [1:0] written_now;
+  logic [1:0] estimated_now;
+  logic [1:0] free;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      written_now[b]   = write_buffer == 1'(b) && write_active &&
+                         (!any_level || (lvl_req && lvl_grant && word == last_word));
+      estimated_now[b] = (est_valid[0] && est_done[0] && estimate_buffer[0] == 1'(b)) ||
+                         (est_valid[1] && est_done[1] && estimate_buffer[1] == 1'(b));
+      free[b]          = occupied[b] && (written[b] || written_now[b]) && (estimated[b] || estimated_now[b]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied     <= 2'b00;
+      full         <= 2'b00;
+      written      <= 2'b00;
+      estimated    <= 2'b00;
+      older        <= 1'b0;
+      unstored     <= 4'd0;
+      stores_ahead <= '0;
+    end else begin
+      unstored <= unstored + 4'(allocate) - 4'(block_stored);
+      for (int b = 0; b < 2; b++) begin
+        if (block_stored && !stored[b]) begin
+          stores_ahead[b] <= stores_ahead[b] - 4'd1;
+        end
+      end
+      if (allocate) begin
+        stores_ahead[allocate_buffer] <= unstored + 4'd1 - 4'(block_stored);
+        occupied[allocate_buffer]     <= 1'b1;
+        full[allocate_buffer]         <= 1'b0;
+        written[allocate_buffer]      <= 1'b0;
+        estimated[allocate_buffer]    <= 1'b0;
+        older                         <= occupied[!allocate_buffer] ? !allocate_buffer : allocate_buffer;
+      end
+      if (column_valid && column_index == 3'd7) begin
+        full[column_buffer] <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (free[b]) begin
+          occupied[b] <= 1'b0;
+        end
+        if (written_now[b]) begin
+          written[b] <= 1'b1;
+        end
+        if (estimated_now[b]) begin
+          estimated[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Count the blocks of each kind not yet estimated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        waiting[k] <= waiting[k] + 4'(block_accepted[k]) - 4'(est_valid[k] && est_done[k]);
+      end
+    end
+  end
+
+  assign busy = write_active;
+
+endmodule

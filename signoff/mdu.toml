@@ -1,0 +1,33 @@
+# Mode-decision unit, revision A
+include = "signoff/mdu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mdu/results/ihp-sg13g2/mdu/base/1_synth.v"
+odb = "build/mdu/results/ihp-sg13g2/mdu/base/6_final.odb"
+gds = "build/mdu/results/ihp-sg13g2/mdu/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mdu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdu_shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
