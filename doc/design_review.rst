@@ -66,6 +66,11 @@ finding. A run named here but not yet passing is listed as open in the README.
      - minor
      - The grid is sized for 32.4 mV per rail.
      - Sign-off ``ir``, and the project's target script holding the drop to 32.4 mV.
+   * - R11
+     - Raised while the reference model was checked against public implementations of the standard, after the review. The plan's loop inverts columns first so that the forward column pass feeds the inverse column pass, but the standard inverts rows first. Because of the intermediate rounding, 4.7% of reconstructed pixels differ by one from a conforming decoder's (3,000 random blocks at QP 22 to 36 with residuals within ±40, both orders computed from the model's dequantized levels), and the differences spread through intra prediction and into the reference pictures.
+     - critical
+     - None in this revision. Adding a third transpose on the turnaround path costs about 9 cycles, past the 56-cycle limit. A fix that keeps two transposes on that path feeds the loop by columns: the lanes predict a column a cycle, the forward column pass runs first, the quantizer works on rows and feeds the inverse row pass, and the reconstruction leaves by columns, with a transpose for the memory writes and one for inter input off the critical path. It changes the intra search and the loop and needs its own review.
+     - Open. The model follows the plan, so the testbench cannot see it; a comparison with a conforming decoder's reconstruction would.
 
 The review found no fault in the macro area (580,476 um2), the L-shaped area,
 the pin counts against the edge lengths, the 56-cycle turnaround count, the

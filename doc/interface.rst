@@ -264,7 +264,9 @@ macroblock, and holds ``cand_tready`` low at each candidate boundary for about
 eight cycles while it compares the finished candidate. A candidate whose
 ``mb_addr_low`` does not match the macroblock in process, or whose beat 0 lacks
 ``first``, is received and dropped. A ``first`` in the middle of a candidate
-drops the partial one and starts a new candidate.
+drops the partial one and starts a new candidate. Motion estimation sends each macroblock's
+candidates complete and in order. If the candidate that carries ``last`` is
+dropped, the macroblock waits for a later candidate with ``last``.
 
 Entropy packet
 --------------
@@ -364,9 +366,9 @@ Reconstruction packet
 ---------------------
 
 Each macroblock gives 24 beats in the candidate layout: luma rows 0 to 15, then
-Cb and Cr rows in pairs. ``rec_tlast`` marks beat 23. The reconstruction of a
-macroblock leaves the unit before its entropy packet, and the packets of both
-streams come in macroblock order.
+Cb and Cr rows in pairs. ``rec_tlast`` marks beat 23. Each output stream
+carries its packets in macroblock order. The two streams are independent: each
+stalls only on its own ``tready``, and neither waits for the other.
 
 Registers
 ---------
@@ -441,7 +443,7 @@ Where requests meet
    * - A register read and a write of the same register in the core
      - Not possible: the register file is written only from the register port, one access at a time.
    * - Reconstruction and entropy output of one macroblock
-     - Reconstruction first, entropy packet after it on its own stream. Each stream stalls only on its own ``tready``.
+     - Both start when the macroblock is decided, on their own streams, in either order. Each stream stalls only on its own ``tready``.
    * - Output stall and the next macroblock
      - The next macroblock runs until it would overwrite data that has not been sent. The unit then holds ``cand_tready`` low, or stops its transform loop, until the data has gone. Nothing is dropped.
    * - Candidate and source for one macroblock
@@ -457,7 +459,9 @@ Both resets are asserted at once and released through a two-stage synchronizer
 in their own domain.
 
 While ``rst_n`` is low, ``src_tready``, ``cand_tready``, ``ent_tvalid`` and
-``rec_tvalid`` are low, and ``reg_ack`` stays low. After a core reset alone, the
+``rec_tvalid`` are low, and ``reg_ack`` stays low. After both resets together,
+as at power-on, the unit takes the next source beat as a header. After a core
+reset alone, the
 unit drops source beats up to a ``src_tlast`` and then drops whole packets
 until the header of the first macroblock of a picture. It also drops candidate
 beats until a beat 0 with ``pic_first`` high, and takes that candidate once the
@@ -465,9 +469,11 @@ first macroblock of the picture is in process. Packets that had not been
 fully sent are lost. ``STATUS`` bit 16 is high while source beats are being
 dropped.
 
-A register access in flight when ``rst_n`` falls is completed only after the
-core reset ends. The acknowledge then carries the reset value for a read, and a
-write lands in the register file after the reset.
+A register access whose ``reg_ack`` has not yet been seen high on a ``reg_clk``
+edge when ``rst_n`` falls is repeated after the core reset ends. The
+acknowledge then carries the reset value for a read, and a write lands in the
+register file after the reset. An access whose acknowledge has been seen is not
+repeated.
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low and requests are ignored. A
 request that the core had not yet taken when ``reg_rst_n`` fell is cancelled. A

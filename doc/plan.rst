@@ -118,11 +118,11 @@ For ``x``, ``y`` = 0 to 7:
    * - 2
      - DC
      - nothing
-     - ``(rf[x+1] + cf[y+1] + 1) >> 1`` with both, ``rf[x+1]`` with above alone, ``cf[y+1]`` with left alone, else 128
+     - ``(rf[x+1] + cf[y+1]) >> 1`` with both, ``rf[x+1]`` with above alone, ``cf[y+1]`` with left alone, else 128
    * - 3
      - down left
      - above and left
-     - ``(rf[x+y+2] + cf[x+y+2] + 1) >> 1``
+     - ``(rf[x+y+2] + cf[x+y+2]) >> 1``
    * - 4
      - down right
      - above and left
@@ -131,10 +131,10 @@ For ``x``, ``y`` = 0 to 7:
 "Above" and "left" mean ``r[1..8]`` and ``c[1..8]`` as in the availability
 table. A mode whose needs are not met is not tried.
 
-The predicted mode of a block is the smaller of the modes of the block above
-and the block to the left. A neighbour outside the picture, or in an inter
-macroblock, counts as mode 2. A luma mode costs 1 bit when it equals the
-predicted mode and 3 bits otherwise.
+The predicted mode of a block is 2 (DC) when the block above or the block to
+the left lies outside the picture. Otherwise it is the smaller of their two
+modes, where a block of an inter macroblock counts as mode 2. A luma mode costs
+1 bit when it equals the predicted mode and 3 bits otherwise.
 
 Chroma intra modes
 ~~~~~~~~~~~~~~~~~~
@@ -235,7 +235,9 @@ With residual ``e[y][x]`` = source minus prediction:
      - ``clip(prediction + h)``
      - 0 to 255
 
-``DQ`` and ``S`` are the standard's dequantization and shift tables. The
+Chroma blocks use the chroma QP, ``QPc = CHROMA_QP[qp]`` of the standard's
+table, in place of ``qp`` in the quantization and dequantization. ``DQ`` and
+``S`` are the standard's dequantization and shift tables. The
 quantization is the encoder's own choice and is made the inverse of them:
 ``K[qp][v][u] = floor((2^(S[qp]+2) * M[v mod 4][u mod 4] + DQ[qp]) / (2*DQ[qp]))``,
 that is ``2^(S+1) * M / DQ`` rounded, where ``M`` evens out the norms of the rows
@@ -262,7 +264,8 @@ interface description defines.
 
 The bit estimate of a coded block follows the standard's 2D-VLC. The table set
 is intra luma, inter luma or chroma by the block. The table index starts at 0.
-For each pair in order, the bits of its code in the current table are added,
+For each pair in order, the bits of its code in the current table are added
+(a level and its negative have codes of their own, whose lengths can differ),
 and the table index then moves to the one that the standard gives for the
 largest level magnitude so far. The end-of-block code of the final table is
 added last. A pair outside the current table costs the standard's escape code.
@@ -325,7 +328,31 @@ An inter macroblock stores the vectors of its partition 0.
 Departures from the standard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be completed from the reference model's review of the standard.
+The tables were typed in from public implementations of the standard and
+checked against each other, not against its printed text. Against the
+behaviour of those implementations, the unit departs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Standard
+     - This unit
+     - Effect
+   * - Inverse transform order
+     - rows first, then columns
+     - columns first, then rows, so that the forward column pass feeds the inverse column pass and two transposes serve
+     - The intermediate rounding differs, so a reconstructed pixel can differ by one from a conforming decoder's, and the difference can spread through intra prediction. Open: see finding R11 of the design review.
+   * - Bit estimates
+     - exact codes for mb_type, cbp and references
+     - ``ue(shape)`` for the macroblock type, ``ue(cbp)``, 1 or 2 reference bits, one vector predictor for all partitions
+     - The decision uses estimates; the entropy coder writes the real codes.
+   * - Scan order
+     - from the picture structure
+     - from the ``SCAN`` register, latched at a picture's first macroblock
+     - Control software sets ``SCAN`` to the picture structure (field scan for field pictures); the header's ``scan_field`` says which order the pairs follow.
+
+A ``pic_type`` of 3 is taken as B and carried as 2 in the entropy header.
 
 Units
 -----

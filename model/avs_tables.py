@@ -41,6 +41,15 @@ S = (
     7, 7, 7, 7, 7, 7, 7, 7,
 )
 
+# Chroma QP of each luma QP, clause on inverse quantization (the chroma
+# quantization parameter table)
+CHROMA_QP = (
+    0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15,
+    16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31,
+    32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 42, 43, 43, 44, 44,
+    45, 45, 46, 46, 47, 47, 48, 48, 48, 49, 49, 49, 50, 50, 50, 51,
+)
+
 # Zigzag scan of frame pictures, clause on inverse scan, as raster index v*8+u
 ZIGZAG_SCAN = (
     0, 1, 8, 16, 9, 2, 3, 10, 17, 24, 32, 25, 18, 11, 4, 5,
@@ -121,8 +130,9 @@ INTRA_LUMA_LIMIT = (0, 1, 2, 4, 7, 10, None)
 INTER_LUMA_LIMIT = (0, 1, 2, 3, 6, 9, None)
 CHROMA_LIMIT = (0, 1, 2, 4, None)
 
-# Escape code number 59 + 2*run, plus 1 for a positive level, in the table's
-# order, then |level| minus the reference level of the run in this order
+# Escape code number 59 + 2*run for a negative level and 60 + 2*run for a
+# positive one, in the table's order, then |level| minus the reference level of
+# the run in the escape order
 ESCAPE_BASE = 59
 INTRA_LUMA_ESCAPE_ORDER = 1
 INTER_LUMA_ESCAPE_ORDER = 0

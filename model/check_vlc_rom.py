@@ -15,16 +15,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "model", "vlc_rom")
 MAGNITUDES = 2048
 RUNS = 64
+SIGNS = 2
 
 TESTBENCH = """// Exhaustive ROM check, written by model/check_vlc_rom.py
 module vlc_rom_check;
   localparam int TABLES = %(tables)d;
-  localparam int ENTRIES = TABLES * %(runs)d * %(magnitudes)d;
+  localparam int ENTRIES = TABLES * %(runs)d * %(magnitudes)d * %(signs)d;
 
   logic [1:0]  table_set;
   logic [2:0]  table_index;
   logic [5:0]  run;
   logic [10:0] magnitude;
+  logic        negative;
   logic [5:0]  code_length;
   logic [2:0]  next_index;
   logic [8:0]  expected [ENTRIES];
@@ -47,15 +49,18 @@ module vlc_rom_check;
         run = 6'(run_value);
         for (int magnitude_value = 0; magnitude_value < %(magnitudes)d; magnitude_value++) begin
           magnitude = 11'(magnitude_value);
-          #1;
-          entry = (table_number * %(runs)d + run_value) * %(magnitudes)d + magnitude_value;
-          checked++;
-          if ({code_length, next_index} !== expected[entry]) begin
-            errors++;
-            if (errors <= 10) begin
-              $display("mismatch set %%0d table %%0d run %%0d magnitude %%0d: length %%0d next %%0d, model %%0d %%0d",
-                       table_set, table_index, run, magnitude, code_length, next_index,
-                       expected[entry][8:3], expected[entry][2:0]);
+          for (int sign_value = 0; sign_value < %(signs)d; sign_value++) begin
+            negative = 1'(sign_value);
+            #1;
+            entry = ((table_number * %(runs)d + run_value) * %(magnitudes)d + magnitude_value) * %(signs)d + sign_value;
+            checked++;
+            if ({code_length, next_index} !== expected[entry]) begin
+              errors++;
+              if (errors <= 10) begin
+                $display("mismatch set %%0d table %%0d run %%0d magnitude %%0d negative %%0d: length %%0d next %%0d, model %%0d %%0d",
+                         table_set, table_index, run, magnitude, negative, code_length, next_index,
+                         expected[entry][8:3], expected[entry][2:0]);
+              end
             end
           end
         end
@@ -83,22 +88,24 @@ def main():
     # Write the model's answer for every input that can occur
     tables = [(table_set, table_index) for table_set, sets in enumerate(avs_tables.VLC_TABLES)
               for table_index in range(len(sets))]
-    print("check_vlc_rom: writing %d expected entries" % (len(tables) * RUNS * MAGNITUDES))
+    total = len(tables) * RUNS * MAGNITUDES * SIGNS
+    print("check_vlc_rom: writing %d expected entries" % total)
     expected_path = os.path.join(WORK, "expected.hex")
     with open(expected_path, "w") as handle:
         for table_set, table_index in tables:
             for run in range(RUNS):
                 for magnitude in range(MAGNITUDES):
-                    length = mdu_model.vlc_code_length(table_set, table_index, run, magnitude)
                     following = mdu_model.vlc_next_index(table_set, table_index, magnitude)
-                    handle.write("%03x\n" % ((length << 3) | following))
+                    for negative in range(SIGNS):
+                        length = mdu_model.vlc_code_length(table_set, table_index, run, magnitude, negative == 1)
+                        handle.write("%03x\n" % ((length << 3) | following))
     ids_path = os.path.join(WORK, "tables.hex")
     with open(ids_path, "w") as handle:
         for table_set, table_index in tables:
             handle.write("%02x\n" % ((table_set << 3) | table_index))
     bench_path = os.path.join(WORK, "vlc_rom_check.sv")
     with open(bench_path, "w") as handle:
-        handle.write(TESTBENCH % {"tables": len(tables), "runs": RUNS, "magnitudes": MAGNITUDES,
+        handle.write(TESTBENCH % {"tables": len(tables), "runs": RUNS, "magnitudes": MAGNITUDES, "signs": SIGNS,
                                   "expected": expected_path, "ids": ids_path})
 
     # Build and run
@@ -117,7 +124,6 @@ def main():
     print(result.stdout, end="")
     print(result.stderr, end="")
     # Accept only a run that visited every input
-    total = len(tables) * RUNS * MAGNITUDES
     counted = "vlc_rom_check: %d inputs checked, 0 mismatches" % total in result.stdout
     passed = result.returncode == 0 and counted and "vlc_rom_check: PASS" in result.stdout
     print("check_vlc_rom: %s" % ("PASS" if passed else "FAIL"))

@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import avs_tables  # noqa: E402
 import mdu_model as model  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -133,6 +134,14 @@ class Scene:
                     value = level + 2.2 * (u - width / 2) - 1.7 * (v - height / 2)
                 target[y][x] = value
 
+    def ramp(self, mb_x, mb_y, plane, span, start, slope_x, slope_y):
+        """Overwrite an area from the top left of (mb_x, mb_y) with a linear ramp, clipped when sampled."""
+        size = 16 if plane == "luma" else 8
+        target = {"luma": self.luma, "cb": self.cb, "cr": self.cr}[plane]
+        for v in range(size * span[1]):
+            for u in range(size * span[0]):
+                target[size * mb_y + v][size * mb_x + u] = start + slope_x * u + slope_y * v
+
     def block(self, mb_x, mb_y, shift_x=0, shift_y=0, sigma=0.0, rng=None):
         """Planes of one macroblock, displaced by whole pixels and with added noise."""
         def sample(plane, x, y):
@@ -205,6 +214,10 @@ class CaseWriter:
         self.stats = {"macroblocks": 0, "intra": 0, "inter": 0, "coded_blocks": 0, "pairs": 0,
                       "writes": 0, "candidates": 0}
 
+    def changes(self, values):
+        """Register writes that bring the registers to values (a dict by address), skipping equal ones."""
+        return [(address, data) for address, data in sorted(values.items()) if self.model.registers[address] != data]
+
     def write(self, address, data):
         self.src.append((KIND_WRITE << 72) | (address << 64) | (data & 0xFFFFFFFF))
         self.model.write_register(address, data)
@@ -223,6 +236,7 @@ class CaseWriter:
             self.write(address, data)
         header = model.parse_source_header(header_word)
         pixel_beats = model.source_beats(*planes)
+        neighbours = self.model.neighbours(header_word)
         settings = self.model.accept_header(header_word)
         self.src.append((KIND_BEAT << 72) | header_word)
         for index, word in enumerate(pixel_beats):
@@ -235,6 +249,7 @@ class CaseWriter:
         for tuser, tdata in beats:
             self.cand.append((tuser << 128) | tdata)
         entropy, reconstruction, detail = self.model.macroblock(header_word, pixel_beats, beats, settings)
+        detail["neighbours"] = neighbours
         for tlast, word in entropy:
             self.ent.append((tlast << 64) | word)
         for tlast, word in reconstruction:
@@ -258,6 +273,22 @@ class CaseWriter:
         beats = candidate_stream(candidates, header["mb_addr"], 0)
         _, _, detail = trial.macroblock(header_word, model.source_beats(*planes), beats)
         return detail["compared"], detail
+
+    def trial(self, header_word, planes, candidates, writes=()):
+        """Model copy with the writes done and the header taken, and a function of (λ intra, λ inter, with
+        candidates) that evaluates the macroblock on it."""
+        trial = copy.deepcopy(self.model)
+        for address, data in writes:
+            trial.write_register(address, data)
+        settings = trial.accept_header(header_word)
+        header = model.parse_source_header(header_word)
+        pixel_beats = model.source_beats(*planes)
+        beats = candidate_stream(candidates, header["mb_addr"], 1 if (header["mb_x"] == 0 and header["mb_y"] == 0) else 0)
+
+        def run(lambda_intra, lambda_inter, with_candidates=True):
+            values = dict(settings, lambda_intra=lambda_intra, lambda_inter=lambda_inter)
+            return trial.evaluate(header_word, pixel_beats, beats if with_candidates else [], values)
+        return trial, settings, run
 
     def save(self):
         folder = os.path.join(CASES, self.name)
@@ -306,6 +337,235 @@ class Coverage:
             gaps += ["table %d.%d" % (table_set, index) for index, count in enumerate(counts) if not count]
         gaps += ["escape in set %d" % table_set for table_set, count in enumerate(self.escapes) if not count]
         return gaps
+
+
+# Crafted levels
+
+def level_patterns(table_set, rng):
+    """Blocks of levels in scan order whose pairs, taken together, code in every row of the set's tables."""
+    tables = avs_tables.VLC_TABLES[table_set]
+    limits = [table["limit"] for table in tables]
+    wanted = [list(range(table["max_run"], -1, -1)) for table in tables]
+    patterns = []
+    while any(wanted):
+
+        # Open with a table-0 row, then fill each later table with its longest runs that fit
+        pairs = [[wanted[0].pop(0) if wanted[0] else 0, 1]]
+        room = 63 - pairs[0][0]
+        for index in range(1, len(tables)):
+            runs = []
+            for run in wanted[index]:
+                if run + 1 <= room:
+                    runs.append(run)
+                    room -= run + 1
+            if not runs:
+                continue
+            pairs[-1][1] = limits[index - 1] + 1
+            for run in runs:
+                wanted[index].remove(run)
+                pairs.append([run, 1])
+
+        # Place the pairs from the top down and give each level a sign
+        levels = [0] * 64
+        position = sum(run + 1 for run, _ in pairs) - 1
+        for run, magnitude in pairs:
+            levels[position] = magnitude if rng.random() < 0.5 else -magnitude
+            position -= run + 1
+        patterns.append(levels)
+    return patterns
+
+
+def residual_of_levels(levels, qp, field):
+    """Residual block [y][x] that the loop quantizes back to these levels (64 in scan order) at this QP."""
+    q = [[0] * 8 for _ in range(8)]
+    for position, index in enumerate(model.scan_order(field)):
+        q[index >> 3][index & 7] = levels[position]
+    return model.inverse_transform(model.dequantize(q, qp))
+
+
+def with_block(planes, block, pixels):
+    """Planes with block 0..5 replaced by an 8x8 block [y][x]."""
+    luma = [list(row) for row in planes[0]]
+    chroma = [[list(row) for row in plane] for plane in planes[1:]]
+    if block >= 4:
+        chroma[block - 4] = [list(row) for row in pixels]
+    else:
+        top = 8 * (block >> 1)
+        left = 8 * (block & 1)
+        for y in range(8):
+            luma[top + y][left:left + 8] = pixels[y]
+    return luma, chroma[0], chroma[1]
+
+
+def block_of(planes, block):
+    """8x8 block 0..5 [y][x] of planes."""
+    if block >= 4:
+        return [list(row) for row in planes[block - 3]]
+    top = 8 * (block >> 1)
+    left = 8 * (block & 1)
+    return [list(planes[0][top + y][left:left + 8]) for y in range(8)]
+
+
+def craft_inter(prediction, patterns, qp, field):
+    """Source planes that leave these levels (by block, None to keep the prediction) against a prediction."""
+    planes = prediction
+    for block, levels in enumerate(patterns):
+        if levels is None:
+            continue
+        residual = residual_of_levels(levels, model.block_qp(qp, block), field)
+        base = block_of(prediction, block)
+        planes = with_block(planes, block, [[model.clip8(base[y][x] + residual[y][x]) for x in range(8)]
+                                            for y in range(8)])
+    return planes
+
+
+def craft_intra(writer, header_word, planes, patterns, writes=()):
+    """Source planes whose luma blocks leave these levels (by block, None to keep) under the chosen intra modes."""
+    header = model.parse_source_header(header_word)
+    mb_x = header["mb_x"]
+    mb_y = header["mb_y"]
+    qp = header["qp"]
+    neighbours = writer.model.neighbours(header_word)
+    upper_left = neighbours["upper_left"]
+    corner = upper_left["luma"][15] if upper_left is not None else 0
+    for block, levels in enumerate(patterns):
+        if levels is None:
+            continue
+        _, settings, run = writer.trial(header_word, planes, [], writes)
+        current = run(settings["lambda_intra"], 0, False)[0]["reconstruction"][0]
+        r, c, above, left = model.luma_references(block, mb_x, mb_y, current, neighbours["left_luma"],
+                                                  neighbours["upper"]["luma"], neighbours["upper_right"]["luma"],
+                                                  corner)
+        residual = residual_of_levels(levels, qp, settings["scan_field"])
+
+        # Try the modes from the predicted one on, and keep the first that the search chooses
+        for mode in (2, 1, 0, 3, 4):
+            if not model.luma_mode_allowed(mode, above, left):
+                continue
+            prediction = model.luma_prediction(mode, r, c, above, left)
+            trial_planes = with_block(planes, block, [[model.clip8(prediction[y][x] + residual[y][x])
+                                                       for x in range(8)] for y in range(8)])
+            intra = writer.trial(header_word, trial_planes, [], writes)[2](settings["lambda_intra"], 0, False)[0]
+            if intra["modes"][block] == mode and intra["levels"][block] == levels:
+                planes = trial_planes
+                break
+    return planes
+
+
+# Near ties
+
+def kept_candidate(costs):
+    """Number of the candidate that the unit keeps, the first of the lowest cost; None when none was compared."""
+    kept = None
+    for number, cost in enumerate(costs):
+        if cost is not None and (kept is None or cost < costs[kept]):
+            kept = number
+    return kept
+
+
+def near_candidate(costs):
+    """True when a compared candidate costs 1 to 32 more than the kept one."""
+    kept = kept_candidate(costs)
+    return any(cost is not None and 1 <= cost - costs[kept] <= 32 for cost in costs)
+
+
+def candidate_lambdas(at_zero, at_one):
+    """λ inter values that put two compared candidates 1 to 32 apart, from their costs at λ 0 and 1."""
+    lambdas = set()
+    for first in range(len(at_zero)):
+        for second in range(first + 1, len(at_zero)):
+            if at_zero[first] is None or at_zero[second] is None:
+                continue
+            satd_part = at_zero[first] - at_zero[second]
+            bits_part = (at_one[first] - at_zero[first]) - (at_one[second] - at_zero[second])
+            if bits_part == 0:
+                continue
+            for gap in list(range(-32, 0)) + list(range(1, 33)):
+                if (gap - satd_part) % bits_part == 0 and 1 <= (gap - satd_part) // bits_part <= 0xFFFF:
+                    lambdas.add((gap - satd_part) // bits_part)
+    return sorted(lambdas)
+
+
+def tune_near_tie(writer, header_word, planes, candidates, intra_wins, need_candidate, rng, writes=(), accept=None):
+    """λ intra and λ inter that put the intra and inter costs 1 to 32 apart with the given side winning, and with
+    need_candidate also a candidate 1 to 32 above the best; None when the search fails."""
+    _, _, run = writer.trial(header_word, planes, candidates, writes)
+    at_zero = run(0, 0)[2]
+    at_one = run(0, 1)[2]
+    if kept_candidate(at_zero) is None:
+        return None
+    intra_costs = {}
+
+    def intra_cost(lambda_intra):
+        if lambda_intra not in intra_costs:
+            intra_costs[lambda_intra] = run(lambda_intra, 0, False)[0]["cost"]
+        return intra_costs[lambda_intra]
+
+    inter_parts = {}
+    lambdas = candidate_lambdas(at_zero, at_one) if need_candidate else list(range(2, 1024))
+    rng.shuffle(lambdas)
+    for lambda_inter in lambdas[:400]:
+        costs = [None if zero is None else zero + lambda_inter * (one - zero) for zero, one in zip(at_zero, at_one)]
+        if need_candidate and not near_candidate(costs):
+            continue
+
+        # Inter cost of the kept candidate, whose levels do not depend on λ
+        kept = kept_candidate(costs)
+        if kept not in inter_parts:
+            inter = run(0, lambda_inter)[1]
+            inter_parts[kept] = (inter["satd"], inter["side_bits"] + model.ue_length(inter["cbp"])
+                                 + sum(inter["block_bits"]))
+        satd, bits = inter_parts[kept]
+        inter_cost = 16 * satd + lambda_inter * bits
+        low, high = (inter_cost - 32, inter_cost - 1) if intra_wins else (inter_cost + 1, inter_cost + 32)
+
+        # Find where the intra cost crosses the inter cost, then look on both sides
+        if intra_cost(0) > high:
+            continue
+        lower, upper = 0, 0x10000
+        while upper - lower > 1:
+            middle = (lower + upper) // 2
+            if intra_cost(middle) < inter_cost:
+                lower = middle
+            else:
+                upper = middle
+        for lambda_intra in range(max(0, lower - 3), min(upper + 4, 0x10000)):
+            if not low <= intra_cost(lambda_intra) <= high:
+                continue
+            intra, inter, compared = run(lambda_intra, lambda_inter)
+            if accept is None or accept(intra, inter):
+                return lambda_intra, lambda_inter
+    return None
+
+
+# Probes of the vector predictor
+
+def probe_candidates(rng, planes, predictors, picture_type):
+    """Candidates with one prediction: vectors one step off the predictors in two components each, then the
+    candidate on the predictors, which wins unless the predictor is wrong."""
+    components = [(0, 0), (0, 1)] + ([(1, 0), (1, 1)] if picture_type == model.PIC_B else [])
+    steps = [(direction, axis, sign) for direction, axis in components for sign in (1, -1)]
+    rng.shuffle(steps)
+    exact = [list(predictors[0]), list(predictors[1] if picture_type == model.PIC_B else (0, 0))]
+    candidates = []
+    for first in range(0, len(steps), 2):
+        vectors = [list(exact[0]), list(exact[1])]
+        for direction, axis, sign in steps[first:first + 2]:
+            if not -1024 <= vectors[direction][axis] + sign <= 1023:
+                sign = -sign
+            vectors[direction][axis] += sign
+        candidates.append(vectors)
+    candidates.append(exact)
+    reference = rng.randint(0, 3)
+    return [{"shape": model.SHAPE_16X16, "planes": planes,
+             "motions": [(reference, rng.randint(0, 3), vectors[0][0], vectors[0][1], vectors[1][0], vectors[1][1])]}
+            for vectors in candidates]
+
+
+def spread_vector(rng, sign):
+    """Vector component of the given sign with magnitudes from one pixel to the whole range."""
+    magnitude = rng.choice((rng.randint(1, 7), rng.randint(8, 63), rng.randint(64, 1023)))
+    return sign * magnitude if sign > 0 else -min(magnitude, 1024)
 
 
 # Cases
@@ -491,6 +751,188 @@ def case_settings():
                                              mb_x == 6)
             writer.macroblock(header, scene.block(mb_x, mb_y), candidates, before, inside,
                               inside_at=rng.randint(0, 46))
+    return writer
+
+
+def planned_vectors(rng, column):
+    """Forward and backward vectors whose signs alternate from column to column, so that the median of two
+    upper neighbours and the left one is often the left one."""
+    signs = [1 if (column + component) % 2 else -1 for component in range(4)]
+    values = [spread_vector(rng, -sign if rng.random() < 0.2 else sign) for sign in signs]
+    return (values[0], values[1]), (values[2], values[3])
+
+
+def seeding_candidates(rng, scene, mb_x, mb_y, vectors):
+    """One good candidate carrying the given partition-0 vectors among one or two wrong ones; returns
+    (candidates, position of the good one)."""
+    shape = rng.choice(B_SHAPES)
+    (fwd_x, fwd_y), (bwd_x, bwd_y) = vectors
+    motions = [(rng.randint(0, 3), rng.randint(0, 3), fwd_x, fwd_y, bwd_x, bwd_y)]
+    for _ in range(model.partition_count(shape) - 1):
+        motions.append((rng.randint(0, 3), rng.randint(0, 3), rng.randint(-64, 64), rng.randint(-64, 64),
+                        rng.randint(-64, 64), rng.randint(-64, 64)))
+    good = {"shape": shape, "motions": motions, "planes": scene.block(mb_x, mb_y, 0, 0, rng.uniform(0.5, 1.5), rng)}
+    candidates = [make_candidate(rng, scene, mb_x, mb_y, model.PIC_B, rng.choice(B_SHAPES), "wrong")
+                  for _ in range(rng.randint(1, 2))]
+    position = rng.randint(0, len(candidates))
+    candidates.insert(position, good)
+    return candidates, position
+
+
+def case_neighbours():
+    rng = random.Random(7007)
+    writer = CaseWriter("neighbours")
+    width = model.PICTURE_WIDTH_MB
+    scene = Scene(rng, width, 2)
+    default = {model.REG_LAMBDA_INTRA: 0x40, model.REG_LAMBDA_INTER: 0x40}
+
+    # Intra columns in row 0, and in row 1 both below intra and below inter macroblocks
+    intra_upper = [mb_x for mb_x in range(width) if mb_x % 4 == 1]
+    intra_lower = [mb_x for mb_x in range(width) if mb_x % 8 == 1 or mb_x % 5 == 3]
+    falling = intra_lower[::3]
+    ramp_columns = set(falling) | {mb_x - 1 for mb_x in falling}
+
+    # Columns of row 0 whose residual is made to code every 2D-VLC row, each set twice
+    intra_patterns = level_patterns(0, rng)
+    inter_patterns = level_patterns(1, rng)
+    chroma_patterns = level_patterns(2, rng)
+    intra_groups = [intra_patterns[first:first + 4] for first in range(0, len(intra_patterns), 4)]
+    crafted_intra = [mb_x for mb_x in intra_upper if mb_x not in ramp_columns][:2 * len(intra_groups)]
+    inter_groups = []
+    for group in range((len(chroma_patterns) + 1) // 2):
+        luma = inter_patterns[4 * group:4 * group + 4]
+        chroma = chroma_patterns[2 * group:2 * group + 2]
+        inter_groups.append(luma + [None] * (4 - len(luma)) + chroma + [None] * (2 - len(chroma)))
+    free = [mb_x for mb_x in range(2, width - 1) if mb_x not in intra_upper and mb_x not in ramp_columns]
+    crafted_inter = free[::2][:2 * len(inter_groups)]
+    if len(crafted_intra) < 2 * len(intra_groups) or len(crafted_inter) < 2 * len(inter_groups):
+        raise RuntimeError("neighbours: too few columns for the crafted residuals")
+
+    # Paint row 0 for each luma mode, smooth ground under the crafted residuals, and chroma ramps in row 1
+    modes = ("vertical", "horizontal", "down_left", "down_right", "flat")
+    for number, mb_x in enumerate(intra_upper):
+        scene.paint(mb_x, 0, modes[number % len(modes)], rng)
+    for mb_x in crafted_inter:
+        scene.ramp(mb_x, 0, "luma", (1, 1), rng.uniform(100, 150), rng.uniform(-0.6, 0.6), rng.uniform(-0.6, 0.6))
+        for plane in ("cb", "cr"):
+            scene.ramp(mb_x, 0, plane, (1, 1), rng.uniform(110, 140), rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5))
+    for mb_x in intra_lower:
+        scene.paint(mb_x, 1, "plane", rng)
+        for plane in ("cb", "cr"):
+            scene.ramp(mb_x, 1, plane, (1, 1), rng.uniform(60, 120), rng.uniform(-4, 4), rng.uniform(-4, 4))
+
+    # Falling ramps over two by two macroblocks, which plane mode extrapolates below zero
+    for mb_x in falling:
+        for plane in ("cb", "cr"):
+            slope = rng.uniform(5.5, 6.5)
+            scene.ramp(mb_x - 1, 0, plane, (2, 2), 23 * slope, -slope, -slope)
+
+    # Picture 0, B, rows 0 and 1
+    writer.start_picture()
+    for mb_y in range(2):
+        for mb_x in range(width):
+            crafted = mb_y == 0 and (mb_x in crafted_intra or mb_x in crafted_inter)
+            qp = 30 if crafted else rng.randint(26, 34)
+            header = model.make_source_header(qp, model.PIC_B, 0, mb_x, mb_y)
+            planes = scene.block(mb_x, mb_y)
+            values = dict(default)
+
+            if crafted and mb_x in crafted_intra:
+                # Intra residual coding the intra luma rows, with a near tie on alternate sides
+                number = crafted_intra.index(mb_x)
+                patterns = intra_groups[number % len(intra_groups)]
+                planes = craft_intra(writer, header, planes, patterns, writer.changes(default))
+                candidates = [make_candidate(rng, scene, mb_x, mb_y, model.PIC_B, rng.choice(B_SHAPES), "fair")
+                              for _ in range(2)]
+
+                def accept(intra, inter, patterns=patterns):
+                    return all(intra["levels"][block] == levels for block, levels in enumerate(patterns))
+                found = tune_near_tie(writer, header, planes, candidates, number < len(intra_groups), False, rng,
+                                      accept=accept)
+            elif crafted:
+                # Inter residual coding the inter luma and chroma rows, with a near tie on alternate sides
+                number = crafted_inter.index(mb_x)
+                patterns = inter_groups[number % len(inter_groups)]
+                candidates, good = seeding_candidates(rng, scene, mb_x, mb_y, planned_vectors(rng, mb_x))
+                planes = craft_inter(candidates[good]["planes"], patterns, qp, 0)
+
+                def accept(intra, inter, patterns=patterns, good=good):
+                    return (inter is not None and inter["number"] == good
+                            and all(levels is None or inter["levels"][block] == levels
+                                    for block, levels in enumerate(patterns)))
+                found = tune_near_tie(writer, header, planes, candidates, number >= len(inter_groups), False, rng,
+                                      accept=accept)
+            else:
+                found = None
+                if (mb_y == 0 and mb_x in intra_upper) or (mb_y == 1 and mb_x in intra_lower):
+                    candidates = [make_candidate(rng, scene, mb_x, mb_y, model.PIC_B, rng.choice(B_SHAPES), "wrong")
+                                  for _ in range(rng.randint(1, 2))]
+
+                    # Make the predicted mode decide between modes of close SAD
+                    if mb_y == 1 and mb_x in intra_upper:
+                        values[model.REG_LAMBDA_INTRA] = 0x0200
+                elif mb_y == 0 or mb_x + 1 in intra_lower:
+                    candidates, _ = seeding_candidates(rng, scene, mb_x, mb_y, planned_vectors(rng, mb_x))
+                else:
+                    predictors = writer.model.neighbours(header)["predictors"]
+                    prediction = scene.block(mb_x, mb_y, 0, 0, rng.uniform(0.5, 1.0), rng)
+                    candidates = probe_candidates(rng, prediction, predictors, model.PIC_B)
+            if found is not None:
+                values = {model.REG_LAMBDA_INTRA: found[0], model.REG_LAMBDA_INTER: found[1]}
+            writer.macroblock(header, planes, candidates, writer.changes(values))
+
+    # Picture 1, a P field picture, where the two reference bits decide between candidates
+    scene = Scene(rng, 20, 1)
+    writer.start_picture()
+    for mb_x, mb_y in picture_positions(20):
+        qp = rng.randint(26, 34)
+        header = model.make_source_header(qp, model.PIC_P, 1, mb_x, mb_y)
+        frame_header = model.make_source_header(qp, model.PIC_P, 0, mb_x, mb_y)
+        writes = writer.changes({model.REG_SCAN: 1, **default})
+        planes = scene.block(mb_x, mb_y)
+        prediction = scene.block(mb_x, mb_y, 0, 0, 0.8, rng)
+        for _ in range(500):
+            candidates = []
+            for _ in range(rng.randint(3, 6)):
+                shape = rng.choice(P_SHAPES)
+                motions = [(rng.randint(0, 3), 0, rng.choice((0, 0, rng.randint(-6, 6))),
+                            rng.choice((0, 0, rng.randint(-6, 6))), 0, 0) for _ in range(model.partition_count(shape))]
+                candidates.append({"shape": shape, "motions": motions, "planes": prediction})
+            intra, inter, field_costs = writer.trial(header, planes, candidates, writes)[2](0x40, 0x40)
+            frame_costs = writer.trial(frame_header, planes, candidates, writes)[2](0x40, 0x40)[2]
+            if inter["cost"] <= intra["cost"] and kept_candidate(field_costs) != kept_candidate(frame_costs):
+                break
+        else:
+            raise RuntimeError("neighbours: no candidate set that the reference bits decide")
+        writer.macroblock(header, planes, candidates, writes)
+    return writer
+
+
+def case_near_ties():
+    rng = random.Random(8008)
+    writer = CaseWriter("near_ties")
+
+    # A P picture, then a B picture whose headers carry pic_type 3
+    for picture_type, count in ((model.PIC_P, 12), (3, 12)):
+        scene = Scene(rng, count, 1)
+        scene.paint(rng.randint(1, count - 1), 0, rng.choice(("horizontal", "vertical", "flat")), rng)
+        writer.start_picture()
+        for mb_x, mb_y in picture_positions(count):
+            header = model.make_source_header(rng.randint(28, 42), picture_type, 0, mb_x, mb_y)
+            planes = scene.block(mb_x, mb_y)
+            candidate_type = model.PIC_P if picture_type == model.PIC_P else model.PIC_B
+
+            # Search candidates and λ values until both decisions are close
+            for _ in range(200):
+                candidates = ordinary_candidates(rng, scene, mb_x, mb_y, candidate_type, rng.randint(2, 6),
+                                                 rng.random() < 0.3)
+                found = tune_near_tie(writer, header, planes, candidates, mb_x % 2 == 1, True, rng)
+                if found is not None:
+                    break
+            else:
+                raise RuntimeError("near_ties: no near tie in macroblock %d" % mb_x)
+            values = {model.REG_LAMBDA_INTRA: found[0], model.REG_LAMBDA_INTER: found[1]}
+            writer.macroblock(header, planes, candidates, writer.changes(values))
     return writer
 
 

@@ -14,37 +14,92 @@ OUTPUT = os.path.join(ROOT, "rtl", "mdu_vlc_rom.sv")
 SET_NAMES = ("intra luma", "inter luma", "chroma")
 
 
+ESCAPE_STEPS = 11
+
+
+def _lengths(table_set, table_index, run, level):
+    """Code lengths of the pair for a positive and a negative level."""
+    return tuple(mdu_model.vlc_code_length(table_set, table_index, run, level, negative) for negative in (False, True))
+
+
+def _escape_base(table_set, table_index, run):
+    """Escape prefix plus 1 - escape order, for a positive and a negative level; the ROM adds twice the steps."""
+    table = avs_tables.VLC_TABLES[table_set][table_index]
+    return tuple(mdu_model.exp_golomb_length(avs_tables.ESCAPE_BASE + 2 * run + sign, table["order"])
+                 + 1 - table["escape_order"] for sign in (1, 0))
+
+
 def run_entries(table_set, table_index):
-    """Yield (run, largest level, [(last level, length), ...], escape prefix) for each run with codes."""
+    """Yield (run, largest level, [(last level, lengths), ...], escape bases) for each run with codes."""
     table = avs_tables.VLC_TABLES[table_set][table_index]
     for run in range(table["max_run"] + 1):
         levels = sorted(level for code_run, level in table["codes"] if code_run == run)
         if levels != list(range(1, len(levels) + 1)):
             raise ValueError("levels of run %d in table %d.%d are not contiguous" % (run, table_set, table_index))
+        if len(levels) >= 32:
+            raise ValueError("table %d.%d holds more levels than the 5-bit limit" % (table_set, table_index))
         steps = []
         for level in levels:
-            length = mdu_model.vlc_code_length(table_set, table_index, run, level)
-            if steps and length < steps[-1][1]:
-                raise ValueError("code length falls with level in table %d.%d" % (table_set, table_index))
-            if steps and steps[-1][1] == length:
-                steps[-1] = (level, length)
+            lengths = _lengths(table_set, table_index, run, level)
+            if steps and steps[-1][1] == lengths:
+                steps[-1] = (level, lengths)
             else:
-                steps.append((level, length))
-        prefix = mdu_model.exp_golomb_length(avs_tables.ESCAPE_BASE + 2 * run + 1, table["order"])
-        yield run, len(levels), steps, prefix
+                steps.append((level, lengths))
+        yield run, len(levels), steps, _escape_base(table_set, table_index, run)
 
 
-def escape_prefix_default(table_set, table_index):
-    """Escape prefix lengths of runs beyond the table, as (first run, last run, length) spans."""
+def escape_base_default(table_set, table_index):
+    """Escape bases of runs beyond the table, as (first run, last run, bases) spans."""
     table = avs_tables.VLC_TABLES[table_set][table_index]
     spans = []
     for run in range(table["max_run"] + 1, 64):
-        length = mdu_model.exp_golomb_length(avs_tables.ESCAPE_BASE + 2 * run + 1, table["order"])
-        if spans and spans[-1][2] == length:
-            spans[-1] = (spans[-1][0], run, length)
+        bases = _escape_base(table_set, table_index, run)
+        if spans and spans[-1][2] == bases:
+            spans[-1] = (spans[-1][0], run, bases)
         else:
-            spans.append((run, run, length))
+            spans.append((run, run, bases))
     return spans
+
+
+def length_value(name, lengths):
+    """Assignment of a length that may depend on the sign; lengths is (positive, negative)."""
+    if lengths[0] == lengths[1]:
+        return "%s = 6'd%d;" % (name, lengths[0])
+    return "%s = negative ? 6'd%d : 6'd%d;" % (name, lengths[1], lengths[0])
+
+
+def thermometer_bit(bit):
+    """Bit of the count of set steps 1..ESCAPE_STEPS of a thermometer code, as OR of ranges."""
+    counts = [count for count in range(ESCAPE_STEPS + 1) if (count >> bit) & 1]
+    ranges = []
+    for count in counts:
+        if ranges and ranges[-1][1] == count - 1:
+            ranges[-1] = (ranges[-1][0], count)
+        else:
+            ranges.append((count, count))
+    terms = []
+    for low, high in ranges:
+        factors = ["escape_step[%d]" % low]
+        if high < ESCAPE_STEPS:
+            factors.append("~escape_step[%d]" % (high + 1))
+        terms.append(" & ".join(factors) if len(factors) == 1 else "(%s)" % " & ".join(factors))
+    return " | ".join(terms) if terms else "1'b0"
+
+
+def chain(emit, indent, conditions_and_lines):
+    """Emit an if / else-if / else chain; the last entry has no condition."""
+    if len(conditions_and_lines) == 1:
+        emit(indent + conditions_and_lines[0][1])
+        return
+    for number, (condition, line) in enumerate(conditions_and_lines):
+        if number == 0:
+            emit(indent + "if (%s) begin" % condition)
+        elif number < len(conditions_and_lines) - 1:
+            emit(indent + "end else if (%s) begin" % condition)
+        else:
+            emit(indent + "end else begin")
+        emit(indent + "  " + line)
+    emit(indent + "end")
 
 
 def generate():
@@ -56,47 +111,38 @@ def generate():
     emit("  input  logic [2:0]  table_index,")
     emit("  input  logic [5:0]  run,")
     emit("  input  logic [10:0] magnitude,    // level magnitude 1..2047; 0 asks for the end-of-block code")
+    emit("  input  logic        negative,     // sign of the level; ignored for the end-of-block code")
     emit("  output logic [5:0]  code_length,")
     emit("  output logic [2:0]  next_index     // table index after this pair (unchanged for end of block)")
     emit(");")
     emit("")
     emit("  logic [4:0]  table_limit;")
     emit("  logic [5:0]  regular_length;")
-    emit("  logic [5:0]  escape_prefix;")
+    emit("  logic [5:0]  escape_base;")
     emit("  logic [5:0]  eob_length;")
     emit("  logic        escape_order;")
-    emit("  logic [10:0] escape_level;")
-    emit("  logic [3:0]  escape_zeros;")
-    emit("  logic [5:0]  escape_suffix;")
+    emit("  logic [11:0] escape_word;")
+    emit("  logic [%d:1] escape_step;" % ESCAPE_STEPS)
+    emit("  logic [3:0]  escape_count;")
     emit("  logic [2:0]  level_index;")
     emit("")
 
     # Per-run entries
-    emit("  // Largest level in the table for this run, and the code lengths up to it")
+    emit("  // Largest level in the table for this run, the code lengths up to it, and the")
+    emit("  // escape prefix plus 1 - escape order")
     emit("  always_comb begin")
     emit("    table_limit = 5'd0;")
     emit("    regular_length = 6'd0;")
-    emit("    escape_prefix = 6'd0;")
+    emit("    escape_base = 6'd0;")
     emit("    case ({table_set, table_index, run})")
     for table_set, tables in enumerate(avs_tables.VLC_TABLES):
         for table_index in range(len(tables)):
-            for run, limit, steps, prefix in run_entries(table_set, table_index):
+            for run, limit, steps, bases in run_entries(table_set, table_index):
                 emit("      {2'd%d, 3'd%d, 6'd%d}: begin" % (table_set, table_index, run))
                 emit("        table_limit = 5'd%d;" % limit)
-                emit("        escape_prefix = 6'd%d;" % prefix)
-                for number, (last_level, length) in enumerate(steps):
-                    if len(steps) == 1:
-                        emit("        regular_length = 6'd%d;" % length)
-                    elif number == 0:
-                        emit("        if (magnitude <= 11'd%d) begin" % last_level)
-                        emit("          regular_length = 6'd%d;" % length)
-                    elif number < len(steps) - 1:
-                        emit("        end else if (magnitude <= 11'd%d) begin" % last_level)
-                        emit("          regular_length = 6'd%d;" % length)
-                    else:
-                        emit("        end else begin")
-                        emit("          regular_length = 6'd%d;" % length)
-                        emit("        end")
+                emit("        " + length_value("escape_base", bases))
+                chain(emit, "        ", [("magnitude <= 11'd%d" % last_level, length_value("regular_length", lengths))
+                                         for last_level, lengths in steps])
                 emit("      end")
     emit("      default: begin")
     emit("        table_limit = 5'd0;")
@@ -104,24 +150,12 @@ def generate():
     emit("        case ({table_set, table_index})")
     for table_set, tables in enumerate(avs_tables.VLC_TABLES):
         for table_index in range(len(tables)):
-            spans = escape_prefix_default(table_set, table_index)
             emit("          {2'd%d, 3'd%d}: begin" % (table_set, table_index))
-            for number, (first, last, length) in enumerate(spans):
-                if len(spans) == 1:
-                    emit("            escape_prefix = 6'd%d;" % length)
-                elif number == 0:
-                    emit("            if (run <= 6'd%d) begin" % last)
-                    emit("              escape_prefix = 6'd%d;" % length)
-                elif number < len(spans) - 1:
-                    emit("            end else if (run <= 6'd%d) begin" % last)
-                    emit("              escape_prefix = 6'd%d;" % length)
-                else:
-                    emit("            end else begin")
-                    emit("              escape_prefix = 6'd%d;" % length)
-                    emit("            end")
+            chain(emit, "            ", [("run <= 6'd%d" % last, length_value("escape_base", bases))
+                                         for _, last, bases in escape_base_default(table_set, table_index)])
             emit("          end")
     emit("          default: begin")
-    emit("            escape_prefix = 6'd0;")
+    emit("            escape_base = 6'd0;")
     emit("          end")
     emit("        endcase")
     emit("      end")
@@ -136,7 +170,7 @@ def generate():
     for table_set, tables in enumerate(avs_tables.VLC_TABLES):
         for table_index in range(len(tables)):
             emit("      {2'd%d, 3'd%d}: eob_length = 6'd%d;"
-                 % (table_set, table_index, mdu_model.vlc_code_length(table_set, table_index, 0, 0)))
+                 % (table_set, table_index, mdu_model.vlc_code_length(table_set, table_index, 0, 0, False)))
     emit("      default: eob_length = 6'd0;")
     emit("    endcase")
     emit("  end")
@@ -146,32 +180,36 @@ def generate():
     escape_orders = [tables[0]["escape_order"] for tables in avs_tables.VLC_TABLES]
     if any(order not in (0, 1) for order in escape_orders):
         raise ValueError("escape orders above 1 need a wider shift")
-    emit("  // Escape level minus the reference level, in an Exp-Golomb code of the set's order")
     ordered_sets = [table_set for table_set, order in enumerate(escape_orders) if order]
     condition = " || ".join("(table_set == 2'd%d)" % table_set for table_set in ordered_sets) or "1'b0"
     emit("  assign escape_order = %s;" % condition)
-    emit("  assign escape_level = magnitude - 11'(table_limit) - 11'd1;")
     emit("")
-    emit("  // Count the Exp-Golomb prefix zeros by comparing with (2^j - 1) << order")
+    emit("  // The escape suffix has 2*zeros + 1 + order bits, and zeros + order is the")
+    emit("  // highest step i with magnitude + order - limit >= 2^i. Each step compares only")
+    emit("  // the low five bits with the limit, so that the table lookup meets a short path.")
+    emit("  assign escape_word = {1'b0, magnitude} + {11'd0, escape_order};")
+    emit("")
     emit("  always_comb begin")
-    emit("    escape_zeros = 4'd0;")
-    emit("    for (int zeros = 1; zeros < 11; zeros++) begin")
-    emit("      if (escape_level >= ((11'((1 << zeros) - 1)) << escape_order)) begin")
-    emit("        escape_zeros = 4'(zeros);")
-    emit("      end")
+    emit("    logic [4:0] escape_low;")
+    emit("    for (int step = 1; step <= %d; step++) begin" % ESCAPE_STEPS)
+    emit("      escape_low = 5'(escape_word - 12'(1 << step));")
+    emit("      escape_step[step] = (escape_word >= 12'((1 << step) + 32))")
+    emit("                          | ((escape_word >= 12'(1 << step)) & (escape_low >= table_limit));")
     emit("    end")
     emit("  end")
     emit("")
-    emit("  assign escape_suffix = {1'b0, escape_zeros, 1'b0} + 6'd1 + 6'(escape_order);")
+    emit("  // Count the steps, a thermometer code")
+    for bit in range(4):
+        emit("  assign escape_count[%d] = %s;" % (bit, thermometer_bit(bit)))
     emit("")
     emit("  // Choose the code")
     emit("  always_comb begin")
     emit("    if (magnitude == 11'd0) begin")
     emit("      code_length = eob_length;")
-    emit("    end else if (magnitude <= 11'(table_limit)) begin")
+    emit("    end else if ((magnitude[10:5] == 6'd0) && (magnitude[4:0] <= table_limit)) begin")
     emit("      code_length = regular_length;")
     emit("    end else begin")
-    emit("      code_length = escape_prefix + escape_suffix;")
+    emit("      code_length = escape_base + {1'b0, escape_count, 1'b0};")
     emit("    end")
     emit("  end")
     emit("")

@@ -133,8 +133,13 @@ def inverse_transform(w):
     return [[(sum(T[u][j] * g[i][u] for u in range(8)) + 64) >> 7 for j in range(8)] for i in range(8)]
 
 
+def block_qp(qp, block):
+    """QP that the loop uses for block 0..5; chroma blocks 4 and 5 take CHROMA_QP[qp]."""
+    return avs_tables.CHROMA_QP[qp] if block >= 4 else qp
+
+
 def transform_block(source, prediction, qp, intra):
-    """One 8x8 block through the loop; returns (levels q[v][u], reconstruction [y][x])."""
+    """One 8x8 block through the loop at this QP; returns (levels q[v][u], reconstruction [y][x])."""
     residual = [[source[y][x] - prediction[y][x] for x in range(8)] for y in range(8)]
     levels = quantize(forward_transform(residual), qp, intra)
     h = inverse_transform(dequantize(levels, qp))
@@ -164,18 +169,18 @@ def run_level_pairs(levels_in_scan_order):
     return pairs
 
 
-def vlc_code_length(table_set, table_index, run, magnitude):
-    """Bits of the pair (run 0..63, magnitude 1..2047) or, for magnitude 0, of end of block."""
+def vlc_code_length(table_set, table_index, run, magnitude, negative):
+    """Bits of the pair (run 0..63, magnitude 1..2047, sign) or, for magnitude 0, of end of block."""
     table = avs_tables.VLC_TABLES[table_set][table_index]
     order = table["order"]
     if magnitude == 0:
         return exp_golomb_length(table["eob"], order)
     code = table["codes"].get((run, magnitude))
     if code is not None:
-        return exp_golomb_length(code, order)
+        return exp_golomb_length(code + (1 if negative else 0), order)
 
-    # Escape: the length of the positive level's code serves both signs
-    escape_code = avs_tables.ESCAPE_BASE + 2 * run + 1
+    # Escape codes come in the opposite order, negative level first
+    escape_code = avs_tables.ESCAPE_BASE + 2 * run + (0 if negative else 1)
     reference = table["reference_level"].get(run, 1) if run <= table["max_run"] else 1
     return (exp_golomb_length(escape_code, order)
             + exp_golomb_length(magnitude - reference, table["escape_order"]))
@@ -203,9 +208,9 @@ def block_bits(levels_in_scan_order, table_set):
     table_index = 0
     bits = 0
     for run, level in pairs:
-        bits += vlc_code_length(table_set, table_index, run, abs(level))
+        bits += vlc_code_length(table_set, table_index, run, abs(level), level < 0)
         table_index = vlc_next_index(table_set, table_index, abs(level))
-    return bits + vlc_code_length(table_set, table_index, 0, 0)
+    return bits + vlc_code_length(table_set, table_index, 0, 0, False)
 
 
 def block_trace(levels_in_scan_order, table_set):
@@ -215,7 +220,7 @@ def block_trace(levels_in_scan_order, table_set):
     for run, level in run_level_pairs(levels_in_scan_order):
         magnitude = abs(level)
         trace.append((run, level, table_index,
-                      vlc_code_length(table_set, table_index, run, magnitude),
+                      vlc_code_length(table_set, table_index, run, magnitude, level < 0),
                       vlc_is_escape(table_set, table_index, run, magnitude)))
         table_index = vlc_next_index(table_set, table_index, magnitude)
     return trace
@@ -354,7 +359,7 @@ def chroma_mode_allowed(mode, above, left, enable=0xF00):
 
 def _dc_prediction(rf, cf, above, left):
     if above and left:
-        return [[(rf[x + 1] + cf[y + 1] + 1) >> 1 for x in range(8)] for y in range(8)]
+        return [[(rf[x + 1] + cf[y + 1]) >> 1 for x in range(8)] for y in range(8)]
     if above:
         return [[rf[x + 1] for x in range(8)] for _ in range(8)]
     if left:
@@ -372,7 +377,7 @@ def luma_prediction(mode, r, c, above, left):
     if mode == 2:
         return _dc_prediction(rf, cf, above, left)
     if mode == 3:
-        return [[(rf[x + y + 2] + cf[x + y + 2] + 1) >> 1 for x in range(8)] for y in range(8)]
+        return [[(rf[x + y + 2] + cf[x + y + 2]) >> 1 for x in range(8)] for y in range(8)]
     return [[rf[x - y] if x > y else cf[y - x] if x < y else rf[0] for x in range(8)] for y in range(8)]
 
 
@@ -385,12 +390,17 @@ def chroma_prediction(mode, r, c, above, left):
         return [[c[y + 1] for _ in range(8)] for y in range(8)]
     if mode == 2:
         return [[r[x + 1] for x in range(8)] for _ in range(8)]
+    return [[clip8(value) for value in row] for row in plane_values(r, c)]
+
+
+def plane_values(r, c):
+    """Plane prediction before the clip to 0..255, [y][x], from r[0..8], c[0..8]."""
     a = (r[8] + c[8]) << 4
     h = sum((i + 1) * (r[5 + i] - r[3 - i]) for i in range(4))
     v = sum((i + 1) * (c[5 + i] - c[3 - i]) for i in range(4))
     b = (17 * h + 16) >> 5
     cc = (17 * v + 16) >> 5
-    return [[clip8((a + (x - 3) * b + (y - 3) * cc + 16) >> 5) for x in range(8)] for y in range(8)]
+    return [[(a + (x - 3) * b + (y - 3) * cc + 16) >> 5 for x in range(8)] for y in range(8)]
 
 
 def luma_mode_bits(mode, predicted):
@@ -401,10 +411,10 @@ def luma_mode_bits(mode, predicted):
 # Packets
 
 def parse_source_header(word):
-    """Source header beat -> dict of qp, pic_type, field_pic, mb_x, mb_y, mb_addr."""
+    """Source header beat -> dict of qp, pic_type (3 read as B), field_pic, mb_x, mb_y, mb_addr."""
     return {
         "qp": word & 0x3F,
-        "pic_type": (word >> 6) & 0x3,
+        "pic_type": min((word >> 6) & 0x3, PIC_B),
         "field_pic": (word >> 8) & 0x1,
         "mb_x": (word >> 9) & 0x7F,
         "mb_y": (word >> 16) & 0x7F,
@@ -587,7 +597,7 @@ class ModeDecisionModel:
     # Neighbour state
 
     def _read_upper(self, mb_x):
-        """Read column mb_x and mb_x+1 of the upper memories, as the unit does at mb_start."""
+        """Read column mb_x and mb_x+1 of the upper memories, and the previous macroblock's read as upper left."""
         right = min(mb_x + 1, PICTURE_WIDTH_MB - 1)
         current = {
             "luma": list(self.upper_luma[mb_x]),
@@ -601,9 +611,7 @@ class ModeDecisionModel:
             "luma": list(self.upper_luma[right]),
             "vectors": self.upper_vectors[right],
         }
-        upper_left = self.previous_upper
-        self.previous_upper = current
-        return current, upper_right, upper_left
+        return current, upper_right, self.previous_upper
 
     def _vector_predictor(self, header, upper, upper_right, upper_left, direction):
         """Component-wise median of A, B and C (upper-left when C is outside the picture)."""
@@ -632,22 +640,28 @@ class ModeDecisionModel:
         source_blocks = _blocks_of(*source)
         current = [[0] * 16 for _ in range(16)]
         modes = [0] * 4
+        predicted_modes = [2] * 4
         mode_bits = 0
         predictions = []
         levels = []
         corner = upper_left["luma"][15] if upper_left is not None else 0
         for block in range(4):
 
-            # Predicted mode from the blocks above and to the left
+            # Predict the mode from the blocks above and to the left
             if block < 2:
-                above_mode = upper["modes"][block] if (mb_y > 0 and upper["intra"]) else 2
+                above_inside = mb_y > 0
+                above_mode = upper["modes"][block] if upper["intra"] else 2
             else:
+                above_inside = True
                 above_mode = modes[block - 2]
             if block in (0, 2):
-                left_mode = self.left_modes[block >> 1] if (mb_x > 0 and self.left_intra) else 2
+                left_inside = mb_x > 0
+                left_mode = self.left_modes[block >> 1] if self.left_intra else 2
             else:
+                left_inside = True
                 left_mode = modes[block - 1]
-            predicted = min(above_mode, left_mode)
+            predicted = min(above_mode, left_mode) if (above_inside and left_inside) else 2
+            predicted_modes[block] = predicted
 
             r, c, above, left = luma_references(block, mb_x, mb_y, current, self.left_luma,
                                                 upper["luma"], upper_right["luma"], corner)
@@ -689,7 +703,7 @@ class ModeDecisionModel:
         _, chroma_mode, cb_prediction, cr_prediction = best
         chroma_reconstruction = []
         for plane_source, plane_prediction in ((cb_source, cb_prediction), (cr_source, cr_prediction)):
-            block_levels, reconstruction = transform_block(plane_source, plane_prediction, qp, True)
+            block_levels, reconstruction = transform_block(plane_source, plane_prediction, block_qp(qp, 4), True)
             chroma_reconstruction.append(reconstruction)
             levels.append(levels_in_scan_order(block_levels, scan_field))
         predictions += [cb_prediction, cr_prediction]
@@ -701,7 +715,9 @@ class ModeDecisionModel:
         return {
             "intra": True,
             "modes": modes,
+            "predicted_modes": predicted_modes,
             "chroma_mode": chroma_mode,
+            "chroma_references": references,
             "mode_bits": mode_bits + ue_length(chroma_mode),
             "satd": satd,
             "levels": levels,
@@ -781,8 +797,8 @@ class ModeDecisionModel:
         qp = header["qp"]
         levels = []
         reconstruction = []
-        for source_block, prediction in zip(source_blocks, _blocks_of(*best["planes"])):
-            block_levels, block_reconstruction = transform_block(source_block, prediction, qp, False)
+        for block, (source_block, prediction) in enumerate(zip(source_blocks, _blocks_of(*best["planes"]))):
+            block_levels, block_reconstruction = transform_block(source_block, prediction, block_qp(qp, block), False)
             levels.append(levels_in_scan_order(block_levels, settings["scan_field"]))
             reconstruction.append(block_reconstruction)
         luma = [[0] * 16 for _ in range(16)]
@@ -817,24 +833,45 @@ class ModeDecisionModel:
             "scan_field": self.picture_scan,
         }
 
+    def neighbours(self, header_word):
+        """Neighbour state that a macroblock with this header would see now, with its vector predictors."""
+        header = parse_source_header(header_word)
+        upper, upper_right, upper_left = self._read_upper(header["mb_x"])
+        predictors = tuple(self._vector_predictor(header, upper, upper_right, upper_left, direction)
+                           for direction in (0, 1))
+        return {
+            "left_intra": self.left_intra,
+            "left_vectors": self.left_vectors,
+            "left_luma": list(self.left_luma),
+            "upper": upper,
+            "upper_right": upper_right,
+            "upper_left": upper_left,
+            "predictors": predictors,
+        }
+
+    def evaluate(self, header_word, pixel_beats, candidate_beats, settings):
+        """Intra result, best inter result (None without one) and candidate costs; the state is left as it is."""
+        header = parse_source_header(header_word)
+        source = planes_from_source(pixel_beats)
+        upper, upper_right, upper_left = self._read_upper(header["mb_x"])
+        intra = self._intra(header, settings, source, upper, upper_right, upper_left)
+        if header["pic_type"] == PIC_I:
+            return intra, None, []
+        inter, compared = self._inter(header, settings, source, self._candidates(header, candidate_beats),
+                                      upper, upper_right, upper_left)
+        return intra, inter, compared
+
     def macroblock(self, header_word, pixel_beats, candidate_beats, settings=None):
         """Header word, 48 pixel words and (tuser, tdata) candidate beats -> ([(tlast, ent)], [(tlast, rec)], detail)."""
         header = parse_source_header(header_word)
         if settings is None:
             settings = self.accept_header(header_word)
-        source = planes_from_source(pixel_beats)
-        upper, upper_right, upper_left = self._read_upper(header["mb_x"])
-
-        intra = self._intra(header, settings, source, upper, upper_right, upper_left)
-        inter = None
-        compared = []
-        if header["pic_type"] != PIC_I:
-            inter, compared = self._inter(header, settings, source, self._candidates(header, candidate_beats),
-                                          upper, upper_right, upper_left)
+        intra, inter, compared = self.evaluate(header_word, pixel_beats, candidate_beats, settings)
         chosen = inter if (inter is not None and inter["cost"] <= intra["cost"]) else intra
 
         entropy = self._entropy_packet(header, settings, chosen)
         reconstruction = [(1 if beat == 23 else 0, word) for beat, word in enumerate(wide_beats(*chosen["reconstruction"]))]
+        self.previous_upper = self._read_upper(header["mb_x"])[0]
         self._update_neighbours(header, chosen)
         self.decided += 1
         detail = {"header": header, "settings": settings, "intra": intra, "inter": inter,

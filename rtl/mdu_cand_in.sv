@@ -204,15 +204,17 @@ module mdu_cand_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_active     <= 1'b0;
-      beat_count      <= 5'd0;
       compare_pending <= 1'b0;
       ending          <= 1'b0;
     end else begin
       cand_active     <= cand_active_next;
-      beat_count      <= beat_count_next;
       compare_pending <= compare_pending_next;
       ending          <= ending_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_count <= beat_count_next;
   end
 
   // Keep the shape, last flag and each partition's motion from beats 0 to 3

@@ -19,31 +19,79 @@ module mdu_dequant #(
   output logic signed [13:0]      out_value [8]
 );
 
-  logic signed [19:0]   product_high [8];
-  logic signed [20:0]   product_low [8];
-  logic                 valid_stage;
-  logic [TAG_WIDTH-1:0] tag_stage;
+  // Results fit 14 bits above a shift of at most 14, so the products are
+  // kept modulo 2^28
+  localparam int PRODUCT_WIDTH = 28;
 
-  // Multiply by each byte of the scale, the low one with the rounding
+  // Radix-4 Booth partial products of a 12-bit signed by a 16-bit unsigned
+  // value, with an added row, reduced to two carry-save rows
+  // Each row {~n, p} stands for its signed 18-bit value plus 2^17, and the
+  // six surplus powers (1365 * 2^17 in all) are taken back in the added row.
+  localparam logic [PRODUCT_WIDTH-1:0] SIGN_SURPLUS = PRODUCT_WIDTH'(64'd1365 << 17);
+
+  function automatic logic [1:0][PRODUCT_WIDTH-1:0] booth_product(input logic signed [11:0] multiplier,
+                                                          input logic [15:0] multiplicand,
+                                                          input logic [PRODUCT_WIDTH-1:0] addend);
+    logic [PRODUCT_WIDTH-1:0] row [8];
+    logic [12:0]      bits;
+    logic [PRODUCT_WIDTH-1:0] a;
+    logic [PRODUCT_WIDTH-1:0] b;
+    logic [PRODUCT_WIDTH-1:0] c;
+    logic [PRODUCT_WIDTH-1:0] d;
+    logic [PRODUCT_WIDTH-1:0] e;
+    logic [PRODUCT_WIDTH-1:0] f;
+    logic [PRODUCT_WIDTH-1:0] g;
+    logic [PRODUCT_WIDTH-1:0] h;
+    bits   = {multiplier, 1'b0};
+    row[6] = '0;
+    for (int i = 0; i < 6; i++) begin
+      logic [2:0]  digit;
+      logic        negative;
+      logic [16:0] magnitude;
+      digit     = bits[2 * i +: 3];
+      negative  = digit[2];
+      magnitude = (digit[1] ^ digit[0]) ? {1'b0, multiplicand} :
+                  (digit == 3'b011 || digit == 3'b100) ? {multiplicand, 1'b0} : 17'd0;
+      row[i]    = PRODUCT_WIDTH'({!negative, magnitude ^ {17{negative}}}) << (2 * i);
+      row[6][2 * i] = negative;
+    end
+    row[7] = addend - SIGN_SURPLUS;
+    a = row[0] ^ row[1] ^ row[2];
+    b = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    c = row[3] ^ row[4] ^ row[5];
+    d = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    e = a ^ b ^ c;
+    f = ((a & b) | (a & c) | (b & c)) << 1;
+    g = d ^ row[6] ^ row[7];
+    h = ((d & row[6]) | (d & row[7]) | (row[6] & row[7])) << 1;
+    a = e ^ f ^ g;
+    b = ((e & f) | (e & g) | (f & g)) << 1;
+    return {a ^ b ^ h, ((a & b) | (a & h) | (b & h)) << 1};
+  endfunction
+
+  logic [1:0][PRODUCT_WIDTH-1:0] product [8];
+  logic                          valid_stage;
+  logic [TAG_WIDTH-1:0]          tag_stage;
+
+  // Form each product with its rounding in carry-save form
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
       for (int v = 0; v < 8; v++) begin
-        product_high[v] <= 20'(in_level[v] * signed'({1'b0, scale[15:8]}));
-        product_low[v]  <= 21'(in_level[v] * signed'({1'b0, scale[7:0]})) + (21'(1) <<< (shift - 4'd1));
+        product[v] <= booth_product(in_level[v], scale, PRODUCT_WIDTH'(1) << (shift - 4'd1));
       end
       tag_stage <= in_tag;
     end
   end
 
-  // Round and shift
+  // Add the two rows and shift
   // Levels from this quantizer dequantize to at most 4226 in magnitude, so
   // the clip to 16 bits never acts and 14 bits hold the result.
   always_ff @(posedge clk) begin
     if (advance && valid_stage) begin
       for (int v = 0; v < 8; v++) begin
-        logic signed [28:0] total;
-        total = (29'(product_high[v]) <<< 8) + 29'(product_low[v]);
-        out_value[v] <= 14'(total >>> shift);
+        logic [PRODUCT_WIDTH-1:0] total;
+        total = product[v][0] + product[v][1];
+        out_value[v] <= 14'(signed'(total) >>> shift);
       end
       out_tag <= tag_stage;
     end

@@ -20,7 +20,33 @@ module mdu_fwd_transform8 #(
 
   localparam int BUTTERFLY_WIDTH = INPUT_WIDTH + 1;
   localparam int SUM_WIDTH       = INPUT_WIDTH + 7;
-  localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (SHIFT - 1);
+
+  typedef logic [SUM_WIDTH-1:0] word_t;
+
+  // Reduce eight rows to two with carry-save adders
+  // Each output then takes a single carry-propagate add, so that the sums
+  // of shifted terms do not chain adders within the stage.
+  function automatic word_t [1:0] compress8(input word_t row [8]);
+    word_t a;
+    word_t b;
+    word_t c;
+    word_t d;
+    word_t e;
+    word_t f;
+    word_t g;
+    word_t h;
+    a = row[0] ^ row[1] ^ row[2];
+    b = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    c = row[3] ^ row[4] ^ row[5];
+    d = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    e = a ^ b ^ c;
+    f = ((a & b) | (a & c) | (b & c)) << 1;
+    g = d ^ row[6] ^ row[7];
+    h = ((d & row[6]) | (d & row[7]) | (row[6] & row[7])) << 1;
+    a = e ^ f ^ g;
+    b = ((e & f) | (e & g) | (f & g)) << 1;
+    return {a ^ b ^ h, ((a & b) | (a & h) | (b & h)) << 1};
+  endfunction
 
   logic signed [BUTTERFLY_WIDTH-1:0] sum_stage [4];
   logic signed [BUTTERFLY_WIDTH-1:0] difference_stage [4];
@@ -28,8 +54,10 @@ module mdu_fwd_transform8 #(
   logic [TAG_WIDTH-1:0]              tag_stage;
 
   // Fold the input around its centre
+  // The registers load on every step, valid or not, so that the input
+  // handshake stays off their enables.
   always_ff @(posedge clk) begin
-    if (advance && in_valid) begin
+    if (advance) begin
       for (int k = 0; k < 4; k++) begin
         sum_stage[k]        <= BUTTERFLY_WIDTH'(in_value[k]) + BUTTERFLY_WIDTH'(in_value[7 - k]);
         difference_stage[k] <= BUTTERFLY_WIDTH'(in_value[k]) - BUTTERFLY_WIDTH'(in_value[7 - k]);
@@ -39,42 +67,44 @@ module mdu_fwd_transform8 #(
   end
 
   // Weight the folded values by the matrix rows
-  logic signed [SUM_WIDTH-1:0] s0;
-  logic signed [SUM_WIDTH-1:0] s1;
-  logic signed [SUM_WIDTH-1:0] s2;
-  logic signed [SUM_WIDTH-1:0] s3;
-  logic signed [SUM_WIDTH-1:0] d0;
-  logic signed [SUM_WIDTH-1:0] d1;
-  logic signed [SUM_WIDTH-1:0] d2;
-  logic signed [SUM_WIDTH-1:0] d3;
-  logic signed [SUM_WIDTH-1:0] row_sum [8];
+  // A subtracted term enters inverted, and its +1 joins the rounding row.
+  word_t s [4];
+  word_t d [4];
+  word_t rounding [4];
+  word_t row [8][8];
+  word_t [1:0] carry_save [8];
 
   always_comb begin
-    s0 = SUM_WIDTH'(sum_stage[0]);
-    s1 = SUM_WIDTH'(sum_stage[1]);
-    s2 = SUM_WIDTH'(sum_stage[2]);
-    s3 = SUM_WIDTH'(sum_stage[3]);
-    d0 = SUM_WIDTH'(difference_stage[0]);
-    d1 = SUM_WIDTH'(difference_stage[1]);
-    d2 = SUM_WIDTH'(difference_stage[2]);
-    d3 = SUM_WIDTH'(difference_stage[3]);
+    for (int k = 0; k < 4; k++) begin
+      s[k] = SUM_WIDTH'(sum_stage[k]);
+      d[k] = SUM_WIDTH'(difference_stage[k]);
+    end
+    for (int r = 0; r < 4; r++) begin
+      rounding[r] = (word_t'(1) << (SHIFT - 1)) + word_t'(r);
+    end
 
-    row_sum[0] = (s0 <<< 3) + (s1 <<< 3) + (s2 <<< 3) + (s3 <<< 3) + ROUNDING;
-    row_sum[4] = (s0 <<< 3) - (s1 <<< 3) - (s2 <<< 3) + (s3 <<< 3) + ROUNDING;
-    row_sum[2] = (s0 <<< 3) + (s0 <<< 1) + (s1 <<< 2) - (s2 <<< 2) - (s3 <<< 3) - (s3 <<< 1) + ROUNDING;
-    row_sum[6] = (s0 <<< 2) - (s1 <<< 3) - (s1 <<< 1) + (s2 <<< 3) + (s2 <<< 1) - (s3 <<< 2) + ROUNDING;
+    row[0] = '{s[0] << 3, s[1] << 3, s[2] << 3, s[3] << 3, rounding[0], '0, '0, '0};
+    row[4] = '{s[0] << 3, ~(s[1] << 3), ~(s[2] << 3), s[3] << 3, rounding[2], '0, '0, '0};
+    row[2] = '{s[0] << 3, s[0] << 1, s[1] << 2, ~(s[2] << 2), ~(s[3] << 3), ~(s[3] << 1), rounding[3], '0};
+    row[6] = '{s[0] << 2, ~(s[1] << 3), ~(s[1] << 1), s[2] << 3, s[2] << 1, ~(s[3] << 2), rounding[3], '0};
 
-    row_sum[1] = (d0 <<< 3) + (d0 <<< 1) + (d1 <<< 3) + d1 + (d2 <<< 2) + (d2 <<< 1) + (d3 <<< 1) + ROUNDING;
-    row_sum[3] = (d0 <<< 3) + d0 - (d1 <<< 1) - (d2 <<< 3) - (d2 <<< 1) - (d3 <<< 2) - (d3 <<< 1) + ROUNDING;
-    row_sum[5] = (d0 <<< 2) + (d0 <<< 1) - (d1 <<< 3) - (d1 <<< 1) + (d2 <<< 1) + (d3 <<< 3) + d3 + ROUNDING;
-    row_sum[7] = (d0 <<< 1) - (d1 <<< 2) - (d1 <<< 1) + (d2 <<< 3) + d2 - (d3 <<< 3) - (d3 <<< 1) + ROUNDING;
+    row[1] = '{d[0] << 3, d[0] << 1, d[1] << 3, d[1], d[2] << 2, d[2] << 1, d[3] << 1, rounding[0]};
+    row[3] = '{d[0] << 3, d[0], ~(d[1] << 1), ~(d[2] << 3), ~(d[2] << 1), ~(d[3] << 2), ~(d[3] << 1), rounding[3] + word_t'(2)};
+    row[5] = '{d[0] << 2, d[0] << 1, ~(d[1] << 3), ~(d[1] << 1), d[2] << 1, d[3] << 3, d[3], rounding[2]};
+    row[7] = '{d[0] << 1, ~(d[1] << 2), ~(d[1] << 1), d[2] << 3, d[2], ~(d[3] << 3), ~(d[3] << 1), rounding[3] + word_t'(1)};
+
+    for (int u = 0; u < 8; u++) begin
+      carry_save[u] = compress8(row[u]);
+    end
   end
 
-  // Round and scale down
+  // Add, round and scale down
   always_ff @(posedge clk) begin
     if (advance && valid_stage) begin
-      for (int k = 0; k < 8; k++) begin
-        out_value[k] <= OUTPUT_WIDTH'(row_sum[k] >>> SHIFT);
+      for (int u = 0; u < 8; u++) begin
+        word_t total;
+        total = carry_save[u][0] + carry_save[u][1];
+        out_value[u] <= OUTPUT_WIDTH'(signed'(total) >>> SHIFT);
       end
       out_tag <= tag_stage;
     end

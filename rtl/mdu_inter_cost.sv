@@ -99,6 +99,7 @@ module mdu_inter_cost
   logic signed [8:0]  feed [16];
   logic               satd_valid;
   logic [15:0]        satd;
+  logic [2:0]         satd_stage;
   logic [2:0]         tag_first;
   logic [2:0]         tag_last;
   logic [19:0]        satd_total;
@@ -186,6 +187,7 @@ module mdu_inter_cost
     .upper_valid        (upper_valid),
     .upper_intra        (upper_intra),
     .upper_mode         (upper_mode),
+    .best_vectors       ({best_motion[0].bwd, best_motion[0].fwd}),
     .predictor_valid    (predictor_valid),
     .predictor_forward  (predictor_forward),
     .predictor_backward (predictor_backward),
@@ -320,11 +322,12 @@ module mdu_inter_cost
 
     always_comb begin
       for (int pixel = 0; pixel < 4; pixel++) begin
-        feed[4 * row + pixel] = '0;
+        logic [8:0] selected;
+        selected = '0;
         for (int index = 0; index < 16; index++) begin
-          feed[4 * row + pixel] = feed[4 * row + pixel] |
-                                  (feed_select[row][index] ? piece[index >> 2][index & 3][pixel] : 9'sd0);
+          selected = selected | (feed_select[row][index] ? piece[index >> 2][index & 3][pixel] : 9'd0);
         end
+        feed[4 * row + pixel] = selected;
       end
     end
   end
@@ -344,15 +347,18 @@ module mdu_inter_cost
     .satd       (satd)
   );
 
-  // Mark each candidate's first and last block through the SATD pipeline
+  // Follow the SATD pipeline, marking each candidate's first and last block
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_first <= 3'b000;
-      tag_last  <= 3'b000;
+      satd_stage <= 3'b000;
     end else begin
-      tag_first <= {tag_first[1:0], feed_active & (feed_group == 3'd0) & (feed_block == 2'd0)};
-      tag_last  <= {tag_last[1:0], feed_active & (feed_group == 3'd5) & (feed_block == 2'd3)};
+      satd_stage <= {satd_stage[1:0], feed_active};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_first <= {tag_first[1:0], feed_active & (feed_group == 3'd0) & (feed_block == 2'd0)};
+    tag_last  <= {tag_last[1:0], feed_active & (feed_group == 3'd5) & (feed_block == 2'd3)};
   end
 
   // Sum the SATD of the candidate
@@ -382,46 +388,48 @@ module mdu_inter_cost
     if (!rst_n) begin
       side_pending  <= 1'b0;
       side_stepping <= 1'b0;
-      side_step     <= 3'd0;
     end else if (motion_valid) begin
       side_pending  <= 1'b1;
       side_stepping <= 1'b0;
-      side_step     <= 3'd0;
     end else if (side_pending & predictor_valid) begin
       side_pending  <= 1'b0;
       side_stepping <= 1'b1;
-    end else if (side_stepping) begin
-      side_step <= side_step + 3'd1;
-      if (side_step == 3'd7) begin
-        side_stepping <= 1'b0;
-      end
+    end else if (side_stepping & (side_step == 3'd7)) begin
+      side_stepping <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (side_stepping) begin
-      logic [1:0] part;
-      logic       backward;
-      mv_t        vector;
-      mv_t        predictor;
-      logic signed [11:0] delta_x;
-      logic signed [11:0] delta_y;
-      part = side_step[2:1];
-      backward = side_step[0];
-      vector = backward ? cand_motion[part].bwd : cand_motion[part].fwd;
-      predictor = backward ? predictor_backward : predictor_forward;
-      delta_x = 12'(vector.x) - 12'(predictor.x);
-      delta_y = 12'(vector.y) - 12'(predictor.y);
-      stage_x <= delta_x[11] ? 12'(-delta_x) : 12'(delta_x);
-      stage_y <= delta_y[11] ? 12'(-delta_y) : 12'(delta_y);
-      stage_counts <= (3'(part) < partition_count(cand_shape)) &
-                      (cand_shape != SHAPE_SKIP) & (cand_shape != SHAPE_DIRECT) &
-                      (~backward | (b_picture & (cand_shape != SHAPE_SYMMETRIC)));
-      if (~backward & ~b_picture) begin
-        stage_reference <= field_picture ? 2'd2 : 2'd1;
-      end else begin
-        stage_reference <= 2'd0;
-      end
+    if (motion_valid) begin
+      side_step <= 3'd0;
+    end else if (side_stepping) begin
+      side_step <= side_step + 3'd1;
+    end
+  end
+
+  // Stage the vector of each step
+  always_ff @(posedge clk) begin
+    logic [1:0] part;
+    logic       backward;
+    mv_t        vector;
+    mv_t        predictor;
+    logic signed [11:0] delta_x;
+    logic signed [11:0] delta_y;
+    part = side_step[2:1];
+    backward = side_step[0];
+    vector = backward ? cand_motion[part].bwd : cand_motion[part].fwd;
+    predictor = backward ? predictor_backward : predictor_forward;
+    delta_x = 12'(vector.x) - 12'(predictor.x);
+    delta_y = 12'(vector.y) - 12'(predictor.y);
+    stage_x <= delta_x[11] ? 12'(-delta_x) : 12'(delta_x);
+    stage_y <= delta_y[11] ? 12'(-delta_y) : 12'(delta_y);
+    stage_counts <= (3'(part) < partition_count(cand_shape)) &
+                    (cand_shape != SHAPE_SKIP) & (cand_shape != SHAPE_DIRECT) &
+                    (~backward | (b_picture & (cand_shape != SHAPE_SYMMETRIC)));
+    if (~backward & ~b_picture) begin
+      stage_reference <= field_picture ? 2'd2 : 2'd1;
+    end else begin
+      stage_reference <= 2'd0;
     end
   end
 
@@ -508,9 +516,7 @@ module mdu_inter_cost
   // candidate beats the best: 16*SATD + side < best is SATD < ceil((best -
   // side) / 16). The compare then needs only the 20 SATD bits.
   always_ff @(posedge clk) begin
-    if (multiply_done) begin
-      room <= $signed({2'b00, best_cost}) - $signed({2'b00, lambda_side}) + $signed((COST_BITS+2)'(15));
-    end
+    room <= $signed({2'b00, best_cost}) - $signed({2'b00, lambda_side}) + $signed((COST_BITS+2)'(15));
   end
 
   always_ff @(posedge clk) begin
@@ -555,7 +561,7 @@ module mdu_inter_cost
 
   assign inter_valid = best_valid;
 
-  assign busy = cand_busy | predictor_busy | feed_active | (|tag_first) | (|tag_last) | satd_valid | compare_go |
+  assign busy = cand_busy | predictor_busy | feed_active | (|satd_stage) | compare_go |
                 side_pending | side_stepping | stage_valid | side_sum_done | multiply_busy | multiply_done |
                 limit_step;
 

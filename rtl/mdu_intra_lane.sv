@@ -1,62 +1,32 @@
-// Intra prediction lane
+// Intra SAD lane
 module mdu_intra_lane (
   input  logic        clk,
-
-  // Candidate rows and source row
-  input  logic        load,
-  input  logic [2:0]  operation,
   input  logic [63:0] source,
-  input  logic [63:0] vertical,
-  input  logic [7:0]  horizontal,
-  input  logic [63:0] dc,
-  input  logic [63:0] diagonal,
-  input  logic [63:0] down_right,
-
-  // Predicted row, its signed difference from the source, and its SAD
-  output logic [63:0] prediction,
-  output logic [71:0] difference,
+  input  logic [63:0] prediction,
   output logic [10:0] row_sad
 );
 
-  localparam logic [2:0] OPERATION_VERTICAL   = 3'd0;
-  localparam logic [2:0] OPERATION_HORIZONTAL = 3'd1;
-  localparam logic [2:0] OPERATION_DC         = 3'd2;
-  localparam logic [2:0] OPERATION_DIAGONAL   = 3'd3;
+  // Magnitudes in pairs
+  // A negative difference enters as its ones' complement, and its missing one
+  // is added as a carry, in the pair sum or in the row sum.
+  logic [8:0] pair_sum [4];
+  logic [3:0] pair_carry;
 
-  logic [63:0] selected;
-
-  // Pick the row of this lane's mode
-  always_comb begin
-    case (operation)
-      OPERATION_VERTICAL:   selected = vertical;
-      OPERATION_HORIZONTAL: selected = {8{horizontal}};
-      OPERATION_DC:         selected = dc;
-      OPERATION_DIAGONAL:   selected = diagonal;
-      default:              selected = down_right;
-    endcase
-  end
-
-  // Register the prediction and the residual
   always_ff @(posedge clk) begin
-    if (load) begin
-      prediction <= selected;
-      for (int x = 0; x < 8; x++) begin
-        difference[9 * x +: 9] <= {1'b0, source[8 * x +: 8]} - {1'b0, selected[8 * x +: 8]};
-      end
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [8:0] first;
+      logic [8:0] second;
+      first  = {1'b0, source[16 * pair +: 8]} - {1'b0, prediction[16 * pair +: 8]};
+      second = {1'b0, source[16 * pair + 8 +: 8]} - {1'b0, prediction[16 * pair + 8 +: 8]};
+      pair_sum[pair]   <= 9'(first[7:0] ^ {8{first[8]}}) + 9'(second[7:0] ^ {8{second[8]}}) + 9'(first[8]);
+      pair_carry[pair] <= second[8];
     end
   end
 
-  // Sum the magnitudes of the row
-  // Negative differences enter as ones' complements plus a count of them,
-  // which avoids a negation for each pixel.
+  // Sum the row
   always_ff @(posedge clk) begin
-    logic [10:0] total;
-    total = '0;
-    for (int x = 0; x < 8; x++) begin
-      total = total + 11'(difference[9 * x +: 8] ^ {8{difference[9 * x + 8]}});
-      total = total + 11'(difference[9 * x + 8]);
-    end
-    row_sad <= total;
+    row_sad <= 11'(pair_sum[0]) + 11'(pair_sum[1]) + 11'(pair_sum[2]) + 11'(pair_sum[3])
+             + 11'(pair_carry[0]) + 11'(pair_carry[1]) + 11'(pair_carry[2]) + 11'(pair_carry[3]);
   end
 
 endmodule

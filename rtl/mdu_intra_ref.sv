@@ -54,6 +54,9 @@ module mdu_intra_ref
 );
 
   // Upper macroblock row, upper right and corners
+  // Blocks 0 and 1 put their bottom rows in place of the upper row once it has
+  // been loaded for the last time, so the upper-left corner of the next
+  // macroblock is kept in corner_luma from then on.
   logic [7:0] upper_luma [16];
   logic [7:0] upper_right [8];
   logic [7:0] upper_cb [8];
@@ -68,17 +71,17 @@ module mdu_intra_ref
   logic [7:0] left_cr [8];
   logic [7:0] left_corner;
 
-  // Bottom rows of intra blocks 0 and 1
-  logic [7:0] block0_bottom [8];
-  logic [7:0] block1_bottom [8];
+  // Right column of an inter block, gathered for the spare words
+  // The inter bottom rows and right columns wait in words 240 to 243 of the
+  // upper-row memories, beyond the 120 columns, and an inter winner copies
+  // them out at the commit.
+  localparam logic [6:0] SPARE_BOTTOM = 7'd120;
+  localparam logic [6:0] SPARE_RIGHT  = 7'd121;
 
-  // Edges of the inter reconstruction
-  logic [7:0] inter_right_luma [16];
-  logic [7:0] inter_bottom_luma [16];
-  logic [7:0] inter_right_cb [8];
-  logic [7:0] inter_bottom_cb [8];
-  logic [7:0] inter_right_cr [8];
-  logic [7:0] inter_bottom_cr [8];
+  logic [63:0] column_word;
+  logic        column_pending;
+  logic        column_chroma;
+  logic        column_step;
 
   // Reconstruction progress and commit
   logic [1:0] complete;
@@ -88,11 +91,13 @@ module mdu_intra_ref
   logic [6:0] commit_column;
   logic       commit_now;
   logic       commit_copy;
+  logic       copy_busy;
+  logic [3:0] copy_step;
 
   // Upper-row port
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PORT_IDLE,
-    PORT_WRITE1,
+    PORT_COPY,
     PORT_READ1,
     PORT_READ2
   } port_state_t;
@@ -100,6 +105,8 @@ module mdu_intra_ref
   port_state_t port_state;
   port_state_t next_port_state;
   logic        bottom_write;
+  logic        copy_read;
+  logic        copy_write;
   logic        next_luma_enable;
   logic        next_chroma_enable;
   logic        next_write;
@@ -109,6 +116,7 @@ module mdu_intra_ref
   logic        take_read;
   logic        write_pending;
   logic        read_pending;
+  logic [63:0] write_data;
   logic [1:0]  port_step;
   logic        port_read;
   logic [1:0]  read_valid_stage;
@@ -155,7 +163,7 @@ module mdu_intra_ref
 
   function automatic logic [7:0] average(input logic [7:0] first, input logic [7:0] second);
     logic [8:0] sum;
-    sum = 9'(first) + 9'(second) + 9'd1;
+    sum = 9'(first) + 9'(second);
     return sum[8:1];
   endfunction
 
@@ -190,19 +198,23 @@ module mdu_intra_ref
   // Hold the decision until the winner's reconstruction is complete
   assign commit_now  = commit_pending && complete[commit_intra];
   assign commit_copy = commit_now && !commit_intra;
-  assign left_ready  = !commit_pending;
+  assign left_ready  = !commit_pending && !copy_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       commit_intra   <= 1'b0;
-      commit_column  <= '0;
     end else if (decision_valid) begin
       commit_pending <= 1'b1;
       commit_intra   <= decision_intra;
-      commit_column  <= decision_mb_x;
     end else if (commit_now) begin
       commit_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_valid) begin
+      commit_column <= decision_mb_x;
     end
   end
 
@@ -210,14 +222,18 @@ module mdu_intra_ref
   // Each part of the left column is no longer read once its last block has
   // loaded its references, so it can hold the column that the next block or
   // macroblock needs. Block 2's corner is saved before block 0 overwrites it.
+  // An inter winner's column comes back from the spare words in the last two
+  // steps of the commit copy.
   always_ff @(posedge clk) begin
-    if (commit_copy) begin
-      for (int i = 0; i < 16; i++) begin
-        left_luma[i] <= inter_right_luma[i];
-      end
+    if (port_state == PORT_COPY && copy_step == 4'd13) begin
       for (int i = 0; i < 8; i++) begin
-        left_cb[i] <= inter_right_cb[i];
-        left_cr[i] <= inter_right_cr[i];
+        left_luma[i] <= pixel(uprow_luma_read_data, i);
+        left_cb[i]   <= pixel(uprow_chroma_read_data, i);
+      end
+    end else if (port_state == PORT_COPY && copy_step == 4'd14) begin
+      for (int i = 0; i < 8; i++) begin
+        left_luma[8 + i] <= pixel(uprow_luma_read_data, i);
+        left_cr[i]       <= pixel(uprow_chroma_read_data, i);
       end
     end else if (rec_valid && rec_tag.intra) begin
       case (rec_tag.block)
@@ -232,52 +248,42 @@ module mdu_intra_ref
   end
 
   always_ff @(posedge clk) begin
-    if (rec_valid && rec_tag.intra && rec_tag.row == 3'd7) begin
-      if (rec_tag.block == 3'd0) begin
-        left_corner <= left_luma[7];
-        for (int x = 0; x < 8; x++) begin
-          block0_bottom[x] <= pixel(rec_row, x);
-        end
-      end
-      if (rec_tag.block == 3'd1) begin
-        for (int x = 0; x < 8; x++) begin
-          block1_bottom[x] <= pixel(rec_row, x);
-        end
-      end
+    if (rec_valid && rec_tag.intra && rec_tag.row == 3'd7 && rec_tag.block == 3'd0) begin
+      left_corner <= left_luma[7];
     end
   end
 
-  // Capture the edges of the inter reconstruction
+  // Gather the right column of inter blocks 1, 3, 4 and 5
+  // The word is written in the cycle after row 7, and the next block's first
+  // pixel lands at the same edge, which is safe because no bottom row can
+  // arrive in that cycle.
   always_ff @(posedge clk) begin
     if (rec_valid && !rec_tag.intra) begin
-      case (rec_tag.block)
-        3'd1:    inter_right_luma[{1'b0, rec_tag.row}] <= pixel(rec_row, 7);
-        3'd3:    inter_right_luma[{1'b1, rec_tag.row}] <= pixel(rec_row, 7);
-        3'd4:    inter_right_cb[rec_tag.row] <= pixel(rec_row, 7);
-        3'd5:    inter_right_cr[rec_tag.row] <= pixel(rec_row, 7);
-        default: begin
-        end
-      endcase
-      if (rec_tag.row == 3'd7) begin
-        for (int x = 0; x < 8; x++) begin
-          case (rec_tag.block)
-            3'd2:    inter_bottom_luma[x] <= pixel(rec_row, x);
-            3'd3:    inter_bottom_luma[8 + x] <= pixel(rec_row, x);
-            3'd4:    inter_bottom_cb[x] <= pixel(rec_row, x);
-            3'd5:    inter_bottom_cr[x] <= pixel(rec_row, x);
-            default: begin
-            end
-          endcase
-        end
-      end
+      column_word[8 * rec_tag.row +: 8] <= pixel(rec_row, 7);
+    end
+    if (rec_valid && !rec_tag.intra && rec_tag.row == 3'd7) begin
+      column_chroma <= rec_tag.block[2];
+      column_step   <= rec_tag.block[2] ? rec_tag.block[0] : rec_tag.block[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_pending <= 1'b0;
+    end else begin
+      column_pending <= rec_valid && !rec_tag.intra && rec_tag.row == 3'd7
+                     && (rec_tag.block[2] || rec_tag.block[0]);
     end
   end
 
   // Sequence the upper-row ports, writes ahead of reads
-  // Intra bottom rows are written to column x as they arrive, because its old
-  // row has already been read, and an inter winner overwrites them at the
-  // commit.
-  assign bottom_write = rec_valid && rec_tag.intra && rec_tag.row == 3'd7 && (rec_tag.block[2] || rec_tag.block[1]);
+  // Bottom rows are written as they arrive, intra ones to column x, whose old
+  // row has already been read, and inter ones to the spare words. Both
+  // memories share one write data register, so the commit copy writes the
+  // luma word and then the chroma word. A read word stays at the memory's
+  // output until the next read, which the copy relies on.
+  assign bottom_write = rec_valid && rec_tag.row == 3'd7 && (rec_tag.block[2] || rec_tag.block[1]);
+  assign copy_busy    = write_pending || port_state == PORT_COPY;
 
   always_comb begin
     next_port_state    = port_state;
@@ -288,19 +294,47 @@ module mdu_intra_ref
     next_step          = 2'd0;
     take_write         = 1'b0;
     take_read          = 1'b0;
+    copy_read          = 1'b0;
+    copy_write         = 1'b0;
     if (bottom_write) begin
       next_luma_enable   = !rec_tag.block[2];
       next_chroma_enable = rec_tag.block[2];
       next_write         = 1'b1;
       next_step          = {1'b0, rec_tag.block[0]};
+    end else if (column_pending) begin
+      next_luma_enable   = !column_chroma;
+      next_chroma_enable = column_chroma;
+      next_write         = 1'b1;
     end else begin
       case (port_state)
-        PORT_WRITE1: begin
-          next_port_state    = PORT_IDLE;
-          next_luma_enable   = 1'b1;
-          next_chroma_enable = 1'b1;
-          next_write         = 1'b1;
-          next_step          = 2'd1;
+        PORT_COPY: begin
+          case (copy_step)
+            4'd0,
+            4'd5,
+            4'd10,
+            4'd11: begin
+              next_luma_enable   = 1'b1;
+              next_chroma_enable = 1'b1;
+              copy_read          = 1'b1;
+            end
+            4'd3,
+            4'd8: begin
+              next_luma_enable = 1'b1;
+              next_write       = 1'b1;
+              copy_write       = 1'b1;
+            end
+            4'd4,
+            4'd9: begin
+              next_chroma_enable = 1'b1;
+              next_write         = 1'b1;
+              copy_write         = 1'b1;
+            end
+            4'd14: begin
+              next_port_state = PORT_IDLE;
+            end
+            default: begin
+            end
+          endcase
         end
         PORT_READ1: begin
           next_port_state    = PORT_READ2;
@@ -317,11 +351,8 @@ module mdu_intra_ref
         end
         default: begin
           if (write_pending) begin
-            next_port_state    = PORT_WRITE1;
-            next_luma_enable   = 1'b1;
-            next_chroma_enable = 1'b1;
-            next_write         = 1'b1;
-            take_write         = 1'b1;
+            next_port_state = PORT_COPY;
+            take_write      = 1'b1;
           end else if (read_pending) begin
             next_port_state    = PORT_READ1;
             next_luma_enable   = 1'b1;
@@ -340,6 +371,7 @@ module mdu_intra_ref
       write_pending       <= 1'b0;
       read_pending        <= 1'b0;
       port_read           <= 1'b0;
+      copy_step           <= '0;
       uprow_luma_enable   <= 1'b0;
       uprow_luma_write    <= 1'b0;
       uprow_chroma_enable <= 1'b0;
@@ -351,6 +383,11 @@ module mdu_intra_ref
       uprow_luma_write    <= next_write;
       uprow_chroma_enable <= next_chroma_enable;
       uprow_chroma_write  <= next_write;
+      if (take_write) begin
+        copy_step <= '0;
+      end else if (port_state == PORT_COPY && !bottom_write && !column_pending) begin
+        copy_step <= copy_step + 4'd1;
+      end
       if (commit_copy) begin
         write_pending <= 1'b1;
       end else if (take_write) begin
@@ -369,26 +406,33 @@ module mdu_intra_ref
     if (next_luma_enable || next_chroma_enable) begin
       port_step <= next_step;
       if (bottom_write) begin
-        uprow_luma_address   <= {intra_column, next_step[0]};
-        uprow_chroma_address <= {intra_column, next_step[0]};
-      end else if (next_write) begin
-        uprow_luma_address   <= {commit_column, next_step[0]};
-        uprow_chroma_address <= {commit_column, next_step[0]};
+        uprow_luma_address   <= {rec_tag.intra ? intra_column : SPARE_BOTTOM, next_step[0]};
+        uprow_chroma_address <= {rec_tag.intra ? intra_column : SPARE_BOTTOM, next_step[0]};
+      end else if (column_pending) begin
+        uprow_luma_address   <= {SPARE_RIGHT, column_step};
+        uprow_chroma_address <= {SPARE_RIGHT, column_step};
+      end else if (copy_read) begin
+        uprow_luma_address   <= {copy_step[3] ? SPARE_RIGHT : SPARE_BOTTOM, copy_step[0]};
+        uprow_chroma_address <= {copy_step[3] ? SPARE_RIGHT : SPARE_BOTTOM, copy_step[0]};
+      end else if (copy_write) begin
+        uprow_luma_address   <= {commit_column, copy_step[3]};
+        uprow_chroma_address <= {commit_column, copy_step[3]};
       end else begin
         uprow_luma_address   <= {mb_x, 1'b0} + 8'(next_step);
         uprow_chroma_address <= {mb_x, next_step[0]};
       end
     end
     if (bottom_write) begin
-      uprow_luma_write_data   <= rec_row;
-      uprow_chroma_write_data <= rec_row;
-    end else if (next_write) begin
-      for (int x = 0; x < 8; x++) begin
-        uprow_luma_write_data[8 * x +: 8]   <= inter_bottom_luma[8 * 32'(next_step[0]) + x];
-        uprow_chroma_write_data[8 * x +: 8] <= next_step[0] ? inter_bottom_cr[x] : inter_bottom_cb[x];
-      end
+      write_data <= rec_row;
+    end else if (column_pending) begin
+      write_data <= column_word;
+    end else if (copy_write) begin
+      write_data <= next_chroma_enable ? uprow_chroma_read_data : uprow_luma_read_data;
     end
   end
+
+  assign uprow_luma_write_data   = write_data;
+  assign uprow_chroma_write_data = write_data;
 
   // Follow each read to its data, two cycles after the access
   always_ff @(posedge clk or negedge rst_n) begin
@@ -411,13 +455,24 @@ module mdu_intra_ref
   end
 
   // Load the upper row, its corners and the upper right
-  // Column x-1's row is still in the registers when the new one arrives, so
-  // its last pixels become the corners.
+  // Column x-1's chroma rows are still in the registers when the new ones
+  // arrive, so their last pixels become the chroma corners.
   always_ff @(posedge clk) begin
+    if (rec_valid && rec_tag.intra && rec_tag.row == 3'd7 && rec_tag.block == 3'd0) begin
+      corner_luma <= upper_luma[7];
+      for (int x = 0; x < 8; x++) begin
+        upper_luma[x] <= pixel(rec_row, x);
+      end
+    end
+    if (rec_valid && rec_tag.intra && rec_tag.row == 3'd7 && rec_tag.block == 3'd1) begin
+      corner_luma <= upper_luma[15];
+      for (int x = 0; x < 8; x++) begin
+        upper_luma[8 + x] <= pixel(rec_row, x);
+      end
+    end
     if (read_valid_stage[1]) begin
       case (read_step_stage[1])
         2'd0: begin
-          corner_luma <= upper_luma[15];
           corner_cb   <= upper_cb[7];
           for (int x = 0; x < 8; x++) begin
             upper_luma[x] <= pixel(uprow_luma_read_data, x);
@@ -441,7 +496,7 @@ module mdu_intra_ref
   end
 
   // Compute the plane parameters of Cb, then Cr, once both neighbours are in
-  assign plane_start = !plane_ready && !plane_started && upper_ready && !commit_pending;
+  assign plane_start = !plane_ready && !plane_started && upper_ready && left_ready;
   assign plane_busy  = plane_issue_cr || (|plane_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -545,7 +600,6 @@ module mdu_intra_ref
       3'd0: begin
       end
       3'd1: begin
-        raw_corner   = upper_luma[7];
         raw_has_left = 1'b1;
         for (int i = 0; i < 8; i++) begin
           raw_above[i]     = upper_luma[8 + i];
@@ -557,19 +611,17 @@ module mdu_intra_ref
         raw_corner    = left_corner;
         raw_has_above = 1'b1;
         for (int i = 0; i < 8; i++) begin
-          raw_above[i]     = block0_bottom[i];
-          raw_above[8 + i] = block1_bottom[i];
           raw_left[i]      = left_luma[8 + i];
           raw_left[8 + i]  = left_luma[15];
         end
       end
       3'd3: begin
-        raw_corner    = block0_bottom[7];
+        raw_corner    = upper_luma[7];
         raw_has_above = 1'b1;
         raw_has_left  = 1'b1;
         for (int i = 0; i < 8; i++) begin
-          raw_above[i]     = block1_bottom[i];
-          raw_above[8 + i] = block1_bottom[7];
+          raw_above[i]     = upper_luma[8 + i];
+          raw_above[8 + i] = upper_luma[15];
           raw_left[i]      = left_luma[8 + i];
           raw_left[8 + i]  = left_luma[15];
         end
@@ -730,6 +782,7 @@ module mdu_intra_ref
   end
 
   assign busy = (port_state != PORT_IDLE) || write_pending || read_pending || (|read_valid_stage)
-              || uprow_luma_enable || uprow_chroma_enable || commit_now || plane_busy || plane_start;
+              || uprow_luma_enable || uprow_chroma_enable || commit_now || plane_busy || plane_start
+              || column_pending;
 
 endmodule

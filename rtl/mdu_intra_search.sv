@@ -107,15 +107,23 @@ module mdu_intra_search
   logic [63:0] candidate_diagonal;
   logic [63:0] candidate_down_right;
 
-  // Source rows: luma in the even rows, Cb in rows 0 to 7, Cr in rows 8 to 15
-  logic [63:0] source_rows [16];
-  logic [15:0] source_valid;
+  // Source rows of one block or one chroma plane
+  logic [63:0] source_rows [8];
+  logic [7:0]  source_valid;
   logic        read_start;
   logic [2:0]  read_block;
   logic        read_chroma;
   logic        read_right;
   logic [2:0]  read_remaining;
   logic [2:0]  read_count;
+  logic [2:0]  chroma_fills;
+  logic        fill_plane;
+  logic [1:0]  fill_pair;
+  logic [3:0]  pair_pending;
+  logic [3:0]  pair_free;
+  logic        request_next;
+  logic        request_plane;
+  logic [1:0]  request_pair;
 
   // Row tokens
   logic        start;
@@ -138,22 +146,19 @@ module mdu_intra_search
   logic [2:0]  row_index;
   logic [63:0] row_source;
   logic        row_taken;
-  logic [3:0]  token_source;
 
   // Lanes and costs
-  logic [INTRA_LANES-1:0]       lane_load;
-  logic [INTRA_LANES-1:0][2:0]  lane_operation;
-  logic [INTRA_LANES-1:0][63:0] lane_prediction;
-  logic [INTRA_LANES-1:0][71:0] lane_difference;
+  logic [4:0][63:0]             candidate;
   logic [INTRA_LANES-1:0][10:0] lane_sad;
-  logic                         difference_valid;
-  logic [1:0]                   difference_pass;
+  logic                         pair_valid;
+  logic [1:0]                   pair_pass;
   logic                         sad_valid;
   logic [1:0]                   sad_pass;
   logic [19:0]                  cost [5];
   logic [4:0]                   allowed;
   logic [2:0]                   predicted_mode;
-  logic [2:0]                   chosen_mode;
+  logic [2:0]                   chosen_operation;
+  logic [63:0]                  chosen_prediction;
   logic [2:0]                   winner;
   logic                         choose;
 
@@ -165,7 +170,9 @@ module mdu_intra_search
   logic       handover_done;
 
   // SATD of source minus chosen prediction
-  logic [71:0]       satd_rows [4];
+  logic [71:0]       output_difference;
+  logic [71:0]       satd_rows [3];
+  logic [35:0]       satd_last_right;
   logic              satd_left;
   logic              satd_right;
   logic              satd_in_valid;
@@ -178,17 +185,15 @@ module mdu_intra_search
     return first < second ? first : second;
   endfunction
 
-  // Map a chroma mode onto the lane's candidate rows
+  // Map a chroma mode onto its candidate row, DC and vertical trade places
   function automatic logic [2:0] operation_of(input logic chroma_mode, input logic [2:0] mode);
-    if (!chroma_mode) begin
-      return mode;
+    if (chroma_mode && mode == 3'd0) begin
+      return 3'd2;
     end
-    case (mode)
-      3'd0:    return 3'd2;
-      3'd1:    return 3'd1;
-      3'd2:    return 3'd0;
-      default: return 3'd3;
-    endcase
+    if (chroma_mode && mode == 3'd2) begin
+      return 3'd0;
+    end
+    return mode;
   endfunction
 
   assign chroma    = block == CHROMA_BLOCK;
@@ -271,28 +276,35 @@ module mdu_intra_search
   end
 
   // Predict the block's mode from the blocks above and to the left
+  // A neighbour outside the picture makes DC the prediction, and a block of an
+  // inter macroblock counts as DC.
   always_comb begin
     logic [2:0] above_mode;
     logic [2:0] left_mode_value;
+    logic       both_inside;
     case (block)
       3'd0: begin
-        above_mode      = (has_upper && upper_intra_held) ? upper_mode_held[0] : LUMA_DC;
-        left_mode_value = (has_left && left_intra) ? left_mode[0] : LUMA_DC;
+        above_mode      = upper_intra_held ? upper_mode_held[0] : LUMA_DC;
+        left_mode_value = left_intra ? left_mode[0] : LUMA_DC;
+        both_inside     = has_upper && has_left;
       end
       3'd1: begin
-        above_mode      = (has_upper && upper_intra_held) ? upper_mode_held[1] : LUMA_DC;
+        above_mode      = upper_intra_held ? upper_mode_held[1] : LUMA_DC;
         left_mode_value = intra_luma_mode[0];
+        both_inside     = has_upper;
       end
       3'd2: begin
         above_mode      = intra_luma_mode[0];
-        left_mode_value = (has_left && left_intra) ? left_mode[1] : LUMA_DC;
+        left_mode_value = left_intra ? left_mode[1] : LUMA_DC;
+        both_inside     = has_left;
       end
       default: begin
         above_mode      = intra_luma_mode[1];
         left_mode_value = intra_luma_mode[2];
+        both_inside     = 1'b1;
       end
     endcase
-    predicted_mode = lowest(above_mode, left_mode_value);
+    predicted_mode = both_inside ? lowest(above_mode, left_mode_value) : LUMA_DC;
   end
 
   // Allow modes whose references exist and that the settings enable
@@ -321,9 +333,8 @@ module mdu_intra_search
   assign token_last_row = token_row == 3'd7 && (!chroma || token_plane);
   assign token_last     = token_last_row && token_pass == passes - 2'd1;
   assign row_taken      = row_valid && (!row_handover || prediction_load);
-  assign token_source   = chroma ? {token_plane, token_row} : {token_row, 1'b0};
-  assign issue_search   = state == SEARCH_ROWS && source_valid[token_source];
-  assign issue_handover = (handover_pending || choose) && (!row_valid || row_taken);
+  assign issue_search   = state == SEARCH_ROWS && source_valid[token_row];
+  assign issue_handover = (handover_pending || choose) && (!row_valid || row_taken) && source_valid[token_row];
   assign row_issue      = issue_search || issue_handover;
 
   assign reference_load = start || (row_issue && chroma && token_row == 3'd7);
@@ -392,33 +403,30 @@ module mdu_intra_search
       row_pass     <= token_pass;
       row_plane    <= token_plane;
       row_index    <= token_row;
-      row_source   <= source_rows[token_source];
+      row_source   <= source_rows[token_row];
     end
   end
 
-  // Lanes, lane 0 also forms the rows handed to the loop
+  // Candidate rows by operation, chroma plane in the down-left place
+  assign candidate[0] = candidate_vertical;
+  assign candidate[1] = {8{candidate_horizontal}};
+  assign candidate[2] = candidate_dc;
+  assign candidate[3] = candidate_diagonal;
+  assign candidate[4] = candidate_down_right;
+
+  // Give lane i operation i, and operation i + INTRA_LANES in the second pass
   for (genvar lane = 0; lane < INTRA_LANES; lane++) begin : g_lane
-    logic [2:0] lane_mode;
-    assign lane_mode = row_handover ? chosen_mode : 3'(32'(row_pass) * INTRA_LANES + lane);
-    assign lane_operation[lane] = operation_of(chroma, lane_mode);
-    if (lane == 0) begin : g_first
-      assign lane_load[lane] = (row_valid && !row_handover) || prediction_load;
-    end else begin : g_other
-      assign lane_load[lane] = row_valid && !row_handover;
+    logic [63:0] lane_prediction;
+    if (lane + INTRA_LANES < 5) begin : g_shared
+      assign lane_prediction = row_pass[0] ? candidate[lane + INTRA_LANES] : candidate[lane];
+    end else begin : g_fixed
+      assign lane_prediction = candidate[lane];
     end
 
     mdu_intra_lane u_lane (
       .clk        (clk),
-      .load       (lane_load[lane]),
-      .operation  (lane_operation[lane]),
       .source     (row_source),
-      .vertical   (candidate_vertical),
-      .horizontal (candidate_horizontal),
-      .dc         (candidate_dc),
-      .diagonal   (candidate_diagonal),
-      .down_right (candidate_down_right),
-      .prediction (lane_prediction[lane]),
-      .difference (lane_difference[lane]),
+      .prediction (lane_prediction),
       .row_sad    (lane_sad[lane])
     );
   end
@@ -426,17 +434,17 @@ module mdu_intra_search
   // Follow search rows through the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_valid <= 1'b0;
-      sad_valid        <= 1'b0;
+      pair_valid <= 1'b0;
+      sad_valid  <= 1'b0;
     end else begin
-      difference_valid <= row_valid && !row_handover;
-      sad_valid        <= difference_valid;
+      pair_valid <= row_valid && !row_handover;
+      sad_valid  <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    difference_pass <= row_pass;
-    sad_pass        <= difference_pass;
+    pair_pass <= row_pass;
+    sad_pass  <= pair_pass;
   end
 
   // Accumulate each mode's cost from lambda times its bits
@@ -455,7 +463,13 @@ module mdu_intra_search
           cost[mode] <= 3'(mode) == predicted_mode ? lambda1 : lambda3;
         end
       end else if (sad_valid && 32'(sad_pass) == mode / INTRA_LANES) begin
-        cost[mode] <= cost[mode] + {5'd0, lane_sad[mode % INTRA_LANES], 4'd0};
+        if (chroma && mode == 0) begin
+          cost[mode] <= cost[mode] + {5'd0, lane_sad[2], 4'd0};
+        end else if (chroma && mode == 2) begin
+          cost[mode] <= cost[mode] + {5'd0, lane_sad[0], 4'd0};
+        end else begin
+          cost[mode] <= cost[mode] + {5'd0, lane_sad[mode % INTRA_LANES], 4'd0};
+        end
       end
     end
   end
@@ -482,7 +496,7 @@ module mdu_intra_search
     end
   end
 
-  assign choose = state == SEARCH_DRAIN && !row_valid && !difference_valid && !sad_valid;
+  assign choose = state == SEARCH_DRAIN && !row_valid && !pair_valid && !sad_valid;
 
   // Hand rows to the loop once the block's command is in
   assign prediction_load = row_valid && row_handover && (!loop_row_valid || loop_row_ready)
@@ -500,15 +514,19 @@ module mdu_intra_search
     end
   end
 
+  assign chosen_prediction = candidate[chosen_operation];
+
   always_ff @(posedge clk) begin
     if (prediction_load) begin
-      loop_row_source <= row_source;
-      row_plane_out   <= row_plane;
-      row_index_out   <= row_index;
+      loop_row_source     <= row_source;
+      loop_row_prediction <= chosen_prediction;
+      row_plane_out       <= row_plane;
+      row_index_out       <= row_index;
+      for (int x = 0; x < 8; x++) begin
+        output_difference[9 * x +: 9] <= {1'b0, row_source[8 * x +: 8]} - {1'b0, chosen_prediction[8 * x +: 8]};
+      end
     end
   end
-
-  assign loop_row_prediction = lane_prediction[0];
 
   // Send each block's command ahead of its rows
   always_ff @(posedge clk or negedge rst_n) begin
@@ -591,7 +609,7 @@ module mdu_intra_search
     if (mb_start) begin
       intra_mode_bits <= '0;
     end else if (choose) begin
-      chosen_mode <= winner;
+      chosen_operation <= operation_of(chroma, winner);
       if (chroma) begin
         intra_chroma_mode <= winner[1:0];
         intra_mode_bits   <= intra_mode_bits + 8'(ue_length(16'(winner)));
@@ -603,25 +621,74 @@ module mdu_intra_search
   end
 
   // Read the source rows of the next block while the loop works
+  // Chroma planes take turns in the eight rows, Cb then Cr for each pass and
+  // again for the handover. A pair of rows is read again once the tokens have
+  // taken both.
   assign read_start = mb_start || (handover_done && !chroma);
   assign read_block = mb_start ? 3'd0 : block + 3'd1;
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_free[pair] = !source_valid[2 * pair] && !source_valid[2 * pair + 1] && !pair_pending[pair];
+    end
+  end
+
+  // Find the pair of the next chroma request
+  always_comb begin
+    request_plane = fill_plane;
+    request_pair  = fill_pair;
+    request_next  = chroma_fills != 3'd0;
+    if (src_req && src_grant) begin
+      request_pair = fill_pair + 2'd1;
+      if (fill_pair == 2'd3) begin
+        request_plane = !fill_plane;
+        request_next  = chroma_fills > 3'd1;
+      end
+    end
+    request_next = request_next && pair_free[request_pair];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       src_req      <= 1'b0;
       source_valid <= '0;
+      pair_pending <= '0;
+      chroma_fills <= '0;
     end else begin
       if (read_start) begin
         src_req <= 1'b1;
+      end else if (read_chroma) begin
+        if (!src_req || src_grant) begin
+          src_req <= request_next;
+        end
       end else if (src_grant && read_remaining == 3'd0) begin
         src_req <= 1'b0;
       end
+
+      if (read_start) begin
+        chroma_fills <= read_block == CHROMA_BLOCK ? 3'(2 * CHROMA_PASSES + 2) : 3'd0;
+      end else if (read_chroma && src_req && src_grant && fill_pair == 2'd3) begin
+        chroma_fills <= chroma_fills - 3'd1;
+      end
+
+      if (read_chroma && src_req && src_grant) begin
+        pair_pending[fill_pair] <= 1'b1;
+      end
+      if (read_chroma && src_read_valid) begin
+        pair_pending[read_count[1:0]] <= 1'b0;
+      end
+
       if (read_start) begin
         source_valid <= '0;
-      end else if (src_read_valid) begin
-        source_valid[{read_count, 1'b0}] <= 1'b1;
-        if (read_chroma) begin
-          source_valid[{read_count, 1'b1}] <= 1'b1;
+      end else begin
+        if (row_issue && chroma) begin
+          source_valid[token_row] <= 1'b0;
+        end
+        if (src_read_valid && read_chroma) begin
+          source_valid[{read_count[1:0], 1'b0}] <= 1'b1;
+          source_valid[{read_count[1:0], 1'b1}] <= 1'b1;
+        end else if (src_read_valid) begin
+          source_valid[read_count] <= 1'b1;
         end
       end
     end
@@ -633,10 +700,16 @@ module mdu_intra_search
       read_right     <= read_block[0];
       read_remaining <= 3'd7;
       read_count     <= '0;
+      fill_plane     <= 1'b0;
+      fill_pair      <= '0;
       src_mask       <= read_block == CHROMA_BLOCK ? 2'b11 : (read_block[0] ? 2'b10 : 2'b01);
       src_address    <= {mb_slot, read_block == CHROMA_BLOCK ? 2'b10 : {1'b0, read_block[1]}, 3'd0};
     end else begin
-      if (src_req && src_grant) begin
+      if (read_chroma && (!src_req || src_grant)) begin
+        fill_plane  <= request_plane;
+        fill_pair   <= request_pair;
+        src_address <= {mb_slot, 2'b10, request_plane, request_pair};
+      end else if (src_req && src_grant) begin
         read_remaining   <= read_remaining - 3'd1;
         src_address[2:0] <= src_address[2:0] + 3'd1;
       end
@@ -644,37 +717,46 @@ module mdu_intra_search
         read_count <= read_count + 3'd1;
       end
     end
-    if (src_read_valid) begin
-      source_rows[{read_count, 1'b0}] <= (read_right && !read_chroma) ? src_read_data[127:64] : src_read_data[63:0];
-      if (read_chroma) begin
-        source_rows[{read_count, 1'b1}] <= src_read_data[127:64];
-      end
+    if (src_read_valid && read_chroma) begin
+      source_rows[{read_count[1:0], 1'b0}] <= src_read_data[63:0];
+      source_rows[{read_count[1:0], 1'b1}] <= src_read_data[127:64];
+    end else if (src_read_valid) begin
+      source_rows[read_count] <= read_right ? src_read_data[127:64] : src_read_data[63:0];
     end
   end
 
   // Feed the SATD a 4x4 block at a time
-  // The left half goes in as row 3 is accepted, with row 3 taken from lane 0,
-  // and the right half a cycle later, before row 4 can overwrite slot 0.
+  // The left half goes in as row 3 is accepted, with row 3 still in the
+  // output difference, and the right half a cycle later, before row 4 can
+  // overwrite row 0.
   assign satd_left     = row_accept && row_index_out[1:0] == 2'd3;
   assign satd_in_valid = satd_left || satd_right;
 
   always_comb begin
-    for (int y = 0; y < 4; y++) begin
-      for (int x = 0; x < 4; x++) begin
+    for (int x = 0; x < 4; x++) begin
+      for (int y = 0; y < 3; y++) begin
         if (satd_right) begin
           satd_difference[4 * y + x] = $signed(satd_rows[y][9 * (x + 4) +: 9]);
-        end else if (y == 3) begin
-          satd_difference[4 * y + x] = $signed(lane_difference[0][9 * x +: 9]);
         end else begin
           satd_difference[4 * y + x] = $signed(satd_rows[y][9 * x +: 9]);
         end
+      end
+      if (satd_right) begin
+        satd_difference[12 + x] = $signed(satd_last_right[9 * x +: 9]);
+      end else begin
+        satd_difference[12 + x] = $signed(output_difference[9 * x +: 9]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (row_accept) begin
-      satd_rows[row_index_out[1:0]] <= lane_difference[0];
+      case (row_index_out[1:0])
+        2'd0:    satd_rows[0] <= output_difference;
+        2'd1:    satd_rows[1] <= output_difference;
+        2'd2:    satd_rows[2] <= output_difference;
+        default: satd_last_right <= output_difference[71:36];
+      endcase
     end
   end
 

@@ -18,62 +18,106 @@ module mdu_inv_transform8 #(
   output logic signed [OUTPUT_WIDTH-1:0] out_value [8]
 );
 
-  localparam int STAGE_WIDTH = INPUT_WIDTH + 5;
-  localparam int SUM_WIDTH   = INPUT_WIDTH + 6;
-  localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (SHIFT - 1);
+  localparam int SUM_WIDTH = INPUT_WIDTH + 6;
 
-  logic signed [STAGE_WIDTH-1:0] w [8];
-  logic signed [STAGE_WIDTH-1:0] even_sum;
-  logic signed [STAGE_WIDTH-1:0] even_difference;
-  logic signed [STAGE_WIDTH-1:0] even_high;
-  logic signed [STAGE_WIDTH-1:0] even_low;
-  logic signed [STAGE_WIDTH-1:0] odd [4];
-  logic                          valid_stage;
-  logic [TAG_WIDTH-1:0]          tag_stage;
+  typedef logic [SUM_WIDTH-1:0] word_t;
 
+  // Reduce eight rows to two with carry-save adders
+  // Each result then takes a single carry-propagate add, so that the sums
+  // of shifted terms do not chain adders within the stage.
+  function automatic word_t [1:0] compress8(input word_t row [8]);
+    word_t a;
+    word_t b;
+    word_t c;
+    word_t d;
+    word_t e;
+    word_t f;
+    word_t g;
+    word_t h;
+    a = row[0] ^ row[1] ^ row[2];
+    b = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    c = row[3] ^ row[4] ^ row[5];
+    d = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    e = a ^ b ^ c;
+    f = ((a & b) | (a & c) | (b & c)) << 1;
+    g = d ^ row[6] ^ row[7];
+    h = ((d & row[6]) | (d & row[7]) | (row[6] & row[7])) << 1;
+    a = e ^ f ^ g;
+    b = ((e & f) | (e & g) | (f & g)) << 1;
+    return {a ^ b ^ h, ((a & b) | (a & h) | (b & h)) << 1};
+  endfunction
+
+  word_t          w [8];
+  word_t          row [8][8];
+  word_t [1:0]    carry_save [8];
+  word_t          even_sum;
+  word_t          even_difference;
+  word_t          even_high;
+  word_t          even_low;
+  word_t          odd [4];
+  logic           valid_stage;
+  logic [TAG_WIDTH-1:0] tag_stage;
+
+  // Weight the even and the odd coefficients
+  // A subtracted term enters inverted, and its +1 joins a constant row.
   always_comb begin
     for (int v = 0; v < 8; v++) begin
-      w[v] = STAGE_WIDTH'(in_value[v]);
+      w[v] = SUM_WIDTH'(in_value[v]);
+    end
+    row[0] = '{w[2] << 3, w[2] << 1, w[6] << 2, '0, '0, '0, '0, '0};
+    row[1] = '{w[2] << 2, ~(w[6] << 3), ~(w[6] << 1), word_t'(2), '0, '0, '0, '0};
+    row[4] = '{w[1] << 3, w[1] << 1, w[3] << 3, w[3], w[5] << 2, w[5] << 1, w[7] << 1, '0};
+    row[5] = '{w[1] << 3, w[1], ~(w[3] << 1), ~(w[5] << 3), ~(w[5] << 1), ~(w[7] << 2), ~(w[7] << 1), word_t'(5)};
+    row[6] = '{w[1] << 2, w[1] << 1, ~(w[3] << 3), ~(w[3] << 1), w[5] << 1, w[7] << 3, w[7], word_t'(2)};
+    row[7] = '{w[1] << 1, ~(w[3] << 2), ~(w[3] << 1), w[5] << 3, w[5], ~(w[7] << 3), ~(w[7] << 1), word_t'(4)};
+    row[2] = '{default: '0};
+    row[3] = '{default: '0};
+    for (int r = 0; r < 8; r++) begin
+      carry_save[r] = compress8(row[r]);
     end
   end
 
-  // Weight the even and the odd coefficients
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
       even_sum        <= w[0] + w[4];
       even_difference <= w[0] - w[4];
-      even_high       <= (w[2] <<< 3) + (w[2] <<< 1) + (w[6] <<< 2);
-      even_low        <= (w[2] <<< 2) - (w[6] <<< 3) - (w[6] <<< 1);
-
-      odd[0] <= (w[1] <<< 3) + (w[1] <<< 1) + (w[3] <<< 3) + w[3] + (w[5] <<< 2) + (w[5] <<< 1) + (w[7] <<< 1);
-      odd[1] <= (w[1] <<< 3) + w[1] - (w[3] <<< 1) - (w[5] <<< 3) - (w[5] <<< 1) - (w[7] <<< 2) - (w[7] <<< 1);
-      odd[2] <= (w[1] <<< 2) + (w[1] <<< 1) - (w[3] <<< 3) - (w[3] <<< 1) + (w[5] <<< 1) + (w[7] <<< 3) + w[7];
-      odd[3] <= (w[1] <<< 1) - (w[3] <<< 2) - (w[3] <<< 1) + (w[5] <<< 3) + w[5] - (w[7] <<< 3) - (w[7] <<< 1);
-
+      even_high       <= carry_save[0][0] + carry_save[0][1];
+      even_low        <= carry_save[1][0] + carry_save[1][1];
+      for (int i = 0; i < 4; i++) begin
+        odd[i] <= carry_save[4 + i][0] + carry_save[4 + i][1];
+      end
       tag_stage <= in_tag;
     end
   end
 
   // Combine the even and odd halves
-  logic signed [SUM_WIDTH-1:0] even [4];
-  logic signed [SUM_WIDTH-1:0] total [8];
+  // Outputs 7 - i take the odd part negated, inverted with +1.
+  localparam word_t ROUNDING = word_t'(1) << (SHIFT - 1);
+
+  word_t          total_row [8][8];
+  word_t [1:0]    total_save [8];
 
   always_comb begin
-    even[0] = (SUM_WIDTH'(even_sum) <<< 3) + SUM_WIDTH'(even_high);
-    even[3] = (SUM_WIDTH'(even_sum) <<< 3) - SUM_WIDTH'(even_high);
-    even[1] = (SUM_WIDTH'(even_difference) <<< 3) + SUM_WIDTH'(even_low);
-    even[2] = (SUM_WIDTH'(even_difference) <<< 3) - SUM_WIDTH'(even_low);
-    for (int i = 0; i < 4; i++) begin
-      total[i]     = even[i] + SUM_WIDTH'(odd[i]) + ROUNDING;
-      total[7 - i] = even[i] - SUM_WIDTH'(odd[i]) + ROUNDING;
+    total_row[0] = '{even_sum << 3, even_high, odd[0], ROUNDING, '0, '0, '0, '0};
+    total_row[3] = '{even_sum << 3, ~even_high, odd[3], ROUNDING + word_t'(1), '0, '0, '0, '0};
+    total_row[1] = '{even_difference << 3, even_low, odd[1], ROUNDING, '0, '0, '0, '0};
+    total_row[2] = '{even_difference << 3, ~even_low, odd[2], ROUNDING + word_t'(1), '0, '0, '0, '0};
+    total_row[7] = '{even_sum << 3, even_high, ~odd[0], ROUNDING + word_t'(1), '0, '0, '0, '0};
+    total_row[4] = '{even_sum << 3, ~even_high, ~odd[3], ROUNDING + word_t'(2), '0, '0, '0, '0};
+    total_row[6] = '{even_difference << 3, even_low, ~odd[1], ROUNDING + word_t'(1), '0, '0, '0, '0};
+    total_row[5] = '{even_difference << 3, ~even_low, ~odd[2], ROUNDING + word_t'(2), '0, '0, '0, '0};
+    for (int i = 0; i < 8; i++) begin
+      total_save[i] = compress8(total_row[i]);
     end
   end
 
-  // Round and scale down
+  // Add, round and scale down
   always_ff @(posedge clk) begin
     if (advance && valid_stage) begin
       for (int i = 0; i < 8; i++) begin
-        out_value[i] <= OUTPUT_WIDTH'(total[i] >>> SHIFT);
+        word_t total;
+        total = total_save[i][0] + total_save[i][1];
+        out_value[i] <= OUTPUT_WIDTH'(signed'(total) >>> SHIFT);
       end
       out_tag <= tag_stage;
     end

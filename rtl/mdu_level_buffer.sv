@@ -153,19 +153,27 @@ module mdu_level_buffer (
   end
 
   // Write the words up to the last nonzero level, oldest block first
-  logic        write_buffer;
-  logic        write_active;
-  logic        write_hold;
+  // The request is a register. A word is loaded into it once the previous
+  // one is granted, and a block counts as written once its last word is.
+  // The request is withdrawn while its memory is busy. A block without
+  // levels counts as written once no word of an older block is pending.
+  logic [1:0]  issued;
+  logic        issue_buffer;
+  logic        issue_active;
   logic [4:0]  word;
   logic [4:0]  last_word;
   logic        any_level;
   logic [31:0] word_nonzero;
+  logic        issue;
+  logic        request_valid;
+  logic        request_buffer;
+  logic        request_last;
 
   always_comb begin
-    write_buffer = (occupied[older] && full[older] && !written[older]) ? older : !older;
-    write_active = occupied[write_buffer] && full[write_buffer] && !written[write_buffer];
+    issue_buffer = (occupied[older] && full[older] && !issued[older]) ? older : !older;
+    issue_active = occupied[issue_buffer] && full[issue_buffer] && !issued[issue_buffer];
     for (int j = 0; j < 32; j++) begin
-      word_nonzero[j] = nonzero[write_buffer][2 * j] || nonzero[write_buffer][2 * j + 1];
+      word_nonzero[j] = nonzero[issue_buffer][2 * j] || nonzero[issue_buffer][2 * j + 1];
     end
     any_level = word_nonzero != 32'd0;
     last_word = 5'd0;
@@ -176,32 +184,45 @@ module mdu_level_buffer (
     end
   end
 
-  assign lvl_req        = write_hold || (write_active && any_level && !ent_busy[memory[write_buffer]]);
-  assign lvl_select     = memory[write_buffer];
-  assign lvl_address    = {block[write_buffer], word};
-  assign lvl_write_data = {16'(level[write_buffer][{word, 1'b1}]), 16'(level[write_buffer][{word, 1'b0}])};
+  assign issue   = issue_active && any_level && !ent_busy[memory[issue_buffer]] && (!request_valid || lvl_grant);
+  assign lvl_req = request_valid && !ent_busy[lvl_select];
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      lvl_select     <= memory[issue_buffer];
+      lvl_address    <= {block[issue_buffer], word};
+      lvl_write_data <= {16'(level[issue_buffer][{word, 1'b1}]), 16'(level[issue_buffer][{word, 1'b0}])};
+      request_buffer <= issue_buffer;
+      request_last   <= word == last_word;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word       <= 5'd0;
-      write_hold <= 1'b0;
+      request_valid <= 1'b0;
+      word          <= 5'd0;
     end else begin
-      write_hold <= lvl_req && !lvl_grant;
-      if (lvl_req && lvl_grant) begin
-        word <= (word == last_word) ? 5'd0 : word + 5'd1;
+      if (issue) begin
+        request_valid <= 1'b1;
+        word          <= (word == last_word) ? 5'd0 : word + 5'd1;
+      end else if (lvl_grant) begin
+        request_valid <= 1'b0;
       end
     end
   end
 
   // Track each buffer through its block's life
+  logic [1:0] issued_now;
   logic [1:0] written_now;
   logic [1:0] estimated_now;
   logic [1:0] free;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      written_now[b]   = write_buffer == 1'(b) && write_active &&
-                         (!any_level || (lvl_req && lvl_grant && word == last_word));
+      issued_now[b]    = issue_buffer == 1'(b) && issue_active &&
+                         ((!any_level && !request_valid) || (issue && word == last_word));
+      written_now[b]   = (issue_buffer == 1'(b) && issue_active && !any_level && !request_valid) ||
+                         (lvl_grant && request_last && request_buffer == 1'(b));
       estimated_now[b] = (est_valid[0] && est_done[0] && estimate_buffer[0] == 1'(b)) ||
                          (est_valid[1] && est_done[1] && estimate_buffer[1] == 1'(b));
       free[b]          = occupied[b] && (written[b] || written_now[b]) && (estimated[b] || estimated_now[b]);
@@ -212,6 +233,7 @@ module mdu_level_buffer (
     if (!rst_n) begin
       occupied     <= 2'b00;
       full         <= 2'b00;
+      issued       <= 2'b00;
       written      <= 2'b00;
       estimated    <= 2'b00;
       older        <= 1'b0;
@@ -228,6 +250,7 @@ module mdu_level_buffer (
         stores_ahead[allocate_buffer] <= unstored + 4'd1 - 4'(block_stored);
         occupied[allocate_buffer]     <= 1'b1;
         full[allocate_buffer]         <= 1'b0;
+        issued[allocate_buffer]       <= 1'b0;
         written[allocate_buffer]      <= 1'b0;
         estimated[allocate_buffer]    <= 1'b0;
         older                         <= occupied[!allocate_buffer] ? !allocate_buffer : allocate_buffer;
@@ -238,6 +261,9 @@ module mdu_level_buffer (
       for (int b = 0; b < 2; b++) begin
         if (free[b]) begin
           occupied[b] <= 1'b0;
+        end
+        if (issued_now[b]) begin
+          issued[b] <= 1'b1;
         end
         if (written_now[b]) begin
           written[b] <= 1'b1;
@@ -260,6 +286,6 @@ module mdu_level_buffer (
     end
   end
 
-  assign busy = write_active;
+  assign busy = issue_active || request_valid;
 
 endmodule

@@ -23,6 +23,11 @@ module mdu_mv_pred
   output logic            upper_intra,
   output logic [1:0][2:0] upper_mode,
 
+  // Vectors of the best candidate's first partition. They still hold the
+  // decided macroblock's until this macroblock's first compare, which waits
+  // for the predictors.
+  input  logic [43:0]     best_vectors,
+
   // Predictors of the macroblock in process
   output logic            predictor_valid,
   output mv_t             predictor_forward,
@@ -44,11 +49,12 @@ module mdu_mv_pred
   } access_t;
 
   logic [4:0]  pending;
-  logic        issue;
+  logic        launch;
   access_t     access;
   logic [6:0]  column;
   logic [6:0]  written_column;
   logic [6:0]  mode_word;
+  logic        left_inter;
   logic [43:0] left_vectors;
   logic [43:0] upper_vectors;
   logic [43:0] upper_left_vectors;
@@ -69,7 +75,7 @@ module mdu_mv_pred
 
   // Queue the writes of a decision and the reads of a start, writes first
   always_comb begin
-    issue = 1'b1;
+    launch = 1'b1;
     if (pending[WRITE_MODES]) begin
       access = WRITE_MODES;
     end else if (pending[WRITE_VECTORS]) begin
@@ -80,7 +86,7 @@ module mdu_mv_pred
       access = READ_VECTORS;
     end else begin
       access = READ_RIGHT;
-      issue = pending[READ_RIGHT];
+      launch = pending[READ_RIGHT];
     end
   end
 
@@ -88,7 +94,7 @@ module mdu_mv_pred
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      if (issue) begin
+      if (launch) begin
         pending[access] <= 1'b0;
       end
       if (decision_valid) begin
@@ -103,19 +109,18 @@ module mdu_mv_pred
     end
   end
 
-  // Keep the decided macroblock's column, modes and vectors; the vectors
-  // also serve as the next macroblock's left neighbour
+  // Keep the decided macroblock's column and modes. Its vectors, which are
+  // also the next macroblock's left neighbour, are read from the best
+  // candidate's registers rather than copied.
   always_ff @(posedge clk) begin
     if (decision_valid) begin
       written_column <= decision.header.mb_x;
       mode_word      <= {decision.luma_mode[3], decision.luma_mode[2], decision.intra};
-      if (decision.intra) begin
-        left_vectors <= '0;
-      end else begin
-        left_vectors <= {decision.motion[0].bwd, decision.motion[0].fwd};
-      end
+      left_inter     <= ~decision.intra;
     end
   end
+
+  assign left_vectors = left_inter ? best_vectors : '0;
 
   always_ff @(posedge clk) begin
     if (mb_start) begin
@@ -135,13 +140,13 @@ module mdu_mv_pred
       upnb_enable <= 1'b0;
       upnb_write  <= 1'b0;
     end else begin
-      upnb_enable <= issue;
-      upnb_write  <= issue & ((access == WRITE_MODES) | (access == WRITE_VECTORS));
+      upnb_enable <= launch;
+      upnb_write  <= launch & ((access == WRITE_MODES) | (access == WRITE_VECTORS));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (launch) begin
       memory_access <= access;
     end
   end
@@ -182,22 +187,19 @@ module mdu_mv_pred
 
   // Treat the upper macroblock as not intra on the first row
   always_ff @(posedge clk) begin
-    if (read_stage_valid[1]) begin
-      case (read_stage[1])
-        READ_MODES: begin
-          upper_intra <= upper_available & upnb_read_data[0];
-          if (upper_available & upnb_read_data[0]) begin
-            upper_mode <= upnb_read_data[6:1];
-          end else begin
-            upper_mode <= {LUMA_DC, LUMA_DC};
-          end
-        end
-        READ_VECTORS: begin
-          upper_vectors <= upnb_read_data[43:0];
-        end
-        default: begin
-        end
-      endcase
+    if (read_stage_valid[1] && read_stage[1] == READ_MODES) begin
+      upper_intra <= upper_available & upnb_read_data[0];
+      if (upper_available & upnb_read_data[0]) begin
+        upper_mode <= upnb_read_data[6:1];
+      end else begin
+        upper_mode <= {LUMA_DC, LUMA_DC};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_stage_valid[1] && read_stage[1] == READ_VECTORS) begin
+      upper_vectors <= upnb_read_data[43:0];
     end
   end
 

@@ -113,6 +113,35 @@ package mdu_pkg;
     endcase
   endfunction
 
+  // Chroma QP of a luma QP, the standard's mapping table
+  function automatic logic [5:0] chroma_qp(input logic [5:0] qp);
+    case (qp)
+      6'd42: return 6'd42;
+      6'd43: return 6'd42;
+      6'd44: return 6'd43;
+      6'd45: return 6'd43;
+      6'd46: return 6'd44;
+      6'd47: return 6'd44;
+      6'd48: return 6'd45;
+      6'd49: return 6'd45;
+      6'd50: return 6'd46;
+      6'd51: return 6'd46;
+      6'd52: return 6'd47;
+      6'd53: return 6'd47;
+      6'd54: return 6'd48;
+      6'd55: return 6'd48;
+      6'd56: return 6'd48;
+      6'd57: return 6'd49;
+      6'd58: return 6'd49;
+      6'd59: return 6'd49;
+      6'd60: return 6'd50;
+      6'd61: return 6'd50;
+      6'd62: return 6'd50;
+      6'd63: return 6'd51;
+      default: return qp;
+    endcase
+  endfunction
+
   // Exp-Golomb code length of an unsigned value, ue(v)
   function automatic logic [5:0] ue_length(input logic [15:0] value);
     logic [16:0] biased;

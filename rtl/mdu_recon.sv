@@ -26,20 +26,36 @@ module mdu_recon #(
   localparam int POINTER_WIDTH = 5;
 
   logic [63:0]              prediction [DEPTH];
+  logic [63:0]              head;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] next_read_pointer;
   logic [POINTER_WIDTH:0]   count;
   logic                     pop;
+  logic                     full;
 
   // A row that leaves in this cycle frees its place for the row entering
-  assign pop   = advance && in_valid;
-  assign room  = count != (POINTER_WIDTH + 1)'(DEPTH) || pop;
-  assign empty = count == '0;
+  assign pop               = advance && in_valid;
+  assign full              = count == (POINTER_WIDTH + 1)'(DEPTH);
+  assign room              = !full || pop;
+  assign empty             = count == '0;
+  assign next_read_pointer = !pop ? read_pointer :
+                             (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
 
-  // Hold predictions until their residual rows arrive
+  // Write the free place on every cycle and move on only with a push
+  // The enables of the store then do not wait for the entry handshake.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (room) begin
       prediction[write_pointer] <= push_prediction;
+    end
+  end
+
+  // Keep the oldest row ready in a register
+  always_ff @(posedge clk) begin
+    if (push && write_pointer == next_read_pointer) begin
+      head <= push_prediction;
+    end else begin
+      head <= prediction[next_read_pointer];
     end
   end
 
@@ -52,9 +68,7 @@ module mdu_recon #(
       if (push) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
+      read_pointer <= next_read_pointer;
       if (push && !pop) begin
         count <= count + 1'b1;
       end else if (pop && !push) begin
@@ -68,7 +82,7 @@ module mdu_recon #(
     if (pop) begin
       for (int k = 0; k < 8; k++) begin
         logic signed [15:0] pixel;
-        pixel = 16'(signed'({1'b0, prediction[read_pointer][8 * k +: 8]})) + 16'(in_residual[k]);
+        pixel = 16'(signed'({1'b0, head[8 * k +: 8]})) + 16'(in_residual[k]);
         if (pixel < 0) begin
           out_row[8 * k +: 8] <= 8'd0;
         end else if (pixel > 16'sd255) begin

@@ -36,6 +36,7 @@ module mdu_vlc_est (
   logic        pair_end;
   logic [5:0]  pair_run;
   logic [10:0] pair_magnitude;
+  logic        pair_negative;
   logic [1:0]  table_set;
   logic [2:0]  table_index;
   logic [5:0]  code_length;
@@ -135,6 +136,7 @@ module mdu_vlc_est (
     if (fetch_valid) begin
       pair_run       <= run_next;
       pair_magnitude <= level[11] ? 11'(-level) : level[10:0];
+      pair_negative  <= level[11];
     end else if (fetch_end) begin
       pair_run       <= 6'd0;
       pair_magnitude <= 11'd0;
@@ -147,6 +149,7 @@ module mdu_vlc_est (
     .table_index (table_index),
     .run         (pair_run),
     .magnitude   (pair_magnitude),
+    .negative    (pair_negative),
     .code_length (code_length),
     .next_index  (next_index)
   );

@@ -4,29 +4,31 @@ module mdu_vlc_rom (
   input  logic [2:0]  table_index,
   input  logic [5:0]  run,
   input  logic [10:0] magnitude,    // level magnitude 1..2047; 0 asks for the end-of-block code
+  input  logic        negative,     // sign of the level; ignored for the end-of-block code
   output logic [5:0]  code_length,
   output logic [2:0]  next_index     // table index after this pair (unchanged for end of block)
 );
 
   logic [4:0]  table_limit;
   logic [5:0]  regular_length;
-  logic [5:0]  escape_prefix;
+  logic [5:0]  escape_base;
   logic [5:0]  eob_length;
   logic        escape_order;
-  logic [10:0] escape_level;
-  logic [3:0]  escape_zeros;
-  logic [5:0]  escape_suffix;
+  logic [11:0] escape_word;
+  logic [11:1] escape_step;
+  logic [3:0]  escape_count;
   logic [2:0]  level_index;
 
-  // Largest level in the table for this run, and the code lengths up to it
+  // Largest level in the table for this run, the code lengths up to it, and the
+  // escape prefix plus 1 - escape order
   always_comb begin
     table_limit = 5'd0;
     regular_length = 6'd0;
-    escape_prefix = 6'd0;
+    escape_base = 6'd0;
     case ({table_set, table_index, run})
       {2'd0, 3'd0, 6'd0}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd9 : 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd2) begin
@@ -37,7 +39,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd0, 6'd1}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else begin
@@ -46,7 +48,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd0, 6'd2}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -55,7 +57,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd0, 6'd3}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -64,7 +66,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd0, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -73,110 +75,112 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd0, 6'd5}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd5;
       end
       {2'd0, 3'd0, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd0, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd0, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd0, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd0, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd0, 6'd11}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd0, 6'd12}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd0, 6'd13}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd14}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd15}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd16}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd17}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd18}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd19}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd20}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd21}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd0, 6'd22}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd1, 6'd0}: begin
         table_limit = 5'd6;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd9 : 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd2) begin
           regular_length = 6'd5;
-        end else if (magnitude <= 11'd4) begin
+        end else if (magnitude <= 11'd3) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd4) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd0, 3'd1, 6'd1}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd2) begin
@@ -187,7 +191,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd1, 6'd2}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd2) begin
@@ -198,7 +202,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd1, 6'd3}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -207,16 +211,16 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd1, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
-          regular_length = 6'd5;
+          regular_length = negative ? 6'd7 : 6'd5;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd0, 3'd1, 6'd5}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -225,7 +229,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd1, 6'd6}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -234,7 +238,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd1, 6'd7}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -243,57 +247,61 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd1, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd7;
       end
       {2'd0, 3'd1, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd1, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd1, 6'd11}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd1, 6'd12}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd1, 6'd13}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd1, 6'd14}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd2, 6'd0}: begin
         table_limit = 5'd9;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd9 : 6'd11;
         if (magnitude <= 11'd2) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd3) begin
           regular_length = 6'd5;
-        end else if (magnitude <= 11'd6) begin
+        end else if (magnitude <= 11'd5) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd6) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd0, 3'd2, 6'd1}: begin
         table_limit = 5'd5;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = 6'd11;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd7 : 6'd5;
         end else if (magnitude <= 11'd3) begin
           regular_length = 6'd7;
         end else begin
@@ -302,7 +310,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd2, 6'd2}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd2) begin
@@ -313,7 +321,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd2, 6'd3}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -322,7 +330,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd2, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -331,7 +339,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd2, 6'd5}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -340,31 +348,33 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd2, 6'd6}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd2, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd2, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd2, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd3, 6'd0}: begin
         table_limit = 5'd12;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd9 : 6'd11;
         if (magnitude <= 11'd2) begin
           regular_length = 6'd3;
-        end else if (magnitude <= 11'd5) begin
+        end else if (magnitude <= 11'd4) begin
           regular_length = 6'd5;
+        end else if (magnitude <= 11'd5) begin
+          regular_length = negative ? 6'd7 : 6'd5;
         end else if (magnitude <= 11'd8) begin
           regular_length = 6'd7;
         end else begin
@@ -373,7 +383,7 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd3, 6'd1}: begin
         table_limit = 5'd6;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd3) begin
@@ -384,16 +394,18 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd3, 6'd2}: begin
         table_limit = 5'd4;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = 6'd11;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd0, 3'd3, 6'd3}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -402,26 +414,28 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd3, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd3, 6'd5}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd3, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd4, 6'd0}: begin
         table_limit = 5'd17;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd9 : 6'd11;
         if (magnitude <= 11'd2) begin
           regular_length = 6'd3;
-        end else if (magnitude <= 11'd6) begin
+        end else if (magnitude <= 11'd5) begin
           regular_length = 6'd5;
+        end else if (magnitude <= 11'd6) begin
+          regular_length = negative ? 6'd7 : 6'd5;
         end else if (magnitude <= 11'd10) begin
           regular_length = 6'd7;
         end else begin
@@ -430,16 +444,18 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd4, 6'd1}: begin
         table_limit = 5'd7;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd3) begin
+        escape_base = 6'd11;
+        if (magnitude <= 11'd2) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd0, 3'd4, 6'd2}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -448,30 +464,36 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd4, 6'd3}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd4, 6'd4}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd5, 6'd0}: begin
         table_limit = 5'd21;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = negative ? 6'd9 : 6'd11;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
-        end else if (magnitude <= 11'd6) begin
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd5 : 6'd3;
+        end else if (magnitude <= 11'd5) begin
           regular_length = 6'd5;
-        end else if (magnitude <= 11'd13) begin
+        end else if (magnitude <= 11'd6) begin
+          regular_length = negative ? 6'd7 : 6'd5;
+        end else if (magnitude <= 11'd12) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd13) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd0, 3'd5, 6'd1}: begin
         table_limit = 5'd6;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -480,30 +502,36 @@ module mdu_vlc_rom (
       end
       {2'd0, 3'd5, 6'd2}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd0, 3'd6, 6'd0}: begin
         table_limit = 5'd26;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = negative ? 6'd9 : 6'd11;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
-        end else if (magnitude <= 11'd6) begin
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd5 : 6'd3;
+        end else if (magnitude <= 11'd5) begin
           regular_length = 6'd5;
-        end else if (magnitude <= 11'd14) begin
+        end else if (magnitude <= 11'd6) begin
+          regular_length = negative ? 6'd7 : 6'd5;
+        end else if (magnitude <= 11'd13) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd14) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd0, 3'd6, 6'd1}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd11;
         regular_length = 6'd9;
       end
       {2'd1, 3'd0, 6'd0}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd4;
         end else begin
@@ -512,7 +540,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd0, 6'd1}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd4;
         end else begin
@@ -521,127 +549,127 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd0, 6'd2}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd4;
       end
       {2'd1, 3'd0, 6'd3}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd4;
       end
       {2'd1, 3'd0, 6'd4}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd5}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd11}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd6;
       end
       {2'd1, 3'd0, 6'd12}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd13}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd14}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd15}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd16}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd17}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd18}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd19}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd20}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd21}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd22}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd23}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd24}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd8;
       end
       {2'd1, 3'd0, 6'd25}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         regular_length = 6'd10;
       end
       {2'd1, 3'd1, 6'd0}: begin
         table_limit = 5'd4;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd10 : 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd2) begin
@@ -652,9 +680,9 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd1, 6'd1}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
-          regular_length = 6'd3;
+          regular_length = negative ? 6'd5 : 6'd3;
         end else if (magnitude <= 11'd2) begin
           regular_length = 6'd7;
         end else begin
@@ -663,7 +691,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd1, 6'd2}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -672,7 +700,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd1, 6'd3}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -681,7 +709,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd1, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -690,16 +718,16 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd1, 6'd5}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
-          regular_length = 6'd5;
+          regular_length = negative ? 6'd7 : 6'd5;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd1, 3'd1, 6'd6}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -708,71 +736,73 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd1, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd1, 3'd1, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd1, 3'd1, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd1, 3'd1, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd1, 3'd1, 6'd11}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
-        regular_length = 6'd7;
+        escape_base = 6'd12;
+        regular_length = negative ? 6'd9 : 6'd7;
       end
       {2'd1, 3'd1, 6'd12}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd1, 6'd13}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd1, 6'd14}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd1, 6'd15}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd1, 6'd16}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd1, 6'd17}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd1, 6'd18}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd2, 6'd0}: begin
         table_limit = 5'd6;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd10 : 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
-        end else if (magnitude <= 11'd3) begin
+        end else if (magnitude <= 11'd2) begin
           regular_length = 6'd5;
+        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd7 : 6'd5;
         end else if (magnitude <= 11'd4) begin
           regular_length = 6'd7;
         end else begin
@@ -781,18 +811,20 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd2, 6'd1}: begin
         table_limit = 5'd4;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
-          regular_length = 6'd3;
-        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd5 : 6'd3;
+        end else if (magnitude <= 11'd2) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd1, 3'd2, 6'd2}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd2) begin
@@ -803,7 +835,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd2, 6'd3}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else begin
@@ -812,7 +844,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd2, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -821,7 +853,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd2, 6'd5}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -830,7 +862,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd2, 6'd6}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -839,57 +871,63 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd2, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd1, 3'd2, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd2, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd2, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd2, 6'd11}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd2, 6'd12}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd2, 6'd13}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd3, 6'd0}: begin
         table_limit = 5'd9;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = negative ? 6'd10 : 6'd12;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd5 : 6'd3;
         end else if (magnitude <= 11'd3) begin
           regular_length = 6'd5;
-        end else if (magnitude <= 11'd6) begin
+        end else if (magnitude <= 11'd5) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd6) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd1, 3'd3, 6'd1}: begin
         table_limit = 5'd5;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = 6'd12;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd7 : 6'd5;
         end else if (magnitude <= 11'd3) begin
           regular_length = 6'd7;
         end else begin
@@ -898,7 +936,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd3, 6'd2}: begin
         table_limit = 5'd4;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd2) begin
@@ -909,7 +947,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd3, 6'd3}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -918,7 +956,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd3, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -927,7 +965,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd3, 6'd5}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -936,31 +974,35 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd3, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd3, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd3, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd3, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd4, 6'd0}: begin
         table_limit = 5'd12;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = negative ? 6'd10 : 6'd12;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
-        end else if (magnitude <= 11'd5) begin
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd5 : 6'd3;
+        end else if (magnitude <= 11'd4) begin
           regular_length = 6'd5;
+        end else if (magnitude <= 11'd5) begin
+          regular_length = negative ? 6'd7 : 6'd5;
         end else if (magnitude <= 11'd8) begin
           regular_length = 6'd7;
         end else begin
@@ -969,7 +1011,7 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd4, 6'd1}: begin
         table_limit = 5'd6;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd3) begin
@@ -980,16 +1022,18 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd4, 6'd2}: begin
         table_limit = 5'd4;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = 6'd12;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd1, 3'd4, 6'd3}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -998,24 +1042,26 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd4, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd4, 6'd5}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd4, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd5, 6'd0}: begin
         table_limit = 5'd16;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = negative ? 6'd10 : 6'd12;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd5 : 6'd3;
         end else if (magnitude <= 11'd5) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd10) begin
@@ -1026,18 +1072,20 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd5, 6'd1}: begin
         table_limit = 5'd7;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
-          regular_length = 6'd5;
-        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd7 : 6'd5;
+        end else if (magnitude <= 11'd2) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd1, 3'd5, 6'd2}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -1046,21 +1094,25 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd5, 6'd3}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd5, 6'd4}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd6, 6'd0}: begin
         table_limit = 5'd21;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = negative ? 6'd10 : 6'd12;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
-        end else if (magnitude <= 11'd6) begin
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd5 : 6'd3;
+        end else if (magnitude <= 11'd5) begin
           regular_length = 6'd5;
+        end else if (magnitude <= 11'd6) begin
+          regular_length = negative ? 6'd7 : 6'd5;
         end else if (magnitude <= 11'd12) begin
           regular_length = 6'd7;
         end else begin
@@ -1069,26 +1121,28 @@ module mdu_vlc_rom (
       end
       {2'd1, 3'd6, 6'd1}: begin
         table_limit = 5'd5;
-        escape_prefix = 6'd11;
-        if (magnitude <= 11'd2) begin
+        escape_base = 6'd12;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd9 : 6'd7;
         end else begin
           regular_length = 6'd9;
         end
       end
       {2'd1, 3'd6, 6'd2}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd1, 3'd6, 6'd3}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd0}: begin
         table_limit = 5'd4;
-        escape_prefix = 6'd11;
+        escape_base = negative ? 6'd10 : 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd2) begin
@@ -1099,7 +1153,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd0, 6'd1}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else begin
@@ -1108,122 +1162,122 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd0, 6'd2}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd5;
       end
       {2'd2, 3'd0, 6'd3}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd5;
       end
       {2'd2, 3'd0, 6'd4}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd5;
       end
       {2'd2, 3'd0, 6'd5}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd5;
       end
       {2'd2, 3'd0, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd2, 3'd0, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd2, 3'd0, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd2, 3'd0, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd2, 3'd0, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd2, 3'd0, 6'd11}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd2, 3'd0, 6'd12}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd7;
       end
       {2'd2, 3'd0, 6'd13}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd14}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd15}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd16}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd17}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd18}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd19}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd20}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd21}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd22}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd23}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd0, 6'd24}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         regular_length = 6'd9;
       end
       {2'd2, 3'd1, 6'd0}: begin
         table_limit = 5'd5;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd2) begin
@@ -1236,7 +1290,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd1, 6'd1}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd5;
         end else if (magnitude <= 11'd2) begin
@@ -1247,7 +1301,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd1, 6'd2}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -1256,7 +1310,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd1, 6'd3}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -1265,7 +1319,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd1, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd7;
         end else begin
@@ -1274,82 +1328,82 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd1, 6'd5}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd7;
       end
       {2'd2, 3'd1, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd9;
       end
       {2'd2, 3'd1, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd9;
       end
       {2'd2, 3'd1, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd9;
       end
       {2'd2, 3'd1, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd9;
       end
       {2'd2, 3'd1, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd9;
       end
       {2'd2, 3'd1, 6'd11}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd12}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd13}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd14}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd15}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd16}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd17}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd18}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd1, 6'd19}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd2, 6'd0}: begin
         table_limit = 5'd9;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd2;
         end else if (magnitude <= 11'd2) begin
@@ -1364,11 +1418,11 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd2, 6'd1}: begin
         table_limit = 5'd5;
-        escape_prefix = 6'd12;
+        escape_base = negative ? 6'd11 : 6'd13;
         if (magnitude <= 11'd1) begin
-          regular_length = 6'd4;
+          regular_length = negative ? 6'd6 : 6'd4;
         end else if (magnitude <= 11'd2) begin
-          regular_length = 6'd6;
+          regular_length = negative ? 6'd8 : 6'd6;
         end else if (magnitude <= 11'd3) begin
           regular_length = 6'd8;
         end else begin
@@ -1377,7 +1431,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd2, 6'd2}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd6;
         end else if (magnitude <= 11'd2) begin
@@ -1388,7 +1442,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd2, 6'd3}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd8;
         end else begin
@@ -1397,7 +1451,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd2, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd8;
         end else begin
@@ -1406,7 +1460,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd2, 6'd5}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd8;
         end else begin
@@ -1415,49 +1469,55 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd2, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
-        regular_length = 6'd8;
+        escape_base = 6'd13;
+        regular_length = negative ? 6'd10 : 6'd8;
       end
       {2'd2, 3'd2, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd2, 6'd8}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd2, 6'd9}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd2, 6'd10}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd3, 6'd0}: begin
         table_limit = 5'd13;
-        escape_prefix = 6'd10;
+        escape_base = 6'd11;
         if (magnitude <= 11'd1) begin
-          regular_length = 6'd2;
-        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd4 : 6'd2;
+        end else if (magnitude <= 11'd2) begin
           regular_length = 6'd4;
+        end else if (magnitude <= 11'd3) begin
+          regular_length = negative ? 6'd6 : 6'd4;
         end else if (magnitude <= 11'd5) begin
           regular_length = 6'd6;
-        end else if (magnitude <= 11'd9) begin
+        end else if (magnitude <= 11'd8) begin
           regular_length = 6'd8;
+        end else if (magnitude <= 11'd9) begin
+          regular_length = negative ? 6'd10 : 6'd8;
         end else begin
           regular_length = 6'd10;
         end
       end
       {2'd2, 3'd3, 6'd1}: begin
         table_limit = 5'd6;
-        escape_prefix = 6'd12;
-        if (magnitude <= 11'd2) begin
+        escape_base = negative ? 6'd11 : 6'd13;
+        if (magnitude <= 11'd1) begin
           regular_length = 6'd6;
+        end else if (magnitude <= 11'd2) begin
+          regular_length = negative ? 6'd8 : 6'd6;
         end else if (magnitude <= 11'd3) begin
           regular_length = 6'd8;
         end else begin
@@ -1466,7 +1526,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd3, 6'd2}: begin
         table_limit = 5'd3;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         if (magnitude <= 11'd2) begin
           regular_length = 6'd8;
         end else begin
@@ -1475,7 +1535,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd3, 6'd3}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd8;
         end else begin
@@ -1484,27 +1544,27 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd3, 6'd4}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd3, 6'd5}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd3, 6'd6}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd3, 6'd7}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd12;
+        escape_base = 6'd13;
         regular_length = 6'd10;
       end
       {2'd2, 3'd4, 6'd0}: begin
         table_limit = 5'd19;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd1) begin
           regular_length = 6'd3;
         end else if (magnitude <= 11'd3) begin
@@ -1519,7 +1579,7 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd4, 6'd1}: begin
         table_limit = 5'd6;
-        escape_prefix = 6'd11;
+        escape_base = 6'd12;
         if (magnitude <= 11'd2) begin
           regular_length = 6'd9;
         end else begin
@@ -1528,17 +1588,17 @@ module mdu_vlc_rom (
       end
       {2'd2, 3'd4, 6'd2}: begin
         table_limit = 5'd2;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd4, 6'd3}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       {2'd2, 3'd4, 6'd4}: begin
         table_limit = 5'd1;
-        escape_prefix = 6'd13;
+        escape_base = 6'd14;
         regular_length = 6'd11;
       end
       default: begin
@@ -1547,139 +1607,173 @@ module mdu_vlc_rom (
         case ({table_set, table_index})
           {2'd0, 3'd0}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd11;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd13;
             end
           end
           {2'd0, 3'd1}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd11;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd13;
             end
           end
           {2'd0, 3'd2}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd11;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd13;
             end
           end
           {2'd0, 3'd3}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd11;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd13;
             end
           end
           {2'd0, 3'd4}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd11;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd13;
             end
           end
           {2'd0, 3'd5}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd11;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd13;
             end
           end
           {2'd0, 3'd6}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd11;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd13;
             end
           end
           {2'd1, 3'd0}: begin
             if (run <= 6'd29) begin
-              escape_prefix = 6'd10;
+              escape_base = 6'd11;
+            end else if (run <= 6'd30) begin
+              escape_base = negative ? 6'd11 : 6'd13;
             end else begin
-              escape_prefix = 6'd12;
+              escape_base = 6'd13;
             end
           end
           {2'd1, 3'd1}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd12;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd12 : 6'd14;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end
           end
           {2'd1, 3'd2}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd12;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd12 : 6'd14;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end
           end
           {2'd1, 3'd3}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd12;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd12 : 6'd14;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end
           end
           {2'd1, 3'd4}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd12;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd12 : 6'd14;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end
           end
           {2'd1, 3'd5}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd12;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd12 : 6'd14;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end
           end
           {2'd1, 3'd6}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd12;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd12 : 6'd14;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end
           end
           {2'd2, 3'd0}: begin
             if (run <= 6'd31) begin
-              escape_prefix = 6'd11;
+              escape_base = 6'd12;
+            end else if (run <= 6'd32) begin
+              escape_base = negative ? 6'd12 : 6'd14;
             end else begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end
           end
           {2'd2, 3'd1}: begin
             if (run <= 6'd33) begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end else begin
-              escape_prefix = 6'd15;
+              escape_base = 6'd16;
             end
           end
           {2'd2, 3'd2}: begin
             if (run <= 6'd32) begin
-              escape_prefix = 6'd12;
+              escape_base = 6'd13;
+            end else if (run <= 6'd33) begin
+              escape_base = negative ? 6'd13 : 6'd15;
             end else begin
-              escape_prefix = 6'd14;
+              escape_base = 6'd15;
             end
           end
           {2'd2, 3'd3}: begin
             if (run <= 6'd32) begin
-              escape_prefix = 6'd12;
+              escape_base = 6'd13;
+            end else if (run <= 6'd33) begin
+              escape_base = negative ? 6'd13 : 6'd15;
             end else begin
-              escape_prefix = 6'd14;
+              escape_base = 6'd15;
             end
           end
           {2'd2, 3'd4}: begin
             if (run <= 6'd33) begin
-              escape_prefix = 6'd13;
+              escape_base = 6'd14;
             end else begin
-              escape_prefix = 6'd15;
+              escape_base = 6'd16;
             end
           end
           default: begin
-            escape_prefix = 6'd0;
+            escape_base = 6'd0;
           end
         endcase
       end
@@ -1712,30 +1806,36 @@ module mdu_vlc_rom (
     endcase
   end
 
-  // Escape level minus the reference level, in an Exp-Golomb code of the set's order
   assign escape_order = (table_set == 2'd0);
-  assign escape_level = magnitude - 11'(table_limit) - 11'd1;
 
-  // Count the Exp-Golomb prefix zeros by comparing with (2^j - 1) << order
+  // The escape suffix has 2*zeros + 1 + order bits, and zeros + order is the
+  // highest step i with magnitude + order - limit >= 2^i. Each step compares only
+  // the low five bits with the limit, so that the table lookup meets a short path.
+  assign escape_word = {1'b0, magnitude} + {11'd0, escape_order};
+
   always_comb begin
-    escape_zeros = 4'd0;
-    for (int zeros = 1; zeros < 11; zeros++) begin
-      if (escape_level >= ((11'((1 << zeros) - 1)) << escape_order)) begin
-        escape_zeros = 4'(zeros);
-      end
+    logic [4:0] escape_low;
+    for (int step = 1; step <= 11; step++) begin
+      escape_low = 5'(escape_word - 12'(1 << step));
+      escape_step[step] = (escape_word >= 12'((1 << step) + 32))
+                          | ((escape_word >= 12'(1 << step)) & (escape_low >= table_limit));
     end
   end
 
-  assign escape_suffix = {1'b0, escape_zeros, 1'b0} + 6'd1 + 6'(escape_order);
+  // Count the steps, a thermometer code
+  assign escape_count[0] = (escape_step[1] & ~escape_step[2]) | (escape_step[3] & ~escape_step[4]) | (escape_step[5] & ~escape_step[6]) | (escape_step[7] & ~escape_step[8]) | (escape_step[9] & ~escape_step[10]) | escape_step[11];
+  assign escape_count[1] = (escape_step[2] & ~escape_step[4]) | (escape_step[6] & ~escape_step[8]) | escape_step[10];
+  assign escape_count[2] = (escape_step[4] & ~escape_step[8]);
+  assign escape_count[3] = escape_step[8];
 
   // Choose the code
   always_comb begin
     if (magnitude == 11'd0) begin
       code_length = eob_length;
-    end else if (magnitude <= 11'(table_limit)) begin
+    end else if ((magnitude[10:5] == 6'd0) && (magnitude[4:0] <= table_limit)) begin
       code_length = regular_length;
     end else begin
-      code_length = escape_prefix + escape_suffix;
+      code_length = escape_base + {1'b0, escape_count, 1'b0};
     end
   end
 

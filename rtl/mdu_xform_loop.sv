@@ -82,6 +82,11 @@ module mdu_xform_loop
   logic       back_advance;
   logic [1:0] write_count;
   logic       level_busy;
+  logic [1:0] client_valid;
+  logic [1:0] client_write;
+  logic [1:0] client_grant;
+  logic [1:0] client_chroma;
+  logic [1:0] client_half;
 
   // Command ring
 
@@ -102,13 +107,28 @@ module mdu_xform_loop
   assign accept_intra    = intra_cmd_valid && intra_cmd_ready;
   assign accept_inter    = inter_cmd_valid && inter_cmd_ready;
 
+  // Give chroma blocks the chroma QP
+  loop_cmd_t intra_cmd_mapped;
+  loop_cmd_t inter_cmd_mapped;
+
+  always_comb begin
+    intra_cmd_mapped = intra_cmd;
+    inter_cmd_mapped = inter_cmd;
+    if (intra_cmd.block[2]) begin
+      intra_cmd_mapped.qp = chroma_qp(intra_cmd.qp);
+    end
+    if (inter_cmd.block[2]) begin
+      inter_cmd_mapped.qp = chroma_qp(inter_cmd.qp);
+    end
+  end
+
   // Queue intra ahead of inter when both arrive
   always_ff @(posedge clk) begin
     if (accept_intra) begin
-      ring[ring_tail[2:0]] <= intra_cmd;
+      ring[ring_tail[2:0]] <= intra_cmd_mapped;
     end
     if (accept_inter) begin
-      ring[ring_tail[2:0] + 3'(accept_intra)] <= inter_cmd;
+      ring[ring_tail[2:0] + 3'(accept_intra)] <= inter_cmd_mapped;
     end
   end
 
@@ -144,7 +164,7 @@ module mdu_xform_loop
 
   assign entry_present       = entry_pointer != ring_tail;
   assign entry_ring_cmd      = ring[entry_pointer[2:0]];
-  assign entry_cmd           = entry_present ? entry_ring_cmd : intra_cmd;
+  assign entry_cmd           = entry_present ? entry_ring_cmd : intra_cmd_mapped;
   assign entry_alone         = entry_pointer == ring_head;
   assign entry_qp_match      = factor_loaded && factor_qp == entry_cmd.qp;
   assign entry_ring_qp_match = factor_loaded && factor_qp == entry_ring_cmd.qp;
@@ -190,7 +210,7 @@ module mdu_xform_loop
   logic [63:0]      fetch_row [2][FETCH_DEPTH];
   logic [1:0][1:0]  return_chroma;
   logic [1:0][1:0]  return_half;
-  logic [1:0]       read_granted;
+  logic [1:0]       read_issue;
   logic [1:0]       read_returned;
   logic [1:0][127:0] read_data;
 
@@ -200,11 +220,15 @@ module mdu_xform_loop
   assign read_returned[CANDIDATE] = cand_read_valid;
 
   // Address the rows of the block being fetched
+  // A row taken in this cycle frees its place for the next read.
+  logic [1:0][2:0] fetch_held;
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       loop_cmd_t  command;
       logic [4:0] offset;
       logic       pending;
+      fetch_held[c] = fetch_reserved[c] - 3'(inter_row_take);
       command    = ring[fetch_pointer[c][2:0]];
       pending    = fetch_pointer[c] != ring_tail;
       fetch_skip[c]   = pending && command.intra;
@@ -225,8 +249,8 @@ module mdu_xform_loop
         fetch_address[c] = command.cand_slot ? 6'(offset) + 6'd24 : 6'(offset);
       end
       fetch_want[c] = pending && !command.intra &&
-                      (fetch_chroma[c] ? fetch_reserved[c] <= 3'(FETCH_DEPTH - 2)
-                                       : fetch_reserved[c] <= 3'(FETCH_DEPTH - 1));
+                      (fetch_chroma[c] ? fetch_held[c] <= 3'(FETCH_DEPTH - 2)
+                                       : fetch_held[c] <= 3'(FETCH_DEPTH - 1));
       fetch_filled[c] = fetch_count[c] != 3'd0;
     end
   end
@@ -240,7 +264,7 @@ module mdu_xform_loop
       for (int c = 0; c < 2; c++) begin
         if (fetch_skip[c]) begin
           fetch_pointer[c] <= fetch_pointer[c] + 4'd1;
-        end else if (read_granted[c]) begin
+        end else if (read_issue[c]) begin
           fetch_word[c] <= fetch_last[c] ? 3'd0 : fetch_word[c] + 3'd1;
           if (fetch_last[c]) begin
             fetch_pointer[c] <= fetch_pointer[c] + 4'd1;
@@ -253,8 +277,8 @@ module mdu_xform_loop
   // Remember what each read returns, two cycles after its grant
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      return_chroma[c] <= {return_chroma[c][0], fetch_chroma[c]};
-      return_half[c]   <= {return_half[c][0], fetch_half[c]};
+      return_chroma[c] <= {return_chroma[c][0], client_chroma[c]};
+      return_half[c]   <= {return_half[c][0], client_half[c]};
     end
   end
 
@@ -283,7 +307,7 @@ module mdu_xform_loop
         logic [2:0] granted_rows;
         logic [2:0] returned_rows;
         logic [2:0] taken_rows;
-        granted_rows  = read_granted[c] ? (fetch_chroma[c] ? 3'd2 : 3'd1) : 3'd0;
+        granted_rows  = read_issue[c] ? (fetch_chroma[c] ? 3'd2 : 3'd1) : 3'd0;
         returned_rows = read_returned[c] ? (return_chroma[c][1] ? 3'd2 : 3'd1) : 3'd0;
         taken_rows    = inter_row_take ? 3'd1 : 3'd0;
         fetch_reserved[c]      <= fetch_reserved[c] + granted_rows - taken_rows;
@@ -300,8 +324,13 @@ module mdu_xform_loop
   logic [63:0]        entry_prediction;
   logic signed [8:0]  residual [8];
 
-  assign entry_source     = intra_row_take ? intra_row_source : fetch_row[SOURCE][fetch_read_pointer[SOURCE]];
-  assign entry_prediction = intra_row_take ? intra_row_prediction : fetch_row[CANDIDATE][fetch_read_pointer[CANDIDATE]];
+  logic               entry_intra;
+
+  // Choose the row source from registers alone, to keep the handshake off
+  // the residual path
+  assign entry_intra      = ring_empty || entry_ring_cmd.intra;
+  assign entry_source     = entry_intra ? intra_row_source : fetch_row[SOURCE][fetch_read_pointer[SOURCE]];
+  assign entry_prediction = entry_intra ? intra_row_prediction : fetch_row[CANDIDATE][fetch_read_pointer[CANDIDATE]];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -383,7 +412,7 @@ module mdu_xform_loop
 
   assign quant_cmd       = ring[quant_pointer[2:0]];
   assign level_needed    = column_pass_valid && column_pass_index == 3'd0;
-  assign back_advance    = write_count != 2'd2;
+  assign back_advance    = write_count != 2'd3;
   assign front_advance   = back_advance && !(level_needed && !level_available);
   assign level_allocate  = front_advance && level_needed;
   assign quant_in_valid  = front_advance && column_pass_valid;
@@ -641,41 +670,48 @@ module mdu_xform_loop
     end
   end
 
-  // Two-entry write queue
-  logic         write_head;
-  logic [127:0] write_data [2];
-  logic [5:0]   write_address [2];
-  logic [1:0]   write_mask [2];
-  logic [1:0]   write_target;
-  logic [2:0]   write_region [2];
-  logic [1:0]   write_last;
+  // Three-entry write queue
+  // A row spends two cycles here, one to be loaded into its client and one
+  // to be granted, so three entries let a row a cycle pass without a stall.
+  logic [1:0]   write_head;
+  logic [1:0]   write_tail;
+  logic [127:0] write_data [3];
+  logic [5:0]   write_address [3];
+  logic [1:0]   write_mask [3];
+  logic [2:0]   write_target;
+  logic [2:0]   write_region [3];
+  logic [2:0]   write_last;
   logic         write_pop;
-  logic [1:0]   write_want;
-  logic [1:0]   write_granted;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (recon_push) begin
-      logic slot;
-      slot = write_head ^ write_count[0];
-      write_data[slot]    <= {recon_row, recon_chroma ? pair_row : recon_row};
-      write_address[slot] <= recon_address;
-      write_mask[slot]    <= recon_mask;
-      write_target[slot]  <= recon_target;
-      write_region[slot]  <= recon_region;
-      write_last[slot]    <= recon_index == 3'd7;
+      write_data[write_tail]    <= {recon_row, recon_chroma ? pair_row : recon_row};
+      write_address[write_tail] <= recon_address;
+      write_mask[write_tail]    <= recon_mask;
+      write_target[write_tail]  <= recon_target;
+      write_region[write_tail]  <= recon_region;
+      write_last[write_tail]    <= recon_index == 3'd7;
     end
   end
 
-  assign write_pop    = |write_granted;
+  assign write_pop    = |(client_valid & client_write & client_grant);
   assign block_stored = write_pop && write_last[write_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= 2'd0;
-      write_head  <= 1'b0;
+      write_head  <= 2'd0;
+      write_tail  <= 2'd0;
     end else begin
       if (write_pop) begin
-        write_head <= !write_head;
+        write_head <= next_slot(write_head);
+      end
+      if (recon_push) begin
+        write_tail <= next_slot(write_tail);
       end
       if (recon_push && !write_pop) begin
         write_count <= write_count + 2'd1;
@@ -687,52 +723,73 @@ module mdu_xform_loop
 
   // Memory clients
 
-  // Reads go first, so that the fetch runs ahead and the writes catch up
-  // while the entry waits. A request once raised is held unchanged until
-  // its grant, so a busy region is checked only before the write is raised.
-  logic [1:0] client_hold;
-  logic [1:0] client_hold_write;
-  logic [1:0] present_read;
-  logic [1:0] present_write;
-  logic [1:0] client_req;
-  logic [1:0] client_grant;
-  logic [1:0][5:0] client_address;
-  logic [1:0][1:0] client_mask;
+  // Each client presents its request from registers and holds it until the
+  // grant, and the next request is loaded in the cycle of the grant. Reads
+  // go first, so that the fetch runs ahead and the writes catch up while the
+  // entry waits. A write into a busy region is neither loaded nor presented,
+  // so that it waits however late the region turns busy. Writes leave the
+  // queue in order, so a write in a client is always the head.
+  logic [1:0][5:0]  client_address;
+  logic [1:0][1:0]  client_mask;
+  logic [1:0][2:0]  client_region;
+  logic [1:0]       client_free;
+  logic [1:0]       write_issue;
+  logic             head_issued;
+  logic [1:0]       next_write;
+  logic             next_write_ready;
 
   assign client_grant[SOURCE]    = src_grant;
   assign client_grant[CANDIDATE] = cand_grant;
 
+  // Find the next write, the head or the entry behind a head that leaves
+  assign next_write       = write_pop ? next_slot(write_head) : write_head;
+  assign next_write_ready = write_pop ? write_count >= 2'd2 : (write_count != 2'd0 && !head_issued);
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      write_want[c]    = write_count != 2'd0 && write_target[write_head] == 1'(c) &&
-                         !rec_busy[write_region[write_head]];
-      present_read[c]  = client_hold[c] ? !client_hold_write[c] : fetch_want[c];
-      present_write[c] = client_hold[c] ? client_hold_write[c] : !fetch_want[c] && write_want[c];
-      client_req[c]    = present_read[c] || present_write[c];
-      client_address[c] = present_write[c] ? write_address[write_head] : fetch_address[c];
-      client_mask[c]    = present_write[c] ? write_mask[write_head] : fetch_mask[c];
-      read_granted[c]  = present_read[c] && client_grant[c];
-      write_granted[c] = present_write[c] && client_grant[c];
+      client_free[c] = !client_valid[c] || client_grant[c];
+      read_issue[c]  = client_free[c] && fetch_want[c];
+      write_issue[c] = client_free[c] && !fetch_want[c] && next_write_ready &&
+                       write_target[next_write] == 1'(c) && !rec_busy[write_region[next_write]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (client_free[c]) begin
+        client_write[c]   <= write_issue[c];
+        client_address[c] <= write_issue[c] ? write_address[next_write] : fetch_address[c];
+        client_mask[c]    <= write_issue[c] ? write_mask[next_write] : fetch_mask[c];
+        client_region[c]  <= write_region[next_write];
+        client_chroma[c]  <= fetch_chroma[c];
+        client_half[c]    <= fetch_half[c];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      client_hold       <= 2'b00;
-      client_hold_write <= 2'b00;
+      client_valid <= 2'b00;
+      head_issued  <= 1'b0;
     end else begin
-      client_hold       <= client_req & ~client_grant;
-      client_hold_write <= present_write;
+      for (int c = 0; c < 2; c++) begin
+        if (client_free[c]) begin
+          client_valid[c] <= read_issue[c] || write_issue[c];
+        end
+      end
+      if (write_pop || |write_issue) begin
+        head_issued <= |write_issue;
+      end
     end
   end
 
-  assign src_req         = client_req[SOURCE];
-  assign src_write       = present_write[SOURCE];
+  assign src_req         = client_valid[SOURCE] && !(client_write[SOURCE] && rec_busy[client_region[SOURCE]]);
+  assign src_write       = client_write[SOURCE];
   assign src_address     = client_address[SOURCE];
   assign src_mask        = client_mask[SOURCE];
   assign src_write_data  = write_data[write_head];
-  assign cand_req        = client_req[CANDIDATE];
-  assign cand_write      = present_write[CANDIDATE];
+  assign cand_req        = client_valid[CANDIDATE] && !(client_write[CANDIDATE] && rec_busy[client_region[CANDIDATE]]);
+  assign cand_write      = client_write[CANDIDATE];
   assign cand_address    = client_address[CANDIDATE];
   assign cand_mask       = client_mask[CANDIDATE];
   assign cand_write_data = write_data[write_head];

@@ -28,7 +28,7 @@ def main():
     out_path = sys.argv[1]
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 500
     generator = random.Random(7301)
-    decided = {"intra": 0, "inter": 0, "tie": 0, "no_candidate": 0}
+    decided = {"intra": 0, "inter": 0, "tie": 0, "near": 0, "no_candidate": 0}
     with open(out_path, "w") as out:
         for number in range(count):
             pic_type = generator.choice((0, 1, 1, 2, 3))
@@ -54,12 +54,23 @@ def main():
             rate_intra = mode_bits + mdu_model.ue_length(cbp_intra) + sum(bits for _, _, bits in intra_blocks)
             rate_inter = side_bits + mdu_model.ue_length(cbp_inter) + sum(bits for _, _, bits in inter_blocks)
 
-            # Force some exact ties, which inter must win
-            if inter_valid and generator.random() < 0.15:
+            # Force some exact ties, which inter must win, and costs one
+            # unit apart either way; lambda_intra of 1 lets the mode bits
+            # make up the remainder
+            choice = generator.random()
+            if inter_valid and choice < 0.15:
                 lambda_intra = lambda_inter = 0x10 * generator.randint(0, 3)
                 target = 16 * satd_inter + lambda_inter * rate_inter - lambda_intra * rate_intra
                 if target >= 0 and target % 16 == 0 and target // 16 < (1 << 20):
                     satd_intra = target // 16
+            elif inter_valid and choice < 0.35:
+                lambda_intra = 1
+                target = 16 * satd_inter + lambda_inter * rate_inter + generator.choice((-1, 1))
+                remainder = (target - rate_intra) % 16
+                mode_bits += remainder
+                rate_intra += remainder
+                if 0 <= target - rate_intra < (16 << 20) and mode_bits < 256:
+                    satd_intra = (target - rate_intra) // 16
             cost_intra = 16 * satd_intra + lambda_intra * rate_intra
             cost_inter = 16 * satd_inter + lambda_inter * rate_inter
             intra = 0 if (inter_valid and cost_inter <= cost_intra) else 1
@@ -67,6 +78,8 @@ def main():
                 decided["no_candidate"] += 1
             elif cost_inter == cost_intra:
                 decided["tie"] += 1
+            elif abs(cost_inter - cost_intra) == 1:
+                decided["near"] += 1
             decided["intra" if intra else "inter"] += 1
 
             motion = [generator.getrandbits(48) for _ in range(4)]
@@ -81,8 +94,9 @@ def main():
             assert len(words) == WORDS
             for word in words:
                 out.write("%016x\n" % word)
-    print("gen_decide: %d macroblocks to %s (%d intra, %d inter, %d ties, %d without a candidate)"
-          % (count, out_path, decided["intra"], decided["inter"], decided["tie"], decided["no_candidate"]))
+    print("gen_decide: %d macroblocks to %s (%d intra, %d inter, %d ties, %d one unit apart, %d without a candidate)"
+          % (count, out_path, decided["intra"], decided["inter"], decided["tie"], decided["near"],
+             decided["no_candidate"]))
 
 
 if __name__ == "__main__":

@@ -30,7 +30,7 @@ class Generator:
         self.sources = []
         self.best_data = []
         self.counts = {"candidates": 0, "compared": 0, "dropped": 0, "disabled": 0, "ties": 0,
-                       "shapes": [0] * 7, "skipped": 0, "intra_decided": 0}
+                       "shapes": [0] * 7, "skipped": 0, "intra_decided": 0, "near": 0}
 
     # Content
 
@@ -74,7 +74,43 @@ class Generator:
             beats = [(tuser & ~1, data) for tuser, data in beats]
         return beats
 
-    def macroblock(self, picture, mb_x, mb_y, candidates, errors=(), action=ACTION_NONE, stale=0):
+    def near_candidates(self, header, source, predictor):
+        """A, then A' one cost unit below it, A'' tying A' with other references, and A again as the last.
+
+        With lambda 1 and equal pixels the costs differ only by side bits. A is
+        8x8 with small vector differences; A' is 16x16, whose side bits have the
+        other parity, with its two se() lengths chosen to land one below A.
+        """
+        planes = self.candidate_planes(source, self.random.choice((0, 2)))
+
+        def vector(lengths):
+            components = []
+            for length, base in zip(lengths, predictor):
+                magnitude = 0 if length == 1 else 1 << ((length - 1) // 2 - 1)
+                components.append(base - magnitude if base + magnitude > 1023 else base + magnitude)
+            return tuple(components)
+
+        def side(shape, motions):
+            parsed = [{"fwd": (m[2], m[3]), "bwd": (m[4], m[5])} for m in motions]
+            return self.model._side_bits(header, shape, parsed[:model.partition_count(shape)], predictor, (0, 0))
+
+        motions_a = [(0, 0) + vector((self.random.choice((1, 3, 5)), self.random.choice((1, 3, 5)))) + (0, 0)
+                     for _ in range(4)]
+        side_a = side(3, motions_a)
+        target = side_a - 3
+        first = min(23, target - 1)
+        motion_b = (1, 0) + vector((first, target - first)) + (0, 0)
+        assert side(0, [motion_b] * 4) == side_a - 1
+        tie_b = (2, 0) + motion_b[2:]
+        again_a = [(3, 0) + motion[2:] for motion in motions_a]
+        stream = self.candidate_beats(header, planes, 3, motions_a, 0)
+        stream += self.candidate_beats(header, planes, 0, [motion_b] * 4, 0)
+        stream += self.candidate_beats(header, planes, 0, [tie_b] * 4, 0)
+        stream += self.candidate_beats(header, planes, 3, again_a, 1)
+        self.counts["near"] += 1
+        return stream
+
+    def macroblock(self, picture, mb_x, mb_y, candidates, errors=(), action=ACTION_NONE, stale=0, near=False):
         """Add one macroblock; candidates is the number of regular candidates."""
         pic_type, field_pic = picture
         b_picture = pic_type >= model.PIC_B
@@ -84,9 +120,15 @@ class Generator:
         shape_enable = 0x7F if self.random.random() < 0.8 else self.random.randrange(0x80)
         source = self.source_planes()
         shapes = (0, 1, 2, 3, 4) if not b_picture else (0, 1, 2, 3, 4, 5, 6)
+        if near:
+            lambda_inter = 1
+            shape_enable = 0x7F
 
         if action == ACTION_RESET:
             self.model.reset()
+        upper, upper_right, upper_left = self.model._read_upper(mb_x)
+        predictor_fwd = self.model._vector_predictor(header, upper, upper_right, upper_left, 0)
+        predictor_bwd = self.model._vector_predictor(header, upper, upper_right, upper_left, 1)
 
         # Beats before this macroblock's own that must be dropped while resynchronizing
         stream_start = len(self.beats)
@@ -101,7 +143,9 @@ class Generator:
         # Regular candidates, with the requested errors mixed in before the last
         stream = []
         compared_planes = []
-        if pic_type != model.PIC_I:
+        if near:
+            stream = self.near_candidates(header, source, predictor_fwd)
+        elif pic_type != model.PIC_I:
             for number in range(candidates):
                 shape = self.random.choice(shapes)
                 self.counts["shapes"][shape] += 1
@@ -129,13 +173,10 @@ class Generator:
         self.beats += stream
 
         # Expected result, by the model's own grouping, predictor and side bits
-        upper, upper_right, upper_left = self.model._read_upper(mb_x)
         upper_intra = 1 if mb_y > 0 and upper["intra"] else 0
         upper_mode = upper["modes"] if upper_intra else (2, 2)
         best = None
         if pic_type != model.PIC_I and action != ACTION_RESYNC_SKIP:
-            predictor_fwd = self.model._vector_predictor(header, upper, upper_right, upper_left, 0)
-            predictor_bwd = self.model._vector_predictor(header, upper, upper_right, upper_left, 1)
             source_blocks = model._blocks_of(*source)
             grouped = self.model._candidates(header, stream)
             self.counts["candidates"] += len(grouped)
@@ -168,6 +209,7 @@ class Generator:
             vectors = (first["fwd"], first["bwd"])
             motion0 = (first["ref_fwd"], first["ref_bwd"], first["fwd"][0], first["fwd"][1],
                        first["bwd"][0], first["bwd"][1])
+        self.model.previous_upper = upper
         self.model.upper_intra[mb_x] = intra
         self.model.upper_modes[mb_x] = modes if intra else (2, 2)
         self.model.upper_vectors[mb_x] = vectors
@@ -258,6 +300,11 @@ def main():
     for mb_x in range(2):
         generator.macroblock((model.PIC_I, 0), mb_x, 0, 0)
 
+    # Candidates one cost unit apart, and a tie that differs only in the
+    # reference indices, in a P frame picture
+    for mb_x in range(6, 10):
+        generator.macroblock(p_frame, mb_x, 1, 4, near=True)
+
     # P field picture with each error before the last candidate
     p_field = (model.PIC_P, 1)
     for mb_x, errors in enumerate((("mismatch",), ("no_first",), ("restart",), ("duplicate",),
@@ -284,9 +331,9 @@ def main():
     generator.write(folder)
     counts = generator.counts
     print("gen_inter: %d macroblocks, %d beats, %d candidates grouped, %d compared, %d disabled, %d ties, "
-          "%d decided intra, shapes %s" % (len(generator.records), len(generator.beats), counts["candidates"],
-                                          counts["compared"], counts["disabled"], counts["ties"],
-                                          counts["intra_decided"], counts["shapes"]))
+          "%d decided intra, %d with costs one unit apart, shapes %s"
+          % (len(generator.records), len(generator.beats), counts["candidates"], counts["compared"],
+             counts["disabled"], counts["ties"], counts["intra_decided"], counts["near"], counts["shapes"]))
 
 
 if __name__ == "__main__":

@@ -21,6 +21,9 @@ def random_levels(generator, style):
         return levels
     if style == "full":
         return [generator.choice((-1, 1)) * generator.randint(1, 40) for _ in range(64)]
+    if style in ("positive", "negative"):
+        sign = 1 if style == "positive" else -1
+        return [sign * level for level in random_levels(generator, "natural")]
     count = generator.randint(1, 20)
     for _ in range(count):
         position = min(63, int(generator.expovariate(1.0 / (6 if style == "natural" else 20))))
@@ -36,8 +39,10 @@ def main():
     out_path = sys.argv[1]
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 2000
     generator = random.Random(20240611)
-    styles = ("natural", "natural", "spread", "large", "single", "full", "empty")
+    styles = ("natural", "natural", "spread", "large", "single", "full", "empty", "positive", "negative")
     pairs = 0
+    negative = 0
+    escapes = [0, 0]
     with open(out_path, "w") as out:
         for number in range(count):
             intra = generator.randint(0, 1)
@@ -50,6 +55,11 @@ def main():
             last = nonzero[-1] if nonzero else 0
             pairs += len(nonzero)
 
+            # Count the signs, since each sign has its own code length
+            for _, level, _, _, escape in mdu_model.block_trace(levels, table_set):
+                negative += level < 0
+                escapes[level < 0] += escape
+
             # Record, most significant first: last, coded, bits, block, intra, 64 levels
             word = last
             word = (word << 1) | coded
@@ -59,7 +69,8 @@ def main():
             for level in reversed(levels):
                 word = (word << 12) | (level & 0xFFF)
             out.write("%0200x\n" % word)
-    print("gen_vlc_est: %d blocks, %d pairs written to %s" % (count, pairs, out_path))
+    print("gen_vlc_est: %d blocks, %d pairs (%d negative, escapes %d positive and %d negative) written to %s"
+          % (count, pairs, negative, escapes[0], escapes[1], out_path))
 
 
 if __name__ == "__main__":

@@ -9,44 +9,56 @@ work=$root/build/inter/unit
 mkdir -p "$work"
 cd "$work" || exit 1
 
-verilate() {
+status=0
+
+# Build with Verilator and with Icarus, whose four-state values catch what
+# works only from a two-state start
+build() {
   local top=$1
   shift
   echo "run.sh: building $top"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
-    --top-module "$top" -Mdir "obj_$top" "$@" > "build_$top.log" 2>&1
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+         --top-module "$top" -Mdir "obj_$top" "$@" > "verilator_$top.log" 2>&1; then
+    echo "run.sh: $top did not build in Verilator, see $work/verilator_$top.log"
+    status=1
+    return 1
+  fi
+  if ! iverilog -g2012 -o "$top.vvp" -s "$top" "$@" > "icarus_$top.log" 2>&1; then
+    echo "run.sh: $top did not build in Icarus, see $work/icarus_$top.log"
+    status=1
+    return 1
+  fi
 }
 
-status=0
-check() {
-  local name=$1
-  local log=$2
-  if grep -q "^PASS $name" "$log"; then
-    echo "run.sh: $name passed"
-  else
-    echo "run.sh: $name FAILED, see $work/$log"
-    status=1
-  fi
+# Run both simulators on the same arguments and check the verdicts
+run() {
+  local top=$1
+  local name=$2
+  shift 2
+  "./obj_$top/V$top" "$@" > "$name.verilator.log" 2>&1
+  vvp -n "$top.vvp" "$@" > "$name.icarus.log" 2>&1
+  for simulator in verilator icarus; do
+    local log=$name.$simulator.log
+    grep -E "^(vlc_est|decide|inter): .*(passed|full rate)|^ERROR|^FAIL" "$log" | sed "s/^/  $simulator: /"
+    if grep -q "^PASS " "$log" && ! grep -q "^FAIL" "$log"; then
+      echo "run.sh: $name passed in $simulator"
+    else
+      echo "run.sh: $name FAILED in $simulator, see $work/$log"
+      status=1
+    fi
+  done
 }
 
 # Estimator against the model's block bits
 python3 "$here/gen_vlc_est.py" vlc_est.hex 2000 || exit 1
-if verilate vlc_est_tb "$rtl/mdu_vlc_rom.sv" "$rtl/mdu_vlc_est.sv" "$here/vlc_est_tb.sv"; then
-  ./obj_vlc_est_tb/Vvlc_est_tb +blocks=2000 +vectors=vlc_est.hex | tee vlc_est.log | grep -E "^(vlc_est|PASS|FAIL)"
-  check vlc_est vlc_est.log
-else
-  echo "run.sh: vlc_est_tb did not build, see $work/build_vlc_est_tb.log"
-  status=1
+if build vlc_est_tb "$rtl/mdu_vlc_rom.sv" "$rtl/mdu_vlc_est.sv" "$here/vlc_est_tb.sv"; then
+  run vlc_est_tb vlc_est +blocks=2000 +vectors=vlc_est.hex
 fi
 
 # Decision against the plan's costs
 python3 "$here/gen_decide.py" decide.hex 500 || exit 1
-if verilate decide_tb "$rtl/mdu_pkg.sv" "$rtl/mdu_decide.sv" "$here/decide_tb.sv"; then
-  ./obj_decide_tb/Vdecide_tb +macroblocks=500 | tee decide.log | grep -E "^(decide|PASS|FAIL)"
-  check decide decide.log
-else
-  echo "run.sh: decide_tb did not build, see $work/build_decide_tb.log"
-  status=1
+if build decide_tb "$rtl/mdu_pkg.sv" "$rtl/mdu_decide.sv" "$here/decide_tb.sv"; then
+  run decide_tb decide +macroblocks=500
 fi
 
 # Inter cost against the model's candidates, predictor and side bits, once
@@ -54,16 +66,10 @@ fi
 python3 "$here/gen_inter.py" . || exit 1
 macroblocks=$(( $(wc -l < inter_mb.hex) / 20 ))
 beats=$(wc -l < inter_cand.hex)
-if verilate inter_tb "$rtl/mdu_pkg.sv" "$rtl/mdu_satd4.sv" "$rtl/mdu_cand_in.sv" "$rtl/mdu_mv_pred.sv" \
+if build inter_tb "$rtl/mdu_pkg.sv" "$rtl/mdu_satd4.sv" "$rtl/mdu_cand_in.sv" "$rtl/mdu_mv_pred.sv" \
      "$rtl/mdu_inter_cost.sv" "$rtl/mdu_clock_gate.sv" "$root/tb/models/sg13g2_slgcp_1.v" "$here/inter_tb.sv"; then
-  ./obj_inter_tb/Vinter_tb +macroblocks=$macroblocks +beats=$beats | tee inter.log | grep -E "^(inter|ERROR|FAIL|PASS)"
-  check inter inter.log
-  ./obj_inter_tb/Vinter_tb +macroblocks=$macroblocks +beats=$beats +fast | tee inter_fast.log \
-    | grep -E "^(inter|ERROR|FAIL|PASS)"
-  check inter inter_fast.log
-else
-  echo "run.sh: inter_tb did not build, see $work/build_inter_tb.log"
-  status=1
+  run inter_tb inter +macroblocks=$macroblocks +beats=$beats
+  run inter_tb inter_fast +macroblocks=$macroblocks +beats=$beats +fast
 fi
 
 if [ $status -eq 0 ]; then

@@ -291,7 +291,15 @@ class Checker:
             self.counts["commands"] += 6
 
         # Upper-row reads: column x, and the upper right's first word
+        # The commit copy of an inter winner reads the spare words 240 to 243
+        # just before or after them.
         reads = self.log["uprow"].get(number, [])
+        first = next((index for index, (memory, address, _) in enumerate(reads)
+                      if (memory, address) == ("L", 2 * mb_x)), 0)
+        others = reads[:first] + reads[first + 5:]
+        if any(address < 240 for _, address, _ in others):
+            self.fail(number, "upper-row reads outside the spare words %s" % [(m, a) for m, a, _ in others])
+        reads = reads[first:first + 5]
         addresses = [(memory, address) for memory, address, _ in reads]
         expected_addresses = [("L", 2 * mb_x), ("C", 2 * mb_x), ("L", 2 * mb_x + 1), ("C", 2 * mb_x + 1),
                               ("L", 2 * mb_x + 2)]
@@ -329,15 +337,20 @@ class Checker:
         for block in range(4):
             top, left_edge = 8 * (block >> 1), 8 * (block & 1)
             source = [luma[top + y][left_edge:left_edge + 8] for y in range(8)]
+            # DC when a neighbouring block lies outside the picture, inter blocks count as DC
             if block < 2:
-                above_mode = self.upper_modes[mb_x][block] if (mb_y > 0 and self.upper_intra[mb_x]) else 2
+                above_inside = mb_y > 0
+                above_mode = self.upper_modes[mb_x][block] if self.upper_intra[mb_x] else 2
             else:
+                above_inside = True
                 above_mode = modes[block - 2]
             if block in (0, 2):
-                left_mode = self.left_modes[block >> 1] if (mb_x > 0 and self.left_intra) else 2
+                left_inside = mb_x > 0
+                left_mode = self.left_modes[block >> 1] if self.left_intra else 2
             else:
+                left_inside = True
                 left_mode = modes[block - 1]
-            predicted = min(above_mode, left_mode)
+            predicted = min(above_mode, left_mode) if (above_inside and left_inside) else 2
             r, c, above, left = model.luma_references(block, mb_x, mb_y, current, self.left_luma,
                                                       current_upper["luma"], upper_right, corner)
             costs = {}

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=$root/build/intra/unit
+work=${INTRA_WORK:-$root/build/intra/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lanes_list=${LANES:-"5 3"}
 runs=${RUNS:-"0:1 1:2 1:3"}

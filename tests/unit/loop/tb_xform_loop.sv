@@ -207,6 +207,7 @@ module tb_xform_loop;
   int  inter_queue [MAX_BLOCKS];
   int  inter_queued;
   int  order [MAX_BLOCKS];
+  int  order_position [MAX_BLOCKS];
   int  order_count;
   int  est_order [2][MAX_BLOCKS];
   int  est_order_count [2];
@@ -389,12 +390,14 @@ module tb_xform_loop;
   always @(posedge clk) begin
     if (rst_n) begin
       if (intra_cmd_valid && intra_cmd_ready) begin
+        order_position[intra_cmd_id] = order_count;
         order[order_count] = intra_cmd_id;
         order_count        = order_count + 1;
         est_order[0][est_order_count[0]] = intra_cmd_id;
         est_order_count[0] = est_order_count[0] + 1;
       end
       if (inter_cmd_valid && inter_cmd_ready) begin
+        order_position[inter_cmd_id] = order_count;
         order[order_count] = inter_cmd_id;
         order_count        = order_count + 1;
         est_order[1][est_order_count[1]] = inter_cmd_id;
@@ -404,8 +407,6 @@ module tb_xform_loop;
   end
 
   // Grants and busy regions
-  int pending_region;
-  int pending_level;
 
   function automatic int region_of(bit source, logic [5:0] address);
     if (source) begin
@@ -431,7 +432,7 @@ module tb_xform_loop;
       allow_cand <= !stress || percent() < 75;
       allow_lvl  <= !stress || percent() < 70;
 
-      // A held request keeps its region free until its grant
+      // Turn regions busy at any time, also under a held request
       next_rec_busy = rec_busy;
       next_ent_busy = ent_busy;
       if (stress) begin
@@ -449,21 +450,13 @@ module tb_xform_loop;
         next_rec_busy = '0;
         next_ent_busy = '0;
       end
-      if (src_req && src_write && !src_grant) begin
-        next_rec_busy[region_of(1'b1, src_address)] = 1'b0;
-      end
-      if (cand_req && cand_write && !cand_grant) begin
-        next_rec_busy[region_of(1'b0, cand_address)] = 1'b0;
-      end
-      if (lvl_req && !lvl_grant) begin
-        next_ent_busy[lvl_select] = 1'b0;
-      end
       rec_busy <= next_rec_busy;
       ent_busy <= next_ent_busy;
     end
   end
 
-  // Requests are held unchanged until granted
+  // Requests are held unchanged until granted, a write leaving only while
+  // its region is busy
   logic         held_src;
   logic         held_cand;
   logic         held_lvl;
@@ -471,27 +464,49 @@ module tb_xform_loop;
   logic [136:0] held_cand_value;
   logic [40:0]  held_lvl_value;
 
+  function automatic bit held_changed(bit held, bit request, logic [136:0] value, logic [136:0] held_value,
+                                      bit source);
+    if (!held) begin
+      return 1'b0;
+    end
+    if (!request) begin
+      return !(held_value[136] && rec_busy[region_of(source, held_value[135:130])]);
+    end
+    return value != held_value;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       held_src  <= 1'b0;
       held_cand <= 1'b0;
       held_lvl  <= 1'b0;
     end else begin
-      if (held_src && (!src_req || {src_write, src_address, src_mask, src_write ? src_write_data : 128'd0} != held_src_value)) begin
+      logic [136:0] src_value;
+      logic [136:0] cand_value;
+      src_value  = {src_write, src_address, src_mask, src_write ? src_write_data : 128'd0};
+      cand_value = {cand_write, cand_address, cand_mask, cand_write ? cand_write_data : 128'd0};
+      if (held_changed(held_src, src_req, src_value, held_src_value, 1'b1)) begin
         fail("source request changed before its grant");
       end
-      if (held_cand && (!cand_req || {cand_write, cand_address, cand_mask, cand_write ? cand_write_data : 128'd0} != held_cand_value)) begin
+      if (held_changed(held_cand, cand_req, cand_value, held_cand_value, 1'b0)) begin
         fail("candidate request changed before its grant");
       end
-      if (held_lvl && (!lvl_req || {lvl_select, lvl_address, lvl_write_data} != held_lvl_value)) begin
+      if (held_lvl && (lvl_req ? {lvl_select, lvl_address, lvl_write_data} != held_lvl_value
+                               : !ent_busy[held_lvl_value[40]])) begin
         fail("levels request changed before its grant");
       end
-      held_src        <= src_req && !src_grant;
-      held_cand       <= cand_req && !cand_grant;
-      held_lvl        <= lvl_req && !lvl_grant;
-      held_src_value  <= {src_write, src_address, src_mask, src_write ? src_write_data : 128'd0};
-      held_cand_value <= {cand_write, cand_address, cand_mask, cand_write ? cand_write_data : 128'd0};
-      held_lvl_value  <= {lvl_select, lvl_address, lvl_write_data};
+      if (src_req || !held_src) begin
+        held_src       <= src_req && !src_grant;
+        held_src_value <= src_value;
+      end
+      if (cand_req || !held_cand) begin
+        held_cand       <= cand_req && !cand_grant;
+        held_cand_value <= cand_value;
+      end
+      if (lvl_req || !held_lvl) begin
+        held_lvl       <= lvl_req && !lvl_grant;
+        held_lvl_value <= {lvl_select, lvl_address, lvl_write_data};
+      end
     end
   end
 
@@ -747,7 +762,10 @@ module tb_xform_loop;
               fail($sformatf("estimator %0d: got block %0d mask %h, expected block %0d mask %h", k,
                              est_block[k], est_mask[k], command.block, mask_of(id)));
             end
-            if ((!writes_done[id] || !levels_done[id]) && est_order_count[k] <= est_pointer[k]) begin
+            // An uncoded block has no words and counts as written once the
+            // words of every block before it are
+            if ((!writes_done[id] || !(levels_done[id] || (level_words(id) == 0 && level_pointer >= order_position[id]))) &&
+                est_order_count[k] <= est_pointer[k]) begin
               fail($sformatf("estimator %0d offered its youngest block %0d before it was stored (waiting %0d, order %0d, pointer %0d, stored %b written %b, tb %0d %0d, level pointer %0d word %0d)", k, id, dut.u_level_buffer.waiting[k], est_order_count[k], est_pointer[k], dut.u_level_buffer.stored, dut.u_level_buffer.written, writes_done[id], levels_done[id], order[level_pointer], level_word));
             end
             est_active[k]    = 1'b1;
