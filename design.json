@@ -81,7 +81,9 @@
       "+test=core_reset",
       "+test=core_reset_reg",
       "+test=reg_reset",
-      "+test=settings"
+      "+test=settings",
+      "+test=settings +case=neighbours",
+      "+test=settings +case=near_ties"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,6 +22,7 @@ module vlc_rom_check;
   localparam int TABLES = %(tables)d;
   localparam int ENTRIES = TABLES * %(runs)d * %(magnitudes)d * %(signs)d;
 
+  logic        clk;
   logic [1:0]  table_set;
   logic [2:0]  table_index;
   logic [5:0]  run;
@@ -31,48 +32,50 @@ module vlc_rom_check;
   logic [2:0]  next_index;
   logic [8:0]  expected [ENTRIES];
   logic [4:0]  table_ids [TABLES];
-  int          errors;
-  int          checked;
   int          entry;
+  int          errors;
 
   mdu_vlc_rom dut (.*);
+
+  // Step through the inputs one a clock, in the order of the expected file
+  assign negative    = entry[0];
+  assign magnitude   = entry[11:1];
+  assign run         = entry[17:12];
+  assign table_set   = table_ids[entry >> 18][4:3];
+  assign table_index = table_ids[entry >> 18][2:0];
 
   initial begin
     $readmemh("%(expected)s", expected);
     $readmemh("%(ids)s", table_ids);
+    entry = 0;
     errors = 0;
-    checked = 0;
-    for (int table_number = 0; table_number < TABLES; table_number++) begin
-      table_set = table_ids[table_number][4:3];
-      table_index = table_ids[table_number][2:0];
-      for (int run_value = 0; run_value < %(runs)d; run_value++) begin
-        run = 6'(run_value);
-        for (int magnitude_value = 0; magnitude_value < %(magnitudes)d; magnitude_value++) begin
-          magnitude = 11'(magnitude_value);
-          for (int sign_value = 0; sign_value < %(signs)d; sign_value++) begin
-            negative = 1'(sign_value);
-            #1;
-            entry = ((table_number * %(runs)d + run_value) * %(magnitudes)d + magnitude_value) * %(signs)d + sign_value;
-            checked++;
-            if ({code_length, next_index} !== expected[entry]) begin
-              errors++;
-              if (errors <= 10) begin
-                $display("mismatch set %%0d table %%0d run %%0d magnitude %%0d negative %%0d: length %%0d next %%0d, model %%0d %%0d",
-                         table_set, table_index, run, magnitude, negative, code_length, next_index,
-                         expected[entry][8:3], expected[entry][2:0]);
-              end
-            end
-          end
-        end
+    clk = 1'b0;
+    forever #1 clk = ~clk;
+  end
+
+  // Compare in a clocked process; Verilator 5.046 loses counts kept across
+  // delays inside nested loops of an initial block
+  always @(posedge clk) begin
+    if ({code_length, next_index} !== expected[entry]) begin
+      errors = errors + 1;
+      if (errors <= 10) begin
+        $display("mismatch table %%0d.%%0d run %%0d magnitude %%0d negative %%0d: length %%0d next %%0d, model %%0d %%0d",
+                 table_set, table_index, run, magnitude, negative, code_length, next_index,
+                 expected[entry][8:3], expected[entry][2:0]);
       end
-      $display("table %%0d.%%0d done, %%0d inputs so far", table_set, table_index, checked);
     end
-    $display("vlc_rom_check: %%0d inputs checked, %%0d mismatches", checked, errors);
-    if (errors != 0) begin
-      $fatal(1, "vlc_rom_check: FAIL");
+    if (entry[17:0] == 18'h3FFFF) begin
+      $display("table %%0d.%%0d done, %%0d inputs so far", table_set, table_index, entry + 1);
     end
-    $display("vlc_rom_check: PASS");
-    $finish;
+    if (entry == ENTRIES - 1) begin
+      $display("vlc_rom_check: %%0d inputs checked, %%0d mismatches", entry + 1, errors);
+      if (errors != 0) begin
+        $fatal(1, "vlc_rom_check: FAIL");
+      end
+      $display("vlc_rom_check: PASS");
+      $finish;
+    end
+    entry <= entry + 1;
   end
 endmodule
 """
@@ -123,9 +126,10 @@ def main():
     result = subprocess.run([os.path.join(WORK, "obj", "Vvlc_rom_check")], cwd=WORK, capture_output=True, text=True)
     print(result.stdout, end="")
     print(result.stderr, end="")
-    # Accept only a run that visited every input
+    # Accept only a run that visited every input and printed no mismatch
     counted = "vlc_rom_check: %d inputs checked, 0 mismatches" % total in result.stdout
-    passed = result.returncode == 0 and counted and "vlc_rom_check: PASS" in result.stdout
+    mismatches = [line for line in result.stdout.splitlines() if line.startswith("mismatch")]
+    passed = result.returncode == 0 and counted and not mismatches and "vlc_rom_check: PASS" in result.stdout
     print("check_vlc_rom: %s" % ("PASS" if passed else "FAIL"))
     return 0 if passed else 1
 

@@ -250,6 +250,7 @@ class CaseWriter:
             self.cand.append((tuser << 128) | tdata)
         entropy, reconstruction, detail = self.model.macroblock(header_word, pixel_beats, beats, settings)
         detail["neighbours"] = neighbours
+        detail["header_word"] = header_word
         for tlast, word in entropy:
             self.ent.append((tlast << 64) | word)
         for tlast, word in reconstruction:
@@ -283,7 +284,8 @@ class CaseWriter:
         settings = trial.accept_header(header_word)
         header = model.parse_source_header(header_word)
         pixel_beats = model.source_beats(*planes)
-        beats = candidate_stream(candidates, header["mb_addr"], 1 if (header["mb_x"] == 0 and header["mb_y"] == 0) else 0)
+        first = 1 if (header["mb_x"] == 0 and header["mb_y"] == 0) else 0
+        beats = candidate_stream(candidates, header["mb_addr"], first)
 
         def run(lambda_intra, lambda_inter, with_candidates=True):
             values = dict(settings, lambda_intra=lambda_intra, lambda_inter=lambda_inter)
@@ -306,6 +308,29 @@ class CaseWriter:
 
 # Coverage
 
+NEIGHBOUR_POINTS = (
+    "upper vectors in a predictor",
+    "upper-right vectors in a predictor",
+    "upper-left vectors in a predictor",
+    "inter with backward vectors after an intra left neighbour",
+    "intra below an intra macroblock",
+    "luma mode predicted from above",
+    "plane chroma mode",
+    "plane prediction clipped at 0",
+    "intra and inter costs 1 to 32 apart",
+    "candidate 1 to 32 above the best",
+    "intra and inter costs equal",
+    "candidate as cheap as the best, after it",
+    "pic_type 3 in the header",
+)
+
+
+def vector_bits(vectors):
+    """Forward and backward vectors -> the 44 bits that the upper-neighbour memory holds."""
+    (fwd_x, fwd_y), (bwd_x, bwd_y) = vectors
+    return (fwd_x & 0x7FF) | ((fwd_y & 0x7FF) << 11) | ((bwd_x & 0x7FF) << 22) | ((bwd_y & 0x7FF) << 33)
+
+
 class Coverage:
     def __init__(self):
         self.luma_modes = [0] * 5
@@ -313,6 +338,11 @@ class Coverage:
         self.shapes = [0] * 7
         self.table_pairs = [[0] * 7, [0] * 7, [0] * 5]
         self.escapes = [0, 0, 0]
+        self.rows = {(table_set, index, run): 0 for table_set, tables in enumerate(avs_tables.VLC_TABLES)
+                     for index, table in enumerate(tables) for run in range(table["max_run"] + 1)}
+        self.signed_lengths = 0
+        self.vector_bits = [0, 0]
+        self.points = dict.fromkeys(NEIGHBOUR_POINTS, 0)
 
     def add(self, detail):
         chosen = detail["chosen"]
@@ -328,6 +358,63 @@ class Coverage:
                 self.table_pairs[table_set][table_index] += 1
                 self.escapes[table_set] += 1 if escape else 0
 
+        # Rows that either estimator reads, chosen or not
+        for result in (detail["intra"], detail["inter"]):
+            if result is None:
+                continue
+            for block, levels in enumerate(result["levels"]):
+                table_set = 2 if block >= 4 else 0 if result["intra"] else 1
+                for run, level, table_index, length, _ in model.block_trace(levels, table_set):
+                    if (table_set, table_index, run) in self.rows:
+                        self.rows[(table_set, table_index, run)] += 1
+                    if level < 0 and length != model.vlc_code_length(table_set, table_index, run, -level, False):
+                        self.signed_lengths += 1
+        self._add_points(detail)
+
+    def _add_points(self, detail):
+        header = detail["header"]
+        neighbours = detail["neighbours"]
+        chosen = detail["chosen"]
+        intra = detail["intra"]
+        points = self.points
+        inner = header["mb_y"] > 0
+        if detail["inter"] is not None and inner:
+            reads = [neighbours["upper"]["vectors"]]
+            points["upper vectors in a predictor"] += 1
+            if header["mb_x"] < model.PICTURE_WIDTH_MB - 1:
+                points["upper-right vectors in a predictor"] += 1
+                reads.append(neighbours["upper_right"]["vectors"])
+            elif header["mb_x"] > 0:
+                points["upper-left vectors in a predictor"] += 1
+                reads.append(neighbours["upper_left"]["vectors"])
+            for vectors in reads:
+                word = vector_bits(vectors)
+                self.vector_bits[0] |= ~word & ((1 << 44) - 1)
+                self.vector_bits[1] |= word
+        if (inner and header["mb_x"] > 0 and header["pic_type"] == model.PIC_B and neighbours["left_intra"]
+                and not chosen["intra"] and chosen["shape"] <= model.SHAPE_8X8):
+            points["inter with backward vectors after an intra left neighbour"] += 1
+        if chosen["intra"] and inner and neighbours["upper"]["intra"]:
+            points["intra below an intra macroblock"] += 1
+            if any(mode != 2 for mode in intra["predicted_modes"][0:2]):
+                points["luma mode predicted from above"] += 1
+        if chosen["intra"] and chosen["chroma_mode"] == 3:
+            points["plane chroma mode"] += 1
+            if any(value < 0 for r, c, _, _ in intra["chroma_references"]
+                   for row in model.plane_values(r, c) for value in row):
+                points["plane prediction clipped at 0"] += 1
+        if detail["inter"] is not None:
+            if 1 <= abs(intra["cost"] - detail["inter"]["cost"]) <= 32:
+                points["intra and inter costs 1 to 32 apart"] += 1
+            if near_candidate(detail["compared"]):
+                points["candidate 1 to 32 above the best"] += 1
+            if intra["cost"] == detail["inter"]["cost"]:
+                points["intra and inter costs equal"] += 1
+            if near_candidate(detail["compared"], CANDIDATE_TIE):
+                points["candidate as cheap as the best, after it"] += 1
+        if (detail["header_word"] >> 6) & 3 == 3:
+            points["pic_type 3 in the header"] += 1
+
     def missing(self):
         gaps = []
         gaps += ["luma mode %d" % mode for mode, count in enumerate(self.luma_modes) if not count]
@@ -336,6 +423,12 @@ class Coverage:
         for table_set, counts in enumerate(self.table_pairs):
             gaps += ["table %d.%d" % (table_set, index) for index, count in enumerate(counts) if not count]
         gaps += ["escape in set %d" % table_set for table_set, count in enumerate(self.escapes) if not count]
+        gaps += ["row %d.%d run %d" % row for row, count in sorted(self.rows.items()) if not count]
+        gaps += [name for name, count in self.points.items() if not count]
+        if self.vector_bits != [(1 << 44) - 1] * 2:
+            gaps.append("every upper vector bit at 0 and 1")
+        if not self.signed_lengths:
+            gaps.append("a negative level coded longer or shorter than the positive one")
         return gaps
 
 
@@ -438,7 +531,7 @@ def craft_intra(writer, header_word, planes, patterns, writes=()):
                                                   corner)
         residual = residual_of_levels(levels, qp, settings["scan_field"])
 
-        # Try the modes from the predicted one on, and keep the first that the search chooses
+        # Try DC first, then the other modes, and keep the first one that the search also chooses
         for mode in (2, 1, 0, 3, 4):
             if not model.luma_mode_allowed(mode, above, left):
                 continue
@@ -463,14 +556,17 @@ def kept_candidate(costs):
     return kept
 
 
-def near_candidate(costs):
-    """True when a compared candidate costs 1 to 32 more than the kept one."""
+def near_candidate(costs, gaps=(1, 32, False)):
+    """True when another compared candidate costs gaps[0] to gaps[1] more than the kept one; with gaps[2] it
+    must come before the kept one."""
     kept = kept_candidate(costs)
-    return any(cost is not None and 1 <= cost - costs[kept] <= 32 for cost in costs)
+    return any(cost is not None and number != kept and gaps[0] <= cost - costs[kept] <= gaps[1]
+               and (number < kept or not gaps[2]) for number, cost in enumerate(costs))
 
 
-def candidate_lambdas(at_zero, at_one):
-    """λ inter values that put two compared candidates 1 to 32 apart, from their costs at λ 0 and 1."""
+def candidate_lambdas(at_zero, at_one, gaps):
+    """λ inter values that put two compared candidates gaps[0] to gaps[1] apart, from their costs at λ 0 and 1."""
+    differences = sorted({sign * gap for gap in range(gaps[0], gaps[1] + 1) for sign in (1, -1)})
     lambdas = set()
     for first in range(len(at_zero)):
         for second in range(first + 1, len(at_zero)):
@@ -480,16 +576,28 @@ def candidate_lambdas(at_zero, at_one):
             bits_part = (at_one[first] - at_zero[first]) - (at_one[second] - at_zero[second])
             if bits_part == 0:
                 continue
-            for gap in list(range(-32, 0)) + list(range(1, 33)):
-                if (gap - satd_part) % bits_part == 0 and 1 <= (gap - satd_part) // bits_part <= 0xFFFF:
-                    lambdas.add((gap - satd_part) // bits_part)
+            for difference in differences:
+                if (difference - satd_part) % bits_part == 0 and 1 <= (difference - satd_part) // bits_part <= 0xFFFF:
+                    lambdas.add((difference - satd_part) // bits_part)
     return sorted(lambdas)
 
 
-def tune_near_tie(writer, header_word, planes, candidates, intra_wins, need_candidate, rng, writes=(), accept=None):
-    """λ intra and λ inter that put the intra and inter costs 1 to 32 apart with the given side winning, and with
-    need_candidate also a candidate 1 to 32 above the best; None when the search fails."""
-    _, _, run = writer.trial(header_word, planes, candidates, writes)
+# Ranges of the intra cost minus the inter cost
+INTRA_WINS = (-32, -1)
+INTER_WINS = (1, 32)
+TIE = (0, 0)
+
+# Ranges of another candidate's cost above the kept one's, and whether it must come first
+CANDIDATE_NEAR = (1, 32, False)
+CANDIDATE_TIE = (0, 0, False)
+CANDIDATE_ONE_BEFORE = (1, 1, True)
+CANDIDATE_LITTLE_BEFORE = (1, 15, True)
+
+
+def tune_near_tie(writer, header_word, planes, candidates, cost_gaps, candidate_gaps, rng, writes=(), accept=None):
+    """λ intra and λ inter for which the intra cost minus the inter cost lies in cost_gaps, and, unless
+    candidate_gaps is None, another candidate costs candidate_gaps more than the kept one; None when not found."""
+    _, settings, run = writer.trial(header_word, planes, candidates, writes)
     at_zero = run(0, 0)[2]
     at_one = run(0, 1)[2]
     if kept_candidate(at_zero) is None:
@@ -501,40 +609,71 @@ def tune_near_tie(writer, header_word, planes, candidates, intra_wins, need_cand
             intra_costs[lambda_intra] = run(lambda_intra, 0, False)[0]["cost"]
         return intra_costs[lambda_intra]
 
-    inter_parts = {}
-    lambdas = candidate_lambdas(at_zero, at_one) if need_candidate else list(range(2, 1024))
-    rng.shuffle(lambdas)
-    for lambda_inter in lambdas[:400]:
-        costs = [None if zero is None else zero + lambda_inter * (one - zero) for zero, one in zip(at_zero, at_one)]
-        if need_candidate and not near_candidate(costs):
-            continue
+    # Inter cost of each candidate when kept, as (SATD, bits); its levels do not depend on λ
+    parts = {}
 
-        # Inter cost of the kept candidate, whose levels do not depend on λ
-        kept = kept_candidate(costs)
-        if kept not in inter_parts:
-            inter = run(0, lambda_inter)[1]
-            inter_parts[kept] = (inter["satd"], inter["side_bits"] + model.ue_length(inter["cbp"])
-                                 + sum(inter["block_bits"]))
-        satd, bits = inter_parts[kept]
-        inter_cost = 16 * satd + lambda_inter * bits
-        low, high = (inter_cost - 32, inter_cost - 1) if intra_wins else (inter_cost + 1, inter_cost + 32)
+    def inter_parts(number):
+        if number not in parts:
+            inter = writer.trial(header_word, planes, [candidates[number]], writes)[2](0, 0)[1]
+            bits = inter["side_bits"] + model.ue_length(inter["cbp"]) + sum(inter["block_bits"])
+            parts[number] = (inter["satd"], bits)
+        return parts[number]
 
-        # Find where the intra cost crosses the inter cost, then look on both sides
-        if intra_cost(0) > high:
-            continue
-        lower, upper = 0, 0x10000
-        while upper - lower > 1:
-            middle = (lower + upper) // 2
-            if intra_cost(middle) < inter_cost:
-                lower = middle
-            else:
-                upper = middle
-        for lambda_intra in range(max(0, lower - 3), min(upper + 4, 0x10000)):
-            if not low <= intra_cost(lambda_intra) <= high:
+    def finish(lambda_intra, lambda_inter):
+        intra, inter, _ = run(lambda_intra, lambda_inter)
+        return accept is None or accept(intra, inter)
+
+    if candidate_gaps is not None:
+
+        # Take λ inter from the few that bring two candidates close, then find λ intra by bisection
+        lambdas = candidate_lambdas(at_zero, at_one, candidate_gaps)
+        rng.shuffle(lambdas)
+        for lambda_inter in lambdas[:400]:
+            costs = [None if zero is None else zero + lambda_inter * (one - zero) for zero, one in zip(at_zero, at_one)]
+            if not near_candidate(costs, candidate_gaps):
                 continue
-            intra, inter, compared = run(lambda_intra, lambda_inter)
-            if accept is None or accept(intra, inter):
-                return lambda_intra, lambda_inter
+            satd, bits = inter_parts(kept_candidate(costs))
+            inter_cost = 16 * satd + lambda_inter * bits
+            low, high = inter_cost + cost_gaps[0], inter_cost + cost_gaps[1]
+            if intra_cost(0) > high:
+                continue
+            lower, upper = 0, 0x10000
+            while upper - lower > 1:
+                middle = (lower + upper) // 2
+                if intra_cost(middle) < low:
+                    lower = middle
+                else:
+                    upper = middle
+            for lambda_intra in range(max(0, lower - 3), min(upper + 4, 0x10000)):
+                if low <= intra_cost(lambda_intra) <= high and finish(lambda_intra, lambda_inter):
+                    return lambda_intra, lambda_inter
+        return None
+
+    # Try λ intra outward from its current value, and solve for λ inter with each candidate kept
+    compared = [number for number, zero in enumerate(at_zero) if zero is not None]
+    cheapest = min(16 * inter_parts(number)[0] + inter_parts(number)[1] for number in compared)
+    lower, upper = 0, 0x10000
+    while upper - lower > 1:
+        middle = (lower + upper) // 2
+        if intra_cost(middle) < cheapest + cost_gaps[0]:
+            lower = middle
+        else:
+            upper = middle
+    centre = max(upper, settings["lambda_intra"])
+    order = sorted(range(upper, 0x10000), key=lambda value: abs(value - centre))
+    for lambda_intra in order[:300]:
+        cost = intra_cost(lambda_intra)
+        for number in compared:
+            satd, bits = inter_parts(number)
+            first = -((16 * satd - (cost - cost_gaps[1])) // bits)
+            last = (cost - cost_gaps[0] - 16 * satd) // bits
+            for lambda_inter in range(max(1, first), min(last, 0xFFFF) + 1):
+                costs = [None if zero is None else zero + lambda_inter * (one - zero)
+                         for zero, one in zip(at_zero, at_one)]
+                inter_cost = 16 * satd + lambda_inter * bits
+                if (kept_candidate(costs) == number and cost_gaps[0] <= cost - inter_cost <= cost_gaps[1]
+                        and finish(lambda_intra, lambda_inter)):
+                    return lambda_intra, lambda_inter
     return None
 
 
@@ -544,13 +683,21 @@ def probe_candidates(rng, planes, predictors, picture_type):
     """Candidates with one prediction: vectors one step off the predictors in two components each, then the
     candidate on the predictors, which wins unless the predictor is wrong."""
     components = [(0, 0), (0, 1)] + ([(1, 0), (1, 1)] if picture_type == model.PIC_B else [])
-    steps = [(direction, axis, sign) for direction, axis in components for sign in (1, -1)]
-    rng.shuffle(steps)
+    rng.shuffle(components)
+
+    # Step every component once up and once down, never twice in one candidate
+    if len(components) == 4:
+        pairs = [((components[0], 1), (components[1], 1)), ((components[2], 1), (components[3], 1)),
+                 ((components[0], -1), (components[2], -1)), ((components[1], -1), (components[3], -1))]
+    else:
+        sign = rng.choice((1, -1))
+        pairs = [((components[0], 1), (components[1], sign)), ((components[0], -1), (components[1], -sign))]
+    rng.shuffle(pairs)
     exact = [list(predictors[0]), list(predictors[1] if picture_type == model.PIC_B else (0, 0))]
     candidates = []
-    for first in range(0, len(steps), 2):
+    for pair in pairs:
         vectors = [list(exact[0]), list(exact[1])]
-        for direction, axis, sign in steps[first:first + 2]:
+        for (direction, axis), sign in pair:
             if not -1024 <= vectors[direction][axis] + sign <= 1023:
                 sign = -sign
             vectors[direction][axis] += sign
@@ -847,7 +994,8 @@ def case_neighbours():
 
                 def accept(intra, inter, patterns=patterns):
                     return all(intra["levels"][block] == levels for block, levels in enumerate(patterns))
-                found = tune_near_tie(writer, header, planes, candidates, number < len(intra_groups), False, rng,
+                gaps = INTRA_WINS if number < len(intra_groups) else INTER_WINS
+                found = tune_near_tie(writer, header, planes, candidates, gaps, None, rng,
                                       accept=accept)
             elif crafted:
                 # Inter residual coding the inter luma and chroma rows, with a near tie on alternate sides
@@ -860,7 +1008,8 @@ def case_neighbours():
                     return (inter is not None and inter["number"] == good
                             and all(levels is None or inter["levels"][block] == levels
                                     for block, levels in enumerate(patterns)))
-                found = tune_near_tie(writer, header, planes, candidates, number >= len(inter_groups), False, rng,
+                gaps = INTER_WINS if number < len(inter_groups) else INTRA_WINS
+                found = tune_near_tie(writer, header, planes, candidates, gaps, None, rng,
                                       accept=accept)
             else:
                 found = None
@@ -912,21 +1061,30 @@ def case_near_ties():
     rng = random.Random(8008)
     writer = CaseWriter("near_ties")
 
-    # A P picture, then a B picture whose headers carry pic_type 3
-    for picture_type, count in ((model.PIC_P, 12), (3, 12)):
-        scene = Scene(rng, count, 1)
-        scene.paint(rng.randint(1, count - 1), 0, rng.choice(("horizontal", "vertical", "flat")), rng)
+    # A P picture, then a B picture whose headers carry pic_type 3. The last macroblock of each ties exactly,
+    # and in every fourth one the kept candidate beats an earlier one by less than one SATD unit (a single
+    # unit in P; side bits in B are always odd, so costs there differ by even amounts).
+    pictures = ((model.PIC_P, (TIE, CANDIDATE_NEAR), CANDIDATE_ONE_BEFORE),
+                (3, (INTER_WINS, CANDIDATE_TIE), CANDIDATE_LITTLE_BEFORE))
+    for picture_type, tie, before in pictures:
+        scene = Scene(rng, 13, 1)
+        scene.paint(rng.randint(1, 12), 0, rng.choice(("horizontal", "vertical", "flat")), rng)
         writer.start_picture()
-        for mb_x, mb_y in picture_positions(count):
+        for mb_x, mb_y in picture_positions(13):
             header = model.make_source_header(rng.randint(28, 42), picture_type, 0, mb_x, mb_y)
             planes = scene.block(mb_x, mb_y)
             candidate_type = model.PIC_P if picture_type == model.PIC_P else model.PIC_B
+            cost_gaps = INTRA_WINS if mb_x % 2 else INTER_WINS
+            candidate_gaps = before if mb_x % 4 == 2 else CANDIDATE_NEAR
+            if mb_x == 12:
+                cost_gaps, candidate_gaps = tie
 
-            # Search candidates and λ values until both decisions are close
-            for _ in range(200):
+            # Search candidates and λ values until both decisions are close, relaxing the candidate gap late
+            for attempt in range(500):
                 candidates = ordinary_candidates(rng, scene, mb_x, mb_y, candidate_type, rng.randint(2, 6),
                                                  rng.random() < 0.3)
-                found = tune_near_tie(writer, header, planes, candidates, mb_x % 2 == 1, True, rng)
+                gaps = candidate_gaps if attempt < 250 else CANDIDATE_NEAR
+                found = tune_near_tie(writer, header, planes, candidates, cost_gaps, gaps, rng)
                 if found is not None:
                     break
             else:
@@ -960,7 +1118,8 @@ def check_pictures_independent(writer):
 
 
 def main():
-    builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings)
+    builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
+                case_neighbours, case_near_ties)
     coverage = Coverage()
     for builder in builders:
         writer = builder()
@@ -982,11 +1141,19 @@ def main():
     print("gen_cases: shapes chosen (macroblocks) %s" % coverage.shapes)
     for name, counts, escapes in zip(("intra luma", "inter luma", "chroma"), coverage.table_pairs, coverage.escapes):
         print("gen_cases: %-10s pairs by table index %s, escapes %d" % (name, counts, escapes))
+    rows_hit = sum(1 for count in coverage.rows.values() if count)
+    print("gen_cases: 2D-VLC rows read by an estimator %d of %d (%.1f%%)"
+          % (rows_hit, len(coverage.rows), 100.0 * rows_hit / len(coverage.rows)))
+    print("gen_cases: negative levels whose code length differs from the positive level's %d" % coverage.signed_lengths)
+    both = bin(coverage.vector_bits[0] & coverage.vector_bits[1]).count("1")
+    print("gen_cases: upper-neighbour vector bits seen at 0 and at 1: %d of 44" % both)
+    for name, count in coverage.points.items():
+        print("gen_cases: %-58s %4d macroblocks" % (name, count))
     gaps = coverage.missing()
     if gaps:
         print("gen_cases: FAIL, not covered: %s" % ", ".join(gaps))
         return 1
-    print("gen_cases: every mode, shape, table index and escape occurs")
+    print("gen_cases: every mode, shape, table index, escape, table row and neighbour point occurs")
     return 0
 
 

@@ -110,9 +110,27 @@ class BitsTests(unittest.TestCase):
         self.assertEqual(model.block_bits([0] * 64, 0), 0)
 
     def test_escape_length(self):
-        # Level 4 at run 0 is outside intra table 0: code 60 in order 2, then 4 - 4 in order 1
-        self.assertEqual(model.vlc_code_length(0, 0, 0, 4), 11 + 2)
+        # Level 4 at run 0 is outside intra table 0: code 60 (59 when negative) in order 2, then 4 - 4 in order 1
+        self.assertEqual(model.vlc_code_length(0, 0, 0, 4, False), 11 + 2)
+        self.assertEqual(model.vlc_code_length(0, 0, 0, 4, True), 9 + 2)
         self.assertEqual(model.satd4([1] * 16), 8)
+
+    def test_negative_level_takes_the_next_code(self):
+        # Intra table 1 codes (4, 1) as number 11, 5 bits in order 2, and (4, -1) as number 12, 7 bits
+        self.assertEqual(model.vlc_code_length(0, 1, 4, 1, False), 5)
+        self.assertEqual(model.vlc_code_length(0, 1, 4, 1, True), 7)
+        levels = [0] * 64
+        levels[5] = 1
+        levels[4] = 1
+        positive = model.block_bits(levels, 0)
+        levels[4] = -1
+        self.assertEqual(model.block_bits(levels, 0), positive + 2)
+
+    def test_end_of_block_ignores_the_sign(self):
+        for table_set, tables in enumerate(avs_tables.VLC_TABLES):
+            for table_index in range(len(tables)):
+                self.assertEqual(model.vlc_code_length(table_set, table_index, 0, 0, True),
+                                 model.vlc_code_length(table_set, table_index, 0, 0, False))
 
 
 class PredictionTests(unittest.TestCase):
@@ -130,11 +148,85 @@ class PredictionTests(unittest.TestCase):
         self.assertEqual(r[9:17], [50] * 8)
         self.assertEqual(model.luma_prediction(0, r, c, above, left)[3], upper[8:16])
 
+    def test_dc_and_down_left_truncate_an_odd_sum(self):
+        # Flat references of 101 above and 100 beside filter to 101 and 100, whose mean 100.5 truncates to 100
+        r = [101] * 17
+        c = [101] + [100] * 16
+        self.assertEqual(model.luma_prediction(2, r, c, True, True), [[100] * 8 for _ in range(8)])
+        self.assertEqual(model.luma_prediction(3, r, c, True, True), [[100] * 8 for _ in range(8)])
+        self.assertEqual(model.chroma_prediction(0, r[0:9], c[0:9], True, True), [[100] * 8 for _ in range(8)])
+
     def test_unavailable_above_right_repeats_r8(self):
         upper = list(range(100, 116))
         current = [[0] * 16 for _ in range(16)]
         r, _, _, _ = model.luma_references(1, 119, 1, current, [0] * 16, upper, [50] * 16, 7)
         self.assertEqual(r[9:17], [upper[15]] * 8)
+
+
+class ModePredictionTests(unittest.TestCase):
+
+    def predicted_modes(self, mb_x, upper_intra, left_intra):
+        unit = model.ModeDecisionModel()
+        unit.upper_intra[mb_x] = upper_intra
+        unit.upper_modes[mb_x] = (0, 1)
+        unit.left_intra = left_intra
+        unit.left_modes = (4, 4) if left_intra else (2, 2)
+        if mb_x > 0:
+            unit.previous_upper = unit.neighbours(model.make_source_header(30, model.PIC_I, 0, mb_x - 1, 1))["upper"]
+        header = model.make_source_header(30, model.PIC_I, 0, mb_x, 1)
+        pixels = model.source_beats([[90] * 16 for _ in range(16)], [[128] * 8] * 8, [[128] * 8] * 8)
+        intra, _, _ = unit.evaluate(header, pixels, [], unit.accept_header(header))
+        return intra["predicted_modes"]
+
+    def test_a_block_on_the_picture_edge_predicts_dc(self):
+        # Block 0 at mb_x 0 has its left neighbour outside, so the upper block's mode 0 does not count
+        self.assertEqual(self.predicted_modes(0, 1, 0)[0], 2)
+        self.assertEqual(self.predicted_modes(0, 1, 0)[2], 2)
+
+    def test_inside_the_picture_the_smaller_mode_wins(self):
+        self.assertEqual(self.predicted_modes(5, 1, 1)[0], 0)
+
+    def test_an_inter_neighbour_counts_as_dc(self):
+        self.assertEqual(self.predicted_modes(5, 0, 1)[0], 2)
+        self.assertEqual(self.predicted_modes(5, 1, 0)[0], 0)
+
+
+class ChromaQpTests(unittest.TestCase):
+
+    def test_chroma_blocks_use_the_chroma_qp(self):
+        # QP 50 maps to a chroma QP of 46; the luma blocks and the header keep 50
+        self.assertEqual(avs_tables.CHROMA_QP[50], 46)
+        self.assertEqual([model.block_qp(50, block) for block in range(6)], [50, 50, 50, 50, 46, 46])
+        source = ([[100 + (x * y) % 40 for x in range(16)] for y in range(16)],
+                  [[60 + 20 * ((x + y) % 3) for x in range(8)] for y in range(8)],
+                  [[150 - 9 * x for x in range(8)] for _ in range(8)])
+        prediction = ([[100] * 16 for _ in range(16)], [[80] * 8 for _ in range(8)], [[110] * 8 for _ in range(8)])
+        header = model.make_source_header(50, model.PIC_P, 0, 0, 0)
+        beats = model.candidate_beats(prediction, model.SHAPE_16X16, [(0, 0, 0, 0, 0, 0)], 0, 1, 1)
+        unit = model.ModeDecisionModel()
+        _, inter, _ = unit.evaluate(header, model.source_beats(*source), beats, unit.accept_header(header))
+        for block, plane in ((4, 1), (5, 2)):
+            residual = [[source[plane][y][x] - prediction[plane][y][x] for x in range(8)] for y in range(8)]
+            coefficients = model.forward_transform(residual)
+            at_46 = model.levels_in_scan_order(model.quantize(coefficients, 46, False), 0)
+            at_50 = model.levels_in_scan_order(model.quantize(coefficients, 50, False), 0)
+            self.assertNotEqual(at_46, at_50)
+            self.assertEqual(inter["levels"][block], at_46)
+
+
+class PictureTypeTests(unittest.TestCase):
+
+    def test_pic_type_3_is_b_and_carried_as_2(self):
+        header = model.make_source_header(30, 3, 0, 0, 0)
+        self.assertEqual(model.parse_source_header(header)["pic_type"], model.PIC_B)
+        planes = ([[120] * 16 for _ in range(16)], [[128] * 8] * 8, [[128] * 8] * 8)
+        beats = model.candidate_beats(planes, model.SHAPE_SYMMETRIC, [(0, 0, 4, -4, -4, 4)], 0, 1, 1)
+        entropy, _, detail = model.ModeDecisionModel().macroblock(header, model.source_beats(*planes), beats)
+        self.assertFalse(detail["chosen"]["intra"])
+        self.assertEqual((entropy[0][1] >> 30) & 3, 2)
+
+        # Symmetric candidates count forward vector bits only, as in any B picture
+        self.assertEqual(detail["chosen"]["side_bits"], model.ue_length(6) + 2 * model.se_length(4))
 
 
 class CaseTests(unittest.TestCase):
@@ -148,7 +240,7 @@ class CaseTests(unittest.TestCase):
 
     def test_cases_replay(self):
         cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-        names = ("workload", "intra_few", "improving", "mixed", "reset_pictures", "settings")
+        names = ("workload", "intra_few", "improving", "mixed", "reset_pictures", "settings", "neighbours", "near_ties")
         for name in names:
             with self.subTest(case=name):
                 records = {}
