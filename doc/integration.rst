@@ -1,0 +1,89 @@
+Integration notes
+=================
+
+These notes are for you if you place the mode-decision unit in the encoder's
+top level. The ports, packets and registers are in the interface description,
+and the function and physical plan in the specification.
+
+Placement at the top
+--------------------
+
+The block is L-shaped. Its northeast corner, about 40% of the width and 45% of
+the height, is left to motion estimation's search-window memories, and the
+block puts nothing there: no cell, no wire and no supply strap. The abstract
+gives the L outline.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``src_*``, ``reg_*``, ``scan_*``, ``test_mode``
+   * - south
+     - ``rec_*``, ``ent_*``, ``clk``, ``rst_n`` (``clk`` below the L's centroid)
+   * - notch, horizontal inner edge (revision A)
+     - ``cand_*``, packed toward the inside corner
+   * - notch, vertical inner edge (revision B)
+     - ``cand_*`` in the same order, packed toward the inside corner
+
+Signals use Metal1 to Metal5 inside the block. The supply pins are on the
+TopMetal1 straps, which run north to south. TopMetal2 is yours.
+
+Clocks and resets
+-----------------
+
+``clk`` (140 MHz) and ``reg_clk`` (25 MHz) are asynchronous to each other, and
+the block synchronizes everything that crosses between them. Drive each reset
+low asynchronously. The block releases it through its own synchronizer, so the
+release needs no timing from you. Hold both resets low together at power-on.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which lie within 214 ps of it, so you can budget the top-level
+paths without the block's insertion delay.
+
+.. list-table:: Outside budgets (slow corner)
+   :header-rows: 1
+
+   * - Interface
+     - Revision A (ns)
+     - Revision B (ns)
+   * - source
+     - 3.57
+     - 3.57
+   * - candidates
+     - 2.86
+     - 3.71
+   * - reconstruction
+     - 3.21
+     - 3.21
+   * - entropy
+     - 3.21
+     - 3.57
+   * - register port (on ``reg_clk``)
+     - 20 each way
+     - 20 each way
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are low in functional use and ``scan_out`` is then
+low. In scan shift both are high, both clocks run at 25 MHz, and eight chains
+run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 starts with the ``reg_clk``
+registers and crosses to ``clk`` through a lockup latch, so ``scan_in[0]`` is
+timed against ``reg_clk``.
+
+Power
+-----
+
+The block's static IR drop is held to 32.4 mV per rail, 3% of the slow corner's
+1.08 V. The chip's own drop from its bumps to the block's TopMetal1 pins comes
+on top, so the chip budget for the block's supply must allow for the block's
+share.
+
+Views
+-----
+
+For each revision the hand-off holds the GDS, a LEF abstract, Liberty timing
+models for the slow, typical and fast corners, the netlist, SPEF and the SDC of
+each mode. The current state of each view is in the README.

@@ -1,0 +1,73 @@
+# Mode-decision unit flow settings
+
+export DESIGN_NAME     = mdu
+export DESIGN_NICKNAME = mdu
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Design sources, package first
+INTRA_LANES ?= 5
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/mdu_pkg.sv \
+  $(filter-out %/mdu_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = INTRA_LANES $(INTRA_LANES)
+
+# Constraints
+export SDC_FILE        = $(PROJECT_DIR)/constraints/mdu_flow.sdc
+export MDU_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export MDU_FLOW_SDC    = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# SRAM macros with all three corners
+SRAM_MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Synthesis
+# Map with ABC's area script and drop its buffers at the floorplan, since
+# repair rebuilds buffering where the placed timing needs it.
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL ?= 0
+
+# Floorplan
+# The footprint hook draws the L outline again at the utilization given here,
+# places macros and pins, and needs none of the platform's pad files.
+export CORE_UTILIZATION      = 52
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
+export CANDIDATE_PIN_EDGE   ?= notch_south
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_FLOP_MAP         = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                               sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export MACRO_PLACE_HALO      = 20 20
+export TAPCELL_TCL           = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS           = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+
+# Placement
+# The stage reports take minutes at this size; the timing report of the
+# placed design is written by the project's own script instead.
+export SKIP_REPORT_METRICS   = 1
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS           = 8
+
+# Repair margins for the stages after placement
+export HOLD_SLACK_MARGIN  = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing layers, Metal1 to Metal5 for signals
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,295 @@
+# Mode-decision unit floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Sizes in microns, margins on the site and row grid
+# The aspect ratio is the height over the width of the bounding box.
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {42 * $site_width}]
+set margin_y [expr {6 * $row_height}]
+set halo 20.0
+set facing_channel 90.0
+set aspect 0.816
+set notch_width_share 0.40
+set notch_height_share 0.45
+set candidate_band 100.0
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value pitch} {
+  return [expr {$pitch * round($value / $pitch)}]
+}
+
+# Count the area that the outline must hold
+# Utilization is cells and macros over the L core, halos not counted.
+# Synthesis buffers are left out, since the floorplan stage removes them. Each
+# flop counts at the area of its scan twin, which replaces it next, and a tie
+# cell counts once for each pin it feeds, as the tie repair will copy it.
+set scan_twin [dict create {*}$::env(SCAN_FLOP_MAP)]
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  if {[regexp {^sg13g2_tie(hi|lo)$} [$master getName]]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+      }
+    }
+    set area [expr {$area * max($loads, 1)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_twin [$master getName]]} {
+    set twin [$db findMaster [dict get $scan_twin [$master getName]]]
+    set twin_area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    set scan_area [expr {$scan_area + $twin_area - $area}]
+  }
+}
+set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set needed [expr {($cell_area + $scan_area + $macro_area) / $target}]
+puts [format "Floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, core needed %.0f um2 at %.0f%%" \
+  $cell_area $scan_area $macro_area $needed [expr {100 * $target}]]
+
+# Solve the die width for the L core area
+proc l_core_area {width} {
+  upvar 1 margin_x margin_x margin_y margin_y aspect aspect
+  upvar 1 notch_width_share notch_width_share notch_height_share notch_height_share
+  set height [expr {$aspect * $width}]
+  set notch [expr {$notch_width_share * $width * $notch_height_share * $height}]
+  return [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $notch}]
+}
+set low 100.0
+set high 20000.0
+while {$high - $low > 0.01} {
+  set middle [expr {($low + $high) / 2}]
+  if {[l_core_area $middle] < $needed} {
+    set low $middle
+  } else {
+    set high $middle
+  }
+}
+
+# Snap the outline to sites and rows, then pick the row count nearest the target
+proc outline {core_width core_height} {
+  upvar 1 margin_x margin_x margin_y margin_y site_width site_width row_height row_height
+  upvar 1 notch_width_share notch_width_share notch_height_share notch_height_share
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  set inner_x [expr {$margin_x + [snap [expr {(1 - $notch_width_share) * $die_width - 2 * $margin_x}] $site_width]}]
+  set inner_y [expr {$margin_y + [snap [expr {(1 - $notch_height_share) * $die_height - 2 * $margin_y}] $row_height]}]
+  set notch_x [expr {$inner_x + $margin_x}]
+  set notch_y [expr {$inner_y + $margin_y}]
+  set area [expr {$core_width * $core_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+  return [list $die_width $die_height $notch_x $notch_y $area]
+}
+set core_width [snap [expr {$high - 2 * $margin_x}] $site_width]
+set rows [expr {round(($aspect * $high - 2 * $margin_y) / $row_height)}]
+set best ""
+for {set step -5} {$step <= 5} {incr step} {
+  set core_height [expr {($rows + $step) * $row_height}]
+  set candidate [outline $core_width $core_height]
+  set error [expr {abs([lindex $candidate 4] - $needed)}]
+  if {$best eq "" || $error < $best} {
+    set best $error
+    set chosen_height $core_height
+  }
+}
+set core_height $chosen_height
+lassign [outline $core_width $core_height] die_width die_height notch_x notch_y core_area
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+set inner_x [expr {$notch_x - $margin_x}]
+set inner_y [expr {$notch_y - $margin_y}]
+
+# Make die and core L-shaped, notch to the northeast
+set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core_polygon [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $inner_y $inner_x $inner_y $inner_x $core_y1 $core_x0 $core_y1]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+puts [format "Floorplan: die %.2f x %.2f um, notch %.2f x %.2f um from (%.2f, %.2f), L core %.0f um2, utilization %.2f%%" \
+  $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] \
+  $notch_x $notch_y $core_area [expr {100 * ($cell_area + $scan_area + $macro_area) / $core_area}]]
+
+# Find the macros by master
+proc macro_of {master_name wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp "^${wrapper}\[./\]" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no instance of $master_name under $wrapper"
+}
+set macro_64x64 RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_256x32 RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_256x64 RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Place one macro by its lower-left corner; R0 puts the pins south, MX north
+proc place_sram {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_height {inst} {
+  return [microns [[$inst getMaster] getHeight]]
+}
+
+proc macro_width {inst} {
+  return [microns [[$inst getMaster] getWidth]]
+}
+
+# Stack the west column, pairs facing across channels
+set top $core_y1
+set column {
+  u_uprow_luma   256x64 R0
+  u_uprow_chroma 256x64 MX
+  u_upnb         256x64 R0
+  u_src1         64x64  MX
+  u_src0         64x64  R0
+}
+set previous ""
+foreach {wrapper size orientation} $column {
+  set inst [macro_of [set macro_$size] $wrapper]
+  if {$previous eq "R0" && $orientation eq "MX"} {
+    set top [expr {$top - $facing_channel}]
+  } elseif {$previous ne ""} {
+    set top [expr {$top - 2 * $halo}]
+  }
+  set y [expr {$top - [macro_height $inst]}]
+  place_sram $inst $core_x0 $y $orientation
+  set top $y
+  set previous $orientation
+}
+set column_bottom $top
+if {$core_x0 + [macro_width $inst] + $halo > $inner_x} {
+  error "the west leg is narrower than the macro column"
+}
+
+# Face the candidate pair across a channel, below the candidate band
+set cand0 [macro_of $macro_64x64 u_cand0]
+set cand1 [macro_of $macro_64x64 u_cand1]
+set x [expr {$core_x1 - [macro_width $cand0]}]
+set y [expr {$inner_y - $candidate_band - [macro_height $cand0]}]
+place_sram $cand0 $x $y R0
+set y [expr {$y - $facing_channel - [macro_height $cand1]}]
+place_sram $cand1 $x $y MX
+set cand_bottom $y
+
+# Face the level pair across a channel, in the southeast corner
+set lvl0 [macro_of $macro_256x32 u_lvl0]
+set lvl1 [macro_of $macro_256x32 u_lvl1]
+set x [expr {$core_x1 - [macro_width $lvl0]}]
+place_sram $lvl0 $x $core_y0 MX
+set y [expr {$core_y0 + [macro_height $lvl0] + $facing_channel}]
+place_sram $lvl1 $x $y R0
+set lvl_west $x
+if {$y + [macro_height $lvl1] + 2 * $halo > $cand_bottom} {
+  error "the south band is too low for the candidate and level pairs"
+}
+
+# Place pins along an edge
+# A pin is a track-wide stub that ends on the die edge.
+set pin_length 0.96
+set pin_width 0.20
+
+proc bus_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc pins_along {names edge start step} {
+  upvar 1 pin_length pin_length pin_width pin_width notch_x notch_x notch_y notch_y
+  set half [expr {$pin_length / 2}]
+  set position $start
+  foreach name $names {
+    switch $edge {
+      west {
+        place_pin -pin_name $name -layer Metal3 -location [list $half $position] -pin_size [list $pin_length $pin_width]
+      }
+      south {
+        place_pin -pin_name $name -layer Metal2 -location [list $position $half] -pin_size [list $pin_width $pin_length]
+      }
+      notch_south {
+        set y [expr {$notch_y - $half}]
+        place_pin -pin_name $name -layer Metal2 -location [list $position $y] -pin_size [list $pin_width $pin_length]
+      }
+      notch_west {
+        set x [expr {$notch_x - $half}]
+        place_pin -pin_name $name -layer Metal3 -location [list $x $position] -pin_size [list $pin_length $pin_width]
+      }
+    }
+    set position [expr {$position + $step}]
+  }
+  return $position
+}
+
+# Place west pins below the macro column, source nearest the source memories
+set source_pins [concat [bus_bits src_tdata*] src_tvalid src_tlast src_tready]
+set register_pins [concat reg_clk reg_rst_n reg_req reg_wr [bus_bits reg_addr*] [bus_bits reg_wdata*] reg_ack [bus_bits reg_rdata*]]
+set test_pins [concat scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
+set west_count [expr {[llength $source_pins] + [llength $register_pins] + [llength $test_pins]}]
+set west_top [expr {$column_bottom - $halo - 10.0}]
+set west_bottom [expr {$core_y0 + 10.0}]
+set group_gap 20.0
+set step [expr {0.42 * floor(($west_top - $west_bottom - 2 * $group_gap) / $west_count / 0.42)}]
+set position [snap $west_bottom 0.42]
+set position [pins_along $test_pins west $position $step]
+set position [pins_along $register_pins west [snap [expr {$position + $group_gap}] 0.42] $step]
+pins_along $source_pins west [snap [expr {$position + $group_gap}] 0.42] $step
+
+# Place the clock and core reset below the L's centroid
+set full_area [expr {$die_width * $die_height}]
+set notch_area [expr {($die_width - $notch_x) * ($die_height - $notch_y)}]
+set centroid_x [expr {($full_area * $die_width / 2 - $notch_area * ($notch_x + $die_width) / 2) / ($full_area - $notch_area)}]
+set position [snap $centroid_x 0.48]
+pins_along {rst_n clk} south [expr {$position - 4.8}] 4.8
+
+# Place reconstruction pins east of the clock, under the transform loop
+set south_step 1.92
+set reconstruction_pins [concat [bus_bits rec_tdata*] rec_tvalid rec_tlast rec_tready]
+pins_along $reconstruction_pins south [expr {$position + 24.0}] $south_step
+
+# Place entropy pins under the estimators, west of the level memories
+set entropy_pins [concat [bus_bits ent_tdata*] ent_tvalid ent_tlast ent_tready]
+set entropy_start [snap [expr {$lvl_west - $halo - 10.0 - [llength $entropy_pins] * $south_step}] 0.48]
+pins_along $entropy_pins south $entropy_start $south_step
+
+# Pack candidate pins on a notch edge from the inside corner
+# Revision A uses the horizontal edge, revision B the vertical one, in the same order.
+set candidate_pins [concat [bus_bits cand_tdata*] [bus_bits cand_tuser*] cand_tvalid cand_tready]
+switch $::env(CANDIDATE_PIN_EDGE) {
+  notch_south {
+    pins_along $candidate_pins notch_south [snap [expr {$notch_x + 10.0}] 0.48] 0.96
+  }
+  notch_west {
+    pins_along $candidate_pins notch_west [snap [expr {$notch_y + 10.0}] 0.42] 0.84
+  }
+  default {
+    error "CANDIDATE_PIN_EDGE must be notch_south or notch_west"
+  }
+}
+
+# Check that every pin found a place
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    error "pin [$bterm getName] has no place"
+  }
+}
