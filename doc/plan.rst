@@ -215,22 +215,22 @@ With residual ``e[y][x]`` = source minus prediction:
      - Range
    * - forward rows
      - ``a[y][u] = (sum over x of T[u][x]*e[y][x] + 4) >> 3``
-     - ±1722
+     - ±2040
    * - forward columns
      - ``f[v][u] = (sum over y of T[v][y]*a[y][u] + 32) >> 6``
-     - ±1453
+     - ±2040
    * - quantization
      - ``q[v][u] = sign(f) * ((abs(f)*K[qp][v][u] + D) >> 15)``
-     - ±2047
+     - ±2040
    * - dequantization
      - ``w[v][u] = clip16((q*DQ[qp] + 2^(S[qp]-1)) >> S[qp])``
-     -
+     - ±4226
    * - inverse columns
      - ``g[i][u] = (sum over v of T[v][i]*w[v][u] + 4) >> 3``
-     -
+     - ±28,923
    * - inverse rows
      - ``h[i][j] = (sum over u of T[u][j]*g[i][u] + 64) >> 7``
-     -
+     - ±12,667
    * - reconstruction
      - ``clip(prediction + h)``
      - 0 to 255
@@ -250,7 +250,9 @@ of ``T``:
    36158  41884  39898  41884
    37958  43969  41884  43969
 
-At QP 0 a flat residual of 1 gives a level of 8. ``D`` is 10922 (a third of
+At QP 0 a flat residual of 1 gives a level of 8. The ranges are reached by a
+flat residual of ±255 and by the largest levels, and set the datapath widths;
+``clip16`` never acts on them. ``D`` is 10922 (a third of
 2^15) for intra blocks and 5461 (a sixth) for inter blocks. ``clip16`` limits
 to -32768 to 32767 and ``sign(0)`` is 0.
 
@@ -444,6 +446,14 @@ with the block number and a mask of its nonzero levels in scan order; the
 estimator reads any level by ``est_index`` (combinational ``est_level``) and
 pulses ``est_done``. A buffer is free again once its estimator is done and its
 words up to the last nonzero level have been written to the levels memory.
+
+The youngest block of each kind goes to its estimator only once its
+reconstruction and level words are stored, so that the decision never comes
+before the data that the outputs read. The quantization factors are shared, so
+a block whose QP differs from the loaded one waits until the older blocks have
+left the loop; with the chroma QP this happens at each luma and chroma
+boundary from QP 43 up. ``est_valid`` stays high until ``est_done``, and an
+estimator starts a block only when idle.
 
 A writer never passes an output reader. ``rec_busy`` marks each region that
 the reconstruction output still has to read (bits ``REGION_*`` of the
