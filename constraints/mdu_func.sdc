@@ -109,3 +109,13 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Same, in the other direction
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Planned SRAM clock branch, before the tree exists
+# The tree will clock the SRAMs about 1.1 ns ahead of the mean register
+# arrival (slow corner), so the read paths gain that time and the paths into
+# the SRAM pins lose it. Placement and its repair see the same split through an
+# ideal latency on the SRAM clock pins; once the tree is built, propagated
+# clocks replace it.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency -1.1 [get_pins *u_macro/A_CLK]
+}

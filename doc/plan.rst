@@ -443,8 +443,8 @@ over the candidate slot they came from.
 A block's levels go into one of two level buffers, in scan order. The loop
 raises ``est_valid`` for the estimator of the block's kind (0 intra, 1 inter)
 with the block number and a mask of its nonzero levels in scan order; the
-estimator reads any level by ``est_index`` (combinational ``est_level``) and
-pulses ``est_done``. A buffer is free again once its estimator is done and its
+estimator reads any level by ``est_index``, with ``est_level`` registered one
+cycle later, and pulses ``est_done``. A buffer is free again once its estimator is done and its
 words up to the last nonzero level have been written to the levels memory.
 
 The youngest block of each kind goes to its estimator only once its
@@ -458,13 +458,19 @@ estimator starts a block only when idle.
 A writer never passes an output reader. ``rec_busy`` marks each region that
 the reconstruction output still has to read (bits ``REGION_*`` of the
 package), and ``ent_busy`` each levels memory that the entropy output still has
-to read. A write into a busy region waits.
+to read. A write into a busy region waits. A region becomes busy only in the cycle after
+``decision_valid``, when every write of the decided macroblock has been granted
+and the next macroblock has not started. Writers register their requests, so a
+busy flag takes effect one cycle after it rises, and a writer that forms its
+request a cycle ahead also treats ``decision_valid`` as busy.
 
 Estimators
 ~~~~~~~~~~
 
 ``mdu_vlc_est`` walks the nonzero mask from the highest set position down,
-one pair a cycle, and sums the code lengths from ``mdu_vlc_rom``. With
+one pair a cycle, and sums the code lengths from ``mdu_vlc_rom``. It fetches
+levels two cycles ahead, so that only the ROM and the table index sit in the
+one-cycle table-switch loop. With
 ``block_done`` it gives the block's bits, whether it is coded, and the scan
 index of its last nonzero level. ``mdu_vlc_rom`` is combinational and is
 written by ``model/gen_vlc_rom.py`` from the model's tables.

@@ -86,13 +86,11 @@ module mdu_cand_in
   logic [2:0]         take_shape;
   logic               skip_mb;
 
-  // Beat queue in front of the memories
+  // Beat queue in front of the memories, head and spare
   logic [1:0]         queue_count;
-  logic [127:0]       queue_data [2];
-  logic [4:0]         queue_beat [2];
-  logic               queue_slot [2];
-  logic               queue_write;
-  logic               queue_read;
+  logic [127:0]       spare_data;
+  logic [4:0]         spare_beat;
+  logic               spare_slot;
   logic [127:0]       head_data;
   logic [4:0]         head_beat;
   logic               head_slot;
@@ -101,6 +99,13 @@ module mdu_cand_in
   logic               head_read;
   logic               pop;
   logic [1:0]         queue_count_next;
+  logic               head_from_input;
+  logic               head_from_spare;
+  logic [4:0]         head_beat_next;
+  logic               head_slot_next;
+  logic               head_written_next;
+  logic               head_read_next;
+  logic               source_slot_next;
 
   // Beats on their way to the source read data
   logic               pipe_valid;
@@ -279,19 +284,13 @@ module mdu_cand_in
     end
   end
 
-  // Request the write and the source read of the head beat. The queue is
-  // circular so that a grant moves only pointers and flags, not data.
-  assign head_data       = queue_data[queue_read];
-  assign head_beat       = queue_beat[queue_read];
-  assign head_slot       = queue_slot[queue_read];
-  assign head_valid      = (queue_count != 2'd0);
-  assign cand_req        = head_valid & ~head_written & ~rec_busy[head_slot ? REGION_CAND_SLOT1 : REGION_CAND_SLOT0];
-  assign cand_address    = head_slot ? 6'(head_beat) + 6'd24 : 6'(head_beat);
-  assign cand_write_data = head_data;
-  assign src_req         = head_valid & ~head_read;
-  assign src_address     = {source_slot, head_beat};
-  assign pop             = head_valid & (head_written | cand_grant) & (head_read | src_grant);
-  assign writes_idle     = ~head_valid;
+  // Request the write and the source read of the head beat
+  // Every request pin comes from a register, set from the queue state of the
+  // next cycle. The write request is therefore formed a cycle early, so
+  // rec_busy must already mark a region that becomes busy in the next cycle.
+  assign head_valid  = (queue_count != 2'd0);
+  assign pop         = head_valid & (head_written | cand_grant) & (head_read | src_grant);
+  assign writes_idle = ~head_valid;
 
   always_comb begin
     queue_count_next = queue_count;
@@ -302,38 +301,49 @@ module mdu_cand_in
     end
   end
 
+  assign head_from_input   = take & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop));
+  assign head_from_spare   = pop & (queue_count == 2'd2);
+  assign head_beat_next    = head_from_input ? take_beat : (head_from_spare ? spare_beat : head_beat);
+  assign head_slot_next    = head_from_input ? cand_slot : (head_from_spare ? spare_slot : head_slot);
+  assign head_written_next = ~pop & (head_written | cand_grant);
+  assign head_read_next    = ~pop & (head_read | src_grant);
+  assign source_slot_next  = mb_start ? mb_slot : source_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count  <= 2'd0;
-      queue_write  <= 1'b0;
-      queue_read   <= 1'b0;
       head_written <= 1'b0;
       head_read    <= 1'b0;
+      cand_req     <= 1'b0;
+      src_req      <= 1'b0;
     end else begin
-      queue_count <= queue_count_next;
-      if (take) begin
-        queue_write <= ~queue_write;
-      end
-      if (pop) begin
-        queue_read <= ~queue_read;
-      end
-      if (pop) begin
-        head_written <= 1'b0;
-        head_read    <= 1'b0;
-      end else begin
-        head_written <= head_written | cand_grant;
-        head_read    <= head_read | src_grant;
-      end
+      queue_count  <= queue_count_next;
+      head_written <= head_written_next;
+      head_read    <= head_read_next;
+      cand_req     <= (queue_count_next != 2'd0) & ~head_written_next
+                    & ~rec_busy[head_slot_next ? REGION_CAND_SLOT1 : REGION_CAND_SLOT0];
+      src_req      <= (queue_count_next != 2'd0) & ~head_read_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      queue_data[queue_write] <= in_data;
-      queue_beat[queue_write] <= take_beat;
-      queue_slot[queue_write] <= cand_slot;
+    head_beat    <= head_beat_next;
+    head_slot    <= head_slot_next;
+    cand_address <= head_slot_next ? 6'(head_beat_next) + 6'd24 : 6'(head_beat_next);
+    src_address  <= {source_slot_next, head_beat_next};
+    if (head_from_input) begin
+      head_data <= in_data;
+    end else if (head_from_spare) begin
+      head_data <= spare_data;
+    end
+    if (take & ~head_from_input) begin
+      spare_data <= in_data;
+      spare_beat <= take_beat;
+      spare_slot <= cand_slot;
     end
   end
+
+  assign cand_write_data = head_data;
 
   // Carry the head beat along two cycles, which lines up the beat granted
   // its source read with the read data

@@ -69,15 +69,52 @@ module mdu_dequant #(
     return {a ^ b ^ h, ((a & b) | (a & h) | (b & h)) << 1};
   endfunction
 
-  logic [1:0][PRODUCT_WIDTH-1:0] product [8];
-  logic                          valid_stage;
-  logic [TAG_WIDTH-1:0]          tag_stage;
+  // The low 10 bits of the rows are added in the first stage, which has
+  // room for it. The table's shift is at least 7, so only bits 7 to 9 of
+  // that sum and its carry are kept.
+  localparam int MIN_SHIFT  = 7;
+  localparam int LOW_WIDTH  = 10;
+  localparam int HIGH_WIDTH = PRODUCT_WIDTH - LOW_WIDTH;
+  localparam int ADD_WIDTH  = HIGH_WIDTH + 1;
+
+  // Add two words with a Sklansky carry tree
+  // A ripple carry over the full width does not fit the stage behind the
+  // carry-save rows, so the carries are formed in log2 steps.
+  function automatic logic [ADD_WIDTH-1:0] prefix_add(input logic [ADD_WIDTH-1:0] a, input logic [ADD_WIDTH-1:0] b);
+    logic [ADD_WIDTH-1:0] generate_bits;
+    logic [ADD_WIDTH-1:0] propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int level = 0; (1 << level) < ADD_WIDTH; level++) begin
+      for (int i = 0; i < ADD_WIDTH; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    return (a ^ b) ^ {generate_bits[ADD_WIDTH-2:0], 1'b0};
+  endfunction
+
+  logic [1:0][HIGH_WIDTH-1:0] product_high [8];
+  logic [LOW_WIDTH-MIN_SHIFT-1:0] low_sum [8];
+  logic [7:0]                 low_carry;
+  logic                       valid_stage;
+  logic [TAG_WIDTH-1:0]       tag_stage;
 
   // Form each product with its rounding in carry-save form
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
       for (int v = 0; v < 8; v++) begin
-        product[v] <= booth_product(in_level[v], scale, PRODUCT_WIDTH'(1) << (shift - 4'd1));
+        logic [1:0][PRODUCT_WIDTH-1:0] rows;
+        logic [LOW_WIDTH:0]            low;
+        rows = booth_product(in_level[v], scale, PRODUCT_WIDTH'(1) << (shift - 4'd1));
+        low  = {1'b0, rows[0][LOW_WIDTH-1:0]} + {1'b0, rows[1][LOW_WIDTH-1:0]};
+        product_high[v] <= {rows[1][PRODUCT_WIDTH-1:LOW_WIDTH], rows[0][PRODUCT_WIDTH-1:LOW_WIDTH]};
+        low_sum[v]      <= low[LOW_WIDTH-1:MIN_SHIFT];
+        low_carry[v]    <= low[LOW_WIDTH];
       end
       tag_stage <= in_tag;
     end
@@ -85,13 +122,16 @@ module mdu_dequant #(
 
   // Add the two rows and shift
   // Levels from this quantizer dequantize to at most 4226 in magnitude, so
-  // the clip to 16 bits never acts and 14 bits hold the result.
+  // the clip to 16 bits never acts and 14 bits hold the result. The low
+  // carry enters as the carry out of an added bit pair.
   always_ff @(posedge clk) begin
     if (advance && valid_stage) begin
       for (int v = 0; v < 8; v++) begin
-        logic [PRODUCT_WIDTH-1:0] total;
-        total = product[v][0] + product[v][1];
-        out_value[v] <= 14'(signed'(total) >>> shift);
+        logic [ADD_WIDTH-1:0]               total;
+        logic [PRODUCT_WIDTH-MIN_SHIFT-1:0] high;
+        total = prefix_add({product_high[v][0], 1'b1}, {product_high[v][1], low_carry[v]});
+        high  = {total[ADD_WIDTH-1:1], low_sum[v]};
+        out_value[v] <= 14'(signed'(high) >>> (shift - 4'(MIN_SHIFT)));
       end
       out_tag <= tag_stage;
     end

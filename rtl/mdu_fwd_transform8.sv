@@ -48,6 +48,27 @@ module mdu_fwd_transform8 #(
     return {a ^ b ^ h, ((a & b) | (a & h) | (b & h)) << 1};
   endfunction
 
+  // Add two words with a Sklansky carry tree
+  // A ripple carry over the full width does not fit the stage behind the
+  // carry-save rows, so the carries are formed in log2 steps.
+  function automatic logic [SUM_WIDTH-1:0] prefix_add(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b);
+    logic [SUM_WIDTH-1:0] generate_bits;
+    logic [SUM_WIDTH-1:0] propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int level = 0; (1 << level) < SUM_WIDTH; level++) begin
+      for (int i = 0; i < SUM_WIDTH; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    return (a ^ b) ^ {generate_bits[SUM_WIDTH-2:0], 1'b0};
+  endfunction
+
   logic signed [BUTTERFLY_WIDTH-1:0] sum_stage [4];
   logic signed [BUTTERFLY_WIDTH-1:0] difference_stage [4];
   logic                              valid_stage;
@@ -103,7 +124,7 @@ module mdu_fwd_transform8 #(
     if (advance && valid_stage) begin
       for (int u = 0; u < 8; u++) begin
         word_t total;
-        total = carry_save[u][0] + carry_save[u][1];
+        total = prefix_add(carry_save[u][0], carry_save[u][1]);
         out_value[u] <= OUTPUT_WIDTH'(signed'(total) >>> SHIFT);
       end
       out_tag <= tag_stage;

@@ -95,13 +95,14 @@ module mdu_inter_cost
   logic [2:0]         feed_group_next;
   logic [1:0]         feed_block_next;
   logic [3:0][15:0]   feed_select;
-  logic [3:0][15:0]   feed_select_next;
   logic signed [8:0]  feed [16];
+  logic signed [8:0]  feed_stage [16];
+  logic               feed_valid;
   logic               satd_valid;
   logic [15:0]        satd;
   logic [2:0]         satd_stage;
-  logic [2:0]         tag_first;
-  logic [2:0]         tag_last;
+  logic [3:0]         tag_first;
+  logic [3:0]         tag_last;
   logic [19:0]        satd_total;
   logic               satd_ready;
 
@@ -125,7 +126,9 @@ module mdu_inter_cost
   logic [COST_BITS-1:0] lambda_side;
   logic               multiply_done;
   logic               side_ready;
+  logic               limit_wait;
   logic               limit_step;
+  logic [15:0]        room_low;
   logic signed [COST_BITS+1:0] room;
   logic [20:0]        satd_limit;
 
@@ -134,6 +137,14 @@ module mdu_inter_cost
   logic [COST_BITS-1:0] best_cost;
   logic               compare_go;
   logic [COST_BITS-1:0] cost;
+
+  // Widen rec_busy by the decision
+  // The reconstruction output marks its regions in the cycle after
+  // decision_valid, and the candidate write request is registered a cycle
+  // ahead, so every region counts as busy in the decision cycle.
+  logic [4:0] write_blocked;
+
+  assign write_blocked = rec_busy | {5{decision_valid}};
 
   mdu_cand_in u_cand_in (
     .clk              (clk),
@@ -157,7 +168,7 @@ module mdu_inter_cost
     .cand_address     (cand_address),
     .cand_write_data  (cand_write_data),
     .cand_grant       (cand_grant),
-    .rec_busy         (rec_busy),
+    .rec_busy         (write_blocked),
     .difference_valid (difference_valid),
     .difference_beat  (difference_beat),
     .difference       (difference),
@@ -291,8 +302,8 @@ module mdu_inter_cost
     endcase
   endfunction
 
-  // Choose the piece of each block row a cycle ahead, one-hot, so that the
-  // read is a single AND-OR in front of the SATD. Row order within a block
+  // Choose the piece of each block row, one-hot, so that the read is a
+  // single AND-OR in front of the feed register. Row order within a block
   // does not change its SATD; the Cb squares are read in an order that
   // shares inputs with the row and column reads.
   for (genvar row = 0; row < 4; row++) begin : g_feed_row
@@ -300,24 +311,24 @@ module mdu_inter_cost
     logic [1:0] piece_column;
 
     always_comb begin
-      case (feed_group_next)
+      case (feed_group)
         3'd0, 3'd2: begin
           piece_row    = 2'(row);
-          piece_column = feed_block_next;
+          piece_column = feed_block;
         end
         3'd4: begin
-          {piece_row, piece_column} = cb_piece(feed_block_next, 2'(row));
+          {piece_row, piece_column} = cb_piece(feed_block, 2'(row));
         end
         default: begin
-          piece_row    = feed_block_next;
+          piece_row    = feed_block;
           piece_column = 2'(row);
         end
       endcase
     end
 
     always_comb begin
-      feed_select_next[row] = '0;
-      feed_select_next[row][{piece_row, piece_column}] = 1'b1;
+      feed_select[row] = '0;
+      feed_select[row][{piece_row, piece_column}] = 1'b1;
     end
 
     always_comb begin
@@ -333,16 +344,31 @@ module mdu_inter_cost
   end
 
   always_ff @(posedge clk) begin
-    feed_group  <= feed_group_next;
-    feed_block  <= feed_block_next;
-    feed_select <= feed_select_next;
+    feed_group <= feed_group_next;
+    feed_block <= feed_block_next;
+  end
+
+  // Register the selected block ahead of the SATD
+  // The one-hot read fans out to every piece, so it gets a cycle of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_valid <= 1'b0;
+    end else begin
+      feed_valid <= feed_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 16; index++) begin
+      feed_stage[index] <= feed[index];
+    end
   end
 
   mdu_satd4 u_satd4 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (feed_active),
-    .difference (feed),
+    .in_valid   (feed_valid),
+    .difference (feed_stage),
     .out_valid  (satd_valid),
     .satd       (satd)
   );
@@ -352,19 +378,19 @@ module mdu_inter_cost
     if (!rst_n) begin
       satd_stage <= 3'b000;
     end else begin
-      satd_stage <= {satd_stage[1:0], feed_active};
+      satd_stage <= {satd_stage[1:0], feed_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_first <= {tag_first[1:0], feed_active & (feed_group == 3'd0) & (feed_block == 2'd0)};
-    tag_last  <= {tag_last[1:0], feed_active & (feed_group == 3'd5) & (feed_block == 2'd3)};
+    tag_first <= {tag_first[2:0], feed_active & (feed_group == 3'd0) & (feed_block == 2'd0)};
+    tag_last  <= {tag_last[2:0], feed_active & (feed_group == 3'd5) & (feed_block == 2'd3)};
   end
 
   // Sum the SATD of the candidate
   always_ff @(posedge clk) begin
     if (satd_valid) begin
-      if (tag_first[2]) begin
+      if (tag_first[3]) begin
         satd_total <= 20'(satd);
       end else begin
         satd_total <= satd_total + 20'(satd);
@@ -377,7 +403,7 @@ module mdu_inter_cost
       satd_ready <= 1'b0;
     end else if (compare_go) begin
       satd_ready <= 1'b0;
-    end else if (satd_valid & tag_last[2]) begin
+    end else if (satd_valid & tag_last[3]) begin
       satd_ready <= 1'b1;
     end
   end
@@ -475,16 +501,19 @@ module mdu_inter_cost
     if (!rst_n) begin
       multiply_busy <= 1'b0;
       multiply_done <= 1'b0;
+      limit_wait    <= 1'b0;
       limit_step    <= 1'b0;
       side_ready    <= 1'b0;
     end else if (motion_valid) begin
       multiply_busy <= 1'b0;
       multiply_done <= 1'b0;
+      limit_wait    <= 1'b0;
       limit_step    <= 1'b0;
       side_ready    <= 1'b0;
     end else begin
       multiply_done <= multiply_busy & (multiply_count == 4'(SIDE_BITS - 1));
-      limit_step    <= multiply_done;
+      limit_wait    <= multiply_done;
+      limit_step    <= limit_wait;
       if (side_sum_done) begin
         multiply_busy <= 1'b1;
       end else if (multiply_count == 4'(SIDE_BITS - 1)) begin
@@ -515,8 +544,13 @@ module mdu_inter_cost
   // Work out, once the side bits are known, the SATD below which the
   // candidate beats the best: 16*SATD + side < best is SATD < ceil((best -
   // side) / 16). The compare then needs only the 20 SATD bits.
+  // The difference best - side + 15 is formed as best + ~side + 16 in two
+  // halves over two cycles, which is safe because both operands hold from
+  // the end of the multiply until the compare.
   always_ff @(posedge clk) begin
-    room <= $signed({2'b00, best_cost}) - $signed({2'b00, lambda_side}) + $signed((COST_BITS+2)'(15));
+    room_low <= {2'b00, best_cost[13:0]} + {2'b00, ~lambda_side[13:0]} + 16'd16;
+    room     <= {15'({2'b00, best_cost[COST_BITS-1:14]}) + 15'(~{2'b00, lambda_side[COST_BITS-1:14]})
+                 + 15'(room_low[15:14]), room_low[13:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -532,7 +566,7 @@ module mdu_inter_cost
   end
 
   assign compare_go   = satd_ready & side_ready & writes_idle;
-  assign compare_next = satd_valid & tag_last[2] & side_ready & writes_idle;
+  assign compare_next = satd_valid & tag_last[3] & side_ready & writes_idle;
   assign cost         = COST_BITS'({satd_total, 4'd0}) + lambda_side;
   assign compare_won  = shape_enable[cand_shape] & (~best_valid | ({1'b0, satd_total} < satd_limit));
   assign compare_done = compare_go;
@@ -561,8 +595,8 @@ module mdu_inter_cost
 
   assign inter_valid = best_valid;
 
-  assign busy = cand_busy | predictor_busy | feed_active | (|satd_stage) | compare_go |
+  assign busy = cand_busy | predictor_busy | feed_active | feed_valid | (|satd_stage) | compare_go |
                 side_pending | side_stepping | stage_valid | side_sum_done | multiply_busy | multiply_done |
-                limit_step;
+                limit_wait | limit_step;
 
 endmodule

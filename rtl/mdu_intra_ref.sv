@@ -139,17 +139,22 @@ module mdu_intra_ref
   logic signed [11:0] plane_c [2];
   logic signed [15:0] plane_base [2];
 
-  // Active references
-  logic [7:0]         active_above [8];
-  logic [7:0]         active_left [8];
-  logic [7:0]         active_rf [9];
-  logic [7:0]         active_cf [9];
-  logic [127:0]       active_far;
-  logic signed [11:0] active_plane_c;
-  logic               active_has_above;
-  logic               active_has_left;
-  logic               active_chroma;
-  logic signed [15:0] plane_offset;
+  // Availability fixed at the start
+  logic               left_inside;
+  logic               last_column;
+
+  // Edges of the active block after replacement, corner apart
+  logic [7:0]         edge_corner;
+  logic [7:0]         edge_above [16];
+  logic [7:0]         edge_left [16];
+  logic               edge_has_above;
+  logic               edge_has_left;
+  logic               edge_chroma;
+  logic               edge_plane;
+
+  // Plane value at the start of the row, and b times each column
+  logic signed [15:0] plane_row;
+  logic signed [15:0] plane_step [8];
 
   function automatic logic [7:0] pixel(input logic [63:0] word, input int index);
     return word[8 * index +: 8];
@@ -166,6 +171,14 @@ module mdu_intra_ref
     sum = 9'(first) + 9'(second);
     return sum[8:1];
   endfunction
+
+  // Decode the column once per macroblock
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      left_inside <= mb_x != 7'd0;
+      last_column <= mb_x == 7'd119;
+    end
+  end
 
   // Track finished reconstructions and the intra blocks of this macroblock
   // The loop is serial, so rows after a macroblock's first intra row are its
@@ -488,7 +501,7 @@ module mdu_intra_ref
         end
         default: begin
           for (int x = 0; x < 8; x++) begin
-            upper_right[x] <= mb_x == 7'd119 ? upper_luma[15] : pixel(uprow_luma_read_data, x);
+            upper_right[x] <= last_column ? upper_luma[15] : pixel(uprow_luma_read_data, x);
           end
         end
       endcase
@@ -578,20 +591,21 @@ module mdu_intra_ref
   end
 
   // Form the references of the selected block with the replacements applied
+  // Chroma filters reach only the ninth pixel, so its edges keep the luma
+  // pixels beyond it rather than widening the multiplexers.
   logic [7:0] raw_corner;
   logic [7:0] raw_above [16];
   logic [7:0] raw_left [16];
   logic       raw_has_above;
   logic       raw_has_left;
-  logic [7:0] reference_above [18];
-  logic [7:0] reference_left [18];
-  logic [7:0] filtered_above [17];
-  logic [7:0] filtered_left [17];
+  logic [7:0] reference_corner;
+  logic [7:0] reference_above [16];
+  logic [7:0] reference_left [16];
 
   always_comb begin
     raw_corner    = corner_luma;
     raw_has_above = has_upper;
-    raw_has_left  = mb_x != 7'd0;
+    raw_has_left  = left_inside;
     for (int i = 0; i < 16; i++) begin
       raw_above[i] = upper_luma[i];
       raw_left[i]  = left_luma[i];
@@ -629,131 +643,161 @@ module mdu_intra_ref
       3'd4: begin
         raw_corner = corner_cb;
         for (int i = 0; i < 8; i++) begin
-          raw_above[i]     = upper_cb[i];
-          raw_above[8 + i] = upper_cb[7];
-          raw_left[i]      = left_cb[i];
-          raw_left[8 + i]  = left_cb[7];
+          raw_above[i] = upper_cb[i];
+          raw_left[i]  = left_cb[i];
         end
+        raw_above[8] = upper_cb[7];
+        raw_left[8]  = left_cb[7];
       end
       default: begin
         raw_corner = corner_cr;
         for (int i = 0; i < 8; i++) begin
-          raw_above[i]     = upper_cr[i];
-          raw_above[8 + i] = upper_cr[7];
-          raw_left[i]      = left_cr[i];
-          raw_left[8 + i]  = left_cr[7];
+          raw_above[i] = upper_cr[i];
+          raw_left[i]  = left_cr[i];
         end
+        raw_above[8] = upper_cr[7];
+        raw_left[8]  = left_cr[7];
       end
     endcase
   end
 
-  // Replace what is missing, then filter
+  // Replace what is missing
   always_comb begin
-    for (int i = 1; i <= 16; i++) begin
-      reference_above[i] = raw_has_above ? raw_above[i - 1] : 8'd128;
-      reference_left[i]  = raw_has_left ? raw_left[i - 1] : 8'd128;
+    for (int i = 0; i < 16; i++) begin
+      reference_above[i] = raw_has_above ? raw_above[i] : 8'd128;
+      reference_left[i]  = raw_has_left ? raw_left[i] : 8'd128;
     end
     if (raw_has_above && raw_has_left) begin
-      reference_above[0] = raw_corner;
+      reference_corner = raw_corner;
     end else if (raw_has_above) begin
-      reference_above[0] = raw_above[0];
+      reference_corner = raw_above[0];
     end else if (raw_has_left) begin
-      reference_above[0] = raw_left[0];
+      reference_corner = raw_left[0];
     end else begin
-      reference_above[0] = 8'd128;
-    end
-    reference_left[0]   = reference_above[0];
-    reference_above[17] = reference_above[16];
-    reference_left[17]  = reference_left[16];
-    filtered_above[0]   = smooth(reference_above[1], reference_above[0], reference_left[1]);
-    filtered_left[0]    = filtered_above[0];
-    for (int i = 1; i <= 16; i++) begin
-      filtered_above[i] = smooth(reference_above[i - 1], reference_above[i], reference_above[i + 1]);
-      filtered_left[i]  = smooth(reference_left[i - 1], reference_left[i], reference_left[i + 1]);
+      reference_corner = 8'd128;
     end
   end
 
-  // Load the active references
-  // Chroma uses no reference beyond index 8, so its far half holds the
-  // plane's unrounded values of row 0 instead.
+  // Load the active edges
   always_ff @(posedge clk) begin
     if (load) begin
-      for (int i = 0; i < 8; i++) begin
-        active_above[i] <= reference_above[i + 1];
-        active_left[i]  <= reference_left[i + 1];
+      edge_corner <= reference_corner;
+      for (int i = 0; i < 16; i++) begin
+        edge_above[i] <= reference_above[i];
+        edge_left[i]  <= reference_left[i];
       end
-      for (int i = 0; i <= 8; i++) begin
-        active_rf[i] <= filtered_above[i];
-        active_cf[i] <= filtered_left[i];
-      end
-      active_has_above <= raw_has_above;
-      active_has_left  <= raw_has_left;
-      active_chroma    <= select[2];
-      active_plane_c   <= plane_c[select[0]];
-      if (select[2]) begin
-        for (int x = 0; x < 8; x++) begin
-          active_far[16 * x +: 16] <= plane_base[select[0]] + 16'(plane_b[select[0]]) * 16'(x);
-        end
-      end else begin
-        for (int i = 0; i < 8; i++) begin
-          active_far[8 * i +: 8]      <= filtered_above[9 + i];
-          active_far[64 + 8 * i +: 8] <= filtered_left[9 + i];
-        end
-      end
+      edge_has_above <= raw_has_above;
+      edge_has_left  <= raw_has_left;
+      edge_chroma    <= select[2];
+      edge_plane     <= select[0];
     end
   end
 
-  // Step the plane's row offset by c for each row
+  // Step the plane's row start by c for each row
   always_ff @(posedge clk) begin
     if (load) begin
-      plane_offset <= '0;
+      plane_row <= plane_base[select[0]];
     end else if (row_load) begin
-      plane_offset <= plane_offset + 16'(active_plane_c);
+      plane_row <= plane_row + 16'(plane_c[edge_plane]);
+    end
+  end
+
+  // Multiply b by each column
+  always_comb begin
+    logic signed [15:0] b1;
+    b1 = 16'(plane_b[edge_plane]);
+    plane_step[0] = '0;
+    plane_step[1] = b1;
+    plane_step[2] = b1 <<< 1;
+    plane_step[3] = b1 + (b1 <<< 1);
+    plane_step[4] = b1 <<< 2;
+    plane_step[5] = b1 + (b1 <<< 2);
+    plane_step[6] = (b1 <<< 1) + (b1 <<< 2);
+    plane_step[7] = (b1 <<< 3) - b1;
+  end
+
+  // Filter the edges as the rows need them
+  // Tap 0 is the corner and tap i the edge pixel i - 1, the last one
+  // repeated. Row 0 takes the above taps up to 9 and the left ones from 2 to
+  // 9, and each later row only the left tap beside it and its far taps.
+  logic [7:0] above_tap [18];
+  logic [7:0] left_tap [18];
+  logic [7:0] near_rf [10];
+  logic [7:0] near_cf [8];
+  logic [7:0] beside_tap [3];
+  logic [7:0] beside;
+  logic [7:0] beside_last;
+  logic [7:0] far_rf;
+  logic [7:0] far_cf;
+
+  always_comb begin
+    above_tap[0] = edge_corner;
+    left_tap[0]  = edge_corner;
+    for (int i = 0; i < 16; i++) begin
+      above_tap[i + 1] = edge_above[i];
+      left_tap[i + 1]  = edge_left[i];
+    end
+    above_tap[17] = edge_above[15];
+    left_tap[17]  = edge_left[15];
+
+    near_rf[0] = smooth(above_tap[1], edge_corner, left_tap[1]);
+    for (int i = 1; i < 10; i++) begin
+      near_rf[i] = smooth(above_tap[i - 1], above_tap[i], above_tap[i + 1]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      near_cf[i] = smooth(left_tap[i + 1], left_tap[i + 2], left_tap[i + 3]);
+    end
+
+    beside = smooth(beside_tap[0], beside_tap[1], beside_tap[2]);
+    far_rf = smooth(above_tap[32'(row) + 8], above_tap[32'(row) + 9], above_tap[32'(row) + 10]);
+    far_cf = smooth(left_tap[32'(row) + 8], left_tap[32'(row) + 9], left_tap[32'(row) + 10]);
+  end
+
+  // Keep the left taps of the next row
+  // Rows follow each other in order and start again at 0 after 7 or a load,
+  // so the taps are picked a row ahead and the row needs no multiplexer.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      beside_tap[0] <= reference_corner;
+      beside_tap[1] <= reference_left[0];
+      beside_tap[2] <= reference_left[1];
+    end else if (row_load) begin
+      logic [2:0] next_row;
+      next_row = row + 3'd1;
+      for (int i = 0; i < 3; i++) begin
+        beside_tap[i] <= left_tap[32'(next_row) + i];
+      end
     end
   end
 
   // Form every mode's candidate row
   // Rows come in order, so down left and down right shift by a pixel from
-  // row to row and take one new pixel.
-  logic [7:0] full_rf [17];
-  logic [7:0] full_cf [17];
-
-  always_comb begin
-    for (int i = 0; i <= 8; i++) begin
-      full_rf[i] = active_rf[i];
-      full_cf[i] = active_cf[i];
-    end
-    for (int i = 0; i < 8; i++) begin
-      full_rf[9 + i] = active_far[8 * i +: 8];
-      full_cf[9 + i] = active_far[64 + 8 * i +: 8];
-    end
-  end
-
+  // row to row and take one new pixel. The left pixel that down right takes
+  // is the previous row's beside pixel.
   always_ff @(posedge clk) begin
     if (row_load) begin
-      logic [7:0]         beside;
       logic [7:0]         first;
       logic [7:0]         second;
       logic signed [15:0] plane_value;
-      beside     = full_cf[32'(row) + 1];
-      horizontal <= active_left[row];
+      beside_last <= beside;
+      horizontal  <= beside_tap[1];
       for (int x = 0; x < 8; x++) begin
-        vertical[8 * x +: 8] <= active_above[x];
+        vertical[8 * x +: 8] <= edge_above[x];
 
         // DC from whichever neighbours exist
-        if (active_has_above) begin
-          first = full_rf[x + 1];
-        end else if (active_has_left) begin
+        if (edge_has_above) begin
+          first = near_rf[x + 1];
+        end else if (edge_has_left) begin
           first = beside;
         end else begin
           first = 8'd128;
         end
-        second = active_has_left ? beside : first;
+        second = edge_has_left ? beside : first;
         dc[8 * x +: 8] <= average(first, second);
 
         // Down left for luma, plane for chroma
-        if (active_chroma) begin
-          plane_value = $signed(active_far[16 * x +: 16]) + plane_offset;
+        if (edge_chroma) begin
+          plane_value = plane_row + plane_step[x];
           if (plane_value < 0) begin
             diagonal[8 * x +: 8] <= 8'd0;
           end else if (plane_value > 16'sd8191) begin
@@ -762,20 +806,20 @@ module mdu_intra_ref
             diagonal[8 * x +: 8] <= plane_value[12:5];
           end
         end else if (row == 3'd0) begin
-          diagonal[8 * x +: 8] <= average(full_rf[x + 2], full_cf[x + 2]);
+          diagonal[8 * x +: 8] <= average(near_rf[x + 2], near_cf[x]);
         end else if (x < 7) begin
           diagonal[8 * x +: 8] <= diagonal[8 * (x + 1) +: 8];
         end else begin
-          diagonal[8 * x +: 8] <= average(full_rf[32'(row) + 9], full_cf[32'(row) + 9]);
+          diagonal[8 * x +: 8] <= average(far_rf, far_cf);
         end
 
         // Down right along the diagonal through the corner
         if (row == 3'd0) begin
-          down_right[8 * x +: 8] <= full_rf[x];
+          down_right[8 * x +: 8] <= near_rf[x];
         end else if (x > 0) begin
           down_right[8 * x +: 8] <= down_right[8 * (x - 1) +: 8];
         end else begin
-          down_right[8 * x +: 8] <= full_cf[32'(row)];
+          down_right[8 * x +: 8] <= beside_last;
         end
       end
     end

@@ -85,6 +85,8 @@ module mdu_intra_search
   logic          chroma;
   logic          has_upper;
   logic          has_left;
+  logic [15:0]   lambda;
+  logic [3:1]    chroma_enable;
 
   // Neighbour modes
   logic            upper_known;
@@ -196,9 +198,19 @@ module mdu_intra_search
     return mode;
   endfunction
 
-  assign chroma    = block == CHROMA_BLOCK;
-  assign has_upper = mb_header.mb_y != 7'd0;
-  assign has_left  = mb_header.mb_x != 7'd0;
+  assign chroma = block == CHROMA_BLOCK;
+
+  // Register the availability and settings once per macroblock
+  // They feed the reference replacement, the mode masks and the costs, so
+  // they are taken at the start rather than decoded in every cycle.
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      has_upper     <= mb_header.mb_y != 7'd0;
+      has_left      <= mb_header.mb_x != 7'd0;
+      lambda        <= mb_settings.lambda_intra;
+      chroma_enable <= mb_settings.chroma_en[3:1];
+    end
+  end
 
   // Keep the upper and left macroblocks' modes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -315,9 +327,9 @@ module mdu_intra_search
     block_left  = block[0] || has_left;
     if (chroma) begin
       allowed[0] = 1'b1;
-      allowed[1] = block_left && mb_settings.chroma_en[1];
-      allowed[2] = block_above && mb_settings.chroma_en[2];
-      allowed[3] = block_above && block_left && mb_settings.chroma_en[3];
+      allowed[1] = block_left && chroma_enable[1];
+      allowed[2] = block_above && chroma_enable[2];
+      allowed[3] = block_above && block_left && chroma_enable[3];
       allowed[4] = 1'b0;
     end else begin
       allowed[0] = block_above;
@@ -452,7 +464,7 @@ module mdu_intra_search
     logic [19:0] lambda1;
     logic [19:0] lambda3;
     logic [19:0] lambda5;
-    lambda1 = 20'(mb_settings.lambda_intra);
+    lambda1 = 20'(lambda);
     lambda3 = lambda1 + {lambda1[18:0], 1'b0};
     lambda5 = lambda1 + {lambda1[17:0], 2'b0};
     for (int mode = 0; mode < 5; mode++) begin

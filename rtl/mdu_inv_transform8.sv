@@ -47,14 +47,35 @@ module mdu_inv_transform8 #(
     return {a ^ b ^ h, ((a & b) | (a & h) | (b & h)) << 1};
   endfunction
 
+  // Add two words with a Sklansky carry tree
+  // A ripple carry over the full width does not fit the stage behind the
+  // carry-save rows, so the carries are formed in log2 steps.
+  function automatic word_t prefix_add(input word_t a, input word_t b);
+    word_t generate_bits;
+    word_t propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int level = 0; (1 << level) < SUM_WIDTH; level++) begin
+      for (int i = 0; i < SUM_WIDTH; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    return (a ^ b) ^ {generate_bits[SUM_WIDTH-2:0], 1'b0};
+  endfunction
+
   word_t          w [8];
   word_t          row [8][8];
   word_t [1:0]    carry_save [8];
-  word_t          even_sum;
-  word_t          even_difference;
-  word_t          even_high;
-  word_t          even_low;
-  word_t          odd [4];
+  word_t          even_first;
+  word_t          even_second;
+  word_t [1:0]    even_high;
+  word_t [1:0]    even_low;
+  word_t [1:0]    odd [4];
   logic           valid_stage;
   logic [TAG_WIDTH-1:0] tag_stage;
 
@@ -77,35 +98,47 @@ module mdu_inv_transform8 #(
     end
   end
 
+  // Keep the weighted sums in carry-save form
+  // The carry-propagate adds all wait for the second stage, which leaves
+  // the first stage with the transpose's output choice and the compressors.
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
-      even_sum        <= w[0] + w[4];
-      even_difference <= w[0] - w[4];
-      even_high       <= carry_save[0][0] + carry_save[0][1];
-      even_low        <= carry_save[1][0] + carry_save[1][1];
+      even_first  <= w[0] << 3;
+      even_second <= w[4] << 3;
+      even_high   <= carry_save[0];
+      even_low    <= carry_save[1];
       for (int i = 0; i < 4; i++) begin
-        odd[i] <= carry_save[4 + i][0] + carry_save[4 + i][1];
+        odd[i] <= carry_save[4 + i];
       end
       tag_stage <= in_tag;
     end
   end
 
   // Combine the even and odd halves
-  // Outputs 7 - i take the odd part negated, inverted with +1.
+  // A negated pair enters as both rows inverted with +2, and the even
+  // difference takes the second term inverted with +1.
   localparam word_t ROUNDING = word_t'(1) << (SHIFT - 1);
 
   word_t          total_row [8][8];
   word_t [1:0]    total_save [8];
 
   always_comb begin
-    total_row[0] = '{even_sum << 3, even_high, odd[0], ROUNDING, '0, '0, '0, '0};
-    total_row[3] = '{even_sum << 3, ~even_high, odd[3], ROUNDING + word_t'(1), '0, '0, '0, '0};
-    total_row[1] = '{even_difference << 3, even_low, odd[1], ROUNDING, '0, '0, '0, '0};
-    total_row[2] = '{even_difference << 3, ~even_low, odd[2], ROUNDING + word_t'(1), '0, '0, '0, '0};
-    total_row[7] = '{even_sum << 3, even_high, ~odd[0], ROUNDING + word_t'(1), '0, '0, '0, '0};
-    total_row[4] = '{even_sum << 3, ~even_high, ~odd[3], ROUNDING + word_t'(2), '0, '0, '0, '0};
-    total_row[6] = '{even_difference << 3, even_low, ~odd[1], ROUNDING + word_t'(1), '0, '0, '0, '0};
-    total_row[5] = '{even_difference << 3, ~even_low, ~odd[2], ROUNDING + word_t'(2), '0, '0, '0, '0};
+    total_row[0] = '{even_first, even_second, even_high[0], even_high[1], odd[0][0], odd[0][1],
+                     ROUNDING, '0};
+    total_row[3] = '{even_first, even_second, ~even_high[0], ~even_high[1], odd[3][0], odd[3][1],
+                     ROUNDING + word_t'(2), '0};
+    total_row[1] = '{even_first, ~even_second, even_low[0], even_low[1], odd[1][0], odd[1][1],
+                     ROUNDING + word_t'(1), '0};
+    total_row[2] = '{even_first, ~even_second, ~even_low[0], ~even_low[1], odd[2][0], odd[2][1],
+                     ROUNDING + word_t'(3), '0};
+    total_row[7] = '{even_first, even_second, even_high[0], even_high[1], ~odd[0][0], ~odd[0][1],
+                     ROUNDING + word_t'(2), '0};
+    total_row[4] = '{even_first, even_second, ~even_high[0], ~even_high[1], ~odd[3][0], ~odd[3][1],
+                     ROUNDING + word_t'(4), '0};
+    total_row[6] = '{even_first, ~even_second, even_low[0], even_low[1], ~odd[1][0], ~odd[1][1],
+                     ROUNDING + word_t'(3), '0};
+    total_row[5] = '{even_first, ~even_second, ~even_low[0], ~even_low[1], ~odd[2][0], ~odd[2][1],
+                     ROUNDING + word_t'(5), '0};
     for (int i = 0; i < 8; i++) begin
       total_save[i] = compress8(total_row[i]);
     end
@@ -116,7 +149,7 @@ module mdu_inv_transform8 #(
     if (advance && valid_stage) begin
       for (int i = 0; i < 8; i++) begin
         word_t total;
-        total = total_save[i][0] + total_save[i][1];
+        total = prefix_add(total_save[i][0], total_save[i][1]);
         out_value[i] <= OUTPUT_WIDTH'(signed'(total) >>> SHIFT);
       end
       out_tag <= tag_stage;

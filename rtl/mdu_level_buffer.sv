@@ -98,18 +98,56 @@ module mdu_level_buffer (
   assign stored[0] = stores_ahead[0] == 4'd0;
   assign stored[1] = stores_ahead[1] == 4'd0;
 
+  // Raster index of a scan position
+  function automatic logic [5:0] raster_of(input logic field_scan, input logic [5:0] position);
+    return field_scan ? FIELD_SCAN[position] : ZIGZAG_SCAN[position];
+  endfunction
+
+  // Register the column and its decoded write enables
+  logic [1:0][7:0]    write_enable;
+  logic signed [11:0] write_level [8];
+  logic               write_last;
+  logic               write_buffer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+      write_last   <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int u = 0; u < 8; u++) begin
+          write_enable[b][u] <= column_valid && column_buffer == 1'(b) && column_index == 3'(u);
+        end
+      end
+      write_last <= column_valid && column_index == 3'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_valid) begin
+      write_level  <= column_level;
+      write_buffer <= column_buffer;
+    end
+  end
+
   // Write each column into its scan positions
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (column_valid && column_buffer == 1'(b)) begin
-        for (int n = 0; n < 64; n++) begin
-          logic [5:0] raster;
-          raster = field[b] ? FIELD_SCAN[n] : ZIGZAG_SCAN[n];
-          if (raster[2:0] == column_index) begin
-            level[b][n]   <= column_level[raster[5:3]];
-            nonzero[b][n] <= column_level[raster[5:3]] != 12'sd0;
-          end
+      for (int n = 0; n < 64; n++) begin
+        logic [5:0] raster;
+        raster = raster_of(field[b], 6'(n));
+        if (write_enable[b][raster[2:0]]) begin
+          level[b][n] <= write_level[raster[5:3]];
         end
+      end
+    end
+  end
+
+  // Mark the nonzero levels
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int n = 0; n < 64; n++) begin
+        nonzero[b][n] = level[b][n] != 12'sd0;
       end
     end
   end
@@ -125,22 +163,49 @@ module mdu_level_buffer (
   end
 
   // Offer ready blocks to their estimators, oldest first
-  // A buffer holds one block, so it is read by one estimator at a time and
-  // each buffer needs only one read port for both.
+  // The offer is registered, so that only the index reaches the level
+  // multiplexer, and the level is registered again behind it. The offer is
+  // formed with the count of waiting blocks after this cycle's done, so that
+  // a block that has just become the youngest of its kind is never offered
+  // early. A buffer holds one block, so it is read by one estimator at a
+  // time and needs only one read port.
   logic [1:0][1:0]    offered;
+  logic [1:0]         offer_buffer;
   logic [1:0]         estimate_buffer;
+  logic [1:0]         estimated_now;
   logic [1:0][5:0]    read_index;
   logic signed [11:0] read_level [2];
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int b = 0; b < 2; b++) begin
-        offered[k][b] = occupied[b] && full[b] && !estimated[b] && intra[b] == (k == 0) &&
-                        ((stored[b] && written[b]) || waiting[k] >= 4'd2);
-      end
-      estimate_buffer[k] = offered[k][older] ? older : !older;
-      est_valid[k]       = offered[k][0] || offered[k][1];
+    for (int b = 0; b < 2; b++) begin
+      estimated_now[b] = (est_valid[0] && est_done[0] && estimate_buffer[0] == 1'(b)) ||
+                         (est_valid[1] && est_done[1] && estimate_buffer[1] == 1'(b));
     end
+    for (int k = 0; k < 2; k++) begin
+      logic [3:0] waiting_after;
+      waiting_after = waiting[k] - 4'(est_valid[k] && est_done[k]);
+      for (int b = 0; b < 2; b++) begin
+        offered[k][b] = occupied[b] && full[b] && !estimated[b] && !estimated_now[b] && intra[b] == (k == 0) &&
+                        ((stored[b] && written[b]) || waiting_after >= 4'd2);
+      end
+      offer_buffer[k] = offered[k][older] ? older : !older;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_valid       <= 2'b00;
+      estimate_buffer <= 2'b00;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        est_valid[k]       <= offered[k][0] || offered[k][1];
+        estimate_buffer[k] <= offer_buffer[k];
+      end
+    end
+  end
+
+  // Read each buffer for the estimator on it and register the level
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_index[b] = (est_valid[0] && estimate_buffer[0] == 1'(b)) ? est_index[0] : est_index[1];
       read_level[b] = level[b][read_index[b]];
@@ -148,7 +213,12 @@ module mdu_level_buffer (
     for (int k = 0; k < 2; k++) begin
       est_block[k] = block[estimate_buffer[k]];
       est_mask[k]  = nonzero[estimate_buffer[k]];
-      est_level[k] = read_level[estimate_buffer[k]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      est_level[k] <= read_level[estimate_buffer[k]];
     end
   end
 
@@ -157,35 +227,47 @@ module mdu_level_buffer (
   // one is granted, and a block counts as written once its last word is.
   // The request is withdrawn while its memory is busy. A block without
   // levels counts as written once no word of an older block is pending.
-  logic [1:0]  issued;
-  logic        issue_buffer;
-  logic        issue_active;
-  logic [4:0]  word;
-  logic [4:0]  last_word;
-  logic        any_level;
-  logic [31:0] word_nonzero;
-  logic        issue;
-  logic        request_valid;
-  logic        request_buffer;
-  logic        request_last;
+  logic [1:0]      issued;
+  logic [1:0]      summarized;
+  logic [1:0][4:0] last_word;
+  logic [1:0]      coded;
+  logic            issue_buffer;
+  logic            issue_active;
+  logic [4:0]      word;
+  logic            issue;
+  logic            request_valid;
+  logic            request_buffer;
+  logic            request_last;
+  logic            issue_last;
+  logic            any_level;
 
-  always_comb begin
-    issue_buffer = (occupied[older] && full[older] && !issued[older]) ? older : !older;
-    issue_active = occupied[issue_buffer] && full[issue_buffer] && !issued[issue_buffer];
-    for (int j = 0; j < 32; j++) begin
-      word_nonzero[j] = nonzero[issue_buffer][2 * j] || nonzero[issue_buffer][2 * j + 1];
-    end
-    any_level = word_nonzero != 32'd0;
-    last_word = 5'd0;
-    for (int j = 1; j < 32; j++) begin
-      if (word_nonzero[j]) begin
-        last_word = 5'(j);
+  // Summarize each full buffer a cycle after its last column
+  // The last word and whether any level is nonzero are registered, which
+  // keeps the priority encoder off the request path.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      logic [31:0] word_nonzero;
+      for (int j = 0; j < 32; j++) begin
+        word_nonzero[j] = nonzero[b][2 * j] || nonzero[b][2 * j + 1];
+      end
+      coded[b]     <= word_nonzero != 32'd0;
+      last_word[b] <= 5'd0;
+      for (int j = 1; j < 32; j++) begin
+        if (word_nonzero[j]) begin
+          last_word[b] <= 5'(j);
+        end
       end
     end
   end
 
-  assign issue   = issue_active && any_level && !ent_busy[memory[issue_buffer]] && (!request_valid || lvl_grant);
-  assign lvl_req = request_valid && !ent_busy[lvl_select];
+  always_comb begin
+    issue_buffer = (occupied[older] && summarized[older] && !issued[older]) ? older : !older;
+    issue_active = occupied[issue_buffer] && summarized[issue_buffer] && !issued[issue_buffer];
+    any_level    = coded[issue_buffer];
+    issue_last   = word == last_word[issue_buffer];
+  end
+
+  assign issue = issue_active && any_level && !ent_busy[memory[issue_buffer]] && (!request_valid || lvl_grant);
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -193,20 +275,29 @@ module mdu_level_buffer (
       lvl_address    <= {block[issue_buffer], word};
       lvl_write_data <= {16'(level[issue_buffer][{word, 1'b1}]), 16'(level[issue_buffer][{word, 1'b0}])};
       request_buffer <= issue_buffer;
-      request_last   <= word == last_word;
+      request_last   <= issue_last;
     end
   end
+
+  // Present the request from a register
+  // The busy flag of the memory is sampled a cycle ahead. It rises only as
+  // the output takes a decided macroblock, when no word of the loop is due.
+  logic request_valid_next;
+  logic select_next;
+
+  assign request_valid_next = issue || (request_valid && !lvl_grant);
+  assign select_next        = issue ? memory[issue_buffer] : lvl_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      lvl_req       <= 1'b0;
       word          <= 5'd0;
     end else begin
+      request_valid <= request_valid_next;
+      lvl_req       <= request_valid_next && !ent_busy[select_next];
       if (issue) begin
-        request_valid <= 1'b1;
-        word          <= (word == last_word) ? 5'd0 : word + 5'd1;
-      end else if (lvl_grant) begin
-        request_valid <= 1'b0;
+        word <= issue_last ? 5'd0 : word + 5'd1;
       end
     end
   end
@@ -214,17 +305,14 @@ module mdu_level_buffer (
   // Track each buffer through its block's life
   logic [1:0] issued_now;
   logic [1:0] written_now;
-  logic [1:0] estimated_now;
   logic [1:0] free;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       issued_now[b]    = issue_buffer == 1'(b) && issue_active &&
-                         ((!any_level && !request_valid) || (issue && word == last_word));
+                         ((!any_level && !request_valid) || (issue && issue_last));
       written_now[b]   = (issue_buffer == 1'(b) && issue_active && !any_level && !request_valid) ||
                          (lvl_grant && request_last && request_buffer == 1'(b));
-      estimated_now[b] = (est_valid[0] && est_done[0] && estimate_buffer[0] == 1'(b)) ||
-                         (est_valid[1] && est_done[1] && estimate_buffer[1] == 1'(b));
       free[b]          = occupied[b] && (written[b] || written_now[b]) && (estimated[b] || estimated_now[b]);
     end
   end
@@ -234,6 +322,7 @@ module mdu_level_buffer (
       occupied     <= 2'b00;
       full         <= 2'b00;
       issued       <= 2'b00;
+      summarized   <= 2'b00;
       written      <= 2'b00;
       estimated    <= 2'b00;
       older        <= 1'b0;
@@ -251,14 +340,18 @@ module mdu_level_buffer (
         occupied[allocate_buffer]     <= 1'b1;
         full[allocate_buffer]         <= 1'b0;
         issued[allocate_buffer]       <= 1'b0;
+        summarized[allocate_buffer]   <= 1'b0;
         written[allocate_buffer]      <= 1'b0;
         estimated[allocate_buffer]    <= 1'b0;
         older                         <= occupied[!allocate_buffer] ? !allocate_buffer : allocate_buffer;
       end
-      if (column_valid && column_index == 3'd7) begin
-        full[column_buffer] <= 1'b1;
+      if (write_last) begin
+        full[write_buffer] <= 1'b1;
       end
       for (int b = 0; b < 2; b++) begin
+        if (full[b] && occupied[b]) begin
+          summarized[b] <= 1'b1;
+        end
         if (free[b]) begin
           occupied[b] <= 1'b0;
         end
@@ -286,6 +379,17 @@ module mdu_level_buffer (
     end
   end
 
-  assign busy = issue_active || request_valid;
+  // Keep the clock while a registered offer is still to change, and while
+  // an estimator reads, since its level is registered
+  logic [1:0] offer_change;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      offer_change[k] = (offered[k][0] || offered[k][1]) != est_valid[k] ||
+                        (est_valid[k] && offer_buffer[k] != estimate_buffer[k]);
+    end
+  end
+
+  assign busy = issue_active || request_valid || |offer_change || |est_valid;
 
 endmodule

@@ -133,8 +133,7 @@ module mdu_mv_pred
     end
   end
 
-  // Access the memory a cycle after the choice; address and data come from
-  // registers that hold until then
+  // Access the memory a cycle after the choice, every pin from a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upnb_enable <= 1'b0;
@@ -148,20 +147,16 @@ module mdu_mv_pred
   always_ff @(posedge clk) begin
     if (launch) begin
       memory_access <= access;
+      case (access)
+        WRITE_MODES:   upnb_address <= {written_column, 1'b0};
+        WRITE_VECTORS: upnb_address <= {written_column, 1'b1};
+        READ_MODES:    upnb_address <= {column, 1'b0};
+        READ_VECTORS:  upnb_address <= {column, 1'b1};
+        default:       upnb_address <= {column + 7'd1, 1'b1};
+      endcase
+      upnb_write_data <= (access == WRITE_MODES) ? 64'(mode_word) : 64'(left_vectors);
     end
   end
-
-  always_comb begin
-    case (memory_access)
-      WRITE_MODES:   upnb_address = {written_column, 1'b0};
-      WRITE_VECTORS: upnb_address = {written_column, 1'b1};
-      READ_MODES:    upnb_address = {column, 1'b0};
-      READ_VECTORS:  upnb_address = {column, 1'b1};
-      default:       upnb_address = {column + 7'd1, 1'b1};
-    endcase
-  end
-
-  assign upnb_write_data = (memory_access == WRITE_MODES) ? 64'(mode_word) : 64'(left_vectors);
 
   // Follow each read to its data, two cycles after the access
   always_ff @(posedge clk or negedge rst_n) begin

@@ -88,6 +88,27 @@ module mdu_quant #(
     return {a ^ b ^ h, ((a & b) | (a & h) | (b & h)) << 1};
   endfunction
 
+  // Add two words with a Sklansky carry tree
+  // A ripple carry over the full width does not fit the stage behind the
+  // carry-save rows, so the carries are formed in log2 steps.
+  function automatic logic [PRODUCT_WIDTH-1:0] prefix_add(input logic [PRODUCT_WIDTH-1:0] a, input logic [PRODUCT_WIDTH-1:0] b);
+    logic [PRODUCT_WIDTH-1:0] generate_bits;
+    logic [PRODUCT_WIDTH-1:0] propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int level = 0; (1 << level) < PRODUCT_WIDTH; level++) begin
+      for (int i = 0; i < PRODUCT_WIDTH; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[j]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[j];
+        end
+      end
+    end
+    return (a ^ b) ^ {generate_bits[PRODUCT_WIDTH-2:0], 1'b0};
+  endfunction
+
   logic [1:0][PRODUCT_WIDTH-1:0] product [8];
   logic                          valid_stage;
   logic [TAG_WIDTH-1:0]          tag_stage;
@@ -114,7 +135,7 @@ module mdu_quant #(
     if (advance && valid_stage) begin
       for (int v = 0; v < 8; v++) begin
         logic [PRODUCT_WIDTH-1:0] total;
-        total = product[v][0] + product[v][1];
+        total = prefix_add(product[v][0], product[v][1]);
         out_level[v] <= total[26:15];
       end
       out_tag <= tag_stage;

@@ -52,7 +52,7 @@ module mdu_quant_factor (
   // z = floor(M * 2^(S+2) / DQ) by long division over 17 quotient bits and
   // then rounded as (z + 1) / 2. The first step takes one bit while 3 * DQ is
   // formed, and eight radix-4 steps follow, each comparing with DQ, 2 * DQ
-  // and 3 * DQ at once. The factors are ready ten cycles after the load,
+  // and 3 * DQ at once. The factors are ready eleven cycles after the load,
   // before the block's first column reaches the quantizer.
   logic [17:0]      triple;
   logic [15:0]      remainder [6];
@@ -60,8 +60,26 @@ module mdu_quant_factor (
   logic [1:0]       dividend_next [6];
   logic [3:0]       steps_left;
   logic [3:0]       load_shift;
+  logic             start;
+  logic [5:0]       start_qp;
 
-  assign load_shift = DEQUANT_SHIFT[load_qp];
+  // Start a cycle after the load, to keep the entry's QP compare off the
+  // wide enables of the division
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+    end else begin
+      start <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      start_qp <= load_qp;
+    end
+  end
+
+  assign load_shift = DEQUANT_SHIFT[start_qp];
 
   // Bit of M * 2^(S+2) at a position of the dividend
   function automatic logic dividend_bit(input logic [15:0] weight, input logic [3:0] scale_shift,
@@ -73,8 +91,8 @@ module mdu_quant_factor (
 
   // Start the division from the table entry
   always_ff @(posedge clk) begin
-    if (load) begin
-      scale <= DEQUANT_SCALE[load_qp];
+    if (start) begin
+      scale <= DEQUANT_SCALE[start_qp];
       shift <= load_shift;
       for (int c = 0; c < 6; c++) begin
         remainder[c]     <= NORM_WEIGHT[c] >> (5'd15 - 5'(load_shift));
@@ -123,7 +141,7 @@ module mdu_quant_factor (
 
   // Round the quotients into the factors
   always_ff @(posedge clk) begin
-    if (!load && steps_left == 4'd0 && loaded && !ready) begin
+    if (!load && !start && steps_left == 4'd0 && loaded && !ready) begin
       for (int c = 0; c < 6; c++) begin
         factor[c] <= quotient[c][16:1] + 16'(quotient[c][0]);
       end
@@ -139,8 +157,9 @@ module mdu_quant_factor (
     end else if (load) begin
       loaded     <= 1'b1;
       loaded_qp  <= load_qp;
-      steps_left <= 4'd9;
       ready      <= 1'b0;
+    end else if (start) begin
+      steps_left <= 4'd9;
     end else if (steps_left != 4'd0) begin
       steps_left <= steps_left - 4'd1;
     end else if (loaded) begin

@@ -7,7 +7,8 @@ module mdu_recon #(
   input  logic                    rst_n,
   input  logic                    advance,
 
-  // Prediction rows, as the blocks enter
+  // Prediction rows, reserved as the rows are taken and pushed a step later
+  input  logic                    reserve,
   input  logic                    push,
   input  logic [63:0]             push_prediction,
   output logic                    room,
@@ -23,69 +24,101 @@ module mdu_recon #(
   output logic [63:0]             out_row
 );
 
-  localparam int POINTER_WIDTH = 5;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   logic [63:0]              prediction [DEPTH];
+  logic [DEPTH-1:0]         write_select;
   logic [63:0]              head;
-  logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [POINTER_WIDTH-1:0] next_read_pointer;
-  logic [POINTER_WIDTH:0]   count;
+  logic [POINTER_WIDTH-1:0] read_next;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH:0]   reserved;
+  logic [POINTER_WIDTH:0]   stored;
   logic                     pop;
-  logic                     full;
 
-  // A row that leaves in this cycle frees its place for the row entering
-  assign pop               = advance && in_valid;
-  assign full              = count == (POINTER_WIDTH + 1)'(DEPTH);
-  assign room              = !full || pop;
-  assign empty             = count == '0;
-  assign next_read_pointer = !pop ? read_pointer :
-                             (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  // Count the rows from their reservation, so that a row taken is always
+  // sure of its place when it is pushed a step later
+  assign pop   = advance && in_valid;
+  assign room  = reserved != (POINTER_WIDTH + 1)'(DEPTH) || pop;
+  assign empty = reserved == '0;
 
-  // Write the free place on every cycle and move on only with a push
-  // The enables of the store then do not wait for the entry handshake.
+  // Write the place of a one-hot pointer
   always_ff @(posedge clk) begin
-    if (room) begin
-      prediction[write_pointer] <= push_prediction;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && write_select[i]) begin
+        prediction[i] <= push_prediction;
+      end
     end
   end
 
   // Keep the oldest row ready in a register
+  // The store is read at the place after the head, chosen by a register, so
+  // only the final choice waits for the pop.
   always_ff @(posedge clk) begin
-    if (push && write_pointer == next_read_pointer) begin
+    if (pop) begin
+      if (push && write_pointer == read_next) begin
+        head <= push_prediction;
+      end else begin
+        head <= prediction[read_next];
+      end
+    end else if (push && stored == '0) begin
       head <= push_prediction;
-    end else begin
-      head <= prediction[next_read_pointer];
     end
   end
 
+  // Step the pointers
+  // The one-hot select and the place after the head are formed again on
+  // every cycle from the pointers, so that they hold even where the reset
+  // came without a clock.
+  logic [POINTER_WIDTH-1:0] write_pointer_next;
+  logic [POINTER_WIDTH-1:0] read_pointer_next;
+
+  function automatic logic [POINTER_WIDTH-1:0] step(input logic [POINTER_WIDTH-1:0] pointer);
+    return (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign write_pointer_next = push ? step(write_pointer) : write_pointer;
+  assign read_pointer_next  = pop ? read_next : read_pointer;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_select  <= DEPTH'(1);
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      read_next     <= POINTER_WIDTH'(1);
+      reserved      <= '0;
+      stored        <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      for (int i = 0; i < DEPTH; i++) begin
+        write_select[i] <= write_pointer_next == POINTER_WIDTH'(i);
       end
-      read_pointer <= next_read_pointer;
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      write_pointer <= write_pointer_next;
+      read_pointer  <= read_pointer_next;
+      read_next     <= step(read_pointer_next);
+      reserved      <= reserved + (POINTER_WIDTH + 1)'(reserve) - (POINTER_WIDTH + 1)'(pop);
+      stored        <= stored + (POINTER_WIDTH + 1)'(push) - (POINTER_WIDTH + 1)'(pop);
     end
   end
 
   // Add the prediction and clip to pixels
+  // A residual beyond -256 to 255 clips the pixel exactly as the limit does,
+  // so the residual is saturated to 9 bits ahead of the add.
   always_ff @(posedge clk) begin
     if (pop) begin
       for (int k = 0; k < 8; k++) begin
-        logic signed [15:0] pixel;
-        pixel = 16'(signed'({1'b0, head[8 * k +: 8]})) + 16'(in_residual[k]);
+        logic signed [8:0] residual;
+        logic signed [9:0] pixel;
+        if (in_residual[k] < -15'sd256) begin
+          residual = -9'sd256;
+        end else if (in_residual[k] > 15'sd255) begin
+          residual = 9'sd255;
+        end else begin
+          residual = 9'(in_residual[k]);
+        end
+        pixel = signed'({2'b00, head[8 * k +: 8]}) + 10'(residual);
         if (pixel < 0) begin
           out_row[8 * k +: 8] <= 8'd0;
-        end else if (pixel > 16'sd255) begin
+        end else if (pixel > 10'sd255) begin
           out_row[8 * k +: 8] <= 8'd255;
         end else begin
           out_row[8 * k +: 8] <= pixel[7:0];

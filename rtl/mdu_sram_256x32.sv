@@ -9,7 +9,6 @@ module mdu_sram_256x32 (
 );
 
   logic [31:0] macro_data;
-  logic        read_pending;
 
   // BIST port unused, A_DLY high as the datasheet asks
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
@@ -32,15 +31,11 @@ module mdu_sram_256x32 (
     .A_BIST_BM  ('0)
   );
 
-  // Capture read data in the flop right after the macro
+  // Capture read data in the flop right after the macro. The macro holds
+  // its output between reads, so the flop needs no enable in front of it,
+  // which keeps the 5.15 ns read path free of logic.
   always_ff @(posedge clk) begin
-    read_pending <= enable & ~write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+    read_data <= macro_data;
   end
 
 endmodule

@@ -24,6 +24,7 @@ module mdu_transpose8 #(
   // keeps leaving one column a cycle.
   logic signed [WIDTH-1:0] element [8][8];
   logic                    across;
+  logic                    along_output;
   logic [3:0]              entered;
   logic [3:0]              draining;
   logic                    shift;
@@ -48,18 +49,20 @@ module mdu_transpose8 #(
   // Count the rows in and the columns still to leave
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      across   <= 1'b0;
-      entered  <= 4'd0;
-      draining <= 4'd0;
+      across        <= 1'b0;
+      along_output  <= 1'b1;
+      entered       <= 4'd0;
+      draining      <= 4'd0;
     end else if (shift) begin
       if (draining != 4'd0) begin
         draining <= draining - 4'd1;
       end
       if (in_valid) begin
         if (entered == 4'd7) begin
-          entered  <= 4'd0;
-          draining <= 4'd8;
-          across   <= !across;
+          entered       <= 4'd0;
+          draining      <= 4'd8;
+          across        <= !across;
+          along_output  <= across;
         end else begin
           entered <= entered + 4'd1;
         end
@@ -68,9 +71,12 @@ module mdu_transpose8 #(
   end
 
   // Give the column at the near edge
+  // The output choice has its own inverted copy of the direction, to keep
+  // the large fanout of the shift choice off the path to the next stage.
+  // Being inverted, the copy is not merged with the original in synthesis.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      out_value[k] = across ? element[k][0] : element[0][k];
+      out_value[k] = along_output ? element[0][k] : element[k][0];
     end
   end
 

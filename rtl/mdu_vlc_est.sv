@@ -31,6 +31,9 @@ module mdu_vlc_est (
   logic        fetch_valid;
   logic        fetch_end;
   logic [5:0]  run_next;
+  logic        read_valid;
+  logic        read_end;
+  logic [5:0]  read_run;
 
   logic        pair_valid;
   logic        pair_end;
@@ -118,26 +121,37 @@ module mdu_vlc_est (
     end
   end
 
-  // Fetch the level a cycle ahead of the table; its run reaches down to the
-  // position being found now, or to position 0
+  // Fetch the level two cycles ahead of the table
+  // The level buffer registers the level, so it arrives a cycle after the
+  // index. The run reaches down to the position being found now, or to 0.
   assign run_next = found ? (index - position - 6'd1) : index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_end   <= 1'b0;
       pair_valid <= 1'b0;
       pair_end   <= 1'b0;
     end else begin
-      pair_valid <= fetch_valid | fetch_end;
-      pair_end   <= fetch_end;
+      read_valid <= fetch_valid;
+      read_end   <= fetch_end;
+      pair_valid <= read_valid | read_end;
+      pair_end   <= read_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
-      pair_run       <= run_next;
+      read_run <= run_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      pair_run       <= read_run;
       pair_magnitude <= level[11] ? 11'(-level) : level[10:0];
       pair_negative  <= level[11];
-    end else if (fetch_end) begin
+    end else if (read_end) begin
       pair_run       <= 6'd0;
       pair_magnitude <= 11'd0;
     end
@@ -200,6 +214,7 @@ module mdu_vlc_est (
 
   assign result_bits = bits;
 
-  assign busy = walking | fetch_valid | fetch_end | pair_valid | length_valid | block_done;
+  assign busy = walking | fetch_valid | fetch_end | read_valid | read_end | pair_valid | length_valid |
+                block_done;
 
 endmodule

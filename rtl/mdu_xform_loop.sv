@@ -318,23 +318,40 @@ module mdu_xform_loop
     end
   end
 
-  // Residual and forward row pass
-
-  logic [63:0]        entry_source;
-  logic [63:0]        entry_prediction;
-  logic signed [8:0]  residual [8];
+  // Entry register and forward row pass
 
   logic               entry_intra;
+  logic               entry_valid;
+  logic [63:0]        entry_source;
+  logic [63:0]        entry_prediction;
+  logic [63:0]        taken_source;
+  logic [63:0]        taken_prediction;
+  logic signed [8:0]  residual [8];
 
-  // Choose the row source from registers alone, to keep the handshake off
-  // the residual path
+  // Register the taken row, to keep the handshake and the ring lookup off
+  // the residual path and off the prediction store
   assign entry_intra      = ring_empty || entry_ring_cmd.intra;
   assign entry_source     = entry_intra ? intra_row_source : fetch_row[SOURCE][fetch_read_pointer[SOURCE]];
   assign entry_prediction = entry_intra ? intra_row_prediction : fetch_row[CANDIDATE][fetch_read_pointer[CANDIDATE]];
 
+  always_ff @(posedge clk) begin
+    if (row_take) begin
+      taken_source     <= entry_source;
+      taken_prediction <= entry_prediction;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else if (front_advance) begin
+      entry_valid <= row_take;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      residual[k] = signed'({1'b0, entry_source[8 * k +: 8]}) - signed'({1'b0, entry_prediction[8 * k +: 8]});
+      residual[k] = signed'({1'b0, taken_source[8 * k +: 8]}) - signed'({1'b0, taken_prediction[8 * k +: 8]});
     end
   end
 
@@ -350,7 +367,7 @@ module mdu_xform_loop
     .clk       (clk),
     .rst_n     (rst_n),
     .advance   (front_advance),
-    .in_valid  (row_take),
+    .in_valid  (entry_valid),
     .in_tag    (1'b0),
     .in_value  (residual),
     .out_valid (row_pass_valid),
@@ -589,8 +606,9 @@ module mdu_xform_loop
     .clk             (clk),
     .rst_n           (rst_n),
     .advance         (back_advance),
-    .push            (row_take),
-    .push_prediction (entry_prediction),
+    .reserve         (row_take),
+    .push            (front_advance && entry_valid),
+    .push_prediction (taken_prediction),
     .room            (prediction_room),
     .empty           (),
     .in_valid        (inverse_row_valid),
@@ -687,9 +705,24 @@ module mdu_xform_loop
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   endfunction
 
+  // Keep the data with the head at place 0, so that the memory ports take
+  // it straight from registers
+  logic [1:0] write_place;
+
+  assign write_place = write_count - 2'(write_pop);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (recon_push && write_place == 2'(i)) begin
+        write_data[i] <= {recon_row, recon_chroma ? pair_row : recon_row};
+      end else if (write_pop && i < 2) begin
+        write_data[i] <= write_data[(i + 1) % 3];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (recon_push) begin
-      write_data[write_tail]    <= {recon_row, recon_chroma ? pair_row : recon_row};
       write_address[write_tail] <= recon_address;
       write_mask[write_tail]    <= recon_mask;
       write_target[write_tail]  <= recon_target;
@@ -767,15 +800,28 @@ module mdu_xform_loop
     end
   end
 
+  // Present each request from a register
+  // The busy flags are sampled a cycle ahead. They rise only as an output
+  // takes a decided macroblock, and by then every write of the loop for it
+  // has been granted and the next macroblock has not started, so no write
+  // is pending in the cycle a flag rises.
+  logic [1:0]   client_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      client_valid <= 2'b00;
-      head_issued  <= 1'b0;
+      client_valid   <= 2'b00;
+      client_request <= 2'b00;
+      head_issued    <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (client_free[c]) begin
-          client_valid[c] <= read_issue[c] || write_issue[c];
-        end
+        logic       valid_next;
+        logic       write_next;
+        logic [2:0] region_next;
+        valid_next  = client_free[c] ? (read_issue[c] || write_issue[c]) : client_valid[c];
+        write_next  = client_free[c] ? write_issue[c] : client_write[c];
+        region_next = client_free[c] ? write_region[next_write] : client_region[c];
+        client_valid[c]   <= valid_next;
+        client_request[c] <= valid_next && !(write_next && rec_busy[region_next]);
       end
       if (write_pop || |write_issue) begin
         head_issued <= |write_issue;
@@ -783,16 +829,16 @@ module mdu_xform_loop
     end
   end
 
-  assign src_req         = client_valid[SOURCE] && !(client_write[SOURCE] && rec_busy[client_region[SOURCE]]);
+  assign src_req         = client_request[SOURCE];
   assign src_write       = client_write[SOURCE];
   assign src_address     = client_address[SOURCE];
   assign src_mask        = client_mask[SOURCE];
-  assign src_write_data  = write_data[write_head];
-  assign cand_req        = client_valid[CANDIDATE] && !(client_write[CANDIDATE] && rec_busy[client_region[CANDIDATE]]);
+  assign src_write_data  = write_data[0];
+  assign cand_req        = client_request[CANDIDATE];
   assign cand_write      = client_write[CANDIDATE];
   assign cand_address    = client_address[CANDIDATE];
   assign cand_mask       = client_mask[CANDIDATE];
-  assign cand_write_data = write_data[write_head];
+  assign cand_write_data = write_data[0];
 
   // Ring pointers
 

@@ -229,8 +229,8 @@ module mdu_mb_ctrl_tb;
   int src_grants  [5];
   int cand_grants [3];
   int lvl_grants  [2];
-  int src_shared  = 0;
-  int lvl_shared  = 0;
+  int src_split  = 0;
+  int lvl_parallel  = 0;
 
   // Drive random requests, each held until its grant
   bit traffic_on = 1'b0;
@@ -381,7 +381,7 @@ module mdu_mb_ctrl_tb;
         end
       end
       if (used == 2'b11 && $countones(src_grant) > 1) begin
-        src_shared++;
+        src_split++;
       end
       if (src_mem_enable != used) begin
         fail($sformatf("source macro enables %b for granted macros %b", src_mem_enable, used));
@@ -453,7 +453,7 @@ module mdu_mb_ctrl_tb;
         lvl_expect.push_back(entry);
       end
       if (lvl_grant == 2'b11) begin
-        lvl_shared++;
+        lvl_parallel++;
       end
     end
   end
@@ -749,16 +749,16 @@ module mdu_mb_ctrl_tb;
     traffic_on = 1'b0;
     repeat (6) @(posedge clk);
     $display("mdu_mb_ctrl_tb: source grants %0d %0d %0d %0d %0d, both macros to two clients in %0d cycles",
-             src_grants[0], src_grants[1], src_grants[2], src_grants[3], src_grants[4], src_shared);
+             src_grants[0], src_grants[1], src_grants[2], src_grants[3], src_grants[4], src_split);
     $display("mdu_mb_ctrl_tb: candidate grants %0d %0d %0d", cand_grants[0], cand_grants[1], cand_grants[2]);
-    $display("mdu_mb_ctrl_tb: levels grants %0d %0d, both memories in %0d cycles", lvl_grants[0], lvl_grants[1], lvl_shared);
+    $display("mdu_mb_ctrl_tb: levels grants %0d %0d, both memories in %0d cycles", lvl_grants[0], lvl_grants[1], lvl_parallel);
     for (int client = 0; client < 4; client++) begin
       if (src_expect[client].size() != 0) begin
         fail($sformatf("source client %0d lost %0d reads", client, src_expect[client].size()));
       end
     end
-    if (src_grants[4] == 0 || cand_grants[2] == 0 || lvl_grants[1] == 0 || src_shared == 0 || lvl_shared == 0) begin
-      fail("a low-priority client or a shared cycle was never seen");
+    if (src_grants[4] == 0 || cand_grants[2] == 0 || lvl_grants[1] == 0 || src_split == 0 || lvl_parallel == 0) begin
+      fail("a low-priority client or a cycle with two clients on one pair was never seen");
     end
 
     $display("mdu_mb_ctrl_tb: schedule, %0d macroblocks", MACROBLOCKS);

@@ -127,10 +127,13 @@ module inter_tb;
   always @(posedge clk) begin
     src_allow  <= fast ? 1'b1 : ($urandom_range(0, 7) != 0);
     cand_allow <= fast ? 1'b1 : ($urandom_range(0, 5) != 0);
+    // Mark slots busy only after a decision, as the reconstruction output does
     if (fast) begin
       rec_busy <= 5'd0;
+    end else if (decision_valid) begin
+      rec_busy <= rec_busy | {3'd0, 2'($urandom_range(0, 3))};
     end else if ($urandom_range(0, 40) == 0) begin
-      rec_busy <= {3'd0, 2'($urandom_range(0, 3))};
+      rec_busy <= rec_busy & {3'd0, 2'($urandom_range(0, 3))};
     end
     src_stage_valid   <= src_req & src_grant;
     src_stage_address <= src_address;

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=$root/rtl
 here=$root/tests/unit/inter
-work=$root/build/inter/unit
+work=${INTER_WORK:-$root/build/inter/unit}
 mkdir -p "$work"
 cd "$work" || exit 1
 

@@ -37,8 +37,10 @@ module vlc_est_tb;
     forever #5 clk = ~clk;
   end
 
-  // Serve levels as the level buffer does, combinationally
-  assign level = levels[index];
+  // Serve levels as the level buffer does, a cycle after the index
+  always @(posedge clk) begin
+    level <= levels[index];
+  end
 
   // Count busy cycles, to check the rate of one pair a cycle
   always @(posedge clk) begin

@@ -39,6 +39,9 @@ DQ = (
     32771, 35734, 38965, 42497, 46341, 50535, 55109, 60099,
 )
 S = (14,) * 8 + (13,) * 9 + (12,) * 7 + (11,) * 9 + (10,) * 8 + (9,) * 8 + (8,) * 7 + (7,) * 8
+CHROMA_QP = tuple(range(42)) + (
+    42, 42, 43, 43, 44, 44, 45, 45, 46, 46, 47, 47, 48, 48, 48, 49, 49, 49, 50, 50, 50, 51,
+)
 ZIGZAG = (
     0, 1, 8, 16, 9, 2, 3, 10, 17, 24, 32, 25, 18, 11, 4, 5,
     12, 19, 26, 33, 40, 48, 41, 34, 27, 20, 13, 6, 7, 14, 21, 28,
@@ -86,6 +89,10 @@ def own_scan(field):
     return list(FIELD if field else ZIGZAG)
 
 
+def own_block_qp(qp, block):
+    return CHROMA_QP[qp] if block >= 4 else qp
+
+
 def own_quant_factor(qp, v, u):
     return ((M[v % 4][u % 4] << (S[qp] + 2)) + DQ[qp]) // (2 * DQ[qp])
 
@@ -97,6 +104,7 @@ OWN = {
     "inverse_transform": own_inverse,
     "scan_order": own_scan,
     "quant_factor": own_quant_factor,
+    "block_qp": own_block_qp,
 }
 
 
@@ -128,6 +136,7 @@ def compare_tables(avs_tables):
         return 1
     for name, own, theirs in (("DQ", DQ, getattr(avs_tables, "DQ", None)),
                               ("S", S, getattr(avs_tables, "S", None)),
+                              ("chroma QP", CHROMA_QP, getattr(avs_tables, "CHROMA_QP", None)),
                               ("zigzag", ZIGZAG, getattr(avs_tables, "ZIGZAG_SCAN", None)),
                               ("field", FIELD, getattr(avs_tables, "FIELD_SCAN", None))):
         if theirs is None or tuple(theirs) != tuple(own):
@@ -142,7 +151,8 @@ def clip8(value):
     return max(0, min(255, value))
 
 
-def run_block(functions, source, prediction, qp, intra, field):
+def run_block(functions, source, prediction, qp, intra, field, block):
+    qp = functions["block_qp"](qp, block)
     residual = [[source[y][x] - prediction[y][x] for x in range(8)] for y in range(8)]
     f = functions["forward_transform"](residual)
     q = functions["quantize"](f, qp, intra)
@@ -263,9 +273,9 @@ def main():
         groups.append((inter, stress, len(blocks), len(block_numbers)))
         for block, kind in zip(block_numbers, kinds):
             source, prediction = content(rng, kind)
-            levels, reconstruction = run_block(reference, source, prediction, qp, not inter, field)
+            levels, reconstruction = run_block(reference, source, prediction, qp, not inter, field, block)
             if model is not None:
-                own_levels, own_reconstruction = run_block(OWN, source, prediction, qp, not inter, field)
+                own_levels, own_reconstruction = run_block(OWN, source, prediction, qp, not inter, field, block)
                 if (own_levels, own_reconstruction) != (levels, reconstruction):
                     print(f"gen: model and own reference differ on group {number} block {block}")
                     failures += 1

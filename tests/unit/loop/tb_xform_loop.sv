@@ -235,8 +235,15 @@ module tb_xform_loop;
   assign cand_grant = cand_req && allow_cand;
   assign lvl_grant  = lvl_req && allow_lvl;
 
-  function automatic int percent();
-    return int'($urandom % 100);
+  // Each process draws from its own generator, so that a run repeats
+  // whatever the order in which the processes of one time step execute
+  int seed;
+
+  function automatic int draw(inout logic [31:0] state, input int range);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return int'(state % 32'(range));
   endfunction
 
   // Release groups and load their inter rows
@@ -302,11 +309,13 @@ module tb_xform_loop;
   int  intra_row_number;
   int  intra_row_gap;
   int  intra_cmd_id;
+  logic [31:0] intra_random;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       intra_cmd_valid <= 1'b0;
       intra_row_valid <= 1'b0;
+      intra_random     = 32'h1234_5678 ^ 32'(seed);
     end else begin
       bit accepted;
       bit row_accepted;
@@ -322,7 +331,7 @@ module tb_xform_loop;
           intra_cmd       <= command_of(intra_queue[intra_next]);
           intra_cmd_id     = intra_queue[intra_next];
           intra_presented  = intra_next + 1;
-          intra_gap        = (stress && percent() < 30) ? 1 + int'($urandom % 6) : 0;
+          intra_gap        = (stress && draw(intra_random, 100) < 30) ? 1 + draw(intra_random, 6) : 0;
         end else begin
           intra_cmd_valid <= 1'b0;
           if (intra_gap > 0) begin
@@ -345,7 +354,7 @@ module tb_xform_loop;
           intra_row_valid      <= 1'b1;
           intra_row_source     <= source_row(id, intra_row_number);
           intra_row_prediction <= prediction_row(id, intra_row_number);
-          intra_row_gap         = (stress && percent() < 20) ? 1 + int'($urandom % 3) : 0;
+          intra_row_gap         = (stress && draw(intra_random, 100) < 20) ? 1 + draw(intra_random, 3) : 0;
         end else begin
           intra_row_valid <= 1'b0;
           if (intra_row_gap > 0) begin
@@ -360,10 +369,12 @@ module tb_xform_loop;
   int inter_next;
   int inter_gap;
   int inter_cmd_id;
+  logic [31:0] inter_random;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       inter_cmd_valid <= 1'b0;
+      inter_random     = 32'h2345_6789 ^ 32'(seed);
     end else begin
       bit accepted;
       accepted = inter_cmd_valid && inter_cmd_ready;
@@ -375,7 +386,7 @@ module tb_xform_loop;
           inter_cmd_valid <= 1'b1;
           inter_cmd       <= command_of(inter_queue[inter_next]);
           inter_cmd_id     = inter_queue[inter_next];
-          inter_gap        = (stress && percent() < 30) ? 1 + int'($urandom % 8) : 0;
+          inter_gap        = (stress && draw(inter_random, 100) < 30) ? 1 + draw(inter_random, 8) : 0;
         end else begin
           inter_cmd_valid <= 1'b0;
           if (inter_gap > 0) begin
@@ -418,8 +429,11 @@ module tb_xform_loop;
     return address >= 6'd24 ? REGION_CAND_SLOT1 : REGION_CAND_SLOT0;
   endfunction
 
+  logic [31:0] grant_random;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      grant_random = 32'h3456_789a ^ 32'(seed);
       allow_src  <= 1'b1;
       allow_cand <= 1'b1;
       allow_lvl  <= 1'b1;
@@ -428,21 +442,21 @@ module tb_xform_loop;
     end else begin
       logic [4:0] next_rec_busy;
       logic [1:0] next_ent_busy;
-      allow_src  <= !stress || percent() < 75;
-      allow_cand <= !stress || percent() < 75;
-      allow_lvl  <= !stress || percent() < 70;
+      allow_src  <= !stress || draw(grant_random, 100) < 75;
+      allow_cand <= !stress || draw(grant_random, 100) < 75;
+      allow_lvl  <= !stress || draw(grant_random, 100) < 70;
 
       // Turn regions busy at any time, also under a held request
       next_rec_busy = rec_busy;
       next_ent_busy = ent_busy;
       if (stress) begin
         for (int r = 0; r < 5; r++) begin
-          if (rec_busy[r] ? percent() < 8 : percent() < 1) begin
+          if (draw(grant_random, 100) < (rec_busy[r] ? 8 : 1)) begin
             next_rec_busy[r] = !rec_busy[r];
           end
         end
         for (int m = 0; m < 2; m++) begin
-          if (ent_busy[m] ? percent() < 5 : percent() < 1) begin
+          if (draw(grant_random, 100) < (ent_busy[m] ? 5 : 1)) begin
             next_ent_busy[m] = !ent_busy[m];
           end
         end
@@ -453,6 +467,16 @@ module tb_xform_loop;
       rec_busy <= next_rec_busy;
       ent_busy <= next_ent_busy;
     end
+  end
+
+  // The loop samples the busy flags a cycle ahead of its registered
+  // requests, so a flag binds from the cycle after it rises
+  logic [4:0] rec_busy_seen;
+  logic [1:0] ent_busy_seen;
+
+  always @(posedge clk) begin
+    rec_busy_seen <= rst_n ? rec_busy : '0;
+    ent_busy_seen <= rst_n ? ent_busy : '0;
   end
 
   // Requests are held unchanged until granted, a write leaving only while
@@ -470,7 +494,7 @@ module tb_xform_loop;
       return 1'b0;
     end
     if (!request) begin
-      return !(held_value[136] && rec_busy[region_of(source, held_value[135:130])]);
+      return !(held_value[136] && rec_busy_seen[region_of(source, held_value[135:130])]);
     end
     return value != held_value;
   endfunction
@@ -492,7 +516,7 @@ module tb_xform_loop;
         fail("candidate request changed before its grant");
       end
       if (held_lvl && (lvl_req ? {lvl_select, lvl_address, lvl_write_data} != held_lvl_value
-                               : !ent_busy[held_lvl_value[40]])) begin
+                               : !ent_busy_seen[held_lvl_value[40]])) begin
         fail("levels request changed before its grant");
       end
       if (src_req || !held_src) begin
@@ -516,9 +540,11 @@ module tb_xform_loop;
   logic [127:0] src_read_word [2];
   logic [127:0] cand_read_word [2];
 
+  logic [31:0] noise_random = 32'h4567_89ab;
+
   always @(posedge clk) begin
     logic [127:0] noise;
-    noise = {$urandom, $urandom, $urandom, $urandom};
+    noise = {4{32'(draw(noise_random, 32'h7fff_ffff))}};
     if (!rst_n) begin
       src_read_stage  <= '{1'b0, 1'b0};
       cand_read_stage <= '{1'b0, 1'b0};
@@ -593,7 +619,7 @@ module tb_xform_loop;
                      expected_address, expected_mask,
                      (mask == expected_mask && address == expected_address) ? " (data)" : ""));
     end
-    if (rec_busy[region_of(source, address)]) begin
+    if (rec_busy_seen[region_of(source, address)]) begin
       fail($sformatf("write into busy region %0d", region_of(source, address)));
     end
     writes_checked++;
@@ -639,6 +665,13 @@ module tb_xform_loop;
       if (intra_row_valid && intra_row_ready || dut.inter_row_take) begin
         if (entered_rows % 8 == 0 && entry_block < order_count) begin
           first_row_cycle[order[entry_block]] = cycle;
+        end
+        if (entry_block < order_count &&
+            (dut.entry_source != source_row(order[entry_block], entered_rows % 8) ||
+             dut.entry_prediction != prediction_row(order[entry_block], entered_rows % 8))) begin
+          fail($sformatf("block %0d row %0d entered as %h/%h, expected %h/%h", order[entry_block], entered_rows % 8,
+                         dut.entry_source, dut.entry_prediction, source_row(order[entry_block], entered_rows % 8),
+                         prediction_row(order[entry_block], entered_rows % 8)));
         end
         entered_rows++;
         if (entered_rows % 8 == 0) begin
@@ -697,7 +730,7 @@ module tb_xform_loop;
                            lvl_select, lvl_address, lvl_write_data, command.lvl_mem,
                            {command.block, 5'(level_word)}, expected));
           end
-          if (ent_busy[lvl_select]) begin
+          if (ent_busy_seen[lvl_select]) begin
             fail("levels write into a busy memory");
           end
           level_memory[lvl_select][lvl_address] <= lvl_write_data;
@@ -714,15 +747,19 @@ module tb_xform_loop;
   end
 
   // Estimators
+  logic [31:0] est_random;
   bit est_active [2];
   int est_remaining [2];
   int est_pointer [2];
   int est_id [2];
+  bit est_primed [2];
+  logic [5:0] est_last_index [2];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      est_done  <= '0;
-      est_index <= '0;
+      est_done   <= '0;
+      est_index  <= '0;
+      est_random  = 32'h5678_9abc ^ 32'(seed);
     end else begin
       for (int k = 0; k < 2; k++) begin
         est_done[k] <= 1'b0;
@@ -732,15 +769,20 @@ module tb_xform_loop;
           logic [15:0] expected;
           id       = est_id[k];
           command  = command_of(id);
-          expected = level_of(id, int'(est_index[k]));
           if (!est_valid[k] || est_block[k] != command.block || est_mask[k] != mask_of(id)) begin
             fail($sformatf("estimator %0d block %0d: offer changed before done", k, id));
           end
-          if (est_level[k] != expected[11:0]) begin
-            fail($sformatf("estimator %0d block %0d level %0d: got %0d", k, id, est_index[k], est_level[k]));
+          // The level of an index comes a cycle after it
+          if (est_primed[k]) begin
+            expected = level_of(id, int'(est_last_index[k]));
+            if (est_level[k] != expected[11:0]) begin
+              fail($sformatf("estimator %0d block %0d level %0d: got %0d", k, id, est_last_index[k], est_level[k]));
+            end
+            levels_checked++;
           end
-          levels_checked++;
-          est_index[k] <= 6'($urandom % 64);
+          est_primed[k]     = 1'b1;
+          est_last_index[k] = est_index[k];
+          est_index[k] <= 6'(draw(est_random, 64));
           if (est_remaining[k] == 0) begin
             est_done[k]      <= 1'b1;
             est_active[k]     = 1'b0;
@@ -769,10 +811,11 @@ module tb_xform_loop;
               fail($sformatf("estimator %0d offered its youngest block %0d before it was stored (waiting %0d, order %0d, pointer %0d, stored %b written %b, tb %0d %0d, level pointer %0d word %0d)", k, id, dut.u_level_buffer.waiting[k], est_order_count[k], est_pointer[k], dut.u_level_buffer.stored, dut.u_level_buffer.written, writes_done[id], levels_done[id], order[level_pointer], level_word));
             end
             est_active[k]    = 1'b1;
+            est_primed[k]    = 1'b0;
             est_id[k]        = id;
             est_remaining[k] = !stress ? $countones(est_mask[k]) :
-                               (percent() < 15 ? 20 + int'($urandom % 50) : int'($urandom % 4));
-            est_index[k]    <= 6'($urandom % 64);
+                               (draw(est_random, 100) < 15 ? 20 + draw(est_random, 50) : draw(est_random, 4));
+            est_index[k]    <= 6'(draw(est_random, 64));
           end
         end
       end
@@ -826,13 +869,11 @@ module tb_xform_loop;
   // Run
   initial begin
     string folder;
-    int    seed;
-    longint start_cycle;
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/loop/vectors";
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
     end
     $readmemh({folder, "/sizes.hex"}, size_word);
     block_count = int'(size_word[0]);
