@@ -9,7 +9,7 @@ FLOW_DIR    := $(PROJECT_DIR)/flow
 SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Design sources, package first
-INTRA_LANES ?= 5
+INTRA_LANES ?= 3
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/mdu_pkg.sv \
   $(filter-out %/mdu_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang

@@ -1,6 +1,6 @@
 // Macroblock mode-decision unit
 module mdu #(
-  parameter int INTRA_LANES = 5
+  parameter int INTRA_LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
