@@ -523,23 +523,27 @@ loop near 460 and the decision near 510. The rate is unchanged.
      - Accesses
      - Total
    * - ``u_src0``, ``u_src1``
-     - source writes 24, candidate SATD reads 192, intra luma reads 16, intra chroma reads 8, inter source reads 24, intra chroma reconstruction writes 8 and reads 8
-     - 280
+     - source writes 24, candidate SATD reads 192, intra luma reads 16, intra chroma reads 16 (24 with three lanes, since the chroma planes take turns in the source registers), inter source reads 24, intra chroma reconstruction writes 8 and reads 8
+     - 288 (296)
    * - ``u_cand0``, ``u_cand1``
      - candidate writes 192, inter prediction reads 24, inter reconstruction writes 24, intra luma reconstruction writes 16, reconstruction output reads 24
      - 280
    * - ``u_lvl0``, ``u_lvl1``
      - level writes up to 192, entropy output reads up to 192
      - up to 384
-   * - ``u_uprow_luma``, ``u_uprow_chroma``, ``u_upnb``
-     - three reads and two writes, or two and two
-     - 4 to 5
+   * - ``u_uprow_luma``, ``u_uprow_chroma``
+     - about 3 reads and 4 to 6 writes, and 4 reads and 2 writes more when inter wins, because the inter reconstruction's edges wait in words 240 to 243 until the decision
+     - up to 15
+   * - ``u_upnb``
+     - three reads and two writes
+     - 5
 
 The window from cycle 0 to 300 is the busiest for the source memories: 192
-SATD reads, 24 intra reads, up to 24 source writes and 8 output reads, about
-250 of 300 cycles. With three lanes the window stretches to 360 cycles with the
-same accesses. The counts are exact for the candidate and source traffic and
-are maxima for the levels memories. The workload run measures the rate that
+SATD reads, 32 intra reads, up to 24 source writes and 8 output reads, about
+256 of 300 cycles. With three lanes the window stretches to 360 cycles with
+40 intra reads. The counts are exact for the candidate and source traffic and
+are maxima for the levels memories; the source row counts include the intra
+search's own reads as built. The workload run measures the rate that
 results.
 
 Luma turnaround
@@ -547,31 +551,29 @@ Luma turnaround
 
 A luma block's turnaround runs from its first source-row read to its
 reconstructed edge pixels reaching the next block's predictors, and must not
-exceed 56 cycles (66 at three lanes).
+exceed 56 cycles with five lanes (66 with three). The intra search reads the
+next block's source rows while the loop works on the current block, so the
+cycle that repeats from block to block is the one below. The figures were
+measured in the unit testbenches of the intra search and the loop.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - source rows read (two-cycle memory latency, eight rows)
-     - 10
-   * - row SAD of the last row, mode choice
-     - 3
-   * - forward row pass and first transpose
-     - 10
-   * - forward column pass, quantization, dequantization, inverse column pass
-     - 14
-   * - second transpose and inverse row pass
-     - 10
-   * - reconstruction and edge registers
-     - 2
+     - 5 lanes
+     - 3 lanes
+   * - last reconstructed row of the previous block to the first row of this block into the loop (references, SAD of every mode, mode choice)
+     - 15
+     - 23
+   * - first row into the loop to the last reconstructed row out
+     - 37
+     - 37
+   * - edge pixels into the reference registers
+     - 1
+     - 1
    * - total
-     - 49
-
-The next block's source rows are read while the loop works on the current
-block, so only its SAD and mode choice wait for the edge pixels.
-
+     - 53
+     - 61
 
 Memories
 --------
@@ -596,10 +598,10 @@ flip-flop right after the macro, two cycles after the request.
      - Word ``32*b + j`` holds the levels of block ``b`` at scan positions ``2j`` (bits 15:0) and ``2j+1`` (bits 31:16), written up to the last nonzero level
    * - ``u_uprow_luma``
      - 256x64
-     - Words ``2x`` and ``2x+1``: pixels 0 to 7 and 8 to 15 of the bottom luma row of column ``x``
+     - Words ``2x`` and ``2x+1``: pixels 0 to 7 and 8 to 15 of the bottom luma row of column ``x``; words 240 to 243 hold the inter reconstruction's bottom row and right column until the decision
    * - ``u_uprow_chroma``
      - 256x64
-     - Words ``2x`` and ``2x+1``: bottom Cb row and bottom Cr row of column ``x``
+     - Words ``2x`` and ``2x+1``: bottom Cb row and bottom Cr row of column ``x``; words 240 to 243 as for luma
    * - ``u_upnb``
      - 256x64
      - Word ``2x``: bit 0 intra, bits 3:1 and 6:4 the modes of blocks 2 and 3; word ``2x+1``: partition 0's forward x, forward y, backward x, backward y, 11 bits each from bit 0
@@ -730,6 +732,19 @@ The macros take 580,481 um2 (four 64x64 at 784.48 by 64.36 um, three 256x64 at
 784.48 by 118.78 um, two 256x32 at 416.64 by 118.78 um). The flow's floorplan
 script computes the core from the cell area, the macros and their halos, and
 writes the result to its log; the frozen figures are recorded at RTL freeze.
+
+Size
+~~~~
+
+``INTRA_LANES`` is set to the value that comes nearest 33,000 cells. Mapped by
+Yosys to the slow library (flat, ABC with a 7 ns target, no buffering), the
+whole design has 113,532 cells at three lanes and 114,778 at five, so it is
+set to 3. The design is about 3.4 times the planned size, and above the
+sign-off ceiling of 99,000 synthesized cells. Flip-flops dominate: about
+18,400 of them (the kit's only D flip-flop has a reset and takes about 49 um2),
+half in the transform loop, which alone maps to about 67,000 cells. The outline
+that the floorplan script draws at 52% therefore grows to about 1.6 times the
+plan's in each direction. The figures of each run are in the run records.
 
 Power grid
 ----------

@@ -271,8 +271,12 @@ module mdu_intra_ref
   // pixel lands at the same edge, which is safe because no bottom row can
   // arrive in that cycle.
   always_ff @(posedge clk) begin
-    if (rec_valid && !rec_tag.intra) begin
-      column_word[8 * rec_tag.row +: 8] <= pixel(rec_row, 7);
+    // Write the byte by a decoded enable, since a variable-offset write is
+    // read differently by Yosys's Verilog writer and the simulators.
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      if (rec_valid && !rec_tag.intra && rec_tag.row == 3'(byte_index)) begin
+        column_word[8 * byte_index +: 8] <= pixel(rec_row, 7);
+      end
     end
     if (rec_valid && !rec_tag.intra && rec_tag.row == 3'd7) begin
       column_chroma <= rec_tag.block[2];
