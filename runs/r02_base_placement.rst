@@ -1,7 +1,8 @@
 Run 2: base placement on the L floorplan
 ========================================
 
-The RTL of 23:14 ran through detailed placement in the ``base`` variant:
+The working tree of 23:14 (between commits dccae12 and 9e0f223, not
+committed as such) ran through detailed placement in the ``base`` variant:
 synthesis, the L-shaped floorplan drawn from the cell area at 52%, macros and
 pins by query, the grid, scan flop swap, eight chains stitched by location,
 global placement with timing-driven buffering, and detailed placement.

@@ -34,9 +34,10 @@ step "model self-checks" python3 -m unittest discover -s model
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 step "flow through global placement" make --no-print-directory ci-flow FLOW_VARIANT=ci NUM_CORES=8
-step "floorplan and scan targets" make --no-print-directory check-floorplan FLOW_VARIANT=ci CHECK_STAGE=3_3_place_gp
+step "detailed placement" make --no-print-directory place FLOW_VARIANT=ci NUM_CORES=8
+step "floorplan and scan targets" make --no-print-directory check-floorplan FLOW_VARIANT=ci
 step "sign-off early, placed database" \
-  signoff_step build/signoff/ci-early --early build/mdu/results/ihp-sg13g2/mdu/ci/3_3_place_gp.odb
+  signoff_step build/signoff/ci-early --early build/mdu/results/ihp-sg13g2/mdu/ci/3_place.odb
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/mdu/results/ihp-sg13g2/mdu/base/1_synth.v"
+synth = "build/mdu/results/ihp-sg13g2/mdu/base/1_2_yosys.v"
 odb = "build/mdu/results/ihp-sg13g2/mdu/base/6_final.odb"
 gds = "build/mdu/results/ihp-sg13g2/mdu/base/6_final.gds"
 
@@ -31,3 +31,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+# The scan lockup latch between the reg_clk and clk parts of chain 0
+[[allow]]
+what = "latch"
+names = ["scan_lockup_reg_clk"]
+reason = "lockup latch where scan chain 0 passes from reg_clk flops to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_lockup_reg_clk_tie"]
+reason = "holds the lockup latch's reset inactive"

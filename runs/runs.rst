@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is the slow corner at 7.142 ns with 5%
+derates and 214 ps setup uncertainty, ideal clocks (the SRAM branch modelled
+as 1.1 ns early from run 3), placement parasitics. Hold, overflow and DRC need
+stages that these runs did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - working tree of about 23:00, not committed as such
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 159,587 cells without buffers
+     - r01_first_synthesis.rst
+   * - 2
+     - working tree of 23:14, between commits dccae12 and 9e0f223
+     - detailed placement
+     - -2.799
+     - -3378.9
+     - not run
+     - not run
+     - not run
+     - 152,289 cells; L core 6.11 mm2 at 52%
+     - r02_base_placement.rst
+   * - 3
+     - 423b243
+     - detailed placement
+     - -1.006
+     - -434.1
+     - not run
+     - not run
+     - not run
+     - 139,888 cells; L core 5.75 mm2 at 52%
+     - r03_final_placement.rst
