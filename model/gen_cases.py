@@ -850,7 +850,79 @@ def case_mixed():
             count = rng.randint(2, 8)
             candidates = ordinary_candidates(rng, scene, mb_x, mb_y, picture_type, count, rng.random() < 0.2)
             writer.macroblock(header, scene.block(mb_x, mb_y), candidates)
+
+    # Add an I and a P picture with coded chroma at every QP from 42 to 63
+    first_picture = writer.picture + 1
+    for picture_type in (model.PIC_I, model.PIC_P):
+        scene = Scene(rng, len(HIGH_QPS), 1)
+        writer.start_picture()
+        for (mb_x, mb_y), qp in zip(picture_positions(len(HIGH_QPS)), HIGH_QPS):
+            header = model.make_source_header(qp, picture_type, 0, mb_x, mb_y)
+            planes, candidates = high_qp_macroblock(writer, rng, scene, header)
+            writer.macroblock(header, planes, candidates)
+    check_chroma_qp_entries(writer, HIGH_QPS, first_picture)
     return writer
+
+
+HIGH_QPS = tuple(range(42, 64))
+
+
+def with_chroma_swing(rng, planes, amplitude):
+    """Planes with a random swing of this amplitude added to both chroma blocks."""
+    chroma = [[[model.clip8(value + rng.choice((-amplitude, amplitude))) for value in row] for row in plane]
+              for plane in planes[1:]]
+    return planes[0], chroma[0], chroma[1]
+
+
+def high_qp_macroblock(writer, rng, scene, header_word):
+    """Planes and candidates that the unit codes with chroma levels, intra in an I picture and inter otherwise."""
+    header = model.parse_source_header(header_word)
+    mb_x = header["mb_x"]
+    mb_y = header["mb_y"]
+    want_intra = header["pic_type"] == model.PIC_I
+
+    # Widen the chroma swing until a chroma block keeps levels and the wanted side wins
+    for attempt in range(60):
+        amplitude = 20 + 2 * attempt
+        candidates = []
+        if not want_intra:
+            candidates = ordinary_candidates(rng, scene, mb_x, mb_y, model.PIC_P, rng.randint(2, 4), False)
+        planes = with_chroma_swing(rng, scene.block(mb_x, mb_y), amplitude)
+        _, trial = writer.trial_costs(header_word, planes, candidates)
+        chosen = trial["chosen"]
+        if chosen["intra"] == want_intra and chosen["cbp"] & 0x30:
+            return planes, candidates
+    raise RuntimeError("mixed: no coded chroma at QP %d" % header["qp"])
+
+
+def check_chroma_qp_entries(writer, qps, first_picture):
+    """Fail unless every chroma QP entry of these QPs, one step off, changes an output of the case."""
+    table = avs_tables.CHROMA_QP
+    try:
+        for qp in qps:
+            for step in (-1, 1):
+                avs_tables.CHROMA_QP = table[:qp] + (table[qp] + step,) + table[qp + 1:]
+                changed = False
+                picture = -1
+                for record in writer.records:
+                    if record["picture"] < first_picture:
+                        continue
+                    if record["before"] or record["inside"]:
+                        raise RuntimeError("%s: register writes in a high QP picture" % writer.name)
+
+                    # Start each picture on a fresh model, as the pictures are independent
+                    if record["picture"] != picture:
+                        picture = record["picture"]
+                        fresh = model.ModeDecisionModel()
+                    entropy, reconstruction, _ = fresh.macroblock(record["header"], record["pixels"], record["beats"])
+                    if model.parse_source_header(record["header"])["qp"] == qp:
+                        changed = changed or entropy != record["entropy"] or reconstruction != record["reconstruction"]
+                if not changed:
+                    raise RuntimeError("%s: chroma QP entry %d off by %d changes no output" % (writer.name, qp, step))
+    finally:
+        avs_tables.CHROMA_QP = table
+    print("gen_cases: %s changes its output with any chroma QP entry from %d to %d one step off"
+          % (writer.name, qps[0], qps[-1]))
 
 
 def case_reset_pictures():

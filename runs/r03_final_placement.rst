@@ -50,5 +50,23 @@ escape length into the estimator's length register, beside the one-cycle table
 loop. Registering the loop's row ready behind a skid buffer, and adding the
 code length a cycle after the table lookup, are the fixes that follow.
 
+A setup repair on the placed database (``scripts/repair_place_timing.tcl``,
+the flow's ``repair_timing`` at the slow corner followed by legalization) sized
+up 777 cells, inserted 221 buffers and removed 12, and left the worst slack at
+-1.104 ns and the total at -228.8 ns. Repair shortens the many near paths but
+not the two long ones, which need the RTL changes above.
+
+.. code-block:: text
+
+   repair_place_timing: before repair
+   worst slack max -1.006
+   tns max -434.127
+   [INFO RSZ-0059] Removed 12 buffers.
+   [INFO RSZ-0040] Inserted 221 buffers.
+   [INFO RSZ-0051] Resized 777 instances: 777 up, 0 up match, 0 down, 0 VT
+   repair_place_timing: after repair
+   worst slack max -1.104
+   tns max -228.772
+
 The floorplan and scan check passed on this database (pins on their edges,
 nine macros R0 or MX outside the notch, chains balanced).

@@ -29,6 +29,7 @@ module mdu_tb;
   localparam int REG_ACK_TIMEOUT = 200;
   localparam int REG_ACK_MIN_CYCLES = 3;
   localparam int FIRST_BEAT_LATEST_EDGE = 4;
+  localparam int RESET_END_EDGE = 2;
 
   // Stream numbers
   localparam int ENT = 0;
@@ -1327,10 +1328,20 @@ module mdu_tb;
   // Port rules in the clk domain
   always @(negedge clk) begin
     if (setup_done && !bench_over) begin
-      if (!rst_n || core_edges_since_release < 2) begin
+      if (!rst_n || core_edges_since_release < RESET_END_EDGE + 1) begin
         if (src_tready || cand_tready || ent_tvalid || rec_tvalid) begin
           fail($sformatf("core reset active (rst_n %0b, %0d edges since release): src_tready %0b cand_tready %0b ent_tvalid %0b rec_tvalid %0b",
                          rst_n, core_edges_since_release, src_tready, cand_tready, ent_tvalid, rec_tvalid));
+        end
+      end
+
+      // Check that both inputs open on the edge after the reset ends, since the unit starts idle
+      if (rst_n && core_edges_since_release == RESET_END_EDGE + 1) begin
+        if (src_tready !== 1'b1 || cand_tready !== 1'b1) begin
+          fail($sformatf("src_tready %b cand_tready %b on edge %0d after rst_n rose, expected both high",
+                         src_tready, cand_tready, core_edges_since_release));
+        end else begin
+          note($sformatf("src_tready and cand_tready rose on edge %0d after rst_n rose", core_edges_since_release));
         end
       end
       if (initial_reset_done) begin

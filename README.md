@@ -24,7 +24,7 @@ from 1e40d35 only in how one register of the intra references is written).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | placed WNS -1.006 ns, TNS -434 ns, before setup repair; @@REPAIR@@ | run 3 | open |
+| Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | placed WNS -1.006 ns, TNS -434 ns, before setup repair; -1.104 ns and TNS -229 ns after a setup repair on the placed database (`scripts/repair_place_timing.tcl`) | run 3 | open |
 | Rate with eight candidates | one macroblock per 640 cycles | 514 cycles on average, worst macroblock 703 | bench `+test=workload`, 1e40d35 | met in RTL simulation |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 61 at 3 lanes, 53 at 5 | unit testbenches of the intra search and loop | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 139,888 cells without buffers and ties (ORFS synthesis, 3 lanes); 113,532 at 3 lanes and 114,778 at 5 by a plain Yosys mapping | run 3; doc/plan.rst | open, above the ceiling |
