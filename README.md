@@ -16,16 +16,16 @@ RTL, its reference model and testbench, constraints by mode, and the flow
 through detailed placement on the L floorplan. The clock tree, routing, GDS,
 the full sign-off run and revision B are not done yet. The design is about
 four times its planned size, and placed timing misses the period by 1.0 ns
-before setup repair. Figures below come from commit 1e40d35 (RTL and bench)
-and from run 3 of ``runs/`` (placement, RTL at commit 423b243, which differs
-from 1e40d35 only in how one register of the intra references is written).
+before setup repair. Simulation figures below come from commit 36222d7, and
+layout figures from run 3 of `runs/` (RTL at commit 423b243, which differs from
+36222d7 only in how one register of the intra references is written).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | placed WNS -1.006 ns, TNS -434 ns, before setup repair; -1.104 ns and TNS -229 ns after a setup repair on the placed database (`scripts/repair_place_timing.tcl`) | run 3 | open |
-| Rate with eight candidates | one macroblock per 640 cycles | 514 cycles on average, worst macroblock 703 | bench `+test=workload`, 1e40d35 | met in RTL simulation |
+| Rate with eight candidates | one macroblock per 640 cycles | 514 cycles on average, worst macroblock 703 | bench `+test=workload`, 36222d7 | met in RTL simulation |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 61 at 3 lanes, 53 at 5 | unit testbenches of the intra search and loop | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 139,888 cells without buffers and ties (ORFS synthesis, 3 lanes); 113,532 at 3 lanes and 114,778 at 5 by a plain Yosys mapping | run 3; doc/plan.rst | open, above the ceiling |
 | Starting utilization | 52% | 52.02% over the L core | run 3 | met |
@@ -35,7 +35,7 @@ from 1e40d35 only in how one register of the intra references is written).
 | Clock insertion | at most 2.7 ns | no clock tree yet | | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | not analysed; the grid's arithmetic gives 24.7 mV | flow/pdn.tcl | open |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
-| Sign-off function group | lock, design, bench, coverage, mutants | lock, design, bench (12 runs), coverage pass; mutants @@MUTANTS@@ | `signoff run --only`, 1e40d35 | @@MUTSTATE@@ |
+| Sign-off function group | lock, design, bench, coverage, mutants | lock, design, bench (12 runs), coverage and mutants pass: 26 of 30 mutants caught over all modules, 17 of 20 in control logic | `signoff run --only`, 36222d7 | met |
 
 The other sign-off checks (gate simulation, equivalence, crossings, structure,
 timing with extracted parasitics, layout, DRC, LVS) need the routed design and
@@ -66,6 +66,14 @@ have not been run.
 - **Worst macroblock.** The workload's worst macroblock takes 703 cycles, above
   the 686-cycle real-time slot; the average is 514, and inputs stall through
   their ready signals, so nothing is lost.
+- **Surviving mutants.** Four of the 30 drawn over all modules survive: the
+  middle bit of the upper macroblock's block 2 mode read from `u_upnb`, which
+  needs a decision that turns on that mode's prediction (a case for it is not
+  yet written); the intra search's wait for the upper modes, whose data
+  always arrives before the first mode choice; the quantization-factor load
+  held high, which recomputes equal factors; and an inverted clock-gate test
+  enable, which only keeps a clock running. The last three look equivalent in
+  function but are not proved.
 - **Tool behaviour.** Yosys's reading of a variable-offset part-select write,
   written back as Verilog, simulated differently from the source in Verilator;
   the RTL now avoids the form (commit 1e40d35). Verilator 5.046 also miscounts
