@@ -110,7 +110,9 @@ The test command is `make ci` (`.ci/run` calls it). It runs the model's
 self-checks, `signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks, the floorplan and scan
 target check, and `signoff run --early` on the placed database, and ends with a
-line of passed and failed steps.
+line of passed and failed steps. It takes about an hour on 8 threads, three
+times the 20 minutes aimed at, because the flow through placement alone takes
+about 40 minutes at the design's present size.
 
 | Command | What it does |
 |---|---|
