@@ -112,7 +112,10 @@ the flow through global placement with its checks, the floorplan and scan
 target check, and `signoff run --early` on the placed database, and ends with a
 line of passed and failed steps. It takes about an hour on 8 threads, three
 times the 20 minutes aimed at, because the flow through placement alone takes
-about 40 minutes at the design's present size.
+about 40 minutes at the design's present size. A run of `.ci/run` from a fresh
+clone of commit a09ea1a, with an empty HOME, passed all six steps in about 55
+minutes; the commits after it change only the testbench, one test case and
+documents.
 
 | Command | What it does |
 |---|---|
