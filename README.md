@@ -114,7 +114,8 @@ line of passed and failed steps. It takes about an hour on 8 threads, three
 times the 20 minutes aimed at, because the flow through placement alone takes
 about 40 minutes at the design's present size. A run of `.ci/run` from a fresh
 clone of commit a09ea1a, with an empty HOME, passed all six steps in about 55
-minutes; the commits after it change only the testbench, one test case and
+minutes; the commits after it change only the testbench, the case generator
+and its `mixed` case, the pending list (now empty and removed) and
 documents.
 
 | Command | What it does |
