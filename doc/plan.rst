@@ -776,11 +776,20 @@ the south edge (``clk`` below the L's centroid); the 194 candidate pins on the
 notch's horizontal inner edge, packed toward the inside corner. Signals route
 on Metal1 to Metal5.
 
+Each SRAM's pin edge is placed 0.8 um inside a cell of the global router's
+grid (7.2 um, fifteen 0.48 um tracks, from the die origin), the macro moving
+by less than one cell away from its channel. With the edge on a cell boundary,
+the pins fall in a cell that the macro covers whole and that has no routing
+capacity, and the detailed router is then sent over the macro's Metal4 supply
+pins.
+
 The outline follows from the synthesized area at 52% starting utilization.
 The macros take 580,481 um2 (four 64x64 at 784.48 by 64.36 um, three 256x64 at
 784.48 by 118.78 um, two 256x32 at 416.64 by 118.78 um). The flow's floorplan
 script computes the core from the cell area, the macros and their halos, and
-writes the result to its log; the frozen figures are recorded at RTL freeze.
+writes the result to its log. Since RTL freeze the script draws the frozen
+outline (``FROZEN_DIE`` in the flow settings) whatever the area, and reports
+the utilization that results.
 
 Size
 ~~~~

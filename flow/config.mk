@@ -47,6 +47,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # The footprint hook draws the L outline again at the utilization given here,
 # places macros and pins, and needs none of the platform's pad files.
 export CORE_UTILIZATION      = 52
+# Outline frozen at RTL freeze (run 5); later RTL changes fill it a little more
+export FROZEN_DIE            = 3031.20 2472.12
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
 export CANDIDATE_PIN_EDGE   ?= notch_south

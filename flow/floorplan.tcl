@@ -109,6 +109,13 @@ for {set step -5} {$step <= 5} {incr step} {
   }
 }
 set core_height $chosen_height
+
+# Hold the outline frozen at RTL freeze, where one is given
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+  lassign $::env(FROZEN_DIE) frozen_width frozen_height
+  set core_width [expr {$frozen_width - 2 * $margin_x}]
+  set core_height [expr {$frozen_height - 2 * $margin_y}]
+}
 lassign [outline $core_width $core_height] die_width die_height notch_x notch_y core_area
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -145,6 +152,55 @@ proc place_sram {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Put each SRAM's pin edge 0.8 um inside a global-route cell
+# The SRAM pins stand on Metal2 along one edge of the macro. Where that edge
+# lies on a boundary of the global router's grid, the pins fall in a cell that
+# the macro covers whole, which has no capacity, so the router counts an
+# overflow at every pin and the detailed router is sent over the macro (run 5).
+# With the edge 0.8 um past a boundary, the pins' cell is mostly free. The cell
+# size follows the router's own rule: 15 pitches of the middle of the Metal2,
+# Metal3 and Metal4 track spacings in their preferred directions, from the die
+# origin.
+proc gcell_tile {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set spacings {}
+  foreach name {Metal2 Metal3 Metal4} {
+    set layer [$tech findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set lines [$grid getGridY]
+    } else {
+      set lines [$grid getGridX]
+    }
+    lappend spacings [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  }
+  return [microns [expr {15 * [lindex [lsort -integer $spacings] 1]}]]
+}
+set gcell_tile [gcell_tile]
+set pin_edge_inset 0.8
+puts [format "Floorplan: global-route cell %.2f um, SRAM pin edges %.2f um inside a cell" $gcell_tile $pin_edge_inset]
+
+# Move a macro's lower edge y by less than one cell, down or up, so that its
+# pin edge (south in R0, north in MX) sits at the inset
+proc align_pin_edge {inst y orientation direction} {
+  upvar 1 gcell_tile tile pin_edge_inset inset
+  if {$orientation eq "R0"} {
+    set edge $y
+    set target [expr {$tile - $inset}]
+  } else {
+    set edge [expr {$y + [macro_height $inst]}]
+    set target $inset
+  }
+  set residue [expr {fmod($edge, $tile)}]
+  if {$direction eq "down"} {
+    set shift [expr {-fmod($residue - $target + $tile, $tile)}]
+  } else {
+    set shift [expr {fmod($target - $residue + $tile, $tile)}]
+  }
+  return [expr {round(($y + $shift) * 200) / 200.0}]
+}
+
 proc macro_height {inst} {
   return [microns [[$inst getMaster] getHeight]]
 }
@@ -170,7 +226,7 @@ foreach {wrapper size orientation} $column {
   } elseif {$previous ne ""} {
     set top [expr {$top - 2 * $halo}]
   }
-  set y [expr {$top - [macro_height $inst]}]
+  set y [align_pin_edge $inst [expr {$top - [macro_height $inst]}] $orientation down]
   place_sram $inst $core_x0 $y $orientation
   set top $y
   set previous $orientation
@@ -184,9 +240,9 @@ if {$core_x0 + [macro_width $inst] + $halo > $inner_x} {
 set cand0 [macro_of $macro_64x64 u_cand0]
 set cand1 [macro_of $macro_64x64 u_cand1]
 set x [expr {$core_x1 - [macro_width $cand0]}]
-set y [expr {$inner_y - $candidate_band - [macro_height $cand0]}]
+set y [align_pin_edge $cand0 [expr {$inner_y - $candidate_band - [macro_height $cand0]}] R0 down]
 place_sram $cand0 $x $y R0
-set y [expr {$y - $facing_channel - [macro_height $cand1]}]
+set y [align_pin_edge $cand1 [expr {$y - $facing_channel - [macro_height $cand1]}] MX down]
 place_sram $cand1 $x $y MX
 set cand_bottom $y
 
@@ -194,8 +250,9 @@ set cand_bottom $y
 set lvl0 [macro_of $macro_256x32 u_lvl0]
 set lvl1 [macro_of $macro_256x32 u_lvl1]
 set x [expr {$core_x1 - [macro_width $lvl0]}]
-place_sram $lvl0 $x $core_y0 MX
-set y [expr {$core_y0 + [macro_height $lvl0] + $facing_channel}]
+set y [align_pin_edge $lvl0 $core_y0 MX up]
+place_sram $lvl0 $x $y MX
+set y [align_pin_edge $lvl1 [expr {$y + [macro_height $lvl0] + $facing_channel}] R0 up]
 place_sram $lvl1 $x $y R0
 set lvl_west $x
 if {$y + [macro_height $lvl1] + 2 * $halo > $cand_bottom} {

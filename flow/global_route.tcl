@@ -1,23 +1,38 @@
-# Global route with the SRAM pin overflow allowed
+# Global route
 
-# The SRAM pins lie at the macros' edges in routing cells that the macros
-# block, so the global router counts an overflow of one at most of them. The
-# stock stage stops on any overflow in its incremental passes, so this stage
-# routes once with congestion allowed and leaves pin access, and the antenna
-# repair, to the detailed router.
+# The stock stage stops on any overflow in its incremental passes. This one
+# routes without overflow where it can, and otherwise routes once with the
+# congestion allowed (run 5, where the SRAM pins sat in routing cells that the
+# macros covered) and leaves antenna repair to the detailed router.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
-# Route
+# Find pin access, then route
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 5 -allow_congestion -verbose
+set routed_clean [expr {![catch {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+    -congestion_iterations 50 -verbose
+} message]}]
+if {!$routed_clean} {
+  puts "Global route: $message; routing again with the congestion allowed"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+    -congestion_iterations 5 -allow_congestion -verbose
+}
+
+# Repair antennas on the global routes
+# Diodes go in by incremental routing, which needs a route without overflow.
+if {$routed_clean} {
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+}
 
 # Report timing on the global routes
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_tns
 report_wns
+report_worst_slack -max
 report_worst_slack -min
 
 # Write the guides and the database

@@ -44,7 +44,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Their VDD!, VDDARRAY! and VSS! pins stand upright on Metal4 in the lower or
 # upper part of the macro, so Metal5 stripes every 12 um cross each of them.
 # Metal5 stays off the cell area, where it would run parallel to the rails
-# and carry nothing to them.
+# and carry nothing to them, and ends at the macro's outline: drawn over the
+# boundary (run 5), the stripes ran out over the pin edges and the channels,
+# where the detailed router left shorts to VDD beside the SRAM pins.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -52,7 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_masters $master
   }
 }
-define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_stripe_width -pitch $sram_stripe_pitch -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -179,6 +179,11 @@ estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Repair setup and hold on the built tree, then legalize
-repair_timing_helper
+# Setup repair is bounded: in run 5 an unbounded pass ran 25 minutes over
+# 1,100 iterations and reached -1.23 ns from -1.97, with the rest of the
+# failing paths needing RTL changes. 400 iterations take about 8 minutes.
+# Hold is repaired at both corners after it, with the flow's hold margin.
+repair_timing_helper -setup -max_iterations 400
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
