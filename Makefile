@@ -174,3 +174,11 @@ signoff:
 	signoff run signoff/mdu.toml --out build/signoff/mdu || status=1; \
 	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=base || status=1; \
 	exit $$status
+
+.PHONY: formal
+
+# Formal proofs of tests/formal, each with its wrong variant
+FORMAL_WORK ?= $(WORK_HOME)/formal
+
+formal:
+	FORMAL_WORK=$(FORMAL_WORK) tests/formal/run.sh
