@@ -1,28 +1,36 @@
 # Global route
 
 # The stock stage stops on any overflow in its incremental passes. This one
-# routes without overflow where it can, and otherwise routes once with the
-# congestion allowed (run 5, where the SRAM pins sat in routing cells that the
-# macros covered) and leaves antenna repair to the detailed router.
+# routes once with the congestion allowed, so that the overflow left can be
+# read from the congestion report and the detailed router still gets guides.
+# In run 6, 30 passes of 50 to remove the overflow took 50 minutes and had not
+# ended, so the passes are capped at 10.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# Route the clock nets at default width and spacing
+# With the tree's non-default rule on 4,545 clock nets, run 6's router ran out
+# of passes and then took the rule off one net at a time, 10 passes each.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] == "CLOCK" && [$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Global route: non-default rule taken off $cleared clock nets"
+
 # Find pin access, then route
 pin_access
-set routed_clean [expr {![catch {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-    -congestion_iterations 50 -verbose
-} message]}]
-if {!$routed_clean} {
-  puts "Global route: $message; routing again with the congestion allowed"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-    -congestion_iterations 5 -allow_congestion -verbose
-}
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 10 -allow_congestion -verbose
 
 # Repair antennas on the global routes
-# Diodes go in by incremental routing, which needs a route without overflow.
-if {$routed_clean} {
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# Diodes go in by incremental routing, which fails while overflow is left.
+# The detailed router's antenna repair then takes over.
+if {[catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]} {
+  puts "Global route: antenna repair skipped: $message"
+} else {
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 }
