@@ -11,6 +11,7 @@ set margin_x [expr {42 * $site_width}]
 set margin_y [expr {6 * $row_height}]
 set halo 20.0
 set facing_channel 180.0
+set corridor 60.0
 set aspect 0.816
 set notch_width_share 0.40
 set notch_height_share 0.45
@@ -18,6 +19,10 @@ set candidate_band 100.0
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 proc snap {value pitch} {
@@ -227,21 +232,22 @@ foreach {wrapper size orientation} $column {
     set top [expr {$top - 2 * $halo}]
   }
   set y [align_pin_edge $inst [expr {$top - [macro_height $inst]}] $orientation down]
-  place_sram $inst $core_x0 $y $orientation
+  place_sram $inst [expr {$core_x0 + $corridor}] $y $orientation
   set top $y
   set previous $orientation
 }
 set column_bottom $top
-if {$core_x0 + [macro_width $inst] + $halo > $inner_x} {
+if {$core_x0 + $corridor + [macro_width $inst] + $halo > $inner_x} {
   error "the west leg is narrower than the macro column"
 }
 
 # Face the candidate pair across a channel, below the candidate band
 set cand0 [macro_of $macro_64x64 u_cand0]
 set cand1 [macro_of $macro_64x64 u_cand1]
-set x [expr {$core_x1 - [macro_width $cand0]}]
+set x [expr {$core_x1 - $corridor - [macro_width $cand0]}]
 set y [align_pin_edge $cand0 [expr {$inner_y - $candidate_band - [macro_height $cand0]}] R0 down]
 place_sram $cand0 $x $y R0
+set cand_top [expr {$y + [macro_height $cand0]}]
 set y [align_pin_edge $cand1 [expr {$y - $facing_channel - [macro_height $cand1]}] MX down]
 place_sram $cand1 $x $y MX
 set cand_bottom $y
@@ -249,7 +255,7 @@ set cand_bottom $y
 # Face the level pair across a channel, in the southeast corner
 set lvl0 [macro_of $macro_256x32 u_lvl0]
 set lvl1 [macro_of $macro_256x32 u_lvl1]
-set x [expr {$core_x1 - [macro_width $lvl0]}]
+set x [expr {$core_x1 - $corridor - [macro_width $lvl0]}]
 set y [align_pin_edge $lvl0 $core_y0 MX up]
 place_sram $lvl0 $x $y MX
 set y [align_pin_edge $lvl1 [expr {$y + [macro_height $lvl0] + $facing_channel}] R0 up]
@@ -258,6 +264,17 @@ set lvl_west $x
 if {$y + [macro_height $lvl1] + 2 * $halo > $cand_bottom} {
   error "the south band is too low for the candidate and level pairs"
 }
+
+# Keep routing corridors between the macro rows and the core edge
+# Every macro row runs from the core edge, and the SRAMs block Metal2 to
+# Metal4, so nets between cells north and south of a row could only cross it
+# at its far end. In run 6 the global router left 96 loop nets over u_cand1
+# and about 80 over u_src1 instead. A corridor at the edge end of each row,
+# free of cells, gives them a way round.
+odb::dbBlockage_create $block [microns_to_dbu $core_x0] [microns_to_dbu $column_bottom] \
+  [microns_to_dbu [expr {$core_x0 + $corridor}]] [microns_to_dbu $core_y1]
+odb::dbBlockage_create $block [microns_to_dbu [expr {$core_x1 - $corridor}]] [microns_to_dbu $core_y0] \
+  [microns_to_dbu $core_x1] [microns_to_dbu [expr {$cand_top + $halo}]]
 
 # Place pins along an edge
 # A pin is a track-wide stub that ends on the die edge.
