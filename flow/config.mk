@@ -93,9 +93,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Antennas, fill and detailed routing
-# The router's search passes stop at 20, so that a few stubborn violations
-# end the run with a count instead of holding it for hours.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export DETAILED_ROUTE_END_ITERATION = 20
+# The router's search passes stop at 8: in run 5 the count stood at about
+# 1,470 from the sixth pass on, beside the overflow that global routing left.
+# One round of antenna repair follows, since each round reruns the router.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -25,15 +25,10 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 10 -allow_congestion -verbose
 
-# Repair antennas on the global routes
-# Diodes go in by incremental routing, which fails while overflow is left.
-# The detailed router's antenna repair then takes over.
-if {[catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]} {
-  puts "Global route: antenna repair skipped: $message"
-} else {
-  check_placement -verbose
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-}
+# Leave antenna repair to the detailed router
+# Diodes go in by incremental routing, which with overflow left reruns the
+# overflow passes: in run 6 the first of three rounds had not ended after
+# 30 minutes.
 
 # Report timing on the global routes
 set_propagated_clock [all_clocks]
