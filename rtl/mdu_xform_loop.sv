@@ -152,6 +152,7 @@ module mdu_xform_loop
   loop_cmd_t  entry_cmd;
   logic       entry_alone;
   logic       entry_qp_match;
+  logic       entry_allowed;
   logic       entry_open;
   logic       intra_take;
   logic       inter_take;
@@ -162,9 +163,8 @@ module mdu_xform_loop
 
   logic       factor_pending;
 
-  assign entry_alone     = entry_pointer == ring_head;
   assign prediction_room = entry_column != 3'd0 || block_room;
-  assign entry_open      = front_advance && prediction_room && entry_present && (entry_qp_match || entry_alone);
+  assign entry_open      = front_advance && prediction_room && entry_allowed;
   assign factor_load     = entry_present && !entry_qp_match && entry_alone && !factor_pending;
 
   // Intra skid buffer
@@ -297,22 +297,47 @@ module mdu_xform_loop
     entry_cmd <= entry_cmd_next;
   end
 
-  // Compare the QPs a cycle ahead
-  // The factors change only in the cycle after a load, so the compare made
-  // in the cycle of a load is held false, and no new load starts until the
-  // compare has seen the loaded QP.
+  // Decide the entry a cycle ahead
+  // Every flag is formed for both the pointer that stays and the one that
+  // steps, and the step only selects between them, because the step comes
+  // late from the column take. The factors change only in the cycle after a
+  // load, so the compare made in the cycle of a load is held false, and no
+  // new load starts until the compare has seen the loaded QP.
+  logic [3:0] following_pointer;
+  logic       same_present;
+  logic       following_present;
+  logic       same_alone;
+  logic       following_alone;
+  logic       same_qp_match;
+  logic       following_qp_match;
+  logic       same_allowed;
+  logic       following_allowed;
+
+  assign following_pointer  = entry_pointer + 4'd1;
+  assign same_present       = entry_pointer != ring_tail_next;
+  assign following_present  = following_pointer != ring_tail_next;
+  assign same_alone         = entry_pointer == ring_head_next;
+  assign following_alone    = following_pointer == ring_head_next;
+  assign same_qp_match      = !factor_load && factor_loaded && factor_qp == same_cmd.qp;
+  assign following_qp_match = !factor_load && factor_loaded && factor_qp == following_cmd.qp;
+  assign same_allowed       = same_present && (same_qp_match || same_alone);
+  assign following_allowed  = following_present && (following_qp_match || following_alone);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_pointer   <= 4'd0;
       entry_present   <= 1'b0;
+      entry_alone     <= 1'b1;
       entry_qp_match  <= 1'b0;
+      entry_allowed   <= 1'b0;
       factor_pending  <= 1'b0;
       intra_cmd_ready <= 1'b0;
     end else begin
       entry_pointer   <= entry_pointer_next;
-      entry_present   <= entry_pointer_next != ring_tail_next;
-      entry_qp_match  <= !factor_load && factor_loaded &&
-                         (entry_step ? factor_qp == following_cmd.qp : factor_qp == same_cmd.qp);
+      entry_present   <= entry_step ? following_present : same_present;
+      entry_alone     <= entry_step ? following_alone : same_alone;
+      entry_qp_match  <= entry_step ? following_qp_match : same_qp_match;
+      entry_allowed   <= entry_step ? following_allowed : same_allowed;
       factor_pending  <= factor_load;
       intra_cmd_ready <= 4'(ring_tail_next - ring_head_next) <= 4'd7;
     end
@@ -524,10 +549,12 @@ module mdu_xform_loop
   logic [63:0]        taken_prediction;
   logic signed [8:0]  residual [8];
 
-  // Register the taken column, to keep the handshake and the ring lookup off
-  // the residual path and off the prediction store
+  // Register the taken column on every front step
+  // Loading on each step rather than on a take keeps the entry decision off
+  // the enables of these 128 flip-flops. A column loaded without a take is
+  // never used, because entry_valid falls in the same step.
   always_ff @(posedge clk) begin
-    if (column_take) begin
+    if (front_advance) begin
       taken_source     <= entry_cmd.intra ? intra_source : inter_source;
       taken_prediction <= entry_cmd.intra ? intra_prediction : inter_prediction;
     end
