@@ -300,9 +300,12 @@ module mdu_xform_loop
   // Decide the entry a cycle ahead
   // Every flag is formed for both the pointer that stays and the one that
   // steps, and the step only selects between them, because the step comes
-  // late from the column take. The factors change only in the cycle after a
-  // load, so the compare made in the cycle of a load is held false, and no
-  // new load starts until the compare has seen the loaded QP.
+  // late from the column take. The selection is written with gates rather
+  // than as a multiplexer, because synthesis otherwise shares the two ring
+  // reads and QP compares behind a multiplexer on the step. The factors
+  // change only in the cycle after a load, so the compare made in the cycle
+  // of a load is held false, and no new load starts until the compare has
+  // seen the loaded QP.
   logic [3:0] following_pointer;
   logic       same_present;
   logic       following_present;
@@ -334,10 +337,10 @@ module mdu_xform_loop
       intra_cmd_ready <= 1'b0;
     end else begin
       entry_pointer   <= entry_pointer_next;
-      entry_present   <= entry_step ? following_present : same_present;
-      entry_alone     <= entry_step ? following_alone : same_alone;
-      entry_qp_match  <= entry_step ? following_qp_match : same_qp_match;
-      entry_allowed   <= entry_step ? following_allowed : same_allowed;
+      entry_present   <= (entry_step && following_present) || (!entry_step && same_present);
+      entry_alone     <= (entry_step && following_alone) || (!entry_step && same_alone);
+      entry_qp_match  <= (entry_step && following_qp_match) || (!entry_step && same_qp_match);
+      entry_allowed   <= (entry_step && following_allowed) || (!entry_step && same_allowed);
       factor_pending  <= factor_load;
       intra_cmd_ready <= 4'(ring_tail_next - ring_head_next) <= 4'd7;
     end
