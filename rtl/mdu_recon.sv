@@ -8,8 +8,9 @@ module mdu_recon #(
   input  logic                    advance,
 
   // Prediction vectors, eight reserved as a block starts and each pushed a
-  // step after it is taken
+  // step after it is taken, and offered from the take until the push
   input  logic                    reserve,
+  input  logic                    offer,
   input  logic                    push,
   input  logic [63:0]             push_prediction,
   output logic                    block_room,
@@ -47,9 +48,12 @@ module mdu_recon #(
   assign empty      = reserved == '0;
 
   // Write the place of a one-hot pointer
+  // The vector on offer is written in every cycle until its push, which
+  // keeps the stall off the store's enables. The place stays free until the
+  // push, because every block reserves its places as it starts.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_select[i]) begin
+      if (offer && write_select[i]) begin
         prediction[i] <= push_prediction;
       end
     end

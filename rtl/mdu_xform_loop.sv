@@ -833,6 +833,7 @@ module mdu_xform_loop
     .rst_n           (rst_n),
     .advance         (back_advance),
     .reserve         (block_start),
+    .offer           (entry_valid),
     .push            (front_advance && entry_valid),
     .push_prediction (taken_prediction),
     .block_room      (block_room),
