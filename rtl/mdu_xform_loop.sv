@@ -908,7 +908,12 @@ module mdu_xform_loop
     .out_value   (store_value)
   );
 
-  assign store_cmd = ring[ring_head[2:0]];
+  // Look up the head's command a cycle ahead
+  // The lookup is made in every cycle, so a command written into the head's
+  // place is read a cycle late, long before its first row is stored.
+  always_ff @(posedge clk) begin
+    store_cmd <= ring[ring_head_next[2:0]];
+  end
 
   // Reconstruction writes
 
