@@ -174,11 +174,13 @@ module mdu_intra_search
   logic [63:0] output_source_next;
   logic [63:0] output_prediction_next;
   logic [71:0] output_difference_next;
+  logic [71:0] row_difference;
 
   // Spare column behind the output registers
   logic        spare_valid;
   logic [63:0] spare_source;
   logic [63:0] spare_prediction;
+  logic [71:0] spare_difference;
   logic        spare_plane;
   logic [2:0]  spare_index;
 
@@ -550,23 +552,29 @@ module mdu_intra_search
 
   assign chosen_prediction = candidate[chosen_operation];
 
+  // Subtract the prediction at the row stage
+  // The spare keeps its own difference, so that the spare's select, with
+  // its fanout of some 200 flip-flops, comes after the subtraction.
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      row_difference[9 * x +: 9] = {1'b0, row_source[8 * x +: 8]} - {1'b0, chosen_prediction[8 * x +: 8]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (prediction_load) begin
       spare_source     <= row_source;
       spare_prediction <= chosen_prediction;
+      spare_difference <= row_difference;
       spare_plane      <= row_plane;
       spare_index      <= row_index;
     end
   end
 
   // Take the spare column first, then the row stage's
-  always_comb begin
-    output_source_next     = spare_valid ? spare_source : row_source;
-    output_prediction_next = spare_valid ? spare_prediction : chosen_prediction;
-    for (int x = 0; x < 8; x++) begin
-      output_difference_next[9 * x +: 9] = {1'b0, output_source_next[8 * x +: 8]} - {1'b0, output_prediction_next[8 * x +: 8]};
-    end
-  end
+  assign output_source_next     = spare_valid ? spare_source : row_source;
+  assign output_prediction_next = spare_valid ? spare_prediction : chosen_prediction;
+  assign output_difference_next = spare_valid ? spare_difference : row_difference;
 
   always_ff @(posedge clk) begin
     if (output_free) begin
