@@ -136,6 +136,8 @@ module mdu_intra_search
   logic [1:0]  token_pass;
   logic        token_plane;
   logic [2:0]  token_row;
+  logic [7:0]  token_select;
+  logic [7:0]  token_select_n;
   logic        token_last_row;
   logic        token_last;
   logic [1:0]  passes;
@@ -413,6 +415,23 @@ module mdu_intra_search
     end
   end
 
+  // Keep the token's column as a one-hot register
+  // The source column is picked by it, so that no decoder sits in front of
+  // the 64 selects. Rows 4 to 7 take an inverted copy, which synthesis does
+  // not merge with the original, so each copy drives half of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_select   <= 8'b0000_0001;
+      token_select_n <= 8'b1111_1110;
+    end else if (start) begin
+      token_select   <= 8'b0000_0001;
+      token_select_n <= 8'b1111_1110;
+    end else if (row_issue) begin
+      token_select   <= {token_select[6:0], token_select[7]};
+      token_select_n <= {token_select_n[6:0], token_select_n[7]};
+    end
+  end
+
   // Hold each token's column with its source column
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -431,7 +450,14 @@ module mdu_intra_search
       row_plane    <= token_plane;
       row_index    <= token_row;
       for (int y = 0; y < 8; y++) begin
-        row_source[8 * y +: 8] <= source_rows[y][8 * token_row +: 8];
+        logic [7:0] pixel;
+        pixel = '0;
+        for (int x = 0; x < 8; x++) begin
+          logic chosen;
+          chosen = y < 4 ? token_select[x] : !token_select_n[x];
+          pixel  = pixel | (source_rows[y][8 * x +: 8] & {8{chosen}});
+        end
+        row_source[8 * y +: 8] <= pixel;
       end
     end
   end
