@@ -7,6 +7,7 @@ module tb_xform_loop;
   localparam int MAX_BLOCKS      = 4096;
   localparam int MAX_GROUPS      = 1024;
   localparam int WATCHDOG        = 5000;
+  localparam int LONE_LATENCY    = 37;
 
   // Vectors
   logic [63:0] block_word [MAX_BLOCKS * WORDS_PER_BLOCK];
@@ -951,6 +952,10 @@ module tb_xform_loop;
     // Timing of the quiet groups at the start
     $display("tb: latency of a lone intra block, first column in to last column out: %0d cycles",
              last_row_cycle[0] - first_row_cycle[0]);
+    if (last_row_cycle[0] - first_row_cycle[0] != LONE_LATENCY) begin
+      fail($sformatf("lone intra block latency %0d cycles, expected %0d",
+                     last_row_cycle[0] - first_row_cycle[0], LONE_LATENCY));
+    end
     $display("tb: chroma pair, first column of Cb to first column of Cr: %0d cycles",
              first_row_cycle[2] - first_row_cycle[1]);
     $display("tb: six inter blocks, first column in to last column out: %0d cycles (entries %0d %0d %0d %0d %0d apart)",
