@@ -849,19 +849,27 @@ module mdu_xform_loop
   // Reconstructed columns out
 
   logic [3:0] recon_pointer;
+  logic [3:0] recon_pointer_next;
   loop_cmd_t  recon_cmd;
   logic       recon_fresh;
   logic       recon_leave;
 
-  assign recon_cmd   = ring[recon_pointer[2:0]];
-  assign recon_leave = back_advance && recon_valid;
+  assign recon_leave        = back_advance && recon_valid;
+  assign recon_pointer_next = recon_pointer + 4'(recon_leave && recon_index == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recon_pointer <= 4'd0;
-    end else if (recon_leave && recon_index == 3'd7) begin
-      recon_pointer <= recon_pointer + 4'd1;
+    end else begin
+      recon_pointer <= recon_pointer_next;
     end
+  end
+
+  // Look up the reconstructed block's command a cycle ahead
+  // As with the store, a command written into the place is read a cycle
+  // late, and its first column is reconstructed long after that.
+  always_ff @(posedge clk) begin
+    recon_cmd <= ring[recon_pointer_next[2:0]];
   end
 
   // Report each column once, in the cycle after it is formed
