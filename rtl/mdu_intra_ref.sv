@@ -113,6 +113,8 @@ module mdu_intra_ref
   logic        next_write;
   logic        next_read;
   logic [1:0]  next_step;
+  logic [1:0]  read_step;
+  logic [7:0]  read_address;
   logic        take_write;
   logic        take_read;
   logic        write_pending;
@@ -426,6 +428,12 @@ module mdu_intra_ref
     end
   end
 
+  // Form the read address from the port state alone
+  // Its add then runs beside the reconstruction tag's decode rather than
+  // after it.
+  assign read_step    = port_state == PORT_READ2 ? 2'd2 : {1'b0, port_state == PORT_READ1};
+  assign read_address = {mb_x, 1'b0} + 8'(read_step);
+
   // Address and data of each access
   always_ff @(posedge clk) begin
     if (next_luma_enable || next_chroma_enable) begin
@@ -443,8 +451,8 @@ module mdu_intra_ref
         uprow_luma_address   <= {commit_column, copy_step[3]};
         uprow_chroma_address <= {commit_column, copy_step[3]};
       end else begin
-        uprow_luma_address   <= {mb_x, 1'b0} + 8'(next_step);
-        uprow_chroma_address <= {mb_x, next_step[0]};
+        uprow_luma_address   <= read_address;
+        uprow_chroma_address <= {mb_x, read_step[0]};
       end
     end
     if (bottom_write) begin
