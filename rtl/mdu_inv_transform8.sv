@@ -68,13 +68,26 @@ module mdu_inv_transform8 #(
     return (a ^ b) ^ {generate_bits[SUM_WIDTH-2:0], 1'b0};
   endfunction
 
+  // Reduce four words to two, with a carry into bit 0 of each carry word
+  function automatic word_t [1:0] compress4(input word_t [0:3] row, input logic [1:0] carry_in);
+    word_t sum_first;
+    word_t carry_first;
+    sum_first   = row[0] ^ row[1] ^ row[2];
+    carry_first = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    carry_first = carry_first | word_t'(carry_in[0]);
+    return {sum_first ^ carry_first ^ row[3],
+            (((sum_first & carry_first) | (sum_first & row[3]) | (carry_first & row[3])) << 1)
+              | word_t'(carry_in[1])};
+  endfunction
+
+  localparam word_t ROUNDING = word_t'(1) << (SHIFT - 1);
+
   word_t          w [8];
-  word_t [0:7]    row [8];
-  word_t [1:0]    carry_save [8];
-  word_t          even_first;
-  word_t          even_second;
-  word_t [1:0]    even_high;
-  word_t [1:0]    even_low;
+  word_t [0:7]    even_row [4];
+  word_t [0:7]    odd_row [4];
+  word_t [1:0]    even_save [4];
+  word_t [1:0]    odd_save [4];
+  word_t [1:0]    even [4];
   word_t [1:0]    odd [4];
   logic           valid_stage;
   logic [TAG_WIDTH-1:0] tag_stage;
@@ -82,21 +95,28 @@ module mdu_inv_transform8 #(
   // Weight the even and the odd coefficients
   // A subtracted term enters inverted, and its +1 joins a constant row.
   // The terms of a row are packed in ascending order, so that term 0 is the
-  // leftmost word of its concatenation.
+  // leftmost word of its concatenation. Even sum i serves outputs i and 7-i
+  // and already holds the rounding, so that the second stage has only two
+  // carry-save levels ahead of its add.
   always_comb begin
     for (int v = 0; v < 8; v++) begin
       w[v] = SUM_WIDTH'(in_value[v]);
     end
-    row[0] = {w[2] << 3, w[2] << 1, w[6] << 2, word_t'(0), word_t'(0), word_t'(0), word_t'(0), word_t'(0)};
-    row[1] = {w[2] << 2, ~(w[6] << 3), ~(w[6] << 1), word_t'(2), word_t'(0), word_t'(0), word_t'(0), word_t'(0)};
-    row[4] = {w[1] << 3, w[1] << 1, w[3] << 3, w[3], w[5] << 2, w[5] << 1, w[7] << 1, word_t'(0)};
-    row[5] = {w[1] << 3, w[1], ~(w[3] << 1), ~(w[5] << 3), ~(w[5] << 1), ~(w[7] << 2), ~(w[7] << 1), word_t'(5)};
-    row[6] = {w[1] << 2, w[1] << 1, ~(w[3] << 3), ~(w[3] << 1), w[5] << 1, w[7] << 3, w[7], word_t'(2)};
-    row[7] = {w[1] << 1, ~(w[3] << 2), ~(w[3] << 1), w[5] << 3, w[5], ~(w[7] << 3), ~(w[7] << 1), word_t'(4)};
-    row[2] = '0;
-    row[3] = '0;
-    for (int r = 0; r < 8; r++) begin
-      carry_save[r] = compress8(row[r]);
+    even_row[0] = {w[0] << 3, w[4] << 3, w[2] << 3, w[2] << 1, w[6] << 2, ROUNDING,
+                   word_t'(0), word_t'(0)};
+    even_row[3] = {w[0] << 3, w[4] << 3, ~(w[2] << 3), ~(w[2] << 1), ~(w[6] << 2), ROUNDING + word_t'(3),
+                   word_t'(0), word_t'(0)};
+    even_row[1] = {w[0] << 3, ~(w[4] << 3), w[2] << 2, ~(w[6] << 3), ~(w[6] << 1), ROUNDING + word_t'(3),
+                   word_t'(0), word_t'(0)};
+    even_row[2] = {w[0] << 3, ~(w[4] << 3), ~(w[2] << 2), w[6] << 3, w[6] << 1, ROUNDING + word_t'(2),
+                   word_t'(0), word_t'(0)};
+    odd_row[0]  = {w[1] << 3, w[1] << 1, w[3] << 3, w[3], w[5] << 2, w[5] << 1, w[7] << 1, word_t'(0)};
+    odd_row[1]  = {w[1] << 3, w[1], ~(w[3] << 1), ~(w[5] << 3), ~(w[5] << 1), ~(w[7] << 2), ~(w[7] << 1), word_t'(5)};
+    odd_row[2]  = {w[1] << 2, w[1] << 1, ~(w[3] << 3), ~(w[3] << 1), w[5] << 1, w[7] << 3, w[7], word_t'(2)};
+    odd_row[3]  = {w[1] << 1, ~(w[3] << 2), ~(w[3] << 1), w[5] << 3, w[5], ~(w[7] << 3), ~(w[7] << 1), word_t'(4)};
+    for (int i = 0; i < 4; i++) begin
+      even_save[i] = compress8(even_row[i]);
+      odd_save[i]  = compress8(odd_row[i]);
     end
   end
 
@@ -105,44 +125,23 @@ module mdu_inv_transform8 #(
   // the first stage with the transpose's output choice and the compressors.
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
-      even_first  <= w[0] << 3;
-      even_second <= w[4] << 3;
-      even_high   <= carry_save[0];
-      even_low    <= carry_save[1];
       for (int i = 0; i < 4; i++) begin
-        odd[i] <= carry_save[4 + i];
+        even[i] <= even_save[i];
+        odd[i]  <= odd_save[i];
       end
       tag_stage <= in_tag;
     end
   end
 
   // Combine the even and odd halves
-  // A negated pair enters as both rows inverted with +2, and the even
-  // difference takes the second term inverted with +1.
-  localparam word_t ROUNDING = word_t'(1) << (SHIFT - 1);
-
-  word_t [0:7]    total_row [8];
+  // A subtracted odd pair enters as both words inverted, with its +2 as the
+  // carries into bit 0.
   word_t [1:0]    total_save [8];
 
   always_comb begin
-    total_row[0] = {even_first, even_second, even_high[0], even_high[1], odd[0][0], odd[0][1],
-                    ROUNDING, word_t'(0)};
-    total_row[3] = {even_first, even_second, ~even_high[0], ~even_high[1], odd[3][0], odd[3][1],
-                    ROUNDING + word_t'(2), word_t'(0)};
-    total_row[1] = {even_first, ~even_second, even_low[0], even_low[1], odd[1][0], odd[1][1],
-                    ROUNDING + word_t'(1), word_t'(0)};
-    total_row[2] = {even_first, ~even_second, ~even_low[0], ~even_low[1], odd[2][0], odd[2][1],
-                    ROUNDING + word_t'(3), word_t'(0)};
-    total_row[7] = {even_first, even_second, even_high[0], even_high[1], ~odd[0][0], ~odd[0][1],
-                    ROUNDING + word_t'(2), word_t'(0)};
-    total_row[4] = {even_first, even_second, ~even_high[0], ~even_high[1], ~odd[3][0], ~odd[3][1],
-                    ROUNDING + word_t'(4), word_t'(0)};
-    total_row[6] = {even_first, ~even_second, even_low[0], even_low[1], ~odd[1][0], ~odd[1][1],
-                    ROUNDING + word_t'(3), word_t'(0)};
-    total_row[5] = {even_first, ~even_second, ~even_low[0], ~even_low[1], ~odd[2][0], ~odd[2][1],
-                    ROUNDING + word_t'(5), word_t'(0)};
-    for (int i = 0; i < 8; i++) begin
-      total_save[i] = compress8(total_row[i]);
+    for (int i = 0; i < 4; i++) begin
+      total_save[i]     = compress4({even[i][0], even[i][1], odd[i][0], odd[i][1]}, 2'b00);
+      total_save[7 - i] = compress4({even[i][0], even[i][1], ~odd[i][0], ~odd[i][1]}, 2'b11);
     end
   end
 
