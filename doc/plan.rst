@@ -838,6 +838,12 @@ cycle, and each of them was proved equal to its earlier version with Yosys.
      - Reason
    * - The loop's input transpose steps on a registered shift, computed a cycle ahead and split into two copies, behind a 128-bit skid register; the intra search keeps a spare column entry behind its output registers
      - Run 5's clock-tree database: 1,909 loop endpoints, worst -1.97 ns, through the transpose's enable fan-out of 1,024 flip-flops, and 406 intra endpoints, worst -1.76 ns, from the loop's ``intra_column_ready`` into the column selection
+   * - The loop's entry flags are registered a cycle ahead, formed for both a staying and a stepping pointer and selected by AND-OR gates; the taken source and prediction load on every front step; the reconstruction's prediction store takes its own offer, and the commands for the store and for the reconstruction are read from the ring a cycle ahead
+     - Run 6's placement: ``u_loop.entry_qp_match`` -1.362 ns through about 30 cells from the ring head, ``entry_cmd`` -0.859 ns, ``taken_prediction`` -0.731 ns and ``taken_source`` -0.662 ns; in the first trial placement of the change, the store's ``write_data`` at -0.445 ns and ``uprow_chroma_write_data`` at -0.264 ns
+   * - The intra search subtracts the prediction at the row stage and picks its source column by a registered one-hot of the token row; the upper-row read address is formed from the port state alone
+     - Run 6's placement: ``u_intra.row_source`` -0.416 ns, ``u_intra.u_ref`` -0.429 ns, ``output_difference`` -0.222 ns; in the second trial placement, ``uprow_luma_address`` at -0.567 ns behind the loop's reconstruction tag
+   * - The inverse transform forms its four even sums in the first stage and adds in two halves, the upper half for either carry
+     - The inverse row pass's ``out_value`` at -0.285 ns in the second trial placement and -0.604 ns in the third, where synthesis had built the final add as a ripple of about 17 gate pairs
 
 Power grid
 ----------
