@@ -136,6 +136,8 @@ module mdu_intra_search
   logic [1:0]  token_pass;
   logic        token_plane;
   logic [2:0]  token_row;
+  logic [7:0]  token_select;
+  logic [7:0]  token_select_n;
   logic        token_last_row;
   logic        token_last;
   logic [1:0]  passes;
@@ -174,11 +176,13 @@ module mdu_intra_search
   logic [63:0] output_source_next;
   logic [63:0] output_prediction_next;
   logic [71:0] output_difference_next;
+  logic [71:0] row_difference;
 
   // Spare column behind the output registers
   logic        spare_valid;
   logic [63:0] spare_source;
   logic [63:0] spare_prediction;
+  logic [71:0] spare_difference;
   logic        spare_plane;
   logic [2:0]  spare_index;
 
@@ -411,6 +415,23 @@ module mdu_intra_search
     end
   end
 
+  // Keep the token's column as a one-hot register
+  // The source column is picked by it, so that no decoder sits in front of
+  // the 64 selects. Rows 4 to 7 take an inverted copy, which synthesis does
+  // not merge with the original, so each copy drives half of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_select   <= 8'b0000_0001;
+      token_select_n <= 8'b1111_1110;
+    end else if (start) begin
+      token_select   <= 8'b0000_0001;
+      token_select_n <= 8'b1111_1110;
+    end else if (row_issue) begin
+      token_select   <= {token_select[6:0], token_select[7]};
+      token_select_n <= {token_select_n[6:0], token_select_n[7]};
+    end
+  end
+
   // Hold each token's column with its source column
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,7 +450,14 @@ module mdu_intra_search
       row_plane    <= token_plane;
       row_index    <= token_row;
       for (int y = 0; y < 8; y++) begin
-        row_source[8 * y +: 8] <= source_rows[y][8 * token_row +: 8];
+        logic [7:0] pixel;
+        pixel = '0;
+        for (int x = 0; x < 8; x++) begin
+          logic chosen;
+          chosen = y < 4 ? token_select[x] : !token_select_n[x];
+          pixel  = pixel | (source_rows[y][8 * x +: 8] & {8{chosen}});
+        end
+        row_source[8 * y +: 8] <= pixel;
       end
     end
   end
@@ -550,23 +578,29 @@ module mdu_intra_search
 
   assign chosen_prediction = candidate[chosen_operation];
 
+  // Subtract the prediction at the row stage
+  // The spare keeps its own difference, so that the spare's select, with
+  // its fanout of some 200 flip-flops, comes after the subtraction.
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      row_difference[9 * x +: 9] = {1'b0, row_source[8 * x +: 8]} - {1'b0, chosen_prediction[8 * x +: 8]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (prediction_load) begin
       spare_source     <= row_source;
       spare_prediction <= chosen_prediction;
+      spare_difference <= row_difference;
       spare_plane      <= row_plane;
       spare_index      <= row_index;
     end
   end
 
   // Take the spare column first, then the row stage's
-  always_comb begin
-    output_source_next     = spare_valid ? spare_source : row_source;
-    output_prediction_next = spare_valid ? spare_prediction : chosen_prediction;
-    for (int x = 0; x < 8; x++) begin
-      output_difference_next[9 * x +: 9] = {1'b0, output_source_next[8 * x +: 8]} - {1'b0, output_prediction_next[8 * x +: 8]};
-    end
-  end
+  assign output_source_next     = spare_valid ? spare_source : row_source;
+  assign output_prediction_next = spare_valid ? spare_prediction : chosen_prediction;
+  assign output_difference_next = spare_valid ? spare_difference : row_difference;
 
   always_ff @(posedge clk) begin
     if (output_free) begin
