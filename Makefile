@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish signoff place-report check-floorplan check-constraints ci-flow ci bench model signoff-function early
+.PHONY: synth floorplan place cts route finish signoff place-report final-picture check-floorplan check-constraints ci-flow ci bench model signoff-function early
 
 # Flow stages, each rebuilt from the first one whose inputs changed
 synth:
@@ -44,6 +44,11 @@ place-report:
 	  REPORT_FILE=$(WORK_HOME)/reports/place_timing_$(FLOW_VARIANT).rpt \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/report_place_timing.tcl
 	IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_FILE=$(WORK_HOME)/reports/place_$(FLOW_VARIANT).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/save_layout_image.tcl
+
+# Picture of the routed layout
+final-picture:
+	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_FILE=$(WORK_HOME)/reports/final_$(FLOW_VARIANT).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/save_layout_image.tcl
 
 # Floorplan and scan targets on the placed database
