@@ -99,3 +99,6 @@ export MAX_ROUTING_LAYER = Metal5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/pre_final_report.tcl
