@@ -123,4 +123,44 @@ route with 1,897 overflow, to take the whole chain to a GDS:
 .. code-block:: text
 
    pass 0   47,695 violations, 19 minutes, 8.2 GB (run 5: 44,419)
-            Metal2 spacing 11,589, shorts 7,588 on Metal2 and 2,462 on Metal3
+   pass 1   12,110
+   pass 2   10,240
+   pass 3    1,027
+   pass 4      778
+   pass 5      773
+   pass 6      768
+   pass 7      764
+   pass 8      755
+
+   antenna repair: 288 violations, 464 diodes, then the router again
+   pass 0    7,963
+   pass 1    2,005
+   pass 2    1,819
+   pass 3    1,782  ... pass 8  1,755
+
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+   Cut Spacing          0      0      0     24      0
+   Metal Spacing       13      0    294      0     38
+   Short                0      1   1328      0     57
+
+The route converged to about 760 violations before the antenna round, about
+half of run 5's 1,480, which the aligned pin edges and the stripes kept
+within the macros account for. The antenna round's diodes and reroutes
+brought it back to 1,755. Every one of the 1,755 lies over ``u_cand1`` (x
+2,250 to 3,000 um, y 750 to 1,000 um; 1,025) or ``u_src1`` (x 0 to 800 um,
+y 1,500 to 1,750 um; 730), where global routing sent its crossing nets:
+1,328 are Metal4 shorts, vertical wires against the macros' Metal4 supply
+pins and obstructions. The remaining passes could not move them, since the
+guides offered no way round.
+
+Final report and GDS
+--------------------
+
+The stock final report stopped on the L die's 18 system-reserved
+obstructions over the notch (``ODB-1111 You cannot delete a system created
+obstruction``), after writing ``6_final.odb`` but before the DEF. A hook
+(``flow/pre_final_report.tcl``, commit b26cbf9) releases them first; with it
+the report, its extraction and the GDS (229 MB) completed at 20:40. The stock
+report's IR analysis at its default activity gave 58.5 mV on VDD (4.87%) and
+50.2 mV on VSS, an estimate against the 32.4 mV target. The routed picture is
+``doc/routed.png``.

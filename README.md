@@ -9,21 +9,22 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Placed layout of run 5](doc/placed.png)
+![Routed layout of run 6](doc/routed.png)
 
-**State: not signed off.** The RTL is frozen at commit a31a67e. Run 5 took
-it through synthesis, the L floorplan, placement, the clock tree and global
-routing (with the SRAM pins' overflow allowed and no timing repair after the
-tree). Its detailed routing stalled at about 1,470 violations beside the SRAM
-pins and did not finish, so there is no routed database, no GDS and no full
-sign-off run yet. The design is about 3.6 times its planned
-size, and timing misses the period by 1.2 to 1.6 ns. Simulation and
-sign-off function figures below come from commit d55cedc, and layout figures
-from run 5 of `runs/`, whose netlist was synthesized from commit 7bea33b. The
-frozen RTL differs from 7bea33b only in five files rewritten for Icarus, each
-proved equal to its earlier version. One change has been made after the
-freeze, for run 5's two worst path groups (listed in `doc/plan.rst` under RTL
-freeze); it is not in run 5.
+**State: not signed off.** The RTL was frozen at commit a31a67e, and four
+changes have been made since, each for a placed path group that a run
+reported (listed in `doc/plan.rst` under RTL freeze). Run 6 (RTL d55cedc,
+flow of commit c741c85 with the final-report hook of b26cbf9) is the first to
+go through the whole chain: synthesis, the frozen L floorplan, placement, the
+clock tree with bounded setup repair and hold repair, global and detailed
+routing, antenna repair, fill and the GDS. Its global route left 1,897
+overflow, nearly all of it from nets that cross ``u_cand1`` and ``u_src1``,
+and its detailed route ended with 1,755 violations, so the layout is not
+clean. Run 7 placed the present RTL (f67cb02, with routing corridors beside
+the macro rows) and stopped after global routing with 4,943 overflow. The
+design is about 3.6 times its planned size, and timing misses the period by
+about 1 ns after the tree. Layout figures below name their run, and
+simulation figures their commit; the present head holds run 7's RTL.
 
 ## Targets and measured results
 
