@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow. Timing is the slow corner at 7.142 ns with 5%
-derates and 214 ps setup uncertainty, ideal clocks (the SRAM branch modelled
-as 1.1 ns early from run 3), placement parasitics. Hold, overflow and DRC need
-stages that these runs did not reach.
+derates and 214 ps setup uncertainty: at placement with ideal clocks (the SRAM
+branch modelled as 1.1 ns early from run 3) and placement parasitics, after
+the tree with propagated clocks, and at global route with its parasitics.
+DRC is the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,23 @@ stages that these runs did not reach.
      - 1,480 after 6 passes, beside the SRAM pins
      - 143,320 cells; L core 5.91 mm2 at 52.01%
      - r05_first_full_pass.rst
+   * - 6
+     - d55cedc (flow c741c85, final-report hook b26cbf9)
+     - GDS, routed with violations
+     - -1.362 placed; -0.926 after the tree; -4.44 at global route
+     - -27.7 placed; -373.5 after the tree; -618.8 at global route
+     - +0.030 after the tree; -1.47 at global route
+     - 1,897 (1,606 over u_cand1 and u_src1)
+     - 1,755, all over u_cand1 and u_src1
+     - 187,811 placed instances; 52.52% of the frozen L core
+     - r06_frozen_outline.rst
+   * - 7
+     - f67cb02 (with the flow of c741c85 and the corridors of 289bfcb)
+     - global route, then stopped
+     - -4.606 placed; -1.280 after the tree; -7.00 at global route
+     - -502.2 placed; -496.7 after the tree; -1504.2 at global route
+     - +0.030 after the tree; -1.87 at global route
+     - 4,943 (3,699 over macros)
+     - not run
+     - 189,122 placed instances; 52.85%
+     - r07_loop_entry_and_corridors.rst
