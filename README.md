@@ -30,56 +30,65 @@ simulation figures their commit; the present head holds run 7's RTL.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | placed WNS -1.647 ns, TNS -531 ns (ideal clocks); after the tree and a bounded setup repair -1.23 ns (stopped) | run 5 | open |
-| Rate with eight candidates | one macroblock per 640 cycles | 557 cycles on average, worst macroblock 807 | bench `+test=workload`, d55cedc | met in RTL simulation |
-| Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 61 at 3 lanes, 53 at 5 | unit testbenches of the intra search and loop | met in RTL simulation |
-| Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 143,320 cells without buffers and ties (ORFS synthesis, 3 lanes); about 120,000 by a plain Yosys mapping | run 5; doc/plan.rst | open, above the ceiling |
-| Starting utilization | 52% | 52.01% over the L core | run 5 | met |
-| Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | run 5 | shape met, size open |
-| Pins, macros, scan | by interface on their edges; macros R0 or MX with 20 um halos; eight chains | all 556 pins on their edges in order, 9 macros legal, 8 chains of 2,389 or 2,390; a pattern passes through every chain | `make check-floorplan`, `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 5 | met |
-| Port budgets, uncertainty, drivers and loads | source 3.57, candidates 2.86, reconstruction and entropy 3.21, register port 20 ns; 214 and 50 ps | sign-off's early `sdc`, `constrained` and `exceptions` checks pass on the placed database | `signoff run --early`, run 5 | constrained; slack not judged yet |
-| Clock insertion | at most 2.7 ns | mean 2.737 ns, max 3.152 ns at the slow corner | `scripts/check_clock_tree.tcl`, run 5 | open |
-| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 1.079 ns ahead on average | `scripts/check_clock_tree.tcl`, run 5 | met |
-| Port registers | within 214 ps of the mean arrival (R9) | 78 ports beyond, worst 0.319 ns | `scripts/check_clock_tree.tcl`, run 5 | open |
-| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | not measured on a routed database; 54.0 mV (VDD) on run 4's tree at the timer's default activity, an estimate | `scripts/check_ir.tcl` | open |
-| No unknown control output after reset | four-state simulation | 1,106 samples, none unknown | `scripts/sim_x_reset.sh`, a31a67e and d55cedc | met |
+| Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | placed WNS -1.362 ns, TNS -27.7 ns (ideal clocks); -0.926 ns after the tree and 400 rounds of setup repair; -4.44 ns at global route; routed: see the sign-off rows | run 6 | open |
+| Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -0.567 ns at 61c24de and -0.604 ns at 9763d36 (trial placements); -4.606 ns in run 7 (f67cb02), on an unbuffered inter carry chain | run 7 record | open |
+| Rate with eight candidates | one macroblock per 640 cycles | 557 cycles on average, worst macroblock 807 | bench `+test=workload`, f67cb02 | met in RTL simulation |
+| Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3 | unit testbenches of the intra search and loop, f67cb02 | met in RTL simulation |
+| Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 143,800 cells without buffers and ties (3 lanes) | sign-off `size`, run 6 | open, above the ceiling |
+| Starting utilization | 52% | 52.52% over the frozen L core (run 6), 52.85% (run 7) | floorplan log | outline frozen at 52.01% (run 5) |
+| Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 7 | shape met, size open |
+| Routing | Metal1 to Metal5, no violation | global route 1,897 overflow; 1,755 detailed-route violations, all over `u_cand1` and `u_src1` | run 6 | open |
+| Antennas | no violation | 12 nets over the ratio, worst 240.7 against 200 | sign-off `antenna`, run 6 | open |
+| Clock insertion | at most 2.7 ns | mean 1.505 ns, max 1.929 ns at the slow corner on the routed wires (2.784 and 3.215 ns on the tree stage's estimate) | `scripts/check_clock_tree.tcl`, run 6 | met on the routed database |
+| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 0.767 ns ahead on the routed wires (1.136 ns on the tree stage's estimate) | `scripts/check_clock_tree.tcl`, run 6 | open |
+| Port registers | within 214 ps of the mean arrival (R9) | worst 0.210 ns on the routed wires (62 ports beyond on the tree stage's estimate) | `scripts/check_clock_tree.tcl`, run 6 | met on the routed database |
+| No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, d55cedc and 9763d36 | met |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
-| Sign-off function group | lock, design, bench, coverage, mutants | all pass: 12 bench runs, 28 of 30 mutants caught over all modules, 18 of 20 in control logic | `signoff run --only`, d55cedc | met |
-
-The other sign-off checks (gate simulation, equivalence, crossings, structure,
-timing with extracted parasitics, layout, DRC, LVS) need the routed design and
-have not been run on this RTL.
+| Sign-off function group | lock, design, bench, coverage, mutants | all pass: 16 bench items, coverage at least 90%, 28 of 30 mutants caught over all modules and 18 of 20 in control logic | `signoff run --only`, f67cb02 | met |
 
 ## Open items
 
-- **Routing.** Run 5's detailed routing stalls at about 1,470 violations
-  (shorts and spacing on Metal4 and Metal5 against VDD beside the SRAM pins,
-  where the macros' supply pins stand and the SRAM grid's stripes run past the
-  macro edge), so the GDS, the full sign-off run, the IR drop and the routed
-  timing are not done. Run 4 showed the
-  earlier floorplan's facing macro channels overflowing; they are now 180 um
-  wide, and the overflow left at global route is at the SRAM pins, where the
-  macros block the routing cells.
-- **Timing repair after the tree.** Setup repair on the tree was stopped
-  after 25 minutes at -1.23 ns, and global routing ran without repair, so
-  run 5 carries -3.44 ns of setup and -0.53 ns of hold at global route.
+- **Routing over the macro rows.** Every macro row runs from the core edge,
+  and the SRAMs block Metal2 to Metal4, so no vertical wire can cross them. In
+  run 6 global routing sent 96 loop nets over `u_cand1` and about 80 over
+  `u_src1` (1,606 of its 1,897 overflow), and the detailed router left all of
+  its 1,755 violations there. Corridors beside the rows (run 7) were not
+  enough on their own: run 7's placement put logic on both sides of the upper
+  memories and ended at 4,943 overflow. Holding each unit's logic to one side
+  of its row is the next change to try.
+- **Scan outputs in functional use.** The interface specifies `scan_out` low
+  in functional use, and the testbench checks it. The stitched netlist drives
+  each `scan_out` straight from its chain's last flip-flop, so the workload
+  fails on the final netlist (`scan_out 0x08 in functional use`), and with it
+  sign-off's `power` and `ir`, which run that workload. The chain ends need a
+  gate on `test_mode`.
+- **Timing.** After the tree the worst paths are the clock-gate enables,
+  whose gated branch runs about 1.7 ns ahead of the registers, and the SRAM
+  inputs, which the early branch costs 1.1 ns; the loop's entry logic is
+  changed in the present RTL (trial placements down to -0.567 ns from
+  -1.362 ns), not yet routed. Placement varies by 0.4 to 0.7 ns on paths
+  that no change touched, behind wide enables such as `reference_load`.
 - **Size.** The transform loop maps to about 77,000 cells and 10,300
   flip-flops after the column feed, which added an input and an output
   transpose, and the intra search to about 23,700. `INTRA_LANES` moves the
   total by about 1,200 cells.
-- **Timing.** The worst placed paths end in the loop's input transpose, whose
-  enable fans out to 1,024 flip-flops through a chain of weak buffers; the
-  clock-gate enables lose the gated branch's insertion delay (about 1.7 ns);
-  and the paths into the SRAM pins lose the branch's 1.1 ns.
-- **Clock tree.** Insertion is 0.45 ns over the limit at the present die
-  size, and 78 port registers sit more than 214 ps from the mean.
-- **Surviving mutants.** In the last draw (d55cedc) four mutants survive: the
-  intra search's wait for the upper modes set early, an inverted clock-gate
-  test enable, the new early shift register of the input transpose without
-  its reset, and the intra search's spare-column plane flag held at 0. The
-  first is argued to change nothing at the ports (the schedule always brings
-  the upper modes first) and the second changes only whether a clock runs;
-  none is proved, and the last two have no better test yet.
+- **Sign-off configuration.** The `structure` check lists 9 constant outputs
+  (`reg_rdata` bits that the register map leaves at zero) and 18 unread
+  inputs (`cand_tuser[9]`, `cand_tuser[10]`, upper `reg_wdata` bits) that are
+  not yet listed with their reasons, and `crossings` finds 611 crossings with
+  no `[[crossing]]` entry, since none has been written.
+- **Surviving mutants.** Four mutants survive in the draw on f67cb02, the same
+  as on d55cedc. One is proved to change nothing that the loop reads (the
+  input transpose's early shift register without its reset,
+  `tests/formal/input_transpose_reset`, `make formal`), but only one bit wide
+  and only in the cycles where a column is valid, with the step to the ports
+  argued from the loop's code. The proof for the inverted test enable of
+  the inter unit's clock gate (`tests/formal/inter_clock_gate`) did not end
+  within 1,200 s and stands as a miss, so `make formal` fails. The intra
+  search's wait for the upper modes set early (at least 2 cycles of margin
+  measured over all 12 runs, no output different) and its spare-column plane
+  flag held at 0 (the spare was never used at column 7 in about 100 stall
+  patterns) have neither a test that kills them nor a proof.
 - **Tool behaviour.** Icarus 13's `$isunknown` of a concatenation of nets
   reports known values as unknown, so the reset simulation tests a reduction
   XOR instead. Yosys's reading of a variable-offset part-select write, written
@@ -97,6 +106,7 @@ have not been run on this RTL.
 | `model/` | the Python reference model, the standard's tables, and the generators of the test vectors and the 2D-VLC ROM |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `tests/unit/` | unit testbenches of each RTL unit |
+| `tests/formal/` | formal proofs about surviving mutants, each with a wrong variant that must fail |
 | `constraints/` | SDC by mode: `mdu_func.sdc`, `mdu_shift.sdc`, and `mdu_flow.sdc` for the flow |
 | `flow/` | ORFS configuration and the floorplan, scan, grid and stage hooks |
 | `scripts/` | the floorplan and scan target check, flow checks, reports, CI steps |
@@ -110,7 +120,8 @@ The project needs, on the machine: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS signs a revision off), OpenROAD-flow-scripts
 with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in
 `$PDK_ROOT`, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
-13 (for the reset and scan simulations), KLayout, and Python 3.11.
+13 (for the reset and scan simulations), KLayout, SymbiYosys with Yices (for
+`make formal`), and Python 3.11.
 
 ## Building and testing
 
@@ -139,6 +150,8 @@ placement and documents.
 | `make early` | sign-off's early checks on the placed database |
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and the GDS |
 | `make project-checks` | the project's own checks of the routed database: clock tree, IR drop against 32.4 mV, pins, four-state reset simulation, scan shift |
+| `make final-picture` | the routed layout picture |
+| `make formal` | the formal proofs of `tests/formal/` and their wrong variants (about 25 minutes; not in CI) |
 | `make script-cases` | each own check on its bad case from `tests/cases/`, which it must fail |
 | `make signoff` | the flow from a clean checkout to the GDS, the full sign-off run and the own checks |
 
