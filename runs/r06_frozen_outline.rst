@@ -164,3 +164,56 @@ the report, its extraction and the GDS (229 MB) completed at 20:40. The stock
 report's IR analysis at its default activity gave 58.5 mV on VDD (4.87%) and
 50.2 mV on VSS, an estimate against the 32.4 mV target. The routed picture is
 ``doc/routed.png``.
+
+Sign-off
+--------
+
+Sign-off ran on the routed database and GDS from 20:42, as five runs of
+``signoff run signoff/mdu.toml`` side by side, each with its own ``--out``:
+the timing group, the layout group, ``drc``, ``lvs``, and the function, logic
+and project groups together. They were run on the RTL of d55cedc, which this
+database was built from. Results (``fail`` lines shortened):
+
+.. code-block:: text
+
+   PASS  lock, design, bench (16 items), coverage, equiv (6 items), mutants
+   OPEN  size         1.438e+05 cells (at most 99000), buffers and ties aside
+   FAIL  structure    9 constant outputs and 18 unread inputs not listed under [[allow]]
+   FAIL  crossings    611 crossings with no [[crossing]] entry
+   FAIL  gatesim      12 of 24 items passed: every run fails on the final netlist
+                      ([536.6 ns] ERROR scan_out 0x08 in functional use, expected 0)
+   PASS  placement, grid
+   FAIL  antenna      12 nets break an antenna rule, worst ratio 240.68 (at most 200)
+   ERROR power, ir    the workload test=workload fails on the final netlist (as gatesim)
+   PASS  corners, parasitics
+   FAIL  slack        setup/func/slow -7.9486 ns, 1624 of 39351 endpoints
+                      (u_loop.write_count[0] to u_output_transpose.element[0][148]);
+                      hold -1.1178 ns at slow, -0.98196 ns at fast, 115 to 520 endpoints
+                      (u_loop.pair_row[43] to the scan input of u_upnb.read_data[14])
+   FAIL  electrical   slow corner: 513 pins over the slew limit (worst 9.719 ns at 2.507),
+                      194 over the capacitance limit (u_src1 A_DOUT[37] 492.6 fF at 64)
+
+The netlist is equal to the synthesized one (``equiv``), and the bench passes
+on the synthesized netlist in every gate-level run; on the final netlist
+every run fails on ``scan_out``, which the stitched chains drive straight
+from their last flip-flops, while the interface specifies it low in
+functional use. The setup and slew misses sit on the nets that global routing
+detoured round or over the macro rows; the worst path's last gate sees a
+9.7 ns slew.
+
+The project's own checks on ``6_final.odb`` (``make project-checks``):
+
+.. code-block:: text
+
+   check_clock_tree: clk insertion over 19325 registers: mean 1.505 ns, max 1.929 ns (late)
+   check_clock_tree: FAIL SRAM clock offset 0.767 ns is outside 0.9 to 1.3 ns
+   check_clock_tree: clk ports: 457, with 525 port registers, worst -0.210 ns from the mean
+   check_ir: VDD worst drop 24.40 mV of 32.4 mV (2.26% of 1.08 V), power 7.64e-01 W
+   check_ir: VSS worst drop 26.30 mV of 32.4 mV (2.44% of 1.08 V)
+   check_pins: PASS        X RESET PASS        SCAN SHIFT PASS
+
+The clock figures on the routed wires are far below the tree stage's (mean
+2.784 ns, SRAM offset 1.136 ns), and every SRAM of a branch, and every
+``reg_clk`` register, reads the same arrival. That pattern suggests that the
+extraction left parts of the clock nets without parasitics; it was not
+examined in this session, so these clock figures are not relied on.
