@@ -39,9 +39,15 @@ simulation figures their commit; the present head holds run 7's RTL.
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 7 | shape met, size open |
 | Routing | Metal1 to Metal5, no violation | global route 1,897 overflow; 1,755 detailed-route violations, all over `u_cand1` and `u_src1` | run 6 | open |
 | Antennas | no violation | 12 nets over the ratio, worst 240.7 against 200 | sign-off `antenna`, run 6 | open |
-| Clock insertion | at most 2.7 ns | mean 1.505 ns, max 1.929 ns at the slow corner on the routed wires (2.784 and 3.215 ns on the tree stage's estimate) | `scripts/check_clock_tree.tcl`, run 6 | met on the routed database |
-| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 0.767 ns ahead on the routed wires (1.136 ns on the tree stage's estimate) | `scripts/check_clock_tree.tcl`, run 6 | open |
-| Port registers | within 214 ps of the mean arrival (R9) | worst 0.210 ns on the routed wires (62 ports beyond on the tree stage's estimate) | `scripts/check_clock_tree.tcl`, run 6 | met on the routed database |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | setup -7.949 ns in func at the slow corner (1,624 endpoints), on a detoured net; hold -1.118 ns (115 to 520 endpoints) | sign-off `slack`, run 6 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 513 pins over the slew limit and 194 over the capacitance limit at the slow corner | sign-off `electrical`, run 6 | open |
+| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | VDD 24.4 mV, VSS 26.3 mV at 0.764 W; sign-off's `ir` could not run its workload on the final netlist | `scripts/check_ir.tcl`, run 6 | met by the own check; sign-off open |
+| Gate-level simulation | every bench run on the synthesized and final netlists | passes on the synthesized netlist; fails on the final one (`scan_out` not low in functional use) | sign-off `gatesim`, run 6 | open |
+| Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 6 | met |
+| Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 6 | met |
+| Clock insertion | at most 2.7 ns | mean 2.784 ns, max 3.215 ns at the slow corner after the tree; on the routed wires the script reads 1.505 and 1.929 ns, from an extraction that looks incomplete | `scripts/check_clock_tree.tcl`, run 6 | open |
+| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 1.136 ns ahead after the tree; 0.767 ns on the routed wires (same doubt) | `scripts/check_clock_tree.tcl`, run 6 | open |
+| Port registers | within 214 ps of the mean arrival (R9) | 62 ports beyond after the tree, worst 0.276 ns; worst 0.210 ns on the routed wires (same doubt) | `scripts/check_clock_tree.tcl`, run 6 | open |
 | No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, d55cedc and 9763d36 | met |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass: 16 bench items, coverage at least 90%, 28 of 30 mutants caught over all modules and 18 of 20 in control logic | `signoff run --only`, f67cb02 | met |
