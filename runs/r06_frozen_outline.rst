@@ -217,3 +217,19 @@ The clock figures on the routed wires are far below the tree stage's (mean
 ``reg_clk`` register, reads the same arrival. That pattern suggests that the
 extraction left parts of the clock nets without parasitics; it was not
 examined in this session, so these clock figures are not relied on.
+
+The timing group's last checks and LVS ended later:
+
+.. code-block:: text
+
+   PASS  sdc (21 items), constrained (19 items), exceptions (3 items)
+   FAIL  clocks       port_skew/func/slow_1p08V_125C/clk: 1.4909 ns (at most 0.5),
+                      u_src_in.entry_data[1][57] at 3.866, mean 2.375; 5 of 540 port registers over;
+                      clock slew 1158.2 ps (at most 150) at u_upnb.read_data[27], 15 pins
+   FAIL  lvs          11 of 12 items: 1 short joining VDD, VSS and
+                      u_loop.u_output_transpose.element[1][35]
+
+Sign-off's mean arrival at the port registers (2.375 ns at the slow corner)
+confirms that the own script's routed figure (1.505 ns) is wrong for this
+database; the script's extraction on a database with routing violations
+needs a look before its routed figures are used.

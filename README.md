@@ -43,11 +43,13 @@ simulation figures their commit; the present head holds run 7's RTL.
 | Slew, capacitance, fanout | Liberty and SDC limits | 513 pins over the slew limit and 194 over the capacitance limit at the slow corner | sign-off `electrical`, run 6 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | VDD 24.4 mV, VSS 26.3 mV at 0.764 W; sign-off's `ir` could not run its workload on the final netlist | `scripts/check_ir.tcl`, run 6 | met by the own check; sign-off open |
 | Gate-level simulation | every bench run on the synthesized and final netlists | passes on the synthesized netlist; fails on the final one (`scan_out` not low in functional use) | sign-off `gatesim`, run 6 | open |
+| LVS | every pin and port on its net | 11 of 12 items; 1 short joining VDD, VSS and a signal, from the router's shorts | sign-off `lvs`, run 6 | open |
+| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 on the routed database | sign-off, run 6 | met |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 6 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 6 | met |
-| Clock insertion | at most 2.7 ns | mean 2.784 ns, max 3.215 ns at the slow corner after the tree; on the routed wires the script reads 1.505 and 1.929 ns, from an extraction that looks incomplete | `scripts/check_clock_tree.tcl`, run 6 | open |
+| Clock insertion | at most 2.7 ns | mean 2.784 ns, max 3.215 ns at the slow corner after the tree; mean 2.375 ns at the port registers in sign-off on the routed database; the own script reads 1.505 ns there, from an extraction that looks incomplete | `scripts/check_clock_tree.tcl` and sign-off `clocks`, run 6 | open |
 | SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 1.136 ns ahead after the tree; 0.767 ns on the routed wires (same doubt) | `scripts/check_clock_tree.tcl`, run 6 | open |
-| Port registers | within 214 ps of the mean arrival (R9) | 62 ports beyond after the tree, worst 0.276 ns; worst 0.210 ns on the routed wires (same doubt) | `scripts/check_clock_tree.tcl`, run 6 | open |
+| Port registers | within 214 ps of the mean arrival (R9) | 62 ports beyond after the tree, worst 0.276 ns; on the routed database sign-off finds 5 of 540 port registers beyond its limit, worst 1.491 ns (`u_src_in.entry_data`) | `scripts/check_clock_tree.tcl` and sign-off `clocks`, run 6 | open |
 | No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, d55cedc and 9763d36 | met |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass: 16 bench items, coverage at least 90%, 28 of 30 mutants caught over all modules and 18 of 20 in control logic | `signoff run --only`, f67cb02 | met |
