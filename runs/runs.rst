@@ -77,7 +77,7 @@ DRC is the detailed router's count.
      - -27.7 placed; -373.5 after the tree; -618.8 at global route
      - +0.030 after the tree; -1.47 at global route
      - 1,897 (1,606 over u_cand1 and u_src1)
-     - 1,755, all over u_cand1 and u_src1
+     - 1,755 router violations, all over u_cand1 and u_src1; LVS 1 short
      - 187,811 placed instances; 52.52% of the frozen L core
      - r06_frozen_outline.rst
    * - 7
