@@ -20,7 +20,8 @@ clock tree with bounded setup repair and hold repair, global and detailed
 routing, antenna repair, fill and the GDS. Its global route left 1,897
 overflow, nearly all of it from nets that cross ``u_cand1`` and ``u_src1``,
 and its detailed route ended with 1,755 violations, so the layout is not
-clean. Run 7 placed the present RTL (f67cb02, with routing corridors beside
+clean. Sign-off judged it in both modes, and every miss stands in
+`signoff/pending` with its figure. Run 7 placed the present RTL (f67cb02, with routing corridors beside
 the macro rows) and stopped after global routing with 4,943 overflow. The
 design is about 3.6 times its planned size, and timing misses the period by
 about 1 ns after the tree. Layout figures below name their run, and
@@ -143,8 +144,9 @@ about 40 minutes at the design's present size. A run of `.ci/run` from a
 fresh clone of commit 89a41d8, with an empty HOME, passed all six steps in
 about 55 minutes (model 15 s, function group 524 s, flow through global
 placement 2,178 s, detailed placement 326 s, floorplan check 31 s, early
-sign-off 200 s); the commits after it change the flow's stages after
-placement and documents.
+sign-off 200 s). `.ci/run` has not been run on the present head. Its steps were run separately on the present RTL (f67cb02) with the present flow in
+run 7: the function group, the flow through placement, the floorplan check and
+the early sign-off all passed.
 
 | Command | What it does |
 |---|---|
