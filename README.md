@@ -145,7 +145,8 @@ fresh clone of commit 89a41d8, with an empty HOME, passed all six steps in
 about 55 minutes (model 15 s, function group 524 s, flow through global
 placement 2,178 s, detailed placement 326 s, floorplan check 31 s, early
 sign-off 200 s). `.ci/run` has not been run on the present head. Its steps were run separately on the present RTL (f67cb02) with the present flow in
-run 7: the function group, the flow through placement, the floorplan check and
+run 7: the function group, the flow through placement (without the flow
+checks that CI adds), the floorplan check and
 the early sign-off all passed.
 
 | Command | What it does |
