@@ -233,3 +233,8 @@ Sign-off's mean arrival at the port registers (2.375 ns at the slow corner)
 confirms that the own script's routed figure (1.505 ns) is wrong for this
 database; the script's extraction on a database with routing violations
 needs a look before its routed figures are used.
+
+Not finished in this session: the kit's DRC deck (started at 20:42, still
+running after an hour on the 229 MB GDS) and the ``rtl`` comparison of the
+final netlist with the RTL, together with the ``goals``, ``faults`` and
+``record`` checks queued behind it. No ``runs/signoff.csv`` was recorded.

@@ -45,6 +45,7 @@ simulation figures their commit; the present head holds run 7's RTL.
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | VDD 24.4 mV, VSS 26.3 mV at 0.764 W; sign-off's `ir` could not run its workload on the final netlist | `scripts/check_ir.tcl`, run 6 | met by the own check; sign-off open |
 | Gate-level simulation | every bench run on the synthesized and final netlists | passes on the synthesized netlist; fails on the final one (`scan_out` not low in functional use) | sign-off `gatesim`, run 6 | open |
 | LVS | every pin and port on its net | 11 of 12 items; 1 short joining VDD, VSS and a signal, from the router's shorts | sign-off `lvs`, run 6 | open |
+| DRC, netlist against RTL | kit deck clean; final netlist equal to the RTL | not finished in the session (both still running after an hour) | sign-off `drc`, `rtl`, run 6 | open |
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 on the routed database | sign-off, run 6 | met |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 6 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 6 | met |
