@@ -276,6 +276,36 @@ odb::dbBlockage_create $block [microns_to_dbu $core_x0] [microns_to_dbu $column_
 odb::dbBlockage_create $block [microns_to_dbu [expr {$core_x1 - $corridor}]] [microns_to_dbu $core_y0] \
   [microns_to_dbu $core_x1] [microns_to_dbu [expr {$cand_top + $halo}]]
 
+# Keep the facing channels to the SRAM interfaces
+# The placer spreads any logic into the channels between facing macros, and
+# a net from there to a cell beyond the next macro row can only cross the row
+# (run 7: about 105 nets over u_uprow_chroma). A band along each pin edge is
+# left for the registers that talk to the macro, and the middle of the channel
+# is kept free of cells, so that its wires leave by the channel's open end.
+set pin_band 40.0
+proc block_channel {upper lower edge} {
+  upvar 1 block block halo halo pin_band pin_band core_x0 core_x0 core_x1 core_x1
+  set y0 [expr {[microns [[$lower getBBox] yMax]] + $halo + $pin_band}]
+  set y1 [expr {[microns [[$upper getBBox] yMin]] - $halo - $pin_band}]
+  if {$edge eq "west"} {
+    set x0 $core_x0
+    set x1 [expr {[microns max([[$upper getBBox] xMax], [[$lower getBBox] xMax])] + $halo}]
+  } else {
+    set x0 [expr {[microns min([[$upper getBBox] xMin], [[$lower getBBox] xMin])] - $halo}]
+    set x1 $core_x1
+  }
+  if {$y1 - $y0 < 10.0} {
+    error "the channel between [$upper getName] and [$lower getName] has no room beyond its pin bands"
+  }
+  odb::dbBlockage_create $block [microns_to_dbu $x0] [microns_to_dbu $y0] [microns_to_dbu $x1] [microns_to_dbu $y1]
+  puts [format "Floorplan: channel between %s and %s kept free of cells from (%.2f, %.2f) to (%.2f, %.2f) um" \
+    [$upper getName] [$lower getName] $x0 $y0 $x1 $y1]
+}
+block_channel [macro_of $macro_256x64 u_uprow_luma] [macro_of $macro_256x64 u_uprow_chroma] west
+block_channel [macro_of $macro_256x64 u_upnb] [macro_of $macro_64x64 u_src1] west
+block_channel $cand0 $cand1 east
+block_channel $lvl1 $lvl0 east
+
 # Place pins along an edge
 # A pin is a track-wide stub that ends on the die edge.
 set pin_length 0.96

@@ -3,8 +3,8 @@
 # The stock stage stops on any overflow in its incremental passes. This one
 # routes once with the congestion allowed, so that the overflow left can be
 # read from the congestion report and the detailed router still gets guides.
-# In run 6, 30 passes of 50 to remove the overflow took 50 minutes and had not
-# ended, so the passes are capped at 10.
+# In run 6, 30 passes of 50 took 50 minutes without ending, and run 7 stopped
+# at its cap of 10 with 4,943 overflow. The cap is 20 passes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
@@ -23,7 +23,7 @@ puts "Global route: non-default rule taken off $cleared clock nets"
 # Find pin access, then route
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 10 -allow_congestion -verbose
+  -congestion_iterations 20 -allow_congestion -verbose
 
 # Leave antenna repair to the detailed router
 # Diodes go in by incremental routing, which with overflow left reruns the

@@ -110,6 +110,21 @@ proc port_buffer {bterm input_net output_net} {
   $buffer setPlacementStatus PLACED
 }
 
+# Gate a scan output beside its pin
+proc port_gate {bterm input_net enable_net output_net name} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+  [$gate findITerm A] connect $input_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm X] connect $output_net
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 proc scan_input_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -183,6 +198,9 @@ proc lockup_latch {from_flop} {
   return $output_net
 }
 
+# Find test_mode behind its port buffer
+set test_mode_net [scan_input_net test_mode]
+
 # Stitch each chain from scan_in to scan_out
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
@@ -200,12 +218,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Drive scan_out from the last flop in place of its tie cell
+  # The interface holds scan_out low in functional use, so the chain's end
+  # passes through an AND gate on test_mode.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
-  set output_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  set output_net [odb::dbNet_create $block "scan_out_${chain}_gated"]
   $bterm connect $output_net
-  port_buffer $bterm $previous $output_net
+  port_gate $bterm $previous $test_mode_net $output_net "scan_out_gate_$chain"
   if {$old_net ne "NULL"} {
     remove_dead_cone $old_net
   }
