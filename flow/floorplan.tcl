@@ -289,9 +289,9 @@ proc block_channel {upper lower edge} {
   set y1 [expr {[microns [[$upper getBBox] yMin]] - $halo - $pin_band}]
   if {$edge eq "west"} {
     set x0 $core_x0
-    set x1 [expr {[microns max([[$upper getBBox] xMax], [[$lower getBBox] xMax])] + $halo}]
+    set x1 [expr {[microns [expr {max([[$upper getBBox] xMax], [[$lower getBBox] xMax])}]] + $halo}]
   } else {
-    set x0 [expr {[microns min([[$upper getBBox] xMin], [[$lower getBBox] xMin])] - $halo}]
+    set x0 [expr {[microns [expr {min([[$upper getBBox] xMin], [[$lower getBBox] xMin])}]] - $halo}]
     set x1 $core_x1
   }
   if {$y1 - $y0 < 10.0} {
