@@ -176,7 +176,7 @@ script-cases:
 signoff:
 	$(MAKE) --no-print-directory finish FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 	@status=0; \
-	signoff run signoff/mdu.toml --out build/signoff/mdu || status=1; \
+	signoff run signoff/mdu.toml -j $(NUM_CORES) --out build/signoff/mdu || status=1; \
 	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=base || status=1; \
 	exit $$status
 

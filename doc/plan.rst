@@ -868,7 +868,8 @@ cost and each estimator. ``reg_clk`` has a small tree near its west pins.
 
 Eight chains of balanced length are stitched by location after placement. A
 chain changes clock only through a lockup latch, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. Each chain reaches its ``scan_out`` pin through an
+AND gate on ``test_mode``, which holds the pin low in functional use.
 
 Revision B
 ----------
