@@ -261,7 +261,9 @@ Shapes 16x16, skip, B direct and symmetric have one partition, 16x8 and 8x16
 two, and 8x8 four. Beat ``b`` carries partition ``b mod N`` of a shape with
 ``N`` partitions, so every partition appears on several beats with the same
 values. ``shape``, ``last``, ``mb_addr_low``, ``pic_first``, ``pic_count`` and
-``spatial`` are the same on all 24 beats.
+``spatial`` are the same on all 24 beats. The unit takes the partition from the
+beat number and does not read ``part``, which is carried for motion
+estimation's own checks.
 Partitions are numbered in raster order (16x8: upper then lower; 8x16: left then
 right).
 

@@ -63,6 +63,12 @@ names = [
 ]
 reason = "no writable register in the interface's register map has a field above bit 15, and unused bits are ignored on writes (Mode-decision unit interface, Registers)"
 
+# Candidate partition field
+[[allow]]
+what = "unread_input"
+names = ["cand_tuser[9]", "cand_tuser[10]"]
+reason = "the part field always equals the beat number modulo the shape's partition count, and the unit takes the partition from the beat number (Mode-decision unit interface, Candidates)"
+
 # Resets
 [[crossing]]
 scheme = "reset"
