@@ -172,6 +172,24 @@ script-cases:
 	echo "script cases: $$failed wrong"; \
 	[ $$failed -eq 0 ]
 
+# Timing repair on the routed database, as the flow variant eco
+# It starts from the base variant's final database and its extraction, and
+# ends with the final report and the GDS of its own variant.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mdu/eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco
+eco:
+	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.spef
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF=$(RESULTS)/6_final.spef
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+
 # Clean build to the GDS, the sign-off command and the project's own checks
 signoff:
 	$(MAKE) --no-print-directory finish FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)

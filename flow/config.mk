@@ -102,3 +102,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Final report
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/pre_final_report.tcl
+
+# Timing repair on the routed database (make eco)
+export ECO_SETUP_ITERATIONS ?= 200
