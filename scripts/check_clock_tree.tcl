@@ -41,13 +41,14 @@ proc finish {} {
 }
 
 # Load the slow corner alone
+# The standard cells come from the platform's copy, which the flow and its
+# final report time with. The kit's own copy is a later revision.
 note "database $database_file"
 note "constraints $sdc_file"
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform [file join $flow_home platforms ihp-sg13g2]
-set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
-set sram_libs $kit/sg13g2_sram/lib
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set sram_libs [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram lib]
+set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach macro {64x64 256x32 256x64} {
   lappend libraries $sram_libs/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
 }
@@ -64,13 +65,17 @@ read_db $database_file
 set block [ord::get_db_block]
 
 # Time the built tree with propagated clocks
+# The constraints come before the parasitics, because a placement estimate
+# gives the clock nets their own RC only once the clocks exist.
 set ::clock_tree_built 1
 set ::env(MDU_CONSTRAINTS) [file dirname $sdc_file]
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 
 # Take parasitics from a SPEF, the routed wires or the placement
+# The final report's SPEF beside the database is used when it is newer than
+# the database. extract_parasitics fills only the database, so its result is
+# written out and read back, or the timer would see no wires at all.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -78,16 +83,26 @@ foreach net [$block getNets] {
     break
   }
 }
+set spef_file [file rootname $database_file].spef
 if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-  note "parasitics from $::env(CHECK_SPEF)"
+  set spef_file $::env(CHECK_SPEF)
+  note "parasitics from $spef_file"
+} elseif {$routed && [file exists $spef_file] && [file mtime $spef_file] >= [file mtime $database_file]} {
+  note "parasitics from $spef_file"
 } elseif {$routed} {
+  set spef_file [file rootname $report_file].spef
+  note "parasitics extracted from the routed wires into $spef_file"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  note "parasitics extracted from the routed wires"
+  write_spef $spef_file
 } else {
+  set spef_file ""
+  source $platform/setRC.tcl
   estimate_parasitics -placement
   note "parasitics estimated from the placement"
+}
+if {$spef_file ne ""} {
+  read_spef $spef_file
 }
 
 # Sort the cells
@@ -116,7 +131,7 @@ proc arrivals {clock} {
       fail "no clock arrival at [get_full_name $pin]"
       continue
     }
-    dict set found [get_full_name $pin] [list $late [expr {($late + $early) / 2}]]
+    dict set found [get_full_name $pin] [list $late [expr {($late + $early) / 2}] $early]
   }
   return $found
 }
@@ -251,6 +266,7 @@ foreach clock {clk reg_clk} {
   set registers($clock) {}
   set worst($clock) 0.0
   set worst_at($clock) "none"
+  set worst_pin($clock) ""
 }
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -320,6 +336,7 @@ foreach bterm [$block getBTerms] {
   if {abs($offset) > abs($worst($clock))} {
     set worst($clock) $offset
     set worst_at($clock) "$pin ($name)"
+    set worst_pin($clock) $pin
   }
   if {$clock eq "clk" && abs($offset) > $port_offset_limit} {
     lappend over [format "%s at %s, %+.3f ns" $name $pin $offset]
@@ -338,6 +355,27 @@ foreach line [lrange $over 0 9] {
 }
 if {[llength $over] > 10} {
   fail "[llength $over] ports in all have a register more than $port_offset_limit ns from the mean"
+}
+
+# Print the clock paths of the worst clk port register
+if {$worst_pin(clk) ne ""} {
+  lassign [dict get $times(clk) $worst_pin(clk)] late middle early
+  note [format "%s: early %.3f ns, late %.3f ns, midpoint %.3f ns" $worst_pin(clk) $early $late $middle]
+  report_clock_latency -clock clk
+  report_checks -path_delay min_max -from [sta::find_pin $worst_pin(clk)] -format full_clock_expanded
+}
+
+# List the drivers without parasitics
+# A tree driver without them times as a bare pin load and arrives far too
+# early, so the tree walk below fails on every one.
+sta::with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated [dict create]
+foreach line [split $annotation "\n"] {
+  if {[string match " *" $line]} {
+    dict set unannotated [string trim $line] 1
+  }
 }
 
 # Count the loads of the clock pin and of each tree cell
@@ -361,6 +399,10 @@ foreach clock {clk reg_clk} {
   set most [expr {[load_count $root] - 1}]
   set most_cell "the $clock pin"
   set heavy {}
+  set bare {}
+  if {[dict exists $unannotated $clock]} {
+    lappend bare $clock
+  }
   if {$most > $load_limit} {
     lappend heavy "the $clock pin drives $most"
   }
@@ -384,6 +426,10 @@ foreach clock {clk reg_clk} {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
           continue
         }
+        set driver "[$inst getName]/[[$output getMTerm] getName]"
+        if {[dict exists $unannotated $driver]} {
+          lappend bare $driver
+        }
         set loads [load_count [$output getNet]]
         if {$loads > $most} {
           set most $loads
@@ -402,6 +448,9 @@ foreach clock {clk reg_clk} {
   }
   if {[llength $heavy] > 10} {
     fail "[llength $heavy] $clock tree cells in all drive more than $load_limit loads"
+  }
+  if {[llength $bare]} {
+    fail "[llength $bare] $clock tree drivers have no parasitics, first [lindex $bare 0]"
   }
   if {$tree_cells == 0} {
     fail "$clock has no tree cells"
