@@ -154,7 +154,8 @@ script-cases:
 	  fi; \
 	}; \
 	for case in check_clock_tree/srams_on_register_leaf check_ir/one_strap_per_rail \
-	            check_pins/swap_candidates sim_scan_shift/scan_enable_tied_low; do \
+	            check_pins/swap_candidates sim_scan_shift/scan_enable_tied_low \
+	            check_floorplan/scan_out_on_scan_en; do \
 	  BAD_FROM=$(CASE_DB) BAD_TO=$(CASE_DIR)/$$(basename $$case).odb \
 	    openroad -exit -no_init tests/cases/$$case.tcl > $(CASE_DIR)/$$(basename $$case).edit.log 2>&1 \
 	    || { echo "script cases: cannot build $$case"; failed=$$((failed + 1)); }; \
@@ -165,6 +166,8 @@ script-cases:
 	  CHECK_OUT=$(CASE_DIR)/ir openroad -exit -no_init -threads 2 scripts/check_ir.tcl; \
 	expect_failure check_pins 'is not beyond' env $(CHECK_ENV) CHECK_DB=$(CASE_DIR)/swap_candidates.odb \
 	  openroad -exit -no_init scripts/check_pins.tcl; \
+	expect_failure check_floorplan 'chain 0 from scan_in.0. ends in a branch or a dead end' env CHECK_DB=$(CASE_DIR)/scan_out_on_scan_en.odb \
+	  CHECK_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl; \
 	expect_failure sim_x_reset 'X RESET FAIL' env X_RESET_FILES=$(CURDIR)/tests/cases/sim_x_reset/mdu.sv \
 	  X_RESET_WORK=$(CASE_DIR)/x_reset scripts/sim_x_reset.sh; \
 	expect_failure sim_scan_shift 'SCAN SHIFT FAIL' env SCAN_DB=$(CASE_DIR)/scan_enable_tied_low.odb \

@@ -328,6 +328,29 @@ if {[$block getMaxRoutingLayer] > [$top_layer getRoutingLevel]} {
 
 # Trace the scan chains from scan_in to scan_out
 # A chain may pass buffers that repair added; a lockup latch passes on at D.
+# It ends through an AND gate whose other input is test_mode, which holds
+# scan_out low in functional use.
+proc driven_by_port {net name} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $name} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc chain_successors {net} {
   set found {}
   set queue [list $net]
@@ -358,6 +381,11 @@ proc chain_successors {net} {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
           }
+        }
+      } elseif {[string match sg13g2_and2_* $master]} {
+        set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+        if {[driven_by_port [$other getNet] test_mode]} {
+          lappend queue [[$inst findITerm X] getNet]
         }
       }
     }
