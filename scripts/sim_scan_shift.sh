@@ -28,8 +28,9 @@ mkdir -p "$work"
 
 # Trace the chains and write the netlist
 # A chain runs from scan_in[i] through buffers to a flop's SCD, on from that
-# flop's output, through lockup latches at D, and ends at scan_out[i]. An
-# inverter or a Q_N output on the way inverts the data.
+# flop's output, through lockup latches at D, and ends at scan_out[i] behind
+# the AND gate that test_mode opens. An inverter or a Q_N output on the way
+# inverts the data.
 cat > "$work/trace.tcl" <<'EOF'
 read_db $::env(SCAN_DB_FILE)
 set block [ord::get_db_block]
@@ -59,7 +60,7 @@ proc next_stage {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SCD" || ($pin eq "D" && [regexp {^sg13g2_dl} $master])} {
         lappend found [list cell $inst $inverted]
-      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv|and2)} $master]} {
         set flip [regexp {^sg13g2_inv} $master]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
