@@ -42,6 +42,15 @@ export SYNTH_HIERARCHICAL ?= 0
 # The loop's transposes and prediction store are register arrays of up to
 # 6,144 bits, meant as flip-flops.
 export SYNTH_MEMORY_MAX_BITS = 8192
+# The read hook maps register arrays word by word and keeps flip-flops
+# without reset that only ever load a one, so that every flip-flop keeps its
+# RTL name for the comparison with the RTL. The size limit above then sees no
+# memory.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
+# State machines keep the RTL's encoding. A one-hot recoding renames the
+# state flip-flops and drops the reset state's bit, which the comparison with
+# the RTL cannot pair.
+export SYNTH_ARGS = -nofsm
 
 # Floorplan
 # The footprint hook draws the L outline again at the utilization given here,
