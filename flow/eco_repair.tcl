@@ -77,14 +77,12 @@ puts "ECO: $changed_cells cells new, resized or moved; wires cleared on [dict si
 # Route the cleared nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Repair antennas on the new wires
 if {[check_antennas]} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
