@@ -83,3 +83,81 @@ Detailed route, antennas and the GDS
 The detailed router ended clean for the first time. The 12 nets left over the
 antenna ratio include ``u_src1.macro_data[15]`` and
 ``u_loop.dequant_value[15]``. The routed picture is ``doc/routed.png``.
+
+Sign-off
+--------
+
+``make signoff`` started ``signoff run signoff/mdu.toml -j 8`` on the GDS at
+02:32. Because the kit's deck takes hours on this die, a second run was
+started beside it with every check but ``drc`` and the function group
+(``--only gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,
+routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions -j 5``). Both read the sign-off configuration and
+pending list of commit 342e93b, which the worktree was moved to while the
+detailed router ran (only ``signoff/``, the interface document, the own
+scripts and the Makefile's ECO target differ from 5d21196). During sign-off
+the worktree moved once more, to f8f629c for the ECO stage; its sign-off files
+are those of 342e93b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 6
+     - Run 8
+   * - routing
+     - 1,755 router violations
+     - see below
+   * - antenna
+     - 12 nets, worst 240.7
+     - 12 nets, worst 315.43
+   * - slack, setup at slow (func)
+     - -7.949 ns, 1,624 endpoints
+     - -7.152 ns, 1,508 endpoints
+   * - slack, hold
+     - -1.118 ns
+     - -0.048 ns at fast, 23 endpoints
+   * - electrical, slow
+     - 513 slew, 194 capacitance
+     - 249 slew, 91 capacitance
+   * - clocks
+     - 5 port registers beyond skew, 15 clock pins over slew
+     - port-register skew passes; 102 clock pins over the typical corner's 150 ps
+   * - gatesim, power, ir
+     - fail (``scan_out`` in functional use)
+     - pass; drop 0.24% on VDD, 0.18% on VSS
+   * - lvs
+     - 1 short
+     - pass
+   * - structure, crossings
+     - not listed
+     - pass (9 constant outputs, 18 unread inputs, 613 crossings listed)
+   * - rtl
+     - 3 of 6 items
+     - 3 of 6 items (4,737 registers differing behind renamed ones)
+   * - equiv, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions
+     - pass
+     - pass
+
+The worst setup path runs from ``u_loop.recon_fresh`` to the enable of the
+intra clock gate, which the tree builder placed by the clock root:
+
+.. code-block:: text
+
+   1  425.9442  7.5100  5.9308  13.2618 v _359789_/Y (sg13g2_nand4_1)
+   1   62.4863  0.2871  1.4599  14.7217 v wire92627/X (sg13g2_buf_8)
+                                14.7342 v u_intra_gate.u_cell/GATE (sg13g2_slgcp_1)
+                                -7.1523   slack (VIOLATED)
+
+The typical corner misses by 1.049 ns at 4 endpoints only, so most of the
+slow corner's 1,508 endpoints lie within the derate and the slow cells. The
+project's own checks on the routed database: ``check_ir`` passes (VDD
+24.40 mV of 32.4 mV at 0.759 W), ``check_pins`` and the reset simulation
+pass, the scan shift simulation passes with the tracer of 20788e5 (it failed
+with the tracer of 5d21196, which stopped at the new AND gates), and
+``check_clock_tree`` fails: insertion 2.935 ns at the latest register, SRAM
+branch 0.854 ns ahead, 22 ports with a register beyond 214 ps.
+
+The kit's DRC deck was still running in ``make signoff`` at the end of the
+session, so that run has no verdict and ``make signoff`` did not reach its
+own checks.
