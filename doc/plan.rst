@@ -783,6 +783,15 @@ the pins fall in a cell that the macro covers whole and that has no routing
 capacity, and the detailed router is then sent over the macro's Metal4 supply
 pins.
 
+The SRAMs block Metal2 to Metal4, so no vertical wire can cross a macro row.
+Each row therefore has a 60 um corridor, free of cells, between its end and
+the core edge, and the middle of each facing channel is a placement blockage
+that leaves a 40 um band beside each pin edge for the registers that talk to
+the macro. Wires from a channel leave by its open end. Without the blockages
+the placer spread unrelated logic into the channels, and global routing sent
+a hundred or more nets over the rows (runs 6 and 7); with them it ended
+without overflow (run 8).
+
 The outline follows from the synthesized area at 52% starting utilization.
 The macros take 580,481 um2 (four 64x64 at 784.48 by 64.36 um, three 256x64 at
 784.48 by 118.78 um, two 256x32 at 416.64 by 118.78 um). The flow's floorplan

@@ -92,11 +92,11 @@ DRC is the detailed router's count.
      - r07_loop_entry_and_corridors.rst
    * - 8
      - f67cb02 (flow of 5d21196: channels kept free of cells, scan outputs gated, 20 global-route passes)
-     - GDS and sign-off, from a clean checkout by ``make signoff``
+     - GDS and sign-off without the kit's DRC deck, from a clean checkout by ``make signoff`` (its DRC did not end in the session)
      - -0.644 placed; -0.484 after the tree; -2.93 at global route
      - -15.7 placed; -99.7 after the tree (the repair's endpoint TNS); -334.9 at global route
      - +0.030 after the tree; -0.35 at global route
      - 0
-     - 0 router violations; 12 antenna nets after one repair round
+     - 0 router violations; 12 antenna nets after one repair round; kit deck not ended
      - 188,926 placed instances; 52.85% of the frozen L core
      - r08_channels_kept_free.rst
