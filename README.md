@@ -39,14 +39,14 @@ run 8 did not use.
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,460 cells without buffers and ties (3 lanes) | sign-off `size`, run 8 | open, above the ceiling |
 | Starting utilization | 52% | 52.85% over the frozen L core (runs 7 and 8) | floorplan log | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations | run 8 | met in the flow; sign-off `routing` below |
+| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations; sign-off `routing` 6 of 6 items | run 8 | met |
 | Antennas | no violation | 12 nets over the ratio after one repair round, worst 315.43 against 200 | sign-off `antenna`, run 8 | open |
 | Setup and hold, both modes, slow, typical and fast corners | no negative slack | setup -7.152 ns in func at the slow corner (1,508 endpoints), worst on the intra clock gate's enable; -1.049 ns at typical (4 endpoints); hold -0.048 ns at fast (23 endpoints) | sign-off `slack`, run 8 | open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 249 pins over the slew limit and 91 over the capacitance limit at the slow corner | sign-off `electrical`, run 8 | open |
 | Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 102 clock pins over the 150 ps slew limit at the typical corner (worst 494.87 ps) | sign-off `clocks`, run 8 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | 0.24% on VDD and 0.18% on VSS at the workload's power (sign-off); VDD 24.4 mV at 0.759 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 8 | met |
 | Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass, with `scan_out` gated by `test_mode` | sign-off `gatesim`, run 8 | met |
-| Power | the workload on the final netlist with its parasitics | computed (sign-off `power`, 4 of 4 items) | run 8 | met |
+| Power | the workload on the final netlist with its parasitics | 243.81 mW (sign-off `power`, 4 of 4 items) | run 8 | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 | met |
 | DRC | the kit's deck, clean | not judged: two parts of the deck ran over 3.5 h on run 6's GDS without ending; on run 8 the deck was still running at the end of the session | sign-off `drc` | open |
 | Netlist against RTL | final netlist equal to the RTL | 3 of 6 items on run 8, from registers that synthesis renamed; 6 of 6 on the synthesized netlist of the synthesis change a7e3cdf, not yet through layout | sign-off `rtl`, run 8 and a7e3cdf | open |
