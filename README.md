@@ -18,10 +18,12 @@ flow of commit 5d21196) was built by `make signoff` from a clean checkout,
 in its own worktree with an empty build folder, and is the first run to route
 clean: global routing ended without overflow and the detailed router with no
 violation, after the channels between facing macros were kept free of cells.
-Sign-off judged it in both modes and all three corners, in a second
-`signoff run` beside the one that `make signoff` started, which leaves out only
-the kit's DRC deck. That deck did not end within the session (see Open
-items), so the whole `make signoff` run has no verdict yet. Every miss stands
+Sign-off judged it in both modes and all three corners: the layout, logic
+and timing checks in a second `signoff run` beside the one that `make signoff`
+started, and lock, design, bench and coverage in `make signoff`'s own run.
+That run was still in the kit's DRC deck, which takes hours on this die, when
+these results landed (see Open items), so it has no verdict yet, and
+`make signoff` has not reached the own checks, which were run by hand. Every miss stands
 in `signoff/pending` with its figure. The design is about 4.4 times its
 planned size, and setup timing misses the period at the slow corner. Figures
 below name their run, and simulation figures their commit. The present head
