@@ -172,3 +172,26 @@ antenna, slack, clocks and electrical open.
    figures: synth_cells=3.1007e+05 die_area_um2=7.4935e+06 core_area_um2=7.2581e+06
    cell_area_um2=3.0283e+06 wire_length_um=1.0993e+07 power_mw=243.81 period_ns=7.142
    setup_slack_ns=-7.1523 hold_slack_ns=-0.048358 timed_endpoints=81140 exceptions=14
+
+ECO stage on the routed database
+--------------------------------
+
+``make eco`` (flow/eco_repair.tcl) was tried on run 8's final database
+with the final report's extraction read for both corners, while the sign-off
+runs went on. On that extraction the database started at -5.98 ns setup,
+-0.03 ns hold and -414.7 ns TNS.
+
+.. code-block:: text
+
+   repair_design   157 slew, 77 capacitance and 32 fanout misses: 22 cells resized, 62 buffers in 249 nets
+   repair_timing   608 endpoints; after 770 rounds -3.663 ns with 89 left (231 resized, 53 pin swaps),
+                   the intra clock gate's enable still worst; buffering it failed (RSZ-0075)
+   hold            91 endpoints, 91 buffers, +0.030 ns
+   legalization    359 cells new, resized or moved; wires cleared on 793 nets
+
+The first try stopped at ``detailed_route``, whose layer options are
+deprecated (DRT-0509); f8f629c takes the layers from ``set_routing_layers``.
+In the second try the detailed router's first pass over the whole design
+left 4,707 violations, and the session ended during its later passes, so the
+ECO stage has no routed database, GDS or sign-off yet. The repair figures
+above are on the flow's extraction, not sign-off's.

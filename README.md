@@ -78,8 +78,9 @@ run 8 did not use.
   after its sign-off) repairs slew, capacitance, setup and hold on the routed
   database with the extraction: its repair step took run 8 from -5.98 ns to
   -3.663 ns on the flow's extraction, with 89 endpoints left, but buffering
-  the intra gate's enable failed (RSZ-0075). Its result had not been through
-  sign-off at the end of the session.
+  the intra gate's enable failed (RSZ-0075). Its detailed route was still in
+  its later passes when the session ended, so it has no database or sign-off
+  yet.
 - **Clock tree.** The tree reaches 2.935 ns at its latest register, the SRAM
   branch lost about 0.3 ns of its lead on the routed wires, and 102 clock pins
   exceed the 150 ps slew limit at the typical corner.
