@@ -71,11 +71,11 @@ run 8 did not use.
   transpose, and the intra search to about 23,700. `INTRA_LANES` moves the
   total by about 1,200 cells. The die that this needs (3 mm wide) sets the
   clock insertion and the wire lengths that the timing misses come from.
-- **Setup at the slow corner.** The three clock gates sit by the clock root,
-  over a millimetre from the units whose registers drive their enables, and
-  the enable of the intra gate is the worst path (-7.152 ns), through a
-  single-drive gate on a 426 fF wire. The ECO stage (`make eco`, run on run 8
-  after its sign-off) repairs slew, capacitance, setup and hold on the routed
+- **Setup at the slow corner.** The unit clock gates hang near the root of
+  the tree, far from the units whose registers drive their enables, and the
+  enable of the intra gate is the worst path (-7.152 ns), through a
+  single-drive gate on a 426 fF wire. The ECO stage (`make eco`, tried on
+  run 8 while its sign-off ran) repairs slew, capacitance, setup and hold on the routed
   database with the extraction: its repair step took run 8 from -5.98 ns to
   -3.663 ns on the flow's extraction, with 89 endpoints left, but buffering
   the intra gate's enable failed (RSZ-0075). Its detailed route was still in
