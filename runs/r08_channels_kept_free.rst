@@ -16,9 +16,9 @@ changes against run 7:
   testbench there.
 * Global routing may take 20 passes to clear its overflow, not 10.
 
-The sign-off configuration used at the end of the run is that of the
-checkout at the time (allow and crossing entries of f844986 and ef10a3c,
-pending list of the same commit).
+The flow stages ran from the checkout of 5d21196. The sign-off that
+followed read the configuration of a later commit, as the Sign-off section
+below says.
 
 Placement
 ---------
