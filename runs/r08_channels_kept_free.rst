@@ -195,3 +195,15 @@ In the second try the detailed router's first pass over the whole design
 left 4,707 violations, and the session ended during its later passes, so the
 ECO stage has no routed database, GDS or sign-off yet. The repair figures
 above are on the flow's extraction, not sign-off's.
+
+The own checks' bad cases (``make script-cases`` from the checkout of
+f8f629c, on run 8's final database) each failed as they must, 0 wrong:
+
+.. code-block:: text
+
+   check_clock_tree  FAIL SRAM clock offset 0.096 ns is outside 0.9 to 1.3 ns
+   check_ir          FAIL VDD drops 109000.00 mV, more than 32.4 mV
+   check_pins        FAIL cand_tdata[6] is not beyond cand_tdata[5] (step -0.96 um)
+   check_floorplan   FAIL: chain 0 from scan_in[0] ends in a branch or a dead end after 0 ways
+   sim_x_reset       X RESET FAIL
+   sim_scan_shift    SCAN SHIFT FAIL in 1 chains

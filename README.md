@@ -159,7 +159,11 @@ sign-off 200 s). `.ci/run` has not been run on the present head. Run 8
 went through the flow of 5d21196, whose placement passed the floorplan and
 scan target check once the check followed the chains through their
 `test_mode` gates (5dff610). The synthesis change of a7e3cdf has been through
-synthesis and the `rtl` comparison only, not through CI's placement steps.
+synthesis and the `rtl` comparison only. CI's flow steps were started on the
+present head's synthesis at the end of the session; synthesis and the
+floorplan passed, and global placement had not ended when the session
+stopped. `make script-cases` on run 8's final database: each of the six own
+checks failed on its bad case, as it must.
 
 | Command | What it does |
 |---|---|
