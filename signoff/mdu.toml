@@ -12,6 +12,13 @@ synth = "build/mdu/results/ihp-sg13g2/mdu/$variant/1_2_yosys.v"
 odb = "build/mdu/results/ihp-sg13g2/mdu/$variant/6_final.odb"
 gds = "build/mdu/results/ihp-sg13g2/mdu/$variant/6_final.gds"
 
+# The kit's extra DRC rules are left out, as a release leaves them out for a
+# block of over 10,000 cells (the sign-off manual, "decks"). On this 3 mm die
+# two of their seven parts had not ended after 3 h 34 min (run 6); the main
+# deck runs in full.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
