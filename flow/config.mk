@@ -61,10 +61,13 @@ export FROZEN_DIE            = 3031.20 2472.12
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL         = $(FLOW_DIR)/floorplan.tcl
 export CANDIDATE_PIN_EDGE   ?= notch_south
-export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/post_floorplan.tcl
 export SCAN_FLOP_MAP         = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
                                sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 export MACRO_PLACE_HALO      = 20 20
+# Band along each SRAM pin edge in a channel, beyond the halo, for the
+# macro's own interface cells
+export CHANNEL_PIN_BAND      = 40
 export TAPCELL_TCL           = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 export MAKE_TRACKS           = $(FLOW_DIR)/make_tracks.tcl

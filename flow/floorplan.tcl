@@ -9,7 +9,7 @@ set site_width 0.48
 set row_height 3.78
 set margin_x [expr {42 * $site_width}]
 set margin_y [expr {6 * $row_height}]
-set halo 20.0
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
 set facing_channel 180.0
 set corridor 60.0
 set aspect 0.816
@@ -282,7 +282,7 @@ odb::dbBlockage_create $block [microns_to_dbu [expr {$core_x1 - $corridor}]] [mi
 # (run 7: about 105 nets over u_uprow_chroma). A band along each pin edge is
 # left for the registers that talk to the macro, and the middle of the channel
 # is kept free of cells, so that its wires leave by the channel's open end.
-set pin_band 40.0
+set pin_band $::env(CHANNEL_PIN_BAND)
 proc block_channel {upper lower edge} {
   upvar 1 block block halo halo pin_band pin_band core_x0 core_x0 core_x1 core_x1
   set y0 [expr {[microns [[$lower getBBox] yMax]] + $halo + $pin_band}]
@@ -305,6 +305,18 @@ block_channel [macro_of $macro_256x64 u_uprow_luma] [macro_of $macro_256x64 u_up
 block_channel [macro_of $macro_256x64 u_upnb] [macro_of $macro_64x64 u_src1] west
 block_channel $cand0 $cand1 east
 block_channel $lvl1 $lvl0 east
+
+# Keep the gaps between back-to-back macros free of cells
+# Neither edge has pins, and a cell there has wires only at the gap's ends
+# (26 cells between u_uprow_chroma and u_upnb in run 8).
+proc block_gap {upper lower} {
+  upvar 1 block block halo halo core_x0 core_x0
+  set x1 [expr {[microns [expr {max([[$upper getBBox] xMax], [[$lower getBBox] xMax])}]] + $halo}]
+  odb::dbBlockage_create $block [microns_to_dbu $core_x0] [[$lower getBBox] yMax] \
+    [microns_to_dbu $x1] [[$upper getBBox] yMin]
+}
+block_gap [macro_of $macro_256x64 u_uprow_chroma] [macro_of $macro_256x64 u_upnb]
+block_gap [macro_of $macro_64x64 u_src1] [macro_of $macro_64x64 u_src0]
 
 # Place pins along an edge
 # A pin is a track-wide stub that ends on the die edge.

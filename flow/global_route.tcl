@@ -25,13 +25,35 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 20 -allow_congestion -verbose
 
+# Repair on the global routes
+# Wires that leave a channel or go round a macro row are longer here than
+# the placement's estimate: run 8 reached the detailed router with nets of
+# over 400 fF on single-drive cells, since no repair followed this stage.
+# The order of repair, legalization and incremental routing is the stock
+# stage's. Setup repair is bounded as after the tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "Global route: before repair"
+report_worst_slack -max
+report_tns
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations 200
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+
 # Leave antenna repair to the detailed router
 # Diodes go in by incremental routing, which with overflow left reruns the
 # overflow passes: in run 6 the first of three rounds had not ended after
 # 30 minutes.
 
 # Report timing on the global routes
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_tns
 report_wns
