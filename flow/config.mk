@@ -78,7 +78,7 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 # placed design is written by the project's own script instead.
 export SKIP_REPORT_METRICS   = 1
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS           = 8
 
 # Clock tree

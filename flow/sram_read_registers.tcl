@@ -1,0 +1,76 @@
+# SRAM read registers at their pins
+
+# Each SRAM output drives one register, and the read has no time for wire:
+# 5.41 ns of derated clock-to-output against a 64 fF pin limit. The global
+# placer left these registers 100 to 400 um from their pins in run 8, pulled
+# towards the logic that they feed, and every read missed setup at sign-off.
+# Each register is put beside its pin, just beyond the halo, in two rows
+# taken in turn, and the detailed placer legalizes them with the rest.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
+set site [lindex [$block getRows] 0]
+set site_width [[$site getSite] getWidth]
+set row_height [[$site getSite] getHeight]
+set core [$block getCoreArea]
+
+set moved 0
+set unread 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_south [expr {[$inst getOrient] eq "R0"}]
+  set row 0
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      incr unread
+      continue
+    }
+    # Follow buffers that timing-driven placement put in front of the register
+    set chain {}
+    set load_net $net
+    set driver $iterm
+    while {1} {
+      set loads [lsearch -all -inline -not -exact [$load_net getITerms] $driver]
+      if {[llength $loads] != 1} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] does not lead to exactly one register"
+      }
+      set cell [[lindex $loads 0] getInst]
+      lappend chain $cell
+      if {[$cell findITerm CLK] ne "NULL"} {
+        break
+      }
+      if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] reaches [[$cell getMaster] getName] before a register"
+      }
+      set driver [$cell findITerm X]
+      set load_net [$driver getNet]
+    }
+    set register [lindex $chain end]
+    set width [[$register getMaster] getWidth]
+
+    # Take the pin's centre, the row beyond the halo, and the site grid
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$pin_x - $width / 2}]
+    set x [expr {[$core xMin] + $site_width * round(($x - [$core xMin]) / double($site_width))}]
+    if {$pins_south} {
+      set y [expr {[$box yMin] - $halo - ($row + 1) * $row_height}]
+      set y [expr {[$core yMin] + $row_height * int(floor(($y - [$core yMin]) / double($row_height)))}]
+    } else {
+      set y [expr {[$box yMax] + $halo + $row * $row_height}]
+      set y [expr {[$core yMin] + $row_height * int(ceil(($y - [$core yMin]) / double($row_height)))}]
+    }
+    foreach cell $chain {
+      $cell setLocation $x $y
+    }
+    set row [expr {1 - $row}]
+    incr moved
+  }
+}
+puts "SRAM read registers: $moved placed beside their pins, $unread outputs unread"
