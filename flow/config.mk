@@ -95,8 +95,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Repair margins for the stages after placement
 # Setup repair works on the worst tenth of the failing endpoints. At this size
 # a full pass after the tree ran 400 rounds in 8 minutes with 3,068 endpoints
-# still failing.
-export HOLD_SLACK_MARGIN  = 0.03
+# still failing. A hold margin of 0.03 ns left 23 scan-data endpoints up to
+# 0.048 ns short at the fast corner in run 8's sign-off.
+export HOLD_SLACK_MARGIN  = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT    = 10
 
