@@ -4,15 +4,38 @@
 # 5.41 ns of derated clock-to-output against a 64 fF pin limit. The global
 # placer left these registers 100 to 400 um from their pins in run 8, pulled
 # towards the logic that they feed, and every read missed setup at sign-off.
-# Each register is put beside its pin, just beyond the halo, in two rows
+# Each register is put beside its pin, in the first two rows beyond the halo
 # taken in turn, and the detailed placer legalizes them with the rest.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 set site [lindex [$block getRows] 0]
 set site_width [[$site getSite] getWidth]
 set row_height [[$site getSite] getHeight]
 set core [$block getCoreArea]
+
+# Find the first row beyond a macro's pin edge
+# Rows stop at the halo, so the nearest row under the macro's span marks it.
+proc first_row_y {box pins_south} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$pins_south && [$row_box yMax] <= [$box yMin]} {
+      if {$best eq "" || [$row_box yMin] > $best} {
+        set best [$row_box yMin]
+      }
+    } elseif {!$pins_south && [$row_box yMin] >= [$box yMax]} {
+      if {$best eq "" || [$row_box yMin] < $best} {
+        set best [$row_box yMin]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no row beside the pin edge of the macro at $box"
+  }
+  return $best
+}
 
 set moved 0
 set unread 0
@@ -22,6 +45,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set pins_south [expr {[$inst getOrient] eq "R0"}]
+  set first_y [first_row_y $box $pins_south]
   set row 0
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
@@ -60,11 +84,9 @@ foreach inst [$block getInsts] {
     set x [expr {$pin_x - $width / 2}]
     set x [expr {[$core xMin] + $site_width * round(($x - [$core xMin]) / double($site_width))}]
     if {$pins_south} {
-      set y [expr {[$box yMin] - $halo - ($row + 1) * $row_height}]
-      set y [expr {[$core yMin] + $row_height * int(floor(($y - [$core yMin]) / double($row_height)))}]
+      set y [expr {$first_y - $row * $row_height}]
     } else {
-      set y [expr {[$box yMax] + $halo + $row * $row_height}]
-      set y [expr {[$core yMin] + $row_height * int(ceil(($y - [$core yMin]) / double($row_height)))}]
+      set y [expr {$first_y + $row * $row_height}]
     }
     foreach cell $chain {
       $cell setLocation $x $y
