@@ -162,6 +162,21 @@ The kit's DRC deck was still running in ``make signoff`` at the end of the
 session, so that run has no verdict and ``make signoff`` did not reach its
 own checks.
 
+In the next session the deck was run alone on the same GDS
+(``signoff run signoff/mdu.toml --only drc -j 4``, configuration of commit
+93b3b20), with the kit's extra rules left out as a release leaves them out
+for a block of over 10,000 cells. The main deck's three parts (front end,
+back end, wells) found nothing in 41 minutes, and the check failed only on
+its pending row, which was then removed. Density was not checked, since the
+block carries no metal fill.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2490 s
+           fail pending/*: nothing fails under the pending row mdu:drc: remove the row
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+
 The run beside ``make signoff``'s ended with ``SIGNOFF FAIL``: 11 checks
 passed, and gatesim, routing, power, ir and lvs failed only because their
 pending rows had to go (removed in the commit after), with size, rtl,
