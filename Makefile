@@ -193,6 +193,23 @@ eco:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds
 
+# Hand-off views of a finished variant
+# Each corner's timing model is written in a session of its own, since with
+# both corners loaded the fast model takes the slow corner's delays.
+HANDOFF_DIR = $(WORK_HOME)/handoff/$(FLOW_VARIANT)
+
+.PHONY: handoff
+handoff:
+	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds -a -f $(RESULTS)/6_final.spef
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	  $(RESULTS)/mdu.lef $(RESULTS)/mdu_slow.lib $(RESULTS)/mdu_fast.lib $(HANDOFF_DIR)/
+	cp constraints/mdu_func.sdc constraints/mdu_shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # Clean build to the GDS, the sign-off command and the project's own checks
 signoff:
 	$(MAKE) --no-print-directory finish FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
