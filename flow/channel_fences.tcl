@@ -61,6 +61,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep each member's tie cells with it
+# Every flop has a reset pin, and one without a reset has a tie cell of its
+# own. Left out, the tie would be kept out of the band and its wire would
+# cross the macro row (run 9: a tie 490 um from its read register).
+set ties 0
+dict for {name entry} [dict filter $members script {name entry} {expr {![dict exists $shared $name]}}] {
+  foreach iterm [[lindex $entry 1] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set cell [$pin getInst]
+      if {[regexp {^sg13g2_tie(hi|lo)$} [[$cell getMaster] getName]] && ![dict exists $members [$cell getName]]} {
+        dict set members [$cell getName] [list [lindex $entry 0] $cell]
+        incr ties
+      }
+    }
+  }
+}
+puts "Pin band fences: $ties tie cells join their registers"
+
 # Draw each fence's bands and add its cells
 foreach {fence macros edge} $fences {
   set region [odb::dbRegion_create $block band_$fence]

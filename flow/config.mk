@@ -42,15 +42,17 @@ export SYNTH_HIERARCHICAL ?= 0
 # The loop's transposes and prediction store are register arrays of up to
 # 6,144 bits, meant as flip-flops.
 export SYNTH_MEMORY_MAX_BITS = 8192
+# Synthesis that keeps every register's RTL name (make SYNTH_REGISTER_NAMES=1)
 # The read hook maps register arrays word by word and keeps flip-flops
-# without reset that only ever load a one, so that every flip-flop keeps its
-# RTL name for the comparison with the RTL. The size limit above then sees no
-# memory.
+# without reset that only ever load a one, and state machines keep the RTL's
+# encoding, so that the comparison with the RTL pairs every register. It cost
+# about 1.3 ns of placed slack in the loop (run 9, placed without the fences:
+# -1.942 ns against run 8's -0.644 ns), so it is off by default.
+SYNTH_REGISTER_NAMES ?= 0
+ifeq ($(SYNTH_REGISTER_NAMES),1)
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
-# State machines keep the RTL's encoding. A one-hot recoding renames the
-# state flip-flops and drops the reset state's bit, which the comparison with
-# the RTL cannot pair.
 export SYNTH_ARGS = -nofsm
+endif
 
 # Floorplan
 # The footprint hook draws the L outline again at the utilization given here,

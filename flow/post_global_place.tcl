@@ -5,3 +5,19 @@
 set hook_dir [file dirname [info script]]
 source $hook_dir/sram_read_registers.tcl
 source $hook_dir/scan_stitch.tcl
+
+# Release the pin band fences
+# They guide global placement only. Cells that repair adds later belong to
+# no region, and the legalizer kept them out of the bands, across the macro
+# row from the nets that they serve (run 9: buffers on SRAM inputs 250 um
+# south of the row, and 4,625 overflow in global routing).
+foreach region [[ord::get_db_block] getRegions] {
+  if {![string match band_* [$region getName]]} {
+    continue
+  }
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+puts "Pin band fences released"

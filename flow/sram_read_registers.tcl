@@ -5,7 +5,8 @@
 # placer left these registers 100 to 400 um from their pins in run 8, pulled
 # towards the logic that they feed, and every read missed setup at sign-off.
 # Each register is put beside its pin, in the first two rows beyond the halo
-# taken in turn, and the detailed placer legalizes them with the rest.
+# taken in turn, with their own tie cells, and the detailed placer legalizes
+# them with the rest.
 set block [ord::get_db_block]
 set site [lindex [$block getRows] 0]
 set site_width [[$site getSite] getWidth]
@@ -87,6 +88,17 @@ foreach inst [$block getInsts] {
       set y [expr {$first_y - $row * $row_height}]
     } else {
       set y [expr {$first_y + $row * $row_height}]
+    }
+    foreach iterm [$register getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        if {[llength [$net getITerms]] == 2 && [regexp {^sg13g2_tie(hi|lo)$} [[[$pin getInst] getMaster] getName]]} {
+          lappend chain [$pin getInst]
+        }
+      }
     }
     foreach cell $chain {
       $cell setLocation $x $y
