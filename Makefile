@@ -211,12 +211,14 @@ handoff:
 	cp constraints/mdu_func.sdc constraints/mdu_shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
-# Clean build to the GDS, the sign-off command and the project's own checks
+# Clean build to the GDS, the ECO stage, the sign-off command and the
+# project's own checks on the ECO variant, which is revision A's final database
 signoff:
 	$(MAKE) --no-print-directory finish FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 	@status=0; \
-	signoff run signoff/mdu.toml -j $(NUM_CORES) --out build/signoff/mdu || status=1; \
-	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=base || status=1; \
+	signoff run signoff/mdu.toml -D variant=eco -j $(NUM_CORES) --out build/signoff/mdu || status=1; \
+	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=eco || status=1; \
 	exit $$status
 
 .PHONY: formal
