@@ -97,6 +97,16 @@ DRC is the detailed router's count.
      - -15.7 placed; -99.7 after the tree (the repair's endpoint TNS); -334.9 at global route
      - +0.030 after the tree; -0.35 at global route
      - 0
-     - 0 router violations; 12 antenna nets after one repair round; kit deck not ended
+     - 0 router violations; 12 antenna nets after one repair round; kit deck: no marker in the main rules (run alone later)
      - 188,926 placed instances; 52.85% of the frozen L core
      - r08_channels_kept_free.rst
+   * - 9
+     - f67cb02 (register-naming synthesis of a7e3cdf; flow of 0b3a25d: pin band fences, read registers at their pins, repair at global route, hold margin 0.08)
+     - global route, stopped with overflow
+     - -2.030 placed; -0.662 after the tree; -14.10 at global route before repair
+     - -1075.0 placed; -75.6 after the tree (the repair's endpoint TNS); -2634.0 at global route
+     - +0.080 after the tree
+     - 4,625
+     - not run
+     - 52.24% of the frozen L core
+     - r09_pin_band_fences.rst
