@@ -72,7 +72,11 @@ dict for {name entry} [dict filter $members script {name entry} {expr {![dict ex
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    foreach pin [$net getITerms] {
+    set pins [$net getITerms]
+    if {[llength $pins] != 2} {
+      continue
+    }
+    foreach pin $pins {
       set cell [$pin getInst]
       if {[regexp {^sg13g2_tie(hi|lo)$} [[$cell getMaster] getName]] && ![dict exists $members [$cell getName]]} {
         dict set members [$cell getName] [list [lindex $entry 0] $cell]

@@ -94,8 +94,12 @@ foreach inst [$block getInsts] {
       if {$net eq "NULL" || ![$iterm isInputSignal]} {
         continue
       }
-      foreach pin [$net getITerms] {
-        if {[llength [$net getITerms]] == 2 && [regexp {^sg13g2_tie(hi|lo)$} [[[$pin getInst] getMaster] getName]]} {
+      set pins [$net getITerms]
+      if {[llength $pins] != 2} {
+        continue
+      }
+      foreach pin $pins {
+        if {[regexp {^sg13g2_tie(hi|lo)$} [[[$pin getInst] getMaster] getName]]} {
           lappend chain [$pin getInst]
         }
       }
