@@ -207,9 +207,63 @@ runs went on. On that extraction the database started at -5.98 ns setup,
 The first try stopped at ``detailed_route``, whose layer options are
 deprecated (DRT-0509); f8f629c takes the layers from ``set_routing_layers``.
 In the second try the detailed router's first pass over the whole design
-left 4,707 violations, and the session ended during its later passes, so the
-ECO stage has no routed database, GDS or sign-off yet. The repair figures
-above are on the flow's extraction, not sign-off's.
+left 4,707 violations, and the session ended during its later passes. The
+repair figures above are on the flow's extraction, not sign-off's.
+
+The third try (``make eco NUM_CORES=4`` at 93b3b20, the next session) ran to
+the GDS in about 2 h 15 min. Its repair repeated the figures above. The detailed
+router went from 1,064 violations in its first pass to 0 after 8 passes; the
+antenna check then found 38 nets, one repair round put in diodes, and the
+router ended at 0 again, with no antenna violation left in the flow's own
+check. The final report's static drop was 2.81% (33.8 mV at the flow's
+assumed power).
+
+A whole sign-off run then judged the ECO variant (``signoff run
+signoff/mdu.toml -D variant=eco -j 6``, configuration of 99013d1), the kit's
+DRC deck included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 8
+     - Run 8 with the ECO stage
+   * - slack, setup at slow (func)
+     - -7.152 ns, 1,508 endpoints
+     - -3.161 ns, 1,083 endpoints (worst ``u_src1`` read, A_DOUT[46])
+   * - slack, typical setup and fast hold
+     - -1.049 ns at typical (4), -0.048 ns hold at fast (23)
+     - pass (41 of 42 items)
+   * - antenna
+     - 12 nets, worst 315.43
+     - pass
+   * - electrical, slow
+     - 249 slew, 91 capacitance
+     - 154 slew (worst 7.644 ns at ``_293215_/B1``), 62 capacitance (SRAM outputs, worst ``u_src1`` A_DOUT[31] 270.5 fF against 64)
+   * - clocks
+     - 102 clock pins over 150 ps at typical
+     - 99 clock pins over 150 ps at typical (worst 493.2 ps)
+   * - drc
+     - not run with the flow's GDS in that run
+     - pass (main rules; extra rules left out, density not checked)
+   * - rtl
+     - 3 of 6
+     - 3 of 6
+   * - lock, design, bench, coverage, mutants, structure, equiv, placement, grid, crossings, parasitics, corners, power, lvs, gatesim, exceptions, constrained, sdc, macros, ir
+     - pass
+     - pass
+
+The worst setup path is now an SRAM read: the read register of
+``u_src1``'s bit 46 stands far from its pin, as all of them do in this
+placement (run 9 record). Slew and capacitance are left where buffering
+failed on the extraction (RSZ-0075), on the loop's output-transpose nets
+that leave the channel between ``u_upnb`` and ``u_src1``, and on the SRAM
+outputs. The project's own checks on the ECO database (``make project-checks
+FLOW_VARIANT=eco``): ``check_ir`` passes (VDD 24.40 mV, VSS 18.00 mV of
+32.4 mV at 0.760 W), ``check_pins``, the reset simulation and the scan shift
+simulation pass (eight chains of 2,446 flops, no bit wrong), and
+``check_clock_tree`` fails as on run 8: 2.928 ns of insertion, SRAM branch
+0.852 ns ahead, 13 ports with a register beyond 214 ps.
 
 The own checks' bad cases (``make script-cases`` from the checkout of
 f8f629c, on run 8's final database) each failed as they must, 0 wrong:
