@@ -97,5 +97,10 @@ Views
 -----
 
 For each revision the hand-off holds the GDS, a LEF abstract, Liberty timing
-models for the slow, typical and fast corners, the netlist, SPEF and the SDC of
-each mode. The current state of each view is in the README.
+models for the slow and fast corners, the netlist, SPEF and the SDC of each
+mode. ``make handoff FLOW_VARIANT=eco`` writes them to
+``build/mdu/handoff/eco`` from revision A's final database. Each corner's
+model is written in a session of its own, since with both corners loaded the
+fast model takes the slow corner's delays and would hide hold misses at the
+top level. The models count from the block's clock pin, with the source
+latency set to zero. The current state of each view is in the README.

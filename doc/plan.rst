@@ -792,9 +792,11 @@ the placer spread unrelated logic into the channels, and global routing sent
 a hundred or more nets over the rows (runs 6 and 7); with them it ended
 without overflow (run 8).
 
-The bands themselves are exclusive fences (``flow/channel_fences.tcl``): only
-cells on a macro's signal pins may stand in its band, and other cells must
-stay out. In run 8 the bands held unrelated logic, such as the loop's output
+During global placement the bands themselves are exclusive fences
+(``flow/channel_fences.tcl``): only cells on a macro's signal pins, with
+their tie cells, may stand in its band, and other cells must stay out. The
+fences are released after global placement, so that buffers added by later
+repair can stand beside the nets they serve. In run 8 the bands held unrelated logic, such as the loop's output
 transpose and the intra clock gate's enable, whose wires to the core had to
 run out of the channel's open end and back. Those detours gave nets of over
 400 fF and were the worst setup paths at sign-off. The band below ``u_src0``
@@ -802,7 +804,7 @@ is fenced the same way. The gaps between back-to-back macros (``u_uprow_chroma``
 and ``u_upnb``, ``u_src1`` and ``u_src0``) are placement blockages.
 
 An SRAM read has no time for wire, so each read register is put beside its
-output pin, just beyond the halo, after global placement
+output pin, just beyond the halo, with its tie cell, after global placement
 (``flow/sram_read_registers.tcl``), and the detailed placer legalizes it there.
 
 The outline follows from the synthesized area at 52% starting utilization.

@@ -13,22 +13,21 @@ whose northeast corner belongs to motion estimation.
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
-reported (listed in `doc/plan.rst` under RTL freeze). Run 8 (RTL f67cb02,
-flow of commit 5d21196) was built by `make signoff` from a clean checkout,
-in its own worktree with an empty build folder, and is the first run to route
-clean: global routing ended without overflow and the detailed router with no
-violation, after the channels between facing macros were kept free of cells.
-Sign-off judged it in both modes and all three corners: the layout, logic
-and timing checks in a second `signoff run` beside the one that `make signoff`
-started, and lock, design, bench and coverage in `make signoff`'s own run.
-That run was still in the kit's DRC deck, which takes hours on this die, when
-these results landed (see Open items), so it has no verdict yet, and
-`make signoff` has not reached the own checks, which were run by hand. Every miss stands
-in `signoff/pending` with its figure. The design is about 4.4 times its
-planned size, and setup timing misses the period at the slow corner. Figures
-below name their run, and simulation figures their commit. The present head
-also holds a synthesis change (a7e3cdf) and an ECO stage (`make eco`) that
-run 8 did not use.
+reported (listed in `doc/plan.rst` under RTL freeze). Revision A's best
+routed database is run 8 (RTL f67cb02, flow of commit 5d21196, built by
+`make signoff` from a clean checkout) after the ECO stage (`make eco`,
+`flow/eco_repair.tcl`), which repaired slew, capacitance, setup and hold on
+the routed database and routed the changes clean. A whole sign-off run
+judged that database in both modes and all three corners, the kit's DRC
+deck included (configuration of commit 99013d1): 23 checks pass, and size,
+rtl, slack, clocks and electrical are open, each in `signoff/pending` with
+its figure. Setup misses the period at the slow corner by 3.161 ns, mainly on
+SRAM reads and on loop nets that leave a channel between macros. The design
+is about 4.4 times its planned size. `make signoff` now runs the ECO stage
+and signs off its variant, but has not yet run end to end in that form.
+Runs 9 and 10 try flow changes for the channels and the SRAM reads and were
+judged at global route only (see Open items). Figures below name their run,
+and simulation figures their commit.
 
 ## Targets and measured results
 
@@ -41,28 +40,29 @@ run 8 did not use.
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,460 cells without buffers and ties (3 lanes) | sign-off `size`, run 8 | open, above the ceiling |
 | Starting utilization | 52% | 52.85% over the frozen L core (runs 7 and 8) | floorplan log | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations; sign-off `routing` 6 of 6 items | run 8 | met |
-| Antennas | no violation | 12 nets over the ratio after one repair round, worst 315.43 against 200 | sign-off `antenna`, run 8 | open |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | setup -7.152 ns in func at the slow corner (1,508 endpoints), worst on the intra clock gate's enable; -1.049 ns at typical (4 endpoints); hold -0.048 ns at fast (23 endpoints) | sign-off `slack`, run 8 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 249 pins over the slew limit and 91 over the capacitance limit at the slow corner | sign-off `electrical`, run 8 | open |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 102 clock pins over the 150 ps slew limit at the typical corner (worst 494.87 ps) | sign-off `clocks`, run 8 | open |
-| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | 0.24% on VDD and 0.18% on VSS at the workload's power (sign-off); VDD 24.4 mV at 0.759 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 8 | met |
-| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass, with `scan_out` gated by `test_mode` | sign-off `gatesim`, run 8 | met |
-| Power | the workload on the final netlist with its parasitics | 243.81 mW (sign-off `power`, 4 of 4 items) | run 8 | met |
-| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 | met |
-| DRC | the kit's deck, clean | no marker in the main deck (front end, back end, wells; 41 min); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc --only`, run 8's GDS, configuration 93b3b20 | met |
-| Netlist against RTL | final netlist equal to the RTL | 3 of 6 items on run 8, from registers that synthesis renamed; 6 of 6 on the synthesized netlist of the synthesis change a7e3cdf, not yet through layout | sign-off `rtl`, run 8 and a7e3cdf | open |
-| Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 8 | met |
-| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | 7 of 7 and 9 of 9 items (613 crossings) | sign-off `structure`, `crossings`, run 8 | met |
-| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 8 | met |
-| Placement, macros, grid, parasitics, corners | sign-off's layout and timing set-up checks | all pass | sign-off, run 8 | met |
-| Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,446 flops each) | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh` (of 20788e5), run 8 | met |
-| Clock insertion | at most 2.7 ns | mean 2.354 ns, max 2.935 ns at the slow corner on the routed wires | `scripts/check_clock_tree.tcl`, run 8 | open |
-| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 1.178 ns (west) and 1.350 ns (east) after the tree; 0.854 ns on the routed wires, against the script's band of 0.9 to 1.3 ns | `scripts/check_clock_tree.tcl`, run 8 | open |
-| Port registers | within 214 ps of the mean arrival (R9) | 22 ports beyond, worst -0.261 ns (`ent_tdata[19]`) | `scripts/check_clock_tree.tcl`, run 8 | open |
-| No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, run 8's checkout | met |
+| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations, also after the ECO stage | run 8 and its ECO stage | met |
+| Antennas | no violation | none: the ECO stage's antenna round cleared the 12 nets that run 8 left | sign-off `antenna`, run 8 with the ECO stage | met |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | setup -3.161 ns in func at the slow corner (1,083 endpoints), worst on an SRAM read; typical setup +0.940 ns; hold +0.011 ns at the fast corner | sign-off `slack`, run 8 with the ECO stage | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 154 pins over the slew limit and 62 over the capacitance limit (SRAM outputs) at the slow corner | sign-off `electrical`, run 8 with the ECO stage | open |
+| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 99 clock pins over the 150 ps slew limit at the typical corner (worst 493.2 ps) | sign-off `clocks`, run 8 with the ECO stage | open |
+| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | 0.23% at the workload's power (sign-off); VDD 24.40 mV and VSS 18.00 mV at 0.760 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 8 with the ECO stage | met |
+| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, run 8 with the ECO stage | met |
+| Power | the workload on the final netlist with its parasitics | 243.76 mW (sign-off `power`, 4 of 4 items) | run 8 with the ECO stage | met |
+| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 with the ECO stage | met |
+| DRC | the kit's deck, clean | no marker in the main rules (front end, back end, wells); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, run 8 with the ECO stage (and run 8 alone) | met |
+| Netlist against RTL | final netlist equal to the RTL | 3 of 6 items, from registers that synthesis renamed; the register-naming synthesis (`SYNTH_REGISTER_NAMES=1`) gives 6 of 6 on its synthesized netlist, but cost about 1.3 ns of placed slack (run 9) and is off by default | sign-off `rtl`, run 8 with the ECO stage, and a7e3cdf | open |
+| Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 8 with the ECO stage | met |
+| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | 7 of 7 and 9 of 9 items (613 crossings) | sign-off `structure`, `crossings`, run 8 with the ECO stage | met |
+| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 8 with the ECO stage | met |
+| Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (routing 6 of 6 items) | sign-off, run 8 with the ECO stage | met |
+| Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,446 flops each) | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 8 with the ECO stage | met |
+| Clock insertion | at most 2.7 ns | mean 2.351 ns, max 2.928 ns at the slow corner on the routed wires | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage | open |
+| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 1.178 ns (west) and 1.350 ns (east) after the tree; 0.852 ns on the routed wires, against the script's band of 0.9 to 1.3 ns | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage | open |
+| Port registers | within 214 ps of the mean arrival (R9) | 13 ports beyond, worst -0.259 ns (`ent_tdata[19]`) | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage | open |
+| No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkout of 99013d1 | met |
+| Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
-| Sign-off function group | lock, design, bench, coverage, mutants | lock, design, bench and coverage pass in `make signoff`'s run of run 8; mutants passed on f67cb02 with four survivors | `signoff run`, f67cb02 | met |
+| Sign-off function group | lock, design, bench, coverage, mutants | all pass: lines 98.2%, branches 96.0%, mutants 93.3% killed | whole sign-off run of run 8 with the ECO stage, RTL f67cb02 | met |
 
 ## Open items
 
@@ -71,32 +71,42 @@ run 8 did not use.
   transpose, and the intra search to about 23,700. `INTRA_LANES` moves the
   total by about 1,200 cells. The die that this needs (3 mm wide) sets the
   clock insertion and the wire lengths that the timing misses come from.
-- **Setup at the slow corner.** The unit clock gates hang near the root of
-  the tree, far from the units whose registers drive their enables, and the
-  enable of the intra gate is the worst path (-7.152 ns), through a
-  single-drive gate on a 426 fF wire. The ECO stage (`make eco`, tried on
-  run 8 while its sign-off ran) repairs slew, capacitance, setup and hold on the routed
-  database with the extraction: its repair step took run 8 from -5.98 ns to
-  -3.663 ns on the flow's extraction, with 89 endpoints left, but buffering
-  the intra gate's enable failed (RSZ-0075). Its detailed route was still in
-  its later passes when the session ended, so it has no database or sign-off
-  yet.
-- **Clock tree.** The tree reaches 2.935 ns at its latest register, the SRAM
-  branch lost about 0.3 ns of its lead on the routed wires, and 102 clock pins
-  exceed the 150 ps slew limit at the typical corner.
-- **DRC run time.** Sign-off runs the kit's deck in seven parts. On run 6's
-  GDS (3 mm die, 229 MB), three parts ended after 54 to 83 minutes each with
-  nothing found, two had not ended after 3 h 34 min when they were stopped,
-  and two had not finished or started. The deck on run 8 was still running
-  in `make signoff` at the end of the session.
-- **Netlist against RTL.** Synthesis merged adjacent words of register
-  arrays into wide words, recoded the source input's state machine and tied
-  three flops without reset to one, so the comparison with the RTL could not
-  pair their registers. The synthesis hook of a7e3cdf (`flow/synth_registers.tcl`,
-  `SYNTH_ARGS = -nofsm`) passes the comparison on its synthesized netlist,
-  with 27 points left to the random runs; no layout has been built from it.
-- **Antennas.** One repair round in the detailed route left 12 nets over the
-  ratio.
+- **Setup at the slow corner.** After the ECO stage the worst paths are SRAM
+  reads, whose registers the placer left 100 to 400 um from the macros'
+  outputs, and loop nets that leave the channel between `u_upnb` and
+  `u_src1` by its open end, on which the ECO stage's buffering failed
+  (RSZ-0075). Runs 9 and 10 attack both: the pin bands beside facing macros
+  are fences for the macros' own cells during global placement, and each read
+  register is put beside its pin. Run 9 kept the fences through the later
+  stages, so the cells that repair added and the registers' tie cells were
+  kept out of the bands and their wires crossed the macro rows (4,625
+  overflow in global routing). Run 10 releases the fences after global
+  placement and moves the ties with their registers: RUN10_GRT. Neither has
+  been routed. The placed target (-0.36 ns) has now been missed by five
+  attempts; the best is -0.567 ns (61c24de), and the limit is the loop's
+  long arithmetic paths and, since run 10, the read registers' outputs,
+  which the placed report counts before any repair.
+- **Clock tree.** The tree reaches 2.928 ns at its latest register, the SRAM
+  branch lost about 0.3 ns of its lead on the routed wires, and 99 clock pins
+  exceed the 150 ps slew limit at the typical corner. Two tree settings were
+  tried and rejected (run 9 record).
+- **Netlist against RTL.** Synthesis merges adjacent words of register
+  arrays into wide words, recodes the source input's state machine and ties
+  three flops without reset to one, so the comparison with the RTL cannot
+  pair their registers. The synthesis hook of a7e3cdf
+  (`flow/synth_registers.tcl`, `SYNTH_ARGS = -nofsm`, now the option
+  `SYNTH_REGISTER_NAMES=1`) passes the comparison on its synthesized netlist,
+  with 27 points left to the random runs, but its placement was 1.3 ns
+  slower in the loop (run 9), so it is off by default.
+- **`make signoff` end to end.** It now builds the base variant, runs the ECO
+  stage and signs off the ECO variant, then runs the own checks. Each part
+  has run (run 8 by `make signoff` to its sign-off, the ECO stage and its
+  whole sign-off run, the own checks), but not in one invocation; that takes
+  about six hours here.
+- **DRC extra rules.** The kit's extra rules are left out, as a release
+  leaves them out for a block of over 10,000 cells; two of their seven parts
+  had not ended after 3 h 34 min on run 6's GDS. Density is not checked,
+  since the block carries no metal fill.
 - **Surviving mutants.** Four mutants survive in the draw on f67cb02. One is
   proved to change nothing that the loop reads (the input transpose's early
   shift register without its reset, `tests/formal/input_transpose_reset`,
@@ -155,15 +165,11 @@ about 40 minutes at the design's present size. A run of `.ci/run` from a
 fresh clone of commit 89a41d8, with an empty HOME, passed all six steps in
 about 55 minutes (model 15 s, function group 524 s, flow through global
 placement 2,178 s, detailed placement 326 s, floorplan check 31 s, early
-sign-off 200 s). `.ci/run` has not been run on the present head. Run 8
-went through the flow of 5d21196, whose placement passed the floorplan and
-scan target check once the check followed the chains through their
-`test_mode` gates (5dff610). The synthesis change of a7e3cdf has been through
-synthesis and the `rtl` comparison only. CI's flow steps were started on the
-present head's synthesis at the end of the session; synthesis and the
-floorplan passed, and global placement had not ended when the session
-stopped. `make script-cases` on run 8's final database: each of the six own
-checks failed on its bad case, as it must.
+sign-off 200 s), and CI passed on commit 910007c in 4,874 s. `.ci/run` has
+not been run by hand on the present head, whose placement hooks (pin band
+fences, read registers at their pins) CI's flow steps now run; run 10 went
+through them to global route. `make script-cases` on run 8's final database:
+each of the six own checks failed on its bad case, as it must.
 
 | Command | What it does |
 |---|---|
@@ -181,6 +187,7 @@ checks failed on its bad case, as it must.
 | `make formal` | the formal proofs of `tests/formal/` and their wrong variants (about 25 minutes; not in CI) |
 | `make script-cases` | each own check on its bad case from `tests/cases/`, which it must fail |
 | `make eco` | timing repair on the routed database as the flow variant `eco`, with its final report and GDS |
-| `make signoff` | the flow from a clean checkout to the GDS, the full sign-off run and the own checks |
+| `make handoff FLOW_VARIANT=eco` | the hand-off views in `build/mdu/handoff/eco`: GDS, abstract LEF, a Liberty timing model for the slow and the fast corner, netlist, SPEF and SDC |
+| `make signoff` | the flow from a clean checkout to the GDS, the ECO stage, the whole sign-off run on the ECO variant and the own checks |
 
 `build/` is not committed. Every result rebuilds from the committed files.
