@@ -110,3 +110,13 @@ DRC is the detailed router's count.
      - not run
      - 52.24% of the frozen L core
      - r09_pin_band_fences.rst
+   * - 10
+     - f67cb02 (run 8's synthesis; flow of 88e2612: fences released after global placement, ties with their registers)
+     - global route; its repair cut off by the machine's stop
+     - -0.957 placed; -0.687 after the tree; -11.19 at global route before repair
+     - -17.4 placed; 892 endpoints after the tree; -1383 at global route
+     - +0.080 after the tree
+     - 4
+     - not run
+     - 52.85% of the frozen L core
+     - r10_fences_released.rst

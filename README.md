@@ -81,7 +81,9 @@ and simulation figures their commit.
   stages, so the cells that repair added and the registers' tie cells were
   kept out of the bands and their wires crossed the macro rows (4,625
   overflow in global routing). Run 10 releases the fences after global
-  placement and moves the ties with their registers: RUN10_GRT. Neither has
+  placement and moves the ties with their registers: placed -0.957 ns, -0.687 ns after the
+  tree, 4 overflow in global routing but -11.19 ns before the repair there,
+  whose paths were not read before the machine stopped (run 10 record). Neither has
   been routed. The placed target (-0.36 ns) has now been missed by five
   attempts; the best is -0.567 ns (61c24de), and the limit is the loop's
   long arithmetic paths and, since run 10, the read registers' outputs,
