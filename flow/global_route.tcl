@@ -36,6 +36,13 @@ estimate_parasitics -global_routing
 puts "Global route: before repair"
 report_worst_slack -max
 report_tns
+# The worst paths and the limit misses on the global routes, before repair,
+# for reading what the routes added to the placement's estimate
+set grt_report $::env(REPORTS_DIR)/5_1_grt_before_repair.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 3 > $grt_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $grt_report
+puts "Global route: worst paths and limit misses before repair in $grt_report"
 repair_design_helper
 global_route -start_incremental
 detailed_placement
