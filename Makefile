@@ -1,6 +1,8 @@
 # Mode-decision unit build
 
-FLOW_HOME ?= /opt/orfs/flow
+# Tool and kit locations, exported for the project's own scripts
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
 FLOW_VARIANT ?= base
 WORK_HOME := $(CURDIR)/build/mdu
