@@ -21,3 +21,11 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "Pin band fences released"
+
+# Free the bands' outer rows again
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[odb::dbBoolProperty_find $blockage global_placement_only] ne "NULL"} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+puts "Pin band blockages for global placement removed"
