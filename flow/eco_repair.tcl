@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 # they are routed.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# Each global_route call sets its pass count and congestion allowance anew
+set incremental_args {-congestion_iterations 5 -allow_congestion}
+global_route -start_incremental {*}$incremental_args
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_iterations $::env(ECO_SETUP_ITERATIONS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -75,7 +77,7 @@ dict for {name net} $touched {
 puts "ECO: $changed_cells cells new, resized or moved; wires cleared on [dict size $touched] nets"
 
 # Route the cleared nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 

@@ -43,16 +43,23 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 3 > $grt_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $grt_report
 puts "Global route: worst paths and limit misses before repair in $grt_report"
+# Each call sets the pass count and the congestion allowance anew, and the
+# default of 50 passes without the allowance stopped run 11 with GRT-0232
+# after an hour of incremental routing. The overflow left from the first
+# route is only carried along, so five passes serve.
+set incremental_args {-congestion_iterations 5 -allow_congestion}
 repair_design_helper
-global_route -start_incremental
+global_route -start_incremental {*}$incremental_args
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental {*}$incremental_args \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations 200
 repair_timing_helper -hold
-global_route -start_incremental
+global_route -start_incremental {*}$incremental_args
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental {*}$incremental_args \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
 
 # Leave antenna repair to the detailed router
