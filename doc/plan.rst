@@ -793,10 +793,14 @@ a hundred or more nets over the rows (runs 6 and 7); with them it ended
 without overflow (run 8).
 
 During global placement the bands themselves are exclusive fences
-(``flow/channel_fences.tcl``): only cells on a macro's signal pins, with
-their tie cells, may stand in its band, and other cells must stay out. The
-fences are released after global placement, so that buffers added by later
-repair can stand beside the nets they serve. In run 8 the bands held unrelated logic, such as the loop's output
+(``flow/channel_fences.tcl``) for the cells on a macro's signal pins and
+their tie cells. The global placer holds the members inside but does not
+keep other cells out (run 11: 5,735 other cells in the bands). The members
+are therefore packed at the placement density, with a quarter more room, in
+the rows at the pin edge (18.9 to 22.7 um), and a placement blockage covers
+the rest of each band until global placement ends. Fences and these
+blockages are then removed, so that buffers added by later repair can stand
+beside the nets they serve. In run 8 the bands held unrelated logic, such as the loop's output
 transpose and the intra clock gate's enable, whose wires to the core had to
 run out of the channel's open end and back. Those detours gave nets of over
 400 fF and were the worst setup paths at sign-off. The band below ``u_src0``
