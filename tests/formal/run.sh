@@ -14,6 +14,7 @@ checks=(
   "input_transpose_reset every_cycle FAIL"
   "inter_clock_gate proof PASS"
   "inter_clock_gate wrong FAIL"
+  "inter_clock_gate every_cycle FAIL"
 )
 
 if [ $# -gt 0 ]; then
@@ -25,6 +26,10 @@ if [ $# -gt 0 ]; then
       esac
     done
   done
+  if [ ${#selected[@]} -eq 0 ]; then
+    echo "no formal check is named $*"
+    exit 1
+  fi
   checks=("${selected[@]}")
 fi
 

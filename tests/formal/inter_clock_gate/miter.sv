@@ -142,6 +142,8 @@ module inter_gate_miter
 
   // Invert the changed copy's test enable, or for the wrong variant keep it
   // and leave the decision strobe out of the gate
+  // scan_en is left free, so in each cycle one copy or the other has a clock
+  // that runs whatever its enable says.
 `ifdef WRONG
   assign changed_enable = changed_busy
                         | gate_wake[3]
@@ -212,6 +214,18 @@ module inter_gate_miter
     .best_motion     (changed_best_motion)
   );
 
+  // Return the source read data two cycles after its grant, as the macroblock
+  // control's read stages do
+  logic [1:0] read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 2'b00;
+    end else begin
+      read_pending <= {read_pending[0], src_grant};
+    end
+  end
+
   // Hold the reset at the start
   logic settled = 1'b0;
 
@@ -226,6 +240,7 @@ module inter_gate_miter
     end
     assume (!src_grant || original_src_req);
     assume (!cand_grant || original_cand_req);
+    assume (src_read_valid == read_pending[1]);
   end
 
   // Compare every output in every cycle
@@ -252,5 +267,176 @@ module inter_gate_miter
     assert (original_best_side_bits == changed_best_side_bits);
     assert (original_best_motion == changed_best_motion);
   end
+
+  // Hold the registers of both copies equal
+  // The output comparisons alone are not inductive, because the copies could
+  // differ in a register that no output shows yet. The proof takes them
+  // together with the invariants below and shows, from the reset and then
+  // over one cycle, that all of them hold in every cycle.
+  always_comb begin
+    assert (u_original.lambda_inter == u_changed.lambda_inter);
+    assert (u_original.shape_enable == u_changed.shape_enable);
+    assert (u_original.b_picture == u_changed.b_picture);
+    assert (u_original.field_picture == u_changed.field_picture);
+    assert (u_original.piece == u_changed.piece);
+    assert (u_original.feed_active == u_changed.feed_active);
+    assert (u_original.feed_group == u_changed.feed_group);
+    assert (u_original.feed_block == u_changed.feed_block);
+    assert (u_original.feed_valid == u_changed.feed_valid);
+    assert (u_original.u_satd4.valid_stage1 == u_changed.u_satd4.valid_stage1);
+    assert (u_original.u_satd4.valid_stage2 == u_changed.u_satd4.valid_stage2);
+    assert (u_original.u_satd4.out_valid == u_changed.u_satd4.out_valid);
+    assert (u_original.satd_stage == u_changed.satd_stage);
+    assert (u_original.satd_total == u_changed.satd_total);
+    assert (u_original.satd_ready == u_changed.satd_ready);
+    assert (u_original.side_pending == u_changed.side_pending);
+    assert (u_original.side_stepping == u_changed.side_stepping);
+    assert (u_original.side_step == u_changed.side_step);
+    assert (u_original.cand_allowed == u_changed.cand_allowed);
+    assert (u_original.stage_valid == u_changed.stage_valid);
+    assert (u_original.side_sum_done == u_changed.side_sum_done);
+    assert (u_original.vector_bits == u_changed.vector_bits);
+    assert (u_original.multiply_busy == u_changed.multiply_busy);
+    assert (u_original.multiply_done == u_changed.multiply_done);
+    assert (u_original.limit_wait == u_changed.limit_wait);
+    assert (u_original.limit_step == u_changed.limit_step);
+    assert (u_original.side_ready == u_changed.side_ready);
+    assert (u_original.multiply_count == u_changed.multiply_count);
+    assert (u_original.product == u_changed.product);
+    assert (u_original.satd_limit == u_changed.satd_limit);
+    assert (u_original.best_valid == u_changed.best_valid);
+    assert (u_original.best_slot == u_changed.best_slot);
+    assert (u_original.best_cost == u_changed.best_cost);
+    assert (u_original.best_satd == u_changed.best_satd);
+    assert (u_original.best_side_bits == u_changed.best_side_bits);
+    assert (u_original.best_shape == u_changed.best_shape);
+    assert (u_original.best_motion == u_changed.best_motion);
+
+    assert (u_original.u_cand_in.in_valid == u_changed.u_cand_in.in_valid);
+    assert (u_original.u_cand_in.cand_active == u_changed.u_cand_in.cand_active);
+    assert (u_original.u_cand_in.compare_pending == u_changed.u_cand_in.compare_pending);
+    assert (u_original.u_cand_in.ending == u_changed.u_cand_in.ending);
+    assert (u_original.u_cand_in.beat_count == u_changed.u_cand_in.beat_count);
+    assert (u_original.u_cand_in.cand_shape == u_changed.u_cand_in.cand_shape);
+    assert (u_original.u_cand_in.cand_spatial == u_changed.u_cand_in.cand_spatial);
+    assert (u_original.u_cand_in.cand_last == u_changed.u_cand_in.cand_last);
+    assert (u_original.u_cand_in.cand_motion == u_changed.u_cand_in.cand_motion);
+    assert (u_original.u_cand_in.motion_valid == u_changed.u_cand_in.motion_valid);
+    assert (u_original.u_cand_in.mb_address == u_changed.u_cand_in.mb_address);
+    assert (u_original.u_cand_in.mb_picture_first == u_changed.u_cand_in.mb_picture_first);
+    assert (u_original.u_cand_in.mb_picture_count == u_changed.u_cand_in.mb_picture_count);
+    assert (u_original.u_cand_in.source_slot == u_changed.u_cand_in.source_slot);
+    assert (u_original.u_cand_in.taking == u_changed.u_cand_in.taking);
+    assert (u_original.u_cand_in.in_step == u_changed.u_cand_in.in_step);
+    assert (u_original.u_cand_in.mb_seek == u_changed.u_cand_in.mb_seek);
+    assert (u_original.u_cand_in.mb_done == u_changed.u_cand_in.mb_done);
+    assert (u_original.u_cand_in.cand_slot == u_changed.u_cand_in.cand_slot);
+    assert (u_original.u_cand_in.queue_count == u_changed.u_cand_in.queue_count);
+    assert (u_original.u_cand_in.head_written == u_changed.u_cand_in.head_written);
+    assert (u_original.u_cand_in.head_read == u_changed.u_cand_in.head_read);
+    assert (u_original.u_cand_in.cand_req == u_changed.u_cand_in.cand_req);
+    assert (u_original.u_cand_in.src_req == u_changed.u_cand_in.src_req);
+    assert (u_original.u_cand_in.head_beat == u_changed.u_cand_in.head_beat);
+    assert (u_original.u_cand_in.head_slot == u_changed.u_cand_in.head_slot);
+    assert (u_original.u_cand_in.cand_address == u_changed.u_cand_in.cand_address);
+    assert (u_original.u_cand_in.src_address == u_changed.u_cand_in.src_address);
+    assert (u_original.u_cand_in.head_data == u_changed.u_cand_in.head_data);
+    assert (u_original.u_cand_in.spare_data == u_changed.u_cand_in.spare_data);
+    assert (u_original.u_cand_in.spare_beat == u_changed.u_cand_in.spare_beat);
+    assert (u_original.u_cand_in.spare_slot == u_changed.u_cand_in.spare_slot);
+    assert (u_original.u_cand_in.pipe_valid == u_changed.u_cand_in.pipe_valid);
+    assert (u_original.u_cand_in.cand_tready == u_changed.u_cand_in.cand_tready);
+
+    assert (u_original.u_mv_pred.pending == u_changed.u_mv_pred.pending);
+    assert (u_original.u_mv_pred.written_column == u_changed.u_mv_pred.written_column);
+    assert (u_original.u_mv_pred.mode_word == u_changed.u_mv_pred.mode_word);
+    assert (u_original.u_mv_pred.left_inter == u_changed.u_mv_pred.left_inter);
+    assert (u_original.u_mv_pred.left_skip_source == u_changed.u_mv_pred.left_skip_source);
+    assert (u_original.u_mv_pred.column == u_changed.u_mv_pred.column);
+    assert (u_original.u_mv_pred.upper_left_vectors == u_changed.u_mv_pred.upper_left_vectors);
+    assert (u_original.u_mv_pred.upper_left_skip_source == u_changed.u_mv_pred.upper_left_skip_source);
+    assert (u_original.u_mv_pred.left_available == u_changed.u_mv_pred.left_available);
+    assert (u_original.u_mv_pred.upper_available == u_changed.u_mv_pred.upper_available);
+    assert (u_original.u_mv_pred.right_available == u_changed.u_mv_pred.right_available);
+    assert (u_original.u_mv_pred.corner_available == u_changed.u_mv_pred.corner_available);
+    assert (u_original.u_mv_pred.upnb_enable == u_changed.u_mv_pred.upnb_enable);
+    assert (u_original.u_mv_pred.upnb_write == u_changed.u_mv_pred.upnb_write);
+    assert (u_original.u_mv_pred.memory_access == u_changed.u_mv_pred.memory_access);
+    assert (u_original.u_mv_pred.upnb_address == u_changed.u_mv_pred.upnb_address);
+    assert (u_original.u_mv_pred.upnb_write_data == u_changed.u_mv_pred.upnb_write_data);
+    assert (u_original.u_mv_pred.read_stage_valid == u_changed.u_mv_pred.read_stage_valid);
+    assert (u_original.u_mv_pred.upper_valid == u_changed.u_mv_pred.upper_valid);
+    assert (u_original.u_mv_pred.upper_intra == u_changed.u_mv_pred.upper_intra);
+    assert (u_original.u_mv_pred.upper_mode == u_changed.u_mv_pred.upper_mode);
+    assert (u_original.u_mv_pred.upper_vectors == u_changed.u_mv_pred.upper_vectors);
+    assert (u_original.u_mv_pred.upper_skip_source == u_changed.u_mv_pred.upper_skip_source);
+    assert (u_original.u_mv_pred.predictor_valid == u_changed.u_mv_pred.predictor_valid);
+    assert (u_original.u_mv_pred.predictor_forward == u_changed.u_mv_pred.predictor_forward);
+    assert (u_original.u_mv_pred.predictor_backward == u_changed.u_mv_pred.predictor_backward);
+    assert (u_original.u_mv_pred.skip_allowed == u_changed.u_mv_pred.skip_allowed);
+  end
+
+  // Compare pipeline registers only while they carry valid data
+  // The copy whose clock runs keeps loading them while the other's gate is
+  // shut, so they differ until the next valid data arrives, and nothing reads
+  // them in between.
+  always_comb begin
+    assert (!u_original.feed_valid || u_original.feed_stage == u_changed.feed_stage);
+    assert (!u_original.u_satd4.valid_stage1 || u_original.u_satd4.row_stage == u_changed.u_satd4.row_stage);
+    assert (!u_original.u_satd4.valid_stage2 || u_original.u_satd4.pair_stage == u_changed.u_satd4.pair_stage);
+    assert (!u_original.u_satd4.out_valid || u_original.u_satd4.satd == u_changed.u_satd4.satd);
+    assert (!u_original.feed_valid || u_original.tag_first[0] == u_changed.tag_first[0]);
+    assert (!u_original.u_satd4.valid_stage1 || u_original.tag_first[1] == u_changed.tag_first[1]);
+    assert (!u_original.u_satd4.valid_stage2 || u_original.tag_first[2] == u_changed.tag_first[2]);
+    assert (!u_original.u_satd4.out_valid || u_original.tag_first[3] == u_changed.tag_first[3]);
+    assert (!u_original.feed_valid || u_original.tag_last[0] == u_changed.tag_last[0]);
+    assert (!u_original.u_satd4.valid_stage1 || u_original.tag_last[1] == u_changed.tag_last[1]);
+    assert (!u_original.u_satd4.valid_stage2 || u_original.tag_last[2] == u_changed.tag_last[2]);
+    assert (!u_original.u_satd4.out_valid || u_original.tag_last[3] == u_changed.tag_last[3]);
+    assert (!u_original.stage_valid || u_original.stage_x == u_changed.stage_x);
+    assert (!u_original.stage_valid || u_original.stage_y == u_changed.stage_y);
+    assert (!u_original.stage_valid || u_original.stage_counts == u_changed.stage_counts);
+    assert (!u_original.stage_valid || u_original.stage_reference == u_changed.stage_reference);
+    assert (!u_original.stage_valid || u_original.stage_last == u_changed.stage_last);
+    assert (!u_original.limit_wait || u_original.room_low == u_changed.room_low);
+    assert (!u_original.limit_step || u_original.room == u_changed.room);
+    assert (!u_original.u_cand_in.in_valid || u_original.u_cand_in.in_data == u_changed.u_cand_in.in_data);
+    assert (!u_original.u_cand_in.in_valid || u_original.u_cand_in.in_user == u_changed.u_cand_in.in_user);
+    assert (!read_pending[0] || u_original.u_cand_in.pipe_data[0] == u_changed.u_cand_in.pipe_data[0]);
+    assert (!read_pending[0] || u_original.u_cand_in.pipe_beat[0] == u_changed.u_cand_in.pipe_beat[0]);
+    assert (!read_pending[1] || u_original.u_cand_in.pipe_data[1] == u_changed.u_cand_in.pipe_data[1]);
+    assert (!read_pending[1] || u_original.u_cand_in.pipe_beat[1] == u_changed.u_cand_in.pipe_beat[1]);
+    assert (!u_original.u_mv_pred.read_stage_valid[0] || u_original.u_mv_pred.read_stage[0] == u_changed.u_mv_pred.read_stage[0]);
+    assert (!u_original.u_mv_pred.read_stage_valid[1] || u_original.u_mv_pred.read_stage[1] == u_changed.u_mv_pred.read_stage[1]);
+  end
+
+  // Check facts of each copy alone
+  always_comb begin
+    assert (!u_original.upnb_write || u_original.upnb_enable);
+    assert (u_original.satd_stage == {u_original.u_satd4.out_valid, u_original.u_satd4.valid_stage2, u_original.u_satd4.valid_stage1});
+    assert (u_original.u_cand_in.src_address == {u_original.u_cand_in.source_slot, u_original.u_cand_in.head_beat});
+    assert (u_original.u_cand_in.cand_address == (u_original.u_cand_in.head_slot ? 6'(u_original.u_cand_in.head_beat) + 6'd24 : 6'(u_original.u_cand_in.head_beat)));
+    assert (!u_original.u_cand_in.cand_tready || u_original.u_cand_in.taking || u_original.u_cand_in.drop_mode);
+    assert (!(u_original.u_cand_in.cand_tready && u_original.u_cand_in.in_valid) || (u_original.u_cand_in.taking && !u_original.u_cand_in.mb_seek));
+    assert (read_pending[0] == u_original.u_cand_in.pipe_valid);
+
+    assert (!u_changed.upnb_write || u_changed.upnb_enable);
+    assert (u_changed.satd_stage == {u_changed.u_satd4.out_valid, u_changed.u_satd4.valid_stage2, u_changed.u_satd4.valid_stage1});
+    assert (u_changed.u_cand_in.src_address == {u_changed.u_cand_in.source_slot, u_changed.u_cand_in.head_beat});
+    assert (u_changed.u_cand_in.cand_address == (u_changed.u_cand_in.head_slot ? 6'(u_changed.u_cand_in.head_beat) + 6'd24 : 6'(u_changed.u_cand_in.head_beat)));
+    assert (!u_changed.u_cand_in.cand_tready || u_changed.u_cand_in.taking || u_changed.u_cand_in.drop_mode);
+    assert (!(u_changed.u_cand_in.cand_tready && u_changed.u_cand_in.in_valid) || (u_changed.u_cand_in.taking && !u_changed.u_cand_in.mb_seek));
+    assert (read_pending[0] == u_changed.u_cand_in.pipe_valid);
+  end
+
+`ifdef EVERY_CYCLE
+  // Compare a read stage of the vector predictor in every cycle, which must
+  // fail: it follows the memory access in every cycle that its copy's clock
+  // runs
+  always_comb begin
+    assert (u_original.u_mv_pred.read_stage[0] == u_changed.u_mv_pred.read_stage[0]);
+    assert (u_original.u_mv_pred.read_stage[1] == u_changed.u_mv_pred.read_stage[1]);
+  end
+`endif
 
 endmodule
