@@ -15,6 +15,9 @@ checks=(
   "inter_clock_gate proof PASS"
   "inter_clock_gate wrong FAIL"
   "inter_clock_gate every_cycle FAIL"
+  "intra_upper_wait proof PASS"
+  "intra_upper_wait early_decision FAIL"
+  "intra_upper_wait reach PASS"
 )
 
 if [ $# -gt 0 ]; then
