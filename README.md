@@ -109,18 +109,46 @@ and simulation figures their commit.
   leaves them out for a block of over 10,000 cells; two of their seven parts
   had not ended after 3 h 34 min on run 6's GDS. Density is not checked,
   since the block carries no metal fill.
-- **Surviving mutants.** Four mutants survive in the draw on f67cb02. One is
-  proved to change nothing that the loop reads (the input transpose's early
-  shift register without its reset, `tests/formal/input_transpose_reset`,
-  `make formal`), but only one bit wide and only in the cycles where a column
-  is valid, with the step to the ports argued from the loop's code. The proof
-  for the inverted test enable of the inter unit's clock gate
-  (`tests/formal/inter_clock_gate`) did not end within 1,200 s and stands as a
-  miss, so `make formal` fails. The intra search's wait for the upper modes
-  set early (at least 2 cycles of margin measured over all 12 runs, no output
-  different) and its spare-column plane flag held at 0 (the spare was never
-  used at column 7 in about 100 stall patterns) have neither a test that
-  kills them nor a proof.
+- **Surviving mutants.** The draw on the present RTL (f67cb02, `signoff run
+  signoff/mdu.toml --only mutants`, 845 s on 3 cores) catches 28 of 30 over
+  all modules and 18 of 20 in control logic, and leaves four survivors.
+  `make formal` now passes, its nine checks giving their expected verdicts in
+  898 s, and three of the survivors have a proof there, each with a variant
+  that fails:
+  - The input transpose's early shift register without its reset
+    (`tests/formal/input_transpose_reset`) is proved to change nothing that
+    the loop reads, but only one bit wide and only in the cycles where a
+    column is valid, with the step to the ports argued from the loop's code.
+  - The inverted test enable of the inter unit's clock gate
+    (`tests/formal/inter_clock_gate`) is proved to change no output of the
+    unit in any cycle. The gates are turned into clock enables (`formalff
+    -declockgate`), and k-induction over one cycle with Yices proves the
+    output comparisons together with helper invariants that hold the two
+    copies' registers equal, or equal while their data is valid (353 to 432 s
+    in three runs). The source read data is taken to return two cycles after
+    its grant, as the macroblock control gives it. The former PDR proof with
+    the gates as clocks did not end within 1,200 s, and PDR on the declocked
+    miter without the invariants did not end within 1,500 s.
+  - The intra search's wait for the upper modes, set early
+    (`tests/formal/intra_upper_wait`), is proved to change no start of the
+    first luma block. For the vector predictor and the intra search behind
+    their gates, with the macroblock control's start and the decision unit's
+    rule as the only constraints, PDR shows that the upper modes are known
+    whenever the upper references are ready (145 to 416 s in five runs). They
+    become known at least one cycle before the references can be ready.
+
+  The spare-column plane flag held at 0 has neither a test that kills it nor a
+  proof. It matters only when the spare holds Cr column 7, which needs the
+  loop's entry to close just as Cr column 5 is offered. The entry closes only
+  before a block's first column, at a block's first quantizer row when no
+  level buffer is free, and when the write queue is full. A copy of the
+  testbench with probes (not committed) traced the `workload` and `intra_few`
+  runs: in all 291 macroblocks, Cr column 0 enters 2 cycles after Cb's first
+  quantizer row, and no row is stored while Cr's columns enter. The same copy
+  was run 800 times, each run stopped by cycle 7,000, with random low windows
+  of 3 to 3,000 cycles on `rec_tready` and `ent_tready` over six tests: the
+  spare took 301 columns, each of them luma block 1 column 2. A proof would
+  need the transform loop (about 77,000 cells) in its cone.
 - **Tool behaviour.** Icarus 13's `$isunknown` of a concatenation of nets
   reports known values as unknown, so the reset simulation tests a reduction
   XOR instead. Yosys's reading of a variable-offset part-select write, written
@@ -186,7 +214,7 @@ each of the six own checks failed on its bad case, as it must.
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and the GDS |
 | `make project-checks` | the project's own checks of the routed database: clock tree, IR drop against 32.4 mV, pins, four-state reset simulation, scan shift |
 | `make final-picture` | the routed layout picture |
-| `make formal` | the formal proofs of `tests/formal/` and their wrong variants (about 25 minutes; not in CI) |
+| `make formal` | the formal proofs of `tests/formal/` and their wrong variants (about 15 minutes; not in CI) |
 | `make script-cases` | each own check on its bad case from `tests/cases/`, which it must fail |
 | `make eco` | timing repair on the routed database as the flow variant `eco`, with its final report and GDS |
 | `make handoff FLOW_VARIANT=eco` | the hand-off views in `build/mdu/handoff/eco`: GDS, abstract LEF, a Liberty timing model for the slow and the fast corner, netlist, SPEF and SDC |
