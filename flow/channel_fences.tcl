@@ -11,7 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 set band [expr {$halo + round($::env(CHANNEL_PIN_BAND) * $dbu)}]
 set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Fences and their macros: channels between facing macros, upper macro first
 set fences {
@@ -112,43 +111,12 @@ foreach {fence macros edge} $fences {
   }
 
   set count 0
-  set area 0
   dict for {name entry} $members {
     if {[lindex $entry 0] eq $fence && ![dict exists $shared $name]} {
       $region addInst [lindex $entry 1]
       incr count
-      set master [[lindex $entry 1] getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
   puts [format "Pin band fence %s: %d cells, bands of %.1f um" [join $macros /] $count [expr {$band / double($dbu)}]]
-
-  # Fill the rest of each channel band during global placement
-  # The fence holds its members but does not keep other cells out: in run 11
-  # the placer put 5,735 other cells in the bands, loop logic among them
-  # whose nets crossed u_cand1 to their fanin. The members are packed at the
-  # placement density, with a quarter more room, into rows at the pin edge,
-  # and a blockage covers the rest of the band until global placement ends.
-  if {$edge eq "south"} {
-    continue
-  }
-  set length 0
-  foreach box [$region getBoundaries] {
-    set length [expr {$length + [$box xMax] - [$box xMin]}]
-  }
-  set depth [expr {1.25 * $area / $length / $::env(PLACE_DENSITY)}]
-  set depth [expr {int(ceil($depth / $row_height)) * $row_height}]
-  set lower [lindex $boxes 1]
-  set upper [lindex $boxes 0]
-  set boxes_x [lmap box [$region getBoundaries] {list [$box xMin] [$box xMax]}]
-  lassign [lindex $boxes_x 0] x0 x1
-  set blockages [list \
-    [odb::dbBlockage_create $block $x0 [expr {[$lower yMax] + $halo + $depth}] $x1 [expr {[$lower yMax] + $band}]] \
-    [odb::dbBlockage_create $block $x0 [expr {[$upper yMin] - $band}] $x1 [expr {[$upper yMin] - $halo - $depth}]]]
-  foreach blockage $blockages {
-    odb::dbBoolProperty_create $blockage global_placement_only 1
-  }
-  puts [format "Pin band fence %s: members in %.2f um at each pin edge, the rest of the bands blocked for global placement" \
-    [join $macros /] [expr {$depth / double($dbu)}]]
 }
 puts "Pin band fences: [dict size $shared] cells on macros of two fences left free"

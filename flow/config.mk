@@ -80,6 +80,7 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 # placed design is written by the project's own script instead.
 export SKIP_REPORT_METRICS   = 1
 export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS           = 8
 
