@@ -120,3 +120,23 @@ DRC is the detailed router's count.
      - not run
      - 52.85% of the frozen L core
      - r10_fences_released.rst
+   * - 11
+     - f67cb02 (run 10 repeated from synthesis at 03c6400; global route of 354b0a6, then 8f717cc)
+     - global route with repair
+     - -0.957 placed; -0.687 after the tree; -11.19 at global route before repair, -15.06 after it
+     - -17.4 placed; -1383 at global route before repair, -2151 after it
+     - +0.080 after the tree; -0.281 after the repair at global route
+     - 4
+     - not run
+     - 52.85% of the frozen L core
+     - r11_global_route_paths.rst
+   * - 12
+     - f67cb02 (run 11's synthesis; flow of 2c8a8c2: fence members packed at the pin edge, the rest of each band blocked for global placement)
+     - global route with repair
+     - -0.642 placed; -1.027 after the tree; -4.28 at global route before repair, -1.94 after it
+     - -14.5 placed; -860 at global route before repair, -440 after it
+     - +0.080 after the tree; +0.05 after the repair at global route
+     - 0
+     - not run
+     - 52.85% of the frozen L core
+     - r12_band_rows_blocked.rst
