@@ -123,7 +123,7 @@ DRC is the detailed router's count.
    * - 11
      - f67cb02 (run 10 repeated from synthesis at 03c6400; global route of 354b0a6, then 8f717cc)
      - global route with repair
-     - -0.957 placed; -0.687 after the tree; -11.19 at global route before repair, -15.06 after it
+     - -0.957 placed (run 10's report, same placement); -0.687 after the tree; -11.19 at global route before repair, -15.06 after it
      - -17.4 placed; -1383 at global route before repair, -2151 after it
      - +0.080 after the tree; -0.281 after the repair at global route
      - 4
