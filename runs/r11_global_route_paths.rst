@@ -3,8 +3,8 @@ Run 11: the paths at global route
 
 Run 11 repeats run 10 from synthesis on a new machine, at 03c6400 (the flow
 of 88e2612) with the global route stage of 354b0a6, which adds a report of
-the worst paths before its repair. It ran on 8 threads. Every figure up to global route came out as in run 10: 52.85% over the L
-core, the same five fences, 493 read registers at their pins, overflow 4 and
+the worst paths before its repair. It ran on 8 threads. Every figure up to
+global route came out as in run 10: 52.85% over the L core, the same five fences, 493 read registers at their pins, overflow 4 and
 -11.19 ns (TNS -1,383.24 ns) before the repair.
 
 Worst paths before repair
@@ -102,5 +102,9 @@ ECO stage. The stage was then run again from the tree's database:
    final report     worst setup -15.06 ns, TNS -2,151 ns, overflow 4
 
 The final figure, after the last incremental route, is worse than before any
-repair, and its paths were not read. Run 11 was not routed further, since
+repair. A fresh global route of the repaired database (20 passes, outside
+the flow) gave -14.43 ns, so the loss does not come from the incremental
+routes. Its worst paths are again the inverse row pass, from
+``u_dequant.out_value[29]``, with nets of 0.23 to 0.41 pF and slews of 2.1 to
+5.3 ns on single-drive cells, which the repair left. Run 11 was not routed further, since
 run 12 removed most of the cause.
