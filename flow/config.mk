@@ -81,6 +81,8 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export SKIP_REPORT_METRICS   = 1
 export PLACE_DENSITY         = 0.60
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/pre_global_place.tcl
+# Members held at their pins during global placement: all, or only the reads
+export PIN_BAND_HOLD        ?= all
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS           = 8
 

@@ -16,6 +16,53 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core [$block getCoreArea]
 
+# Free the write-side members where only the reads are held
+# With PIN_BAND_HOLD = read, the cells that drive a macro's inputs leave the
+# fence and are placed with their fanin, since an SRAM input has several
+# nanoseconds to spare, and only the read registers stay in the bands.
+if {[info exists ::env(PIN_BAND_HOLD)] && $::env(PIN_BAND_HOLD) eq "read"} {
+  set freed 0
+  foreach region [$block getRegions] {
+    if {![string match band_* [$region getName]]} {
+      continue
+    }
+    set keep [dict create]
+    foreach inst [$region getRegionInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach pin [$net getITerms] {
+          if {[[[$pin getInst] getMaster] isBlock] && [string match A_DOUT* [[$pin getMTerm] getName]]} {
+            dict set keep [$inst getName] 1
+          }
+        }
+      }
+    }
+    foreach inst [$region getRegionInsts] {
+      if {[dict exists $keep [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} {
+            continue
+          }
+          foreach pin [$net getITerms] {
+            dict set keep [[$pin getInst] getName] 1
+          }
+        }
+      }
+    }
+    foreach inst [$region getRegionInsts] {
+      if {![dict exists $keep [$inst getName]]} {
+        $region removeInst $inst
+        incr freed
+      }
+    }
+  }
+  puts "Pin band members: $freed write-side members freed"
+}
+
 # Place the other members at their pins, from the third row beyond the halo
 # Read registers hold the first two. Members may overlap,
 # since they are held only for the placer, and the detailed placer legalizes
