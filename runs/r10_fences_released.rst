@@ -65,4 +65,6 @@ Global route
 The repair after global route (``flow/global_route.tcl``) was still running
 when the machine stopped, and its build folder was lost with the machine, so
 the cause of the -11.19 ns was not read from the paths. Run 11 repeats the
-run from synthesis on the same flow to read them.
+run from synthesis on the same flow to read them. It also showed that the
+repair's first incremental route would have stopped with GRT-0232 after its
+50 passes.

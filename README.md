@@ -25,16 +25,17 @@ its figure. Setup misses the period at the slow corner by 3.161 ns, mainly on
 SRAM reads and on loop nets that leave a channel between macros. The design
 is about 4.4 times its planned size. `make signoff` now runs the ECO stage
 and signs off its variant, but has not yet run end to end in that form.
-Runs 9 and 10 try flow changes for the channels and the SRAM reads and were
-judged at global route only (see Open items). Figures below name their run,
-and simulation figures their commit.
+Runs 9 to 14 try flow changes for the channels and the SRAM reads and were
+judged at placement and global route only (see Open items), so the routed
+figures below are still run 8's with the ECO stage. Figures below name their
+run, and simulation figures their commit.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | placed WNS -0.644 ns, TNS -15.7 ns (ideal clocks); -0.484 ns after the tree and 400 rounds of setup repair; routed: see the sign-off rows | run 8 | open |
-| Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -0.644 ns in run 8 (f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7 and 8 records | open |
+| Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8 and 12 records | open |
 | Rate with eight candidates | one macroblock per 640 cycles | 557 cycles on average, worst macroblock 807 | bench `+test=workload`, f67cb02 | met in RTL simulation |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3 | unit testbenches of the intra search and loop, f67cb02 | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,460 cells without buffers and ties (3 lanes) | sign-off `size`, run 8 | open, above the ceiling |
@@ -75,19 +76,22 @@ and simulation figures their commit.
   reads, whose registers the placer left 100 to 400 um from the macros'
   outputs, and loop nets that leave the channel between `u_upnb` and
   `u_src1` by its open end, on which the ECO stage's buffering failed
-  (RSZ-0075). Runs 9 and 10 attack both: the pin bands beside facing macros
-  are fences for the macros' own cells during global placement, and each read
-  register is put beside its pin. Run 9 kept the fences through the later
-  stages, so the cells that repair added and the registers' tie cells were
-  kept out of the bands and their wires crossed the macro rows (4,625
-  overflow in global routing). Run 10 releases the fences after global
-  placement and moves the ties with their registers: placed -0.957 ns, -0.687 ns after the
-  tree, 4 overflow in global routing but -11.19 ns before the repair there,
-  whose paths were not read before the machine stopped (run 10 record). Neither has
-  been routed. The placed target (-0.36 ns) has now been missed by five
-  attempts; the best is -0.567 ns (61c24de), and the limit is the loop's
-  long arithmetic paths and, since run 10, the read registers' outputs,
-  which the placed report counts before any repair.
+  (RSZ-0075). Runs 9 to 14 attack both: each read register is put beside its
+  pin, and the pin bands beside facing macros are fences for the macros' own
+  cells during global placement. Run 11 showed that the fences hold their
+  members but keep no other cell out (5,735 others in the bands), and that
+  loop logic there, with its fanin across `u_cand1`, gave nets of over 300 fF
+  round the macro row and -11.19 ns on the global routes, which repair there
+  did not mend (-14.43 ns on a fresh route of the repaired database). Run 12
+  packs the members at the pin edge and blocks the rest of each band during
+  global placement: placed -0.642 ns, and on the global routes -4.28 ns
+  before repair and -1.94 ns after it, with no overflow, the best global
+  route so far. RUN13_14_SUMMARY None of runs 9 to 14 has been routed. The
+  placed target (-0.36 ns) has now been missed by more than three
+  well-founded attempts; the best is -0.567 ns (61c24de), and the limit is
+  the loop's long arithmetic paths, the read registers' outputs, which the
+  placed report counts before any repair, and since run 12 the loop clock
+  gate's enable against the gate's early clock.
 - **Clock tree.** The tree reaches 2.928 ns at its latest register, the SRAM
   branch lost about 0.3 ns of its lead on the routed wires, and 99 clock pins
   exceed the 150 ps slew limit at the typical corner. Two tree settings were
