@@ -140,3 +140,13 @@ DRC is the detailed router's count.
      - not run
      - 52.85% of the frozen L core
      - r12_band_rows_blocked.rst
+   * - 13
+     - f67cb02 (run 12's synthesis; flow of ec9b779: fence members placed at their pins and held, every band blocked for global placement)
+     - global route with repair
+     - -1.967 placed (before any repair); -1.851 after the tree; -3.84 at global route before repair, -0.56 after it
+     - -91.9 placed; -1135 at global route before repair, -158 after it
+     - +0.080 after the tree; +0.08 after the repair at global route
+     - 0
+     - not run
+     - 52.85% of the frozen L core
+     - r13_members_held_at_pins.rst
