@@ -795,12 +795,15 @@ without overflow (run 8).
 During global placement the bands themselves are exclusive fences
 (``flow/channel_fences.tcl``) for the cells on a macro's signal pins and
 their tie cells. The global placer holds the members inside but does not
-keep other cells out (run 11: 5,735 other cells in the bands). The members
-are therefore packed at the placement density, with a quarter more room, in
-the rows at the pin edge (18.9 to 22.7 um), and a placement blockage covers
-the rest of each band until global placement ends. Fences and these
-blockages are then removed, so that buffers added by later repair can stand
-beside the nets they serve. In run 8 the bands held unrelated logic, such as the loop's output
+keep other cells out (run 11: 5,735 other cells in the bands, and run 12
+still about 1,400 with the members packed at the pin edge). Before global
+placement (``flow/pre_global_place.tcl``) every member is therefore put at
+its macro pin and held there, with its tie cells, and every band is blocked
+for the placer (run 13). Fences and blockages are removed after global
+placement, so that buffers added by later repair can stand beside the nets
+they serve, and the detailed placer legalizes the members where they stand.
+With ``PIN_BAND_HOLD = read`` only the read registers are held, and the
+cells that drive the macros' inputs are placed with their fanin (run 14). In run 8 the bands held unrelated logic, such as the loop's output
 transpose and the intra clock gate's enable, whose wires to the core had to
 run out of the channel's open end and back. Those detours gave nets of over
 400 fF and were the worst setup paths at sign-off. The band below ``u_src0``
@@ -808,7 +811,8 @@ is fenced the same way. The gaps between back-to-back macros (``u_uprow_chroma``
 and ``u_upnb``, ``u_src1`` and ``u_src0``) are placement blockages.
 
 An SRAM read has no time for wire, so each read register is put beside its
-output pin, just beyond the halo, with its tie cell, after global placement
+output pin, just beyond the halo, with its tie cell, before global placement
+and again after it, with any buffers that the placer put in front of it
 (``flow/sram_read_registers.tcl``), and the detailed placer legalizes it there.
 
 The outline follows from the synthesized area at 52% starting utilization.
