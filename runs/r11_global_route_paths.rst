@@ -4,8 +4,9 @@ Run 11: the paths at global route
 Run 11 repeats run 10 from synthesis on a new machine, at 03c6400 (the flow
 of 88e2612) with the global route stage of 354b0a6, which adds a report of
 the worst paths before its repair. It ran on 8 threads. Every figure up to
-global route came out as in run 10: 52.85% over the L core, the same five fences, 493 read registers at their pins, overflow 4 and
--11.19 ns (TNS -1,383.24 ns) before the repair.
+global route came out as in run 10: 52.85% over the L core, the same five
+fences, 493 read registers at their pins, overflow 4 and -11.19 ns
+(TNS -1,383.24 ns) before the repair.
 
 Worst paths before repair
 -------------------------
