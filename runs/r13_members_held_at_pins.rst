@@ -71,8 +71,8 @@ failing.
    :width: 640
 
 Run 13 is the first run since run 8 that reaches global route close enough
-to start detailed routing (no overflow, -0.56 ns). It was not
-routed in this session, since routing, antenna repair and the final stages
-take about two and a half hours here and the session had less left. Run 14
+to start detailed routing (no overflow, -0.56 ns). It has not been routed
+yet: routing, antenna repair and the final stages take about two and a half
+hours here, and the whole sign-off run about one and a half more. Run 14
 holds only the read registers at their pins (``PIN_BAND_HOLD = read``) and
 frees the write-side members, to see whether their fanin costs less there.

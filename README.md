@@ -86,7 +86,16 @@ run, and simulation figures their commit.
   packs the members at the pin edge and blocks the rest of each band during
   global placement: placed -0.642 ns, and on the global routes -4.28 ns
   before repair and -1.94 ns after it, with no overflow, the best global
-  route so far. RUN13_14_SUMMARY None of runs 9 to 14 has been routed. The
+  route then. Run 13 places every member at its pin, holds it there and blocks
+  the whole band for the placer: the placed report reads worse (-1.967 ns,
+  before any repair, on the write-side members' fanin), but global route
+  ends at -0.56 ns, TNS -158 ns and hold +0.08 ns after repair, with no
+  overflow, the first run since run 8 near enough to route. Run 14
+  (`PIN_BAND_HOLD=read`) holds only the read registers: -0.426 ns after the
+  tree, but 29 overflow and -4.07 ns on the global routes before repair.
+  Its repair there was stopped before it ended, and run 13's flow stays the
+  default. None of runs 9 to 14 has been routed, so the routed figures above
+  are run 8's; the next step is run 13's flow through `make signoff`. The
   placed target (-0.36 ns) has now been missed by more than three
   well-founded attempts; the best is -0.567 ns (61c24de), and the limit is
   the loop's long arithmetic paths, the read registers' outputs, which the
@@ -196,13 +205,12 @@ target check, and `signoff run --early` on the placed database, and ends with a
 line of passed and failed steps. It takes about an hour on 8 threads, three
 times the 20 minutes aimed at, because the flow through placement alone takes
 about 40 minutes at the design's present size. A run of `.ci/run` from a
-fresh clone of commit 89a41d8, with an empty HOME, passed all six steps in
-about 55 minutes (model 15 s, function group 524 s, flow through global
-placement 2,178 s, detailed placement 326 s, floorplan check 31 s, early
-sign-off 200 s), and CI passed on commit 910007c in 4,874 s. `.ci/run` has
-not been run by hand on the present head, whose placement hooks (pin band
-fences, read registers at their pins) CI's flow steps now run; run 10 went
-through them to global route. `make script-cases` on run 8's final database:
+fresh clone of commit 7867a43 (the flow of run 13), with an empty HOME and no
+environment beyond PATH, passed all six steps in 50 min 22 s beside two flow
+runs (model 15 s, function group 483 s, flow through global placement
+2,063 s, detailed placement 261 s, floorplan check 26 s, early sign-off
+175 s). An earlier such run on c58a7c5 stopped in the flow step's checks on
+the unset FLOW_HOME, which the Makefile now exports. `make script-cases` on run 8's final database:
 each of the six own checks failed on its bad case, as it must.
 
 | Command | What it does |
