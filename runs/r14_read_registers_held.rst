@@ -44,6 +44,8 @@ The worst paths before repair are ``u_rec_out.current_valid`` into
 pieces (-3.94 ns). Since run 13 reaches global route without overflow, its
 flow stays the default (``PIN_BAND_HOLD = all``).
 
-The repair at global route had finished ``repair_design`` (294 buffers in
-256 nets, 533 s) when the run was stopped, so its figures after repair were
-not reached.
+At global route, ``repair_design`` added 294 buffers in 256 nets (533 s),
+and setup repair ended at -1.043 ns after 200 rounds, with 1,388 endpoints
+failing and the worst on ``u_src1``'s ``A_DIN[60]`` (run 13: -0.556 ns and
+736 endpoints). The run was stopped during the hold repair that follows, so
+its final figures were not reached.

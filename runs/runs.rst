@@ -153,7 +153,7 @@ DRC is the detailed router's count.
    * - 14
      - f67cb02 (run 13's synthesis and floorplan; flow of 7536d50 with PIN_BAND_HOLD=read: only the read registers held at their pins)
      - global route; its repair there stopped before it ended
-     - -0.426 after the tree; -4.07 at global route before repair
+     - -0.426 after the tree; -4.07 at global route before repair, -1.043 after its setup repair
      - -1090 at global route before repair
      - +0.080 after the tree
      - 29

@@ -92,9 +92,9 @@ run, and simulation figures their commit.
   ends at -0.56 ns, TNS -158 ns and hold +0.08 ns after repair, with no
   overflow, the first run since run 8 near enough to route. Run 14
   (`PIN_BAND_HOLD=read`) holds only the read registers: -0.426 ns after the
-  tree, but 29 overflow and -4.07 ns on the global routes before repair.
-  Its repair there was stopped before it ended, and run 13's flow stays the
-  default. None of runs 9 to 14 has been routed, so the routed figures above
+  tree, but 29 overflow and -4.07 ns on the global routes before repair, and
+  -1.043 ns after setup repair there (run 13: -0.556 ns), so run 13's flow
+  stays the default. None of runs 9 to 14 has been routed, so the routed figures above
   are run 8's; the next step is run 13's flow through `make signoff`. The
   placed target (-0.36 ns) has now been missed by more than three
   well-founded attempts; the best is -0.567 ns (61c24de), and the limit is
