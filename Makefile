@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/s
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route finish signoff place-report final-picture check-floorplan check-constraints ci-flow ci bench model signoff-function early
+.PHONY: synth floorplan place cts route finish signoff place-report final-picture rc-correlation check-floorplan check-constraints ci-flow ci bench model signoff-function early
 
 # Flow stages, each rebuilt from the first one whose inputs changed
 synth:
@@ -52,6 +52,13 @@ place-report:
 final-picture:
 	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_FILE=$(WORK_HOME)/reports/final_$(FLOW_VARIANT).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/save_layout_image.tcl
+
+# Wire capacitance of the routed database, extracted against the estimate
+# from its global routes that the flow's repair uses (per-layer fit and ratios)
+rc-correlation:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_grt_estimate.tcl RUN_LOG_NAME_STEM=6_rc_estimate
+	python3 scripts/rc_correlation.py --def $(RESULTS)/6_final.def --extracted $(RESULTS)/6_final.spef \
+	  --estimate $(RESULTS)/6_rc_estimate_slow.spef
 
 # Floorplan and scan targets on the placed database
 CHECK_STAGE ?= 3_place

@@ -106,6 +106,10 @@ export HOLD_SLACK_MARGIN  = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT    = 10
 
+# Layer capacitance on the global routes, fitted to the final extraction
+# (make rc-correlation, run 13)
+export LAYER_RC_TCL = $(FLOW_DIR)/layer_rc.tcl
+
 # Routing layers, Metal1 to Metal5 for signals
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(LAYER_RC_TCL)
 set block [ord::get_db_block]
 
 # Time on extracted wires at each corner

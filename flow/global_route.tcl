@@ -7,6 +7,7 @@
 # at its cap of 10 with 4,943 overflow. The cap is 20 passes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source $::env(LAYER_RC_TCL)
 
 # Route the clock nets at default width and spacing
 # With the tree's non-default rule on 4,545 clock nets, run 6's router ran out
