@@ -106,8 +106,8 @@ export HOLD_SLACK_MARGIN  = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT    = 10
 
-# Layer capacitance on the global routes, fitted to the final extraction
-# (make rc-correlation, run 13)
+# Layer capacitance on the global routes, fitted to the final extraction and
+# scaled by corner as sign-off scales it (make rc-correlation, run 13)
 export LAYER_RC_TCL = $(FLOW_DIR)/layer_rc.tcl
 
 # Routing layers, Metal1 to Metal5 for signals
