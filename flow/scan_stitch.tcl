@@ -84,6 +84,19 @@ foreach members $chains {
 }
 set chains $mended
 
+# Keep one off the end of the reg_clk part too, which feeds the lockup latch
+# Run 13's stitch ended it on the register acknowledge synchronizer's first
+# stage, and sign-off's crossing check failed on the latch behind it.
+set index [expr {[llength $register_order] - 1}]
+while {$index > 0 && [first_stage [lindex $register_order $index]]} {
+  incr index -1
+}
+if {$index >= 0} {
+  set last [lindex $register_order $index]
+  set register_order [lreplace $register_order $index $index]
+  lappend register_order $last
+}
+
 # Reach flop pins and nets
 proc net_of_q {inst} {
   return [[$inst findITerm Q] getNet]
@@ -220,12 +233,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Drive scan_out from the last flop in place of its tie cell
   # The interface holds scan_out low in functional use, so the chain's end
   # passes through an AND gate on test_mode.
+  # A buffer stands between the gate and the port, as on every other output.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
-  set output_net [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  set gated_net [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  set output_net [odb::dbNet_create $block "scan_out_${chain}_port"]
   $bterm connect $output_net
-  port_gate $bterm $previous $test_mode_net $output_net "scan_out_gate_$chain"
+  port_gate $bterm $previous $test_mode_net $gated_net "scan_out_gate_$chain"
+  port_buffer $bterm $gated_net $output_net
   if {$old_net ne "NULL"} {
     remove_dead_cone $old_net
   }

@@ -424,6 +424,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {![string match sg13g2_dllrq_* [[$item getMaster] getName]]} {
       incr flops
       set last $item
+    } elseif {$last ne "" && [string match *stage1* [$last getName]]} {
+      fail "chain $chain passes from the synchronizer stage [$last getName] to the lockup latch [$item getName]"
     }
     set net [[$item findITerm Q] getNet]
     if {$net eq "NULL"} {
