@@ -91,6 +91,21 @@ bench:
 signoff-function:
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Sign-off's rtl and size checks on the synthesized netlist
+# The rtl check reads the final netlist from the variant's 6_final.odb, so the
+# synthesized database stands in for it under the variant NAME_synth, through
+# relative links that leave the variant's own folder as synthesis wrote it.
+SYNTH_AS_FINAL = $(WORK_HOME)/results/ihp-sg13g2/mdu/$(FLOW_VARIANT)_synth
+
+.PHONY: rtl-synth
+rtl-synth:
+	test -f $(RESULTS)/1_synth.odb -a -f $(RESULTS)/1_2_yosys.v
+	mkdir -p $(SYNTH_AS_FINAL)
+	ln -sfn ../$(FLOW_VARIANT)/1_2_yosys.v $(SYNTH_AS_FINAL)/1_2_yosys.v
+	ln -sfn ../$(FLOW_VARIANT)/1_synth.odb $(SYNTH_AS_FINAL)/6_final.odb
+	signoff run signoff/mdu.toml --only rtl,size -D variant=$(FLOW_VARIANT)_synth -j $(NUM_CORES) \
+	  --out build/signoff/rtl_$(FLOW_VARIANT)
+
 # Sign-off's early checks on the placed database
 early: place
 	signoff run signoff/mdu.toml --early $(RESULTS)/3_place.odb --out build/signoff/early

@@ -42,17 +42,34 @@ export SYNTH_HIERARCHICAL ?= 0
 # The loop's transposes and prediction store are register arrays of up to
 # 6,144 bits, meant as flip-flops.
 export SYNTH_MEMORY_MAX_BITS = 8192
-# Synthesis that keeps every register's RTL name (make SYNTH_REGISTER_NAMES=1)
-# The read hook maps register arrays word by word and keeps flip-flops
-# without reset that only ever load a one, and state machines keep the RTL's
-# encoding, so that the comparison with the RTL pairs every register. It cost
-# about 1.3 ns of placed slack in the loop (run 9, placed without the fences:
-# -1.942 ns against run 8's -0.644 ns), so it is off by default.
+# Synthesis that keeps register names for the comparison with the RTL
+# SYNTH_REGISTER_NAMES=1 takes all three parts below, and a list of parts
+# (make SYNTH_REGISTER_NAMES="memory init" FLOW_VARIANT=names_memory_init)
+# takes only those. Give each choice its own FLOW_VARIANT.
+#   memory  register arrays mapped word by word at the read
+#   init    flip-flops without reset start at zero, so none is tied to one
+#   fsm     state machines keep the RTL's encoding (-nofsm)
+# All three cost about 1.3 ns of placed slack in the loop (run 9, placed
+# without the fences: -1.942 ns against run 8's -0.644 ns), so the option is
+# off by default.
 SYNTH_REGISTER_NAMES ?= 0
-ifeq ($(SYNTH_REGISTER_NAMES),1)
+REGISTER_NAME_PARTS := $(if $(filter 1,$(SYNTH_REGISTER_NAMES)),memory init fsm,$(filter-out 0,$(SYNTH_REGISTER_NAMES)))
+ifneq ($(filter-out memory init fsm,$(REGISTER_NAME_PARTS)),)
+$(error SYNTH_REGISTER_NAMES takes 0, 1 or a list of memory, init and fsm, not '$(SYNTH_REGISTER_NAMES)')
+endif
+ifneq ($(filter memory,$(REGISTER_NAME_PARTS)),)
+ifneq ($(filter init,$(REGISTER_NAME_PARTS)),)
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
+else
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memory_words.tcl
+endif
+else ifneq ($(filter init,$(REGISTER_NAME_PARTS)),)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_flop_init.tcl
+endif
+ifneq ($(filter fsm,$(REGISTER_NAME_PARTS)),)
 export SYNTH_ARGS = -nofsm
 endif
+SYNTH_REGISTER_HOOKS = $(if $(SYNTH_CANONICALIZE_TCL),$(FLOW_DIR)/synth_memory_words.tcl $(FLOW_DIR)/synth_flop_init.tcl)
 
 # Floorplan
 # The footprint hook draws the L outline again at the utilization given here,
