@@ -35,6 +35,14 @@ if {$placed_cells > 0} {
   puts "report_failing_registers: no placement, so no wire parasitics"
 }
 
+# Rebuffer a synthesized netlist as the floorplan and placement stages do
+# ABC's buffer trees, which the floorplan removes, otherwise set every slew.
+if {$placed_cells == 0 && [info exists ::env(REPORT_REBUFFER)] && $::env(REPORT_REBUFFER)} {
+  puts "report_failing_registers: removing buffers and repairing the design"
+  remove_buffers
+  repair_design
+}
+
 # Collect every failing endpoint with its worst path
 puts "report_failing_registers: searching failing endpoints"
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 \
@@ -98,6 +106,26 @@ foreach entry [lsort -real -index 0 $order] {
   set name [lindex $entry 1]
   puts $out [format "%-60s %6d %9.3f %10.3f  %s" $name $count($name) $worst($name) \
     $total($name) $start($name)]
+}
+
+# Worst path into each watched register, failing or not
+if {[info exists ::env(REPORT_WATCH)]} {
+  puts $out ""
+  puts $out [format "%-60s %9s  %s" watched worst "worst from"]
+  foreach pattern $::env(REPORT_WATCH) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      puts $out [format "%-60s %9s" $pattern "no pin"]
+      continue
+    }
+    set path [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+    if {[llength $path] == 0} {
+      puts $out [format "%-60s %9s" $pattern "no path"]
+      continue
+    }
+    puts $out [format "%-60s %9.3f  %s" $pattern [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
+  }
 }
 close $out
 puts [format "report_failing_registers: %d failing endpoints, loop %d, worst %.3f, loop worst %.3f" \
