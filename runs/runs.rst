@@ -160,3 +160,13 @@ DRC is the detailed router's count.
      - not run
      - 52.85% of the frozen L core
      - r14_read_registers_held.rst
+   * - 15
+     - f67cb02 (synthesis of 07d3be4 in six register-naming variants and the default; run 13's flow, placed on 3 threads)
+     - placement
+     - -1.967 placed (default synthesis); -1.413 (``SYNTH_REGISTER_NAMES=1``); -1.295 to -2.572 over the five placed variants
+     - -91.9 (default); -101.8 (``SYNTH_REGISTER_NAMES=1``)
+     - not run
+     - not run
+     - not run
+     - 310,083 cells, 19,568 flops (default); 309,973 and 19,566 (``SYNTH_REGISTER_NAMES=1``)
+     - r15_register_names.rst
