@@ -51,7 +51,7 @@ run, and simulation figures their commit.
 | Power | the workload on the final netlist with its parasitics | 243.76 mW (sign-off `power`, 4 of 4 items) | run 8 with the ECO stage | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 with the ECO stage | met |
 | DRC | the kit's deck, clean | no marker in the main rules (front end, back end, wells); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, run 8 with the ECO stage (and run 8 alone) | met |
-| Netlist against RTL | final netlist equal to the RTL | 3 of 6 items, from registers that synthesis renamed; the register-naming synthesis (`SYNTH_REGISTER_NAMES=1`) gives 6 of 6 on its synthesized netlist, but cost about 1.3 ns of placed slack (run 9) and is off by default | sign-off `rtl`, run 8 with the ECO stage, and a7e3cdf | open |
+| Netlist against RTL | final netlist equal to the RTL | 3 of 6 items, from registers that synthesis renamed; the register-naming synthesis (`SYNTH_REGISTER_NAMES=1`) gives 6 of 6 on its synthesized netlist and placed at -1.413 ns against the default's -1.967 ns with the same flow; it is off by default | sign-off `rtl`, run 8 with the ECO stage; `make rtl-synth` and placement, run 15 | open |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 8 with the ECO stage | met |
 | Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | 7 of 7 and 9 of 9 items (613 crossings) | sign-off `structure`, `crossings`, run 8 with the ECO stage | met |
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 8 with the ECO stage | met |
@@ -111,8 +111,12 @@ run, and simulation figures their commit.
   pair their registers. The synthesis hook of a7e3cdf
   (`flow/synth_registers.tcl`, `SYNTH_ARGS = -nofsm`, now the option
   `SYNTH_REGISTER_NAMES=1`) passes the comparison on its synthesized netlist,
-  with 27 points left to the random runs, but its placement was 1.3 ns
-  slower in the loop (run 9), so it is off by default.
+  with 27 points left to the random runs. Run 9 placed it 1.3 ns slower in
+  the loop, in an older flow. Run 15 built each of its three parts alone:
+  only all three pass, and placed with run 13's flow the option was not
+  slower than the default (-1.413 ns against -1.967 ns), while placements
+  of netlists with nearly the same logic spread over 1.28 ns. It is still
+  off by default, and no routed run has used it yet.
 - **`make signoff` end to end.** It now builds the base variant, runs the ECO
   stage and signs off the ECO variant, then runs the own checks. Each part
   has run (run 8 by `make signoff` to its sign-off, the ECO stage and its
@@ -223,6 +227,7 @@ each of the six own checks failed on its bad case, as it must.
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make signoff-function` | sign-off's function group on the RTL |
 | `make early` | sign-off's early checks on the placed database |
+| `make rtl-synth` | sign-off's `rtl` and `size` checks on the synthesized netlist of `FLOW_VARIANT`, in `build/signoff/rtl_VARIANT` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and the GDS |
 | `make project-checks` | the project's own checks of the routed database: clock tree, IR drop against 32.4 mV, pins, four-state reset simulation, scan shift |
 | `make final-picture` | the routed layout picture |
