@@ -50,11 +50,11 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 #   init    flip-flops without reset start at zero, so none is tied to one
 #   fsm     state machines keep the RTL's encoding (-nofsm)
 # Sign-off's rtl check passes on the synthesized netlist with all three, and
-# fails without fsm or with init alone (run 15); a7e3cdf saw it fail
-# without init. Run 9 placed all three 1.3 ns behind run 8 in an older flow,
-# but with the present flow they placed at -1.413 ns against the default's
-# -1.967 ns, and placements of netlists with nearly the same loop logic spread
-# over about 1.3 ns (run 15). The option is off by default.
+# fails without fsm or without init (run 15). Run 9 placed all three 1.3 ns
+# behind run 8 in an older flow, but with the present flow they placed at
+# -1.413 ns against the default's -1.967 ns, and placements of netlists with
+# nearly the same loop logic spread over about 1.3 ns (run 15). The option is
+# off by default.
 SYNTH_REGISTER_NAMES ?= 0
 REGISTER_NAME_PARTS := $(if $(filter 1,$(SYNTH_REGISTER_NAMES)),memory init fsm,$(filter-out 0,$(SYNTH_REGISTER_NAMES)))
 ifneq ($(filter-out memory init fsm,$(REGISTER_NAME_PARTS)),)

@@ -77,12 +77,12 @@ Netlist against RTL
      - 90, 4
      - 1,153 s
    * - ``names_mem_fsm``
-     - stopped
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 5
+     - 0 of 231
+     - 211 of 19,770
+     - 0 of 2,266
+     - 12, 0
+     - 1,482 s
    * - ``names_all``
      - 6
      - 0 of 231
@@ -107,16 +107,25 @@ are outputs, registers and macro inputs. Each part mends a different share:
   it: the source input's slot registers, the candidate input, the
   macroblock header, the 144 address and data inputs of ``u_src0`` and
   ``u_src1`` that the source input writes, and the five ``reg_rdata`` bits.
-  ``u_ent_out.phase``, the other state machine that the pass recodes, is
-  paired in every variant.
+  The other 25 macro inputs (on ``u_cand0``, ``u_cand1``, ``u_lvl0``,
+  ``u_lvl1`` and the upper-row memories) are listed as unmatched until
+  ``fsm`` is in. ``u_ent_out.phase``, the other state machine that the pass
+  recodes, is proved in every variant.
+* ``init`` is still needed by the registers item once the other two are
+  in. ``names_mem_fsm`` passes the outputs and the macro inputs but leaves
+  211 registers differing (as a7e3cdf found), and the check adds that every
+  difference comes through its 12 RTL registers without a partner, among
+  them ``u_loop.dequant_scale[15]``.
 
-Whether ``init`` is needed beside the other two was not measured here:
-the check of ``names_mem_fsm`` was stopped (see below). With the word-by-word
-map and ``-nofsm`` but without the zero start, a7e3cdf recorded 211
-differing registers, all reading the three tied flip-flops.
-
-Only all three parts together pass, so ``SYNTH_REGISTER_NAMES=1`` is also
-the cheapest setting that passes ``rtl``.
+So outputs and macro inputs need ``fsm``, and registers need all three.
+Every combination judged that lacks ``fsm`` or ``init`` fails. A combination
+without ``memory`` (``fsm`` and ``init``) was not built, but without it
+about 1,800 flip-flops keep wide-word names that the check cannot pair
+(1,807 in ``base``, 1,806 in ``names_init``). ``SYNTH_REGISTER_NAMES=1`` is
+therefore the cheapest setting that passes ``rtl``. The check's own
+alternative for the tied flip-flops, listing them as ``[[retimed]]`` in the
+sign-off configuration, was not tried, since the ``init`` part costs
+nothing measurable at placement.
 
 Placement
 ---------
@@ -175,7 +184,7 @@ Placement
    * - ``names_mem_fsm``
      - 310,018
      - 19,563
-     - 145,420 (as printed, 1.4542e+05)
+     - 145,425
      - not placed
      -
      -
@@ -263,11 +272,12 @@ register's ``fsm_encoding = "none"`` attribute, which Yosys's
 Not run
 -------
 
-* The ``rtl`` checks of ``names_fsm`` and ``names_mem_fsm`` were stopped
-  after their ``size`` check, when the machine's free memory fell below
-  2 GB beside another sign-off run (each check holds about 9 GB). So it is
-  not measured whether ``-nofsm`` alone mends the outputs and the macro
-  inputs, nor whether ``init`` is needed beside the other two.
+* The ``rtl`` check of ``names_fsm`` was stopped after its ``size`` check,
+  when the machine's free memory fell below 2 GB beside another sign-off
+  run (each check holds about 9 GB). So it is not measured whether
+  ``-nofsm`` alone mends the outputs and the macro inputs. The first run of
+  ``names_mem_fsm`` was stopped the same way; its second run is the one in
+  the table.
 * ``names_mem`` was not judged by ``rtl`` or ``size``.
 * ``names_mem_init`` and ``names_mem_fsm`` were not placed.
 * Each netlist was placed once. Placement gives the same result from the
