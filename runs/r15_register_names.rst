@@ -69,6 +69,13 @@ Netlist against RTL
      - 169 of 2,266
      - 2,006, 1,806
      - 1,264 s
+   * - ``names_fsm``
+     - 5
+     - 0 of 231
+     - 2,322 of 19,696
+     - 0 of 2,266
+     - 87, 618
+     - 1,325 s
    * - ``names_mem_init``
      - 3
      - 5 of 231
@@ -116,12 +123,14 @@ are outputs, registers and macro inputs. Each part mends a different share:
   211 registers differing (as a7e3cdf found), and the check adds that every
   difference comes through its 12 RTL registers without a partner, among
   them ``u_loop.dequant_scale[15]``.
+* ``fsm`` alone mends the outputs and the macro inputs (``names_fsm``
+  passes both) and leaves 2,322 registers differing.
 
-So outputs and macro inputs need ``fsm``, and registers need all three.
+So outputs and macro inputs need only ``fsm``, and registers need all three.
 Every combination judged that lacks ``fsm`` or ``init`` fails. A combination
 without ``memory`` (``fsm`` and ``init``) was not built, but without it
-about 1,800 flip-flops keep wide-word names that the check cannot pair
-(1,807 in ``base``, 1,806 in ``names_init``). ``SYNTH_REGISTER_NAMES=1`` is
+hundreds of flip-flops keep wide-word names that the check cannot pair
+(1,807 in ``base``, 1,806 in ``names_init``, 618 in ``names_fsm``). ``SYNTH_REGISTER_NAMES=1`` is
 therefore the cheapest setting that passes ``rtl``. The check's own
 alternative for the tied flip-flops, listing them as ``[[retimed]]`` in the
 sign-off configuration, was not tried, since the ``init`` part costs
@@ -168,7 +177,7 @@ Placement
    * - ``names_fsm``
      - 309,811
      - 19,566
-     - 145,320 (as printed, 1.4532e+05)
+     - 145,320
      - -2.572, -129.5
      - 258
      - 25, -2.403, -14.1
@@ -272,12 +281,10 @@ register's ``fsm_encoding = "none"`` attribute, which Yosys's
 Not run
 -------
 
-* The ``rtl`` check of ``names_fsm`` was stopped after its ``size`` check,
-  when the machine's free memory fell below 2 GB beside another sign-off
-  run (each check holds about 9 GB). So it is not measured whether
-  ``-nofsm`` alone mends the outputs and the macro inputs. The first run of
-  ``names_mem_fsm`` was stopped the same way; its second run is the one in
-  the table.
+* The first ``rtl`` runs of ``names_fsm`` and ``names_mem_fsm`` were
+  stopped when the machine's free memory fell below 2 GB beside another
+  sign-off run (each check holds about 9 GB). Their second runs are the
+  ones in the table.
 * ``names_mem`` was not judged by ``rtl`` or ``size``.
 * ``names_mem_init`` and ``names_mem_fsm`` were not placed.
 * Each netlist was placed once. Placement gives the same result from the
