@@ -53,9 +53,9 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # fails without fsm or without init (run 15). Run 9 placed all three 1.3 ns
 # behind run 8 in an older flow, but with the present flow they placed at
 # -1.413 ns against the default's -1.967 ns, and placements of netlists with
-# nearly the same loop logic spread over about 1.3 ns (run 15). The option is
-# off by default.
-SYNTH_REGISTER_NAMES ?= 0
+# nearly the same loop logic spread over about 1.3 ns (run 15). All three are
+# on by default from run 15 on; SYNTH_REGISTER_NAMES=0 gives the stock names.
+SYNTH_REGISTER_NAMES ?= 1
 REGISTER_NAME_PARTS := $(if $(filter 1,$(SYNTH_REGISTER_NAMES)),memory init fsm,$(filter-out 0,$(SYNTH_REGISTER_NAMES)))
 ifneq ($(filter-out memory init fsm,$(REGISTER_NAME_PARTS)),)
 $(error SYNTH_REGISTER_NAMES takes 0, 1 or a list of memory, init and fsm, not '$(SYNTH_REGISTER_NAMES)')
