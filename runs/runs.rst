@@ -142,12 +142,12 @@ DRC is the detailed router's count.
      - r12_band_rows_blocked.rst
    * - 13
      - f67cb02 (run 12's synthesis; flow of ec9b779: fence members placed at their pins and held, every band blocked for global placement)
-     - global route with repair
-     - -1.967 placed (before any repair); -1.851 after the tree; -3.84 at global route before repair, -0.56 after it
-     - -91.9 placed; -1135 at global route before repair, -158 after it
-     - +0.080 after the tree; +0.08 after the repair at global route
+     - GDS and a whole sign-off run of the base variant; the ECO stage stopped in its antenna repair (GRT-0232)
+     - -1.967 placed (before any repair); -1.851 after the tree; -3.84 at global route before repair, -0.56 after it; routed -3.334 on the final report's extraction, -4.269 at sign-off (1,103 endpoints)
+     - -91.9 placed; -1135 at global route before repair, -158 after it; routed -120.1 on the final report's extraction, -688.2 at sign-off
+     - +0.080 after the tree; +0.08 after the repair at global route; -0.071 at sign-off's fast corner (15 endpoints)
      - 0
-     - not run
+     - 0 after detailed route and after antenna repair; sign-off drc passes; the ECO stage left 44 shorts
      - 52.85% of the frozen L core
      - r13_members_held_at_pins.rst
    * - 14
@@ -170,3 +170,13 @@ DRC is the detailed router's count.
      - not run
      - 310,083 cells, 19,568 flops (default); 309,973 and 19,566 (``SYNTH_REGISTER_NAMES=1``)
      - r15_register_names.rst
+   * - 16
+     - f67cb02 (run 13's synthesis, placement and tree; global route by the flow of 81c78f7: layer capacitance fitted to the extraction and scaled by corner)
+     - global route with repair
+     - -5.66 at global route before repair, -1.18 after it (fitted capacitance, slow corner at 1.12 times nominal)
+     - -2558 at global route before repair, -681 after it
+     - +0.08 after the repair at global route
+     - 0
+     - not run
+     - 52.85% of the frozen L core
+     - r16_layer_capacitance.rst

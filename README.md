@@ -9,26 +9,31 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 8](doc/routed.png)
+![Routed layout of run 13](doc/routed_run13.png)
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
-reported (listed in `doc/plan.rst` under RTL freeze). Revision A's best
-routed database is run 8 (RTL f67cb02, flow of commit 5d21196, built by
-`make signoff` from a clean checkout) after the ECO stage (`make eco`,
-`flow/eco_repair.tcl`), which repaired slew, capacitance, setup and hold on
-the routed database and routed the changes clean. A whole sign-off run
-judged that database in both modes and all three corners, the kit's DRC
-deck included (configuration of commit 99013d1): 23 checks pass, and size,
-rtl, slack, clocks and electrical are open, each in `signoff/pending` with
-its figure. Setup misses the period at the slow corner by 3.161 ns, mainly on
-SRAM reads and on loop nets that leave a channel between macros. The design
-is about 4.4 times its planned size. `make signoff` now runs the ECO stage
-and signs off its variant, but has not yet run end to end in that form.
-Runs 9 to 14 try flow changes for the channels and the SRAM reads and were
-judged at placement and global route only (see Open items), so the routed
-figures below are still run 8's with the ECO stage. Figures below name their
-run, and simulation figures their commit.
+reported (listed in `doc/plan.rst` under RTL freeze). Two routed databases
+of revision A have been judged by a whole sign-off run in both modes and all
+three corners, the kit's DRC deck included. Run 8 (RTL f67cb02, flow of
+5d21196) after the ECO stage (`make eco`, `flow/eco_repair.tcl`) is still
+the best for setup, at -3.161 ns at the slow corner; its build folder was
+lost with a machine. Run 13 (RTL f67cb02, flow of ec9b779, whose route
+stages are the present flow's) routed clean and was judged without the ECO
+stage, which stopped in its antenna repair: setup -4.269 ns, hold -0.071 ns
+at the fast corner, 13 nets over the antenna ratio and one scan chain end on
+a synchronizer's first stage. That run ended SIGNOFF FAIL: 22 checks pass,
+crossings and antenna failed (now pending rows), and size, rtl, slack,
+clocks and electrical are open. Run 13 also showed why routed
+setup lies so far below the global route's: the platform's layer table gives
+Metal5 half the capacitance that extraction finds, so every repair before
+the final report under-sized the long nets. The flow now uses a table fitted
+to the extraction (run 16, judged at global route only). That table, the
+scan stitch fix (32295f0) and the register-naming synthesis as the default
+(2f54784, run 15) await the next full run. The design is about 4.4 times its
+planned size. `make signoff` has not run end to end in one invocation.
+Figures below name their run, and simulation figures their commit; the run
+table (`runs/runs.rst`) gives each run's RTL and flow commits.
 
 ## Targets and measured results
 
@@ -41,20 +46,20 @@ run, and simulation figures their commit.
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,460 cells without buffers and ties (3 lanes) | sign-off `size`, run 8 | open, above the ceiling |
 | Starting utilization | 52% | 52.85% over the frozen L core (runs 7 and 8) | floorplan log | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations, also after the ECO stage | run 8 and its ECO stage | met |
-| Antennas | no violation | none: the ECO stage's antenna round cleared the 12 nets that run 8 left | sign-off `antenna`, run 8 with the ECO stage | met |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | setup -3.161 ns in func at the slow corner (1,083 endpoints), worst on an SRAM read; typical setup +0.940 ns; hold +0.011 ns at the fast corner | sign-off `slack`, run 8 with the ECO stage | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 154 pins over the slew limit and 62 over the capacitance limit (SRAM outputs) at the slow corner | sign-off `electrical`, run 8 with the ECO stage | open |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 99 clock pins over the 150 ps slew limit at the typical corner (worst 493.2 ps) | sign-off `clocks`, run 8 with the ECO stage | open |
+| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations, also after run 8's ECO stage and after run 13's antenna repair; run 13's ECO stage left 44 shorts and did not finish | runs 8 and 13 | met on runs 8 and 13 |
+| Antennas | no violation | none after run 8's ECO stage, which cleared the 12 nets that run 8 left; 13 nets in run 13 without it (worst ratio 363.52 against 200) | sign-off `antenna`, run 8 with the ECO stage, run 13 | open in run 13 |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 8 with the ECO stage: setup -3.161 ns in func at the slow corner (1,083 endpoints), worst on an SRAM read; typical setup +0.940 ns; hold +0.011 ns at the fast corner. Run 13: setup -4.269 ns (1,103 endpoints), worst the inter clock-gate enable; hold -0.071 ns at the fast corner (15 endpoints) | sign-off `slack`, run 8 with the ECO stage, run 13 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 8 with the ECO stage: 154 pins over the slew limit and 62 over the capacitance limit (SRAM outputs) at the slow corner. Run 13: 123 and 101, and 8 gated scan_out ports without a buffer | sign-off `electrical`, run 8 with the ECO stage, run 13 | open |
+| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 99 clock pins over the 150 ps slew limit at the typical corner (worst 493.2 ps) in run 8 with the ECO stage, 109 (worst 452.0 ps) in run 13 | sign-off `clocks`, run 8 with the ECO stage, run 13 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | 0.23% at the workload's power (sign-off); VDD 24.40 mV and VSS 18.00 mV at 0.760 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 8 with the ECO stage | met |
-| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, run 8 with the ECO stage | met |
+| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, run 8 with the ECO stage, run 13 | met |
 | Power | the workload on the final netlist with its parasitics | 243.76 mW (sign-off `power`, 4 of 4 items) | run 8 with the ECO stage | met |
-| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 with the ECO stage | met |
-| DRC | the kit's deck, clean | no marker in the main rules (front end, back end, wells); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, run 8 with the ECO stage (and run 8 alone) | met |
-| Netlist against RTL | final netlist equal to the RTL | 3 of 6 items, from registers that synthesis renamed; the register-naming synthesis (`SYNTH_REGISTER_NAMES=1`) gives 6 of 6 on its synthesized netlist and placed at -1.413 ns against the default's -1.967 ns with the same flow; it is off by default | sign-off `rtl`, run 8 with the ECO stage; `make rtl-synth` and placement, run 15 | open |
+| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 with the ECO stage, run 13 | met |
+| DRC | the kit's deck, clean | no marker in the main rules (front end, back end, wells); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, run 8 with the ECO stage (and run 8 alone), run 13 | met |
+| Netlist against RTL | final netlist equal to the RTL | 3 of 6 items, from registers that synthesis renamed; the register-naming synthesis (`SYNTH_REGISTER_NAMES=1`) gives 6 of 6 on its synthesized netlist and placed at -1.413 ns against the default's -1.967 ns with the same flow; it is on by default from 2f54784, and no routed run has used it yet | sign-off `rtl`, runs 8 (with the ECO stage) and 13; `make rtl-synth` and placement, run 15 | open |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 8 with the ECO stage | met |
-| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | 7 of 7 and 9 of 9 items (613 crossings) | sign-off `structure`, `crossings`, run 8 with the ECO stage | met |
-| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 8 with the ECO stage | met |
+| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | 7 of 7 and 9 of 9 items (613 crossings) in run 8 with the ECO stage; in run 13 crossings 8 of 9, since scan chain 0 passed from the register acknowledge synchronizer's first stage to the lockup latch (the stitch of 32295f0 avoids it, not yet run) | sign-off `structure`, `crossings`, run 8 with the ECO stage, run 13 | open in run 13 |
+| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 8 with the ECO stage, run 13 | met |
 | Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (routing 6 of 6 items) | sign-off, run 8 with the ECO stage | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,446 flops each) | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 8 with the ECO stage | met |
 | Clock insertion | at most 2.7 ns | mean 2.351 ns, max 2.928 ns at the slow corner on the routed wires | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage | open |
@@ -94,9 +99,22 @@ run, and simulation figures their commit.
   (`PIN_BAND_HOLD=read`) holds only the read registers: -0.426 ns after the
   tree, but 29 overflow and -4.07 ns on the global routes before repair, and
   -1.043 ns after setup repair there (run 13: -0.556 ns), so run 13's flow
-  stays the default. None of runs 9 to 14 has been routed, so the routed figures above
-  are run 8's; the next step is run 13's flow through `make signoff`. The
-  placed target (-0.36 ns) has now been missed by more than three
+  stays the default. Run 13 was then routed clean, but its routed setup
+  (-3.33 ns on the final report's extraction, -4.27 ns at sign-off) fell far
+  below its global route's -0.56 ns. On the same routes the flow's estimate
+  reads -0.66 ns: the platform's layer table gives Metal5 0.0857 fF/um,
+  where the extraction has about 0.18, and nets mostly on Metal5 were
+  estimated at about half their capacitance (`make rc-correlation`, run 13
+  record). The worst routed paths are the inter unit's clock-gate enable,
+  whose cone spans about 1,000 um to the gate by the clock root, and long
+  nets on single-drive cells. `flow/layer_rc.tcl` now sets the fitted
+  capacitance, scaled by corner as sign-off scales it, for global route and
+  the ECO stage: run 16 redid run 13's global route with it and ended at
+  -1.18 ns after 200 rounds of repair (not routed). Run 13's ECO stage did not
+  finish: its resizer had no source of parasitics for the nets it changed
+  (EST-0027), so it could not buffer (RSZ-0075), and its incremental route
+  left 44 shorts over SRAMs and stopped in the antenna repair (GRT-0232).
+  The placed target (-0.36 ns) has now been missed by more than three
   well-founded attempts; the best is -0.567 ns (61c24de), and the limit is
   the loop's long arithmetic paths, the read registers' outputs, which the
   placed report counts before any repair, and since run 12 the loop clock
@@ -115,8 +133,8 @@ run, and simulation figures their commit.
   the loop, in an older flow. Run 15 built each of its three parts alone:
   only all three pass, and placed with run 13's flow the option was not
   slower than the default (-1.413 ns against -1.967 ns), while placements
-  of netlists with nearly the same logic spread over 1.28 ns. It is still
-  off by default, and no routed run has used it yet.
+  of netlists with nearly the same logic spread over 1.28 ns. It is on by
+  default from 2f54784, and no routed run has used it yet.
 - **`make signoff` end to end.** It now builds the base variant, runs the ECO
   stage and signs off the ECO variant, then runs the own checks. Each part
   has run (run 8 by `make signoff` to its sign-off, the ECO stage and its
