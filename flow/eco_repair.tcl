@@ -33,6 +33,15 @@ source $::env(FASTROUTE_TCL)
 # Each global_route call sets its pass count and congestion allowance anew
 set incremental_args {-congestion_iterations 5 -allow_congestion}
 global_route -start_incremental {*}$incremental_args
+
+# Repair on the global routes' estimate with the fitted layer table
+# The resizer keeps no source of parasitics after read_spef, so it times
+# every net it changes without wire and cannot buffer (EST-0027, RSZ-0075 in
+# run 13). Reading the extraction over the estimate stops it (EST-0104).
+estimate_parasitics -global_routing
+puts "ECO: on the global routes' estimate"
+report_worst_slack -max
+report_tns
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_iterations $::env(ECO_SETUP_ITERATIONS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose

@@ -160,6 +160,19 @@ stitch kept first stages off the clk chains' ends but not off that one;
 32295f0 mends it, buffers the gated scan outputs, and makes the floorplan
 check fail such a chain (it fails on this run's placed database).
 
+The project's own checks then ran on the same database (``make
+project-checks FLOW_VARIANT=base``): the pin check, the IR check (VDD
+25.90 mV and VSS 22.80 mV of 32.4 mV at 0.799 W), the reset simulation and
+the scan shift simulation (eight chains of 2,446 flops) pass, and the clock
+tree check fails:
+
+.. code-block:: text
+
+   check_clock_tree: clk insertion over 19511 registers: mean 2.298 ns, max 2.704 ns (late)
+   check_clock_tree: SRAM clock pins: mean 1.288 ns against the register mean 2.189 ns, so 0.901 ns early (band 0.9 to 1.3 ns)
+   check_clock_tree: clk ports: 457, with 525 port registers, worst -0.264 ns from the mean at u_ent_out.skid_valid$_DFF_PN0_/CLK (ent_tready)
+   check_clock_tree: FAIL 69 ports in all have a register more than 0.214 ns from the mean
+
 Global-route estimate against extraction
 ----------------------------------------
 
@@ -248,3 +261,14 @@ congestion allowed left guides across the blocked Metal4 of ``u_src0`` and
 pins (44 shorts on eight nets, all on Metal4), and the
 antenna repair, which routes again without the allowance, then stopped. Run
 8's ECO stage ran the same script to a clean GDS with 359 changed cells.
+
+The ECO stage now repairs on the global routes' estimate with the fitted
+layer table (see below and run 16) instead of on the extraction. A scratch
+session on run 13's routed database tried that repair without routing it
+(4 threads): the estimate read -3.25 ns (TNS -915.7 ns, the slow corner at
+1.12 times nominal) against -3.33 ns on the extraction, and repair_design
+and 200 rounds of setup repair then placed 222 and 106 buffers with no
+RSZ-0075, but ended at -3.41 ns with 2,280 endpoints failing, the worst a
+scan enable (``u_intra.u_ref.uprow_chroma_write_data[25]``/SCE), which the
+flow's constraints time and sign-off's modes hold constant. The changed
+stage has not been routed.

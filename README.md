@@ -51,9 +51,9 @@ table (`runs/runs.rst`) gives each run's RTL and flow commits.
 | Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 8 with the ECO stage: setup -3.161 ns in func at the slow corner (1,083 endpoints), worst on an SRAM read; typical setup +0.940 ns; hold +0.011 ns at the fast corner. Run 13: setup -4.269 ns (1,103 endpoints), worst the inter clock-gate enable; hold -0.071 ns at the fast corner (15 endpoints) | sign-off `slack`, run 8 with the ECO stage, run 13 | open |
 | Slew, capacitance, fanout | Liberty and SDC limits | run 8 with the ECO stage: 154 pins over the slew limit and 62 over the capacitance limit (SRAM outputs) at the slow corner. Run 13: 123 and 101, and 8 gated scan_out ports without a buffer | sign-off `electrical`, run 8 with the ECO stage, run 13 | open |
 | Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 99 clock pins over the 150 ps slew limit at the typical corner (worst 493.2 ps) in run 8 with the ECO stage, 109 (worst 452.0 ps) in run 13 | sign-off `clocks`, run 8 with the ECO stage, run 13 | open |
-| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | 0.23% at the workload's power (sign-off); VDD 24.40 mV and VSS 18.00 mV at 0.760 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 8 with the ECO stage | met |
+| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | 0.23% at the workload's power (sign-off); VDD 24.40 mV and VSS 18.00 mV at 0.760 W (own check), run 8 with the ECO stage. Run 13: 0.21% (sign-off); VDD 25.90 mV and VSS 22.80 mV at 0.799 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 8 with the ECO stage, run 13 | met |
 | Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, run 8 with the ECO stage, run 13 | met |
-| Power | the workload on the final netlist with its parasitics | 243.76 mW (sign-off `power`, 4 of 4 items) | run 8 with the ECO stage | met |
+| Power | the workload on the final netlist with its parasitics | 243.76 mW in run 8 with the ECO stage, 239.81 mW in run 13 (sign-off `power`, 4 of 4 items) | runs 8 (with the ECO stage) and 13 | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 with the ECO stage, run 13 | met |
 | DRC | the kit's deck, clean | no marker in the main rules (front end, back end, wells); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, run 8 with the ECO stage (and run 8 alone), run 13 | met |
 | Netlist against RTL | final netlist equal to the RTL | 3 of 6 items, from registers that synthesis renamed; the register-naming synthesis (`SYNTH_REGISTER_NAMES=1`) gives 6 of 6 on its synthesized netlist and placed at -1.413 ns against the default's -1.967 ns with the same flow; it is on by default from 2f54784, and no routed run has used it yet | sign-off `rtl`, runs 8 (with the ECO stage) and 13; `make rtl-synth` and placement, run 15 | open |
@@ -61,11 +61,11 @@ table (`runs/runs.rst`) gives each run's RTL and flow commits.
 | Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | 7 of 7 and 9 of 9 items (613 crossings) in run 8 with the ECO stage; in run 13 crossings 8 of 9, since scan chain 0 passed from the register acknowledge synchronizer's first stage to the lockup latch (the stitch of 32295f0 avoids it, not yet run) | sign-off `structure`, `crossings`, run 8 with the ECO stage, run 13 | open in run 13 |
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 8 with the ECO stage, run 13 | met |
 | Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (routing 6 of 6 items) | sign-off, run 8 with the ECO stage | met |
-| Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,446 flops each) | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 8 with the ECO stage | met |
-| Clock insertion | at most 2.7 ns | mean 2.351 ns, max 2.928 ns at the slow corner on the routed wires | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage | open |
-| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | 1.178 ns (west) and 1.350 ns (east) after the tree; 0.852 ns on the routed wires, against the script's band of 0.9 to 1.3 ns | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage | open |
-| Port registers | within 214 ps of the mean arrival (R9) | 13 ports beyond, worst -0.259 ns (`ent_tdata[19]`) | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage | open |
-| No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkout of 99013d1 | met |
+| Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,446 flops each) | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 8 with the ECO stage, run 13 | met |
+| Clock insertion | at most 2.7 ns | at the slow corner on the routed wires: mean 2.351 ns, max 2.928 ns in run 8 with the ECO stage; mean 2.298 ns, max 2.704 ns in run 13 | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage, run 13 | open |
+| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the routed wires, against the script's band of 0.9 to 1.3 ns: 0.852 ns in run 8 with the ECO stage, 0.901 ns in run 13 (0.708 to 1.117 ns by macro) | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage, run 13 | met in run 13, at the band's edge |
+| Port registers | within 214 ps of the mean arrival (R9) | 13 ports beyond, worst -0.259 ns (`ent_tdata[19]`), in run 8 with the ECO stage; 69 beyond, worst -0.264 ns (`ent_tready`), in run 13, mostly candidate data registers at -0.218 to -0.226 ns | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage, run 13 | open |
+| No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkouts of 99013d1 and ec9b779 | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass: lines 98.2%, branches 96.0%, mutants 93.3% killed | whole sign-off run of run 8 with the ECO stage, RTL f67cb02 | met |
