@@ -119,10 +119,23 @@ table (`runs/runs.rst`) gives each run's RTL and flow commits.
   the loop's long arithmetic paths, the read registers' outputs, which the
   placed report counts before any repair, and since run 12 the loop clock
   gate's enable against the gate's early clock.
-- **Clock tree.** The tree reaches 2.928 ns at its latest register, the SRAM
-  branch lost about 0.3 ns of its lead on the routed wires, and 99 clock pins
-  exceed the 150 ps slew limit at the typical corner. Two tree settings were
-  tried and rejected (run 9 record).
+- **Clock tree.** In run 8 with the ECO stage the tree reached 2.928 ns at
+  its latest register, the SRAM branch lost about 0.3 ns of its lead on the
+  routed wires, and 99 clock pins exceeded the 150 ps slew limit at the
+  typical corner. Two tree settings were tried and rejected (run 9 record).
+  Run 13's tree reaches 2.704 ns (4 ps over), keeps the SRAM branch 0.901 ns
+  ahead, but leaves 69 port registers beyond 214 ps of the mean, most of
+  them candidate data registers 218 to 226 ps early, and 109 clock pins over
+  the slew limit.
+- **Next full run.** Three changes of this session have reached no routed
+  database: the fitted layer capacitance (run 16 judged it at global route),
+  the scan stitch that keeps synchronizer first stages off the lockup latch
+  and buffers the scan outputs (32295f0), and the register-naming synthesis
+  as the default (2f54784). The ECO stage's repair on the fitted estimate
+  (7917036) has been tried without routing only. The inter unit's
+  clock-gate enable, the worst routed path of run 13, has no fix yet: its
+  cone spans about 1,000 um to a gate that the tree builder places by the
+  clock root.
 - **Netlist against RTL.** Synthesis merges adjacent words of register
   arrays into wide words, recodes the source input's state machine and ties
   three flops without reset to one, so the comparison with the RTL cannot
@@ -249,6 +262,7 @@ each of the six own checks failed on its bad case, as it must.
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and the GDS |
 | `make project-checks` | the project's own checks of the routed database: clock tree, IR drop against 32.4 mV, pins, four-state reset simulation, scan shift |
 | `make final-picture` | the routed layout picture |
+| `make rc-correlation` | wire capacitance of the routed database, extracted against the flow's global-route estimate, with a fit for each layer (`scripts/rc_correlation.py`) |
 | `make formal` | the formal proofs of `tests/formal/` and their wrong variants (about 15 minutes; not in CI) |
 | `make script-cases` | each own check on its bad case from `tests/cases/`, which it must fail |
 | `make eco` | timing repair on the routed database as the flow variant `eco`, with its final report and GDS |
