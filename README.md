@@ -240,13 +240,19 @@ target check, and `signoff run --early` on the placed database, and ends with a
 line of passed and failed steps. It takes about an hour on 8 threads, three
 times the 20 minutes aimed at, because the flow through placement alone takes
 about 40 minutes at the design's present size. A run of `.ci/run` from a
-fresh clone of commit 7867a43 (the flow of run 13), with an empty HOME and no
-environment beyond PATH, passed all six steps in 50 min 22 s beside two flow
-runs (model 15 s, function group 483 s, flow through global placement
-2,063 s, detailed placement 261 s, floorplan check 26 s, early sign-off
-175 s). An earlier such run on c58a7c5 stopped in the flow step's checks on
+fresh clone of commit 2f54784 (the register-naming synthesis on by default,
+the scan stitch of 32295f0 and the fitted layer table), with an empty HOME
+and no environment beyond PATH, passed all six steps in about 57 minutes
+beside a sign-off run, the own checks and a repair session (model 11 s, function group 497 s,
+flow through global placement 2,421 s, detailed placement 229 s, floorplan
+and scan check 21 s, early sign-off 146 s). The commits after it change only
+the ECO stage, the records and the documents. The run on 7867a43 before it
+passed in 50 min 22 s. An earlier such run on c58a7c5 stopped in the flow step's checks on
 the unset FLOW_HOME, which the Makefile now exports. `make script-cases` on run 8's final database:
-each of the six own checks failed on its bad case, as it must.
+each of the six own checks failed on its bad case, as it must. The floorplan
+check's rule against a chain that passes from a synchronizer's first stage
+to the lockup latch failed on run 13's placed database, which has such a
+chain.
 
 | Command | What it does |
 |---|---|
