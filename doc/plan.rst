@@ -744,6 +744,14 @@ transform butterflies, the lane SAD adder tree, the Hadamard, and the
 estimator's table switch, which stays a one-cycle loop with the level fetched
 a cycle ahead. No multicycle path is used.
 
+Repair before the final extraction is only as good as the wire estimate. The
+platform's layer table gives Metal5 half the capacitance that the extraction
+finds, and the long nets run on Metal5, so the flow sets each routing layer
+to the capacitance fitted to run 13's extraction (0.154 to 0.181 fF/um),
+scaled by 1.12 at the slow corner and 0.88 at the fast one as sign-off scales
+it. You can measure the fit again on any routed database with ``make
+rc-correlation``.
+
 Floorplan
 ---------
 
