@@ -17,3 +17,12 @@ if {[info exists ::env(MDU_CONSTRAINTS)]} {
 # exist, and in shift both clocks run at 40 ns, so bound them by the shift
 # period here to keep repair off them.
 set_max_delay 40.0 -from [get_ports {rst_n reg_rst_n}]
+
+# Scan enable and test mode
+# Left free here, so that the shift paths into each scan flop's scan data pin
+# are timed and get their hold repair. Neither pin changes at speed in any
+# mode: the functional mode holds both at 0 and the shift mode at 1, so
+# sign-off times no path from them. Their fanout trees span the die, and at the
+# core period they took the setup repair's effort (run 16 ended on a scan
+# enable pin of an SRAM read register), so bound them by the shift period.
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
