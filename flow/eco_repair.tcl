@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(LAYER_RC_TCL)
+
+# Time the SRAM clock pins on the built tree
+# A database whose SDC was written before the fix in the tree stage (run 17
+# and earlier) still gives them the placement's ideal -1.1 ns latency.
+unset_clock_latency [get_pins *u_macro/A_CLK]
 set block [ord::get_db_block]
 
 # Time on extracted wires at each corner

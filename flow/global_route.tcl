@@ -9,6 +9,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(LAYER_RC_TCL)
 
+# Time the SRAM clock pins on the built tree
+# A database whose SDC was written before the fix in the tree stage (run 17
+# and earlier) still gives them the placement's ideal -1.1 ns latency.
+unset_clock_latency [get_pins *u_macro/A_CLK]
+
 # Route the clock nets at default width and spacing
 # With the tree's non-default rule on 4,545 clock nets, run 6's router ran out
 # of passes and then took the rule off one net at a time, 10 passes each.

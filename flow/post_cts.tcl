@@ -117,6 +117,14 @@ foreach net [$block getNets] {
 puts "Cloned $split_count clock buffers to keep every clock net within $fanout_limit loads"
 
 # Time the built tree with the flow's constraints
+# The placement's SDC gave the SRAM clock pins an ideal latency of -1.1 ns,
+# and sourcing the constraints again with the tree built leaves it in place:
+# a latency on a pin overrides the propagated arrival there. Up to run 17
+# every later stage's SDC carried it, so the flow timed the SRAMs as clocked
+# at -1.1 ns where the tree clocks them at about 1.5 ns: hold repair after
+# the tree put seven delay cells on each SRAM read, which sign-off then read
+# as -2.38 ns of setup, and the SRAM inputs got no hold repair (run 17 record).
+unset_clock_latency [get_pins *u_macro/A_CLK]
 set ::clock_tree_built 1
 source $::env(MDU_FLOW_SDC)
 set_propagated_clock [all_clocks]
