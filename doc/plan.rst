@@ -902,7 +902,11 @@ Clock tree and scan
 The ``clk`` tree starts at the south pin, with at most eight loads a buffer,
 insertion at most 2.7 ns at the slow corner, and every port register within
 214 ps of the mean arrival. The SRAM clock pins hang on their own branch,
-about 1.1 ns early at the slow corner. Clock gates (``sg13g2_slgcp_1``, test
+about 1.1 ns early at the slow corner. Before the tree exists the
+constraints model that branch as an ideal latency of -1.1 ns on the SRAM
+clock pins; the tree stage takes it off before it times the built tree,
+since a latency left on a pin overrides the tree's arrival there (run 17
+record). Clock gates (``sg13g2_slgcp_1``, test
 enable from ``scan_en``) gate the intra search, the transform loop, the inter
 cost and each estimator. ``reg_clk`` has a small tree near its west pins.
 

@@ -180,3 +180,33 @@ DRC is the detailed router's count.
      - not run
      - 52.85% of the frozen L core
      - r16_layer_capacitance.rst
+   * - 17
+     - f67cb02 (``make signoff`` of ad628b0 from a clean checkout: register-naming synthesis, scan stitch of 32295f0, fitted layer capacitance, scan enable and test mode bounded by the shift period; 8 threads)
+     - GDS; ECO stage stopped in its detailed route; whole sign-off of the base variant
+     - -1.199 placed; -0.596 after the tree; -3.73 at global route before repair, -0.78 after it; -0.44 on the final extraction (flow timing, with the SRAM latency error); sign-off -2.382 (SRAM read through hold delay cells)
+     - -174.5 placed; -234.7 at global route after repair; sign-off -605.4 (628 endpoints)
+     - +0.08 at global route; sign-off -0.113 at the fast corner (SRAM address)
+     - 0
+     - 0 after antenna repair (646 diodes); 15 nets over the antenna ratio
+     - 52.25% of the frozen L core; 309,973 synthesized cells
+     - r17_make_signoff.rst
+   * - 18
+     - f67cb02 (run 13's routed database; ECO stage of ad628b0, three tries on 3 to 4 threads)
+     - ECO stage's detailed route, stopped
+     - -3.33 read on the extraction; -1.372 on the estimate after repair (with the SRAM latency error)
+     - -118.5 before repair; -417.1 on the estimate after it
+     - -0.02 before repair
+     - congestion after the incremental route (GRT-0115)
+     - 207 left after 8 passes (176 Metal4 shorts over SRAMs)
+     - 829 cells changed
+     - r18_eco_stage_on_run13.rst
+   * - 19
+     - f67cb02 (run 17's synthesis and placement; tree and global route of e48341d: SRAM clock pins without the placement's ideal latency; 6 threads)
+     - global route with repair
+     - -0.319 after the tree; -3.52 at global route before repair, -1.13 after it
+     - -850.0 at global route before repair, -296.0 after it
+     - +0.08 after the repair at global route (1,678 hold cells after the tree, 402 at global route)
+     - 0
+     - not run
+     - 52.25% of the frozen L core
+     - r19_sram_latency_fix.rst

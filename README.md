@@ -13,58 +13,61 @@ whose northeast corner belongs to motion estimation.
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
-reported (listed in `doc/plan.rst` under RTL freeze). Two routed databases
-of revision A have been judged by a whole sign-off run in both modes and all
-three corners, the kit's DRC deck included. Run 8 (RTL f67cb02, flow of
-5d21196) after the ECO stage (`make eco`, `flow/eco_repair.tcl`) is still
-the best for setup, at -3.161 ns at the slow corner; its build folder was
-lost with a machine. Run 13 (RTL f67cb02, flow of ec9b779, whose route
-stages are the present flow's) routed clean and was judged without the ECO
-stage, which stopped in its antenna repair: setup -4.269 ns, hold -0.071 ns
-at the fast corner, 13 nets over the antenna ratio and one scan chain end on
-a synchronizer's first stage. That run ended SIGNOFF FAIL: 22 checks pass,
-crossings and antenna failed (now pending rows), and size, rtl, slack,
-clocks and electrical are open. Run 13 also showed why routed
-setup lies so far below the global route's: the platform's layer table gives
-Metal5 half the capacitance that extraction finds, so every repair before
-the final report under-sized the long nets. The flow now uses a table fitted
-to the extraction (run 16, judged at global route only). That table, the
-scan stitch fix (32295f0) and the register-naming synthesis as the default
-(2f54784, run 15) await the next full run. The design is about 4.4 times its
-planned size. `make signoff` has not run end to end in one invocation.
-Figures below name their run, and simulation figures their commit; the run
-table (`runs/runs.rst`) gives each run's RTL and flow commits.
+reported (listed in `doc/plan.rst` under RTL freeze). Run 17 is the latest
+routed database of revision A: `make signoff` of ad628b0 from a clean
+checkout, with the register-naming synthesis, the scan stitch that keeps
+synchronizer first stages off the lockup latch, the layer capacitance fitted
+to extraction, and scan enable and test mode bounded by the shift period in
+the flow's constraints. It routed clean (15 nets still over the antenna
+ratio). Its ECO stage was stopped in its detailed route to free memory, so
+the `make signoff` invocation ended with an error; the base variant was then
+judged by a whole sign-off run in both modes and all three corners, the
+kit's DRC deck included: setup -2.382 ns at the slow corner (628
+endpoints), hold -0.113 ns at the fast corner, and size, slack, electrical,
+clocks and antenna open. Crossings and the netlist-against-RTL check now
+pass. Run 17 also found why the flow's timing never matched sign-off's: the
+placement's ideal -1.1 ns latency on the SRAM clock pins stayed in every SDC
+after the tree and overrode the tree's arrival, so hold repair delayed every
+SRAM read by about 4.4 ns and the SRAM inputs got no hold repair. With it
+removed (e48341d), the flow's timing of run 17's final database equals
+sign-off's. Run 19 redid run 17's tree and global route with that fix:
+-0.319 ns after the tree and 1,678 hold cells in place of 3,107 (global route
+in the run 19 record). No routed run has the fix yet. The design is about 4.4
+times its planned size. Figures below name their run, and simulation figures
+their commit; the run table (`runs/runs.rst`) gives each run's RTL and flow
+commits. The sign-off figures of run 17 come from the checkout of ad628b0;
+the documents and pending rows are those of the commit that adds them.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | placed WNS -0.644 ns, TNS -15.7 ns (ideal clocks); -0.484 ns after the tree and 400 rounds of setup repair; routed: see the sign-off rows | run 8 | open |
-| Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8 and 12 records | open |
+| Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | run 17: placed -1.199 ns (ideal clocks), -0.596 ns after the tree and its repair, -0.78 ns after repair at global route (all with the SRAM latency error); run 19 with e48341d: -0.319 ns after the tree, -1.13 ns at global route; routed: see the sign-off rows | runs 17 and 19 records | open |
+| Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -1.199 ns in run 17 (register-naming synthesis); -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8, 12 and 17 records | open |
 | Rate with eight candidates | one macroblock per 640 cycles | 557 cycles on average, worst macroblock 807 | bench `+test=workload`, f67cb02 | met in RTL simulation |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3 | unit testbenches of the intra search and loop, f67cb02 | met in RTL simulation |
-| Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,460 cells without buffers and ties (3 lanes) | sign-off `size`, run 8 | open, above the ceiling |
-| Starting utilization | 52% | 52.85% over the frozen L core (runs 7 and 8) | floorplan log | outline frozen at 52.01% (run 5) |
+| Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
+| Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations, also after run 8's ECO stage and after run 13's antenna repair; run 13's ECO stage left 44 shorts and did not finish | runs 8 and 13 | met on runs 8 and 13 |
-| Antennas | no violation | none after run 8's ECO stage, which cleared the 12 nets that run 8 left; 13 nets in run 13 without it (worst ratio 363.52 against 200) | sign-off `antenna`, run 8 with the ECO stage, run 13 | open in run 13 |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 8 with the ECO stage: setup -3.161 ns in func at the slow corner (1,083 endpoints), worst on an SRAM read; typical setup +0.940 ns; hold +0.011 ns at the fast corner. Run 13: setup -4.269 ns (1,103 endpoints), worst the inter clock-gate enable; hold -0.071 ns at the fast corner (15 endpoints) | sign-off `slack`, run 8 with the ECO stage, run 13 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 8 with the ECO stage: 154 pins over the slew limit and 62 over the capacitance limit (SRAM outputs) at the slow corner. Run 13: 123 and 101, and 8 gated scan_out ports without a buffer | sign-off `electrical`, run 8 with the ECO stage, run 13 | open |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 99 clock pins over the 150 ps slew limit at the typical corner (worst 493.2 ps) in run 8 with the ECO stage, 109 (worst 452.0 ps) in run 13 | sign-off `clocks`, run 8 with the ECO stage, run 13 | open |
+| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations in runs 8, 13 and 17, also after their antenna repair; the ECO stage's incremental route has not closed since run 8 (44 shorts in run 13, 207 violations in run 18, stopped in run 17) | sign-off `routing` 6 of 6, run 17; runs 8, 13, 17 and 18 | met on the base variant of run 17 |
+| Antennas | no violation | 15 nets over the ratio in run 17 after one round of repair (worst 251.23 against 200); none after run 8's ECO stage | sign-off `antenna`, run 17, run 8 with the ECO stage | open |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 17: setup -2.382 ns in func at the slow corner (628 endpoints, TNS -605.4 ns), worst SRAM reads through hold delay cells; hold -0.113 ns at the fast corner (23 endpoints, `u_uprow_luma` address); both from the SRAM latency error that e48341d removes. Earlier: run 8 with the ECO stage -3.161 ns, run 13 -4.269 ns | sign-off `slack`, run 17 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 17: 5 pins over the slew limit and 22 over the capacitance limit at the slow corner (SRAM read register outputs, up to 384.4 fF); scan_out port buffers in place. Run 13: 123 and 101 | sign-off `electrical`, run 17 | open |
+| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; 109 clock pins over the 150 ps slew limit at the typical corner (worst 399.8 ps) in run 17 | sign-off `clocks`, run 17 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | 0.23% at the workload's power (sign-off); VDD 24.40 mV and VSS 18.00 mV at 0.760 W (own check), run 8 with the ECO stage. Run 13: 0.21% (sign-off); VDD 25.90 mV and VSS 22.80 mV at 0.799 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 8 with the ECO stage, run 13 | met |
-| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, run 8 with the ECO stage, run 13 | met |
-| Power | the workload on the final netlist with its parasitics | 243.76 mW in run 8 with the ECO stage, 239.81 mW in run 13 (sign-off `power`, 4 of 4 items) | runs 8 (with the ECO stage) and 13 | met |
-| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, run 8 with the ECO stage, run 13 | met |
-| DRC | the kit's deck, clean | no marker in the main rules (front end, back end, wells); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, run 8 with the ECO stage (and run 8 alone), run 13 | met |
-| Netlist against RTL | final netlist equal to the RTL | 3 of 6 items, from registers that synthesis renamed; the register-naming synthesis (`SYNTH_REGISTER_NAMES=1`) gives 6 of 6 on its synthesized netlist and placed at -1.413 ns against the default's -1.967 ns with the same flow; it is on by default from 2f54784, and no routed run has used it yet | sign-off `rtl`, runs 8 (with the ECO stage) and 13; `make rtl-synth` and placement, run 15 | open |
+| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 8 (with the ECO stage), 13 and 17 | met |
+| Power | the workload on the final netlist with its parasitics | 242.20 mW in run 17 (sign-off `power`, 4 of 4 items); 243.76 mW in run 8 with the ECO stage | runs 17 and 8 | met |
+| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 8 (with the ECO stage), 13 and 17 | met |
+| DRC | the kit's deck, clean | no marker in the main rules (front end, back end, wells); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, runs 8 (with the ECO stage, and alone), 13 and 17 | met |
+| Netlist against RTL | final netlist equal to the RTL | passes on run 17's final netlist (register-naming synthesis), with 26 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits); run 17's run reports FAIL only for the stale pending row, now removed | sign-off `rtl`, run 17 | met, 26 points by simulation |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 8 with the ECO stage | met |
-| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | 7 of 7 and 9 of 9 items (613 crossings) in run 8 with the ECO stage; in run 13 crossings 8 of 9, since scan chain 0 passed from the register acknowledge synchronizer's first stage to the lockup latch (the stitch of 32295f0 avoids it, not yet run) | sign-off `structure`, `crossings`, run 8 with the ECO stage, run 13 | open in run 13 |
-| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 8 with the ECO stage, run 13 | met |
-| Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (routing 6 of 6 items) | sign-off, run 8 with the ECO stage | met |
+| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | structure 7 of 7; crossings pass on run 17 (no chain end on a synchronizer's first stage); its run reports FAIL only for the stale pending row, now removed | sign-off `structure`, `crossings`, run 17 | met |
+| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 17 | met |
+| Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (routing 6 of 6 items) | sign-off, run 17 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,446 flops each) | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 8 with the ECO stage, run 13 | met |
-| Clock insertion | at most 2.7 ns | at the slow corner on the routed wires: mean 2.351 ns, max 2.928 ns in run 8 with the ECO stage; mean 2.298 ns, max 2.704 ns in run 13 | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage, run 13 | open |
-| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the routed wires, against the script's band of 0.9 to 1.3 ns: 0.852 ns in run 8 with the ECO stage, 0.901 ns in run 13 (0.708 to 1.117 ns by macro) | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage, run 13 | met in run 13, at the band's edge |
-| Port registers | within 214 ps of the mean arrival (R9) | 13 ports beyond, worst -0.259 ns (`ent_tdata[19]`), in run 8 with the ECO stage; 69 beyond, worst -0.264 ns (`ent_tready`), in run 13, mostly candidate data registers at -0.218 to -0.226 ns | `scripts/check_clock_tree.tcl`, run 8 with the ECO stage, run 13 | open |
+| Clock insertion | at most 2.7 ns | at the slow corner on the routed wires: mean 2.290 ns, max 2.777 ns in run 17; max 2.704 ns in run 13 | `scripts/check_clock_tree.tcl`, run 17 | open |
+| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the routed wires, against the script's band of 0.9 to 1.3 ns: 0.870 ns in run 17 (0.676 to 1.084 ns by macro), 0.901 ns in run 13 | `scripts/check_clock_tree.tcl`, run 17 | open |
+| Port registers | within 214 ps of the mean arrival (R9) | 180 ports beyond in run 17, worst -0.349 ns (`src_tdata[10]`); 69 in run 13 | `scripts/check_clock_tree.tcl`, run 17 | open |
 | No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkouts of 99013d1 and ec9b779 | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
@@ -127,15 +130,18 @@ table (`runs/runs.rst`) gives each run's RTL and flow commits.
   ahead, but leaves 69 port registers beyond 214 ps of the mean, most of
   them candidate data registers 218 to 226 ps early, and 109 clock pins over
   the slew limit.
-- **Next full run.** Three changes of this session have reached no routed
-  database: the fitted layer capacitance (run 16 judged it at global route),
-  the scan stitch that keeps synchronizer first stages off the lockup latch
-  and buffers the scan outputs (32295f0), and the register-naming synthesis
-  as the default (2f54784). The ECO stage's repair on the fitted estimate
-  (7917036) has been tried without routing only. The inter unit's
-  clock-gate enable, the worst routed path of run 13, has no fix yet: its
-  cone spans about 1,000 um to a gate that the tree builder places by the
-  clock root.
+- **Next full run.** Run 17 took the register-naming synthesis, the scan
+  stitch fix and the fitted layer table to GDS. e48341d, which takes the
+  placement's ideal latency off the SRAM clock pins after the tree, has
+  reached global route only (run 19: -0.319 ns after the tree, -1.13 ns after
+  repair at global route, hold +0.08 ns, no overflow); it is the first flow
+  whose timing after the tree uses the tree's SRAM arrivals, and no routed
+  run has it. Its worst paths at global route are the inter unit's clock-gate
+  enable, whose cone spans about 1,000 um to a gate by the clock root, the
+  vector predictor's neighbour address and the write data into `u_src1`.
+  Run 17's antenna round left 15 nets over the ratio; the flow still runs one
+  round only.
+
 - **Netlist against RTL.** Synthesis merges adjacent words of register
   arrays into wide words, recodes the source input's state machine and ties
   three flops without reset to one, so the comparison with the RTL cannot
@@ -148,11 +154,19 @@ table (`runs/runs.rst`) gives each run's RTL and flow commits.
   slower than the default (-1.413 ns against -1.967 ns), while placements
   of netlists with nearly the same logic spread over 1.28 ns. It is on by
   default from 2f54784, and no routed run has used it yet.
-- **`make signoff` end to end.** It now builds the base variant, runs the ECO
-  stage and signs off the ECO variant, then runs the own checks. Each part
-  has run (run 8 by `make signoff` to its sign-off, the ECO stage and its
-  whole sign-off run, the own checks), but not in one invocation; that takes
-  about six hours here.
+- **`make signoff` end to end.** It builds the base variant, runs the ECO
+  stage, signs off the ECO variant and runs the own checks. Run 17 ran it
+  from a clean checkout through the GDS in about four hours on 8 threads; its
+  ECO stage was stopped in its detailed route to free memory for the base
+  variant's sign-off run, so the invocation ended with an error and has still
+  not run end to end. The ECO stage now buffers and repairs on the fitted
+  estimate, but its incremental route has not closed: on run 13's database
+  it left 207 violations after 8 passes, 176 of them Metal4 shorts to SRAM
+  supply pins and obstruction bars (run 18). A Metal4 region adjustment over
+  the macros changed nothing; running pin access before the incremental
+  route is untested. Its repair also ran with the SRAM latency error until
+  e48341d.
+
 - **DRC extra rules.** The kit's extra rules are left out, as a release
   leaves them out for a block of over 10,000 cells; two of their seven parts
   had not ended after 3 h 34 min on run 6's GDS. Density is not checked,
