@@ -154,3 +154,11 @@ maximum insertion 2.777 ns against 2.7, the SRAM pins 0.870 ns ahead of the
 mean register arrival (band 0.9 to 1.3 ns), and 180 ports with a register
 beyond 214 ps of the mean (worst ``src_tdata[10]``, -0.349 ns). Run 17's
 tree is the flow's stock one, as in run 13.
+
+The other own checks on the final database pass: static IR drop (VDD 24.00
+mV, VSS 19.30 mV at 0.746 W, against 32.4 mV), pin edges and order, the
+four-state reset simulation, and the scan shift simulation (64 bits through
+each of the eight chains). ``make rc-correlation`` was started and stopped
+unfinished, so the fitted table has not been compared with run 17's
+extraction. The routed picture (``doc/routed_run17.png``, from ``make
+final-picture``, reduced to 256 colours) is in the README.

@@ -9,7 +9,7 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 13](doc/routed_run13.png)
+![Routed layout of run 17 (base variant, made by make final-picture)](doc/routed_run17.png)
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
@@ -64,7 +64,7 @@ the documents and pending rows are those of the commit that adds them.
 | Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | structure 7 of 7; crossings pass on run 17 (no chain end on a synchronizer's first stage); its run reports FAIL only for the stale pending row, now removed | sign-off `structure`, `crossings`, run 17 | met |
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 17 | met |
 | Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (routing 6 of 6 items) | sign-off, run 17 | met |
-| Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,446 flops each) | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 8 with the ECO stage, run 13 | met |
+| Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain (2,445 to 2,446 flops) in runs 8, 13 and 17 | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 8 with the ECO stage, run 13 | met |
 | Clock insertion | at most 2.7 ns | at the slow corner on the routed wires: mean 2.290 ns, max 2.777 ns in run 17; max 2.704 ns in run 13 | `scripts/check_clock_tree.tcl`, run 17 | open |
 | SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the routed wires, against the script's band of 0.9 to 1.3 ns: 0.870 ns in run 17 (0.676 to 1.084 ns by macro), 0.901 ns in run 13 | `scripts/check_clock_tree.tcl`, run 17 | open |
 | Port registers | within 214 ps of the mean arrival (R9) | 180 ports beyond in run 17, worst -0.349 ns (`src_tdata[10]`); 69 in run 13 | `scripts/check_clock_tree.tcl`, run 17 | open |
