@@ -137,8 +137,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Antennas, fill and detailed routing
 # The router's search passes stop at 8: in run 5 the count stood at about
 # 1,470 from the sixth pass on, beside the overflow that global routing left.
-# One round of antenna repair follows, since each round reruns the router.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antenna repair follows in up to two rounds, each rerunning the router: in
+# run 17 one round (646 diodes) left 15 nets over the ratio, and a second
+# round runs only while the check still finds one.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
