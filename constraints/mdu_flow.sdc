@@ -26,3 +26,12 @@ set_max_delay 40.0 -from [get_ports {rst_n reg_rst_n}]
 # core period they took the setup repair's effort (run 16 ended on a scan
 # enable pin of an SRAM read register), so bound them by the shift period.
 set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+
+# Signal transition
+# The kit's limit is 2.5 ns. Repair works on the worst tenth of the failing
+# endpoints only, and on run 19's global routes it left single-drive cells on
+# wires of 90 to 250 fF at 1.5 to 2.3 ns slew, costing 1 to 1.9 ns a stage on
+# its worst paths (an SRAM write data input, the chroma row write data).
+# Bounding the transition at 1.0 ns here has every such net repaired at each
+# stage (6,459 pins over it on run 19's global routes).
+set_max_transition 1.0 [current_design]
