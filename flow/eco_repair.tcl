@@ -35,6 +35,29 @@ foreach inst [$block getInsts] {
 # they are routed.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+
+# Close Metal4 over the SRAMs to the incremental global route
+# The stage's detailed route left 176 Metal4 shorts and 31 spacing misses
+# against the SRAMs' supply pins and obstruction bars in run 18, on new and
+# rerouted nets laid across the macros, where the flow's full route lays
+# almost none (13 Metal4 segments over u_src0 and u_src1 in run 17). The
+# obstructions are in place while the global router builds its grid and
+# routes the changed nets, so that their guides keep off the macros' Metal4,
+# and are taken out before the detailed route, which keeps to the guides and
+# must not see the few wires of the full route that cross there.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set macro_obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_obstructions [odb::dbObstruction_create $block $metal4 \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+puts "ECO: Metal4 closed over [llength $macro_obstructions] macros for the global route"
+
+# Find pin access as the flow's global route stage does, then start
+pin_access
 # Each global_route call sets its pass count and congestion allowance anew
 set incremental_args {-congestion_iterations 5 -allow_congestion}
 global_route -start_incremental {*}$incremental_args
@@ -93,6 +116,10 @@ puts "ECO: $changed_cells cells new, resized or moved; wires cleared on [dict si
 
 # Route the cleared nets
 global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+write_guides $::env(REPORTS_DIR)/eco_route.guide
+foreach obstruction $macro_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
