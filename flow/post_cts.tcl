@@ -134,6 +134,14 @@ estimate_parasitics -placement
 # The branch is built short, so it starts too early. Measure each side's
 # latest macro clock against the mean register arrival at the slow corner
 # once, and put small buffers at the head of its trunk, about 0.25 ns each.
+# The placement estimate reads the register tree later than the routed
+# extraction does, and the SRAM pins nearly as extracted: on run 17's routed
+# database, the register mean is 2.640 ns on the estimate and 2.290 ns
+# extracted, the macro pins 0.08 to 0.23 ns earlier extracted. The lead
+# measured here therefore shrinks by about 0.25 ns once routed (run 17: 1.107
+# and 1.278 ns here, 0.870 ns on average routed), so the lead aimed at here
+# is 1.1 ns plus that 0.25 ns.
+set sram_lead_target [expr {1.1 + 0.25}]
 set register_pins {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {![string match *u_macro/A_CLK [get_full_name $pin]]} {
@@ -152,7 +160,7 @@ foreach side {west east} {
     set latest [expr {max($latest, [get_property [get_pins $name/A_CLK] arrival_max_rise])}]
   }
   set ahead [expr {$mean - $latest}]
-  set count [expr {max(0, int(round(($ahead - 1.1) / 0.25)))}]
+  set count [expr {max(0, int(round(($ahead - $sram_lead_target) / 0.25)))}]
   puts [format "SRAM clock branch %s: macros at %.3f ns, registers at %.3f ns on average, %.3f ns ahead, %d delay buffers" \
     $side $latest $mean $ahead $count]
   for {set step 0} {$step < $count} {incr step} {
