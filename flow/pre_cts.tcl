@@ -19,3 +19,51 @@ if {[llength $::sram_clock_macros] != 9} {
   error "expected the clock pins of 9 SRAM macros, found [llength $::sram_clock_macros]"
 }
 
+
+# Open the channel middles to the tree's buffers
+# The floorplan keeps the middle of each channel between facing macros free
+# of cells, so that global placement leaves the channel's wires a way out by
+# its open end. With the pin bands full of the macros' own registers, a tree
+# buffer that the builder puts beside those registers finds no free site in
+# the channel, and the legalizer moved it across the next macro row: in run
+# 17 the leaves of the u_upnb write registers, north of u_src1, were driven
+# from below u_src0, 350 um away, and their pins were among the clock slews
+# over sign-off's limit. After global placement the middles have served the
+# placer, so they are opened here, to the tree and to the repairs after it.
+# Corridors at the row ends and the gaps between back-to-back macros stay.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel_offset [expr {round(([lindex $::env(MACRO_PLACE_HALO) 1] + $::env(CHANNEL_PIN_BAND)) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set above 0
+  set below 0
+  foreach macro $macro_boxes {
+    if {[$macro xMax] <= [$box xMin] || [$macro xMin] >= [$box xMax]} {
+      continue
+    }
+    if {abs([$macro yMin] - [$box yMax] - $channel_offset) <= $dbu} {
+      set above 1
+    }
+    if {abs([$box yMin] - [$macro yMax] - $channel_offset) <= $dbu} {
+      set below 1
+    }
+  }
+  if {$above && $below} {
+    puts [format "Opened the channel middle from (%.2f, %.2f) to (%.2f, %.2f) um" \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened != 4} {
+  error "expected the middles of 4 channels between facing macros, found $opened"
+}
