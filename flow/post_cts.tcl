@@ -180,6 +180,103 @@ foreach side {west east} {
   }
 }
 
+# Bring the early port registers toward the mean arrival
+# Port budgets count from the mean clock arrival, and a port register may sit
+# at most 214 ps from it (R9). Registers by the pins, near the tree's root,
+# come early. The offsets are measured here on the placement estimate at the
+# slow corner, from the midpoint of the early and late arrivals as the
+# project's clock tree check measures them; with both corners loaded the
+# early arrival is the fast corner's, so the midpoint is taken as the late
+# arrival without its 5% derate. On run 17 the estimate after the tree gave 181 ports
+# beyond 214 ps, worst -0.336 ns at src_tdata[10], and the routed database
+# 180, worst -0.349 ns at the same port. Each leaf that clocks a port
+# register more than 0.15 ns early gets small buffers, about 0.25 ns each,
+# in front of its driver, which delay the whole leaf.
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+set port_early_limit -0.15
+set middle [dict create]
+set middle_sum 0.0
+foreach pin [get_pins [all_registers -clock_pins -clock [get_clocks clk]]] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match RM_IHPSG13_* $master] || [string match sg13g2_slgcp* $master]} {
+    continue
+  }
+  set value [expr {[get_property $pin arrival_max_rise] / 1.05}]
+  dict set middle [get_full_name $pin] $value
+  set middle_sum [expr {$middle_sum + $value}]
+}
+set middle_mean [expr {$middle_sum / [dict size $middle]}]
+set early_leaves [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set skip 0
+  foreach pattern $::port_register_skipped {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  set net [$bterm getNet]
+  set flops [expr {[$bterm getIoType] eq "INPUT" ? [first_flops $net] : [driving_flop $net]}]
+  foreach flop $flops {
+    set pin [expr {[is_flop $flop] ? [sta::find_pin "[$flop getName]/CLK"] : "NULL"}]
+    if {$pin eq "NULL" || ![dict exists $middle [get_full_name $pin]]} {
+      continue
+    }
+    set pin [get_full_name $pin]
+    set offset [expr {[dict get $middle $pin] - $middle_mean}]
+    if {$offset >= $port_early_limit} {
+      continue
+    }
+    set leaf [[$flop findITerm CLK] getNet]
+    set leaf_name [$leaf getName]
+    if {![dict exists $early_leaves $leaf_name] || $offset < [dict get $early_leaves $leaf_name]} {
+      dict set early_leaves $leaf_name $offset
+    }
+  }
+}
+set port_delays 0
+set port_delay_index 0
+dict for {leaf_name offset} $early_leaves {
+  set leaf [$block findNet $leaf_name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    puts [format "Port registers: leaf %s is %.3f ns early but has no buffer driver, left as it is" $leaf_name $offset]
+    continue
+  }
+  set count [expr {max(1, int(round(-$offset / 0.25)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    while {[$block findInst port_clock_delay_$port_delay_index] ne "NULL"} {
+      incr port_delay_index
+    }
+    set name port_clock_delay_$port_delay_index
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set delay_net [odb::dbNet_create $block ${name}_out]
+    $delay_net setSigType CLOCK
+    set driver_input [$driver findITerm A]
+    set parent_net [$driver_input getNet]
+    $driver_input disconnect
+    [$delay findITerm A] connect $parent_net
+    [$delay findITerm X] connect $delay_net
+    $driver_input connect $delay_net
+    $delay setLocation {*}[$driver getLocation]
+    $delay setPlacementStatus PLACED
+    incr port_delays
+  }
+}
+puts [format "Port registers: register mean %.3f ns, %d leaves with a port register over %.2f ns early, %d delay buffers" \
+  $middle_mean [dict size $early_leaves] [expr {-$port_early_limit}] $port_delays]
+
 # Legalize the branch and the cloned buffers
 detailed_placement
 estimate_parasitics -placement
