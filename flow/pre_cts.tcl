@@ -31,9 +31,11 @@ if {[llength $::sram_clock_macros] != 9} {
 # over sign-off's limit. After global placement the middles have served the
 # placer, so they are opened here, to the tree and to the repairs after it.
 # Corridors at the row ends and the gaps between back-to-back macros stay.
+# A channel middle lies between a macro above and one below, clear of both by
+# the same halo and pin band; a gap between back-to-back macros touches both. The stage's environment no longer holds the
+# floorplan's halo, so the gaps are compared with each other.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set channel_offset [expr {round(([lindex $::env(MACRO_PLACE_HALO) 1] + $::env(CHANNEL_PIN_BAND)) * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -43,20 +45,26 @@ foreach inst [$block getInsts] {
 set opened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set above 0
-  set below 0
+  set gap_above ""
+  set gap_below ""
   foreach macro $macro_boxes {
     if {[$macro xMax] <= [$box xMin] || [$macro xMin] >= [$box xMax]} {
       continue
     }
-    if {abs([$macro yMin] - [$box yMax] - $channel_offset) <= $dbu} {
-      set above 1
+    if {[$macro yMin] >= [$box yMax]} {
+      set gap [expr {[$macro yMin] - [$box yMax]}]
+      if {$gap_above eq "" || $gap < $gap_above} {
+        set gap_above $gap
+      }
     }
-    if {abs([$box yMin] - [$macro yMax] - $channel_offset) <= $dbu} {
-      set below 1
+    if {[$macro yMax] <= [$box yMin]} {
+      set gap [expr {[$box yMin] - [$macro yMax]}]
+      if {$gap_below eq "" || $gap < $gap_below} {
+        set gap_below $gap
+      }
     }
   }
-  if {$above && $below} {
+  if {$gap_above ne "" && $gap_below ne "" && $gap_above > 0 && abs($gap_above - $gap_below) <= $dbu} {
     puts [format "Opened the channel middle from (%.2f, %.2f) to (%.2f, %.2f) um" \
       [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
