@@ -210,3 +210,43 @@ DRC is the detailed router's count.
      - not run
      - 52.25% of the frozen L core
      - r19_sram_latency_fix.rst
+   * - 20
+     - f67cb02 (run 19's tree and global route; detailed route of 95c2de5 with two antenna rounds; 8 threads)
+     - detailed route's first antenna round; ended by the machine's shutdown
+     - as run 19 at global route
+     - as run 19 at global route
+     - as run 19 at global route
+     - 0
+     - 0 after pass 4; 403 antenna violations, 655 diodes in round 1
+     - 52.25% of the frozen L core
+     - r20_r22_r23_cut_off.rst
+   * - 21
+     - f67cb02 (run 17's placement; tree and global route of a1ca352: transition bound at 1.0 ns; 4 threads)
+     - global route with repair
+     - -0.510 after the tree; -2.45 at global route before repair, -0.654 after it
+     - -62.2 after the tree; -695.8 before repair, -149.6 after it
+     - -0.523 after the repair at global route (u_uprow_luma address)
+     - 0
+     - not run
+     - 52.25% of the frozen L core
+     - r21_transition_bound.rst
+   * - 22
+     - f67cb02 (run 17's routed database; ECO stage of 1385dbd, Metal4 closed over the SRAMs; 3 threads)
+     - ECO stage's setup repair; ended by the machine's shutdown
+     - -2.38 on the extraction, -2.52 on the estimate (with the SRAM latency error)
+     - -931 on the estimate before repair
+     - -0.14 on the extraction
+     - not reached
+     - not reached
+     - not reached
+     - r20_r22_r23_cut_off.rst
+   * - 23
+     - f67cb02 (run 17's placement; tree of 0a11cb4: SRAM lead target, channel middles opened, port leaf delays; 4 threads)
+     - tree stage's repair; ended by the machine's shutdown
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 52.25% of the frozen L core
+     - r20_r22_r23_cut_off.rst
