@@ -906,7 +906,14 @@ about 1.1 ns early at the slow corner. Before the tree exists the
 constraints model that branch as an ideal latency of -1.1 ns on the SRAM
 clock pins; the tree stage takes it off before it times the built tree,
 since a latency left on a pin overrides the tree's arrival there (run 17
-record). Clock gates (``sg13g2_slgcp_1``, test
+record). The tree stage aims the branch's lead at 1.35 ns on the placement
+estimate, since that estimate read run 17's register tree 0.35 ns later than
+the extraction of the same routed database; it first opens the middles of
+the four channels between facing macros, so that the leaf buffers of
+registers by the channels are legalized near them (run 17 had some 350 um
+away); and after the tree it puts delay buffers ahead of each leaf whose port
+register is over 0.15 ns early on the estimate. Run 24 is the first routed
+run of these three changes. Clock gates (``sg13g2_slgcp_1``, test
 enable from ``scan_en``) gate the intra search, the transform loop, the inter
 cost and each estimator. ``reg_clk`` has a small tree near its west pins.
 
