@@ -250,3 +250,13 @@ DRC is the detailed router's count.
      - not run
      - 52.25% of the frozen L core
      - r20_r22_r23_cut_off.rst
+   * - 24
+     - f67cb02 (flow of 0a11cb4 from an empty build folder: SRAM latency fix, 1.0 ns transition bound, tree changes of run 23, two antenna rounds; 12 threads)
+     - GDS; sign-off run stopped before drc, lvs, ir, rtl and routing reported
+     - -0.291 after the tree; -1.78 at global route before repair, -0.56 after it; sign-off -0.846
+     - -501.4 before repair, -121.2 after it; sign-off -10.6 (49 endpoints)
+     - +0.08 at global route; sign-off passes
+     - 0
+     - 0 after two antenna rounds (532 diodes); sign-off antenna passes
+     - frozen L core
+     - r24_head_flow_clean_build.rst

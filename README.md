@@ -9,7 +9,21 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 17 (base variant, made by make final-picture)](doc/routed_run17.png)
+![Routed layout of run 24 (base variant, 0a11cb4, made by make final-picture)](doc/routed_run24.png)
+
+**Latest run (run 24, 0a11cb4, base variant, no ECO stage; `runs/r24_head_flow_clean_build.rst`).**
+The head flow ran from an empty build folder to the GDS (routed to 0
+violations after two antenna rounds). Its sign-off run was stopped
+unfinished at the end of the session, with drc, lvs, ir, rtl and routing not
+yet reported, so it is no sign-off and `runs/signoff.csv` still holds run
+17's figures. Of the groups that reported: setup -0.846 ns at the slow
+corner (49 endpoints, TNS -10.6 ns; run 17: -2.382 ns), hold passes,
+antenna passes, no capacitance miss; open are size, setup, the two
+upper-row SRAM clock pins' slew (electrical) and 118 clock pins over 150 ps
+(clocks). The project's clock tree check passes insertion (max 2.662 ns)
+and the SRAM lead (1.000 ns), and fails 21 candidate data ports whose
+registers are 0.31 ns late. Where the table below names run 17, run 24's
+figures above supersede it.
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
