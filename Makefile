@@ -200,8 +200,10 @@ script-cases:
 	[ $$failed -eq 0 ]
 
 # Timing repair on the routed database, as the flow variant eco
-# It starts from the base variant's final database and its extraction, and
-# ends with the final report and the GDS of its own variant.
+# It starts from the base variant's final database and sign-off's own
+# extraction of it (the parasitics group alone, about 10 minutes), and ends
+# with the final report and the GDS of its own variant.
+ECO_PARASITICS := build/signoff/base_parasitics/parasitics
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mdu/eco
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
@@ -209,12 +211,17 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/fl
 .PHONY: eco
 eco:
 	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.spef
+	signoff run signoff/mdu.toml -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) \
+	  --out build/signoff/base_parasitics
+	test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/fast_1p32V_m40C.spef
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds
 
@@ -237,11 +244,15 @@ handoff:
 
 # Clean build to the GDS, the ECO stage, the sign-off command and the
 # project's own checks on the ECO variant, which is revision A's final database
+# The whole sign-off at 12 jobs ran out of the machine's 47 GB in run 25 (its
+# own process held 23 GB, its DRC, LVS, IR and routing jobs 25 GB more), so
+# it takes its own, smaller job count.
+SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory finish FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 	@status=0; \
-	signoff run signoff/mdu.toml -D variant=eco -j $(NUM_CORES) --out build/signoff/mdu || status=1; \
+	signoff run signoff/mdu.toml -D variant=eco -j $(SIGNOFF_JOBS) --record --out build/signoff/mdu || status=1; \
 	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=eco || status=1; \
 	exit $$status
 

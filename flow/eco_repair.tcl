@@ -1,8 +1,17 @@
 # Timing repair on the routed database
+#
+# The stage times on sign-off's own extraction of the routed database at
+# the slow and fast corners, read by corner, and repairs only what fails
+# there: setup by stronger cells of the same function, hold by delay cells
+# in front of the endpoints (eco_sizing.tcl). Run 28 repaired on the global
+# routes' estimate instead, which failed 727 endpoints where sign-off failed
+# 49, and OpenROAD's repair_timing crashed (signal 11) on it; on the read
+# extraction repair_timing crashed in its first pass (run 27's database).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(LAYER_RC_TCL)
+source [file join [file dirname [info script]] eco_sizing.tcl]
 
 # Time the SRAM clock pins on the built tree
 # A database whose SDC was written before the fix in the tree stage (run 17
@@ -10,18 +19,22 @@ source $::env(LAYER_RC_TCL)
 unset_clock_latency [get_pins *u_macro/A_CLK]
 set block [ord::get_db_block]
 
-# Time on extracted wires at each corner
-# The routed database carries no parasitics. The final report's extraction,
-# from the kit's single set of extraction rules, is read for every corner.
-foreach corner $::env(CORNERS) {
-  puts "ECO: reading $::env(ECO_SPEF) for the $corner corner"
-  read_spef -corner $corner $::env(ECO_SPEF)
+# Time on sign-off's extraction at each corner
+# The kit's extraction rules are nominal only, and sign-off scales their
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one; its own
+# files are read so that the stage sees the slack that sign-off sees.
+foreach corner {slow fast} variable {ECO_SPEF_SLOW ECO_SPEF_FAST} {
+  if {![file exists $::env($variable)]} {
+    error "ECO: no extraction for the $corner corner at $::env($variable)"
+  }
+  puts "ECO: reading $::env($variable) for the $corner corner"
+  read_spef -corner $corner $::env($variable)
 }
 set_propagated_clock [all_clocks]
 puts "ECO: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+report_tns -digits 4
 
 # Note every placed cell, its master and its place
 set before [dict create]
@@ -29,10 +42,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew and capacitance first, then setup and hold
-# Fillers are taken out so that new and resized cells find room beside their
-# nets. Each repair keeps a margin, since the new wires are estimated until
-# they are routed.
+# Take the fillers out, so that new and resized cells find room beside
+# their nets
 remove_fillers
 source $::env(FASTROUTE_TCL)
 
@@ -62,17 +73,17 @@ pin_access
 set incremental_args {-congestion_iterations 5 -allow_congestion}
 global_route -start_incremental {*}$incremental_args
 
-# Repair on the global routes' estimate with the fitted layer table
-# The resizer keeps no source of parasitics after read_spef, so it times
-# every net it changes without wire and cannot buffer (EST-0027, RSZ-0075 in
-# run 13). Reading the extraction over the estimate stops it (EST-0104).
-estimate_parasitics -global_routing
-puts "ECO: on the global routes' estimate"
-report_worst_slack -max
-report_tns
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_iterations $::env(ECO_SETUP_ITERATIONS) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# Repair setup, then hold, on the read extraction
+# Setup keeps a margin (ECO_SETUP_MARGIN) for the rerouted wires of resized
+# cells. Hold keeps its own (ECO_HOLD_MARGIN), and an endpoint gets a further
+# delay cell only while its setup slack keeps the setup margin.
+set swaps [eco_upsize $::env(ECO_SETUP_MARGIN) $::env(ECO_SIZING_ROUNDS) 4]
+set delays [eco_hold_delays $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) sg13g2_dlygate4sd1_1]
+puts "ECO: $swaps cell swaps, $delays hold delay cells"
+puts "ECO: after repair, on the read extraction"
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+report_tns -digits 4
 
 # Move only new and resized cells
 # Every other cell is locked around legalization, so that their wires stay.

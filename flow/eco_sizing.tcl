@@ -1,0 +1,179 @@
+# Timing repair by cell sizes and hold delay cells, on read parasitics
+#
+# The resizer's repair_timing crashed (signal 11) on the routed database in
+# run 28 once it had read the extraction, and on the global routes' estimate
+# it worked on 727 failing endpoints where sign-off failed 49 (run 28
+# record). These procedures repair only what fails on the parasitics that
+# are read, with moves that keep each net's extracted wire: a cell is
+# swapped for a stronger one of its own function (replace_cell keeps the
+# net's parasitics, which was checked on run 27's database: the output net
+# of _498372_ kept its 41.9 fF of wire through the swap), and a hold miss
+# gets a delay cell in front of its endpoint, whose two short nets are the
+# only ones without extracted wire.
+
+# Cell families that sizing may use: sg13g2_NAME_N with more than one N,
+# without the flow's dont-use cells and the cells that are not logic
+proc eco_families {} {
+  set families [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> base size]} {
+        continue
+      }
+      if {$name in $::env(DONT_USE_CELLS) || [regexp {fill|decap|antenna|tie|dly|gcp|sighold|ebufn|einvn|dl[hl]} $base]} {
+        continue
+      }
+      dict set families $base $size $name
+    }
+  }
+  set ordered [dict create]
+  dict for {base sizes} $families {
+    if {[dict size $sizes] < 2} {
+      continue
+    }
+    set names {}
+    foreach size [lsort -integer [dict keys $sizes]] {
+      lappend names [dict get $sizes $size]
+    }
+    dict set ordered $base $names
+  }
+  return $ordered
+}
+
+# The next stronger cell of a cell's family, or an empty string
+proc eco_next_size {families cell} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell -> base size] || ![dict exists $families $base]} {
+    return ""
+  }
+  set names [dict get $families $base]
+  set index [lsearch -exact $names $cell]
+  if {$index < 0 || $index + 1 >= [llength $names]} {
+    return ""
+  }
+  return [lindex $names [expr {$index + 1}]]
+}
+
+# Cells on a path with each one's stage delay (its delay and its input wire)
+proc eco_path_stages {path} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous eq ""} {
+      set previous $arrival
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend stages [list [expr {$arrival - $previous}] [get_full_name [get_cells -of_objects $pin]]]
+      set previous $arrival
+    }
+  }
+  return [lsort -real -decreasing -index 0 $stages]
+}
+
+# Upsize cells on the failing setup paths at the slow corner
+# Each round takes every endpoint below the margin, worst first, and tries
+# the cells of its worst path in order of stage delay, one size step at a
+# time. A swap stays only if the endpoint's slack rises and neither the
+# worst slack nor the total negative slack of the design falls.
+proc eco_upsize {margin rounds cells_per_path} {
+  set families [eco_families]
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Paths are read out before any swap, which frees them
+    set paths {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend paths [list [get_full_name [get_property $path endpoint]] [eco_path_stages $path]]
+    }
+    if {[llength $paths] == 0} {
+      break
+    }
+    set round_swaps 0
+    foreach path $paths {
+      lassign $path endpoint_name stages
+      set endpoint [get_pins $endpoint_name]
+      set end_slack [get_property $endpoint slack_max]
+      if {$end_slack >= $margin} {
+        continue
+      }
+      set tried 0
+      foreach stage $stages {
+        if {$tried >= $cells_per_path} {
+          break
+        }
+        set inst [get_cells [lindex $stage 1]]
+        set cell [get_property $inst ref_name]
+        set next [eco_next_size $families $cell]
+        if {$next eq ""} {
+          continue
+        }
+        incr tried
+        # Step up while each step gains
+        while {$next ne ""} {
+          set worst [sta::worst_slack_cmd max]
+          set tns [sta::total_negative_slack_cmd max]
+          replace_cell $inst $next
+          set new_end [get_property $endpoint slack_max]
+          set new_worst [sta::worst_slack_cmd max]
+          set new_tns [sta::total_negative_slack_cmd max]
+          if {$new_end > $end_slack + 0.002 && $new_worst >= $worst - 1e-4 && $new_tns >= $tns - 1e-4} {
+            set end_slack $new_end
+            set cell $next
+            incr swaps
+            incr round_swaps
+            set next [eco_next_size $families $cell]
+          } else {
+            replace_cell $inst $cell
+            set next ""
+          }
+        }
+      }
+    }
+    puts [format "ECO sizing round %d: %d endpoints under %.3f ns, %d swaps, worst setup %.4f ns, total %.4f ns" \
+      $round [llength $paths] $margin $round_swaps [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Put a delay cell in front of each hold endpoint below the margin
+# The cell stands 2 um from the endpoint's cell and legalization places it.
+# An endpoint gets up to three in turn while its hold slack stays under the
+# margin and its setup slack keeps the setup margin.
+proc eco_hold_delays {hold_margin setup_margin delay_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set endpoint [get_pins $name]
+    for {set step 0} {$step < 3} {incr step} {
+      set hold [get_property $endpoint slack_min]
+      if {$hold >= $hold_margin} {
+        break
+      }
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getLocation]
+      set x [expr {[lindex $location 0] / double($dbu) + 2.0}]
+      set y [expr {[lindex $location 1] / double($dbu)}]
+      while {[$block findInst eco_hold_$count] ne "NULL"} {
+        incr count
+      }
+      insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $endpoint]] \
+        -load_pins [list $endpoint] -location [list $x $y] -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+      incr count
+      set setup [get_property $endpoint slack_max]
+      puts [format "ECO hold: %s hold %.4f -> %.4f ns, setup %.4f ns" $name $hold [get_property $endpoint slack_min] $setup]
+      if {$setup < $setup_margin} {
+        break
+      }
+    }
+  }
+  return $count
+}
