@@ -116,148 +116,15 @@ foreach net [$block getNets] {
 }
 puts "Cloned $split_count clock buffers to keep every clock net within $fanout_limit loads"
 
-# Repeat long clock wires
-# The tree builder ties the far loads of a branch to its buffer with one long
-# wire: on run 27's final database 48 clock nets reached a load over 300 um
-# from their driver, and 25 over 800 um (up to 1,093 um), most of them from
-# the tree's last branching level to a leaf buffer. Those wires gave the
-# worst clock slews (0.55 to 0.72 ns at the slow corner at the leaves behind
-# them, against 0.15 ns at typical allowed) and the latest registers (2.789
-# ns behind a leaf buffer 840 um from its driver). Each group of loads more
-# than clock_repeat_length from its driver gets a chain of buffers along the
-# way, one every clock_repeat_length or less, each placed off the macros. The
-# SRAM branch is left as it is built.
-set clock_repeat_length 400.0
-set clock_repeat_group 150.0
-set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 10.0}] [expr {[$box yMin] / double($dbu) - 10.0}] \
-      [expr {[$box xMax] / double($dbu) + 10.0}] [expr {[$box yMax] / double($dbu) + 10.0}]]
-  }
-}
-proc clock_point_free {x y} {
-  foreach box $::clock_macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 0
-    }
-  }
-  return 1
-}
-set ::clock_macro_boxes $macro_boxes
-proc iterm_center {iterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![string match sram_clock_* [$net getName]]} {
-    lappend clock_nets $net
-  }
-}
-set repeat_count 0
-set repeat_nets 0
-set repeat_index 0
-foreach net $clock_nets {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [iterm_center $driver] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [iterm_center $iterm] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $clock_repeat_length} {
-      lappend far [list $distance $x $y $iterm]
-    }
-  }
-  if {[llength $far] == 0} {
-    continue
-  }
-  incr repeat_nets
-  # Group the far loads, farthest first, each with those near it
-  set far [lsort -real -decreasing -index 0 $far]
-  set groups_far {}
-  while {[llength $far] > 0} {
-    lassign [lindex $far 0] - seed_x seed_y
-    set group {}
-    set rest {}
-    foreach load $far {
-      lassign $load - x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_repeat_group} {
-        lappend group $load
-      } else {
-        lappend rest $load
-      }
-    }
-    lappend groups_far $group
-    set far $rest
-  }
-  foreach group $groups_far {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $group {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    set target_x [expr {$sum_x / [llength $group]}]
-    set target_y [expr {$sum_y / [llength $group]}]
-    set distance [expr {abs($target_x - $driver_x) + abs($target_y - $driver_y)}]
-    set steps [expr {max(1, int(ceil($distance / $clock_repeat_length)) - 1)}]
-    set chain_net $net
-    for {set step 1} {$step <= $steps} {incr step} {
-      set fraction [expr {double($step) / ($steps + 1)}]
-      # Slide the point along the way until it is off the macros
-      set placed 0
-      foreach shift {0.0 -0.05 0.05 -0.1 0.1 -0.15 0.15 -0.2 0.2 -0.25 0.25 -0.3 0.3} {
-        set f [expr {min(0.95, max(0.05, $fraction + $shift))}]
-        set x [expr {$driver_x + ($target_x - $driver_x) * $f}]
-        set y [expr {$driver_y + ($target_y - $driver_y) * $f}]
-        if {[clock_point_free $x $y]} {
-          set placed 1
-          break
-        }
-      }
-      while {[$block findInst clock_repeat_$repeat_index] ne "NULL"} {
-        incr repeat_index
-      }
-      set name clock_repeat_$repeat_index
-      set repeater [odb::dbInst_create $block $repeater_master $name]
-      set repeater_net [odb::dbNet_create $block ${name}_out]
-      $repeater_net setSigType CLOCK
-      [$repeater findITerm A] connect $chain_net
-      [$repeater findITerm X] connect $repeater_net
-      $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $repeater setPlacementStatus PLACED
-      set chain_net $repeater_net
-      incr repeat_count
-    }
-    foreach load $group {
-      set iterm [lindex $load 3]
-      $iterm disconnect
-      $iterm connect $chain_net
-    }
-  }
-}
-puts "Clock repeaters: $repeat_count buffers on $repeat_nets clock nets with a load over $clock_repeat_length um away"
-
 # Run 26 also routed this branch at twice the width and spacing and split
 # far registers off long leaves here; both were taken out again, since the
 # routed result was worse on the SRAM clock slew, the fanout limit, the
-# insertion and setup (run 26 record).
+# insertion and setup (run 26 record). Run 29 put a buffer every 400 um on
+# each clock wire that reached a load farther than that (313 buffers on 181
+# nets); it was taken out again, since the routed tree came out unbalanced:
+# insertion 3.341 ns against 2.789, setup -1.221 ns against -0.648, four
+# port registers beyond 214 ps, and the upper-row SRAM clock pins over their
+# slew limit at the fast corner (run 29 record).
 
 # Time the built tree with the flow's constraints
 # The placement's SDC gave the SRAM clock pins an ideal latency of -1.1 ns,
