@@ -150,6 +150,6 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/pre_final_report.tcl
 # Timing repair on the routed database (make eco), on sign-off's extraction
 # Setup margin for the rerouted wires of resized cells, hold margin, and the
 # most sizing rounds (each round takes every endpoint under the margin)
-export ECO_SETUP_MARGIN  ?= 0.05
+export ECO_SETUP_MARGIN  ?= 0.08
 export ECO_HOLD_MARGIN   ?= 0.03
 export ECO_SIZING_ROUNDS ?= 8

@@ -76,8 +76,13 @@ proc eco_path_stages {path} {
 # Upsize cells on the failing setup paths at the slow corner
 # Each round takes every endpoint below the margin, worst first, and tries
 # the cells of its worst path in order of stage delay, one size step at a
-# time. A swap stays only if the endpoint's slack rises and neither the
-# worst slack nor the total negative slack of the design falls.
+# time. A swap stays only if the endpoint's slack rises, neither the worst
+# slack nor the total negative slack of the design falls, and no path through
+# a driver of the cell's inputs falls under the margin (or under its slack
+# before, where that was lower). Without the last rule, run 30 left one
+# endpoint 3.8 ps short after rerouting: u_intra.output_difference[42],
+# whose path runs through _377656_, swapped from inv_2 to inv_16 for another
+# path, which loaded its driver place92337 (196 fF on the extraction).
 proc eco_upsize {margin rounds cells_per_path} {
   set families [eco_families]
   set swaps 0
@@ -110,15 +115,36 @@ proc eco_upsize {margin rounds cells_per_path} {
           continue
         }
         incr tried
+        # The drivers of the cell's inputs, whose load the swap raises
+        set drivers {}
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net ne ""} {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+              lappend drivers $driver
+            }
+          }
+        }
         # Step up while each step gains
         while {$next ne ""} {
           set worst [sta::worst_slack_cmd max]
           set tns [sta::total_negative_slack_cmd max]
+          set driver_slacks {}
+          foreach driver $drivers {
+            lappend driver_slacks [get_property $driver slack_max]
+          }
           replace_cell $inst $next
           set new_end [get_property $endpoint slack_max]
           set new_worst [sta::worst_slack_cmd max]
           set new_tns [sta::total_negative_slack_cmd max]
-          if {$new_end > $end_slack + 0.002 && $new_worst >= $worst - 1e-4 && $new_tns >= $tns - 1e-4} {
+          # No path through a driver may fall under the margin that it kept
+          set drivers_kept 1
+          foreach driver $drivers before $driver_slacks {
+            if {[get_property $driver slack_max] < min($before, $margin) - 1e-4} {
+              set drivers_kept 0
+            }
+          }
+          if {$new_end > $end_slack + 0.002 && $drivers_kept && $new_worst >= $worst - 1e-4 && $new_tns >= $tns - 1e-4} {
             set end_slack $new_end
             set cell $next
             incr swaps
