@@ -300,3 +300,23 @@ DRC is the detailed router's count.
      - not run
      - frozen L core
      - r27_candidate_correction.rst
+   * - 29
+     - f67cb02 (flow of c5ca8bd: run 27's tree stage plus repeaters on long clock wires; from run 25's placement, 8 threads)
+     - GDS; sign-off groups slack, clocks and electrical only
+     - -0.253 after the tree; -2.41 at global route before repair, -0.59 after it; sign-off -1.221
+     - -126.71 after repair at global route; sign-off -17.95 (82 endpoints)
+     - -0.92 on the estimate at global route; sign-off +0.050
+     - 0
+     - 0 after two antenna rounds (474 diodes)
+     - frozen L core
+     - r29_r30_repeaters_and_eco.rst
+   * - 30
+     - f67cb02 (ECO stage of 3c5f12d on run 27's routed database, sign-off's extraction of run 27, 4 threads)
+     - GDS of the eco variant; sign-off groups slack, clocks and electrical only
+     - -0.648 before and +0.054 after sizing on the read extraction; sign-off -0.0038
+     - sign-off -0.0038 (1 endpoint)
+     - +0.031 on the read extraction; sign-off +0.026
+     - not run (incremental route)
+     - 0 after one antenna round (3 diodes)
+     - frozen L core
+     - r29_r30_repeaters_and_eco.rst

@@ -1,0 +1,99 @@
+Runs 29 and 30: clock wire repeaters, and the ECO stage on sign-off's extraction
+===============================================================================
+
+Run 29: repeaters on long clock wires
+-------------------------------------
+
+Run 29 is the flow of c5ca8bd (run 27's tree stage plus a buffer every
+400 um on each clock wire that reached a load farther than that from its
+driver) from run 25's placement, on 8 threads, from 01:17 to 02:58 on
+2026-12-23, in a second checkout's build folder. Then the project's clock
+tree check and ``signoff run signoff/mdu.toml -D variant=base -j 4 --only
+slack,clocks,electrical``. The other groups were not run on it.
+
+The cause it aimed at: on run 27's final database, read with sign-off's
+slow-corner extraction, 48 clock nets reached a load over 300 um from their
+driver and 25 over 800 um (up to 1,093 um), most from the tree's last
+branching level to a leaf buffer; the worst clock slews (0.55 to 0.72 ns at
+the slow corner) sat behind them (scratch probe of the clock nets, not kept
+in the project).
+
+- Tree stage: 313 repeaters on 181 clock nets; register mean 2.762 ns on
+  the estimate (run 25: 2.681); 65 port leaves with delay buffers (run 25:
+  90); -0.253 ns after repair; 1,564 hold cells.
+- Global route: -2.41 ns and TNS -728.2 ns before repair (run 25: -1.78 and
+  -501.4), -0.59 ns and TNS -126.71 ns after it; hold -0.92 ns on the
+  estimate at the upper-row SRAMs' inputs after repair; no overflow.
+- Detailed route: 44,871, 12,395, 10,433, 166 and 0 violations; antenna
+  rounds of 325 and 4 violations (474 diodes); 0 violations.
+
+Own clock tree check (extraction, slow corner):
+
+.. code-block:: text
+
+   clk insertion over 19509 registers: mean 2.494 ns, max 3.341 ns (late)
+   FAIL clk insertion 3.341 ns is over 2.7 ns
+   SRAM clock pins: mean 1.178 ns against the register mean 2.375 ns, so 1.197 ns early (band 0.9 to 1.3 ns)
+   clk ports: 457, with 525 port registers, worst -0.261 ns from the mean at u_inter.u_cand_in.in_data[53]$_DFFE_PP_/CLK (cand_tdata[53])
+   FAIL port register more than 0.214 ns from the mean: 4 ports (cand_tdata[53], cand_tuser[59], [63], [8])
+
+Sign-off groups:
+
+.. code-block:: text
+
+   FAIL  electrical  17 of 19: u_uprow_luma.u_macro/A_CLK 0.3944 ns, u_uprow_chroma.u_macro/A_CLK 0.386 ns
+                     (at most 0.38) at the fast corner, both modes
+   OPEN  slack       setup -1.2214 ns, u_intra.u_ref.uprow_chroma_write$_DFF_PN0_/Q to
+                     u_uprow_chroma.u_macro/A_WEN; 82 of 39719 endpoints, 17.95 ns in all; hold +0.050 ns
+   OPEN  clocks      309.88 ps (at most 150), u_src1.read_data[38]$_DFF_P_/CLK; 74 of 19567 pins over
+
+Reading: the repeaters lowered the worst clock slew (310 ps against 551)
+and the count over the limit (74 against 92), but they were added after the
+tree builder had balanced the tree, so the branches that got them moved by
+a buffer's delay less the wire that they saved: the latest register went
+from 2.789 to 3.341 ns and four port registers left the 214 ps window. The
+worst setup path is not in the tree itself: the write enable of
+u_uprow_chroma carries ten delay cells (about 6.2 ns), put there by hold
+repair, most of them at global route, where the estimate showed hold misses
+of up to 1.73 ns at the upper-row SRAMs' address and enable pins that the
+extraction does not show (hold passes at sign-off). Why the estimate read
+those SRAM inputs so differently from run 27 was not found. The repeaters
+were taken out again (b11f5e4). A repair of the clock slews has to go into
+the tree's own balancing, or be limited to the few nets whose loads break
+the limit.
+
+Run 30: the ECO stage on run 27, on sign-off's extraction
+---------------------------------------------------------
+
+Run 30 is the ECO stage of 3c5f12d on run 27's routed database, on 4
+threads, from 01:25 to 02:45, with sign-off's slow and fast extraction of
+run 27 read by corner (from run 27's sign-off folder, in place of the
+stage's own parasitics run), then ``signoff run signoff/mdu.toml -D
+variant=eco -j 4 --only slack,clocks,electrical``.
+
+- On the read extraction: setup -0.648 ns (32 endpoints) and hold -0.019
+  ns before; 103 cell swaps in six rounds and 4 delay cells after, setup
+  +0.054 ns and hold +0.031 ns.
+- 64 cells new, resized or moved; wires cleared on 142 nets.
+- Incremental detailed route: 1,591, 114, 75 and 0 violations; one antenna
+  round of 2 nets (3 diodes), then 65, 2, 2 and 0 violations; 0 antenna
+  violations.
+
+Sign-off groups:
+
+.. code-block:: text
+
+   PASS  electrical  19 of 19
+   OPEN  slack       setup -0.003784 ns, u_intra.chosen_operation[2]$_SDFFCE_PP0P_/Q to
+                     u_intra.output_difference[42]$_DFFE_PP_/D; 1 of 39719 endpoints; hold +0.026 ns
+   OPEN  clocks      551.01 ps (at most 150), u_uprow_chroma.read_data[38]$_DFF_P_/CLK; 92 of 19567 pins over
+
+Reading: sizing on sign-off's own extraction closed 31 of the 32 setup
+endpoints and both hold misses, and the incremental route closed clean for
+the first time since run 8. The one endpoint left runs through _377656_,
+swapped from inv_2 to inv_16 for another path, which loaded its own driver
+(place92337, 196 fF). The sizing now keeps every path through a swapped
+cell's input drivers above the margin, and the setup margin is 0.08 ns
+(79aa8a7); on run 27's extraction that gives +0.086 ns with 131 swaps,
+before rerouting. The clock slews are as in run 27: the stage does not
+touch the tree.
