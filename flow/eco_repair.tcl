@@ -56,16 +56,26 @@ source $::env(FASTROUTE_TCL)
 # routes the changed nets, so that their guides keep off the macros' Metal4,
 # and are taken out before the detailed route, which keeps to the guides and
 # must not see the few wires of the full route that cross there.
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set macro_obstructions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_obstructions [odb::dbObstruction_create $block $metal4 \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+proc eco_close_macros {} {
+  set block [ord::get_db_block]
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set ::eco_macro_obstructions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::eco_macro_obstructions [odb::dbObstruction_create $block $metal4 \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
+  puts "ECO: Metal4 closed over [llength $::eco_macro_obstructions] macros for the global route"
 }
-puts "ECO: Metal4 closed over [llength $macro_obstructions] macros for the global route"
+proc eco_open_macros {} {
+  foreach obstruction $::eco_macro_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_macro_obstructions {}
+}
+eco_close_macros
 
 # Find pin access as the flow's global route stage does, then start
 pin_access
@@ -128,19 +138,72 @@ puts "ECO: $changed_cells cells new, resized or moved; wires cleared on [dict si
 # Route the cleared nets
 global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 write_guides $::env(REPORTS_DIR)/eco_route.guide
-foreach obstruction $macro_obstructions {
-  odb::dbObstruction_destroy $obstruction
+eco_open_macros
+
+# Detailed route, then reroute the nets that it left in violation
+# Run 31 ended its detailed route with 10 Metal4 shorts on two rerouted nets
+# against u_cand1's supply pins, unchanged over the last three passes. Such
+# nets get their wires cleared and a new global route with Metal4 closed over
+# the macros, then the detailed route runs again, up to two times.
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+proc eco_detailed_route {report} {
+  file delete -force $report
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+proc eco_violating_nets {report} {
+  set names [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+proc eco_reroute {names incremental_args} {
+  set block [ord::get_db_block]
+  eco_close_macros
+  global_route -start_incremental {*}$incremental_args
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental {*}$incremental_args
+  eco_open_macros
+}
+eco_detailed_route $drc_report
+for {set round 1} {$round <= 2} {incr round} {
+  set names [eco_violating_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "ECO: reroute $round of [llength $names] nets left in violation: $names"
+  eco_reroute $names $incremental_args
+  eco_detailed_route $drc_report
+}
 
 # Repair antennas on the new wires
+# The repair's own global route of the nets with new diodes also keeps off
+# the macros' Metal4.
 if {[check_antennas]} {
+  eco_close_macros
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  eco_open_macros
+  eco_detailed_route $drc_report
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set left [llength [eco_violating_nets $drc_report]]
+puts "ECO: [expr {$left == 0 ? "no net" : "$left nets"}] left in violation after the detailed route"
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
