@@ -97,3 +97,29 @@ cell's input drivers above the margin, and the setup margin is 0.08 ns
 (79aa8a7); on run 27's extraction that gives +0.086 ns with 131 swaps,
 before rerouting. The clock slews are as in run 27: the stage does not
 touch the tree.
+
+Run 31: the ECO stage of 79aa8a7 on run 27, by make eco
+--------------------------------------------------------
+
+``make eco NUM_CORES=8`` of 79aa8a7 on run 27's routed database, from 03:25
+to 04:09, in the second checkout. Its first step, sign-off's parasitics
+group alone, took 17 minutes, and the extraction that it wrote gave the
+same slack before repair as run 27's sign-off folder had (-0.6479 ns,
+TNS -7.3859 ns, hold -0.0192 ns).
+
+- On the read extraction: 131 swaps and 4 delay cells; setup +0.086 ns and
+  hold +0.031 ns after repair; 79 cells new, resized or moved, wires
+  cleared on 175 nets.
+- Incremental detailed route: 1,845, 184, 123, 14, 10, 10 and 10
+  violations, the last ten Metal4 shorts of two rerouted nets (net83263,
+  net83264) against the supply pins of u_cand1, inside the macro's outline.
+- Antenna round: 4 nets, 16 diodes; its detailed route then stopped with
+  DRT-0352 (input route guides are congested). No database was written.
+
+Reading: the Metal4 obstructions over the macros hold only during the
+stage's own global route; the detailed route may still leave the guides,
+and run 30 had simply not met it. The stage now reroutes the nets that the
+detailed route leaves in violation, with the macros closed again for their
+global route, up to two rounds, and closes them for the antenna repair's
+global route as well (15273d0). That change has not yet been run on its
+own; the clean build of run 32 runs it.

@@ -320,3 +320,13 @@ DRC is the detailed router's count.
      - 0 after one antenna round (3 diodes)
      - frozen L core
      - r29_r30_repeaters_and_eco.rst
+   * - 31
+     - f67cb02 (make eco of 79aa8a7 on run 27's routed database, 8 threads)
+     - stopped in the ECO stage's antenna round (DRT-0352), no database
+     - -0.648 before and +0.086 after sizing on the read extraction
+     - -7.39 before repair on the read extraction
+     - +0.031 on the read extraction after repair
+     - not run (incremental route)
+     - 10 Metal4 shorts against u_cand1's supply pins before the antenna round
+     - frozen L core
+     - r29_r30_repeaters_and_eco.rst
