@@ -123,3 +123,30 @@ detailed route leaves in violation, with the macros closed again for their
 global route, up to two rounds, and closes them for the antenna repair's
 global route as well (15273d0). That change has not yet been run on its
 own; the clean build of run 32 runs it.
+
+Run 30: the whole sign-off in one invocation
+--------------------------------------------
+
+``signoff run signoff/mdu.toml -D variant=eco -j 6 --record --out
+build/signoff/r30_full``, in the second checkout at 79aa8a7 (the
+configuration, constraints and limits are those of 3c5f12d), from 04:18 to
+05:16 on 2026-12-23, beside run 32's flow. It is the first single
+invocation since run 17 in which every group judged the design; it wrote
+``runs/signoff.csv``. Its verdict and the lines that are not plain passes:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, structure, antenna, crossings, coverage, equiv, grid, power,
+         placement, drc, gatesim, ir, parasitics, electrical, corners, macros, mutants,
+         exceptions, constrained, sdc, lvs, rtl, routing, goals
+   OPEN  size     1.4539e+05 cells (at most 99000), buffers and ties aside; 66000 planned
+   OPEN  slack    setup -0.003784 ns at slow in func, u_intra.chosen_operation[2]$_SDFFCE_PP0P_/Q to
+                  u_intra.output_difference[42]$_DFFE_PP_/D; 1 of 39719 endpoints; hold +0.026 ns
+   OPEN  clocks   551.01 ps (at most 150), u_uprow_chroma.read_data[38]$_DFF_P_/CLK; 92 of 19567 pins over
+   N/A   frozen, rebuilt, levels, faults, record
+   figures: power_mw=240.79 setup_slack_ns=-0.003784 hold_slack_ns=0.025976 wire_length_um=1.1205e+07
+   SIGNOFF OPEN mdu (not signed off): 26 passed; open: size, slack, clocks
+
+The rtl group again rests 28 of 61,552 compare points on 20,000 random
+cycles (``u_inter.u_satd4.satd`` bits), as in run 25, and mutants leaves the
+four known survivors.
