@@ -9,37 +9,32 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 27 (base variant, 655464e, made by make final-picture)](doc/routed_run27.png)
+![Routed layout of run 30 (eco variant: the ECO stage of 3c5f12d on run 27, made by make final-picture)](doc/routed_run30.png)
 
-Run 24's layout, which run 25 rebuilt, is in `doc/routed_run24.png`.
+Run 27's layout, before the ECO stage, is in `doc/routed_run27.png`, and run 24's, which run 25 rebuilt, in `doc/routed_run24.png`.
 
-**Latest judged run (run 25, 7f4f896, base variant, no ECO stage; `runs/r25_run24_rebuilt.rst`).**
-Run 25 rebuilt run 24 on a new machine from an empty build folder and
-repeated every figure of it; the picture above is the same layout. Every
-sign-off group has judged it, in two invocations (the first was ended by the
-machine's memory after all but five groups had reported; the second ran
-those five): drc, lvs, ir, rtl, routing, antenna, gatesim, power, equiv,
-crossings, structure, coverage, mutants, the constraint groups and the
-layout set-up groups pass; open are size (145,390 cells against 99,000),
-setup -0.846 ns at the slow corner (49 endpoints, TNS -10.6 ns; hold
-passes), the two upper-row SRAM clock pins' slew (0.493 ns against 0.476 at
-the typical corner) and 118 register clock pins over 150 ps. Because no
-single invocation covered every group, `runs/signoff.csv` still holds run
-17's figures. The project's checks pass IR, pins, the reset simulation and
-the scan shift, and the clock tree check fails 21 candidate data ports
-(0.31 ns late). Run 26 tried three tree-stage repairs and was worse in
-sum (`runs/r26_tree_slew_repairs.rst`); run 27 keeps the one that worked,
-the candidate data correction.
+**Latest judged run (run 30, eco variant of run 27; `runs/r29_r30_repeaters_and_eco.rst`).**
+Run 30 is the ECO stage of 3c5f12d on run 27's routed database (the head
+flow of 655464e from run 25's placement), timed on sign-off's own slow and
+fast extraction of run 27. Every sign-off group judged it in one invocation
+(`signoff run signoff/mdu.toml -D variant=eco -j 6 --record`, 58 minutes),
+which wrote `runs/signoff.csv`: SIGNOFF OPEN, 26 groups pass, open are size
+(145,390 cells against 99,000), setup -0.0038 ns at the slow corner on one
+endpoint of 39,719 (hold passes, +0.026 ns) and 92 register clock pins over
+the 150 ps slew limit. Before the ECO stage, run 27 had setup -0.648 ns on
+32 endpoints and hold -0.019 ns on two. The project's checks on run 30: the
+clock tree check passes the SRAM lead (1.004 ns) and every port register
+(worst -0.169 ns) and fails insertion (2.788 ns against 2.7); IR passes
+(VDD 26.10 mV against 32.4 mV).
 
-**Latest routed run (run 27, 655464e, base variant, no ECO stage; `runs/r27_candidate_correction.rst`).**
-The head flow from run 25's placement to the GDS, judged by the sign-off
-groups slack, electrical, clocks, antenna, parasitics and corners only (the
-others were not run on it): setup -0.648 ns at the slow corner (32
-endpoints), hold -0.019 ns at the fast corner on two scan-input endpoints,
-electrical passes, 92 register clock pins over 150 ps. The project's clock
-tree check passes the SRAM lead (1.003 ns) and every port register (worst
--0.168 ns), and fails insertion (2.789 ns against 2.7). The ECO stage, run
-on run 25's database (run 28), crashed in its setup repair.
+**Other runs of this session.** Run 29 put repeaters on the long clock
+wires in the tree stage: fewer clock slew misses (74, worst 310 ps) but
+insertion 3.341 ns and setup -1.221 ns, so they were taken out again. Run
+31, `make eco` of 79aa8a7 on run 27 (a wider setup margin and a rule that
+keeps a swapped cell's input drivers above it), sized to +0.086 ns on the
+read extraction but left 10 Metal4 shorts over `u_cand1` and stopped in
+its antenna round; the stage now reroutes such nets (15273d0), which has
+not yet been run on its own.
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
@@ -48,9 +43,12 @@ their run, and simulation figures their commit; the run table
 (`runs/runs.rst`) gives each run's RTL and flow commits. Runs 24 and 25 are
 the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 (setup -0.846 ns, against run 17's -2.382 ns); run 27's -0.648 ns is the
-best routed setup so far. The sign-off figures of run 25 come from the
-checkout of 7f4f896, those of run 26 from 4d11ac1, those of run 27 from
-655464e, and those of run 17 from ad628b0; the documents and
+best routed setup without the ECO stage, and run 30's -0.0038 ns the best
+with it. The sign-off figures of run 30 and `runs/signoff.csv` come from
+the checkout of 79aa8a7 (run 30's database was made by the ECO stage of
+3c5f12d), those of run 29 from c5ca8bd, those of run 25 from 7f4f896,
+those of run 26 from 4d11ac1, those of run 27 from 655464e, and those of
+run 17 from ad628b0; the documents and
 pending rows are those of the commit that adds them. The design is about
 4.4 times its planned size.
 
@@ -65,29 +63,29 @@ pending rows are those of the commit that adds them. The design is about
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | global route 0 overflow; detailed route 0 violations after two antenna rounds in runs 24 to 27; the ECO stage has not closed an incremental route since run 8 (44 shorts in run 13, 207 violations in run 18) and crashed in its repair in run 28 | sign-off `routing` 6 of 6, run 25 | met on the base variant of run 25 |
-| Antennas | no violation | none after two antenna rounds (532 diodes) | sign-off `antenna`, runs 24 and 25 | met |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 27: setup -0.648 ns in func at the slow corner (32 of 39,719 endpoints, TNS -7.38 ns), worst into `u_loop.u_level_buffer.lvl_write_data[26]`; hold -0.019 ns at the fast corner on 2 scan-input endpoints. Run 25: setup -0.846 ns (49 endpoints), hold passes. Run 26: -1.335 ns. Run 17: -2.382 ns | sign-off `slack`, runs 25, 26 and 27 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 27: none over. Run 25: the clock pins of `u_uprow_luma` and `u_uprow_chroma` at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25, 26 and 27 | met in run 27 |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in run 27 (worst 551.0 ps, `u_uprow_chroma.read_data[38]`), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25, 26 and 27 | open |
-| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 25: 0.14% at the workload's power (sign-off, ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check) | sign-off `ir` and `scripts/check_ir.tcl`, run 25 | met |
-| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 17 and 25 | met |
-| Power | the workload on the final netlist with its parasitics | sign-off `power` 4 of 4 in run 25 (its figure was not kept: the invocation ended before its report); 242.20 mW in run 17 | runs 25 and 17 | met |
-| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 17 and 25 | met |
-| DRC | the kit's deck, clean | 0 markers in 590 rules of the main deck; the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, runs 17 and 25 | met |
-| Netlist against RTL | final netlist equal to the RTL | passes on run 25's final netlist: 231 of 231 outputs and 19,745 of 19,773 register next states proved, 28 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits) | sign-off `rtl`, run 25 | met, 28 points by simulation |
-| Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, run 25 | met |
-| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | structure 7 of 7, crossings 9 of 9 (no chain end on a synchronizer's first stage) | sign-off `structure`, `crossings`, run 25 | met |
-| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, run 25 | met |
-| Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (placement 3 of 3, macros 15 of 15, grid 7 of 7, parasitics 3 of 3, corners 12 of 12, routing 6 of 6) | sign-off, run 25 | met |
+| Routing | Metal1 to Metal5, no violation | run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes), the first since run 8; run 31's left 10 Metal4 shorts over `u_cand1` and stopped in its antenna round (DRT-0352). The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 | sign-off `routing` 6 of 6, runs 25 and 30 | met in run 30 |
+| Antennas | no violation | none: 532 diodes after two rounds in run 27, 3 more in run 30's ECO stage | sign-off `antenna`, runs 25 and 30 | met |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 30 (ECO stage on run 27): setup -0.0038 ns in func at the slow corner, 1 of 39,719 endpoints, into `u_intra.output_difference[42]`; hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29 and 30 | open (3.8 ps on one endpoint) |
+| Slew, capacitance, fanout | Liberty and SDC limits | runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | met in runs 27 and 30 |
+| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27 and 30 (worst 551.0 ps, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 30 | open |
+| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 30: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25 and 30 | met |
+| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25 and 30 | met |
+| Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
+| LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 25 and 30 | met |
+| DRC | the kit's deck, clean | 0 markers in the main deck (3 of 3 items); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, runs 25 and 30 | met |
+| Netlist against RTL | final netlist equal to the RTL | passes on run 30's final netlist (7 of 7 items), 28 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits), as in run 25 | sign-off `rtl`, runs 25 and 30 | met, 28 points by simulation |
+| Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, runs 25 and 30 | met |
+| Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | structure 7 of 7, crossings 9 of 9 (no chain end on a synchronizer's first stage) | sign-off `structure`, `crossings`, runs 25 and 30 | met |
+| Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, runs 25 and 30 | met |
+| Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (placement 3 of 3, macros 15 of 15, grid 7 of 7, parasitics 3 of 3, corners 12 of 12, routing 6 of 6) | sign-off, runs 25 and 30 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain of the final netlist | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 25 | met |
-| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: max 2.662 ns in runs 24 and 25; 2.789 ns in run 27 and 2.913 ns in run 26, both at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver | `scripts/check_clock_tree.tcl`, runs 25, 26 and 27 | open (met in run 25) |
-| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.003 ns in run 27, 1.000 ns in runs 24 and 25; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25, 26 and 27 | met |
-| Port registers | within 214 ps of the mean arrival (R9) | run 27: all within, worst -0.168 ns (`src_tdata[2]`); run 26 likewise (-0.179 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25, 26 and 27 | met from run 26 on |
+| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: max 2.788 ns in run 30 and 2.789 ns in run 27, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 30 | open (met in run 25) |
+| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
+| Port registers | within 214 ps of the mean arrival (R9) | run 30: all within, worst -0.169 ns (`src_tdata[2]`); run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met in runs 26, 27 and 30 |
 | No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkouts of 99013d1 and ec9b779 | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
-| Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off run of run 25, RTL f67cb02 | met |
+| Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off runs of runs 25 and 30, RTL f67cb02 | met |
 
 ## Open items
 
@@ -96,11 +94,19 @@ pending rows are those of the commit that adds them. The design is about
   transpose, and the intra search to about 23,700. `INTRA_LANES` moves the
   total by about 1,200 cells. The die that this needs (3 mm wide) sets the
   clock insertion and the wire lengths that the timing misses come from.
-- **Setup at the slow corner.** Run 27 (no ECO stage): -0.648 ns on 32
-  endpoints; run 25: -0.846 ns on 49. The ECO stage (run 28) repaired on
-  the global routes' estimate, where 727 endpoints fail against 49 at
-  sign-off, and OpenROAD crashed in that repair; it needs to time on the
-  sign-off's parasitics and repair only the endpoints that fail there. The history that led there: in run 8, after the ECO stage the worst paths are SRAM
+- **Setup at the slow corner.** Run 30 (the ECO stage on run 27): -0.0038
+  ns on one endpoint, `u_intra.output_difference[42]`, whose path runs
+  through a cell that the stage swapped for another path; run 27 without
+  the stage: -0.648 ns on 32 endpoints. The ECO stage now times on
+  sign-off's own extraction and sizes cells of the same function, with hold
+  delay cells (`flow/eco_sizing.tcl`): OpenROAD's repair_timing crashed on
+  the read extraction, and on the global routes' estimate it had 727
+  failing endpoints to work on against sign-off's 49 (run 28). Since run 30
+  it keeps every path through a swapped cell's input drivers above a 0.08 ns
+  margin; that version (run 31) reached +0.086 ns before rerouting, but its
+  route left 10 Metal4 shorts over `u_cand1` and stopped in the antenna
+  round, and the reroute of such nets added after it has not yet run on its
+  own. The history that led there: in run 8, after the ECO stage the worst paths are SRAM
   reads, whose registers the placer left 100 to 400 um from the macros'
   outputs, and loop nets that leave the channel between `u_upnb` and
   `u_src1` by its open end, on which the ECO stage's buffering failed
@@ -143,42 +149,40 @@ pending rows are those of the commit that adds them. The design is about
   placed report counts before any repair, and since run 12 the loop clock
   gate's enable against the gate's early clock.
 - **Clock tree.** Runs 24 and 25 pass insertion (2.662 ns) and the SRAM
-  lead (1.000 ns) on the extraction. Open there: the upper-row SRAMs' clock
-  pins, at the far end of the west branch's 856 um column net, over the
-  macro's slew limit (0.493 ns against 0.476), 118 register clock pins over
-  150 ps, and 21 candidate data ports late. The tree builder leaves branch
-  and leaf nets of 400 to 1,600 um (SRAM read registers along a macro's pin
-  edge, the estimators' result registers, registers hanging alone on branch
-  nets). Run 26 split far registers off such nets and cut the clock slew
-  misses to 18, but broke the fanout of 8 on five drivers, lengthened a
-  branch net that set a new latest register (2.913 ns), and its non-default
-  rule on the SRAM branch was taken off by the global route stage before
-  routing. The candidate data correction put every port register within
-  214 ps, and run 27 kept it alone: ports and SRAM lead pass, the SRAM
-  clock pins' slew passes on that route, but the insertion reaches
-  2.789 ns at upper-row SRAM read registers whose leaf buffer hangs about
-  840 um from its driver on a branch net. The next attempt needs the split
-  with the parent nets held to eight loads, repeaters on the long branch
-  nets, and the SRAM rule kept through global route (runs 26 and 27
-  records).
+  lead (1.000 ns) on the extraction. The tree builder leaves branch and
+  leaf nets of 400 to 1,100 um: on run 27, 48 clock nets reach a load over
+  300 um from their driver, most from the tree's last branching level to a
+  leaf buffer, and the worst clock slews sit behind them.
+  Two attempts at the slew limit have missed it, each losing elsewhere: run
+  26 split far registers off such nets (18 pins over, but five drivers over
+  the fanout of 8, insertion 2.913 ns, setup -1.335 ns); run 29 put a buffer every 400 um on
+  each long clock wire after the tree was built (74 pins over, worst 310
+  ps, but insertion 3.341 ns, setup -1.221 ns and four port registers
+  beyond 214 ps, since the tree was no longer balanced). Run 27, which kept
+  only run 26's candidate data correction, passes the ports and the SRAM
+  lead with 92 pins over and insertion 2.789 ns, at upper-row SRAM read
+  registers whose leaf buffer hangs about 840 um from its driver. The best
+  slew figure is
+  run 26's 18 pins; what limits it is that the long wires come from the
+  tree builder's own topology, so a repair has to go into its balancing
+  (its buffer distance, now 600 um for insertion's sake, or a tree of the
+  project's own), not after it (runs 26, 27 and 29 records).
 - **Netlist against RTL.** The register-naming synthesis
   (`SYNTH_REGISTER_NAMES=1`, `flow/synth_registers.tcl`) lets the
   comparison pair every register; on run 25's final netlist 28 compare
   points rest on random cycles rather than a proof (`u_inter.u_satd4.satd`
   bits).
 - **`make signoff` end to end.** It builds the base variant, runs the ECO
-  stage, signs off the ECO variant and runs the own checks. It has never run
-  end to end: run 17's ECO stage was stopped for memory, and run 28's ECO
-  stage crashed in its setup repair (signal 11) on run 25's database. The
-  head flow alone builds from an empty folder to the GDS in 1 h 52 min on 12
-  threads on this machine (run 25). A whole sign-off run at -j 12 needs more
-  than the machine's 47 GB (the command's own process reached 23 GB and its
-  DRC, LVS, IR and routing jobs about 25 GB more): run 25's first invocation
-  was ended by the kernel for memory, and its last five groups were run
-  apart at -j 4. The ECO stage's incremental route has not closed since run
-  8 (207 violations on run 13's database in run 18, 176 of them Metal4 shorts
-  to SRAM supply pins); the Metal4 obstructions it now sets over the macros
-  during its global route have not yet reached a detailed route.
+  stage (first sign-off's parasitics group, for its extraction), signs off
+  the ECO variant with `--record` at 6 jobs and runs the own checks. It has
+  not yet finished end to end. Run 32 is `make signoff NUM_CORES=12` in a
+  build folder that began empty: its first invocation (3c5f12d) built
+  synthesis and placement, the same placement as run 25 to the byte, and
+  was stopped in detailed routing once run 29 showed the repeaters worse;
+  its second (15273d0) rebuilds from the tree stage and was still running
+  when these figures were written. A whole sign-off at -j 12 needs more
+  than the machine's 47 GB (run 25); at -j 6 beside a 12-thread flow it
+  held (run 30, 58 minutes).
 
 - **DRC extra rules.** The kit's extra rules are left out, as a release
   leaves them out for a block of over 10,000 cells; two of their seven parts
