@@ -150,3 +150,19 @@ invocation since run 17 in which every group judged the design; it wrote
 The rtl group again rests 28 of 61,552 compare points on 20,000 random
 cycles (``u_inter.u_satd4.satd`` bits), as in run 25, and mutants leaves the
 four known survivors.
+
+Project checks on run 30 (``make project-checks FLOW_VARIANT=eco``, 79aa8a7):
+
+.. code-block:: text
+
+   check_clock_tree: clk insertion over 19509 registers: mean 2.269 ns, max 2.788 ns (late)
+   check_clock_tree: FAIL clk insertion 2.788 ns is over 2.7 ns
+   check_clock_tree: SRAM clock pins: mean 1.157 ns against the register mean 2.161 ns, so 1.004 ns early (band 0.9 to 1.3 ns)
+   check_clock_tree: clk ports: 457, with 525 port registers, worst -0.169 ns from the mean at u_src_in.entry_data[1][2]$_DFFE_PP_/CLK (src_tdata[2])
+   check_ir: VDD worst drop 26.10 mV of 32.4 mV (2.42% of 1.08 V), power 7.09e-01 W
+   check_ir: VSS worst drop 19.20 mV of 32.4 mV (1.78% of 1.08 V), power 7.09e-01 W
+   check_ir: PASS
+   check_pins: PASS
+   X RESET PASS
+   SCAN SHIFT PASS
+   project checks: 1 failed

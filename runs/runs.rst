@@ -312,7 +312,7 @@ DRC is the detailed router's count.
      - r29_r30_repeaters_and_eco.rst
    * - 30
      - f67cb02 (ECO stage of 3c5f12d on run 27's routed database, sign-off's extraction of run 27, 4 threads)
-     - GDS of the eco variant; sign-off groups slack, clocks and electrical only
+     - GDS of the eco variant; whole sign-off in one invocation (SIGNOFF OPEN: size, slack, clocks); project checks
      - -0.648 before and +0.054 after sizing on the read extraction; sign-off -0.0038
      - sign-off -0.0038 (1 endpoint)
      - +0.031 on the read extraction; sign-off +0.026
