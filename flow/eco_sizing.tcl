@@ -73,6 +73,40 @@ proc eco_path_stages {path} {
   return [lsort -real -decreasing -index 0 $stages]
 }
 
+# Cells whose nets reach across a macro
+# A swapped cell's nets are rerouted. Where a net's pins lie on both sides
+# of an SRAM, the detailed route crossed the macro on Metal4 and shorted its
+# supply pins: in run 31 two nets from below u_cand1 to cells along its
+# upper edge (net83263, net83264, on place83269) kept 10 shorts through
+# three passes, and rerouting them alone made 20. Such cells are not swapped.
+proc eco_crosses_macro {sta_inst} {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst $sta_inst]
+  if {![info exists ::eco_macro_boxes]} {
+    set ::eco_macro_boxes {}
+    foreach macro [$block getInsts] {
+      if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    foreach macro $::eco_macro_boxes {
+      lassign $macro x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Upsize cells on the failing setup paths at the slow corner
 # Each round takes every endpoint below the margin, worst first, and tries
 # the cells of its worst path in order of stage delay, one size step at a
@@ -111,7 +145,7 @@ proc eco_upsize {margin rounds cells_per_path} {
         set inst [get_cells [lindex $stage 1]]
         set cell [get_property $inst ref_name]
         set next [eco_next_size $families $cell]
-        if {$next eq ""} {
+        if {$next eq "" || [eco_crosses_macro $inst]} {
           continue
         }
         incr tried
