@@ -166,3 +166,24 @@ Project checks on run 30 (``make project-checks FLOW_VARIANT=eco``, 79aa8a7):
    X RESET PASS
    SCAN SHIFT PASS
    project checks: 1 failed
+
+Runs 32 to 34 (state when this record was written, 05:55)
+---------------------------------------------------------
+
+- Run 32 is ``make signoff NUM_CORES=12`` in a third checkout whose build
+  folder began empty. Its first invocation (3c5f12d, from 01:24) built
+  synthesis and placement; the placed database is byte for byte run 25's
+  (same MD5), so placement repeats at 12 threads. It was stopped in
+  detailed routing at 02:50, since it carried run 29's repeaters. The
+  second invocation (b0da1af for the flow, 15273d0 for the ECO stage, from
+  03:37) rebuilt from the tree stage to the GDS and ran ``make eco``; its
+  ECO stage met the same 10 Metal4 shorts as run 31 (the same counts pass
+  by pass: run 27's flow repeats at 12 threads), and the reroute of 15273d0
+  made them 20 in its first round.
+- Run 33, a second round of the ECO stage on run 30 with sign-off's
+  extraction of run 30, was started at 05:36 and stopped at 05:50 before
+  its route, to make room for run 34.
+- Run 34 is the ECO stage of db21881 (which leaves out cells whose nets
+  reach across an SRAM) on run 27, with run 27's sign-off extraction, on 6
+  threads, from 05:51. Before rerouting, on the read extraction, that
+  sizing gives +0.086 ns with 125 swaps.
