@@ -174,9 +174,9 @@ Runs 32 to 34 (state when this record was written, 05:55)
   folder began empty. Its first invocation (3c5f12d, from 01:24) built
   synthesis and placement; the placed database is byte for byte run 25's
   (same MD5), so placement repeats at 12 threads. It was stopped in
-  detailed routing at 02:50, since it carried run 29's repeaters. The
+  detailed routing at 03:21, since it carried run 29's repeaters. The
   second invocation (b0da1af for the flow, 15273d0 for the ECO stage, from
-  03:37) rebuilt from the tree stage to the GDS and ran ``make eco``; its
+  03:36) rebuilt from the tree stage to the GDS and ran ``make eco``; its
   ECO stage met the same 10 Metal4 shorts as run 31 (the same counts pass
   by pass: run 27's flow repeats at 12 threads), and the reroute of 15273d0
   made them 20 in its first round.
