@@ -33,8 +33,10 @@ insertion 3.341 ns and setup -1.221 ns, so they were taken out again. Run
 31, `make eco` of 79aa8a7 on run 27 (a wider setup margin and a rule that
 keeps a swapped cell's input drivers above it), sized to +0.086 ns on the
 read extraction but left 10 Metal4 shorts over `u_cand1` and stopped in
-its antenna round; the stage now reroutes such nets (15273d0), which has
-not yet been run on its own.
+its antenna round. Rerouting the two nets that carried them (15273d0) made
+20 in run 32. The sizing now leaves out cells whose nets reach across an
+SRAM (db21881, +0.086 ns before rerouting); run 34, that stage on run 27,
+was still running when these figures were written.
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
@@ -179,8 +181,9 @@ pending rows are those of the commit that adds them. The design is about
   build folder that began empty: its first invocation (3c5f12d) built
   synthesis and placement, the same placement as run 25 to the byte, and
   was stopped in detailed routing once run 29 showed the repeaters worse;
-  its second (15273d0) rebuilds from the tree stage and was still running
-  when these figures were written. A whole sign-off at -j 12 needs more
+  its second (b0da1af, ECO stage of 15273d0) rebuilt from the tree stage
+  to the GDS, repeating run 27, and its ECO stage met run 31's Metal4
+  shorts; it was still running when these figures were written. A whole sign-off at -j 12 needs more
   than the machine's 47 GB (run 25); at -j 6 beside a 12-thread flow it
   held (run 30, 58 minutes).
 
