@@ -192,10 +192,12 @@ for {set round 1} {$round <= 2} {incr round} {
   eco_detailed_route $drc_report
 }
 
-# Repair antennas on the new wires
+# Repair antennas on the new wires, in up to three rounds
 # The repair's own global route of the nets with new diodes also keeps off
-# the macros' Metal4.
-if {[check_antennas]} {
+# the macros' Metal4. One round left one net over the ratio in run 34
+# (u_uprow_luma.read_data[17] on Metal3, 249 against 200 at sign-off).
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  puts "ECO: antenna round $round"
   eco_close_macros
   repair_antennas
   eco_open_macros
