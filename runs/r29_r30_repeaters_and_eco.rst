@@ -167,23 +167,76 @@ Project checks on run 30 (``make project-checks FLOW_VARIANT=eco``, 79aa8a7):
    SCAN SHIFT PASS
    project checks: 1 failed
 
-Runs 32 to 34 (state when this record was written, 05:55)
----------------------------------------------------------
+Run 32: make signoff from an empty build folder
+------------------------------------------------
 
-- Run 32 is ``make signoff NUM_CORES=12`` in a third checkout whose build
-  folder began empty. Its first invocation (3c5f12d, from 01:24) built
-  synthesis and placement; the placed database is byte for byte run 25's
-  (same MD5), so placement repeats at 12 threads. It was stopped in
-  detailed routing at 03:21, since it carried run 29's repeaters. The
-  second invocation (b0da1af for the flow, 15273d0 for the ECO stage, from
-  03:36) rebuilt from the tree stage to the GDS and ran ``make eco``; its
-  ECO stage met the same 10 Metal4 shorts as run 31 (the same counts pass
-  by pass: run 27's flow repeats at 12 threads), and the reroute of 15273d0
-  made them 20 in its first round.
-- Run 33, a second round of the ECO stage on run 30 with sign-off's
-  extraction of run 30, was started at 05:36 and stopped at 05:50 before
-  its route, to make room for run 34.
-- Run 34 is the ECO stage of db21881 (which leaves out cells whose nets
-  reach across an SRAM) on run 27, with run 27's sign-off extraction, on 6
-  threads, from 05:51. Before rerouting, on the read extraction, that
-  sizing gives +0.086 ns with 125 swaps.
+``make signoff NUM_CORES=12`` in a third checkout whose build folder began
+empty. Its first invocation (3c5f12d, from 01:24) built synthesis and
+placement; the placed database is byte for byte run 25's (same MD5), so
+placement repeats at 12 threads. It was stopped in detailed routing at
+03:21, since it carried run 29's repeaters. The second invocation (b0da1af
+for the flow, 15273d0 for the ECO stage, from 03:36 to about 07:35) rebuilt
+from the tree stage to the GDS, ran ``make eco`` (sign-off's parasitics
+group, then the ECO stage), the whole sign-off at 6 jobs with ``--record``
+(its own checkout's ``runs/signoff.csv``, not copied here) and the project
+checks. It is the first run of ``make signoff`` through all of its steps.
+
+- Base variant: the same figures as run 27 at every stage that was
+  compared (global route -2.34 ns before repair and -0.55 ns after; detailed
+  route 45,224, 12,573, 10,423, 178, 2 and 0 violations; -0.6479 ns on
+  sign-off's extraction before the ECO stage).
+- ECO stage: 131 swaps and 4 delay cells, as run 31; the detailed route
+  left run 31's 10 Metal4 shorts, the two reroutes of 15273d0 made them 20
+  and 28, and after the antenna round (4 nets, 16 diodes) 36 violations on
+  the same two nets remained.
+
+.. code-block:: text
+
+   FAIL  routing   4 of 6: rules/Short/Metal4: 4 (VDD and net83264 at 2556.960 955.020 um,
+                   VSS and net83263 at 2614.320 975.290 um, ...); shorts: 2
+   FAIL  lvs       11 of 12: 2 shorts, VDD with net83264, VSS with net83263
+   FAIL  slack     nothing fails under the pending row mdu:slack: remove the row
+   OPEN  size      1.4539e+05 cells (at most 99000)
+   OPEN  clocks    540.78 ps (at most 150), u_uprow_chroma.read_data[38]$_DFF_P_/CLK; 92 of 19567 pins over
+   PASS  the other 24 groups, drc among them
+   figures: setup_slack_ns=0.088927 hold_slack_ns=0.027036 power_mw=240.79
+   SIGNOFF FAIL mdu (not signed off): 24 passed; failed: routing, lvs, slack; open: size, clocks
+
+Reading: ``make signoff`` runs through; setup and hold both close on this
+database (+0.089 and +0.027 ns), and what fails is the two shorted nets
+across u_cand1 that the ECO stage's route could not mend. The project
+checks' clock tree check reads insertion 2.790 ns (fails, as in run 30).
+
+Run 33
+------
+
+A second round of the ECO stage on run 30 with sign-off's extraction of
+run 30, started at 05:36 and stopped at 05:50 before its route, to make
+room for run 34. It decided nothing.
+
+Run 34: the ECO stage of db21881 on run 27
+-------------------------------------------
+
+The ECO stage of db21881 (sizing leaves out cells whose nets reach across
+an SRAM) on run 27's routed database, with run 27's sign-off extraction,
+on 6 threads, from 05:51 to 06:58, then ``signoff run signoff/mdu.toml -D
+variant=eco -j 3 --only slack,electrical,clocks,antenna,routing``.
+
+- Sizing: 125 swaps and 4 delay cells; +0.086 ns and hold +0.031 ns on the
+  read extraction; 80 cells new, resized or moved, wires cleared on 179
+  nets.
+- Detailed route: 1,774, 178, 111 and 0 violations; antenna round of 3
+  nets (8 diodes), then 103, 13, 8 and 0 violations; the stage's own
+  antenna check then still found 1 net.
+
+.. code-block:: text
+
+   PASS  slack       (its only miss: nothing fails under the pending row mdu:slack)
+   PASS  electrical  19 of 19
+   FAIL  antenna     1 net: u_uprow_luma.read_data[17] on Metal3 at _401789_/A1 (ratio 249.10, at most 200.00)
+   (clocks and routing had not reported when this record was written)
+
+Reading: leaving the nets across SRAMs alone let the route close at 0
+violations, and setup and hold pass at sign-off. The stage ran one antenna
+round, which left one net over the ratio; it now runs up to three while
+its check finds one (73abb14), which has not yet been run.

@@ -330,3 +330,33 @@ DRC is the detailed router's count.
      - 10 Metal4 shorts against u_cand1's supply pins before the antenna round
      - frozen L core
      - r29_r30_repeaters_and_eco.rst
+   * - 32
+     - f67cb02 (make signoff NUM_CORES=12 from an empty build folder: synthesis and placement at 3c5f12d, the tree stage on at b0da1af, ECO stage of 15273d0)
+     - GDS of the eco variant; whole sign-off (SIGNOFF FAIL: routing, lvs; open size, clocks); project checks
+     - base as run 27 (-2.34 and -0.55 at global route); sign-off +0.089 on the eco variant
+     - 0 at sign-off
+     - sign-off +0.027
+     - 0
+     - eco variant: 4 Metal4 shorts of two nets across u_cand1 (sign-off routing 4 of 6, lvs 11 of 12)
+     - frozen L core
+     - r29_r30_repeaters_and_eco.rst
+   * - 33
+     - f67cb02 (second ECO round on run 30, 15273d0)
+     - stopped before its route
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - frozen L core
+     - r29_r30_repeaters_and_eco.rst
+   * - 34
+     - f67cb02 (ECO stage of db21881 on run 27's routed database, run 27's sign-off extraction, 6 threads)
+     - GDS of the eco variant; sign-off groups slack, electrical, clocks, antenna and routing only
+     - +0.086 after sizing on the read extraction; sign-off slack passes (+0.072 in the clk group)
+     - 0 at sign-off
+     - +0.031 on the read extraction; sign-off passes
+     - not run (incremental route)
+     - 0 after one antenna round (8 diodes); sign-off antenna: 1 net over the ratio
+     - frozen L core
+     - r29_r30_repeaters_and_eco.rst

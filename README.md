@@ -27,16 +27,23 @@ clock tree check passes the SRAM lead (1.004 ns) and every port register
 (worst -0.169 ns) and fails insertion (2.788 ns against 2.7); IR passes
 (VDD 26.10 mV against 32.4 mV).
 
-**Other runs of this session.** Run 29 put repeaters on the long clock
-wires in the tree stage: fewer clock slew misses (74, worst 310 ps) but
-insertion 3.341 ns and setup -1.221 ns, so they were taken out again. Run
-31, `make eco` of 79aa8a7 on run 27 (a wider setup margin and a rule that
-keeps a swapped cell's input drivers above it), sized to +0.086 ns on the
-read extraction but left 10 Metal4 shorts over `u_cand1` and stopped in
-its antenna round. Rerouting the two nets that carried them (15273d0) made
-20 in run 32. The sizing now leaves out cells whose nets reach across an
-SRAM (db21881, +0.086 ns before rerouting); run 34, that stage on run 27,
-was still running when these figures were written.
+**Latest runs (runs 32 and 34; `runs/r29_r30_repeaters_and_eco.rst`).**
+Run 32 is the first `make signoff` through all of its steps, from a build
+folder that began empty (its first invocation built synthesis and
+placement, the second rebuilt from the tree stage after the repeaters of
+run 29 were taken out). Its base variant repeats run 27 at every stage
+compared. On its ECO variant (the stage of 15273d0) setup and hold close
+(+0.089 and +0.027 ns), but two nets rerouted across `u_cand1` short its
+Metal4 supply pins, so routing and lvs fail: SIGNOFF FAIL, 24 groups pass,
+open size and clocks. Run 34 is the ECO stage of db21881, which leaves out
+cells whose nets reach across an SRAM, on run 27: the route closes at 0
+violations, setup and hold pass at sign-off (+0.072 ns on the clk group),
+electrical passes, and one net is over the antenna ratio (249 against 200)
+after the stage's single antenna round; the stage now runs up to three
+(73abb14), not yet run. Run 29 put repeaters on the long clock wires in
+the tree stage: fewer clock slew misses (74, worst 310 ps) but insertion
+3.341 ns and setup -1.221 ns, so they were taken out again. Run 31 (`make
+eco` of 79aa8a7) met the shorts first and stopped in its antenna round.
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
@@ -46,7 +53,9 @@ their run, and simulation figures their commit; the run table
 the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 (setup -0.846 ns, against run 17's -2.382 ns); run 27's -0.648 ns is the
 best routed setup without the ECO stage, and run 30's -0.0038 ns the best
-with it. The sign-off figures of run 30 and `runs/signoff.csv` come from
+with it, and runs 32 and 34 meet setup and hold on their ECO variants.
+The sign-off figures of run 32 come from the checkout of 15273d0, those of
+run 34 from db21881, and those of run 30 and `runs/signoff.csv` from
 the checkout of 79aa8a7 (run 30's database was made by the ECO stage of
 3c5f12d), those of run 29 from c5ca8bd, those of run 25 from 7f4f896,
 those of run 26 from 4d11ac1, those of run 27 from 655464e, and those of
@@ -65,11 +74,11 @@ pending rows are those of the commit that adds them. The design is about
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes), the first since run 8; run 31's left 10 Metal4 shorts over `u_cand1` and stopped in its antenna round (DRT-0352). The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 | sign-off `routing` 6 of 6, runs 25 and 30 | met in run 30 |
-| Antennas | no violation | none: 532 diodes after two rounds in run 27, 3 more in run 30's ECO stage | sign-off `antenna`, runs 25 and 30 | met |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 30 (ECO stage on run 27): setup -0.0038 ns in func at the slow corner, 1 of 39,719 endpoints, into `u_intra.output_difference[42]`; hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29 and 30 | open (3.8 ps on one endpoint) |
+| Routing | Metal1 to Metal5, no violation | run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25 and 30; 4 of 6, run 32 | met in run 30 |
+| Antennas | no violation | run 34: 1 net over the ratio after the ECO stage's one antenna round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32 and 34 | open in run 34 |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | met in run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, +0.072 ns in the clk group at the slow corner) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32 and 34 | met in runs 32 and 34 |
 | Slew, capacitance, fanout | Liberty and SDC limits | runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | met in runs 27 and 30 |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27 and 30 (worst 551.0 ps, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 30 | open |
+| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30 and 32 (worst 551.0 ps, 540.8 ps in run 32, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 32 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 30: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25 and 30 | met |
 | Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25 and 30 | met |
 | Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
@@ -96,10 +105,11 @@ pending rows are those of the commit that adds them. The design is about
   transpose, and the intra search to about 23,700. `INTRA_LANES` moves the
   total by about 1,200 cells. The die that this needs (3 mm wide) sets the
   clock insertion and the wire lengths that the timing misses come from.
-- **Setup at the slow corner.** Run 30 (the ECO stage on run 27): -0.0038
-  ns on one endpoint, `u_intra.output_difference[42]`, whose path runs
-  through a cell that the stage swapped for another path; run 27 without
-  the stage: -0.648 ns on 32 endpoints. The ECO stage now times on
+- **Setup at the slow corner.** Met on the ECO variant in runs 32 and 34.
+  Run 30 (the first version of the stage, on run 27): -0.0038 ns on one
+  endpoint, `u_intra.output_difference[42]`, whose path runs through a cell
+  that the stage swapped for another path; run 27 without the stage:
+  -0.648 ns on 32 endpoints. The ECO stage now times on
   sign-off's own extraction and sizes cells of the same function, with hold
   delay cells (`flow/eco_sizing.tcl`): OpenROAD's repair_timing crashed on
   the read extraction, and on the global routes' estimate it had 727
@@ -107,8 +117,9 @@ pending rows are those of the commit that adds them. The design is about
   it keeps every path through a swapped cell's input drivers above a 0.08 ns
   margin; that version (run 31) reached +0.086 ns before rerouting, but its
   route left 10 Metal4 shorts over `u_cand1` and stopped in the antenna
-  round, and the reroute of such nets added after it has not yet run on its
-  own. The history that led there: in run 8, after the ECO stage the worst paths are SRAM
+  round. Rerouting those nets did not mend them (run 32); leaving out cells
+  whose nets reach across an SRAM did (run 34), which left one antenna
+  net. The history that led there: in run 8, after the ECO stage the worst paths are SRAM
   reads, whose registers the placer left 100 to 400 um from the macros'
   outputs, and loop nets that leave the channel between `u_upnb` and
   `u_src1` by its open end, on which the ECO stage's buffering failed
@@ -177,13 +188,15 @@ pending rows are those of the commit that adds them. The design is about
 - **`make signoff` end to end.** It builds the base variant, runs the ECO
   stage (first sign-off's parasitics group, for its extraction), signs off
   the ECO variant with `--record` at 6 jobs and runs the own checks. It has
-  not yet finished end to end. Run 32 is `make signoff NUM_CORES=12` in a
+  run through once. Run 32 is `make signoff NUM_CORES=12` in a
   build folder that began empty: its first invocation (3c5f12d) built
   synthesis and placement, the same placement as run 25 to the byte, and
   was stopped in detailed routing once run 29 showed the repeaters worse;
   its second (b0da1af, ECO stage of 15273d0) rebuilt from the tree stage
-  to the GDS, repeating run 27, and its ECO stage met run 31's Metal4
-  shorts; it was still running when these figures were written. A whole sign-off at -j 12 needs more
+  to the GDS, repeating run 27, ran the ECO stage, which met run 31's
+  Metal4 shorts, the whole sign-off (SIGNOFF FAIL on routing and lvs from
+  those shorts, with setup and hold met) and the project checks. So the
+  target runs through; its result is not yet clean. A whole sign-off at -j 12 needs more
   than the machine's 47 GB (run 25); at -j 6 beside a 12-thread flow it
   held (run 30, 58 minutes).
 
