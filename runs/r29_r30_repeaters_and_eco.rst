@@ -205,7 +205,9 @@ checks. It is the first run of ``make signoff`` through all of its steps.
 Reading: ``make signoff`` runs through; setup and hold both close on this
 database (+0.089 and +0.027 ns), and what fails is the two shorted nets
 across u_cand1 that the ECO stage's route could not mend. The project
-checks' clock tree check reads insertion 2.790 ns (fails, as in run 30).
+checks: the clock tree check reads insertion 2.790 ns (fails, as in run
+30); IR, pins, the reset simulation and the scan shift pass ("project
+checks: 1 failed").
 
 Run 33
 ------
@@ -234,7 +236,10 @@ variant=eco -j 3 --only slack,electrical,clocks,antenna,routing``.
    PASS  slack       (its only miss: nothing fails under the pending row mdu:slack)
    PASS  electrical  19 of 19
    FAIL  antenna     1 net: u_uprow_luma.read_data[17] on Metal3 at _401789_/A1 (ratio 249.10, at most 200.00)
-   (clocks and routing had not reported when this record was written)
+   OPEN  clocks      540.7 ps (at most 150), u_uprow_chroma.read_data[38]$_DFF_P_/CLK; 92 of 19567 pins over
+   PASS  routing     6 of 6
+   figures: setup_slack_ns=0.071826 hold_slack_ns=0.031276 wire_length_um=1.1206e+07
+   SIGNOFF FAIL mdu (not signed off): 2 passed; failed: antenna, slack (the pending row); open: clocks
 
 Reading: leaving the nets across SRAMs alone let the route close at 0
 violations, and setup and hold pass at sign-off. The stage ran one antenna

@@ -35,10 +35,12 @@ run 29 were taken out). Its base variant repeats run 27 at every stage
 compared. On its ECO variant (the stage of 15273d0) setup and hold close
 (+0.089 and +0.027 ns), but two nets rerouted across `u_cand1` short its
 Metal4 supply pins, so routing and lvs fail: SIGNOFF FAIL, 24 groups pass,
-open size and clocks. Run 34 is the ECO stage of db21881, which leaves out
+open size and clocks. Its project checks: IR, pins, reset and scan shift
+pass, the clock tree check fails insertion (2.790 ns). Run 34 is the ECO stage of db21881, which leaves out
 cells whose nets reach across an SRAM, on run 27: the route closes at 0
-violations, setup and hold pass at sign-off (+0.072 ns on the clk group),
-electrical passes, and one net is over the antenna ratio (249 against 200)
+violations and sign-off `routing` passes, setup and hold pass (+0.072 and
++0.031 ns), electrical passes, 92 clock pins are over the slew limit as
+before, and one net is over the antenna ratio (249 against 200)
 after the stage's single antenna round; the stage now runs up to three
 (73abb14), not yet run. Run 29 put repeaters on the long clock wires in
 the tree stage: fewer clock slew misses (74, worst 310 ps) but insertion
@@ -74,9 +76,9 @@ pending rows are those of the commit that adds them. The design is about
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25 and 30; 4 of 6, run 32 | met in run 30 |
+| Routing | Metal1 to Metal5, no violation | run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25, 30 and 34; 4 of 6, run 32 | met in runs 30 and 34 |
 | Antennas | no violation | run 34: 1 net over the ratio after the ECO stage's one antenna round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32 and 34 | open in run 34 |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | met in run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, +0.072 ns in the clk group at the slow corner) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32 and 34 | met in runs 32 and 34 |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | met in run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32 and 34 | met in runs 32 and 34 |
 | Slew, capacitance, fanout | Liberty and SDC limits | runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | met in runs 27 and 30 |
 | Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30 and 32 (worst 551.0 ps, 540.8 ps in run 32, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 32 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 30: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25 and 30 | met |
