@@ -245,3 +245,15 @@ Reading: leaving the nets across SRAMs alone let the route close at 0
 violations, and setup and hold pass at sign-off. The stage ran one antenna
 round, which left one net over the ratio; it now runs up to three while
 its check finds one (73abb14), which has not yet been run.
+
+Run 35: the ECO stage of 73abb14 on run 27
+-------------------------------------------
+
+As run 34, with up to three antenna rounds, on 6 threads, from 07:14 to
+08:28. Sizing and the first route repeat run 34 (125 swaps; 1,774, 178,
+111 and 0 violations). Antenna round 1: 3 nets, then 103, 13, 8 and 0
+violations; round 2: 1 net, then 68, 2, 1 and 0 violations; the stage's
+check then found none. ``signoff run signoff/mdu.toml -D variant=eco
+--only antenna``: PASS, 1 of 1. The other groups were not run on it, for
+lack of time in the session; its routing and slack are expected near run
+34's but were not judged.

@@ -360,3 +360,13 @@ DRC is the detailed router's count.
      - 0 after one antenna round (8 diodes); sign-off antenna: 1 net over the ratio
      - frozen L core
      - r29_r30_repeaters_and_eco.rst
+   * - 35
+     - f67cb02 (ECO stage of 73abb14 on run 27's routed database, run 27's sign-off extraction, 6 threads)
+     - GDS of the eco variant; sign-off group antenna only
+     - +0.086 after sizing on the read extraction; not judged at sign-off
+     - not judged
+     - +0.031 on the read extraction; not judged at sign-off
+     - not run (incremental route)
+     - 0 after two antenna rounds; sign-off antenna passes
+     - frozen L core
+     - r29_r30_repeaters_and_eco.rst

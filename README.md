@@ -41,8 +41,9 @@ cells whose nets reach across an SRAM, on run 27: the route closes at 0
 violations and sign-off `routing` passes, setup and hold pass (+0.072 and
 +0.031 ns), electrical passes, 92 clock pins are over the slew limit as
 before, and one net is over the antenna ratio (249 against 200)
-after the stage's single antenna round; the stage now runs up to three
-(73abb14), not yet run. Run 29 put repeaters on the long clock wires in
+after the stage's single antenna round. Run 35, the stage of 73abb14 with
+up to three antenna rounds, needed two and passes sign-off's antenna
+group; its other groups were not run. Run 29 put repeaters on the long clock wires in
 the tree stage: fewer clock slew misses (74, worst 310 ps) but insertion
 3.341 ns and setup -1.221 ns, so they were taken out again. Run 31 (`make
 eco` of 79aa8a7) met the shorts first and stopped in its antenna round.
@@ -77,7 +78,7 @@ pending rows are those of the commit that adds them. The design is about
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
 | Routing | Metal1 to Metal5, no violation | run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25, 30 and 34; 4 of 6, run 32 | met in runs 30 and 34 |
-| Antennas | no violation | run 34: 1 net over the ratio after the ECO stage's one antenna round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32 and 34 | open in run 34 |
+| Antennas | no violation | run 35: none after the ECO stage's two antenna rounds; run 34: 1 net over the ratio after one round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32, 34 and 35 | met in run 35 |
 | Setup and hold, both modes, slow, typical and fast corners | no negative slack | met in run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32 and 34 | met in runs 32 and 34 |
 | Slew, capacitance, fanout | Liberty and SDC limits | runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | met in runs 27 and 30 |
 | Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30 and 32 (worst 551.0 ps, 540.8 ps in run 32, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 32 | open |
@@ -120,8 +121,8 @@ pending rows are those of the commit that adds them. The design is about
   margin; that version (run 31) reached +0.086 ns before rerouting, but its
   route left 10 Metal4 shorts over `u_cand1` and stopped in the antenna
   round. Rerouting those nets did not mend them (run 32); leaving out cells
-  whose nets reach across an SRAM did (run 34), which left one antenna
-  net. The history that led there: in run 8, after the ECO stage the worst paths are SRAM
+  whose nets reach across an SRAM did (run 34), and a second antenna
+  round cleared its one antenna net (run 35). The history that led there: in run 8, after the ECO stage the worst paths are SRAM
   reads, whose registers the placer left 100 to 400 um from the macros'
   outputs, and loop nets that leave the channel between `u_upnb` and
   `u_src1` by its open end, on which the ECO stage's buffering failed
