@@ -57,7 +57,7 @@ the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 (setup -0.846 ns, against run 17's -2.382 ns); run 27's -0.648 ns is the
 best routed setup without the ECO stage, and run 30's -0.0038 ns the best
 with it, and runs 32 and 34 meet setup and hold on their ECO variants.
-The sign-off figures of run 32 come from the checkout of 15273d0, those of
+The sign-off figures of run 32 come from the checkout of 15273d0, that of run 35 from 73abb14, those of
 run 34 from db21881, and those of run 30 and `runs/signoff.csv` from
 the checkout of 79aa8a7 (run 30's database was made by the ECO stage of
 3c5f12d), those of run 29 from c5ca8bd, those of run 25 from 7f4f896,
