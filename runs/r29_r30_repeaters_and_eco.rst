@@ -257,3 +257,40 @@ check then found none. ``signoff run signoff/mdu.toml -D variant=eco
 --only antenna``: PASS, 1 of 1. The other groups were not run on it, for
 lack of time in the session; its routing and slack are expected near run
 34's but were not judged.
+
+Run 35's whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-23, from 10:37 to 11:20, every group judged run 35's eco
+variant in one invocation, from a checkout of 0780a4e (whose flow files are
+those of 73abb14): ``signoff run signoff/mdu.toml -D variant=eco -j 6
+--record --out build/signoff/mdu``, 43 minutes, which wrote
+``runs/signoff.csv``. Then ``make project-checks FLOW_VARIANT=eco``, 9
+minutes.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed (1.4539e+05 cells, at most 99000)
+   PASS  antenna      1 of 1
+   PASS  lvs          12 of 12
+   PASS  electrical   19 of 19
+   PASS  slack        42 of 42 (setup +0.071826 ns, hold +0.031276 ns at the fast corner)
+   OPEN  clocks       14 of 16: 540.67 ps (at most 150), u_uprow_chroma.read_data[38]$_DFF_P_/CLK; 92 of 19567 pins over
+   PASS  ir           2 of 2 (VDD 0.14167 %, VSS 0.13808 %)
+   PASS  drc          3 of 3
+   PASS  routing      6 of 6
+   SIGNOFF OPEN mdu (not signed off): 27 passed; open: size, clocks;
+     not applicable: frozen, rebuilt, levels, faults, record
+
+   check_clock_tree: clk insertion over 19509 registers: mean 2.267 ns, max 2.789 ns (late)
+   check_clock_tree: FAIL clk insertion 2.789 ns is over 2.7 ns
+   check_clock_tree: SRAM clock pins ... 1.001 ns early (band 0.9 to 1.3 ns)
+   check_clock_tree: clk ports: 457, with 525 port registers, worst -0.167 ns from the mean
+   check_ir: VDD worst drop 26.10 mV of 32.4 mV; VSS worst drop 19.20 mV of 32.4 mV
+   check_pins, sim_x_reset, sim_scan_shift (8 chains, 0 of 64 bits wrong each): pass
+   project checks: 1 failed
+
+Reading: this is the first whole sign-off in which setup, hold, routing,
+lvs, drc and antenna all pass together. What stays open is the cell count
+and the clock tree (92 register clock pins over the slew limit, and
+insertion 2.789 ns against 2.7 in the project's check).

@@ -362,10 +362,10 @@ DRC is the detailed router's count.
      - r29_r30_repeaters_and_eco.rst
    * - 35
      - f67cb02 (ECO stage of 73abb14 on run 27's routed database, run 27's sign-off extraction, 6 threads)
-     - GDS of the eco variant; sign-off group antenna only
-     - +0.086 after sizing on the read extraction; not judged at sign-off
-     - not judged
-     - +0.031 on the read extraction; not judged at sign-off
+     - GDS of the eco variant; whole sign-off (checkout of 0780a4e): SIGNOFF OPEN, 27 groups pass, open size and clocks
+     - +0.086 after sizing on the read extraction; sign-off +0.072
+     - 0 at sign-off
+     - +0.031 on the read extraction; sign-off +0.031
      - not run (incremental route)
      - 0 after two antenna rounds; sign-off antenna passes
      - frozen L core

@@ -13,40 +13,32 @@ whose northeast corner belongs to motion estimation.
 
 Run 27's layout, before the ECO stage, is in `doc/routed_run27.png`, and run 24's, which run 25 rebuilt, in `doc/routed_run24.png`.
 
-**Latest judged run (run 30, eco variant of run 27; `runs/r29_r30_repeaters_and_eco.rst`).**
-Run 30 is the ECO stage of 3c5f12d on run 27's routed database (the head
-flow of 655464e from run 25's placement), timed on sign-off's own slow and
-fast extraction of run 27. Every sign-off group judged it in one invocation
-(`signoff run signoff/mdu.toml -D variant=eco -j 6 --record`, 58 minutes),
-which wrote `runs/signoff.csv`: SIGNOFF OPEN, 26 groups pass, open are size
-(145,390 cells against 99,000), setup -0.0038 ns at the slow corner on one
-endpoint of 39,719 (hold passes, +0.026 ns) and 92 register clock pins over
-the 150 ps slew limit. Before the ECO stage, run 27 had setup -0.648 ns on
-32 endpoints and hold -0.019 ns on two. The project's checks on run 30: the
-clock tree check passes the SRAM lead (1.004 ns) and every port register
-(worst -0.169 ns) and fails insertion (2.788 ns against 2.7); IR passes
-(VDD 26.10 mV against 32.4 mV).
+**Latest judged run (run 35, eco variant of run 27; `runs/r29_r30_repeaters_and_eco.rst`).**
+Run 35 is the ECO stage of 73abb14 (the head flow's stage) on run 27's
+routed database (the head flow of 655464e from run 25's placement), timed
+on sign-off's own slow and fast extraction of run 27. Every sign-off group
+judged it in one invocation from a checkout of 0780a4e
+(`signoff run signoff/mdu.toml -D variant=eco -j 6 --record`, 43 minutes),
+which wrote `runs/signoff.csv`: **SIGNOFF OPEN, 27 groups pass; open are
+size** (145,390 cells against 99,000) **and clocks** (92 register clock pins
+over the 150 ps slew limit at the typical corner, worst 540.7 ps). Setup
+(+0.072 ns), hold (+0.031 ns), routing, drc, lvs, antenna, electrical and
+IR all pass. The project's checks on run 35: the clock tree check passes the
+SRAM lead (1.001 ns) and every port register (worst -0.167 ns) and fails
+insertion (2.789 ns against 2.7); IR (VDD 26.10 mV, VSS 19.20 mV against
+32.4 mV), pins, reset and scan shift pass.
 
-**Latest runs (runs 32 and 34; `runs/r29_r30_repeaters_and_eco.rst`).**
-Run 32 is the first `make signoff` through all of its steps, from a build
-folder that began empty (its first invocation built synthesis and
-placement, the second rebuilt from the tree stage after the repeaters of
-run 29 were taken out). Its base variant repeats run 27 at every stage
-compared. On its ECO variant (the stage of 15273d0) setup and hold close
-(+0.089 and +0.027 ns), but two nets rerouted across `u_cand1` short its
-Metal4 supply pins, so routing and lvs fail: SIGNOFF FAIL, 24 groups pass,
-open size and clocks. Its project checks: IR, pins, reset and scan shift
-pass, the clock tree check fails insertion (2.790 ns). Run 34 is the ECO stage of db21881, which leaves out
-cells whose nets reach across an SRAM, on run 27: the route closes at 0
-violations and sign-off `routing` passes, setup and hold pass (+0.072 and
-+0.031 ns), electrical passes, 92 clock pins are over the slew limit as
-before, and one net is over the antenna ratio (249 against 200)
-after the stage's single antenna round. Run 35, the stage of 73abb14 with
-up to three antenna rounds, needed two and passes sign-off's antenna
-group; its other groups were not run. Run 29 put repeaters on the long clock wires in
-the tree stage: fewer clock slew misses (74, worst 310 ps) but insertion
-3.341 ns and setup -1.221 ns, so they were taken out again. Run 31 (`make
-eco` of 79aa8a7) met the shorts first and stopped in its antenna round.
+**Earlier runs of the same flow.** Run 32 is the first `make signoff`
+through all of its steps, from a build folder that began empty; its base
+variant repeats run 27 at every stage compared, and its placement repeats
+run 25's byte for byte. Its ECO variant (the stage of 15273d0) shorted two
+rerouted nets to `u_cand1`'s Metal4 supply pins (SIGNOFF FAIL on routing
+and lvs); the stage has since left out cells whose nets reach across an
+SRAM (run 34) and runs up to three antenna rounds (run 35). Run 30 (the
+stage of 3c5f12d) left setup -0.0038 ns on one endpoint. Two attempts at
+the clock slew lost elsewhere: run 26's leaf split (18 pins over, but
+insertion 2.913 ns and setup -1.335 ns) and run 29's repeaters on long
+clock wires (74 pins over, insertion 3.341 ns, setup -1.221 ns).
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
@@ -55,10 +47,11 @@ their run, and simulation figures their commit; the run table
 (`runs/runs.rst`) gives each run's RTL and flow commits. Runs 24 and 25 are
 the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 (setup -0.846 ns, against run 17's -2.382 ns); run 27's -0.648 ns is the
-best routed setup without the ECO stage, and run 30's -0.0038 ns the best
-with it, and runs 32 and 34 meet setup and hold on their ECO variants.
-The sign-off figures of run 32 come from the checkout of 15273d0, that of run 35 from 73abb14, those of
-run 34 from db21881, and those of run 30 and `runs/signoff.csv` from
+best routed setup without the ECO stage, and runs 32, 34 and 35 meet setup
+and hold on their ECO variants.
+The sign-off figures of run 35 and `runs/signoff.csv` come from the
+checkout of 0780a4e (flow files of 73abb14), those of run 32 from 15273d0,
+those of run 34 from db21881, and those of run 30 from
 the checkout of 79aa8a7 (run 30's database was made by the ECO stage of
 3c5f12d), those of run 29 from c5ca8bd, those of run 25 from 7f4f896,
 those of run 26 from 4d11ac1, those of run 27 from 655464e, and those of
@@ -77,12 +70,12 @@ pending rows are those of the commit that adds them. The design is about
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25, 30 and 34; 4 of 6, run 32 | met in runs 30 and 34 |
+| Routing | Metal1 to Metal5, no violation | run 35: 0 violations after the ECO stage's two antenna rounds, sign-off `routing` 6 of 6, `drc` 3 of 3 and `lvs` 12 of 12; run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25, 30, 34 and 35; 4 of 6, run 32 | met in runs 30, 34 and 35 |
 | Antennas | no violation | run 35: none after the ECO stage's two antenna rounds; run 34: 1 net over the ratio after one round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32, 34 and 35 | met in run 35 |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | met in run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32 and 34 | met in runs 32 and 34 |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | met in run 35 (ECO stage of 73abb14 on run 27; sign-off `slack` 42 of 42, setup +0.072 ns, hold +0.031 ns), run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32, 34 and 35 | met in runs 32, 34 and 35 |
 | Slew, capacitance, fanout | Liberty and SDC limits | runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | met in runs 27 and 30 |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30 and 32 (worst 551.0 ps, 540.8 ps in run 32, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 32 | open |
-| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 30: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25 and 30 | met |
+| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30, 32 and 35 (worst 540.7 ps in runs 32 and 35, 551.0 ps in runs 27 and 30, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 35 | open |
+| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | runs 30 and 35: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25, 30 and 35 | met |
 | Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25 and 30 | met |
 | Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 25 and 30 | met |
@@ -93,9 +86,9 @@ pending rows are those of the commit that adds them. The design is about
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, runs 25 and 30 | met |
 | Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (placement 3 of 3, macros 15 of 15, grid 7 of 7, parasitics 3 of 3, corners 12 of 12, routing 6 of 6) | sign-off, runs 25 and 30 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain of the final netlist | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 25 | met |
-| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: max 2.788 ns in run 30 and 2.789 ns in run 27, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 30 | open (met in run 25) |
-| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
-| Port registers | within 214 ps of the mean arrival (R9) | run 30: all within, worst -0.169 ns (`src_tdata[2]`); run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met in runs 26, 27 and 30 |
+| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 35 | open (met in run 25) |
+| SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.001 ns in run 35, 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
+| Port registers | within 214 ps of the mean arrival (R9) | run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | met in runs 26, 27, 30 and 35 |
 | No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkouts of 99013d1 and ec9b779 | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
