@@ -113,6 +113,9 @@ export SCAN_CHAINS           = 8
 # slow corner, against about 4 ns at 100 um.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 600
+# Leaf buffers moved back to their registers after the tree builder
+# (flow/post_cts.tcl): 1 in run 36, off since (run 36 record)
+export CTS_LEAF_MOVE         ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

@@ -116,196 +116,206 @@ foreach net [$block getNets] {
 }
 puts "Cloned $split_count clock buffers to keep every clock net within $fanout_limit loads"
 
-# Bring leaf buffers back to their registers
-# The tree builder moves a buffer that lands on a macro off it, to the
-# nearest macro edge, whatever side its registers are on. On run 32's tree,
-# leaf buffers of the registers in the channel above u_src1 stood below
-# u_src0 at y = 1461 to 1472 um, 170 to 350 um from their registers, and
-# leaf buffers of the registers east of x = 2300 um stood on the east
-# column's west edge (x = 2159 to 2171 um). Those leaf nets carry the
-# slowest clock edges and the latest registers: u_uprow_chroma.read_data[38]
-# 0.654 ns of slew and 0.336 ns of wire on run 30's extraction at the slow
-# corner. Each buffer that drives registers and stands more than 100 um from
-# its loads' centroid moves there, or to its load nearest the centroid where
-# the centroid falls on a macro or a blockage; the legalization below finds
-# it a site. Its input wire grows instead, and carries one pin in place of
-# the registers.
-set obstructions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend obstructions [$inst getBBox]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend obstructions [$blockage getBBox]
-  }
-}
-proc point_obstructed {x y boxes} {
-  foreach box $boxes {
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
+# Bring leaf buffers back to their registers (CTS_LEAF_MOVE = 1 only)
+# Off by default since run 36: there it cut the register clock pins over
+# sign-off's slew limit from 92 to 11 (worst 263.8 ps against 540.7), but
+# insertion rose from 2.789 to 2.964 ns (the moved leaves' input wires now
+# carry the long reach, so the upper-row SRAM read registers and
+# u_inter.u_mv_pred.pending came later), one port register fell 0.216 ns
+# early, and the west SRAM branch's clock pins went over their slew limit
+# (run 36 record). A later run can take it up with the parent nets
+# buffered.
+if {[info exists ::env(CTS_LEAF_MOVE)] && $::env(CTS_LEAF_MOVE)} {
+  # The tree builder moves a buffer that lands on a macro off it, to the
+  # nearest macro edge, whatever side its registers are on. On run 32's tree,
+  # leaf buffers of the registers in the channel above u_src1 stood below
+  # u_src0 at y = 1461 to 1472 um, 170 to 350 um from their registers, and
+  # leaf buffers of the registers east of x = 2300 um stood on the east
+  # column's west edge (x = 2159 to 2171 um). Those leaf nets carry the
+  # slowest clock edges and the latest registers: u_uprow_chroma.read_data[38]
+  # 0.654 ns of slew and 0.336 ns of wire on run 30's extraction at the slow
+  # corner. Each buffer that drives registers and stands more than 100 um from
+  # its loads' centroid moves there, or to its load nearest the centroid where
+  # the centroid falls on a macro or a blockage; the legalization below finds
+  # it a site. Its input wire grows instead, and carries one pin in place of
+  # the registers.
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend obstructions [$inst getBBox]
     }
   }
-  return 0
-}
-proc clock_sink_is_flop {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {![string match sg13g2_buf_* [$master getName]] && ![$master isBlock] \
-    && [[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [$master getName]]}]
-}
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set move_limit [expr {100 * $dbu}]
-set moved 0
-set moved_distance 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend obstructions [$blockage getBBox]
+    }
   }
-  set driver ""
-  set loads {}
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      if {[clock_sink_is_flop $iterm]} {
-        incr flops
+  proc point_obstructed {x y boxes} {
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
       }
     }
+    return 0
   }
-  if {$driver eq "" || $flops == 0} {
-    continue
+  proc clock_sink_is_flop {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![string match sg13g2_buf_* [$master getName]] && ![$master isBlock] \
+      && [[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [$master getName]]}]
   }
-  set driver_inst [$driver getInst]
-  if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]] \
-      || [string match sram_clock_* [$driver_inst getName]]} {
-    continue
+  proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lassign [iterm_center $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set target_x [expr {round($sum_x / [llength $loads])}]
-  set target_y [expr {round($sum_y / [llength $loads])}]
-  if {[point_obstructed $target_x $target_y $obstructions]} {
-    set best ""
-    foreach iterm $loads {
-      lassign [iterm_center $iterm] x y
-      set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest [list $x $y]
-      }
-    }
-    lassign $nearest target_x target_y
-  }
-  lassign [iterm_center $driver] driver_x driver_y
-  set distance [expr {abs($target_x - $driver_x) + abs($target_y - $driver_y)}]
-  if {$distance <= $move_limit} {
-    continue
-  }
-  set box [$driver_inst getBBox]
-  $driver_inst setLocation [expr {$target_x - [$box getDX] / 2}] [expr {$target_y - [$box getDY] / 2}]
-  $driver_inst setPlacementStatus PLACED
-  incr moved
-  set moved_distance [expr {$moved_distance + $distance / double($dbu)}]
-}
-puts [format "Leaf buffers moved to their registers: %d, %.0f um on average" $moved \
-  [expr {$moved ? $moved_distance / $moved : 0.0}]]
-
-# Hang registers left far out on a branch net on a leaf beside them
-# Where the tree builder's last branch net reaches a register on its own,
-# hundreds of um from the branch buffer (run 32's clknet_7_57__leaf_clk_regs:
-# registers 370 and 700 um away, beside leaf buffers of the same net), the
-# register moves to the nearest leaf buffer on that same net that has room
-# under the fanout limit and stands within 150 um of it. Both hang on the
-# same branch, so the register keeps its clock and its gate.
-set rehung 0
-set far_limit [expr {200 * $dbu}]
-set near_limit [expr {150 * $dbu}]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set far_flops {}
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [iterm_center $driver] driver_x driver_y
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  set move_limit [expr {100 * $dbu}]
+  set moved 0
+  set moved_distance 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    lassign [iterm_center $iterm] x y
-    if {[clock_sink_is_flop $iterm]} {
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-        lappend far_flops $iterm
-      }
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set leaf_net [[$inst findITerm X] getNet]
-    if {$leaf_net eq "NULL"} {
-      continue
-    }
-    set leaf_loads 0
-    set all_flops 1
-    foreach leaf_iterm [$leaf_net getITerms] {
-      if {[$leaf_iterm isInputSignal]} {
-        incr leaf_loads
-        if {![clock_sink_is_flop $leaf_iterm]} {
-          set all_flops 0
+    set driver ""
+    set loads {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[clock_sink_is_flop $iterm]} {
+          incr flops
         }
       }
     }
-    if {$all_flops} {
-      lappend leaves [list $inst $leaf_net $leaf_loads]
-    }
-  }
-  foreach iterm $far_flops {
-    lassign [iterm_center $iterm] x y
-    set best ""
-    set best_index -1
-    set index 0
-    foreach leaf $leaves {
-      lassign $leaf inst leaf_net leaf_loads
-      lassign [iterm_center [$inst findITerm X]] leaf_x leaf_y
-      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$leaf_loads < $fanout_limit && $distance <= $near_limit && ($best eq "" || $distance < $best)} {
-        set best $distance
-        set best_index $index
-      }
-      incr index
-    }
-    if {$best_index < 0} {
+    if {$driver eq "" || $flops == 0} {
       continue
     }
-    lassign [lindex $leaves $best_index] inst leaf_net leaf_loads
-    $iterm disconnect
-    $iterm connect $leaf_net
-    lset leaves $best_index 2 [expr {$leaf_loads + 1}]
-    incr rehung
+    set driver_inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]] \
+        || [string match sram_clock_* [$driver_inst getName]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [iterm_center $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set target_x [expr {round($sum_x / [llength $loads])}]
+    set target_y [expr {round($sum_y / [llength $loads])}]
+    if {[point_obstructed $target_x $target_y $obstructions]} {
+      set best ""
+      foreach iterm $loads {
+        lassign [iterm_center $iterm] x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest [list $x $y]
+        }
+      }
+      lassign $nearest target_x target_y
+    }
+    lassign [iterm_center $driver] driver_x driver_y
+    set distance [expr {abs($target_x - $driver_x) + abs($target_y - $driver_y)}]
+    if {$distance <= $move_limit} {
+      continue
+    }
+    set box [$driver_inst getBBox]
+    $driver_inst setLocation [expr {$target_x - [$box getDX] / 2}] [expr {$target_y - [$box getDY] / 2}]
+    $driver_inst setPlacementStatus PLACED
+    incr moved
+    set moved_distance [expr {$moved_distance + $distance / double($dbu)}]
   }
+  puts [format "Leaf buffers moved to their registers: %d, %.0f um on average" $moved \
+    [expr {$moved ? $moved_distance / $moved : 0.0}]]
+
+  # Hang registers left far out on a branch net on a leaf beside them
+  # Where the tree builder's last branch net reaches a register on its own,
+  # hundreds of um from the branch buffer (run 32's clknet_7_57__leaf_clk_regs:
+  # registers 370 and 700 um away, beside leaf buffers of the same net), the
+  # register moves to the nearest leaf buffer on that same net that has room
+  # under the fanout limit and stands within 150 um of it. Both hang on the
+  # same branch, so the register keeps its clock and its gate.
+  set rehung 0
+  set far_limit [expr {200 * $dbu}]
+  set near_limit [expr {150 * $dbu}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set far_flops {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [iterm_center $driver] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [iterm_center $iterm] x y
+      if {[clock_sink_is_flop $iterm]} {
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+          lappend far_flops $iterm
+        }
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set leaf_net [[$inst findITerm X] getNet]
+      if {$leaf_net eq "NULL"} {
+        continue
+      }
+      set leaf_loads 0
+      set all_flops 1
+      foreach leaf_iterm [$leaf_net getITerms] {
+        if {[$leaf_iterm isInputSignal]} {
+          incr leaf_loads
+          if {![clock_sink_is_flop $leaf_iterm]} {
+            set all_flops 0
+          }
+        }
+      }
+      if {$all_flops} {
+        lappend leaves [list $inst $leaf_net $leaf_loads]
+      }
+    }
+    foreach iterm $far_flops {
+      lassign [iterm_center $iterm] x y
+      set best ""
+      set best_index -1
+      set index 0
+      foreach leaf $leaves {
+        lassign $leaf inst leaf_net leaf_loads
+        lassign [iterm_center [$inst findITerm X]] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$leaf_loads < $fanout_limit && $distance <= $near_limit && ($best eq "" || $distance < $best)} {
+          set best $distance
+          set best_index $index
+        }
+        incr index
+      }
+      if {$best_index < 0} {
+        continue
+      }
+      lassign [lindex $leaves $best_index] inst leaf_net leaf_loads
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lset leaves $best_index 2 [expr {$leaf_loads + 1}]
+      incr rehung
+    }
+  }
+  puts "Registers moved from branch nets to a leaf beside them: $rehung"
 }
-puts "Registers moved from branch nets to a leaf beside them: $rehung"
 
 # Run 26 also routed this branch at twice the width and spacing and split
 # far registers off long leaves here; both were taken out again, since the

@@ -370,3 +370,13 @@ DRC is the detailed router's count.
      - 0 after two antenna rounds; sign-off antenna passes
      - frozen L core
      - r29_r30_repeaters_and_eco.rst
+   * - 36
+     - f67cb02 (run 25's placement; tree stage of 6c9d6f9: leaf buffers moved to their registers; ECO stage of 73abb14)
+     - GDS of the eco variant; whole sign-off: SIGNOFF FAIL, 25 groups pass, slack and electrical fail, open size and clocks (11 pins)
+     - -0.234 after the tree; -2.24 at global route before repair, -0.46 after it; -0.805 routed before the ECO stage; sign-off -0.043 (1 endpoint)
+     - -105.5 at global route after repair; sign-off -0.043
+     - +0.033 at sign-off
+     - 0
+     - 0 after the ECO stage's antenna round (2 diodes)
+     - frozen L core
+     - r36_leaf_buffers.rst

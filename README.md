@@ -38,7 +38,14 @@ SRAM (run 34) and runs up to three antenna rounds (run 35). Run 30 (the
 stage of 3c5f12d) left setup -0.0038 ns on one endpoint. Two attempts at
 the clock slew lost elsewhere: run 26's leaf split (18 pins over, but
 insertion 2.913 ns and setup -1.335 ns) and run 29's repeaters on long
-clock wires (74 pins over, insertion 3.341 ns, setup -1.221 ns).
+clock wires (74 pins over, insertion 3.341 ns, setup -1.221 ns). The third,
+run 36 (`runs/r36_leaf_buffers.rst`, picture in `doc/routed_run36.png`),
+moved the leaf buffers that the tree builder had pushed to a macro's edge
+back to their registers: 11 pins over (worst 263.8 ps), but insertion
+2.964 ns, one port register 0.216 ns early, the west SRAM branch's clock
+pins over their slew limit and setup -0.043 ns (SIGNOFF FAIL, 25 groups
+pass). That change is kept behind `CTS_LEAF_MOVE`, off by default, so the
+head flow repeats run 35.
 
 **State: not signed off.** The RTL was frozen at commit a31a67e, and four
 changes have been made since, each for a placed path group that a run
@@ -74,7 +81,7 @@ pending rows are those of the commit that adds them. The design is about
 | Antennas | no violation | run 35: none after the ECO stage's two antenna rounds; run 34: 1 net over the ratio after one round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32, 34 and 35 | met in run 35 |
 | Setup and hold, both modes, slow, typical and fast corners | no negative slack | met in run 35 (ECO stage of 73abb14 on run 27; sign-off `slack` 42 of 42, setup +0.072 ns, hold +0.031 ns), run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32, 34 and 35 | met in runs 32, 34 and 35 |
 | Slew, capacitance, fanout | Liberty and SDC limits | runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | met in runs 27 and 30 |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30, 32 and 35 (worst 540.7 ps in runs 32 and 35, 551.0 ps in runs 27 and 30, `u_uprow_chroma.read_data[38]`), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 35 | open |
+| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30, 32 and 35 (worst 540.7 ps in runs 32 and 35, 551.0 ps in runs 27 and 30, `u_uprow_chroma.read_data[38]`); 11 in run 36 (worst 263.8 ps, with the flow's `CTS_LEAF_MOVE` = 1, which lost insertion, SRAM clock slew and setup), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 36 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | runs 30 and 35: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25, 30 and 35 | met |
 | Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25 and 30 | met |
 | Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
@@ -86,7 +93,7 @@ pending rows are those of the commit that adds them. The design is about
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, runs 25 and 30 | met |
 | Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (placement 3 of 3, macros 15 of 15, grid 7 of 7, parasitics 3 of 3, corners 12 of 12, routing 6 of 6) | sign-off, runs 25 and 30 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain of the final netlist | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 25 | met |
-| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 35 | open (met in run 25) |
+| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, 2.964 ns in run 36, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 36 | open (met in run 25) |
 | SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.001 ns in run 35, 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
 | Port registers | within 214 ps of the mean arrival (R9) | run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | met in runs 26, 27, 30 and 35 |
 | No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkouts of 99013d1 and ec9b779 | met |
