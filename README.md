@@ -57,7 +57,8 @@ the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 best routed setup without the ECO stage, and runs 32, 34 and 35 meet setup
 and hold on their ECO variants.
 The sign-off figures of run 35 and `runs/signoff.csv` come from the
-checkout of 0780a4e (flow files of 73abb14), those of run 32 from 15273d0,
+checkout of 0780a4e (flow files of 73abb14), those of run 36 from 6c9d6f9,
+those of run 32 from 15273d0,
 those of run 34 from db21881, and those of run 30 from
 the checkout of 79aa8a7 (run 30's database was made by the ECO stage of
 3c5f12d), those of run 29 from c5ca8bd, those of run 25 from 7f4f896,
@@ -108,7 +109,8 @@ pending rows are those of the commit that adds them. The design is about
   transpose, and the intra search to about 23,700. `INTRA_LANES` moves the
   total by about 1,200 cells. The die that this needs (3 mm wide) sets the
   clock insertion and the wire lengths that the timing misses come from.
-- **Setup at the slow corner.** Met on the ECO variant in runs 32 and 34.
+- **Setup at the slow corner.** Met on the ECO variant in runs 32, 34 and 35
+  (run 36: -0.043 ns, from a base 0.16 ns worse).
   Run 30 (the first version of the stage, on run 27): -0.0038 ns on one
   endpoint, `u_intra.output_difference[42]`, whose path runs through a cell
   that the stage swapped for another path; run 27 without the stage:
@@ -182,7 +184,19 @@ pending rows are those of the commit that adds them. The design is about
   run 26's 18 pins; what limits it is that the long wires come from the
   tree builder's own topology, so a repair has to go into its balancing
   (its buffer distance, now 600 um for insertion's sake, or a tree of the
-  project's own), not after it (runs 26, 27 and 29 records).
+  project's own), not after it (runs 26, 27 and 29 records). The third
+  attempt, run 36, found where most slew misses came from: the builder
+  moves a leaf buffer that lands on a macro to the macro's nearer edge, so
+  leaves of registers in the channels above `u_src1` stood below `u_src0`,
+  170 to 350 um away. Moving them back (`CTS_LEAF_MOVE` = 1) left 11 pins
+  over (worst 263.8 ps), but the reach moved to the leaves' input wires:
+  insertion 2.964 ns, one port register 0.216 ns early, the west SRAM
+  branch's clock pins over their slew limit, setup -0.043 ns. Three
+  attempts have missed, so slew and insertion stay pending with run 35's
+  figures; the next step is to move the leaves and buffer their input
+  nets, and to split the west SRAM branch's last net (five SRAMs over
+  861 um on one buffer), judged on the tree and the routed extraction
+  together (run 36 record).
 - **Netlist against RTL.** The register-naming synthesis
   (`SYNTH_REGISTER_NAMES=1`, `flow/synth_registers.tcl`) lets the
   comparison pair every register; on run 25's final netlist 28 compare
@@ -201,7 +215,16 @@ pending rows are those of the commit that adds them. The design is about
   those shorts, with setup and hold met) and the project checks. So the
   target runs through; its result is not yet clean. A whole sign-off at -j 12 needs more
   than the machine's 47 GB (run 25); at -j 6 beside a 12-thread flow it
-  held (run 30, 58 minutes).
+  held (run 30, 58 minutes). Run 35's whole sign-off at -j 6 took 43
+  minutes on an otherwise idle machine.
+- **Antennas under a stricter deck.** The closing manual's stricter copy
+  of the kit's antenna deck, which counts no diode, was run once as a
+  probe on run 35's GDS (38 minutes, not a project check): it flags seven
+  gate areas on three nets (the inputs of `place93672` and `_299487_`, and
+  `u_lvl1`'s data inputs 15 and 16 inside the macro), each on every metal
+  from Metal3 or Metal4 up. The deck's ratio figures were not read out, so
+  whether they stay under the manual's 220 is not known; sign-off's
+  `antenna` group passes on the same GDS.
 
 - **DRC extra rules.** The kit's extra rules are left out, as a release
   leaves them out for a block of over 10,000 cells; two of their seven parts
