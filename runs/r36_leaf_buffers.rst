@@ -148,3 +148,12 @@ that the reach between the tree's last branch buffers and the registers in
 the channels is left as one unbuffered wire, whichever end the leaf buffer
 stands at; a later run can move the leaves and buffer their input nets, and
 split the west SRAM branch's last net.
+
+Check of the switch
+-------------------
+
+The tree stage of 0ecb1ea (``CTS_LEAF_MOVE`` unset, so 0) was run again on
+12 threads from the same placement, on 2026-12-23 from 15:16 to 15:20 in
+the second checkout: its ``4_cts.odb`` has the same MD5 sum as run 32's
+(f507c222...), so with the switch off the head flow's tree repeats runs 27
+and 32, from which run 35 was made.
