@@ -192,9 +192,15 @@ to 7. ``src_tlast`` is high on the last pixel beat and low on every other beat.
 
 Macroblocks arrive in raster order within a picture, and the first macroblock
 of a picture has ``mb_x`` and ``mb_y`` both zero. Every picture is 120
-macroblocks wide. The unit does not check ``mb_addr`` against ``mb_x`` and
-``mb_y``. A ``src_tlast`` on a beat other than the 49th, or a missing one,
-makes the unit resynchronize as after a core reset.
+macroblocks wide. The unit keeps no count of rows, so a picture ends where the
+next picture's first macroblock arrives. The unit does not check ``mb_addr``
+against ``mb_x`` and ``mb_y``. A ``src_tlast`` on a beat other than the 49th,
+or a missing one, makes the unit resynchronize as after a core reset. An early
+``src_tlast`` ends the dropped packet, so the next beat is examined as a
+header. After a missing one the unit drops beats up to the next ``src_tlast``.
+Macroblocks accepted before the error are still decided, each with its
+candidates or a first part of them, possibly none, and the candidate input
+resumes as after a core reset.
 
 Candidates
 ----------
@@ -225,7 +231,7 @@ candidate lines up with word ``k`` of the source.
      - ``mb_addr[3:0]`` of the macroblock that the candidate belongs to
    * - 8:6
      - ``shape``
-     - 0 16x16, 1 16x8, 2 8x16, 3 8x8, 4 skip, 5 B direct, 6 symmetric
+     - 0 16x16, 1 16x8, 2 8x16, 3 8x8, 4 skip, and 5 B direct and 6 symmetric, in B pictures only
    * - 10:9
      - ``part``
      - partition whose vectors this beat carries
@@ -268,10 +274,14 @@ Partitions are numbered in raster order (16x8: upper then lower; 8x16: left then
 right).
 
 The unit takes the candidates of a macroblock only after it has started that
-macroblock, and holds ``cand_tready`` low at each candidate boundary for about
-eight cycles while it compares the finished candidate. A candidate whose
-``mb_addr_low``, ``pic_first`` or ``pic_count`` does not match the macroblock in
-process, or whose beat 0 lacks ``first``, is received and dropped. A ``first`` in the middle of a candidate
+macroblock. One beat can be taken before its macroblock has started. It waits
+in the input register, and a core reset loses it. The unit holds
+``cand_tready`` low at each candidate boundary while it compares the finished
+candidate, for 11 cycles at three lanes and 11 to 19 at five, where the intra
+search's reads take the source memories. Once the streams are in step, a
+candidate whose ``mb_addr_low``, ``pic_first`` or ``pic_count`` does not match
+the macroblock in process, or whose beat 0 lacks ``first``, is received and
+dropped. A ``first`` in the middle of a candidate
 drops the partial one and starts a new candidate. Motion estimation sends each macroblock's
 candidates complete and in order. If the candidate that carries ``last`` is
 dropped, the macroblock waits for a later candidate with ``last``.
@@ -386,7 +396,9 @@ The register port uses a four-phase handshake on ``reg_clk``. You raise
 until ``reg_ack`` rises. After a read, ``reg_rdata`` is valid from the edge on
 which ``reg_ack`` is seen high until ``reg_req`` falls. You then lower
 ``reg_req``, and the unit lowers ``reg_ack``. A new request may start once
-``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles.
+``reg_ack`` is low. At the rated clocks, ``reg_ack`` is high by the sixth
+``reg_clk`` rising edge after ``reg_req`` rises, and low by the second after it
+falls, in simulation. Each synchronizer can add an edge in silicon.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +437,7 @@ which ``reg_ack`` is seen high until ``reg_req`` falls. You then lower
      - ``STATUS``
      - read
      -
-     - bits 15:0 macroblocks decided since the core reset, modulo 65536; bit 16 resynchronizing
+     - bits 15:0 macroblocks decided since the core reset, modulo 65536; bit 16 resynchronizing, high from a core reset or an ``src_tlast`` error until the header of a picture's first macroblock is accepted
    * - other
      -
      -
@@ -459,7 +471,7 @@ Where requests meet
    * - Output stall and the next macroblock
      - The next macroblock runs until it would overwrite data that has not been sent. The unit then holds ``cand_tready`` low, or stops its transform loop, until the data has gone. Nothing is dropped.
    * - Candidate and source for one macroblock
-     - Candidates are taken only after the whole source packet of their macroblock has been accepted and the previous macroblock has been decided.
+     - Candidates are taken only after the whole source packet of their macroblock has been accepted and the previous macroblock has been decided. One beat can be taken before its macroblock has started. It waits in the input register, and a core reset loses it.
 
 Resets
 ------
@@ -472,7 +484,8 @@ in their own domain.
 
 While ``rst_n`` is low, ``src_tready``, ``cand_tready``, ``ent_tvalid`` and
 ``rec_tvalid`` are low. After both resets together, as at power-on, the unit
-takes the next source beat as a header. After a core reset alone, the unit
+takes the next source beat as a header. The candidate input resumes as after
+a core reset alone. After a core reset alone, the unit
 drops source beats up to a ``src_tlast`` and then drops whole packets until the
 header of the first macroblock of a picture. It also drops candidate beats
 until a beat 0 with both ``first`` and ``pic_first`` high. The two streams then
@@ -491,8 +504,13 @@ resume at the same picture, by ``pic_count``. With ``d`` the candidate's
    * - 4 to 7
      - The candidates are behind. They are dropped up to the next beat 0 with ``pic_first`` high, and compared again. The test is made when a P or B macroblock is in process, so behind candidates wait with ``cand_tready`` low while the source's picture is an I picture.
 
-Packets that had not been fully sent are lost. ``STATUS`` bit 16 is high while
-source beats are being dropped.
+Until a candidate is taken, each beat 0 with ``first`` and ``pic_first`` is
+tested once a P or B macroblock that starts a picture is in process. One with
+``d`` = 0 and another ``mb_addr_low`` is dropped, and the search goes on.
+
+Packets that had not been fully sent are lost. ``STATUS`` bit 16 is high from a
+core reset or an ``src_tlast`` error until the header of a picture's first
+macroblock is accepted.
 
 Each side of the register-port handshake is reset only by its own domain's
 reset. The other domain's reset reaches it as a synchronized level, which
@@ -515,7 +533,8 @@ about four ``reg_clk`` cycles after that reset ends. A request that the core
 has taken by the second ``clk`` edge after ``reg_rst_n`` falls completes in the
 register file without an acknowledge. Any other request is cancelled and the
 registers stay unchanged. Address, write flag and data are held through the
-reset. The register values are unchanged by ``reg_rst_n``.
+reset. The register values are unchanged by ``reg_rst_n``. A ``reg_req`` still
+high when ``reg_rst_n`` ends is taken as a new request.
 
 A reset ends in its own domain on the second rising edge after its pin rises.
 ``src_tready`` and ``cand_tready`` rise on the next edge after that, so a beat

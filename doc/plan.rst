@@ -543,7 +543,7 @@ eight candidates. Cycle numbers count from ``mb_start``.
    * - 224 to 300
      - intra chroma: SAD of four chroma modes over Cb and Cr (16 cycles), then Cb and Cr through the loop back to back
    * - 0 to about 300
-     - inter SATD of eight candidates at 16 pixels a cycle, with a pause of about 8 cycles at each candidate boundary and the cycles that intra reads take from the source memories
+     - inter SATD of eight candidates at 16 pixels a cycle, with a pause of 11 cycles at each candidate boundary at three lanes (11 to 19 at five) and the cycles that intra reads take from the source memories
    * - 300 to 400
      - best inter's six blocks through the loop, one every 8 cycles
    * - behind the loop
@@ -888,10 +888,13 @@ cycle, and each of them was proved equal to its earlier version with Yosys.
 Power grid
 ----------
 
-Metal1 rails feed the rows. Metal5 straps run east to west and also cross the
-SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), which run north to south
-on Metal4. TopMetal1 straps run north to south over the whole L and carry the
-block's supply pins. TopMetal2 is left to the chip. The static drop is held to
+Metal1 rails feed the rows. TopMetal1 straps, 4 um wide every 75.6 um per
+net, run north to south over the whole L and carry the block's supply pins,
+and a via stack joins them to the Metal1 rails at every crossing. Over each
+SRAM, Metal5 stripes 2 um wide every 12 um cross its supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``), which run north to south on Metal4, and join them to
+the TopMetal1 straps above. The stripes end at the macro's outline, so Metal5
+carries no supply over the cell area. TopMetal2 is left to the chip. The static drop is held to
 3% of the slow corner's 1.08 V, 32.4 mV per rail, which is tighter than 3% of
 the typical supply that the sign-off measures. The chip shares its own drop
 budget with the block, so the block's 32.4 mV is its share.
