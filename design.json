@@ -84,7 +84,9 @@
       "+test=reg_reset",
       "+test=settings",
       "+test=settings +case=neighbours",
-      "+test=settings +case=near_ties"
+      "+test=settings +case=near_ties",
+      "+test=skip",
+      "+test=skip +case=skip_b"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1573,6 +1573,83 @@ def case_near_ties():
     return writer
 
 
+def with_offsets(rng, planes, dc_spread, noise_spread):
+    """Planes plus, in each 8x8 block, one offset of that block and pixel noise, kept within ±12."""
+    luma, cb, cr = copy.deepcopy(planes)
+    for block in range(6):
+        dc = rng.randint(-dc_spread, dc_spread)
+        rows = [row[8 * (block & 1):8 * (block & 1) + 8] for row in luma[8 * (block >> 1):8 * (block >> 1) + 8]]
+        if block >= 4:
+            rows = (cb, cr)[block - 4]
+        for row in rows:
+            for x in range(8):
+                row[x] = model.clip8(row[x] + max(-12, min(12, dc + rng.randint(-noise_spread, noise_spread))))
+        if block < 4:
+            for y in range(8):
+                luma[8 * (block >> 1) + y][8 * (block & 1):8 * (block & 1) + 8] = rows[y]
+    return luma, cb, cr
+
+
+def case_skip_p():
+    rng = random.Random(4404)
+    writer = CaseWriter("skip_p")
+
+    # Two rows at QP 4 of one candidate each: exact 16x16 copies for row 0 and (0, 1), then skips of the
+    # same vector whose pixels are off by up to ±12, which QP 4 quantizes to many levels
+    width = model.PICTURE_WIDTH_MB
+    scene = Scene(rng, width, 2)
+    writer.start_picture()
+    skips = 0
+    for mb_x, mb_y in picture_positions(2 * width):
+        header = writer.header(4, model.PIC_P, 0, mb_x, mb_y)
+        planes = scene.block(mb_x, mb_y, 0, 0, 4.0, rng)
+        if mb_y == 0 or mb_x == 0:
+            candidates = [{"shape": model.SHAPE_16X16, "motions": [(0, 0, 0, 0, 0, 0)], "planes": planes}]
+        else:
+            candidates = [{"shape": model.SHAPE_SKIP, "motions": [(0, 0, 0, 0, 0, 0)],
+                           "planes": with_offsets(rng, planes, 4, 3)}]
+        detail = writer.macroblock(header, planes, candidates)
+        chosen = detail["chosen"]
+        if mb_y == 0 and (chosen["intra"] or chosen["shape"] != model.SHAPE_16X16):
+            raise RuntimeError("skip_p: (%d, 0) does not decide its exact 16x16 copy" % mb_x)
+        if not chosen["intra"] and chosen["shape"] == model.SHAPE_SKIP:
+            skips += 1
+        elif (mb_x, mb_y) == (1, 1):
+            raise RuntimeError("skip_p: the skip at (1, 1) does not win")
+    if skips < width // 2:
+        raise RuntimeError("skip_p: only %d skips win" % skips)
+    return writer
+
+
+def case_skip_b():
+    rng = random.Random(5505)
+    writer = CaseWriter("skip_b")
+
+    # One B row near QP 30: B skips and B directs close to the source beside a fair 16x16 candidate, so
+    # that both win and some direct macroblocks keep levels
+    width = 72
+    scene = Scene(rng, width, 1)
+    writer.start_picture()
+    wins = {model.SHAPE_SKIP: 0, model.SHAPE_DIRECT: 0}
+    coded_directs = 0
+    for mb_x, mb_y in picture_positions(width):
+        header = writer.header(rng.randint(28, 32), model.PIC_B, 0, mb_x, mb_y)
+        planes = scene.block(mb_x, mb_y)
+        shape = model.SHAPE_DIRECT if mb_x % 6 == 5 else model.SHAPE_SKIP
+        near = {"shape": shape, "planes": with_offsets(rng, planes, 3, 2),
+                "motions": [(0, 0, rng.randint(-40, 40), rng.randint(-40, 40), rng.randint(-40, 40),
+                             rng.randint(-40, 40))]}
+        candidates = [make_candidate(rng, scene, mb_x, mb_y, model.PIC_B, model.SHAPE_16X16, "fair")]
+        candidates.insert(rng.randint(0, 1), near)
+        chosen = writer.macroblock(header, planes, candidates)["chosen"]
+        if not chosen["intra"] and chosen["shape"] in wins:
+            wins[chosen["shape"]] += 1
+            coded_directs += 1 if chosen["shape"] == model.SHAPE_DIRECT and chosen["cbp"] else 0
+    if wins[model.SHAPE_SKIP] < 30 or not coded_directs:
+        raise RuntimeError("skip_b: %d B skips and %d coded B directs win" % (wins[model.SHAPE_SKIP], coded_directs))
+    return writer
+
+
 # Checks
 
 def check_pictures_independent(writer):
@@ -1602,7 +1679,7 @@ def main():
     parser.add_argument("--only", nargs="+", metavar="CASE", help="write only these cases, without the coverage verdict")
     arguments = parser.parse_args()
     builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
-                case_neighbours, case_near_ties)
+                case_neighbours, case_near_ties, case_skip_p, case_skip_b)
     if arguments.only:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in arguments.only]
     coverage = Coverage()

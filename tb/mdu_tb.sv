@@ -511,6 +511,8 @@ module mdu_tb;
       cand_gap_percent = 10;
       cand_gap_max = 3;
       background_registers = 1'b1;
+    end else if (test_name == "skip") begin
+      case_name = "skip_p";
     end else begin
       case_name = "";
       fail($sformatf("unknown test '%s'", test_name));
@@ -2261,6 +2263,141 @@ module mdu_tb;
     wait (setup_done);
     repeat (50000 + src_packets * 4000) @(posedge clk);
     fail("run length limit reached");
+  end
+
+
+  // Skip packets against their own candidates, apart from the expected streams
+  int skip_packet_picture [MAX_PACKETS];
+  int skip_packet_macroblock [MAX_PACKETS];
+  int skip_source_packets;
+  bit skip_packet [MAX_PACKETS];
+  logic [63:0] skip_vector [MAX_PACKETS];
+  logic [127:0] skip_rec [int];
+  int skip_ent_packets;
+  int skip_ent_beat;
+  int skip_rec_packets;
+  int skip_rec_beat;
+  int skip_checked;
+  int skip_seen;
+
+  // Find the one skip candidate of the macroblock whose motion the vector beat carries
+  function automatic int skip_candidate(input int picture, input int macroblock, input logic [63:0] vector);
+    int found;
+    int count;
+    logic [63:0] user;
+    found = -1;
+    count = 0;
+    for (int i = 0; i < cand_records; i++) begin
+      user = cand_mem[i][191:128];
+      if (cand_kind(i) == KIND_BEAT && cand_picture[i] == picture && cand_macroblock[i] == macroblock &&
+          cand_beat[i] == 0 && user[8:6] == 3'd4 && user[58:15] == vector[43:0] &&
+          user[12:11] == vector[45:44] && user[14:13] == vector[47:46]) begin
+        found = i;
+        count++;
+      end
+    end
+    return (count == 1) ? found : -1 - count;
+  endfunction
+
+  task automatic skip_check_packet(input int packet);
+    int record;
+    int beat;
+    record = skip_candidate(skip_packet_picture[packet], skip_packet_macroblock[packet], skip_vector[packet]);
+    if (record < 0) begin
+      fail($sformatf("skip check: packet %0d (picture %0d, macroblock %0d) has mb_type 4 and %0d skip candidates with its vector beat 0x%h",
+                     packet, skip_packet_picture[packet], skip_packet_macroblock[packet], -1 - record,
+                     skip_vector[packet]));
+      return;
+    end
+    beat = 0;
+    for (int i = record; i < cand_records && beat < 24; i++) begin
+      if (cand_kind(i) != KIND_BEAT) begin
+        continue;
+      end
+      if (skip_rec[packet * 24 + beat] !== cand_mem[i][127:0]) begin
+        fail($sformatf("skip check: packet %0d (picture %0d, macroblock %0d) reconstruction beat %0d is 0x%h, its skip prediction 0x%h",
+                       packet, skip_packet_picture[packet], skip_packet_macroblock[packet], beat,
+                       skip_rec[packet * 24 + beat], cand_mem[i][127:0]));
+        return;
+      end
+      beat++;
+    end
+    skip_seen++;
+  endtask
+
+  initial begin : skip_check
+    wait (setup_done);
+    if (test_name == "skip") begin
+
+      // List the source packets in order; the test has no core reset
+      skip_source_packets = 0;
+      for (int i = 0; i < src_records && skip_source_packets < MAX_PACKETS; i++) begin
+        if (src_kind(i) == KIND_BEAT && src_beat[i] == 0) begin
+          skip_packet_picture[skip_source_packets] = src_picture[i];
+          skip_packet_macroblock[skip_source_packets] = src_macroblock[i];
+          skip_source_packets++;
+        end
+      end
+      if (case_resets != 0) begin
+        fail("skip check: the case has a core reset, which the check does not follow");
+      end
+      note($sformatf("skip check: %0d source packets", skip_source_packets));
+
+      forever begin
+        @(posedge clk);
+        if (rst_n && ent_tvalid && ent_tready && skip_ent_packets < MAX_PACKETS) begin
+          if (skip_ent_beat == 0) begin
+            skip_packet[skip_ent_packets] = ent_tdata[3:0] == 4'd4;
+            if (skip_packet[skip_ent_packets] && ent_tdata[15:10] != 6'd0) begin
+              fail($sformatf("skip check: packet %0d (mb_addr %0d) has mb_type 4 and cbp 0x%02h",
+                             skip_ent_packets, ent_tdata[63:48], ent_tdata[15:10]));
+            end
+          end else if (skip_ent_beat == 1) begin
+            skip_vector[skip_ent_packets] = ent_tdata;
+          end else if (skip_packet[skip_ent_packets]) begin
+            fail($sformatf("skip check: packet %0d has mb_type 4 and a pair beat 0x%h as beat %0d",
+                           skip_ent_packets, ent_tdata, skip_ent_beat));
+          end
+          skip_ent_beat++;
+          if (ent_tlast) begin
+            if (skip_packet[skip_ent_packets] && skip_ent_beat != 2) begin
+              fail($sformatf("skip check: packet %0d has mb_type 4 and %0d beats, not a header and one vector beat",
+                             skip_ent_packets, skip_ent_beat));
+            end
+            skip_ent_beat = 0;
+            skip_ent_packets++;
+          end
+        end
+        if (rst_n && rec_tvalid && rec_tready && skip_rec_packets < MAX_PACKETS) begin
+          skip_rec[skip_rec_packets * 24 + skip_rec_beat] = rec_tdata;
+          skip_rec_beat++;
+          if (rec_tlast) begin
+            skip_rec_beat = 0;
+            skip_rec_packets++;
+          end
+        end
+
+        // Check each packet once both streams have given it
+        while (skip_checked < skip_ent_packets && skip_checked < skip_rec_packets) begin
+          if (skip_packet[skip_checked]) begin
+            skip_check_packet(skip_checked);
+          end
+          for (int beat = 0; beat < 24; beat++) begin
+            skip_rec.delete(skip_checked * 24 + beat);
+          end
+          skip_checked++;
+        end
+        if (out_done[ENT] && out_done[REC] && skip_checked == skip_ent_packets) begin
+          break;
+        end
+      end
+      if (skip_checked != skip_source_packets || skip_seen == 0) begin
+        fail($sformatf("skip check: %0d of %0d packets checked, %0d with mb_type 4; the case needs skips",
+                       skip_checked, skip_source_packets, skip_seen));
+      end
+      note($sformatf("skip check: %0d of %0d packets have mb_type 4, each with cbp 0, no pairs and its prediction as reconstruction",
+                     skip_seen, skip_checked));
+    end
   end
 
 endmodule
