@@ -283,6 +283,10 @@ Each macroblock gives one packet: a header beat, one vector beat for each
 partition of an inter macroblock, and the run-level pairs, two a beat.
 ``ent_tlast`` marks the last beat of the packet.
 
+A skip macroblock (``mb_type`` 4) has ``cbp`` 0 and no pairs, so its packet is
+the header beat and one vector beat. The vector beat gives the candidate's
+vectors, although the bitstream codes none for a skip.
+
 .. list-table:: Header beat
    :header-rows: 1
 

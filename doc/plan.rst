@@ -311,8 +311,16 @@ predictor serves every partition.
 only with a strictly lower cost. Candidates whose shape is disabled in
 ``ENABLE`` are received and not compared.
 
-A skipped or direct macroblock sends no vector, and the decoder derives its
-vectors from neighbours that this unit has decided. Motion estimation builds
+A skip candidate (shape 4, a P skip or a B skip) is coded as the standard
+codes a skip macroblock, with no coded block pattern and no residual. Its
+levels are zero and its reconstruction is its prediction, so it goes into the
+entropy packet with ``cbp`` 0 and no pairs, and the decoder reconstructs
+exactly what the unit sends to deblocking. A B direct candidate (shape 5)
+keeps its residual, as the standard allows, and is coded like any other shape.
+
+A skipped or direct macroblock has no vector in the bitstream (its entropy
+packet still carries one vector beat), and the decoder derives its vectors
+from neighbours that this unit has decided. Motion estimation builds
 these candidates before it knows the left macroblock's decision, so the unit
 compares one only where the decoder is sure to derive the same vectors, and
 otherwise treats it as a disabled shape:
@@ -338,6 +346,9 @@ Decision
 ``J_intra = 16*SATD_intra + λ_intra * (luma mode bits + chroma mode bits + ue(cbp_intra) + intra block bits)``
 
 ``J_inter = 16*SATD_best + λ_inter * (side_bits + ue(cbp_inter) + inter block bits)``
+
+When the best candidate is a skip, ``J_inter = 16*SATD_best + λ_inter * side_bits``,
+with no ``ue(cbp)`` and no block bits, which is its candidate cost.
 
 The macroblock is inter when the picture is P or B, some candidate was
 compared, and ``J_inter <= J_intra``. Otherwise it is intra. Costs are exact

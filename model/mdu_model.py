@@ -879,13 +879,19 @@ class ModeDecisionModel:
             block_levels, block_reconstruction = transform_block(source_block, prediction, block_qp(qp, block), False)
             levels.append(levels_in_scan_order(block_levels, settings["scan_field"]))
             reconstruction.append(block_reconstruction)
+
+        # Zero a skip's levels, since the decoder reconstructs a skip as its prediction alone
+        skip = best["shape"] == SHAPE_SKIP
+        if skip:
+            levels = [[0] * 64 for _ in range(6)]
+            reconstruction = _blocks_of(*best["planes"])
         luma = [[0] * 16 for _ in range(16)]
         for block in range(4):
             for y in range(8):
                 luma[8 * (block >> 1) + y][8 * (block & 1):8 * (block & 1) + 8] = reconstruction[block][y]
         cbp = sum(1 << block for block in range(6) if any(levels[block]))
         bits = [block_bits(levels[block], 1 if block < 4 else 2) for block in range(6)]
-        total_bits = best["side_bits"] + ue_length(cbp) + sum(bits)
+        total_bits = best["side_bits"] if skip else best["side_bits"] + ue_length(cbp) + sum(bits)
         best.update({
             "intra": False,
             "levels": levels,

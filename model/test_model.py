@@ -337,6 +337,72 @@ class SkipDirectTests(unittest.TestCase):
             self.assertEqual(compared[0] is None, spatial == 1)
 
 
+
+class SkipResidualTests(unittest.TestCase):
+
+    # The skip and direct candidates predict the source luma 3 too high, which QP 10 codes as levels
+    VECTOR = SkipDirectTests.VECTOR
+
+    def decide(self, shape, pic_type, motion):
+        unit = SkipDirectTests.unit(self)
+        header = model.make_source_header(10, pic_type, 0, 5, 1)
+        source = textured_planes()
+        luma, cb, cr = textured_planes()
+        prediction = ([[value + 3 for value in row] for row in luma], cb, cr)
+        beats = model.candidate_beats(prediction, shape, [motion], header >> 23, 1, 0)
+        entropy, reconstruction, detail = unit.macroblock(header, model.source_beats(*source), beats)
+        chosen = detail["chosen"]
+        self.assertFalse(chosen["intra"])
+        self.assertEqual(chosen["shape"], shape)
+        return entropy, reconstruction, chosen, prediction
+
+    def check_skip(self, pic_type, motion):
+        entropy, reconstruction, chosen, prediction = self.decide(model.SHAPE_SKIP, pic_type, motion)
+
+        # Show that the residual alone would have been coded
+        source_block = [row[0:8] for row in textured_planes()[0][0:8]]
+        levels, _ = model.transform_block(source_block, [row[0:8] for row in prediction[0][0:8]], 10, False)
+        self.assertTrue(any(any(row) for row in levels))
+
+        self.assertEqual(chosen["cbp"], 0)
+        self.assertFalse(any(any(block) for block in chosen["levels"]))
+        self.assertEqual([word for _, word in reconstruction], model.wide_beats(*prediction))
+        self.assertEqual(len(entropy), 2)
+        self.assertEqual(entropy[0][1] & 0xF, model.SHAPE_SKIP)
+        self.assertEqual((entropy[0][1] >> 10) & 0x3F, 0)
+        self.assertEqual(chosen["side_bits"], model.ue_length(model.SHAPE_SKIP))
+        self.assertEqual(chosen["cost"], 16 * chosen["satd"] + 0x40 * chosen["side_bits"])
+
+    def test_a_p_skip_has_no_levels_and_costs_no_cbp(self):
+        self.check_skip(model.PIC_P, (0, 0) + self.VECTOR + (0, 0))
+
+    def test_a_b_skip_has_no_levels_and_costs_no_cbp(self):
+        self.check_skip(model.PIC_B, (0, 0, 3, 3, -3, -3))
+
+    def test_b_direct_keeps_its_levels(self):
+        entropy, reconstruction, chosen, prediction = self.decide(model.SHAPE_DIRECT, model.PIC_B, (0, 0, 3, 3, -3, -3))
+        self.assertNotEqual(chosen["cbp"], 0)
+        self.assertGreater(len(entropy), 2)
+        self.assertNotEqual([word for _, word in reconstruction], model.wide_beats(*prediction))
+        rate = chosen["side_bits"] + model.ue_length(chosen["cbp"]) + sum(chosen["block_bits"])
+        self.assertEqual(chosen["cost"], 16 * chosen["satd"] + 0x40 * rate)
+
+
+class SkipCaseTests(unittest.TestCase):
+
+    def test_skip_cases_replay(self):
+        cases = os.environ.get("MDU_CASES") or os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                             "tests", "cases")
+        for name in ("skip_p", "skip_b"):
+            with self.subTest(case=name):
+                records = {}
+                for stream in ("src", "cand", "ent", "rec"):
+                    records[stream] = CaseTests.read_records(self, os.path.join(cases, name, stream + ".hex"))
+                entropy, reconstruction = model.ModeDecisionModel().run_records(records["src"][:-1],
+                                                                               records["cand"][:-1])
+                self.assertEqual(entropy, records["ent"][:-1])
+                self.assertEqual(reconstruction, records["rec"][:-1])
+
 def source_records(header_word, planes, tlast_beat=47):
     words = [header_word] + model.source_beats(*planes)
     return [((1 if index == tlast_beat + 1 else 0) << 64) | word for index, word in enumerate(words)]

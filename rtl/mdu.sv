@@ -657,6 +657,7 @@ module mdu #(
     .inter_done           (inter_done),
     .inter_valid          (inter_valid),
     .best_slot            (best_slot),
+    .best_shape           (best_shape),
     .decision_valid       (decision_valid),
     .decision             (decision),
     .inter_cmd_valid      (inter_cmd_valid),

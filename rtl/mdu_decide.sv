@@ -162,7 +162,8 @@ module mdu_decide
 
   // Rate of each side in bits
   assign intra_rate = RATE_BITS'(mode_bits) + RATE_BITS'(ue_length(16'(coded[0]))) + RATE_BITS'(block_bits[0]);
-  assign inter_rate = RATE_BITS'(side_bits) + RATE_BITS'(ue_length(16'(coded[1]))) + RATE_BITS'(block_bits[1]);
+  assign inter_rate = (best_shape == SHAPE_SKIP) ? RATE_BITS'(side_bits) :
+                      RATE_BITS'(side_bits) + RATE_BITS'(ue_length(16'(coded[1]))) + RATE_BITS'(block_bits[1]);
 
   // Multiply lambda by the rate one bit a cycle, intra first. The product
   // starts as 16 times the SATD in the upper half and shifts right while the
@@ -257,7 +258,7 @@ module mdu_decide
     decision.shape       = decided_intra ? 3'd0 : best_shape;
     decision.luma_mode   = decided_intra ? luma_mode : '0;
     decision.chroma_mode = decided_intra ? chroma_mode : 2'd0;
-    decision.cbp         = decided_intra ? coded[0] : coded[1];
+    decision.cbp         = decided_intra ? coded[0] : (best_shape == SHAPE_SKIP) ? 6'd0 : coded[1];
     decision.last_index  = decided_intra ? last_index[0] : last_index[1];
     decision.motion      = best_motion;
     decision.lvl_mem     = decided_intra ? mb_lvl_intra : ~mb_lvl_intra;

@@ -632,6 +632,7 @@ module mdu_intra_search
       loop_cmd.src_slot   <= mb_slot;
       loop_cmd.cand_slot  <= 1'b0;
       loop_cmd.lvl_mem    <= mb_lvl_intra;
+      loop_cmd.zero_levels <= 1'b0;
     end else if (row_accept && chroma && !row_plane_out && row_index_out == 3'd7) begin
       loop_cmd.block <= 3'd5;
     end

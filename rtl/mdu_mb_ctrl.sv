@@ -23,6 +23,7 @@ module mdu_mb_ctrl
   input  logic                 inter_done,
   input  logic                 inter_valid,
   input  logic                 best_slot,
+  input  logic [2:0]           best_shape,
   input  logic                 decision_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  mb_result_t           decision,
@@ -121,6 +122,7 @@ module mdu_mb_ctrl
   logic       inter_seen;
   logic       inter_found;
   logic       cand_slot;
+  logic       cand_skip;
   logic       commands_sent;
   logic [2:0] command_block;
 
@@ -191,6 +193,13 @@ module mdu_mb_ctrl
     end
   end
 
+  // Mark a skip winner, whose blocks are sent with their levels forced to zero
+  always_ff @(posedge clk) begin
+    if (inter_done) begin
+      cand_skip <= best_shape == SHAPE_SKIP;
+    end
+  end
+
   // Send the best candidate's six blocks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,6 +232,7 @@ module mdu_mb_ctrl
     inter_cmd.src_slot   = mb_slot;
     inter_cmd.cand_slot  = cand_slot;
     inter_cmd.lvl_mem    = held_lvl;
+    inter_cmd.zero_levels = cand_skip;
   end
 
   // Source pair clients in priority order

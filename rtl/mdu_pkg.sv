@@ -72,6 +72,7 @@ package mdu_pkg;
     logic       src_slot;
     logic       cand_slot;
     logic       lvl_mem;
+    logic       zero_levels;
   } loop_cmd_t;
 
   // Tag of a reconstructed column leaving the loop

@@ -556,9 +556,11 @@ module mdu_xform_loop
   // Loading on each step rather than on a take keeps the entry decision off
   // the enables of these 128 flip-flops. A column loaded without a take is
   // never used, because entry_valid falls in the same step.
+  // A skip block takes its prediction as its source, so that the residual
+  // and every level are zero and the reconstruction is the prediction
   always_ff @(posedge clk) begin
     if (front_advance) begin
-      taken_source     <= entry_cmd.intra ? intra_source : inter_source;
+      taken_source     <= entry_cmd.intra ? intra_source : entry_cmd.zero_levels ? inter_prediction : inter_source;
       taken_prediction <= entry_cmd.intra ? intra_prediction : inter_prediction;
     end
   end

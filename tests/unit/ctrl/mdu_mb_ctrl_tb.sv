@@ -33,6 +33,7 @@ module mdu_mb_ctrl_tb;
   logic         inter_done;
   logic         inter_valid;
   logic         best_slot;
+  logic [2:0]   best_shape;
   logic         decision_valid;
   mb_result_t   decision;
   logic         inter_cmd_valid;
@@ -97,6 +98,7 @@ module mdu_mb_ctrl_tb;
     .inter_done           (inter_done),
     .inter_valid          (inter_valid),
     .best_slot            (best_slot),
+    .best_shape           (best_shape),
     .decision_valid       (decision_valid),
     .decision             (decision),
     .inter_cmd_valid      (inter_cmd_valid),
@@ -578,6 +580,7 @@ module mdu_mb_ctrl_tb;
   bit           commands_due;
   int           commands_seen;
   bit           best;
+  logic [2:0]   shape;
   logic         held_expect = 1'b0;
   logic         lvl_intra_now;
   logic         slot_now;
@@ -593,6 +596,7 @@ module mdu_mb_ctrl_tb;
     inter_done = 1'b0;
     inter_valid = 1'b0;
     best_slot = 1'b0;
+    best_shape = 3'd0;
     decision_valid = 1'b0;
     decision = '0;
     inter_cmd_ready = 1'b0;
@@ -645,6 +649,7 @@ module mdu_mb_ctrl_tb;
         inter_wait = $urandom_range(3, 300);
         expect_commands = ($urandom_range(0, 3) != 0);
         best = $urandom_range(0, 1);
+        shape = 3'($urandom_range(0, 6));
         commands_due = 1'b0;
         commands_seen = 0;
         decide_wait = -1;
@@ -666,10 +671,12 @@ module mdu_mb_ctrl_tb;
             inter_done <= 1'b1;
             inter_valid <= expect_commands;
             best_slot <= best;
+            best_shape <= shape;
           end
         end else begin
           inter_valid <= $urandom_range(0, 1);
           best_slot <= $urandom_range(0, 1);
+          best_shape <= 3'($urandom_range(0, 6));
         end
 
         // Commands may only come once both searches are done
@@ -686,6 +693,7 @@ module mdu_mb_ctrl_tb;
             expected.src_slot = slot_now;
             expected.cand_slot = best;
             expected.lvl_mem = !lvl_intra_now;
+            expected.zero_levels = shape == SHAPE_SKIP;
             if (inter_cmd !== expected) begin
               fail($sformatf("command %h, expected %h", inter_cmd, expected));
             end

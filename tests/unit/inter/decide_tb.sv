@@ -182,6 +182,11 @@ module decide_tb;
       cbp_check[block] = word[18];
       last_check[6 * block +: 6] = word[17:12];
     end
+
+    // Expect cbp 0 from a skip, whatever its blocks gave
+    if (!expected_intra && words[base + 13][2:0] == 3'd4) begin
+      cbp_check = '0;
+    end
     if (decision.intra === expected_intra && decision.cbp === expected_cbp && cbp_check === expected_cbp
         && decision.last_index === last_check
         && decision.header === words[base + 6][38:0]

@@ -54,6 +54,11 @@ def main():
             rate_intra = mode_bits + mdu_model.ue_length(cbp_intra) + sum(bits for _, _, bits in intra_blocks)
             rate_inter = side_bits + mdu_model.ue_length(cbp_inter) + sum(bits for _, _, bits in inter_blocks)
 
+            # Cost and send a skip without its blocks
+            if shape == mdu_model.SHAPE_SKIP:
+                rate_inter = side_bits
+                cbp_inter = 0
+
             # Force some exact ties, which inter must win, and costs one
             # unit apart either way; lambda_intra of 1 lets the mode bits
             # make up the remainder

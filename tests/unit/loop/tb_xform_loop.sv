@@ -31,6 +31,7 @@ module tb_xform_loop;
     command.src_slot   = word[11];
     command.cand_slot  = word[12];
     command.lvl_mem    = word[13];
+    command.zero_levels = 1'b0;
     return command;
   endfunction
 
