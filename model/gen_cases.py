@@ -1590,9 +1590,8 @@ def with_offsets(rng, planes, dc_spread, noise_spread):
     return luma, cb, cr
 
 
-def case_skip_p():
+def skip_p_picture(writer):
     rng = random.Random(4404)
-    writer = CaseWriter("skip_p")
 
     # Two rows at QP 4 of one candidate each: exact 16x16 copies for row 0 and (0, 1), then skips of the
     # same vector whose pixels are off by up to ±12, which QP 4 quantizes to many levels
@@ -1611,19 +1610,17 @@ def case_skip_p():
         detail = writer.macroblock(header, planes, candidates)
         chosen = detail["chosen"]
         if mb_y == 0 and (chosen["intra"] or chosen["shape"] != model.SHAPE_16X16):
-            raise RuntimeError("skip_p: (%d, 0) does not decide its exact 16x16 copy" % mb_x)
+            raise RuntimeError("skip: (%d, 0) does not decide its exact 16x16 copy" % mb_x)
         if not chosen["intra"] and chosen["shape"] == model.SHAPE_SKIP:
             skips += 1
         elif (mb_x, mb_y) == (1, 1):
-            raise RuntimeError("skip_p: the skip at (1, 1) does not win")
+            raise RuntimeError("skip: the skip at (1, 1) does not win")
     if skips < width // 2:
-        raise RuntimeError("skip_p: only %d skips win" % skips)
-    return writer
+        raise RuntimeError("skip: only %d skips win" % skips)
 
 
-def case_skip_b():
+def skip_b_picture(writer):
     rng = random.Random(5505)
-    writer = CaseWriter("skip_b")
 
     # One B row near QP 30: B skips and B directs close to the source beside a fair 16x16 candidate, so
     # that both win and some direct macroblocks keep levels
@@ -1646,7 +1643,13 @@ def case_skip_b():
             wins[chosen["shape"]] += 1
             coded_directs += 1 if chosen["shape"] == model.SHAPE_DIRECT and chosen["cbp"] else 0
     if wins[model.SHAPE_SKIP] < 30 or not coded_directs:
-        raise RuntimeError("skip_b: %d B skips and %d coded B directs win" % (wins[model.SHAPE_SKIP], coded_directs))
+        raise RuntimeError("skip: %d B skips and %d coded B directs win" % (wins[model.SHAPE_SKIP], coded_directs))
+
+
+def case_skip():
+    writer = CaseWriter("skip")
+    skip_p_picture(writer)
+    skip_b_picture(writer)
     return writer
 
 
@@ -1679,7 +1682,7 @@ def main():
     parser.add_argument("--only", nargs="+", metavar="CASE", help="write only these cases, without the coverage verdict")
     arguments = parser.parse_args()
     builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
-                case_neighbours, case_near_ties, case_skip_p, case_skip_b)
+                case_neighbours, case_near_ties, case_skip)
     if arguments.only:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in arguments.only]
     coverage = Coverage()

@@ -393,7 +393,7 @@ class SkipCaseTests(unittest.TestCase):
     def test_skip_cases_replay(self):
         cases = os.environ.get("MDU_CASES") or os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                                                              "tests", "cases")
-        for name in ("skip_p", "skip_b"):
+        for name in ("skip",):
             with self.subTest(case=name):
                 records = {}
                 for stream in ("src", "cand", "ent", "rec"):

@@ -512,7 +512,7 @@ module mdu_tb;
       cand_gap_max = 3;
       background_registers = 1'b1;
     end else if (test_name == "skip") begin
-      case_name = "skip_p";
+      case_name = "skip";
     end else begin
       case_name = "";
       fail($sformatf("unknown test '%s'", test_name));
