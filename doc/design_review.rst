@@ -20,7 +20,7 @@ finding. A run named here but not yet passing is listed as open in the README.
      - The best inter's six blocks left the quantizer at 8 levels a cycle into a levels memory that takes 2, so the writes ended near cycle 690 and every P or B macroblock overran the 640-cycle slot.
      - critical
      - Two 64-level register buffers after the quantizer feed the estimators. The levels memory gets only the words up to each block's last nonzero level. The source buffers are striped so that SATD runs at 16 pixels a cycle.
-     - ``+test=workload`` prints ``cycles_per_macroblock`` (at most 640 with eight candidates); the slot tables in the specification count each memory port's accesses.
+     - ``+test=workload`` prints ``cycles_per_macroblock``, the rate of its slowest picture (at most 640 with eight candidates) over P and B pictures at QP 0 to 63 and dense residuals at low QP; the slot tables in the specification count each memory port's accesses.
    * - R2
      - With ``ent_tready`` low for 100 cycles the next intra block overwrote held levels, and with ``rec_tready`` low the next reconstruction overwrote unsent pixels.
      - critical

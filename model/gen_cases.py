@@ -809,12 +809,25 @@ def ordinary_candidates(rng, scene, mb_x, mb_y, picture_type, count, occluded, s
     return candidates
 
 
+def noisy_candidates(rng, scene, mb_x, mb_y, picture_type, count, sigma):
+    """Candidates near the right motion whose pixels carry their own noise of about sigma."""
+    shapes = P_SHAPES if picture_type == model.PIC_P else B_SHAPES
+    candidates = []
+    for _ in range(count):
+        shape = rng.choice(shapes)
+        motions = random_motion(rng, picture_type, model.partition_count(shape), 8)
+        planes = scene.block(mb_x, mb_y, rng.randint(-1, 1), rng.randint(-1, 1), sigma * rng.uniform(0.8, 1.2), rng)
+        candidates.append({"shape": shape, "motions": motions, "planes": planes})
+    return candidates
+
+
 def case_workload():
     rng = random.Random(1001)
     writer = CaseWriter("workload")
     positions = picture_positions(130)
     scene = Scene(rng, model.PICTURE_WIDTH_MB, 2)
 
+    # Picture 0, P, QP 22 to 36
     # Place content that only an intra coding with a given mode predicts well
     designs = {5: ("luma", "vertical"), 17: ("luma", "horizontal"), 29: ("luma", "down_left"),
                41: ("luma", "down_right"), 53: ("luma", "flat"), 77: ("luma", "horizontal")}
@@ -837,6 +850,26 @@ def case_workload():
         planes = scene.block(mb_x, mb_y)
         candidates = ordinary_candidates(rng, scene, mb_x, mb_y, model.PIC_P, 8, index in occluded)
         writer.macroblock(header, planes, candidates)
+
+    # Picture 1, B, every QP from 0 to 63 in random order
+    scene = Scene(rng, model.PICTURE_WIDTH_MB, 1)
+    qps = list(range(64)) + [rng.randint(0, 63) for _ in range(model.PICTURE_WIDTH_MB - 64)]
+    rng.shuffle(qps)
+    writer.start_picture()
+    for index, (mb_x, mb_y) in enumerate(picture_positions(model.PICTURE_WIDTH_MB)):
+        header = writer.header(qps[index], model.PIC_B, 0, mb_x, mb_y)
+        candidates = ordinary_candidates(rng, scene, mb_x, mb_y, model.PIC_B, 8, rng.random() < 0.05)
+        writer.macroblock(header, scene.block(mb_x, mb_y), candidates)
+
+    # Pictures 2 and 3, P and B, dense residuals: noisy source and candidates at QP 0 to 12
+    for picture_type in (model.PIC_P, model.PIC_B):
+        scene = Scene(rng, 40, 1)
+        writer.start_picture()
+        for mb_x, mb_y in picture_positions(40):
+            header = writer.header(rng.randint(0, 12), picture_type, 0, mb_x, mb_y)
+            planes = scene.block(mb_x, mb_y, 0, 0, 24.0, rng)
+            candidates = noisy_candidates(rng, scene, mb_x, mb_y, picture_type, 8, 24.0)
+            writer.macroblock(header, planes, candidates)
     return writer
 
 

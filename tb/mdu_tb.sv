@@ -2166,6 +2166,17 @@ module mdu_tb;
     longint cycles;
     longint between;
     longint worst;
+    int worst_number;
+    int worst_picture;
+    int worst_in_picture;
+    logic [63:0] worst_header;
+    int picture_number;
+    int picture_left;
+    longint picture_cycles;
+    longint picture_worst;
+    int picture_count;
+    longint picture_rate;
+    longint slowest;
     wait (setup_done);
     wait (initial_reset_done);
     wait (bench_over || (src_done && cand_done && out_done[ENT] && out_done[REC] && !src_tvalid && !cand_tvalid));
@@ -2200,12 +2211,63 @@ module mdu_tb;
         cycles = rec_last_cycle[rec_last_count - 1] - rec_last_cycle[2];
         between = 64'(rec_last_count - 3);
         worst = 0;
+        worst_number = 0;
         for (int i = 1; i < rec_last_count; i++) begin
           if (rec_last_cycle[i] - rec_last_cycle[i - 1] > worst) begin
             worst = rec_last_cycle[i] - rec_last_cycle[i - 1];
+            worst_number = i;
           end
         end
-        $display("FIGURE cycles_per_macroblock %0d", (cycles + between - 1) / between);
+
+        // Find the worst macroblock's picture and header, in stream order
+        worst_picture = 0;
+        worst_in_picture = worst_number;
+        while (worst_picture < MAX_PICTURES - 1 && worst_in_picture >= src_macroblocks_in_picture[worst_picture]) begin
+          worst_in_picture -= src_macroblocks_in_picture[worst_picture];
+          worst_picture++;
+        end
+        worst_header = header_record.exists(longint'(worst_picture) * 65536 + longint'(worst_in_picture)) ?
+                       src_mem[header_record[longint'(worst_picture) * 65536 + longint'(worst_in_picture)]][63:0] : '0;
+        note($sformatf("worst macroblock: number %0d of the run, picture %0d, mb_x %0d, mb_y %0d, pic_type %0d, QP %0d, %0d cycles after the one before",
+                       worst_number, worst_picture, worst_header[15:9], worst_header[22:16], worst_header[7:6],
+                       worst_header[5:0], worst));
+
+        // Rate each picture on its own and give the slowest one as the figure, since
+        // the mean of a whole run lets easy pictures hide content that the unit cannot keep up with.
+        // Every picture counts from the run's fourth macroblock on, as the mean does.
+        slowest = 0;
+        picture_number = 0;
+        picture_left = src_macroblocks_in_picture[0];
+        picture_cycles = 0;
+        picture_worst = 0;
+        picture_count = 0;
+        for (int i = 0; i < rec_last_count; i++) begin
+          if (i >= 3) begin
+            picture_cycles += rec_last_cycle[i] - rec_last_cycle[i - 1];
+            picture_count++;
+            if (rec_last_cycle[i] - rec_last_cycle[i - 1] > picture_worst) begin
+              picture_worst = rec_last_cycle[i] - rec_last_cycle[i - 1];
+            end
+          end
+          picture_left--;
+          if (picture_left == 0 || i == rec_last_count - 1) begin
+            if (picture_count > 0) begin
+              picture_rate = (picture_cycles + picture_count - 1) / picture_count;
+              note($sformatf("picture %0d: %0d macroblocks rated, %0d cycles a macroblock, worst %0d",
+                             picture_number, picture_count, picture_rate, picture_worst));
+              if (picture_rate > slowest) begin
+                slowest = picture_rate;
+              end
+            end
+            picture_number++;
+            picture_left = (picture_number < MAX_PICTURES) ? src_macroblocks_in_picture[picture_number] : 0;
+            picture_cycles = 0;
+            picture_worst = 0;
+            picture_count = 0;
+          end
+        end
+        note($sformatf("whole run: %0d cycles a macroblock", (cycles + between - 1) / between));
+        $display("FIGURE cycles_per_macroblock %0d", slowest);
         $display("FIGURE worst_macroblock_cycles %0d", worst);
       end
       if (stray_percent > 0) begin

@@ -73,7 +73,7 @@ pending rows are those of the commit that adds them. The design is about
 |---|---|---|---|---|
 | Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | run 25: -0.291 ns after the tree and its repair, -1.78 ns at global route before repair and -0.56 ns after it; routed: see the sign-off rows | runs 24 and 25 records | open |
 | Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -1.199 ns in run 17 (register-naming synthesis); -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8, 12 and 17 records | open |
-| Rate with eight candidates | one macroblock per 640 cycles | 557 cycles on average, worst macroblock 807 | bench `+test=workload`, f67cb02 | met in RTL simulation |
+| Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 866 cycles a macroblock in the slowest picture (B, dense residuals at QP 0 to 12), 861 in the dense P picture, 587 in the B picture at QP 0 to 63, 557 in the P picture at QP 22 to 36; worst macroblock 894 (picture 3, QP 4) | bench `+test=workload`, RTL of f67cb02 | open |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3 | unit testbenches of the intra search and loop, f67cb02 | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
