@@ -149,10 +149,22 @@ sim-scan-shift:
 	SCAN_DB=$(RESULTS)/$(FINAL_STAGE).odb SCAN_WORK=$(WORK_HOME)/scan_shift/$(FLOW_VARIANT) \
 	  scripts/sim_scan_shift.sh
 
+.PHONY: check-turnaround check-reset-domains
+
+# Luma turnaround in the intra search's unit testbench, at five and three lanes
+check-turnaround:
+	INTRA_WORK=$(WORK_HOME)/intra tests/unit/intra/run.sh
+
+# No flip-flop of the RTL cleared asynchronously by the other clock domain's reset
+RESET_DOMAIN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+check-reset-domains:
+	python3 scripts/check_reset_domains.py --top mdu $(RESET_DOMAIN_FILES)
+
 # Every project check, each run to its end
 project-checks:
 	@failed=0; \
-	for target in check-clock-tree check-ir check-pins sim-x-reset sim-scan-shift; do \
+	for target in check-clock-tree check-ir check-pins sim-x-reset sim-scan-shift check-turnaround check-reset-domains; do \
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "project checks: $$failed failed"; \
@@ -196,6 +208,16 @@ script-cases:
 	  X_RESET_WORK=$(CASE_DIR)/x_reset scripts/sim_x_reset.sh; \
 	expect_failure sim_scan_shift 'SCAN SHIFT FAIL' env SCAN_DB=$(CASE_DIR)/scan_enable_tied_low.odb \
 	  SCAN_WORK=$(CASE_DIR)/scan_shift scripts/sim_scan_shift.sh; \
+	rm -rf $(CASE_DIR)/turnaround; mkdir -p $(CASE_DIR)/turnaround; cp -r rtl $(CASE_DIR)/turnaround/rtl; \
+	patch -s -d $(CASE_DIR)/turnaround -p1 < tests/cases/check_turnaround/rec_six_stages.patch \
+	  || { echo "script cases: cannot build check_turnaround/rec_six_stages"; failed=$$((failed + 1)); }; \
+	expect_failure check_turnaround 'FAIL luma turnaround' env INTRA_RTL=$(CASE_DIR)/turnaround/rtl \
+	  INTRA_WORK=$(CASE_DIR)/turnaround/work RUNS=0:1 tests/unit/intra/run.sh; \
+	mkdir -p $(CASE_DIR)/reset_domains; \
+	sed 's/^module mdu_reg_cdc_shared_reset\b/module mdu_reg_cdc/' tests/cases/reset_domains/mdu_reg_cdc_shared_reset.sv \
+	  > $(CASE_DIR)/reset_domains/mdu_reg_cdc.sv; \
+	expect_failure check_reset_domains 'FAIL, 5 flip-flops reset from another domain' python3 scripts/check_reset_domains.py \
+	  --top mdu $(subst rtl/mdu_reg_cdc.sv,$(CASE_DIR)/reset_domains/mdu_reg_cdc.sv,$(RESET_DOMAIN_FILES)); \
 	echo "script cases: $$failed wrong"; \
 	[ $$failed -eq 0 ]
 

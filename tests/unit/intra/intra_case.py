@@ -186,7 +186,8 @@ def standard_plan():
 # Log
 
 def parse_log(path):
-    log = {"mb": {}, "uprow": {}, "turn": [], "first": [], "intra": [], "errors": [], "end": None}
+    log = {"mb": {}, "uprow": {}, "turn": [], "first": [], "intra": [], "errors": [], "end": None,
+           "run": None, "entry": {}}
     for line in open(path):
         fields = line.split()
         if not fields:
@@ -200,6 +201,8 @@ def parse_log(path):
             number, block, row = int(fields[1]), int(fields[2]), int(fields[3])
             entry = log["mb"].setdefault(number, {"cmd": [], "rows": {}})
             entry["rows"].setdefault(block, []).append((row, unpack(int(fields[4], 16)), unpack(int(fields[5], 16))))
+            if row == 0:
+                log["entry"].setdefault((number, block), int(fields[-1]))
         elif tag == "DONE":
             number = int(fields[1])
             entry = log["mb"].setdefault(number, {"cmd": [], "rows": {}})
@@ -218,7 +221,50 @@ def parse_log(path):
             log["errors"].append(line.strip())
         elif tag == "END":
             log["end"] = (int(fields[2]), int(fields[4]))
+        elif tag == "LANES" and len(fields) >= 10:
+            log["run"] = {"lanes": int(fields[1]), "stall": int(fields[7]), "loop_delay": int(fields[9])}
     return log
+
+
+# ---------------------------------------------------------------------------
+# Luma turnaround
+
+# Bound by lane count, and the loop stand-in's delay at which the testbench's
+# block-to-block period equals the turnaround (37 cycles in the loop from a
+# block's first column to its last reconstructed column, as tests/unit/loop checks)
+TURNAROUND_BOUND = {5: 56, 3: 66}
+LOOP_STAND_IN_DELAY = 30
+
+
+def turnaround_failures(log):
+    """Failures of the luma turnaround bound: first column of block b into the loop to that of block b + 1 of
+    the same macroblock. Only a run without stalls is judged, since stalls of the stand-in lengthen it."""
+    run = log["run"]
+    if run is None:
+        return ["luma turnaround not judged: the log has no LANES line with the loop delay"]
+    if run["stall"] != 0:
+        print("intra_case: luma turnaround not judged in a run with stalls")
+        return []
+    if run["lanes"] not in TURNAROUND_BOUND:
+        return ["luma turnaround not judged: no bound for %d lanes" % run["lanes"]]
+    if run["loop_delay"] != LOOP_STAND_IN_DELAY:
+        return ["luma turnaround not judged: loop stand-in delay %d, the bound needs %d"
+                % (run["loop_delay"], LOOP_STAND_IN_DELAY)]
+    bound = TURNAROUND_BOUND[run["lanes"]]
+    periods = [(cycle - log["entry"][(number, block - 1)], number, block)
+               for (number, block), cycle in sorted(log["entry"].items())
+               if 1 <= block <= 3 and (number, block - 1) in log["entry"]]
+    if not periods:
+        return ["luma turnaround not measured: no two luma blocks of a macroblock entered the loop"]
+    print("intra_case: luma turnaround, first column of a block into the loop to the next block's: "
+          "min %d max %d cycles over %d blocks, bound %d at %d lanes"
+          % (min(periods)[0], max(periods)[0], len(periods), bound, run["lanes"]))
+    over = [period for period in periods if period[0] > bound]
+    if not over:
+        return []
+    worst, number, block = max(over)
+    return ["luma turnaround %d cycles, above the bound of %d at %d lanes (macroblock %d, block %d; %d blocks over)"
+            % (worst, bound, run["lanes"], number, block, len(over))]
 
 
 # ---------------------------------------------------------------------------
@@ -485,6 +531,7 @@ def main():
     log = parse_log(arguments.log)
     checker = Checker(records, log)
     failures, hidden = checker.run()
+    failures += turnaround_failures(log)
     counts = checker.counts
     print("intra_case: checked " + ", ".join("%s %d" % item for item in counts.items()))
     print("intra_case: luma modes chosen %s, chroma modes chosen %s"

@@ -533,7 +533,8 @@ module mdu_intra_search_tb;
       column_intra[column] = 1'(column);
       column_mode[column]  = 6'(column * 7);
     end
-    $display("LANES %0d MACROBLOCKS %0d SEED %0d STALL %0d", INTRA_LANES, macroblocks, seed, stall);
+    $display("LANES %0d MACROBLOCKS %0d SEED %0d STALL %0d LOOP_DELAY %0d", INTRA_LANES, macroblocks, seed, stall,
+             loop_delay);
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     forever begin
