@@ -151,9 +151,10 @@ sim-scan-shift:
 
 .PHONY: check-turnaround check-reset-domains
 
-# Luma turnaround in the intra search's unit testbench, at five and three lanes
+# Luma turnaround in the intra search's unit testbench at five and three lanes,
+# with the loop's latency from its own testbench
 check-turnaround:
-	INTRA_WORK=$(WORK_HOME)/intra tests/unit/intra/run.sh
+	TURNAROUND_WORK=$(WORK_HOME)/turnaround scripts/check_turnaround.sh
 
 # No flip-flop of the RTL cleared asynchronously by the other clock domain's reset
 RESET_DOMAIN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -208,11 +209,16 @@ script-cases:
 	  X_RESET_WORK=$(CASE_DIR)/x_reset scripts/sim_x_reset.sh; \
 	expect_failure sim_scan_shift 'SCAN SHIFT FAIL' env SCAN_DB=$(CASE_DIR)/scan_enable_tied_low.odb \
 	  SCAN_WORK=$(CASE_DIR)/scan_shift scripts/sim_scan_shift.sh; \
-	rm -rf $(CASE_DIR)/turnaround; mkdir -p $(CASE_DIR)/turnaround; cp -r rtl $(CASE_DIR)/turnaround/rtl; \
-	patch -s -d $(CASE_DIR)/turnaround -p1 < tests/cases/check_turnaround/rec_six_stages.patch \
-	  || { echo "script cases: cannot build check_turnaround/rec_six_stages"; failed=$$((failed + 1)); }; \
-	expect_failure check_turnaround 'FAIL luma turnaround' env INTRA_RTL=$(CASE_DIR)/turnaround/rtl \
-	  INTRA_WORK=$(CASE_DIR)/turnaround/work RUNS=0:1 tests/unit/intra/run.sh; \
+	for case in intra_rec_six_stages loop_rec_six_stages; do \
+	  tree=$(CASE_DIR)/$$case; rm -rf $$tree; mkdir -p $$tree/tests $$tree/tb; \
+	  cp -r rtl model $$tree/; cp -r tests/unit $$tree/tests/; cp -r tb/models $$tree/tb/; \
+	  patch -s -d $$tree -p1 < tests/cases/check_turnaround/$$case.patch \
+	    || { echo "script cases: cannot build check_turnaround/$$case"; failed=$$((failed + 1)); }; \
+	done; \
+	expect_failure check_turnaround_intra 'FAIL luma turnaround' env TURNAROUND_TREE=$(CASE_DIR)/intra_rec_six_stages \
+	  TURNAROUND_WORK=$(CASE_DIR)/intra_rec_six_stages/build RUNS=0:1 scripts/check_turnaround.sh; \
+	expect_failure check_turnaround_loop 'FAIL luma turnaround' env TURNAROUND_TREE=$(CASE_DIR)/loop_rec_six_stages \
+	  TURNAROUND_WORK=$(CASE_DIR)/loop_rec_six_stages/build RUNS=0:1 scripts/check_turnaround.sh; \
 	mkdir -p $(CASE_DIR)/reset_domains; \
 	sed 's/^module mdu_reg_cdc_shared_reset\b/module mdu_reg_cdc/' tests/cases/reset_domains/mdu_reg_cdc_shared_reset.sv \
 	  > $(CASE_DIR)/reset_domains/mdu_reg_cdc.sv; \

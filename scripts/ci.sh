@@ -31,7 +31,7 @@ signoff_step() {
 }
 
 step "model self-checks" python3 -m unittest discover -s model
-step "luma turnaround, intra search unit testbench" make --no-print-directory check-turnaround
+step "luma turnaround, loop and intra search unit testbenches" make --no-print-directory check-turnaround
 step "reset domains of the RTL" make --no-print-directory check-reset-domains
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8

@@ -3,11 +3,11 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl=${INTRA_RTL:-$root/rtl}
 work=${INTRA_WORK:-$root/build/intra/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lanes_list=${LANES:-"5 3"}
 runs=${RUNS:-"0:1 1:2 1:3"}
+loop_delay=${LOOP_DELAY:-30}
 mkdir -p "$work"
 
 # Keep a run without stalls, the only one whose turnaround is judged
@@ -23,15 +23,15 @@ for lanes in $lanes_list; do
   echo "run.sh: building the testbench with $lanes lanes in $build"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module mdu_intra_search_tb -GINTRA_LANES="$lanes" --Mdir "$build" +define+FUNCTIONAL \
-    "$rtl/mdu_pkg.sv" \
-    "$rtl/mdu_satd4.sv" \
-    "$rtl/mdu_intra_lane.sv" \
-    "$rtl/mdu_intra_ref.sv" \
-    "$rtl/mdu_intra_search.sv" \
-    "$rtl/mdu_clock_gate.sv" \
+    "$root/rtl/mdu_pkg.sv" \
+    "$root/rtl/mdu_satd4.sv" \
+    "$root/rtl/mdu_intra_lane.sv" \
+    "$root/rtl/mdu_intra_ref.sv" \
+    "$root/rtl/mdu_intra_search.sv" \
+    "$root/rtl/mdu_clock_gate.sv" \
     "$root/tb/models/sg13g2_slgcp_1.v" \
-    "$rtl/mdu_sram_64x64.sv" \
-    "$rtl/mdu_sram_256x64.sv" \
+    "$root/rtl/mdu_sram_64x64.sv" \
+    "$root/rtl/mdu_sram_256x64.sv" \
     "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -48,7 +48,8 @@ for lanes in $lanes_list; do
     name=lanes${lanes}_stall${stall}_seed${seed}
     echo "run.sh: $name"
     python3 "$root/tests/unit/intra/intra_case.py" generate --seed "$seed" --stimulus "$work/$name.hex"
-    "$build/Vmdu_intra_search_tb" +stimulus="$work/$name.hex" +seed="$seed" +stall="$stall" > "$work/$name.log" 2>&1 || true
+    "$build/Vmdu_intra_search_tb" +stimulus="$work/$name.hex" +seed="$seed" +stall="$stall" +loop_delay="$loop_delay" \
+      > "$work/$name.log" 2>&1 || true
     if python3 "$root/tests/unit/intra/intra_case.py" check --seed "$seed" --stimulus "$work/$name.hex" \
         --log "$work/$name.log"; then
       echo "run.sh: $name PASS"

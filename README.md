@@ -74,7 +74,7 @@ pending rows are those of the commit that adds them. The design is about
 | Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | run 25: -0.291 ns after the tree and its repair, -1.78 ns at global route before repair and -0.56 ns after it; routed: see the sign-off rows | runs 24 and 25 records | open |
 | Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -1.199 ns in run 17 (register-naming synthesis); -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8, 12 and 17 records | open |
 | Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 866 cycles a macroblock in the slowest picture (B, dense residuals at QP 0 to 12), 861 in the dense P picture, 587 in the B picture at QP 0 to 63, 557 in the P picture at QP 22 to 36; worst macroblock 894 (picture 3, QP 4) | bench `+test=workload`, RTL of f67cb02 | open |
-| Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3, each block of the intra search's unit testbench with the loop stand-in at the loop's 37 cycles | `make check-turnaround`, in CI and `make signoff`, RTL of e470f3e | met in RTL simulation |
+| Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3, every luma block of the intra search's unit testbench, its loop stand-in set to the 37 cycles that the loop's testbench measures | `make check-turnaround`, in CI and `make signoff`, RTL of f67cb02 | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
@@ -340,7 +340,7 @@ chain.
 | `make rtl-synth` | sign-off's `rtl` and `size` checks on the synthesized netlist of `FLOW_VARIANT`, in `build/signoff/rtl_VARIANT` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and the GDS |
 | `make project-checks` | the project's own checks: clock tree, IR drop against 32.4 mV, pins and scan shift on the routed database, four-state reset simulation, luma turnaround and reset domains on the RTL |
-| `make check-turnaround` | the intra search's unit testbench at five and three lanes, which fails on a luma turnaround above 56 or 66 cycles |
+| `make check-turnaround` | the loop's latency from its testbench, then the intra search's unit testbench at five and three lanes with that latency, which fails on a luma turnaround above 56 or 66 cycles (about 1 minute) |
 | `make check-reset-domains` | `scripts/check_reset_domains.py` on the RTL of `design.json`, which fails on a flip-flop cleared asynchronously by the other clock domain's reset |
 | `make final-picture` | the routed layout picture |
 | `make rc-correlation` | wire capacitance of the routed database, extracted against the flow's global-route estimate, with a fit for each layer (`scripts/rc_correlation.py`) |
