@@ -7,7 +7,15 @@ work=${INTRA_WORK:-$root/build/intra/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lanes_list=${LANES:-"5 3"}
 runs=${RUNS:-"0:1 1:2 1:3"}
+loop_delay=${LOOP_DELAY:-30}
 mkdir -p "$work"
+
+# Keep a run without stalls, the only one whose turnaround is judged
+case " $runs " in
+  *" 0:"*) ;;
+  *) echo "run.sh: FAIL, RUNS has no run without stalls (0:SEED), so the turnaround cannot be judged"
+     exit 1 ;;
+esac
 
 status=0
 for lanes in $lanes_list; do
@@ -40,7 +48,8 @@ for lanes in $lanes_list; do
     name=lanes${lanes}_stall${stall}_seed${seed}
     echo "run.sh: $name"
     python3 "$root/tests/unit/intra/intra_case.py" generate --seed "$seed" --stimulus "$work/$name.hex"
-    "$build/Vmdu_intra_search_tb" +stimulus="$work/$name.hex" +seed="$seed" +stall="$stall" > "$work/$name.log" 2>&1 || true
+    "$build/Vmdu_intra_search_tb" +stimulus="$work/$name.hex" +seed="$seed" +stall="$stall" +loop_delay="$loop_delay" \
+      > "$work/$name.log" 2>&1 || true
     if python3 "$root/tests/unit/intra/intra_case.py" check --seed "$seed" --stimulus "$work/$name.hex" \
         --log "$work/$name.log"; then
       echo "run.sh: $name PASS"
