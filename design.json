@@ -84,7 +84,8 @@
       "+test=reg_reset",
       "+test=settings",
       "+test=settings +case=neighbours",
-      "+test=settings +case=near_ties"
+      "+test=settings +case=near_ties",
+      "+test=dense"
     ]
   },
   "spec": "doc/plan.rst",

@@ -840,6 +840,38 @@ def case_workload():
     return writer
 
 
+def noise_planes(rng, base=None, spread=None):
+    """Luma and chroma planes of random 8-bit noise, or of base with noise of up to spread added."""
+    def plane(size, index):
+        if base is None:
+            return [[rng.randint(0, 255) for _ in range(size)] for _ in range(size)]
+        return [[min(255, max(0, base[index][y][x] + rng.randint(-spread, spread))) for x in range(size)]
+                for y in range(size)]
+    return plane(16, 0), plane(8, 1), plane(8, 2)
+
+
+def dense_writer(name, seed, qp, spread=None, count=model.PICTURE_WIDTH_MB):
+    """One P row of noise with eight candidates a macroblock, each noise or within spread of the source."""
+    rng = random.Random(seed)
+    writer = CaseWriter(name)
+    writer.start_picture()
+    for mb_x, mb_y in picture_positions(count):
+        header = writer.header(qp, model.PIC_P, 0, mb_x, mb_y)
+        planes = noise_planes(rng)
+        candidates = []
+        for _ in range(8):
+            shape = rng.choice(P_SHAPES)
+            motions = random_motion(rng, model.PIC_P, model.partition_count(shape), 24)
+            candidates.append({"shape": shape, "motions": motions,
+                               "planes": noise_planes(rng, None if spread is None else planes, spread)})
+        writer.macroblock(header, planes, candidates)
+    return writer
+
+
+def case_dense():
+    return dense_writer("dense", 9009, 0)
+
+
 def case_intra_few():
     rng = random.Random(2002)
     writer = CaseWriter("intra_few")
@@ -1602,7 +1634,7 @@ def main():
     parser.add_argument("--only", nargs="+", metavar="CASE", help="write only these cases, without the coverage verdict")
     arguments = parser.parse_args()
     builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
-                case_neighbours, case_near_ties)
+                case_neighbours, case_near_ties, case_dense)
     if arguments.only:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in arguments.only]
     coverage = Coverage()

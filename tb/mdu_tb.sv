@@ -146,6 +146,7 @@ module mdu_tb;
   int ready_low_percent;
   bit background_registers;
   bit report_figures;
+  int rate_limit;
   int scenario;
 
   // Bench state
@@ -445,12 +446,16 @@ module mdu_tb;
     ready_low_percent = 0;
     background_registers = 1'b0;
     report_figures = 1'b0;
+    rate_limit = 0;
     scenario = SCENARIO_NONE;
     stray_percent = 0;
 
     if (test_name == "workload") begin
       case_name = "workload";
       report_figures = 1'b1;
+    end else if (test_name == "dense") begin
+      case_name = "dense";
+      rate_limit = 640;
     end else if (test_name == "intra_few") begin
       case_name = "intra_few";
       src_gap_percent = 30;
@@ -2207,6 +2212,26 @@ module mdu_tb;
         end
         $display("FIGURE cycles_per_macroblock %0d", (cycles + between - 1) / between);
         $display("FIGURE worst_macroblock_cycles %0d", worst);
+      end
+      // Check the sustained rate from the third macroblock on
+      if (rate_limit > 0) begin
+        if (rec_last_count < 4 || rec_last_count > MAX_PACKETS) begin
+          fail($sformatf("%0d macroblocks are too few to measure the sustained rate", rec_last_count));
+        end
+        cycles = rec_last_cycle[rec_last_count - 1] - rec_last_cycle[2];
+        between = 64'(rec_last_count - 3);
+        worst = 0;
+        for (int i = 3; i < rec_last_count; i++) begin
+          if (rec_last_cycle[i] - rec_last_cycle[i - 1] > worst) begin
+            worst = rec_last_cycle[i] - rec_last_cycle[i - 1];
+          end
+        end
+        note($sformatf("rate over %0d macroblocks in steady state: %.1f cycles a macroblock on average, worst %0d, limit %0d",
+                       between, real'(cycles) / real'(between), worst, rate_limit));
+        if (cycles > between * rate_limit) begin
+          fail($sformatf("%.1f cycles a macroblock on average, over the limit of %0d", real'(cycles) / real'(between),
+                         rate_limit));
+        end
       end
       if (stray_percent > 0) begin
         note($sformatf("stray candidates dropped by the unit: %0d with another address, %0d cut short, %0d without first, %0d of another picture",
