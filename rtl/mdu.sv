@@ -158,11 +158,14 @@ module mdu #(
   // Estimators, 0 intra and 1 inter
   logic [1:0]        est_busy;
   logic [1:0]        est_valid;
+  logic [1:0]        est_intra;
   logic [1:0][2:0]   est_block;
   logic [1:0][63:0]  est_mask;
   logic [1:0][5:0]   est_index;
   logic [1:0][11:0]  est_level;
   logic [1:0]        est_done;
+  logic [1:0]        est_result_valid;
+  logic [1:0]        est_result_intra;
   logic [1:0][2:0]   est_result_block;
   logic [1:0]        est_result_coded;
   logic [1:0][5:0]   est_result_last;
@@ -523,6 +526,7 @@ module mdu #(
     .rec_tag              (rec_tag),
     .rec_column           (rec_column),
     .est_valid            (est_valid),
+    .est_intra            (est_intra),
     .est_block            (est_block),
     .est_mask             (est_mask),
     .est_index            (est_index),
@@ -534,14 +538,16 @@ module mdu #(
   mdu_vlc_est u_est_intra (
     .clk          (est_intra_clk),
     .rst_n        (core_rst_n),
-    .intra        (1'b1),
     .busy         (est_busy[0]),
     .block_valid  (est_valid[0]),
+    .block_intra  (est_intra[0]),
     .block        (est_block[0]),
     .mask         (est_mask[0]),
     .index        (est_index[0]),
     .level        (est_level[0]),
     .block_done   (est_done[0]),
+    .result_valid (est_result_valid[0]),
+    .result_intra (est_result_intra[0]),
     .result_block (est_result_block[0]),
     .result_coded (est_result_coded[0]),
     .result_last  (est_result_last[0]),
@@ -551,14 +557,16 @@ module mdu #(
   mdu_vlc_est u_est_inter (
     .clk          (est_inter_clk),
     .rst_n        (core_rst_n),
-    .intra        (1'b0),
     .busy         (est_busy[1]),
     .block_valid  (est_valid[1]),
+    .block_intra  (est_intra[1]),
     .block        (est_block[1]),
     .mask         (est_mask[1]),
     .index        (est_index[1]),
     .level        (est_level[1]),
     .block_done   (est_done[1]),
+    .result_valid (est_result_valid[1]),
+    .result_intra (est_result_intra[1]),
     .result_block (est_result_block[1]),
     .result_coded (est_result_coded[1]),
     .result_last  (est_result_last[1]),
@@ -586,7 +594,8 @@ module mdu #(
     .best_satd         (best_satd),
     .best_side_bits    (best_side_bits),
     .best_motion       (best_motion),
-    .est_result_valid  (est_done),
+    .est_result_valid  (est_result_valid),
+    .est_result_intra  (est_result_intra),
     .est_result_block  (est_result_block),
     .est_result_coded  (est_result_coded),
     .est_result_last   (est_result_last),

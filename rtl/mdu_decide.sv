@@ -28,8 +28,9 @@ module mdu_decide
   input  logic [15:0]        best_side_bits,
   input  part_motion_t [3:0] best_motion,
 
-  // Estimated bits, 0 intra and 1 inter
+  // Estimated bits from each estimator, with the block's kind
   input  logic [1:0]         est_result_valid,
+  input  logic [1:0]         est_result_intra,
   input  logic [1:0][2:0]    est_result_block,
   input  logic [1:0]         est_result_coded,
   input  logic [1:0][5:0]    est_result_last,
@@ -133,26 +134,41 @@ module mdu_decide
     end
   end
 
+  // Collect each kind's results from either estimator
+  // The two estimators never finish the same block in one cycle.
   for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+    logic [1:0] result_taken;
+
+    for (genvar est = 0; est < 2; est++) begin : g_est
+      assign result_taken[est] = est_result_valid[est] && est_result_intra[est] == (kind == 0);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         received[kind] <= '0;
       end else if (mb_start) begin
         received[kind] <= '0;
-      end else if (est_result_valid[kind]) begin
-        received[kind][est_result_block[kind]] <= 1'b1;
+      end else begin
+        for (int est = 0; est < 2; est++) begin
+          if (result_taken[est]) begin
+            received[kind][est_result_block[est]] <= 1'b1;
+          end
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (mb_start) begin
         block_bits[kind] <= 15'd0;
-      end else if (est_result_valid[kind]) begin
-        block_bits[kind] <= block_bits[kind] + 15'(est_result_bits[kind]);
+      end else if (result_taken != 2'b00) begin
+        block_bits[kind] <= block_bits[kind] + (result_taken[0] ? 15'(est_result_bits[0]) : 15'd0) +
+                            (result_taken[1] ? 15'(est_result_bits[1]) : 15'd0);
       end
-      if (est_result_valid[kind]) begin
-        coded[kind][est_result_block[kind]]      <= est_result_coded[kind];
-        last_index[kind][est_result_block[kind]] <= est_result_last[kind];
+      for (int est = 0; est < 2; est++) begin
+        if (result_taken[est]) begin
+          coded[kind][est_result_block[est]]      <= est_result_coded[est];
+          last_index[kind][est_result_block[est]] <= est_result_last[est];
+        end
       end
     end
   end

@@ -25,8 +25,9 @@ module mdu_level_buffer (
   // Reconstruction of the oldest block is in memory
   input  logic              block_stored,
 
-  // Estimators, 0 intra and 1 inter
+  // Estimators, each on a block of either kind
   output logic [1:0]        est_valid,
+  output logic [1:0]        est_intra,
   output logic [1:0][2:0]   est_block,
   output logic [1:0][63:0]  est_mask,
   input  logic [1:0][5:0]   est_index,
@@ -167,35 +168,75 @@ module mdu_level_buffer (
     end
   end
 
-  // Offer ready blocks to their estimators, oldest first
-  // The offer is registered, so that only the index reaches the level
-  // multiplexer, and the level is registered again behind it. The offer is
-  // formed with the count of waiting blocks after this cycle's done, so that
-  // a block that has just become the youngest of its kind is never offered
-  // early. A buffer holds one block, so it is read by one estimator at a
-  // time and needs only one read port.
-  logic [1:0][1:0]    offered;
-  logic [1:0]         offer_buffer;
+  // Give ready blocks to free estimators, oldest first
+  // An estimator keeps its block from the offer until its done, and a buffer
+  // holds one block, so each buffer is read by at most one estimator and
+  // needs only one read port. A block goes to the estimator of its kind when
+  // both are free, and to the other one when that is the only one free. The
+  // offer is registered, so that only the index reaches the level
+  // multiplexer, and the level is registered again behind it.
+  //
+  // Blocks of a kind not yet estimated are those in the buffers, and younger
+  // ones behind them, since a buffer is freed only once estimated. So a block
+  // has a younger one of its kind if the count after this cycle's dones
+  // exceeds the block itself and an older block of its kind still in the
+  // other buffer. The youngest waits until it is stored.
+  logic [1:0]         holding;
+  logic [1:0]         claimed;
+  logic [1:0]         ready;
+  logic [1:0]         take;
+  logic [1:0]         take_buffer;
+  logic               pick;
   logic [1:0]         estimate_buffer;
   logic [1:0]         estimated_now;
+  logic [1:0][3:0]    finished;
   logic [1:0][5:0]    read_index;
   logic signed [11:0] read_level [2];
 
   always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      holding[k] = est_valid[k] && !est_done[k];
+    end
     for (int b = 0; b < 2; b++) begin
       estimated_now[b] = (est_valid[0] && est_done[0] && estimate_buffer[0] == 1'(b)) ||
                          (est_valid[1] && est_done[1] && estimate_buffer[1] == 1'(b));
+      claimed[b]       = (holding[0] && estimate_buffer[0] == 1'(b)) ||
+                         (holding[1] && estimate_buffer[1] == 1'(b));
     end
     for (int k = 0; k < 2; k++) begin
+      finished[k] = 4'(est_valid[0] && est_done[0] && intra[estimate_buffer[0]] == (k == 0)) +
+                    4'(est_valid[1] && est_done[1] && intra[estimate_buffer[1]] == (k == 0));
+    end
+    for (int b = 0; b < 2; b++) begin
       logic [3:0] waiting_after;
-      logic [1:0] ready;
-      waiting_after = waiting[k] - 4'(est_valid[k] && est_done[k]);
-      for (int b = 0; b < 2; b++) begin
-        ready[b] = occupied[b] && full[b] && !estimated[b] && !estimated_now[b] && intra[b] == (k == 0) &&
-                   ((stored[b] && written[b]) || waiting_after >= 4'd2);
+      logic       other;
+      logic       older_pending;
+      other         = !1'(b);
+      waiting_after = waiting[intra[b] ? 0 : 1] - finished[intra[b] ? 0 : 1];
+      older_pending = occupied[other] && older == other && intra[other] == intra[b] && !estimated[other] &&
+                      !estimated_now[other];
+      ready[b] = occupied[b] && full[b] && !estimated[b] && !estimated_now[b] && !claimed[b] &&
+                 ((stored[b] && written[b]) || waiting_after >= 4'd2 + 4'(older_pending));
+    end
+
+    // Assign the ready blocks
+    take        = 2'b00;
+    take_buffer = estimate_buffer;
+    pick        = ready[older] ? older : !older;
+    if (ready[0] && ready[1] && !holding[0] && !holding[1]) begin
+      take        = 2'b11;
+      take_buffer = (intra[older] || !intra[!older]) ? {!older, older} : {older, !older};
+    end else if (ready != 2'b00) begin
+      if (!holding[0] && !holding[1]) begin
+        take[intra[pick] ? 0 : 1]        = 1'b1;
+        take_buffer[intra[pick] ? 0 : 1] = pick;
+      end else if (!holding[0]) begin
+        take[0]        = 1'b1;
+        take_buffer[0] = pick;
+      end else if (!holding[1]) begin
+        take[1]        = 1'b1;
+        take_buffer[1] = pick;
       end
-      offered[k]      = ready;
-      offer_buffer[k] = ready[older] ? older : !older;
     end
   end
 
@@ -205,8 +246,8 @@ module mdu_level_buffer (
       estimate_buffer <= 2'b00;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        est_valid[k]       <= |offered[k];
-        estimate_buffer[k] <= offer_buffer[k];
+        est_valid[k]       <= holding[k] || take[k];
+        estimate_buffer[k] <= take_buffer[k];
       end
     end
   end
@@ -218,6 +259,7 @@ module mdu_level_buffer (
       read_level[b] = level[b][read_index[b]];
     end
     for (int k = 0; k < 2; k++) begin
+      est_intra[k] = intra[estimate_buffer[k]];
       est_block[k] = block[estimate_buffer[k]];
       est_mask[k]  = nonzero[estimate_buffer[k]];
     end
@@ -383,22 +425,13 @@ module mdu_level_buffer (
       waiting <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        waiting[k] <= waiting[k] + 4'(block_accepted[k]) - 4'(est_valid[k] && est_done[k]);
+        waiting[k] <= waiting[k] + 4'(block_accepted[k]) - finished[k];
       end
     end
   end
 
-  // Keep the clock while a registered offer is still to change, and while
-  // an estimator reads, since its level is registered
-  logic [1:0] offer_change;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      offer_change[k] = (|offered[k]) != est_valid[k] ||
-                        (est_valid[k] && offer_buffer[k] != estimate_buffer[k]);
-    end
-  end
-
-  assign busy = issue_active || request_valid || |offer_change || |est_valid;
+  // Keep the clock while an offer is to be taken, and while an estimator
+  // reads, since its level is registered
+  assign busy = issue_active || request_valid || |take || |est_valid;
 
 endmodule

@@ -2,18 +2,20 @@
 module mdu_vlc_est (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        intra,
   output logic        busy,
 
   // Level buffer
   input  logic        block_valid,
+  input  logic        block_intra,
   input  logic [2:0]  block,
   input  logic [63:0] mask,
   output logic [5:0]  index,
   input  logic [11:0] level,
   output logic        block_done,
 
-  // Result of the block, with block_done
+  // Result of each block, in block order
+  output logic        result_valid,
+  output logic        result_intra,
   output logic [2:0]  result_block,
   output logic        result_coded,
   output logic [5:0]  result_last,
@@ -27,34 +29,51 @@ module mdu_vlc_est (
   logic [2:0]  group;
   logic [2:0]  offset;
   logic        found;
+  logic        found_last;
   logic [5:0]  position;
   logic [63:0] remaining_next;
   logic        first_pair;
 
+  logic        walk_intra;
+  logic [2:0]  walk_block;
+  logic        walk_chroma;
+  logic        walk_coded;
+  logic [5:0]  walk_last;
+
+  logic        tail_intra;
+  logic [2:0]  tail_block;
+  logic        tail_coded;
+  logic [5:0]  tail_last;
+
   logic        fetch_valid;
+  logic        fetch_first;
   logic        fetch_end;
   logic [5:0]  fetched;
   logic        read_valid;
+  logic        read_first;
   logic        read_end;
 
   logic        pair_valid;
+  logic        pair_first;
   logic        pair_end;
   logic [5:0]  pair_run;
   logic [10:0] pair_magnitude;
   logic        pair_negative;
-  logic        chroma;
   logic [1:0]  table_set;
   logic [2:0]  table_index;
   logic [5:0]  code_length;
   logic [2:0]  next_index;
 
   logic        code_valid;
+  logic        code_first;
   logic        code_end;
   logic [11:0] bits;
 
-  // Take a block only when idle; the done cycle counts as busy so that a
-  // block_valid held until block_done does not start the block again
-  assign start = block_valid & ~busy;
+  // Take a block once the walk of the previous one is over
+  // The walk ends with block_done, which releases the level buffer while the
+  // previous block's last pairs still drain behind. The done cycle counts as
+  // walking so that a block_valid held until block_done does not start again.
+  assign start = block_valid & ~walking & ~block_done;
 
   // Highest set bit of eight, in three halving steps
   function automatic logic [2:0] highest_of_eight(input logic [7:0] value);
@@ -69,6 +88,10 @@ module mdu_vlc_est (
     return {upper, pair, single};
   endfunction
 
+  function automatic logic at_most_one(input logic [7:0] value);
+    return (value & (value - 8'd1)) == 8'd0;
+  endfunction
+
   // Find the highest nonzero position left, first its group of eight
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -81,53 +104,37 @@ module mdu_vlc_est (
   assign offset   = highest_of_eight(remaining[8 * group +: 8]);
   assign position = {group, offset};
 
+  // Spot the last position without waiting for the cleared mask
+  assign found_last = at_most_one(group_any) & at_most_one(remaining[8 * group +: 8]);
+
   always_comb begin
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
       remaining_next[bit_index] = remaining[bit_index] & (6'(bit_index) != position);
     end
   end
 
-  // Walk the mask from the top, one position a cycle, then mark the end
+  // Walk the mask from the top, one position a cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walking     <= 1'b0;
+      block_done  <= 1'b0;
       fetch_valid <= 1'b0;
-      fetch_end   <= 1'b0;
-    end else if (start) begin
-      walking     <= 1'b1;
-      fetch_valid <= 1'b0;
-      fetch_end   <= 1'b0;
+      fetch_first <= 1'b0;
+      first_pair  <= 1'b0;
     end else begin
-      walking     <= walking & found;
+      walking     <= start | (walking & found & ~found_last);
+      block_done  <= walking & (~found | found_last);
       fetch_valid <= walking & found;
-      fetch_end   <= walking & ~found & ~first_pair;
+      fetch_first <= walking & found & first_pair;
+      first_pair  <= start | (first_pair & ~walking);
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remaining    <= mask;
-      result_block <= block;
-      chroma       <= block[2] & ~block[1];
+      remaining <= mask;
     end else if (walking) begin
       remaining <= remaining_next;
-    end
-  end
-
-  // Keep the highest position as the last index
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_pair <= 1'b0;
-    end else if (start) begin
-      first_pair <= 1'b1;
-    end else if (walking) begin
-      first_pair <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (walking & first_pair) begin
-      result_last <= position;
     end
   end
 
@@ -137,20 +144,41 @@ module mdu_vlc_est (
     end
   end
 
+  // Keep the block's description for the walk
+  always_ff @(posedge clk) begin
+    if (start) begin
+      walk_intra  <= block_intra;
+      walk_block  <= block;
+      walk_chroma <= block[2] & ~block[1];
+    end
+    if (walking & first_pair) begin
+      walk_coded <= found;
+      walk_last  <= position;
+    end
+  end
+
   // Fetch the level two cycles ahead of the table
   // The level buffer registers the level, so it arrives a cycle after the
   // index. The run reaches down to the next position fetched, or to 0, and is
   // formed when the level arrives, from the fetched index and the next one.
+  // Every block, one without levels too, ends with an end marker a cycle
+  // after its last pair, which carries the end-of-block code.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetch_end  <= 1'b0;
       read_valid <= 1'b0;
+      read_first <= 1'b0;
       read_end   <= 1'b0;
       pair_valid <= 1'b0;
+      pair_first <= 1'b0;
       pair_end   <= 1'b0;
     end else begin
+      fetch_end  <= block_done;
       read_valid <= fetch_valid;
+      read_first <= fetch_first;
       read_end   <= fetch_end;
       pair_valid <= read_valid | read_end;
+      pair_first <= read_first | (read_end & ~tail_coded);
       pair_end   <= read_end;
     end
   end
@@ -172,10 +200,38 @@ module mdu_vlc_est (
     end
   end
 
-  // Switch tables, the only one-cycle loop
-  // The code length comes from the table a cycle after the pair.
-  assign table_set = chroma ? 2'd2 : (intra ? 2'd0 : 2'd1);
+  // Move the description behind the walk
+  // It is taken at block_done, before the next block can start, and again
+  // with the end marker, which is at least three cycles ahead of the next
+  // block's, so it holds until the result.
+  always_ff @(posedge clk) begin
+    if (block_done) begin
+      tail_intra  <= walk_intra;
+      tail_block  <= walk_block;
+      tail_coded  <= walk_coded;
+      tail_last   <= walk_last;
+    end
+    if (read_end) begin
+      result_intra <= tail_intra;
+      result_block <= tail_block;
+      result_coded <= tail_coded;
+      result_last  <= tail_last;
+    end
+  end
 
+  // Select the table set of each pair
+  // A pair takes the set of the block that is walking as its level arrives.
+  // The end marker keeps the set of the pairs ahead of it, since by then the
+  // next block may already be walking.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      table_set <= walk_chroma ? 2'd2 : (walk_intra ? 2'd0 : 2'd1);
+    end
+  end
+
+  // Switch tables, the only one-cycle loop
+  // The code length comes from the table a cycle after the pair. Each end
+  // marker returns the table index to 0 for the next block.
   mdu_vlc_rom u_rom (
     .clk         (clk),
     .table_set   (table_set),
@@ -187,8 +243,10 @@ module mdu_vlc_est (
     .next_index  (next_index)
   );
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_index <= 3'd0;
+    end else if (pair_end) begin
       table_index <= 3'd0;
     end else if (pair_valid) begin
       table_index <= next_index;
@@ -197,37 +255,28 @@ module mdu_vlc_est (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_valid <= 1'b0;
-      code_end   <= 1'b0;
+      code_valid   <= 1'b0;
+      code_first   <= 1'b0;
+      code_end     <= 1'b0;
+      result_valid <= 1'b0;
     end else begin
-      code_valid <= pair_valid;
-      code_end   <= pair_end;
+      code_valid   <= pair_valid;
+      code_first   <= pair_first;
+      code_end     <= pair_end;
+      result_valid <= code_end;
     end
   end
 
-  // Sum the code lengths
+  // Sum the code lengths, without the end marker of a block without levels
   always_ff @(posedge clk) begin
-    if (start) begin
-      bits <= 12'd0;
-    end else if (code_valid) begin
-      bits <= bits + 12'(code_length);
-    end
-  end
-
-  // Finish after the end-of-block code, or at once for a block without levels
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      block_done   <= 1'b0;
-      result_coded <= 1'b0;
-    end else begin
-      block_done   <= (code_valid & code_end) | (walking & ~found & first_pair);
-      result_coded <= ~first_pair;
+    if (code_valid) begin
+      bits <= (code_first ? 12'd0 : bits) + ((code_end & ~result_coded) ? 12'd0 : 12'(code_length));
     end
   end
 
   assign result_bits = bits;
 
-  assign busy = walking | fetch_valid | fetch_end | read_valid | read_end | pair_valid | code_valid |
-                block_done;
+  assign busy = walking | block_done | fetch_valid | fetch_end | read_valid | read_end | pair_valid | code_valid |
+                result_valid;
 
 endmodule

@@ -58,6 +58,7 @@ module mdu_xform_loop
 
   // Level buffers to the estimators, 0 intra and 1 inter
   output logic [1:0]        est_valid,
+  output logic [1:0]        est_intra,
   output logic [1:0][2:0]   est_block,
   output logic [1:0][63:0]  est_mask,
   input  logic [1:0][5:0]   est_index,
@@ -726,6 +727,7 @@ module mdu_xform_loop
     .block_accepted  ({accept_inter, accept_intra}),
     .block_stored    (block_stored),
     .est_valid       (est_valid),
+    .est_intra       (est_intra),
     .est_block       (est_block),
     .est_mask        (est_mask),
     .est_index       (est_index),

@@ -27,6 +27,7 @@ module decide_tb;
   logic [15:0]        best_side_bits;
   part_motion_t [3:0] best_motion;
   logic [1:0]         est_result_valid;
+  logic [1:0]         est_result_intra;
   logic [1:0][2:0]    est_result_block;
   logic [1:0]         est_result_coded;
   logic [1:0][5:0]    est_result_last;
@@ -38,6 +39,7 @@ module decide_tb;
 
   // Each kind is driven from its own process, so keep them apart
   logic        result_valid [2];
+  logic        result_intra [2];
   logic [2:0]  result_block [2];
   logic        result_coded [2];
   logic [5:0]  result_last [2];
@@ -51,12 +53,13 @@ module decide_tb;
 
   mdu_decide dut (.*);
 
-  for (genvar kind = 0; kind < 2; kind++) begin : g_kind
-    assign est_result_valid[kind] = result_valid[kind];
-    assign est_result_block[kind] = result_block[kind];
-    assign est_result_coded[kind] = result_coded[kind];
-    assign est_result_last[kind]  = result_last[kind];
-    assign est_result_bits[kind]  = result_bits[kind];
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    assign est_result_valid[port] = result_valid[port];
+    assign est_result_intra[port] = result_intra[port];
+    assign est_result_block[port] = result_block[port];
+    assign est_result_coded[port] = result_coded[port];
+    assign est_result_last[port]  = result_last[port];
+    assign est_result_bits[port]  = result_bits[port];
   end
 
   initial begin
@@ -76,36 +79,61 @@ module decide_tb;
     end
   end
 
-  // Each kind keeps its own order and word, since the two run side by side
-  int          order [2][6];
-  int          other [2];
-  int          kept [2];
-  logic [63:0] block_word [2];
+  // Deal each block to either estimator port, intra blocks first, so that
+  // both kinds share both ports and one kind can arrive on both in a cycle
+  int          port_kind [2][12];
+  int          port_block [2][12];
+  int          port_count [2];
+  bit          inter_seen;
 
-  task automatic send_blocks(input int kind, input int base);
-    for (int block = 0; block < 6; block++) begin
-      order[kind][block] = block;
+  task automatic deal_blocks(input bit usable);
+    int order [6];
+    int other;
+    int kept;
+    port_count[0] = 0;
+    port_count[1] = 0;
+    for (int kind = 0; kind < (usable ? 2 : 1); kind++) begin
+      for (int block = 0; block < 6; block++) begin
+        order[block] = block;
+      end
+      for (int step = 5; step > 0; step--) begin
+        other = $urandom_range(0, step);
+        kept = order[step];
+        order[step] = order[other];
+        order[other] = kept;
+      end
+      for (int step = 0; step < 6; step++) begin
+        int port;
+        port = $urandom_range(0, 1);
+        port_kind[port][port_count[port]] = kind;
+        port_block[port][port_count[port]] = order[step];
+        port_count[port]++;
+      end
     end
-    for (int step = 5; step > 0; step--) begin
-      other[kind] = $urandom_range(0, step);
-      kept[kind] = order[kind][step];
-      order[kind][step] = order[kind][other[kind]];
-      order[kind][other[kind]] = kept[kind];
-    end
-    for (int step = 0; step < 6; step++) begin
-      block_word[kind] = words[base + order[kind][step]];
+  endtask
+
+  // Send one port's results, an inter one only after inter_done
+  task automatic send_port(input int port, input int base);
+    logic [63:0] word;
+    for (int step = 0; step < port_count[port]; step++) begin
+      if (port_kind[port][step] == 1) begin
+        wait (inter_seen);
+      end
+      word = words[base + (port_kind[port][step] == 1 ? 26 : 20) + port_block[port][step]];
       repeat ($urandom_range(0, 6)) @(posedge clk);
-      result_valid[kind] <= 1'b1;
-      result_block[kind] <= 3'(order[kind][step]);
-      result_bits[kind]  <= block_word[kind][11:0];
-      result_last[kind]  <= block_word[kind][17:12];
-      result_coded[kind] <= block_word[kind][18];
+      result_valid[port] <= 1'b1;
+      result_intra[port] <= port_kind[port][step] == 0;
+      result_block[port] <= 3'(port_block[port][step]);
+      result_bits[port]  <= word[11:0];
+      result_last[port]  <= word[17:12];
+      result_coded[port] <= word[18];
       @(posedge clk);
-      result_valid[kind] <= 1'b0;
-      result_block[kind] <= 3'bx;
-      result_bits[kind]  <= 12'bx;
-      result_last[kind]  <= 6'bx;
-      result_coded[kind] <= 1'bx;
+      result_valid[port] <= 1'b0;
+      result_intra[port] <= 1'bx;
+      result_block[port] <= 3'bx;
+      result_bits[port]  <= 12'bx;
+      result_last[port]  <= 6'bx;
+      result_coded[port] <= 1'bx;
     end
   endtask
 
@@ -135,6 +163,8 @@ module decide_tb;
     @(posedge clk);
     mb_start <= 1'b0;
     seen_before = decisions;
+    inter_seen = 1'b0;
+    deal_blocks(usable);
 
     fork
       begin
@@ -151,7 +181,8 @@ module decide_tb;
         intra_mode_bits <= 'x;
         intra_satd <= 'x;
       end
-      send_blocks(0, base + 20);
+      send_port(0, base);
+      send_port(1, base);
       begin
         repeat ((words[base] == 0) ? 0 : $urandom_range(5, 60)) @(posedge clk);
         inter_done <= 1'b1;
@@ -165,9 +196,7 @@ module decide_tb;
         end
         @(posedge clk);
         inter_done <= 1'b0;
-        if (usable) begin
-          send_blocks(1, base + 26);
-        end
+        inter_seen = 1'b1;
       end
     join
 

@@ -39,7 +39,7 @@ run() {
   vvp -n "$top.vvp" "$@" > "$name.icarus.log" 2>&1
   for simulator in verilator icarus; do
     local log=$name.$simulator.log
-    grep -E "^(vlc_est|decide|inter): .*(passed|full rate)|^ERROR|^FAIL" "$log" | sed "s/^/  $simulator: /"
+    grep -E "^(vlc_est|decide|inter): .*(passed|full rate|periods)|^ERROR|^FAIL" "$log" | sed "s/^/  $simulator: /"
     if grep -q "^PASS " "$log" && ! grep -q "^FAIL" "$log"; then
       echo "run.sh: $name passed in $simulator"
     else
