@@ -180,7 +180,9 @@ module mdu_level_buffer (
   // ones behind them, since a buffer is freed only once estimated. So a block
   // has a younger one of its kind if the count after this cycle's dones
   // exceeds the block itself and an older block of its kind still in the
-  // other buffer. The youngest waits until it is stored.
+  // other buffer. The youngest waits until it is stored. A block is offered
+  // as its last row is written, since the estimator reads the mask only from
+  // the next cycle on.
   logic [1:0]         holding;
   logic [1:0]         claimed;
   logic [1:0]         ready;
@@ -215,7 +217,8 @@ module mdu_level_buffer (
       waiting_after = waiting[intra[b] ? 0 : 1] - finished[intra[b] ? 0 : 1];
       older_pending = occupied[other] && older == other && intra[other] == intra[b] && !estimated[other] &&
                       !estimated_now[other];
-      ready[b] = occupied[b] && full[b] && !estimated[b] && !estimated_now[b] && !claimed[b] &&
+      ready[b] = occupied[b] && (full[b] || (write_last && write_buffer == 1'(b))) && !estimated[b] &&
+                 !estimated_now[b] && !claimed[b] &&
                  ((stored[b] && written[b]) || waiting_after >= 4'd2 + 4'(older_pending));
     end
 

@@ -24,6 +24,8 @@ module mdu_vlc_est (
 
   logic        start;
   logic        walking;
+  logic        walk;
+  logic [63:0] scan;
   logic [63:0] remaining;
   logic [7:0]  group_any;
   logic [2:0]  group;
@@ -32,7 +34,6 @@ module mdu_vlc_est (
   logic        found_last;
   logic [5:0]  position;
   logic [63:0] remaining_next;
-  logic        first_pair;
 
   logic        walk_intra;
   logic [2:0]  walk_block;
@@ -44,6 +45,10 @@ module mdu_vlc_est (
   logic [2:0]  tail_block;
   logic        tail_coded;
   logic [5:0]  tail_last;
+  logic        drain_intra;
+  logic [2:0]  drain_block;
+  logic        drain_coded;
+  logic [5:0]  drain_last;
 
   logic        fetch_valid;
   logic        fetch_first;
@@ -73,7 +78,11 @@ module mdu_vlc_est (
   // The walk ends with block_done, which releases the level buffer while the
   // previous block's last pairs still drain behind. The done cycle counts as
   // walking so that a block_valid held until block_done does not start again.
+  // The walk starts on the mask itself, so a block of n levels takes n + 1
+  // cycles, the end-of-block code included.
   assign start = block_valid & ~walking & ~block_done;
+  assign walk  = start | walking;
+  assign scan  = walking ? remaining : mask;
 
   // Highest set bit of eight, in three halving steps
   function automatic logic [2:0] highest_of_eight(input logic [7:0] value);
@@ -95,21 +104,21 @@ module mdu_vlc_est (
   // Find the highest nonzero position left, first its group of eight
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      group_any[g] = remaining[8 * g +: 8] != 8'd0;
+      group_any[g] = scan[8 * g +: 8] != 8'd0;
     end
   end
 
   assign found    = group_any != 8'd0;
   assign group    = highest_of_eight(group_any);
-  assign offset   = highest_of_eight(remaining[8 * group +: 8]);
+  assign offset   = highest_of_eight(scan[8 * group +: 8]);
   assign position = {group, offset};
 
   // Spot the last position without waiting for the cleared mask
-  assign found_last = at_most_one(group_any) & at_most_one(remaining[8 * group +: 8]);
+  assign found_last = at_most_one(group_any) & at_most_one(scan[8 * group +: 8]);
 
   always_comb begin
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      remaining_next[bit_index] = remaining[bit_index] & (6'(bit_index) != position);
+      remaining_next[bit_index] = scan[bit_index] & (6'(bit_index) != position);
     end
   end
 
@@ -120,26 +129,22 @@ module mdu_vlc_est (
       block_done  <= 1'b0;
       fetch_valid <= 1'b0;
       fetch_first <= 1'b0;
-      first_pair  <= 1'b0;
     end else begin
-      walking     <= start | (walking & found & ~found_last);
-      block_done  <= walking & (~found | found_last);
-      fetch_valid <= walking & found;
-      fetch_first <= walking & found & first_pair;
-      first_pair  <= start | (first_pair & ~walking);
+      walking     <= walk & found & ~found_last;
+      block_done  <= walk & (~found | found_last);
+      fetch_valid <= walk & found;
+      fetch_first <= start & found;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      remaining <= mask;
-    end else if (walking) begin
+    if (walk) begin
       remaining <= remaining_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walking & found) begin
+    if (walk & found) begin
       index <= position;
     end
   end
@@ -150,10 +155,8 @@ module mdu_vlc_est (
       walk_intra  <= block_intra;
       walk_block  <= block;
       walk_chroma <= block[2] & ~block[1];
-    end
-    if (walking & first_pair) begin
-      walk_coded <= found;
-      walk_last  <= position;
+      walk_coded  <= found;
+      walk_last   <= position;
     end
   end
 
@@ -201,9 +204,9 @@ module mdu_vlc_est (
   end
 
   // Move the description behind the walk
-  // It is taken at block_done, before the next block can start, and again
-  // with the end marker, which is at least three cycles ahead of the next
-  // block's, so it holds until the result.
+  // It is taken at block_done, before the next block can start, and then
+  // moves with the end marker. End markers are at least two cycles apart, so
+  // each copy holds for as long as its stage needs it.
   always_ff @(posedge clk) begin
     if (block_done) begin
       tail_intra  <= walk_intra;
@@ -212,10 +215,16 @@ module mdu_vlc_est (
       tail_last   <= walk_last;
     end
     if (read_end) begin
-      result_intra <= tail_intra;
-      result_block <= tail_block;
-      result_coded <= tail_coded;
-      result_last  <= tail_last;
+      drain_intra <= tail_intra;
+      drain_block <= tail_block;
+      drain_coded <= tail_coded;
+      drain_last  <= tail_last;
+    end
+    if (code_end) begin
+      result_intra <= drain_intra;
+      result_block <= drain_block;
+      result_coded <= drain_coded;
+      result_last  <= drain_last;
     end
   end
 
@@ -270,7 +279,7 @@ module mdu_vlc_est (
   // Sum the code lengths, without the end marker of a block without levels
   always_ff @(posedge clk) begin
     if (code_valid) begin
-      bits <= (code_first ? 12'd0 : bits) + ((code_end & ~result_coded) ? 12'd0 : 12'(code_length));
+      bits <= (code_first ? 12'd0 : bits) + ((code_end & ~drain_coded) ? 12'd0 : 12'(code_length));
     end
   end
 

@@ -64,8 +64,8 @@ module vlc_est_tb;
     return count;
   endfunction
 
-  // Check each block's period when the next one was offered at once: the
-  // walk takes a cycle a nonzero level and two more, three for an empty block
+  // Check each block's period when the next one was offered at once, a
+  // cycle a nonzero level and one more, two for an empty block
   int start_cycle;
   int start_number;
   int clock_count;
@@ -78,7 +78,7 @@ module vlc_est_tb;
         int positions;
         int expected;
         positions = positions_of(records[start_number - 1]);
-        expected = (positions == 0) ? 3 : positions + 2;
+        expected = (positions == 0) ? 2 : positions + 1;
         period_checked++;
         if (clock_count - start_cycle != expected) begin
           period_failed++;
