@@ -26,6 +26,65 @@ decide 120 x 68 x 25 = 204,000 macroblocks a second. At 140 MHz that is one
 macroblock every 686 cycles. The unit is built for one every 640 cycles with
 eight candidates, which leaves 7% for bubbles and output stalls.
 
+The time a macroblock takes depends on its content and QP, through the number
+of nonzero levels in the best inter's blocks. Those blocks enter the loop only
+after every candidate has been compared and the intra search is done, and an
+estimator takes one cycle for each nonzero level of a block and one for its
+end-of-block code. The two level buffers let two blocks be estimated at a
+time, so six dense inter blocks add about 3 x 76 cycles after the loop has
+taken them. Natural content meets 640 cycles with room to spare. Noise-like
+residuals at low QP do not: a macroblock whose blocks are all dense needs
+about 730 cycles.
+
+The table gives the average cycles a macroblock in steady state, measured on
+one P row of 120 macroblocks with eight candidates each, at commit 8f9bea3.
+Each noise case has a random 8-bit source and candidates within the given
+spread of it, and the mixed cases have QP 0 to 63 at random, half the
+macroblocks noise within 12 and half scene content. You can write these cases
+with ``model/gen_cases.py --noise-series FOLDER`` and run one with
+``+test=dense +case=NAME +case_root=FOLDER``.
+
+.. list-table:: Cycles a macroblock by content and QP
+   :header-rows: 1
+
+   * - Content
+     - QP
+     - Three lanes
+     - Five lanes
+   * - workload case (scene content)
+     - 22 to 36
+     - 558
+     - 582
+   * - source and candidates all noise (dense case)
+     - 0
+     - 731.7
+     - 729.1
+   * - noise, candidates within 12
+     - 0, 8, 16
+     - 731.8, 707.3, 687.2
+     - 722.3, 701.1, 689.4
+   * - noise, candidates within 12
+     - 24, 28, 32, 40
+     - 654.1, 635.4, 612.3, 543.7
+     - 667.7, 649.5, 625.8, 568.8
+   * - noise, candidates within 4
+     - 0, 8, 16
+     - 710.0, 665.8, 641.8
+     - 703.1, 677.4, 655.0
+   * - noise, candidates within 2
+     - 0, 8, 16
+     - 689.5, 641.1, 590.9
+     - 690.6, 653.8, 600.4
+   * - mixed, P and B pictures
+     - 0 to 63
+     - 595.3, 591.8
+     - 616.2, 613.0
+
+So 640 cycles hold for scene content and for the mixed rows, and for noise
+within 12 from QP 28 up (QP 32 with five lanes). Real time at 1080i25 (686
+cycles) holds for noise within 12 from about QP 16 up. The dense case checks
+the rate against 640 and fails as long as dense residuals miss it.
+
 Function
 --------
 
@@ -405,7 +464,7 @@ what each unit's own tests drive.
      - the block loop, inter row fetch, reconstruction writes, level buffers and levels-memory writes
    * - ``u_est_intra``, ``u_est_inter``
      - ``mdu_vlc_est`` with ``mdu_vlc_rom``
-     - bits of each block, one pair a cycle
+     - bits of each block of either kind, one pair a cycle
    * - ``u_decide``
      - ``mdu_decide``
      - the decision and the result of the macroblock
@@ -470,20 +529,27 @@ loop writes the reconstruction into memory itself: intra luma to candidate
 words 48 to 63, intra chroma to source words 24 to 31 of the slot, inter blocks
 over the candidate slot they came from.
 
-A block's levels go into one of two level buffers, in scan order. The loop
-raises ``est_valid`` for the estimator of the block's kind (0 intra, 1 inter)
-with the block number and a mask of its nonzero levels in scan order; the
-estimator reads any level by ``est_index``, with ``est_level`` registered one
-cycle later, and pulses ``est_done``. A buffer is free again once its estimator is done and its
-words up to the last nonzero level have been written to the levels memory.
+A block's levels go into one of two level buffers, in scan order. Either
+estimator can take a block of either kind. The loop raises ``est_valid`` for
+an estimator that is free, with ``est_intra`` (the block's kind), the block
+number and a mask of its nonzero levels in scan order. The oldest ready block
+goes first, to the estimator named after its kind if that one is free and to
+the other one otherwise. The estimator reads any level by ``est_index``, with
+``est_level`` registered one cycle later, and pulses ``est_done`` in the cycle
+in which it reads its last level. A buffer is free again once its estimator
+is done and its words up to the last nonzero level have been written to the
+levels memory. An estimator stays on one buffer from ``est_valid`` to
+``est_done``, so each buffer has one read port.
 
-The youngest block of each kind goes to its estimator only once its
-reconstruction and level words are stored, so that the decision never comes
-before the data that the outputs read. The quantization factors are shared, so
+A block is offered in the cycle in which its last row is written. The
+youngest block of each kind goes to an estimator only once its reconstruction
+and level words are stored, so that the decision never comes before the data
+that the outputs read. The quantization factors are shared, so
 a block whose QP differs from the loaded one waits until the older blocks have
 left the loop; with the chroma QP this happens at each luma and chroma
 boundary from QP 43 up. ``est_valid`` stays high until ``est_done``, and an
-estimator starts a block only when idle.
+estimator starts a block in the cycle after the walk of its previous block
+ends.
 
 A writer never passes an output reader. ``rec_busy`` marks each region that
 the reconstruction output still has to read (bits ``REGION_*`` of the
@@ -498,11 +564,20 @@ Estimators
 ~~~~~~~~~~
 
 ``mdu_vlc_est`` walks the nonzero mask from the highest set position down,
-one pair a cycle, and sums the code lengths from ``mdu_vlc_rom``. It fetches
+one pair a cycle, and sums the code lengths from ``mdu_vlc_rom``. It takes
+the table set from the block's kind and number. It fetches
 levels two cycles ahead, so that only the ROM and the table index sit in the
-one-cycle table-switch loop. With
-``block_done`` it gives the block's bits, whether it is coded, and the scan
-index of its last nonzero level. ``mdu_vlc_rom`` gives the next table index
+one-cycle table-switch loop. The walk starts on the mask in the cycle the
+block is taken, and ``block_done`` marks the cycle after its last position,
+so a block of n nonzero levels occupies the estimator for n + 1 cycles (2
+for a block without levels). The next block's walk starts while the previous
+block's last pairs and its end-of-block code are still in the table pipeline,
+so the table lookups run without a gap.
+
+Five cycles after ``block_done``, ``result_valid`` gives the block's kind,
+number, bits, whether it is coded, and the scan index of its last nonzero
+level. Results leave each estimator in block order, and ``u_decide``
+collects each kind from both. ``mdu_vlc_rom`` gives the next table index
 in the same cycle and the registered code length one cycle later, so that the
 length's addition stays out of the table-switch loop. It is written by
 ``model/gen_vlc_rom.py`` from the model's tables.
@@ -545,16 +620,24 @@ eight candidates. Cycle numbers count from ``mb_start``.
    * - 0 to about 300
      - inter SATD of eight candidates at 16 pixels a cycle, with a pause of about 8 cycles at each candidate boundary and the cycles that intra reads take from the source memories
    * - 300 to 400
-     - best inter's six blocks through the loop, one every 8 cycles
+     - best inter's six blocks through the loop, one every 8 cycles while a level buffer is free
    * - behind the loop
-     - each estimator reads pairs from the level buffers, one a cycle
-   * - about 450
-     - decision; the slot's remaining cycles absorb output stalls
+     - both estimators read pairs from the level buffers, one a cycle each, on blocks of either kind
+   * - about 450 with sparse residuals
+     - decision, 25 cycles after the last block's walk ends; the slot's remaining cycles absorb output stalls
 
 With three lanes the luma search of each block takes two passes (modes 0 to 2,
 then 3 and 4) and the block takes 66 cycles, so intra luma ends near cycle
 264, intra chroma (two passes of 16 cycles and the loop) near 360, the inter
-loop near 460 and the decision near 510. The rate is unchanged.
+loop near 460 and the decision near 510.
+
+With dense residuals the level buffers, not the loop, set the pace. In the
+dense case with three lanes (commit 8f9bea3) the inter blocks enter the loop
+at cycles 374 to 379, but each block after the first waits for a buffer, and
+a buffer turns over in about 76 cycles (11 to fill it and 65 to estimate 64
+levels). The estimates start at 414, 455, 490, 531 and 565, the youngest
+block's at 641 once it is stored, its walk ends at 704 and the decision comes
+at 729.
 
 .. list-table:: Accesses in one slot, each macro of a pair
    :header-rows: 1

@@ -872,6 +872,40 @@ def case_dense():
     return dense_writer("dense", 9009, 0)
 
 
+def mixed_noise_writer(name, seed, picture_type):
+    """One row at QP 0 to 63, half the macroblocks noise with candidates within 12 of it, half scene content."""
+    rng = random.Random(seed)
+    writer = CaseWriter(name)
+    scene = Scene(rng, model.PICTURE_WIDTH_MB, 1)
+    shapes = P_SHAPES if picture_type == model.PIC_P else B_SHAPES
+    writer.start_picture()
+    for mb_x, mb_y in picture_positions(model.PICTURE_WIDTH_MB):
+        header = writer.header(rng.randint(0, 63), picture_type, 0, mb_x, mb_y)
+        if rng.random() < 0.5:
+            planes = noise_planes(rng)
+            candidates = []
+            for _ in range(8):
+                shape = rng.choice(shapes)
+                motions = random_motion(rng, picture_type, model.partition_count(shape), 24)
+                candidates.append({"shape": shape, "motions": motions, "planes": noise_planes(rng, planes, 12)})
+        else:
+            planes = scene.block(mb_x, mb_y)
+            candidates = ordinary_candidates(rng, scene, mb_x, mb_y, picture_type, 8, False)
+        writer.macroblock(header, planes, candidates)
+    return writer
+
+
+def noise_series():
+    """Rate cases: noise with candidates near it at several QPs, and mixed rows of P and B pictures."""
+    writers = []
+    for spread, qps in ((12, (0, 4, 8, 12, 16, 20, 24, 28, 32, 40)), (4, (0, 8, 16)), (2, (0, 8, 16))):
+        for qp in qps:
+            writers.append(dense_writer("noise%d_qp%d" % (spread, qp), 7000 + 100 * spread + qp, qp, spread))
+    writers.append(mixed_noise_writer("mixed_noise_p", 8100, model.PIC_P))
+    writers.append(mixed_noise_writer("mixed_noise_b", 8200, model.PIC_B))
+    return writers
+
+
 def case_intra_few():
     rng = random.Random(2002)
     writer = CaseWriter("intra_few")
@@ -1632,7 +1666,15 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the test vectors of every case.")
     parser.add_argument("--output", default=CASES, help="folder of the case folders (default tests/cases)")
     parser.add_argument("--only", nargs="+", metavar="CASE", help="write only these cases, without the coverage verdict")
+    parser.add_argument("--noise-series", metavar="FOLDER",
+                        help="write only the rate series of noise cases into FOLDER, for +test=dense +case=NAME")
     arguments = parser.parse_args()
+    if arguments.noise_series:
+        for writer in noise_series():
+            writer.save(arguments.noise_series)
+            print("gen_cases: %-15s %3d macroblocks, %5d pairs" % (writer.name, writer.stats["macroblocks"],
+                                                                    writer.stats["pairs"]))
+        return 0
     builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
                 case_neighbours, case_near_ties, case_dense)
     if arguments.only:

@@ -171,8 +171,8 @@ module mdu_level_buffer (
   // Give ready blocks to free estimators, oldest first
   // An estimator keeps its block from the offer until its done, and a buffer
   // holds one block, so each buffer is read by at most one estimator and
-  // needs only one read port. A block goes to the estimator of its kind when
-  // both are free, and to the other one when that is the only one free. The
+  // needs only one read port. The oldest ready block goes to the estimator
+  // of its kind if that one is free, and to the other one otherwise. The
   // offer is registered, so that only the index reaches the level
   // multiplexer, and the level is registered again behind it.
   //
@@ -228,7 +228,7 @@ module mdu_level_buffer (
     pick        = ready[older] ? older : !older;
     if (ready[0] && ready[1] && !holding[0] && !holding[1]) begin
       take        = 2'b11;
-      take_buffer = (intra[older] || !intra[!older]) ? {!older, older} : {older, !older};
+      take_buffer = intra[older] ? {!older, older} : {older, !older};
     end else if (ready != 2'b00) begin
       if (!holding[0] && !holding[1]) begin
         take[intra[pick] ? 0 : 1]        = 1'b1;

@@ -139,6 +139,7 @@ module tb_xform_loop;
   rec_tag_t          rec_tag;
   logic [63:0]       rec_column;
   logic [1:0]        est_valid;
+  logic [1:0]        est_intra;
   logic [1:0][2:0]   est_block;
   logic [1:0][63:0]  est_mask;
   logic [1:0][5:0]   est_index;
@@ -196,6 +197,7 @@ module tb_xform_loop;
     .rec_tag              (rec_tag),
     .rec_column           (rec_column),
     .est_valid            (est_valid),
+    .est_intra            (est_intra),
     .est_block            (est_block),
     .est_mask             (est_mask),
     .est_index            (est_index),
@@ -820,14 +822,17 @@ module tb_xform_loop;
             est_remaining[k] = est_remaining[k] - 1;
           end
         end else if (est_valid[k] && !est_done[k]) begin
-          if (est_pointer[k] >= est_order_count[k]) begin
-            fail($sformatf("estimator %0d offered a block with none outstanding", k));
+          // Either estimator takes the next block of the kind on offer
+          int kind;
+          kind = est_intra[k] ? 0 : 1;
+          if (est_pointer[kind] >= est_order_count[kind]) begin
+            fail($sformatf("estimator %0d offered a block of kind %0d with none outstanding", k, kind));
           end else begin
             int        id;
             loop_cmd_t command;
-            id      = est_order[k][est_pointer[k]];
+            id      = est_order[kind][est_pointer[kind]];
             command = command_of(id);
-            est_pointer[k]++;
+            est_pointer[kind]++;
             if (est_block[k] != command.block || est_mask[k] != mask_of(id)) begin
               fail($sformatf("estimator %0d: got block %0d mask %h, expected block %0d mask %h", k,
                              est_block[k], est_mask[k], command.block, mask_of(id)));
@@ -835,8 +840,8 @@ module tb_xform_loop;
             // An uncoded block has no words and counts as written once the
             // words of every block before it are
             if ((!writes_done[id] || !(levels_done[id] || (level_words(id) == 0 && level_pointer >= order_position[id]))) &&
-                est_order_count[k] <= est_pointer[k]) begin
-              fail($sformatf("estimator %0d offered its youngest block %0d before it was stored (waiting %0d, order %0d, pointer %0d, stored %b written %b, tb %0d %0d, level pointer %0d word %0d)", k, id, dut.u_level_buffer.waiting[k], est_order_count[k], est_pointer[k], dut.u_level_buffer.stored, dut.u_level_buffer.written, writes_done[id], levels_done[id], order[level_pointer], level_word));
+                est_order_count[kind] <= est_pointer[kind]) begin
+              fail($sformatf("estimator %0d offered the youngest block %0d of kind %0d before it was stored (waiting %0d, order %0d, pointer %0d, stored %b written %b, tb %0d %0d, level pointer %0d word %0d)", k, id, kind, dut.u_level_buffer.waiting[kind], est_order_count[kind], est_pointer[kind], dut.u_level_buffer.stored, dut.u_level_buffer.written, writes_done[id], levels_done[id], order[level_pointer], level_word));
             end
             est_active[k]    = 1'b1;
             est_primed[k]    = 1'b0;
