@@ -73,6 +73,8 @@ module mdu_vlc_est (
   logic        code_first;
   logic        code_end;
   logic [11:0] bits;
+  logic        drained;
+  logic        quick;
 
   // Take a block once the walk of the previous one is over
   // The walk ends with block_done, which releases the level buffer while the
@@ -160,6 +162,19 @@ module mdu_vlc_est (
     end
   end
 
+  // Finish a block without levels at once when no pair is in flight
+  // Its result would otherwise come five cycles after its walk, behind an
+  // end marker of its own.
+  assign drained = ~(fetch_valid | fetch_end | read_valid | read_end | pair_valid | code_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quick <= 1'b0;
+    end else begin
+      quick <= walk & ~found & drained;
+    end
+  end
+
   // Fetch the level two cycles ahead of the table
   // The level buffer registers the level, so it arrives a cycle after the
   // index. The run reaches down to the next position fetched, or to 0, and is
@@ -176,7 +191,7 @@ module mdu_vlc_est (
       pair_first <= 1'b0;
       pair_end   <= 1'b0;
     end else begin
-      fetch_end  <= block_done;
+      fetch_end  <= block_done & ~quick;
       read_valid <= fetch_valid;
       read_first <= fetch_first;
       read_end   <= fetch_end;
@@ -220,7 +235,12 @@ module mdu_vlc_est (
       drain_coded <= tail_coded;
       drain_last  <= tail_last;
     end
-    if (code_end) begin
+    if (quick) begin
+      result_intra <= walk_intra;
+      result_block <= walk_block;
+      result_coded <= 1'b0;
+      result_last  <= walk_last;
+    end else if (code_end) begin
       result_intra <= drain_intra;
       result_block <= drain_block;
       result_coded <= drain_coded;
@@ -272,20 +292,22 @@ module mdu_vlc_est (
       code_valid   <= pair_valid;
       code_first   <= pair_first;
       code_end     <= pair_end;
-      result_valid <= code_end;
+      result_valid <= code_end | quick;
     end
   end
 
   // Sum the code lengths, without the end marker of a block without levels
   always_ff @(posedge clk) begin
-    if (code_valid) begin
+    if (quick) begin
+      bits <= 12'd0;
+    end else if (code_valid) begin
       bits <= (code_first ? 12'd0 : bits) + ((code_end & ~drain_coded) ? 12'd0 : 12'(code_length));
     end
   end
 
   assign result_bits = bits;
 
-  assign busy = walking | block_done | fetch_valid | fetch_end | read_valid | read_end | pair_valid | code_valid |
+  assign busy = walking | block_done | quick | fetch_valid | fetch_end | read_valid | read_end | pair_valid | code_valid |
                 result_valid;
 
 endmodule

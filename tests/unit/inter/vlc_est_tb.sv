@@ -48,10 +48,16 @@ module vlc_est_tb;
     level <= levels[serving][index];
   end
 
-  // Count busy cycles, to check the rate of one pair a cycle
+  // Count busy cycles, to check the rate of one pair a cycle, and the
+  // blocks without levels that finish without an end marker
+  int quick_blocks;
+
   always @(posedge clk) begin
     if (busy) begin
       cycles++;
+    end
+    if (dut.quick) begin
+      quick_blocks++;
     end
   end
 
@@ -134,10 +140,12 @@ module vlc_est_tb;
     end
     pairs += positions_of(record);
 
-    // Offer half of the blocks in the cycle after the previous done
+    // Offer half of the blocks in the cycle after the previous done, and
+    // some after the pipeline has drained
     // The bench drives and samples at the falling edge, so that nothing it
     // sets races the rising edge's updates in either simulator.
-    gap = ($urandom_range(0, 1) == 0) ? 0 : $urandom_range(1, 3);
+    gap = $urandom_range(0, 9);
+    gap = (gap < 5) ? 0 : (gap < 8) ? $urandom_range(1, 3) : $urandom_range(6, 9);
     back_to_back[number] = gap == 0;
     repeat (gap) @(negedge clk);
     serving     = 1'(number % 2);
@@ -170,6 +178,7 @@ module vlc_est_tb;
     results = 0;
     pairs = 0;
     cycles = 0;
+    quick_blocks = 0;
     period_checked = 0;
     period_failed = 0;
     start_number = 0;
@@ -192,8 +201,10 @@ module vlc_est_tb;
     repeat (10) @(posedge clk);
     $display("vlc_est: %0d pairs in %0d busy cycles over %0d blocks", pairs, cycles, blocks);
     $display("vlc_est: %0d block periods checked after an offer at once, %0d wrong", period_checked, period_failed);
-    $display("vlc_est: %0d passed, %0d failed, %0d results for %0d blocks", passed, failed, results, blocks);
-    if (failed == 0 && passed == blocks && results == blocks && period_failed == 0 && period_checked > 0) begin
+    $display("vlc_est: %0d passed, %0d failed, %0d results for %0d blocks, %0d empty blocks finished at once",
+             passed, failed, results, blocks, quick_blocks);
+    if (failed == 0 && passed == blocks && results == blocks && period_failed == 0 && period_checked > 0 &&
+        quick_blocks > 0) begin
       $display("PASS vlc_est");
     end else begin
       $display("FAIL vlc_est");
