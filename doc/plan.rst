@@ -23,7 +23,7 @@ Rate
 
 A 1080i25 picture pair is 120 macroblocks wide and 68 high, so the unit must
 decide 120 x 68 x 25 = 204,000 macroblocks a second. At 140 MHz that is one
-macroblock every 686 cycles. The unit is built for one every 640 cycles with
+macroblock every 686 cycles. The unit must sustain one every 640 cycles with
 eight candidates, which leaves 7% for bubbles and output stalls.
 
 The time a macroblock takes depends on its content and QP, through the number
@@ -32,12 +32,12 @@ after every candidate has been compared and the intra search is done, and an
 estimator takes one cycle for each nonzero level of a block and one for its
 end-of-block code. The two level buffers let two blocks be estimated at a
 time, so six dense inter blocks add about 3 x 76 cycles after the loop has
-taken them. Natural content meets 640 cycles with room to spare. Noise-like
+taken them. Scene content meets 640 cycles with room to spare. Noise-like
 residuals at low QP do not: a macroblock whose blocks are all dense needs
 about 730 cycles.
 
 The table gives the average cycles a macroblock in steady state, measured on
-one P row of 120 macroblocks with eight candidates each, at commit 8f9bea3.
+one P row of 120 macroblocks with eight candidates each, at commit 3a688f7.
 Each noise case has a random 8-bit source and candidates within the given
 spread of it, and the mixed cases have QP 0 to 63 at random, half the
 macroblocks noise within 12 and half scene content. You can write these cases
@@ -53,8 +53,8 @@ with ``model/gen_cases.py --noise-series FOLDER`` and run one with
      - Five lanes
    * - workload case (scene content)
      - 22 to 36
-     - 558
-     - 582
+     - 555
+     - 579
    * - source and candidates all noise (dense case)
      - 0
      - 731.7
@@ -64,25 +64,25 @@ with ``model/gen_cases.py --noise-series FOLDER`` and run one with
      - 731.8, 707.3, 687.2
      - 722.3, 701.1, 689.4
    * - noise, candidates within 12
-     - 24, 28, 32, 40
-     - 654.1, 635.4, 612.3, 543.7
-     - 667.7, 649.5, 625.8, 568.8
+     - 20, 24, 28, 32, 40
+     - 666.9, 654.1, 635.4, 612.3, 539.8
+     - 678.4, 667.7, 649.5, 625.8, 564.9
    * - noise, candidates within 4
      - 0, 8, 16
      - 710.0, 665.8, 641.8
      - 703.1, 677.4, 655.0
    * - noise, candidates within 2
      - 0, 8, 16
-     - 689.5, 641.1, 590.9
-     - 690.6, 653.8, 600.4
+     - 689.5, 641.1, 590.7
+     - 690.6, 653.8, 600.3
    * - mixed, P and B pictures
      - 0 to 63
-     - 595.3, 591.8
-     - 616.2, 613.0
+     - 593.1, 589.3
+     - 614.0, 610.5
 
 So 640 cycles hold for scene content and for the mixed rows, and for noise
 within 12 from QP 28 up (QP 32 with five lanes). Real time at 1080i25 (686
-cycles) holds for noise within 12 from about QP 16 up. The dense case checks
+cycles) holds for noise within 12 from QP 20 up. The dense case checks
 the rate against 640 and fails as long as dense residuals miss it.
 
 Function
@@ -576,7 +576,8 @@ so the table lookups run without a gap.
 
 Five cycles after ``block_done``, ``result_valid`` gives the block's kind,
 number, bits, whether it is coded, and the scan index of its last nonzero
-level. Results leave each estimator in block order, and ``u_decide``
+level. A block without levels finishes one cycle after ``block_done`` when no
+pair is in flight. Results leave each estimator in block order, and ``u_decide``
 collects each kind from both. ``mdu_vlc_rom`` gives the next table index
 in the same cycle and the registered code length one cycle later, so that the
 length's addition stays out of the table-switch loop. It is written by
@@ -632,7 +633,7 @@ then 3 and 4) and the block takes 66 cycles, so intra luma ends near cycle
 loop near 460 and the decision near 510.
 
 With dense residuals the level buffers, not the loop, set the pace. In the
-dense case with three lanes (commit 8f9bea3) the inter blocks enter the loop
+dense case with three lanes (commit 3a688f7) the inter blocks enter the loop
 at cycles 374 to 379, but each block after the first waits for a buffer, and
 a buffer turns over in about 76 cycles (11 to fill it and 65 to estimate 64
 levels). The estimates start at 414, 455, 490, 531 and 565, the youngest
