@@ -85,7 +85,8 @@
       "+test=settings",
       "+test=settings +case=neighbours",
       "+test=settings +case=near_ties",
-      "+test=skip"
+      "+test=skip",
+      "+test=dense"
     ]
   },
   "spec": "doc/plan.rst",

@@ -873,6 +873,72 @@ def case_workload():
     return writer
 
 
+def noise_planes(rng, base=None, spread=None):
+    """Luma and chroma planes of random 8-bit noise, or of base with noise of up to spread added."""
+    def plane(size, index):
+        if base is None:
+            return [[rng.randint(0, 255) for _ in range(size)] for _ in range(size)]
+        return [[min(255, max(0, base[index][y][x] + rng.randint(-spread, spread))) for x in range(size)]
+                for y in range(size)]
+    return plane(16, 0), plane(8, 1), plane(8, 2)
+
+
+def dense_writer(name, seed, qp, spread=None, count=model.PICTURE_WIDTH_MB):
+    """One P row of noise with eight candidates a macroblock, each noise or within spread of the source."""
+    rng = random.Random(seed)
+    writer = CaseWriter(name)
+    writer.start_picture()
+    for mb_x, mb_y in picture_positions(count):
+        header = writer.header(qp, model.PIC_P, 0, mb_x, mb_y)
+        planes = noise_planes(rng)
+        candidates = []
+        for _ in range(8):
+            shape = rng.choice(P_SHAPES)
+            motions = random_motion(rng, model.PIC_P, model.partition_count(shape), 24)
+            candidates.append({"shape": shape, "motions": motions,
+                               "planes": noise_planes(rng, None if spread is None else planes, spread)})
+        writer.macroblock(header, planes, candidates)
+    return writer
+
+
+def case_dense():
+    return dense_writer("dense", 9009, 0)
+
+
+def mixed_noise_writer(name, seed, picture_type):
+    """One row at QP 0 to 63, half the macroblocks noise with candidates within 12 of it, half scene content."""
+    rng = random.Random(seed)
+    writer = CaseWriter(name)
+    scene = Scene(rng, model.PICTURE_WIDTH_MB, 1)
+    shapes = P_SHAPES if picture_type == model.PIC_P else B_SHAPES
+    writer.start_picture()
+    for mb_x, mb_y in picture_positions(model.PICTURE_WIDTH_MB):
+        header = writer.header(rng.randint(0, 63), picture_type, 0, mb_x, mb_y)
+        if rng.random() < 0.5:
+            planes = noise_planes(rng)
+            candidates = []
+            for _ in range(8):
+                shape = rng.choice(shapes)
+                motions = random_motion(rng, picture_type, model.partition_count(shape), 24)
+                candidates.append({"shape": shape, "motions": motions, "planes": noise_planes(rng, planes, 12)})
+        else:
+            planes = scene.block(mb_x, mb_y)
+            candidates = ordinary_candidates(rng, scene, mb_x, mb_y, picture_type, 8, False)
+        writer.macroblock(header, planes, candidates)
+    return writer
+
+
+def noise_series():
+    """Rate cases: noise with candidates near it at several QPs, and mixed rows of P and B pictures."""
+    writers = []
+    for spread, qps in ((12, (0, 4, 8, 12, 16, 20, 24, 28, 32, 40)), (4, (0, 8, 16)), (2, (0, 8, 16))):
+        for qp in qps:
+            writers.append(dense_writer("noise%d_qp%d" % (spread, qp), 7000 + 100 * spread + qp, qp, spread))
+    writers.append(mixed_noise_writer("mixed_noise_p", 8100, model.PIC_P))
+    writers.append(mixed_noise_writer("mixed_noise_b", 8200, model.PIC_B))
+    return writers
+
+
 def case_intra_few():
     rng = random.Random(2002)
     writer = CaseWriter("intra_few")
@@ -1713,9 +1779,17 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the test vectors of every case.")
     parser.add_argument("--output", default=CASES, help="folder of the case folders (default tests/cases)")
     parser.add_argument("--only", nargs="+", metavar="CASE", help="write only these cases, without the coverage verdict")
+    parser.add_argument("--noise-series", metavar="FOLDER",
+                        help="write only the rate series of noise cases into FOLDER, for +test=dense +case=NAME")
     arguments = parser.parse_args()
+    if arguments.noise_series:
+        for writer in noise_series():
+            writer.save(arguments.noise_series)
+            print("gen_cases: %-15s %3d macroblocks, %5d pairs" % (writer.name, writer.stats["macroblocks"],
+                                                                    writer.stats["pairs"]))
+        return 0
     builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
-                case_neighbours, case_near_ties, case_skip)
+                case_neighbours, case_near_ties, case_skip, case_dense)
     if arguments.only:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in arguments.only]
     coverage = Coverage()
