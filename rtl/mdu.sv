@@ -164,6 +164,7 @@ module mdu #(
   logic [1:0][5:0]   est_index;
   logic [1:0][11:0]  est_level;
   logic [1:0]        est_done;
+  logic              loop_stores_done;
   logic [1:0]        est_result_valid;
   logic [1:0]        est_result_intra;
   logic [1:0][2:0]   est_result_block;
@@ -531,7 +532,8 @@ module mdu #(
     .est_mask             (est_mask),
     .est_index            (est_index),
     .est_level            (est_level),
-    .est_done             (est_done)
+    .est_done             (est_done),
+    .stores_done          (loop_stores_done)
   );
 
   // Bit estimators
@@ -600,6 +602,7 @@ module mdu #(
     .est_result_coded  (est_result_coded),
     .est_result_last   (est_result_last),
     .est_result_bits   (est_result_bits),
+    .stores_done       (loop_stores_done),
     .decision_valid    (decision_valid),
     .decision          (decision),
     .ent_ready         (ent_ready),

@@ -36,6 +36,9 @@ module mdu_decide
   input  logic [1:0][5:0]    est_result_last,
   input  logic [1:0][11:0]   est_result_bits,
 
+  // Every block of the macroblock is in memory
+  input  logic               stores_done,
+
   // Decision
   output logic               decision_valid,
   output mb_result_t         decision,
@@ -263,7 +266,10 @@ module mdu_decide
     end
   end
 
-  assign decision_valid = decided & ent_ready & rec_ready;
+  // Hold the decision until the loop's writes are in memory
+  // The last estimate can come before its block is stored, and the outputs
+  // start reading on decision_valid.
+  assign decision_valid = decided & ent_ready & rec_ready & stores_done;
 
   // Form the result; the header, slots and motion come from registers that
   // hold until the next macroblock starts

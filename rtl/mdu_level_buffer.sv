@@ -19,11 +19,11 @@ module mdu_level_buffer (
   input  logic [2:0]        row_index,
   input  logic signed [11:0] row_level [8],
 
-  // Commands taken into the loop, 0 intra and 1 inter
-  input  logic [1:0]        block_accepted,
-
   // Reconstruction of the oldest block is in memory
   input  logic              block_stored,
+
+  // Every block allocated so far is stored and its levels written
+  output logic              stores_done,
 
   // Estimators, each on a block of either kind
   output logic [1:0]        est_valid,
@@ -71,34 +71,29 @@ module mdu_level_buffer (
   };
 
   // A buffer is occupied from allocation until its estimator is done and
-  // its words are in the levels memory. The youngest block of each kind goes
-  // to its estimator only once its levels and reconstruction are in memory.
-  // Both kinds of write follow block order, so the last estimate of a
-  // macroblock then means that every block of it is stored, and the decision
-  // can never send data not yet written. Older blocks go at once.
+  // its words are in the levels memory. Blocks go to the estimators as soon
+  // as they are full, so the last estimate of a macroblock can come before
+  // its last block is stored. The decision therefore waits for stores_done.
   logic [1:0]               occupied;
   logic [1:0]               full;
   logic [1:0]               written;
   logic [1:0]               estimated;
-  logic [1:0][3:0]          waiting;
   logic [1:0]               intra;
   logic [1:0][2:0]          block;
   logic [1:0]               memory;
   logic [1:0]               field;
   logic                     older;
   logic [3:0]               unstored;
-  logic [1:0][3:0]          stores_ahead;
-  logic [1:0]               stored;
   logic signed [11:0]       level [2][64];
   logic [1:0][63:0]         nonzero;
 
   assign available       = !(occupied[0] && occupied[1]);
   assign allocate_buffer = occupied[0];
 
-  // Stores come in allocation order, so a block is stored once the stores
-  // still due at its allocation, its own included, have all come.
-  assign stored[0] = stores_ahead[0] == 4'd0;
-  assign stored[1] = stores_ahead[1] == 4'd0;
+  // Report when no store of an allocated block is due
+  // Macroblocks do not overlap in the loop, so this covers exactly the
+  // blocks of the macroblock being decided. Only flip-flops feed it.
+  assign stores_done = unstored == 4'd0 && (occupied & ~written) == 2'b00;
 
   // Raster index of a scan position
   function automatic logic [5:0] raster_of(input logic field_scan, input logic [5:0] position);
@@ -174,15 +169,9 @@ module mdu_level_buffer (
   // needs only one read port. The oldest ready block goes to the estimator
   // of its kind if that one is free, and to the other one otherwise. The
   // offer is registered, so that only the index reaches the level
-  // multiplexer, and the level is registered again behind it.
-  //
-  // Blocks of a kind not yet estimated are those in the buffers, and younger
-  // ones behind them, since a buffer is freed only once estimated. So a block
-  // has a younger one of its kind if the count after this cycle's dones
-  // exceeds the block itself and an older block of its kind still in the
-  // other buffer. The youngest waits until it is stored. A block is offered
-  // as its last row is written, since the estimator reads the mask only from
-  // the next cycle on.
+  // multiplexer, and the level is registered again behind it. A block is
+  // offered as its last row is written, since the estimator reads the mask
+  // only from the next cycle on.
   logic [1:0]         holding;
   logic [1:0]         claimed;
   logic [1:0]         ready;
@@ -191,7 +180,6 @@ module mdu_level_buffer (
   logic               pick;
   logic [1:0]         estimate_buffer;
   logic [1:0]         estimated_now;
-  logic [1:0][3:0]    finished;
   logic [1:0][5:0]    read_index;
   logic signed [11:0] read_level [2];
 
@@ -205,21 +193,9 @@ module mdu_level_buffer (
       claimed[b]       = (holding[0] && estimate_buffer[0] == 1'(b)) ||
                          (holding[1] && estimate_buffer[1] == 1'(b));
     end
-    for (int k = 0; k < 2; k++) begin
-      finished[k] = 4'(est_valid[0] && est_done[0] && intra[estimate_buffer[0]] == (k == 0)) +
-                    4'(est_valid[1] && est_done[1] && intra[estimate_buffer[1]] == (k == 0));
-    end
     for (int b = 0; b < 2; b++) begin
-      logic [3:0] waiting_after;
-      logic       other;
-      logic       older_pending;
-      other         = !1'(b);
-      waiting_after = waiting[intra[b] ? 0 : 1] - finished[intra[b] ? 0 : 1];
-      older_pending = occupied[other] && older == other && intra[other] == intra[b] && !estimated[other] &&
-                      !estimated_now[other];
       ready[b] = occupied[b] && (full[b] || (write_last && write_buffer == 1'(b))) && !estimated[b] &&
-                 !estimated_now[b] && !claimed[b] &&
-                 ((stored[b] && written[b]) || waiting_after >= 4'd2 + 4'(older_pending));
+                 !estimated_now[b] && !claimed[b];
     end
 
     // Assign the ready blocks
@@ -381,16 +357,9 @@ module mdu_level_buffer (
       estimated    <= 2'b00;
       older        <= 1'b0;
       unstored     <= 4'd0;
-      stores_ahead <= '0;
     end else begin
       unstored <= unstored + 4'(allocate) - 4'(block_stored);
-      for (int b = 0; b < 2; b++) begin
-        if (block_stored && !stored[b]) begin
-          stores_ahead[b] <= stores_ahead[b] - 4'd1;
-        end
-      end
       if (allocate) begin
-        stores_ahead[allocate_buffer] <= unstored + 4'd1 - 4'(block_stored);
         occupied[allocate_buffer]     <= 1'b1;
         full[allocate_buffer]         <= 1'b0;
         issued[allocate_buffer]       <= 1'b0;
@@ -418,17 +387,6 @@ module mdu_level_buffer (
         if (estimated_now[b]) begin
           estimated[b] <= 1'b1;
         end
-      end
-    end
-  end
-
-  // Count the blocks of each kind not yet estimated
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting <= '0;
-    end else begin
-      for (int k = 0; k < 2; k++) begin
-        waiting[k] <= waiting[k] + 4'(block_accepted[k]) - finished[k];
       end
     end
   end

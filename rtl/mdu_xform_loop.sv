@@ -63,7 +63,10 @@ module mdu_xform_loop
   output logic [1:0][63:0]  est_mask,
   input  logic [1:0][5:0]   est_index,
   output logic [1:0][11:0]  est_level,
-  input  logic [1:0]        est_done
+  input  logic [1:0]        est_done,
+
+  // Every block taken so far is in memory, levels and reconstruction
+  output logic              stores_done
 );
 
   // Rows fetched ahead for each memory client
@@ -726,8 +729,8 @@ module mdu_xform_loop
     .row_buffer      (level_tag[3]),
     .row_index       (level_tag[2:0]),
     .row_level       (level_value),
-    .block_accepted  ({accept_inter, accept_intra}),
     .block_stored    (block_stored),
+    .stores_done     (stores_done),
     .est_valid       (est_valid),
     .est_intra       (est_intra),
     .est_block       (est_block),

@@ -36,6 +36,7 @@ module decide_tb;
   mb_result_t         decision;
   logic               ent_ready;
   logic               rec_ready;
+  logic               stores_done;
 
   // Each kind is driven from its own process, so keep them apart
   logic        result_valid [2];
@@ -71,11 +72,16 @@ module decide_tb;
   always @(posedge clk) begin
     ent_ready <= ($urandom_range(0, 3) != 0);
     rec_ready <= ($urandom_range(0, 4) != 0);
+    stores_done <= ($urandom_range(0, 2) != 0);
   end
 
   always @(posedge clk) begin
     if (decision_valid) begin
       decisions++;
+      if (!stores_done) begin
+        failed++;
+        $display("FAIL: decision_valid while stores_done is low");
+      end
     end
   end
 

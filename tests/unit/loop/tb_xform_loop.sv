@@ -146,6 +146,7 @@ module tb_xform_loop;
   logic [1:0][5:0]   est_index;
   logic [1:0][11:0]  est_level;
   logic [1:0]        est_done;
+  logic              stores_done;
 
   assign gate_enable = busy || intra_cmd_valid || intra_column_valid || inter_cmd_valid || (|est_done) ||
                        src_grant || cand_grant || lvl_grant || src_read_valid || cand_read_valid;
@@ -203,7 +204,8 @@ module tb_xform_loop;
     .est_mask             (est_mask),
     .est_index            (est_index),
     .est_level            (est_level),
-    .est_done             (est_done)
+    .est_done             (est_done),
+    .stores_done          (stores_done)
   );
 
   // Results
@@ -838,12 +840,6 @@ module tb_xform_loop;
               fail($sformatf("estimator %0d: got block %0d mask %h, expected block %0d mask %h", k,
                              est_block[k], est_mask[k], command.block, mask_of(id)));
             end
-            // An uncoded block has no words and counts as written once the
-            // words of every block before it are
-            if ((!writes_done[id] || !(levels_done[id] || (level_words(id) == 0 && level_pointer >= order_position[id]))) &&
-                est_order_count[kind] <= est_pointer[kind]) begin
-              fail($sformatf("estimator %0d offered the youngest block %0d of kind %0d before it was stored (waiting %0d, order %0d, pointer %0d, stored %b written %b, tb %0d %0d, level pointer %0d word %0d)", k, id, kind, dut.u_level_buffer.waiting[kind], est_order_count[kind], est_pointer[kind], dut.u_level_buffer.stored, dut.u_level_buffer.written, writes_done[id], levels_done[id], order[level_pointer], level_word));
-            end
             est_active[k]    = 1'b1;
             est_primed[k]    = 1'b0;
             est_id[k]        = id;
@@ -873,6 +869,33 @@ module tb_xform_loop;
         finish_pointer++;
         last_progress = cycle;
       end
+    end
+  end
+
+  // Check that stores_done covers every estimated block
+  // The decision takes stores_done as the sign that the outputs can read the
+  // macroblock, and it has every estimate by then. The check runs on the
+  // falling edge, once both the loop and this bench have taken the grants.
+  int stores_held;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      bit pending;
+      pending = 1'b0;
+      for (int position = finish_pointer; position < order_count; position++) begin
+        int id;
+        bit written;
+        id      = order[position];
+        written = levels_done[id] || (level_words(id) == 0 && level_pointer >= order_position[id]);
+        if (estimate_done[id] && !(writes_done[id] && written)) begin
+          pending = 1'b1;
+          if (stores_done) begin
+            fail($sformatf("stores_done high while estimated block %0d is not in memory (reconstruction %b, levels %b)",
+                           id, writes_done[id], written));
+          end
+        end
+      end
+      stores_held += int'(pending);
     end
   end
 
@@ -954,6 +977,9 @@ module tb_xform_loop;
     if (busy) begin
       fail("busy still high with every block finished");
     end
+    if (!stores_done) begin
+      fail("stores_done low with every block finished");
+    end
 
     // Timing of the quiet groups at the start
     $display("tb: latency of a lone intra block, first column in to last column out: %0d cycles",
@@ -976,6 +1002,10 @@ module tb_xform_loop;
     $display("tb: %0d blocks, %0d columns, %0d reconstruction writes, %0d reads, %0d level words, %0d estimator levels checked",
              blocks_done, rows_checked, writes_checked, reads_served, level_words_checked, levels_checked);
     $display("tb: %0d inter columns waited in the skid register", inter_skid_columns);
+    $display("tb: %0d cycles with an estimated block not yet in memory, stores_done low in each", stores_held);
+    if (stores_held == 0) begin
+      fail("no block was estimated before it was in memory, so stores_done was never tested");
+    end
     if (inter_skid_columns == 0) begin
       fail("no inter column waited in the skid register");
     end
