@@ -49,6 +49,12 @@ module mdu_decide
   localparam int COST_BITS = 34;
   localparam int RATE_BITS = 17;
 
+  // Rate digits of four bits, one a cycle
+  localparam int DIGITS       = 5;
+  localparam int DIGIT_BITS   = 4 * DIGITS;
+  localparam int SUM_BITS     = 26;
+  localparam int PRODUCT_BITS = SUM_BITS + DIGIT_BITS;
+
   logic                       active;
   logic                       intra_seen;
   logic                       inter_seen;
@@ -75,10 +81,11 @@ module mdu_decide
 
   logic                       multiply_busy;
   logic                       multiply_inter;
-  logic [4:0]                 multiply_count;
+  logic [2:0]                 multiply_count;
   logic [15:0]                multiplicand;
-  logic [24+RATE_BITS:0]      product;
-  logic [25:0]                partial;
+  logic [PRODUCT_BITS-1:0]    product;
+  logic [19:0]                digit_product;
+  logic [SUM_BITS-1:0]        partial;
   logic                       multiply_start;
   logic                       multiply_for_inter;
   logic [RATE_BITS-1:0]       intra_rate;
@@ -184,16 +191,17 @@ module mdu_decide
   assign inter_rate = (best_shape == SHAPE_SKIP) ? RATE_BITS'(side_bits) :
                       RATE_BITS'(side_bits) + RATE_BITS'(ue_length(16'(coded[1]))) + RATE_BITS'(block_bits[1]);
 
-  // Multiply lambda by the rate one bit a cycle, intra first. The product
-  // starts as 16 times the SATD in the upper half and shifts right while the
-  // rate shifts out at the bottom, so it ends as the whole cost.
+  // Multiply lambda by the rate four bits a cycle, intra first
+  // The product starts as 16 times the SATD above the rate and shifts right
+  // by a digit a cycle while the rate's digits leave at the bottom, so it
+  // ends as the whole cost. The upper part stays below 2^26 throughout.
   // The intra cost starts before the inter result is known, and is skipped
-  // once it is known that no candidate can compete
+  // once it is known that no candidate can compete.
   assign multiply_start = ~multiply_busy & ~multiply_done & ~decided & (
                             (intra_ready & ~intra_cost_valid & (~inter_seen | inter_usable)) |
                             (intra_cost_valid & ~inter_cost_valid & inter_ready & inter_usable));
   assign multiply_for_inter = intra_cost_valid;
-  assign multiply_last = multiply_busy & (multiply_count == 5'(RATE_BITS - 1));
+  assign multiply_last = multiply_busy & (multiply_count == 3'(DIGITS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,21 +231,24 @@ module mdu_decide
     end
   end
 
-  assign multiplicand = multiply_inter ? lambda_inter : lambda_intra;
-  assign partial = 26'(product[24+RATE_BITS:RATE_BITS]) + (product[0] ? 26'(multiplicand) : 26'd0);
+  // Add lambda times one digit, a 16 by 4 array and a 26-bit adder
+  assign digit_product = 20'(multiplicand) * 20'(product[3:0]);
+  assign partial       = product[PRODUCT_BITS-1:DIGIT_BITS] + SUM_BITS'(digit_product);
 
   always_ff @(posedge clk) begin
     if (multiply_start) begin
       multiply_inter <= multiply_for_inter;
-      multiply_count <= 5'd0;
+      multiply_count <= 3'd0;
       if (multiply_for_inter) begin
-        product <= {1'b0, satd_inter, 4'd0, inter_rate};
+        multiplicand <= lambda_inter;
+        product      <= {2'd0, satd_inter, 4'd0, DIGIT_BITS'(inter_rate)};
       end else begin
-        product <= {1'b0, satd_intra, 4'd0, intra_rate};
+        multiplicand <= lambda_intra;
+        product      <= {2'd0, satd_intra, 4'd0, DIGIT_BITS'(intra_rate)};
       end
     end else if (multiply_busy) begin
-      multiply_count <= multiply_count + 5'd1;
-      product        <= {partial, product[RATE_BITS-1:1]};
+      multiply_count <= multiply_count + 3'd1;
+      product        <= {4'd0, partial, product[DIGIT_BITS-1:4]};
     end
   end
 

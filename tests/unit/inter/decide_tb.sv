@@ -222,6 +222,12 @@ module decide_tb;
     if (!expected_intra && words[base + 13][2:0] == 3'd4) begin
       cbp_check = '0;
     end
+    // Check both costs whenever a candidate competes
+    if (usable && (dut.intra_cost !== 34'(words[base + 34]) || dut.product[33:0] !== 34'(words[base + 35]))) begin
+      failed++;
+      $display("FAIL macroblock %0d: costs intra %0d inter %0d, model %0d %0d", number, dut.intra_cost,
+               dut.product[33:0], words[base + 34], words[base + 35]);
+    end
     if (decision.intra === expected_intra && decision.cbp === expected_cbp && cbp_check === expected_cbp
         && decision.last_index === last_check
         && decision.header === words[base + 6][38:0]
