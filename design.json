@@ -85,8 +85,7 @@
       "+test=settings",
       "+test=settings +case=neighbours",
       "+test=settings +case=near_ties",
-      "+test=skip",
-      "+test=dense"
+      "+test=skip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -870,6 +870,9 @@ def case_workload():
             planes = scene.block(mb_x, mb_y, 0, 0, 24.0, rng)
             candidates = noisy_candidates(rng, scene, mb_x, mb_y, picture_type, 8, 24.0)
             writer.macroblock(header, planes, candidates)
+
+    # Picture 4, P at QP 0, random 8-bit noise in the source and every candidate
+    dense_picture(writer, random.Random(9009), 0)
     return writer
 
 
@@ -883,10 +886,8 @@ def noise_planes(rng, base=None, spread=None):
     return plane(16, 0), plane(8, 1), plane(8, 2)
 
 
-def dense_writer(name, seed, qp, spread=None, count=model.PICTURE_WIDTH_MB):
+def dense_picture(writer, rng, qp, spread=None, count=model.PICTURE_WIDTH_MB):
     """One P row of noise with eight candidates a macroblock, each noise or within spread of the source."""
-    rng = random.Random(seed)
-    writer = CaseWriter(name)
     writer.start_picture()
     for mb_x, mb_y in picture_positions(count):
         header = writer.header(qp, model.PIC_P, 0, mb_x, mb_y)
@@ -898,11 +899,13 @@ def dense_writer(name, seed, qp, spread=None, count=model.PICTURE_WIDTH_MB):
             candidates.append({"shape": shape, "motions": motions,
                                "planes": noise_planes(rng, None if spread is None else planes, spread)})
         writer.macroblock(header, planes, candidates)
+
+
+def dense_writer(name, seed, qp, spread=None, count=model.PICTURE_WIDTH_MB):
+    """A case of one dense picture."""
+    writer = CaseWriter(name)
+    dense_picture(writer, random.Random(seed), qp, spread, count)
     return writer
-
-
-def case_dense():
-    return dense_writer("dense", 9009, 0)
 
 
 def mixed_noise_writer(name, seed, picture_type):
@@ -1789,7 +1792,7 @@ def main():
                                                                     writer.stats["pairs"]))
         return 0
     builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
-                case_neighbours, case_near_ties, case_skip, case_dense)
+                case_neighbours, case_near_ties, case_skip)
     if arguments.only:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in arguments.only]
     coverage = Coverage()

@@ -5,7 +5,7 @@ module mdu_tb;
 
   // Case memory depths
   localparam int SRC_DEPTH = 65536;
-  localparam int CAND_DEPTH = 65536;
+  localparam int CAND_DEPTH = 131072;
   localparam int ENT_DEPTH = 65536;
   localparam int REC_DEPTH = 32768;
   localparam int MAX_PICTURES = 256;
@@ -454,7 +454,7 @@ module mdu_tb;
       case_name = "workload";
       report_figures = 1'b1;
     end else if (test_name == "dense") begin
-      case_name = "dense";
+      case_name = "";
       rate_limit = 640;
     end else if (test_name == "intra_few") begin
       case_name = "intra_few";
@@ -525,6 +525,9 @@ module mdu_tb;
 
     if ($value$plusargs("case=%s", case_override)) begin
       case_name = case_override;
+    end
+    if (test_name == "dense" && case_name == "") begin
+      fail("the dense test needs +case=NAME, a case of model/gen_cases.py --noise-series");
     end
 
     // Derive a default seed from the test name so that runs differ
