@@ -6,7 +6,7 @@ module mdu_level_buffer (
 
   // Allocation as a block's first row enters the quantizer
   output logic              available,
-  output logic              allocate_buffer,
+  output logic [1:0]        allocate_buffer,
   input  logic              allocate,
   input  logic              allocate_intra,
   input  logic [2:0]        allocate_block,
@@ -15,7 +15,7 @@ module mdu_level_buffer (
 
   // Level rows from the quantizer, row v holding u = 0 to 7
   input  logic              row_valid,
-  input  logic              row_buffer,
+  input  logic [1:0]        row_buffer,
   input  logic [2:0]        row_index,
   input  logic signed [11:0] row_level [8],
 
@@ -70,30 +70,52 @@ module mdu_level_buffer (
     6'd62, 6'd15, 6'd23, 6'd31, 6'd39, 6'd47, 6'd55, 6'd63
   };
 
+  localparam int BUFFERS = 3;
+
   // A buffer is occupied from allocation until its estimator is done and
   // its words are in the levels memory. Blocks go to the estimators as soon
   // as they are full, so the last estimate of a macroblock can come before
   // its last block is stored. The decision therefore waits for stores_done.
-  logic [1:0]               occupied;
-  logic [1:0]               full;
-  logic [1:0]               written;
-  logic [1:0]               estimated;
-  logic [1:0]               intra;
-  logic [1:0][2:0]          block;
-  logic [1:0]               memory;
-  logic [1:0]               field;
-  logic                     older;
-  logic [3:0]               unstored;
-  logic signed [11:0]       level [2][64];
-  logic [1:0][63:0]         nonzero;
+  logic [BUFFERS-1:0]          occupied;
+  logic [BUFFERS-1:0]          full;
+  logic [BUFFERS-1:0]          written;
+  logic [BUFFERS-1:0]          estimated;
+  logic [BUFFERS-1:0]          intra;
+  logic [BUFFERS-1:0][2:0]     block;
+  logic [BUFFERS-1:0]          memory;
+  logic [BUFFERS-1:0]          field;
+  logic [BUFFERS-1:0][BUFFERS-1:0] older;
+  logic [3:0]                  unstored;
+  logic signed [11:0]          level [BUFFERS][64];
+  logic [BUFFERS-1:0][63:0]    nonzero;
 
-  assign available       = !(occupied[0] && occupied[1]);
-  assign allocate_buffer = occupied[0];
+  assign available       = occupied != 3'b111;
+  assign allocate_buffer = !occupied[0] ? 2'd0 : !occupied[1] ? 2'd1 : 2'd2;
+
+  // Pick the oldest buffer of a set
+  // older[a][b] is set while buffer a was allocated before buffer b.
+  function automatic logic [BUFFERS-1:0] oldest_of(input logic [BUFFERS-1:0] candidates,
+                                                   input logic [BUFFERS-1:0][BUFFERS-1:0] order);
+    logic [BUFFERS-1:0] result;
+    for (int b = 0; b < BUFFERS; b++) begin
+      result[b] = candidates[b];
+      for (int other = 0; other < BUFFERS; other++) begin
+        if (other != b && candidates[other] && order[other][b]) begin
+          result[b] = 1'b0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0] index_of(input logic [BUFFERS-1:0] one_hot);
+    return one_hot[1] ? 2'd1 : one_hot[2] ? 2'd2 : 2'd0;
+  endfunction
 
   // Report when no store of an allocated block is due
   // Macroblocks do not overlap in the loop, so this covers exactly the
   // blocks of the macroblock being decided. Only flip-flops feed it.
-  assign stores_done = unstored == 4'd0 && (occupied & ~written) == 2'b00;
+  assign stores_done = unstored == 4'd0 && (occupied & ~written) == 3'b000;
 
   // Raster index of a scan position
   function automatic logic [5:0] raster_of(input logic field_scan, input logic [5:0] position);
@@ -101,19 +123,20 @@ module mdu_level_buffer (
   endfunction
 
   // Register the row and its decoded write enables
-  logic [1:0][7:0]    write_enable;
-  logic signed [11:0] write_level [8];
-  logic               write_last;
-  logic               write_buffer;
+  logic [BUFFERS-1:0][7:0] write_enable;
+  logic signed [11:0]      write_level [8];
+  logic                    write_last;
+  logic [1:0]              write_buffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= '0;
       write_last   <= 1'b0;
     end else begin
-      for (int v = 0; v < 8; v++) begin
-        write_enable[0][v] <= row_valid && row_buffer == 1'b0 && row_index == 3'(v);
-        write_enable[1][v] <= row_valid && row_buffer == 1'b1 && row_index == 3'(v);
+      for (int b = 0; b < BUFFERS; b++) begin
+        for (int v = 0; v < 8; v++) begin
+          write_enable[b][v] <= row_valid && row_buffer == 2'(b) && row_index == 3'(v);
+        end
       end
       write_last <= row_valid && row_index == 3'd7;
     end
@@ -132,7 +155,7 @@ module mdu_level_buffer (
   // A buffer's enables are copied out before the row is selected, because
   // Icarus Verilog takes no further select behind a variable packed index.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BUFFERS; b++) begin
       logic [7:0] row_enable;
       row_enable = write_enable[b];
       for (int n = 0; n < 64; n++) begin
@@ -147,9 +170,10 @@ module mdu_level_buffer (
 
   // Mark the nonzero levels
   always_comb begin
-    for (int n = 0; n < 64; n++) begin
-      nonzero[0][n] = level[0][n] != 12'sd0;
-      nonzero[1][n] = level[1][n] != 12'sd0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      for (int n = 0; n < 64; n++) begin
+        nonzero[b][n] = level[b][n] != 12'sd0;
+      end
     end
   end
 
@@ -172,49 +196,55 @@ module mdu_level_buffer (
   // multiplexer, and the level is registered again behind it. A block is
   // offered as its last row is written, since the estimator reads the mask
   // only from the next cycle on.
-  logic [1:0]         holding;
-  logic [1:0]         claimed;
-  logic [1:0]         ready;
-  logic [1:0]         take;
-  logic [1:0]         take_buffer;
-  logic               pick;
-  logic [1:0]         estimate_buffer;
-  logic [1:0]         estimated_now;
-  logic [1:0][5:0]    read_index;
-  logic signed [11:0] read_level [2];
+  logic [1:0]               holding;
+  logic [BUFFERS-1:0]       claimed;
+  logic [BUFFERS-1:0]       ready;
+  logic [BUFFERS-1:0]       first_ready;
+  logic [BUFFERS-1:0]       second_ready;
+  logic [1:0]               take;
+  logic [1:0][1:0]          take_buffer;
+  logic [1:0]               first;
+  logic [1:0]               second;
+  logic [1:0][1:0]          estimate_buffer;
+  logic [BUFFERS-1:0]       estimated_now;
+  logic [BUFFERS-1:0][5:0]  read_index;
+  logic signed [11:0]       read_level [BUFFERS];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       holding[k] = est_valid[k] && !est_done[k];
     end
-    for (int b = 0; b < 2; b++) begin
-      estimated_now[b] = (est_valid[0] && est_done[0] && estimate_buffer[0] == 1'(b)) ||
-                         (est_valid[1] && est_done[1] && estimate_buffer[1] == 1'(b));
-      claimed[b]       = (holding[0] && estimate_buffer[0] == 1'(b)) ||
-                         (holding[1] && estimate_buffer[1] == 1'(b));
+    for (int b = 0; b < BUFFERS; b++) begin
+      estimated_now[b] = (est_valid[0] && est_done[0] && estimate_buffer[0] == 2'(b)) ||
+                         (est_valid[1] && est_done[1] && estimate_buffer[1] == 2'(b));
+      claimed[b]       = (holding[0] && estimate_buffer[0] == 2'(b)) ||
+                         (holding[1] && estimate_buffer[1] == 2'(b));
     end
-    for (int b = 0; b < 2; b++) begin
-      ready[b] = occupied[b] && (full[b] || (write_last && write_buffer == 1'(b))) && !estimated[b] &&
+    for (int b = 0; b < BUFFERS; b++) begin
+      ready[b] = occupied[b] && (full[b] || (write_last && write_buffer == 2'(b))) && !estimated[b] &&
                  !estimated_now[b] && !claimed[b];
     end
+    first_ready  = oldest_of(ready, older);
+    second_ready = oldest_of(ready & ~first_ready, older);
+    first        = index_of(first_ready);
+    second       = index_of(second_ready);
 
-    // Assign the ready blocks
+    // Assign the two oldest ready blocks
     take        = 2'b00;
     take_buffer = estimate_buffer;
-    pick        = ready[older] ? older : !older;
-    if (ready[0] && ready[1] && !holding[0] && !holding[1]) begin
+    if (second_ready != 3'b000 && !holding[0] && !holding[1]) begin
       take        = 2'b11;
-      take_buffer = intra[older] ? {!older, older} : {older, !older};
-    end else if (ready != 2'b00) begin
+      take_buffer = intra[first] ? {second, first} : {first, second};
+    end else if (first_ready != 3'b000) begin
       if (!holding[0] && !holding[1]) begin
-        take[intra[pick] ? 0 : 1]        = 1'b1;
-        take_buffer[intra[pick] ? 0 : 1] = pick;
+        take[intra[first] ? 0 : 1]        = 1'b1;
+        take_buffer[intra[first] ? 0 : 1] = first;
       end else if (!holding[0]) begin
         take[0]        = 1'b1;
-        take_buffer[0] = pick;
+        take_buffer[0] = first;
       end else if (!holding[1]) begin
         take[1]        = 1'b1;
-        take_buffer[1] = pick;
+        take_buffer[1] = first;
       end
     end
   end
@@ -222,7 +252,7 @@ module mdu_level_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_valid       <= 2'b00;
-      estimate_buffer <= 2'b00;
+      estimate_buffer <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         est_valid[k]       <= holding[k] || take[k];
@@ -233,8 +263,8 @@ module mdu_level_buffer (
 
   // Read each buffer for the estimator on it and register the level
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      read_index[b] = (est_valid[0] && estimate_buffer[0] == 1'(b)) ? est_index[0] : est_index[1];
+    for (int b = 0; b < BUFFERS; b++) begin
+      read_index[b] = (est_valid[0] && estimate_buffer[0] == 2'(b)) ? est_index[0] : est_index[1];
       read_level[b] = level[b][read_index[b]];
     end
     for (int k = 0; k < 2; k++) begin
@@ -255,16 +285,17 @@ module mdu_level_buffer (
   // one is granted, and a block counts as written once its last word is.
   // The request is withdrawn while its memory is busy. A block without
   // levels counts as written once no word of an older block is pending.
-  logic [1:0]      issued;
-  logic [1:0]      summarized;
-  logic [1:0][4:0] last_word;
-  logic [1:0]      coded;
-  logic            issue_buffer;
-  logic            issue_active;
+  logic [BUFFERS-1:0]      issued;
+  logic [BUFFERS-1:0]      summarized;
+  logic [BUFFERS-1:0][4:0] last_word;
+  logic [BUFFERS-1:0]      coded;
+  logic [BUFFERS-1:0]      unissued;
+  logic [1:0]              issue_buffer;
+  logic                    issue_active;
   logic [4:0]      word;
   logic            issue;
   logic            request_valid;
-  logic            request_buffer;
+  logic [1:0]      request_buffer;
   logic            request_last;
   logic            issue_last;
   logic            any_level;
@@ -273,7 +304,7 @@ module mdu_level_buffer (
   // The last word and whether any level is nonzero are registered, which
   // keeps the priority encoder off the request path.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < BUFFERS; b++) begin
       logic [63:0] level_nonzero;
       logic [31:0] word_nonzero;
       level_nonzero = nonzero[b];
@@ -291,8 +322,9 @@ module mdu_level_buffer (
   end
 
   always_comb begin
-    issue_buffer = (occupied[older] && summarized[older] && !issued[older]) ? older : !older;
-    issue_active = occupied[issue_buffer] && summarized[issue_buffer] && !issued[issue_buffer];
+    unissued     = occupied & summarized & ~issued;
+    issue_buffer = index_of(oldest_of(unissued, older));
+    issue_active = unissued != 3'b000;
     any_level    = coded[issue_buffer];
     issue_last   = word == last_word[issue_buffer];
   end
@@ -333,29 +365,29 @@ module mdu_level_buffer (
   end
 
   // Track each buffer through its block's life
-  logic [1:0] issued_now;
-  logic [1:0] written_now;
-  logic [1:0] free;
+  logic [BUFFERS-1:0] issued_now;
+  logic [BUFFERS-1:0] written_now;
+  logic [BUFFERS-1:0] free;
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      issued_now[b]    = issue_buffer == 1'(b) && issue_active &&
+    for (int b = 0; b < BUFFERS; b++) begin
+      issued_now[b]    = issue_buffer == 2'(b) && issue_active &&
                          ((!any_level && !request_valid) || (issue && issue_last));
-      written_now[b]   = (issue_buffer == 1'(b) && issue_active && !any_level && !request_valid) ||
-                         (lvl_grant && request_last && request_buffer == 1'(b));
+      written_now[b]   = (issue_buffer == 2'(b) && issue_active && !any_level && !request_valid) ||
+                         (lvl_grant && request_last && request_buffer == 2'(b));
       free[b]          = occupied[b] && (written[b] || written_now[b]) && (estimated[b] || estimated_now[b]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupied     <= 2'b00;
-      full         <= 2'b00;
-      issued       <= 2'b00;
-      summarized   <= 2'b00;
-      written      <= 2'b00;
-      estimated    <= 2'b00;
-      older        <= 1'b0;
+      occupied     <= '0;
+      full         <= '0;
+      issued       <= '0;
+      summarized   <= '0;
+      written      <= '0;
+      estimated    <= '0;
+      older        <= '0;
       unstored     <= 4'd0;
     end else begin
       unstored <= unstored + 4'(allocate) - 4'(block_stored);
@@ -366,12 +398,15 @@ module mdu_level_buffer (
         summarized[allocate_buffer]   <= 1'b0;
         written[allocate_buffer]      <= 1'b0;
         estimated[allocate_buffer]    <= 1'b0;
-        older                         <= occupied[!allocate_buffer] ? !allocate_buffer : allocate_buffer;
+        for (int other = 0; other < BUFFERS; other++) begin
+          older[allocate_buffer][other] <= 1'b0;
+          older[other][allocate_buffer] <= other != int'(allocate_buffer);
+        end
       end
       if (write_last) begin
         full[write_buffer] <= 1'b1;
       end
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < BUFFERS; b++) begin
         if (full[b] && occupied[b]) begin
           summarized[b] <= 1'b1;
         end

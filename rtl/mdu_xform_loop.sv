@@ -648,13 +648,13 @@ module mdu_xform_loop
 
   logic [3:0] quant_pointer;
   loop_cmd_t  quant_cmd;
-  logic       quant_buffer;
+  logic [1:0] quant_buffer;
   logic       level_needed;
   logic       level_available;
-  logic       level_allocate_buffer;
+  logic [1:0] level_allocate_buffer;
   logic       level_allocate;
   logic       quant_in_valid;
-  logic       quant_in_buffer;
+  logic [1:0] quant_in_buffer;
 
   assign quant_cmd       = ring[quant_pointer[2:0]];
   assign level_needed    = row_pass_valid && row_pass_index == 3'd0;
@@ -667,7 +667,7 @@ module mdu_xform_loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quant_pointer <= 4'd0;
-      quant_buffer  <= 1'b0;
+      quant_buffer  <= 2'd0;
     end else if (quant_in_valid) begin
       quant_buffer <= quant_in_buffer;
       if (row_pass_index == 3'd7) begin
@@ -690,13 +690,13 @@ module mdu_xform_loop
   );
 
   logic               level_valid;
-  logic [3:0]         level_tag;
+  logic [4:0]         level_tag;
   logic signed [11:0] level_value [8];
 
   // The factor class of (v, u) equals that of (u, v), so a row goes in with
   // its index where the quantizer takes a column index
   mdu_quant #(
-    .TAG_WIDTH (4)
+    .TAG_WIDTH (5)
   ) u_quant (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -726,7 +726,7 @@ module mdu_xform_loop
     .allocate_memory (quant_cmd.lvl_mem),
     .allocate_field  (quant_cmd.scan_field),
     .row_valid       (level_valid && back_advance),
-    .row_buffer      (level_tag[3]),
+    .row_buffer      (level_tag[4:3]),
     .row_index       (level_tag[2:0]),
     .row_level       (level_value),
     .block_stored    (block_stored),
