@@ -30,60 +30,58 @@ The time a macroblock takes depends on its content and QP, through the number
 of nonzero levels in the best inter's blocks. Those blocks enter the loop only
 after every candidate has been compared and the intra search is done, and an
 estimator takes one cycle for each nonzero level of a block and one for its
-end-of-block code. The two level buffers let two blocks be estimated at a
-time, so six dense inter blocks add about 3 x 76 cycles after the loop has
-taken them. Scene content meets 640 cycles with room to spare. Noise-like
-residuals at low QP do not: a macroblock whose blocks are all dense needs
-about 730 cycles.
+end-of-block code. Three level buffers let two blocks be estimated while a
+third fills, so six dense inter blocks add about three estimates of 65 cycles
+after the loop has taken them. The decision follows the last block's walk by
+13 cycles (5 for the estimate's result, 5 for the λ multiply of four bits a
+cycle, and 3 of handover), and is held until the loop's stores of the
+macroblock are in memory. Scene content meets 640 cycles with room to spare.
+A row whose source and candidates are all noise at QP 0 takes 633.3 cycles a
+macroblock (worst 634, commit 8d48875), within 640 by 6 cycles.
 
-The table gives the average cycles a macroblock in steady state, measured on
-one P row of 120 macroblocks with eight candidates each, at commit 3a688f7.
-Each noise case has a random 8-bit source and candidates within the given
-spread of it, and the mixed cases have QP 0 to 63 at random, half the
-macroblocks noise within 12 and half scene content. You can write these cases
-with ``model/gen_cases.py --noise-series FOLDER`` and run one with
-``+test=dense +case=NAME +case_root=FOLDER``.
+The table gives the average cycles a macroblock in steady state with three
+lanes, the built configuration, at commit 8d48875. Each case is one P row of
+120 macroblocks with eight candidates each. Each noise case has a random 8-bit
+source and candidates within the given spread of it, and the mixed cases have
+QP 0 to 63 at random, half the macroblocks noise within 12 and half scene
+content. You can write these cases with ``model/gen_cases.py --noise-series
+FOLDER`` and run one with ``+test=dense +case=NAME +case_root=FOLDER``.
 
-.. list-table:: Cycles a macroblock by content and QP
+.. list-table:: Cycles a macroblock by content and QP, three lanes
    :header-rows: 1
 
    * - Content
      - QP
-     - Three lanes
-     - Five lanes
-   * - workload case (scene content)
+     - Cycles
+   * - workload, scene content (picture 0)
      - 22 to 36
-     - 555
-     - 579
-   * - source and candidates all noise (dense case)
+     - 527
+   * - source and candidates all noise (workload picture 4)
      - 0
-     - 731.7
-     - 729.1
+     - 633.3
    * - noise, candidates within 12
-     - 0, 8, 16
-     - 731.8, 707.3, 687.2
-     - 722.3, 701.1, 689.4
+     - 0, 4, 8, 12, 16
+     - 602.8, 593.8, 588.9, 588.8, 588.2
    * - noise, candidates within 12
      - 20, 24, 28, 32, 40
-     - 666.9, 654.1, 635.4, 612.3, 539.8
-     - 678.4, 667.7, 649.5, 625.8, 564.9
+     - 587.7, 586.1, 579.9, 564.8, 513.0
    * - noise, candidates within 4
      - 0, 8, 16
-     - 710.0, 665.8, 641.8
-     - 703.1, 677.4, 655.0
+     - 589.0, 587.0, 581.7
    * - noise, candidates within 2
      - 0, 8, 16
-     - 689.5, 641.1, 590.7
-     - 690.6, 653.8, 600.3
+     - 588.2, 580.7, 538.3
    * - mixed, P and B pictures
      - 0 to 63
-     - 593.1, 589.3
-     - 614.0, 610.5
+     - 548.6, 539.8
 
-So 640 cycles hold for scene content and for the mixed rows, and for noise
-within 12 from QP 28 up (QP 32 with five lanes). Real time at 1080i25 (686
-cycles) holds for noise within 12 from QP 20 up. The dense case checks
-the rate against 640 and fails as long as dense residuals miss it.
+So 640 cycles hold for every case in the table with three lanes. The margin
+is smallest for all-noise content at QP 0 (6 cycles), where the three level
+buffers and the two estimators set the pace. The rate therefore depends on
+the number of nonzero levels in the best inter's blocks, on the estimators'
+one cycle a level, and on the loop's stores, which the decision waits for.
+The workload run gives the slowest picture's rate as its figure, and the
+sign-off goal holds that figure to 640.
 
 Function
 --------
@@ -504,8 +502,9 @@ blocks of ``best_slot`` to the loop. ``u_decide`` decides once it has every
 result it waits for, and gives ``decision_valid`` for one cycle, on which
 ``u_ctrl`` releases the source slot, ``u_intra`` and ``u_inter`` update their
 neighbour state, and both outputs take the result (``u_decide`` holds it until
-``ent_ready`` and ``rec_ready`` are both high, and raises ``decision_valid`` in
-that cycle).
+``ent_ready``, ``rec_ready`` and the loop's ``stores_done`` are all high, and
+raises ``decision_valid`` in that cycle). It forms each cost with a multiply of
+four rate bits a cycle, 5 cycles for a rate of up to 20 bits.
 
 Memory clients
 ~~~~~~~~~~~~~~
@@ -540,22 +539,26 @@ loop writes the reconstruction into memory itself: intra luma to candidate
 words 48 to 63, intra chroma to source words 24 to 31 of the slot, inter blocks
 over the candidate slot they came from.
 
-A block's levels go into one of two level buffers, in scan order. Either
-estimator can take a block of either kind. The loop raises ``est_valid`` for
-an estimator that is free, with ``est_intra`` (the block's kind), the block
-number and a mask of its nonzero levels in scan order. The oldest ready block
-goes first, to the estimator named after its kind if that one is free and to
-the other one otherwise. The estimator reads any level by ``est_index``, with
+A block's levels go into one of three 64-level register buffers, in scan
+order. Either estimator can take a block of either kind. The loop raises
+``est_valid`` for an estimator that is free, with ``est_intra`` (the block's
+kind), the block number and a mask of its nonzero levels in scan order. The
+oldest ready block goes first, to the estimator named after its kind if that
+one is free and to the other one otherwise. When both estimators are free,
+the two oldest ready blocks go at once. The estimator reads any level by ``est_index``, with
 ``est_level`` registered one cycle later, and pulses ``est_done`` in the cycle
 in which it reads its last level. A buffer is free again once its estimator
 is done and its words up to the last nonzero level have been written to the
 levels memory. An estimator stays on one buffer from ``est_valid`` to
 ``est_done``, so each buffer has one read port.
 
-A block is offered in the cycle in which its last row is written. The
-youngest block of each kind goes to an estimator only once its reconstruction
-and level words are stored, so that the decision never comes before the data
-that the outputs read. The quantization factors are shared, so
+A block is offered in the cycle in which its last row is written, whether or
+not its reconstruction and level words are stored yet. The loop raises
+``stores_done`` while no block that has entered a level buffer still has a
+reconstruction store or a level word due, and ``u_decide`` holds
+``decision_valid`` until it is high, so that the decision never comes before
+the data that the outputs read. Macroblocks do not overlap in the loop, so
+``stores_done`` covers exactly the macroblock being decided. The quantization factors are shared, so
 a block whose QP differs from the loaded one waits until the older blocks have
 left the loop; with the chroma QP this happens at each luma and chroma
 boundary from QP 43 up. ``est_valid`` stays high until ``est_done``, and an
@@ -632,24 +635,23 @@ eight candidates. Cycle numbers count from ``mb_start``.
    * - 0 to about 300
      - inter SATD of eight candidates at 16 pixels a cycle, with a pause of 11 cycles at each candidate boundary at three lanes (11 to 19 at five) and the cycles that intra reads take from the source memories
    * - 300 to 400
-     - best inter's six blocks through the loop, one every 8 cycles while a level buffer is free
+     - best inter's six blocks through the loop, one every 8 cycles while one of the three level buffers is free
    * - behind the loop
      - both estimators read pairs from the level buffers, one a cycle each, on blocks of either kind
    * - about 450 with sparse residuals
-     - decision, 25 cycles after the last block's walk ends; the slot's remaining cycles absorb output stalls
+     - decision, 13 cycles after the last block's walk ends and once ``stores_done`` is high; the slot's remaining cycles absorb output stalls
 
 With three lanes the luma search of each block takes two passes (modes 0 to 2,
 then 3 and 4) and the block takes 66 cycles, so intra luma ends near cycle
 264, intra chroma (two passes of 16 cycles and the loop) near 360, the inter
 loop near 460 and the decision near 510.
 
-With dense residuals the level buffers, not the loop, set the pace. In the
-dense case with three lanes (commit 3a688f7) the inter blocks enter the loop
-at cycles 374 to 379, but each block after the first waits for a buffer, and
-a buffer turns over in about 76 cycles (11 to fill it and 65 to estimate 64
-levels). The estimates start at 414, 455, 490, 531 and 565, the youngest
-block's at 641 once it is stored, its walk ends at 704 and the decision comes
-at 729.
+With dense residuals the estimators, not the loop, set the pace. A buffer
+turns over in about 76 cycles (11 to fill it and 65 to estimate 64 levels),
+and with three buffers a block fills while two are estimated. The workload's
+dense picture (P, QP 0, noise in the source and every candidate) takes 633.3
+cycles a macroblock with three lanes (commit 8d48875), against 731.7 with two
+buffers, the youngest-block rule and the bit-serial multiply (commit 3a688f7).
 
 .. list-table:: Accesses in one slot, each macro of a pair
    :header-rows: 1
@@ -679,11 +681,12 @@ SATD reads, 32 intra reads, up to 24 source writes and 8 output reads, about
 40 intra reads. The counts are exact for the candidate and source traffic and
 are maxima for the levels memories; the source row counts include the intra
 search's own reads as built. The workload run measures the rate that
-results, with eight candidates in every macroblock, over four pictures: 130 P
+results, with eight candidates in every macroblock, over five pictures: 130 P
 macroblocks of natural content at QP 22 to 36, 120 B macroblocks that take
-every QP from 0 to 63 in random order, and 40 P and 40 B macroblocks at QP 0
+every QP from 0 to 63 in random order, 40 P and 40 B macroblocks at QP 0
 to 12 whose source and candidates carry their own noise of about 24 levels, so
-that nearly every coefficient is coded. Each picture is rated on its own, as
+that nearly every coefficient is coded, and 120 P macroblocks at QP 0 whose
+source and candidates are random 8-bit noise. Each picture is rated on its own, as
 its mean cycles per macroblock from the run's fourth macroblock on, and the
 slowest picture gives the rate, which must not exceed 640 cycles.
 
