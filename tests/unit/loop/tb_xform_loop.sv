@@ -923,6 +923,15 @@ module tb_xform_loop;
     end
   end
 
+  // Count cycles with every level buffer occupied
+  int buffers_full;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_level_buffer.occupied == 3'b111) begin
+      buffers_full++;
+    end
+  end
+
   // Count inter columns that wait in the skid register
   int inter_skid_columns;
 
@@ -1005,6 +1014,10 @@ module tb_xform_loop;
     $display("tb: %0d cycles with an estimated block not yet in memory, stores_done low in each", stores_held);
     if (stores_held == 0) begin
       fail("no block was estimated before it was in memory, so stores_done was never tested");
+    end
+    $display("tb: %0d cycles with all three level buffers occupied", buffers_full);
+    if (buffers_full == 0) begin
+      fail("the third level buffer was never used");
     end
     if (inter_skid_columns == 0) begin
       fail("no inter column waited in the skid register");
