@@ -84,6 +84,7 @@ module mdu_decide
   logic [2:0]                 multiply_count;
   logic [15:0]                multiplicand;
   logic [PRODUCT_BITS-1:0]    product;
+  logic [DIGIT_BITS-1:0]      rate_digits;
   logic [19:0]                digit_product;
   logic [SUM_BITS-1:0]        partial;
   logic                       multiply_start;
@@ -192,16 +193,16 @@ module mdu_decide
                       RATE_BITS'(side_bits) + RATE_BITS'(ue_length(16'(coded[1]))) + RATE_BITS'(block_bits[1]);
 
   // Multiply lambda by the rate four bits a cycle, intra first
-  // The product starts as 16 times the SATD above the rate and shifts right
-  // by a digit a cycle while the rate's digits leave at the bottom, so it
-  // ends as the whole cost. The upper part stays below 2^26 throughout.
+  // Lambda times a digit is registered, then added to the upper part of the
+  // product, which starts as 16 times the SATD and shifts right by a digit a
+  // cycle, so it ends as the whole cost. The upper part stays below 2^26.
   // The intra cost starts before the inter result is known, and is skipped
   // once it is known that no candidate can compete.
   assign multiply_start = ~multiply_busy & ~multiply_done & ~decided & (
                             (intra_ready & ~intra_cost_valid & (~inter_seen | inter_usable)) |
                             (intra_cost_valid & ~inter_cost_valid & inter_ready & inter_usable));
   assign multiply_for_inter = intra_cost_valid;
-  assign multiply_last = multiply_busy & (multiply_count == 3'(DIGITS - 1));
+  assign multiply_last = multiply_busy & (multiply_count == 3'(DIGITS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,9 +232,8 @@ module mdu_decide
     end
   end
 
-  // Add lambda times one digit, a 16 by 4 array and a 26-bit adder
-  assign digit_product = 20'(multiplicand) * 20'(product[3:0]);
-  assign partial       = product[PRODUCT_BITS-1:DIGIT_BITS] + SUM_BITS'(digit_product);
+  // Form lambda times a digit in one cycle and add it in the next
+  assign partial = product[PRODUCT_BITS-1:DIGIT_BITS] + SUM_BITS'(digit_product);
 
   always_ff @(posedge clk) begin
     if (multiply_start) begin
@@ -241,14 +241,20 @@ module mdu_decide
       multiply_count <= 3'd0;
       if (multiply_for_inter) begin
         multiplicand <= lambda_inter;
-        product      <= {2'd0, satd_inter, 4'd0, DIGIT_BITS'(inter_rate)};
+        rate_digits  <= DIGIT_BITS'(inter_rate);
+        product      <= {2'd0, satd_inter, 4'd0, DIGIT_BITS'(0)};
       end else begin
         multiplicand <= lambda_intra;
-        product      <= {2'd0, satd_intra, 4'd0, DIGIT_BITS'(intra_rate)};
+        rate_digits  <= DIGIT_BITS'(intra_rate);
+        product      <= {2'd0, satd_intra, 4'd0, DIGIT_BITS'(0)};
       end
     end else if (multiply_busy) begin
       multiply_count <= multiply_count + 3'd1;
-      product        <= {4'd0, partial, product[DIGIT_BITS-1:4]};
+      digit_product  <= 20'(multiplicand) * 20'(rate_digits[3:0]);
+      rate_digits    <= {4'd0, rate_digits[DIGIT_BITS-1:4]};
+      if (multiply_count != 3'd0) begin
+        product <= {4'd0, partial, product[DIGIT_BITS-1:4]};
+      end
     end
   end
 

@@ -45,7 +45,8 @@ def main():
             satd_intra = generator.randrange(1 << 20)
             inter_valid = 1 if pic_type != 0 and generator.random() < 0.85 else 0
             satd_inter = generator.randrange(1 << 20)
-            side_bits = generator.randint(1, 421)
+            # Take the whole 16-bit range at times, so that the top rate digit is used
+            side_bits = generator.randint(1, 421) if generator.random() < 0.9 else generator.randrange(1 << 16)
             shape = generator.randrange(7)
             intra_blocks = block_results(generator, generator.random() < 0.5)
             inter_blocks = block_results(generator, generator.random() < 0.3)
