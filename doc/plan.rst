@@ -33,14 +33,14 @@ estimator takes one cycle for each nonzero level of a block and one for its
 end-of-block code. Three level buffers let two blocks be estimated while a
 third fills, so six dense inter blocks add about three estimates of 65 cycles
 after the loop has taken them. The decision follows the last block's walk by
-13 cycles (5 for the estimate's result, 5 for the λ multiply of four bits a
+14 cycles (5 for the estimate's result, 6 for the λ multiply of four bits a
 cycle, and 3 of handover), and is held until the loop's stores of the
 macroblock are in memory. Scene content meets 640 cycles with room to spare.
-A row whose source and candidates are all noise at QP 0 takes 633.3 cycles a
-macroblock (worst 634, commit 8d48875), within 640 by 6 cycles.
+A row whose source and candidates are all noise at QP 0 takes 634.3 cycles a
+macroblock (worst 635, commit bfc862d), within 640 by 5 cycles.
 
 The table gives the average cycles a macroblock in steady state with three
-lanes, the built configuration, at commit 8d48875. Each case is one P row of
+lanes, the built configuration, at commit bfc862d. Each case is one P row of
 120 macroblocks with eight candidates each. Each noise case has a random 8-bit
 source and candidates within the given spread of it, and the mixed cases have
 QP 0 to 63 at random, half the macroblocks noise within 12 and half scene
@@ -58,16 +58,16 @@ FOLDER`` and run one with ``+test=dense +case=NAME +case_root=FOLDER``.
      - 527
    * - source and candidates all noise (workload picture 4)
      - 0
-     - 633.3
+     - 634.3
    * - noise, candidates within 12
      - 0, 4, 8, 12, 16
-     - 602.8, 593.8, 588.9, 588.8, 588.2
+     - 603.8, 594.7, 588.9, 588.8, 588.2
    * - noise, candidates within 12
      - 20, 24, 28, 32, 40
      - 587.7, 586.1, 579.9, 564.8, 513.0
    * - noise, candidates within 4
      - 0, 8, 16
-     - 589.0, 587.0, 581.7
+     - 589.1, 587.0, 581.7
    * - noise, candidates within 2
      - 0, 8, 16
      - 588.2, 580.7, 538.3
@@ -76,7 +76,7 @@ FOLDER`` and run one with ``+test=dense +case=NAME +case_root=FOLDER``.
      - 548.6, 539.8
 
 So 640 cycles hold for every case in the table with three lanes. The margin
-is smallest for all-noise content at QP 0 (6 cycles), where the three level
+is smallest for all-noise content at QP 0 (5 cycles), where the three level
 buffers and the two estimators set the pace. The rate therefore depends on
 the number of nonzero levels in the best inter's blocks, on the estimators'
 one cycle a level, and on the loop's stores, which the decision waits for.
@@ -504,7 +504,8 @@ result it waits for, and gives ``decision_valid`` for one cycle, on which
 neighbour state, and both outputs take the result (``u_decide`` holds it until
 ``ent_ready``, ``rec_ready`` and the loop's ``stores_done`` are all high, and
 raises ``decision_valid`` in that cycle). It forms each cost with a multiply of
-four rate bits a cycle, 5 cycles for a rate of up to 20 bits.
+four rate bits a cycle, 6 cycles for a rate of up to 20 bits, since λ times
+each digit is registered before it is added.
 
 Memory clients
 ~~~~~~~~~~~~~~
@@ -639,7 +640,7 @@ eight candidates. Cycle numbers count from ``mb_start``.
    * - behind the loop
      - both estimators read pairs from the level buffers, one a cycle each, on blocks of either kind
    * - about 450 with sparse residuals
-     - decision, 13 cycles after the last block's walk ends and once ``stores_done`` is high; the slot's remaining cycles absorb output stalls
+     - decision, 14 cycles after the last block's walk ends and once ``stores_done`` is high; the slot's remaining cycles absorb output stalls
 
 With three lanes the luma search of each block takes two passes (modes 0 to 2,
 then 3 and 4) and the block takes 66 cycles, so intra luma ends near cycle
@@ -649,8 +650,8 @@ loop near 460 and the decision near 510.
 With dense residuals the estimators, not the loop, set the pace. A buffer
 turns over in about 76 cycles (11 to fill it and 65 to estimate 64 levels),
 and with three buffers a block fills while two are estimated. The workload's
-dense picture (P, QP 0, noise in the source and every candidate) takes 633.3
-cycles a macroblock with three lanes (commit 8d48875), against 731.7 with two
+dense picture (P, QP 0, noise in the source and every candidate) takes 634.3
+cycles a macroblock with three lanes (commit bfc862d), against 731.7 with two
 buffers, the youngest-block rule and the bit-serial multiply (commit 3a688f7).
 
 .. list-table:: Accesses in one slot, each macro of a pair
