@@ -75,7 +75,6 @@
     "plusargs": [
       "+test=workload",
       "+test=intra_few",
-      "+test=improving",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=long_stalls",

@@ -35,7 +35,7 @@ finding. A run named here but not yet passing is listed as open in the README.
      - A second candidate's first beats arrived before the first candidate's cost was compared and overwrote the slot that then became best.
      - major
      - ``cand_tready`` is held low at each candidate boundary until the compare is done.
-     - ``+test=improving``: eight candidates a macroblock, each better than the last, back to back.
+     - ``+test=workload``, its last picture: eight candidates a macroblock, each better than the last, back to back.
    * - R5
      - After a core reset in mid-candidate, the next beat was taken as beat 0 of a new candidate and every later candidate set was matched to the wrong macroblock.
      - critical

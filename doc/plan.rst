@@ -682,12 +682,13 @@ SATD reads, 32 intra reads, up to 24 source writes and 8 output reads, about
 40 intra reads. The counts are exact for the candidate and source traffic and
 are maxima for the levels memories; the source row counts include the intra
 search's own reads as built. The workload run measures the rate that
-results, with eight candidates in every macroblock, over five pictures: 130 P
+results, with eight candidates in every macroblock, over six pictures: 130 P
 macroblocks of natural content at QP 22 to 36, 120 B macroblocks that take
 every QP from 0 to 63 in random order, 40 P and 40 B macroblocks at QP 0
 to 12 whose source and candidates carry their own noise of about 24 levels, so
-that nearly every coefficient is coded, and 120 P macroblocks at QP 0 whose
-source and candidates are random 8-bit noise. Each picture is rated on its own, as
+that nearly every coefficient is coded, 120 P macroblocks at QP 0 whose
+source and candidates are random 8-bit noise, and 8 P macroblocks whose
+eight candidates each beat the one before. Each picture is rated on its own, as
 its mean cycles per macroblock from the run's fourth macroblock on, and the
 slowest picture gives the rate, which must not exceed 640 cycles.
 

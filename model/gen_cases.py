@@ -873,6 +873,9 @@ def case_workload():
 
     # Picture 4, P at QP 0, random 8-bit noise in the source and every candidate
     dense_picture(writer, random.Random(9009), 0)
+
+    # Picture 5, P, eight candidates a macroblock, each better than the last, back to back
+    improving_picture(writer, random.Random(3003))
     return writer
 
 
@@ -1117,9 +1120,8 @@ def plane_edge_target(writer, header_word, planes):
     return planes[0], cb, cr
 
 
-def case_improving():
-    rng = random.Random(3003)
-    writer = CaseWriter("improving")
+def improving_picture(writer, rng):
+    """One P picture of eight macroblocks whose eight candidates each beat the one before."""
     scene = Scene(rng, 8, 1)
     writer.start_picture()
     for mb_x, mb_y in picture_positions(8):
@@ -1141,7 +1143,6 @@ def case_improving():
         compared = detail["compared"]
         if any(later >= earlier for earlier, later in zip(compared, compared[1:])):
             raise RuntimeError("improving: costs do not fall strictly")
-    return writer
 
 
 def case_mixed():
@@ -1791,7 +1792,7 @@ def main():
             print("gen_cases: %-15s %3d macroblocks, %5d pairs" % (writer.name, writer.stats["macroblocks"],
                                                                     writer.stats["pairs"]))
         return 0
-    builders = (case_workload, case_intra_few, case_improving, case_mixed, case_reset_pictures, case_settings,
+    builders = (case_workload, case_intra_few, case_mixed, case_reset_pictures, case_settings,
                 case_neighbours, case_near_ties, case_skip)
     if arguments.only:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in arguments.only]

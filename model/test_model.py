@@ -566,7 +566,7 @@ class CaseTests(unittest.TestCase):
     def test_cases_replay(self):
         cases = os.environ.get("MDU_CASES") or os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                                                              "tests", "cases")
-        names = ("workload", "intra_few", "improving", "mixed", "reset_pictures", "settings", "neighbours", "near_ties")
+        names = ("workload", "intra_few", "mixed", "reset_pictures", "settings", "neighbours", "near_ties")
         for name in names:
             with self.subTest(case=name):
                 records = {}

@@ -463,8 +463,6 @@ module mdu_tb;
       cand_gap_percent = 30;
       cand_gap_max = 6;
       background_registers = 1'b1;
-    end else if (test_name == "improving") begin
-      case_name = "improving";
     end else if (test_name == "stalls") begin
       case_name = "mixed";
       src_gap_percent = 20;
