@@ -226,21 +226,53 @@ eco:
 	$(ORFS_ECO) do-6_report do-gds
 
 # Hand-off views of a finished variant
-# Each corner's timing model is written in a session of its own, since with
-# both corners loaded the fast model takes the slow corner's delays.
+# Each mode's SDC is written from the stage's database with the tree built and
+# read back against the session that wrote it. Each corner's timing model is
+# written from the functional SDC in a session of its own, since with both
+# corners loaded the fast model takes the slow corner's delays. A stage
+# before routing has no SPEF, so the sessions estimate its parasitics from
+# the placement and the hand-off holds none (HANDOFF_STAGE=4_cts).
+HANDOFF_STAGE ?= 6_final
 HANDOFF_DIR = $(WORK_HOME)/handoff/$(FLOW_VARIANT)
+HANDOFF_WORK = $(WORK_HOME)/handoff_work/$(FLOW_VARIANT)
+HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
+HANDOFF_SPEF = $(wildcard $(RESULTS)/$(HANDOFF_STAGE).spef)
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF)
+HANDOFF_CHECK_ENV = HANDOFF_SPEF_OPTIONAL=$(if $(HANDOFF_SPEF),0,1)
 
-.PHONY: handoff
+.PHONY: handoff check-handoff
 handoff:
-	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds -a -f $(RESULTS)/6_final.spef
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	test -f $(HANDOFF_DB)
+	$(if $(filter 6_final,$(HANDOFF_STAGE)),test -f $(RESULTS)/6_final.gds -a -f $(RESULTS)/6_final.spef)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	for mode in func shift; do \
+	  env $(HANDOFF_ENV) HANDOFF_MODE_SDC=$(CURDIR)/constraints/mdu_$$mode.sdc \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/mdu_$$mode.sdc HANDOFF_REFERENCE=$(HANDOFF_WORK)/mdu_$$mode.session.sdc \
+	    openroad -exit -no_init -threads $(NUM_CORES) -log $(HANDOFF_WORK)/write_sdc_$$mode.log \
+	    scripts/write_handoff_sdc.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/write_sdc_$$mode.log; exit 1; }; \
+	  grep '^write_handoff_sdc:' $(HANDOFF_WORK)/write_sdc_$$mode.log; \
+	  env $(HANDOFF_ENV) HANDOFF_SDC=$(HANDOFF_DIR)/mdu_$$mode.sdc HANDOFF_REFERENCE=$(HANDOFF_WORK)/mdu_$$mode.session.sdc \
+	    openroad -exit -no_init scripts/read_back_handoff_sdc.tcl > $(HANDOFF_WORK)/read_back_$$mode.log 2>&1 \
+	    || { grep -i 'fail\|error' $(HANDOFF_WORK)/read_back_$$mode.log | head -20; exit 1; }; \
+	  grep '^read_back_handoff_sdc:' $(HANDOFF_WORK)/read_back_$$mode.log; \
 	done
-	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-	  $(RESULTS)/mdu.lef $(RESULTS)/mdu_slow.lib $(RESULTS)/mdu_fast.lib $(HANDOFF_DIR)/
-	cp constraints/mdu_func.sdc constraints/mdu_shift.sdc $(HANDOFF_DIR)/
+	$(if $(wildcard $(RESULTS)/$(HANDOFF_STAGE).gds),cp $(RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_DIR)/mdu.gds)
+	$(if $(wildcard $(RESULTS)/$(HANDOFF_STAGE).v),cp $(RESULTS)/$(HANDOFF_STAGE).v $(HANDOFF_DIR)/mdu.v)
+	$(if $(HANDOFF_SPEF),cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/mdu.spef)
+	for corner in slow fast; do \
+	  env $(HANDOFF_ENV) HANDOFF_SDC=$(HANDOFF_DIR)/mdu_func.sdc HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    openroad -exit -no_init -threads $(NUM_CORES) -log $(HANDOFF_WORK)/write_model_$$corner.log \
+	    scripts/write_handoff_model.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/write_model_$$corner.log; exit 1; }; \
+	  grep '^write_handoff_model:' $(HANDOFF_WORK)/write_model_$$corner.log; \
+	done
 	ls -l $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory check-handoff
+
+# The hand-off read as the chip reads it, in sta with the kit's Liberty
+check-handoff:
+	env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_WORK)/check \
+	  sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
 # Clean build to the GDS, the ECO stage, the sign-off command and the
 # project's own checks on the ECO variant, which is revision A's final database
