@@ -196,6 +196,15 @@ script-cases:
 	  X_RESET_WORK=$(CASE_DIR)/x_reset scripts/sim_x_reset.sh; \
 	expect_failure sim_scan_shift 'SCAN SHIFT FAIL' env SCAN_DB=$(CASE_DIR)/scan_enable_tied_low.odb \
 	  SCAN_WORK=$(CASE_DIR)/scan_shift scripts/sim_scan_shift.sh; \
+	BAD_FROM=$(CASE_DB) BAD_TO=$(CASE_DIR)/copied_mode_sdc tests/cases/check_handoff/copied_mode_sdc.sh \
+	  > $(CASE_DIR)/copied_mode_sdc.edit.log 2>&1 \
+	  || { echo "script cases: cannot build check_handoff/copied_mode_sdc"; failed=$$((failed + 1)); }; \
+	expect_failure check_handoff_sdc 'FAIL func: line [0-9]* sources a file' env HANDOFF_DIR=$(CASE_DIR)/copied_mode_sdc \
+	  HANDOFF_SPEF_OPTIONAL=$(if $(wildcard $(CASE_DB:.odb=.spef)),0,1) CHECK_WORK=$(CASE_DIR)/check_handoff \
+	  sta -no_init -no_splash -exit scripts/check_handoff.tcl; \
+	expect_failure check_handoff_model 'FAIL mdu_slow.lib: .* on the test pin' env HANDOFF_DIR=$(CASE_DIR)/copied_mode_sdc \
+	  HANDOFF_SPEF_OPTIONAL=$(if $(wildcard $(CASE_DB:.odb=.spef)),0,1) CHECK_WORK=$(CASE_DIR)/check_handoff \
+	  sta -no_init -no_splash -exit scripts/check_handoff.tcl; \
 	echo "script cases: $$failed wrong"; \
 	[ $$failed -eq 0 ]
 
