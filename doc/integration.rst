@@ -96,11 +96,58 @@ share.
 Views
 -----
 
-For each revision the hand-off holds the GDS, a LEF abstract, Liberty timing
-models for the slow and fast corners, the netlist, SPEF and the SDC of each
-mode. ``make handoff FLOW_VARIANT=eco`` writes them to
-``build/mdu/handoff/eco`` from revision A's final database. Each corner's
-model is written in a session of its own, since with both corners loaded the
-fast model takes the slow corner's delays and would hide hold misses at the
-top level. The models count from the block's clock pin, with the source
-latency set to zero. The current state of each view is in the README.
+For each revision the hand-off holds the views below. ``make handoff
+FLOW_VARIANT=eco`` writes them to ``build/mdu/handoff/eco`` from revision A's
+final database and then checks them. The current state of each view is in the
+README.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - View
+     - Written from
+   * - ``mdu.gds``, ``mdu.lef``
+     - layout and abstract
+     - the final database
+   * - ``mdu.v``, ``mdu.spef``
+     - netlist and parasitics
+     - the final database and its extraction
+   * - ``mdu_func.sdc``, ``mdu_shift.sdc``
+     - functional and scan shift modes
+     - the mode's constraints, evaluated on the final database
+   * - ``mdu_slow.lib``, ``mdu_fast.lib``
+     - timing models
+     - the netlist, parasitics and ``mdu_func.sdc`` of the hand-off
+
+Each SDC stands alone. It sources no file and reads no Tcl variable, so you
+can read it with the netlist and SPEF in any SDC reader. It is written with
+the clock tree built: both clocks are propagated, and the SRAM clock pins
+carry no ideal latency. The port budgets count from one register clock pin
+per clock (``-reference_pin``), the one nearest the mean register arrival at
+both corners, and the file's header gives those mean arrivals. The
+functional SDC holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and
+the shift SDC holds both at 1.
+
+The timing models are characterised in the functional mode. They carry no
+arc on ``scan_en`` or ``test_mode``, and each reset pin has arcs only to its
+own synchronizer, against that synchronizer's clock. You need not meet them,
+because a late release there costs at most one cycle of the synchronizer. Each corner's model is written in a session of its own, since with
+both corners loaded the fast model takes the slow corner's delays and would
+hide hold misses at the top level. The models count from the block's clock
+pin, with the source latency set to zero.
+
+``make check-handoff`` reads the hand-off in a fresh ``sta`` session with the
+kit's Liberty only. It fails if an SDC holds anything other than SDC commands
+on SDC object queries, if a clock is not propagated, if a pin carries an ideal
+latency, if a test pin is not in its mode's state, if a reset reaches a
+register past its synchronizer in the functional mode, or if a model has an
+arc on a test pin or a reset arc against the other clock. Before that, the
+hand-off target reads each SDC back on the final database and compares its
+constraints with those of the session that wrote it.
+
+A trial hand-off can be written from an earlier database, for example
+``make handoff HANDOFF_STAGE=4_cts`` from the clock tree stage. That stage has
+no GDS and no SPEF, so the hand-off holds neither. The SDC and the models are
+then written on parasitics estimated from the placement, and the check times
+the netlist without wire parasitics.
