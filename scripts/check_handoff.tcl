@@ -275,6 +275,12 @@ foreach entry $sdc_commands {
 rename ::source ""
 rename ::handoff_real_source ::source
 
+# Annotate the wires where the stage has them
+if {[file exists $handoff_dir/mdu.spef]} {
+  read_spef $handoff_dir/mdu.spef
+  note "$mode: parasitics from mdu.spef"
+}
+
 # Give each exception a written reason
 foreach entry $sdc_commands {
   lassign $entry first last text
