@@ -38,14 +38,18 @@ set sdc_commands {
 }
 set records {}
 set recording 0
-set clocks_only 0
+set setup_only 0
+set setup_commands {
+  create_clock create_generated_clock set_case_analysis set_drive set_driving_cell
+  set_input_transition set_load set_timing_derate
+}
 foreach command $sdc_commands {
   if {[info commands ::$command] eq ""} {
     continue
   }
   rename ::$command ::handoff_real_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    if {$::clocks_only && "COMMAND" ni {create_clock create_generated_clock}} {
+    if {$::setup_only && "COMMAND" ni $::setup_commands} {
       return
     }
     if {$::recording} {
@@ -134,17 +138,18 @@ proc sdc_line {command arguments} {
   return [join $lines "\n"]
 }
 
-# Create the clocks before the parasitics
+# Set clocks, case analysis, drivers and loads before the parasitics
 # A placement estimate gives the clock nets their own RC only once the clocks
-# exist, and the port budgets need the parasitics while the SDC is read, so
-# the clocks alone are made first where no SPEF is read.
+# exist, and a load set after the parasitics is timed wrongly until they are
+# read again. The port budgets measure the tree while the SDC is read, so
+# these commands are applied once on their own first.
+set setup_only 1
+source $mode_file
+set setup_only 0
 if {$spef_file ne ""} {
   read_spef $spef_file
   puts "write_handoff_sdc: parasitics from $spef_file"
 } else {
-  set clocks_only 1
-  source $mode_file
-  set clocks_only 0
   source $platform/setRC.tcl
   source $project/flow/layer_rc.tcl
   estimate_parasitics -placement
