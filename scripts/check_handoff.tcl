@@ -108,9 +108,6 @@ if {$mode eq ""} {
       fail "$mode_name session failed without a miss, see $log_file"
     }
     incr failures $misses
-    if {[regexp -line "^check_handoff: $mode_name: FAIL" $log]} {
-      incr failures -1
-    }
   }
 
   # Timing arcs of the functional models

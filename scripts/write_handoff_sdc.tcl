@@ -58,6 +58,9 @@ foreach command $sdc_commands {
         error "COMMAND is called outside the mode SDC, so it cannot be placed in the hand-off"
       }
       lappend ::records [list [dict get $frame line] COMMAND $args]
+      if {"COMMAND" in $::setup_commands} {
+        return
+      }
     }
     # OpenSTA reads each frame's command as a list to find the SDC line
     set real [linsert $args 0 ::handoff_real_COMMAND]
@@ -121,11 +124,14 @@ proc sdc_line {command arguments} {
       lappend words [list $argument]
     }
   }
-  # Break long lines before object lists
+  # Break long lines before object lists that are no option's value
   set lines {}
   set line ""
+  set previous ""
   foreach word $words {
-    if {$line ne "" && [string index $word 0] eq "\[" && [string length "$line $word"] > 100} {
+    set option [string match {-[a-z]*} $previous]
+    set previous $word
+    if {$line ne "" && !$option && [string index $word 0] eq "\[" && [string length "$line $word"] > 100} {
       lappend lines "$line \\"
       set line "  $word"
     } elseif {$line eq ""} {
@@ -139,13 +145,17 @@ proc sdc_line {command arguments} {
 }
 
 # Set clocks, case analysis, drivers and loads before the parasitics
-# A placement estimate gives the clock nets their own RC only once the clocks
-# exist, and a load set after the parasitics is timed wrongly until they are
-# read again. The port budgets measure the tree while the SDC is read, so
-# these commands are applied once on their own first.
+# A load set after the parasitics is timed wrongly until they are read again,
+# and the port budgets measure the tree while the SDC is read, so these
+# commands are applied on their own first and only recorded when the whole
+# file is read. A placement estimate leaves the nets of an ideal clock
+# without wires, so the clocks are propagated before it: estimated with
+# ideal clocks, the mean clk arrival on the tree database read 1.352 ns at
+# the slow corner against 2.556 ns.
 set setup_only 1
 source $mode_file
 set setup_only 0
+set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
   read_spef $spef_file
   puts "write_handoff_sdc: parasitics from $spef_file"
