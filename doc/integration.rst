@@ -132,14 +132,17 @@ the shift SDC holds both at 1.
 The timing models are characterised in the functional mode. They carry no
 arc on ``scan_en`` or ``test_mode``, and each reset pin has arcs only to its
 own synchronizer, against that synchronizer's clock. You need not meet them,
-because a late release there costs at most one cycle of the synchronizer. Each corner's model is written in a session of its own, since with
-both corners loaded the fast model takes the slow corner's delays and would
-hide hold misses at the top level. The models count from the block's clock
-pin, with the source latency set to zero.
+because a late release there costs at most one cycle of the synchronizer.
+Each corner's model is written in a session of its own, since with both
+corners loaded the fast model takes the slow corner's delays and would hide
+hold misses at the top level. The models count from the block's clock pin,
+with the source latency set to zero, and their libraries are named
+``mdu_slow`` and ``mdu_fast``.
 
 ``make check-handoff`` reads the hand-off in a fresh ``sta`` session with the
 kit's Liberty only. It fails if an SDC holds anything other than SDC commands
-on SDC object queries, if a clock is not propagated, if a pin carries an ideal
+on SDC object queries, if a name in it matches nothing, if an exception has
+no comment beside it, if a clock is not propagated, if a pin carries an ideal
 latency, if a test pin is not in its mode's state, if a reset reaches a
 register past its synchronizer in the functional mode, or if a model has an
 arc on a test pin or a reset arc against the other clock. Before that, the
