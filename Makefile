@@ -205,6 +205,10 @@ script-cases:
 	expect_failure check_handoff_model 'FAIL mdu_slow.lib: .* on the test pin' env HANDOFF_DIR=$(CASE_DIR)/copied_mode_sdc \
 	  HANDOFF_SPEF_OPTIONAL=$(if $(wildcard $(CASE_DB:.odb=.spef)),0,1) CHECK_WORK=$(CASE_DIR)/check_handoff \
 	  sta -no_init -no_splash -exit scripts/check_handoff.tcl; \
+	expect_failure check_handoff_reset 'FAIL mdu_slow.lib: setup_rising arc on rst_n against clk is .* as through the test-mode bypass' \
+	  env HANDOFF_DIR=$(CASE_DIR)/copied_mode_sdc \
+	  HANDOFF_SPEF_OPTIONAL=$(if $(wildcard $(CASE_DB:.odb=.spef)),0,1) CHECK_WORK=$(CASE_DIR)/check_handoff \
+	  sta -no_init -no_splash -exit scripts/check_handoff.tcl; \
 	echo "script cases: $$failed wrong"; \
 	[ $$failed -eq 0 ]
 

@@ -145,7 +145,9 @@ on SDC object queries, if a name in it matches nothing, if an exception has
 no comment beside it, if a clock is not propagated, if a pin carries an ideal
 latency, if a test pin is not in its mode's state, if a reset reaches a
 register past its synchronizer in the functional mode, or if a model has an
-arc on a test pin or a reset arc against the other clock. Before that, the
+arc on a test pin or a reset arc that is against the other clock or nearer in
+value to a fresh model with the test-mode bypass than to one of the
+functional mode. Before that, the
 hand-off target reads each SDC back on the final database and compares its
 constraints with those of the session that wrote it.
 

@@ -54,6 +54,67 @@ proc commands_of {file} {
   return [list $lines $found]
 }
 
+# Timing arcs of a Liberty model, with the largest value of each
+proc library_arcs {file} {
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  set stack {}
+  set arcs {}
+  set arc {}
+  foreach line [split $text "\n"] {
+    set opens [regexp -all {\{} $line]
+    set closes [regexp -all {\}} $line]
+    if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
+      lappend stack [list $group $name]
+      incr opens -1
+      if {$group in {pin bus bundle}} {
+        lappend pins $name
+      }
+      if {$group eq "timing"} {
+        set arc [dict create to [lindex $pins end] related "" type combinational values {}]
+      }
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]*)"?\s*;} $line -> related]} {
+      dict set arc related [string trim $related]
+    } elseif {[regexp {^\s*timing_type\s*:\s*"?([^";]*)"?\s*;} $line -> type]} {
+      dict set arc type [string trim $type]
+    } elseif {[regexp {^\s*values\s*\((.*)\)} $line -> numbers] && [dict size $arc]} {
+      dict lappend arc values {*}[regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $numbers]
+    }
+    for {set count 0} {$count < $opens} {incr count} {
+      lappend stack [list group ""]
+    }
+    for {set count 0} {$count < $closes && [llength $stack]} {incr count} {
+      lassign [lindex $stack end] group name
+      set stack [lrange $stack 0 end-1]
+      if {$group eq "timing"} {
+        set values [dict get $arc values]
+        dict set arc value [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
+        lappend arcs $arc
+        set arc {}
+      }
+      if {$group in {pin bus bundle}} {
+        set pins [lrange $pins 0 end-1]
+      }
+    }
+  }
+  if {[llength $stack]} {
+    error "[file tail $file]: unbalanced groups, [llength $stack] left open"
+  }
+  return $arcs
+}
+
+# Largest value of one arc, empty where the model has none
+proc arc_value {arcs to related type} {
+  foreach arc $arcs {
+    if {[dict get $arc to] eq $to && [dict get $arc related] eq $related && [dict get $arc type] eq $type} {
+      return [dict get $arc value]
+    }
+  }
+  return ""
+}
+
 # Exceptions that need a written reason beside them
 set exception_commands {
   set_case_analysis set_false_path set_max_delay set_min_delay set_multicycle_path
@@ -115,55 +176,37 @@ if {$mode eq ""} {
   # Each reset reaches only its own synchronizer there, so a reset pin's
   # setup (recovery) and hold (removal) arcs are against that synchronizer's
   # clock alone. An arc against the other clock comes from the test-mode
-  # bypass, which runs at 25 MHz only.
+  # bypass, which runs at 25 MHz only. Against its own clock the bypass arc
+  # has the same name as the synchronizer's, so its value is compared with
+  # fresh models of both states on the hand-off netlist and the kit's
+  # Liberty (run on the tree database: rst_n 2.135 ns as written from the
+  # flow's SDC, -1.643 ns from the functional one, against 1.030 ns with
+  # the bypass and -0.845 ns without, at the slow corner).
   set reset_clocks {rst_n clk reg_rst_n reg_clk}
   foreach corner {slow fast} {
     set library $handoff_dir/mdu_$corner.lib
-    set handle [open $library r]
-    set text [read $handle]
-    close $handle
-    set pins {}
-    set stack {}
-    set arcs {}
-    set arc {}
-    foreach line [split $text "\n"] {
-      set opens [regexp -all {\{} $line]
-      set closes [regexp -all {\}} $line]
-      if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
-        lappend stack [list $group $name]
-        incr opens -1
-        if {$group in {pin bus bundle}} {
-          lappend pins $name
-        }
-        if {$group eq "timing"} {
-          set arc [dict create to [lindex $pins end] related "" type combinational]
-        }
-      } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]*)"?\s*;} $line -> related]} {
-        dict set arc related [string trim $related]
-      } elseif {[regexp {^\s*timing_type\s*:\s*"?([^";]*)"?\s*;} $line -> type]} {
-        dict set arc type [string trim $type]
-      }
-      for {set count 0} {$count < $opens} {incr count} {
-        lappend stack [list group ""]
-      }
-      for {set count 0} {$count < $closes && [llength $stack]} {incr count} {
-        lassign [lindex $stack end] group name
-        set stack [lrange $stack 0 end-1]
-        if {$group eq "timing"} {
-          lappend arcs $arc
-        }
-        if {$group in {pin bus bundle}} {
-          set pins [lrange $pins 0 end-1]
-        }
-      }
-    }
-    if {[llength $stack]} {
-      fail "mdu_$corner.lib: unbalanced groups, [llength $stack] left open"
+    if {[catch {library_arcs $library} arcs]} {
+      fail "mdu_$corner.lib: $arcs"
       continue
     }
     if {![llength $arcs]} {
       fail "mdu_$corner.lib: no timing arcs"
       continue
+    }
+
+    # Characterise this corner afresh, in functional mode and with the bypass
+    set log_file $work_dir/characterise_$corner.log
+    catch {
+      exec env CHECK_MODE=characterise CHECK_CORNER=$corner sta -no_init -no_splash -exit [info script] \
+        > $log_file 2>@1
+    }
+    set fresh {}
+    foreach state {functional bypass} {
+      if {[catch {library_arcs $work_dir/${state}_$corner.lib} found] || ![llength $found]} {
+        fail "mdu_$corner.lib: no $state model to compare with, see $log_file"
+      } else {
+        dict set fresh $state $found
+      }
     }
     set test_arcs 0
     set reset_arcs 0
@@ -182,6 +225,17 @@ if {$mode eq ""} {
           incr reset_arcs
           if {$related ne [dict get $reset_clocks $to]} {
             fail "mdu_$corner.lib: $type arc on $to against $related, which only the test-mode bypass gives"
+          } elseif {[dict size $fresh] == 2} {
+            # Tell the bypass by the value, against fresh models of both states
+            set functional [arc_value [dict get $fresh functional] $to $related $type]
+            set bypass [arc_value [dict get $fresh bypass] $to $related $type]
+            if {$functional eq "" || $value eq ""} {
+              fail "mdu_$corner.lib: $type arc on $to against $related ($value ns), which the functional mode does not give"
+            } elseif {$bypass ne "" && abs($value - $bypass) < abs($value - $functional)} {
+              fail [format "mdu_$corner.lib: $type arc on $to against $related is %.3f ns, as through the test-mode bypass (%.3f ns) and not as in functional mode (%.3f ns)" $value $bypass $functional]
+            } else {
+              note [format "mdu_$corner.lib: $type arc on $to against $related %.3f ns, functional %.3f ns, bypass %s" $value $functional [expr {$bypass eq "" ? "none" : [format "%.3f ns" $bypass]}]]
+            }
           }
         }
       }
@@ -192,11 +246,15 @@ if {$mode eq ""} {
 }
 
 # One mode in this session
-set sdc_file $handoff_dir/mdu_$mode.sdc
+# A characterisation reads the functional SDC at the corner it names.
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set sdc_file $handoff_dir/mdu_[expr {$mode eq "characterise" ? "func" : $mode}].sdc
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+lassign [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner] \
+  cell_view sram_view
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
 foreach macro {64x64 256x32 256x64} {
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_$sram_view.lib
 }
 read_verilog $handoff_dir/mdu.v
 link_design mdu
@@ -276,6 +334,21 @@ rename ::handoff_real_source ::source
 if {[file exists $handoff_dir/mdu.spef]} {
   read_spef $handoff_dir/mdu.spef
   note "$mode: parasitics from mdu.spef"
+}
+
+# Write fresh models of the functional mode and of the bypass
+# The tree is built in the hand-off, so its clocks are propagated here
+# whatever the SDC says. The models count from the clock pins, as the
+# hand-off's do.
+if {$mode eq "characterise"} {
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  write_timing_model -library_name functional $work_dir/functional_$corner.lib
+  set_case_analysis 1 [get_ports test_mode]
+  write_timing_model -library_name bypass $work_dir/bypass_$corner.lib
+  puts "characterise: $corner: functional and bypass models in $work_dir"
+  exit 0
 }
 
 # Give each exception a written reason
