@@ -113,6 +113,42 @@ the others has a directed test, run on the design as it stands.
      - major
      - Already in the specification: the intra search has its own ``mdu_satd4`` on source minus the chosen prediction, and the decision weighs ``16*SATD`` on both sides.
      - Model test of equal residuals giving equal distortion and a tie; every bench run compares the decisions with the model.
+   * - R17
+     - A skip best candidate went through the loop like any other: with a source of its prediction plus a flat 2 at QP 0, each block got a DC level of 16, the loop wrote the prediction plus 2 over the slot and the upper-row edges, and the decoder, which rebuilds a skip as its prediction, drifted.
+     - critical
+     - The inter block commands of a skip carry ``zero_levels``, and the loop takes each block's prediction as its source, so that every level is zero and the reconstruction is the prediction. The decision codes a skip with cbp 0 and costs it without cbp or block bits.
+     - ``+test=skip`` (P and B pictures), which checks every packet of mb_type 4 for cbp 0, no pairs and its prediction as its reconstruction, beside the model comparison.
+   * - R18
+     - The dense rate was given for three lanes only. At five lanes the intra search's reads lengthen the candidate-boundary pauses to up to 19 cycles, so the inter loop starts later.
+     - major
+     - Measured on a five-lane copy of the RTL: 644.2 cycles a macroblock on all-noise content at QP 0 and 645 in the workload, a miss of 5 cycles. The specification says so, and the block is built with three lanes (635 in the workload).
+     - ``+test=workload`` at the built three lanes; the five-lane figure was measured once by hand and is not in the bench.
+   * - R19
+     - The levels-memory writer must read a buffer, but each buffer was said to have one read port, held by its estimator. Read literally, a dense buffer turned over in 108 cycles and the dense rate came to about 662.
+     - minor
+     - The specification now states the writer's own read path, two levels a word, which writes a block's words while its estimate runs.
+     - The dense picture of ``+test=workload`` (634.3 cycles); the loop unit bench's buffer checks.
+   * - R20
+     - A block with no nonzero level has no level to read, so by the text its ``est_done`` never came and its buffer never became free.
+     - minor
+     - A block without levels finishes at once when no pair is in flight, and in the cycle after ``block_done`` otherwise.
+     - ``+test=skip`` (every block of a winning skip is empty); the estimator's unit bench.
+   * - R21
+     - The third buffer and the wider decision multiply were missing from the RTL changes after the freeze and from the size and utilization figures.
+     - minor
+     - Listed with their reason under RTL freeze in the specification; the placed utilization on the frozen outline is reported by ``make check-floorplan``.
+     - ``make check-floorplan`` in CI; the run that lays out the change.
+
+The change that shared the two estimators between intra and inter blocks,
+added a third level buffer and made the decision wait for the loop's stores,
+for the rate with dense residuals, was reviewed in the same way by a reviewer
+who had only the requirements and the changed plan (R17 to R21). That review
+found the dense rate, the memory access counts, the decision multiply's
+width, the estimator timing and the turnaround consistent, and no fault in
+output stalls, back-to-back swaps of the levels memories or a QP change
+between macroblocks. It asked for all-noise content at QP 43 to 48, where
+the chroma QP differs from the luma QP: 609.2 to 609.7 cycles a macroblock
+at three lanes.
 
 The first review found no fault in the macro area (580,476 um2), the L-shaped area,
 the pin counts against the edge lengths, the 56-cycle turnaround count, the

@@ -74,8 +74,16 @@ FOLDER`` and run one with ``+test=dense +case=NAME +case_root=FOLDER``.
    * - mixed, P and B pictures
      - 0 to 63
      - 548.6, 539.8
+   * - source and candidates all noise, 60 macroblocks (RTL of 671dc62)
+     - 43, 44, 48, 56
+     - 609.7, 609.7, 609.2, 606.9
 
-So 640 cycles hold for every case in the table with three lanes. The margin
+So 640 cycles hold for every case in the table with three lanes. With five
+lanes, which the requirements also accept, the intra search's reads lengthen
+the candidate-boundary pauses: the workload reads 645 and all-noise content
+at QP 0 644.2 cycles (worst 645), while QP 43 to 56 read 616.9 to 619.7 (RTL
+of 671dc62). The five-lane configuration therefore misses 640 by 5 cycles on
+all-noise content, and the block is built with three. The margin
 is smallest for all-noise content at QP 0 (5 cycles), where the three level
 buffers and the two estimators set the pace. The rate therefore depends on
 the number of nonzero levels in the best inter's blocks, on the estimators'
@@ -473,7 +481,7 @@ what each unit's own tests drive.
      - the block loop, inter row fetch, reconstruction writes, level buffers and levels-memory writes
    * - ``u_est_intra``, ``u_est_inter``
      - ``mdu_vlc_est`` with ``mdu_vlc_rom``
-     - bits of each block of either kind, one pair a cycle
+     - bits of each block of either kind, one pair a cycle; the two estimators that the requirements name for intra and best inter blocks are shared, and each is named after the kind it takes first
    * - ``u_decide``
      - ``mdu_decide``
      - the decision and the result of the macroblock
@@ -498,7 +506,10 @@ macroblock. Intra levels go to the levels memory that is not held for output,
 and inter levels to the one that is, once the output has left it. ``u_intra``
 and ``u_inter`` start on ``mb_start``. When ``intra_done`` and ``inter_done``
 have both been seen and ``inter_valid`` is high, ``u_ctrl`` sends the six inter
-blocks of ``best_slot`` to the loop. ``u_decide`` decides once it has every
+blocks of ``best_slot`` to the loop. When the best candidate is a skip, the
+commands carry ``zero_levels``, and the loop takes each block's prediction as
+its source, so that every level is zero and the reconstruction written back
+over the slot, edges included, is exactly the prediction. ``u_decide`` decides once it has every
 result it waits for, and gives ``decision_valid`` for one cycle, on which
 ``u_ctrl`` releases the source slot, ``u_intra`` and ``u_inter`` update their
 neighbour state, and both outputs take the result (``u_decide`` holds it until
@@ -551,7 +562,10 @@ the two oldest ready blocks go at once. The estimator reads any level by ``est_i
 in which it reads its last level. A buffer is free again once its estimator
 is done and its words up to the last nonzero level have been written to the
 levels memory. An estimator stays on one buffer from ``est_valid`` to
-``est_done``, so each buffer has one read port.
+``est_done``, so each buffer has one estimator read port. The levels-memory
+writer has a read path of its own, two levels a word, and writes a block's
+words while its estimate runs. Both estimators can give a result of one kind
+in the same cycle, and ``u_decide`` takes both.
 
 A block is offered in the cycle in which its last row is written, whether or
 not its reconstruction and level words are stored yet. The loop raises
@@ -990,6 +1004,10 @@ cycle, and each of them was proved equal to its earlier version with Yosys.
      - Run 6's placement: ``u_intra.row_source`` -0.416 ns, ``u_intra.u_ref`` -0.429 ns, ``output_difference`` -0.222 ns; in the second trial placement, ``uprow_luma_address`` at -0.567 ns behind the loop's reconstruction tag
    * - The inverse transform forms its four even sums in the first stage and adds in two halves, the upper half for either carry
      - The inverse row pass's ``out_value`` at -0.285 ns in the second trial placement and -0.604 ns in the third, where synthesis had built the final add as a ripple of about 17 gate pairs
+   * - A skip winner's six blocks enter the loop with ``zero_levels``, which makes the prediction their source, and the decision codes the skip with cbp 0 and costs it without cbp or block bits
+     - ``+test=skip``: a winning P skip was sent with cbp 0x3F and 129 pair beats, and its reconstruction carried the residual
+   * - Either estimator takes a block of either kind; a block's walk starts in the cycle it is taken; a third level buffer; the decision waits for ``stores_done`` in place of the youngest-block rule; λ times the rate four bits a cycle
+     - With noise in the source and candidates at QP 0 the unit took 884 cycles a macroblock against 640 (now 634.3 at three lanes); the review of this change is R17 to R21 of the design review
 
 Power grid
 ----------
