@@ -73,8 +73,8 @@ pending rows are those of the commit that adds them. The design is about
 |---|---|---|---|---|
 | Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | run 25: -0.291 ns after the tree and its repair, -1.78 ns at global route before repair and -0.56 ns after it; routed: see the sign-off rows | runs 24 and 25 records | open |
 | Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -1.199 ns in run 17 (register-naming synthesis); -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8, 12 and 17 records | open |
-| Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 866 cycles a macroblock in the slowest picture (B, dense residuals at QP 0 to 12), 861 in the dense P picture, 587 in the B picture at QP 0 to 63, 557 in the P picture at QP 22 to 36; worst macroblock 894 (picture 3, QP 4) | bench `+test=workload`, RTL of f67cb02 | open |
-| Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3, every luma block of the intra search's unit testbench, its loop stand-in set to the 37 cycles that the loop's testbench measures | `make check-turnaround`, in CI and `make signoff`, RTL of f67cb02 | met in RTL simulation |
+| Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 635 cycles a macroblock in the workload's slowest picture (P, source and candidates all noise at QP 0), worst macroblock 635; the other pictures 527 (P, QP 22 to 36), 543 (B, QP 0 to 63), 629 and 603 (P and B, noise at QP 0 to 12) and 516 (candidates that each beat the last); all-noise rows at QP 43 to 56: 606.9 to 609.7. With five lanes, which the block is not built with, 645 (a miss of 5 cycles) | bench `+test=workload`, RTL of 671dc62; five lanes and QP 43 to 56 measured once on copies, not in the bench | met in RTL simulation at three lanes |
+| Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3, every luma block of the intra search's unit testbench, its loop stand-in set to the 37 cycles that the loop's testbench measures | `make check-turnaround`, in CI and `make signoff`, RTL of 671dc62 | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
@@ -347,7 +347,7 @@ chain.
 | `make formal` | the formal proofs of `tests/formal/` and their wrong variants (about 15 minutes; not in CI) |
 | `make script-cases` | each own check on its bad case from `tests/cases/`, which it must fail |
 | `make eco` | timing repair on the routed database as the flow variant `eco`, with its final report and GDS |
-| `make handoff FLOW_VARIANT=eco` | the hand-off views in `build/mdu/handoff/eco`: GDS, abstract LEF, a Liberty timing model for the slow and the fast corner, netlist, SPEF and SDC |
+| `make handoff FLOW_VARIANT=eco` | the hand-off views in `build/mdu/handoff/eco`: GDS, abstract LEF, netlist, SPEF, a standalone SDC for each mode with propagated clocks, and Liberty models for the slow and the fast corner written from the functional one, each corner in a session of its own; `make check-handoff` then reads them alone |
 | `make signoff` | the flow from a clean checkout to the GDS, the ECO stage, the whole sign-off run on the ECO variant and the own checks |
 
 `build/` is not committed. Every result rebuilds from the committed files.
