@@ -1294,6 +1294,11 @@ def case_settings():
         (2, 5): ([], [(model.REG_ENABLE, 0x0F40)]),
         (2, 7): ([(model.REG_ENABLE, 0x0F7F), (model.REG_LAMBDA_INTER, 0x0040)], []),
     }
+    # Dense macroblocks in picture 1, which is in field scan
+    # They draw from a generator of their own, so that the rest of the case keeps its content.
+    dense = (1, 3), (1, 5)
+    dense_rng = random.Random(6106)
+
     pictures = ((model.PIC_P, 0), (model.PIC_P, 1), (model.PIC_B, 1))
     for picture, (picture_type, field) in enumerate(pictures):
         scene = Scene(rng, 8, 1)
@@ -1305,9 +1310,25 @@ def case_settings():
             candidates = ordinary_candidates(rng, scene, mb_x, mb_y, picture_type, rng.randint(2, 6),
                                              mb_x == 6)
             planes = scene.block(mb_x, mb_y)
+
+            # Replace the content with noise and near candidates at QP 4
+            # Dense residuals keep the loop's three level buffers occupied, so that the third one also holds
+            # field-scan blocks, whose levels sit at other positions in zigzag order.
+            if (picture, mb_x) in dense:
+                header = writer.header(4, picture_type, field, mb_x, mb_y)
+                planes = noise_planes(dense_rng)
+                candidates = []
+                for _ in range(4):
+                    shape = dense_rng.choice(P_SHAPES)
+                    motions = random_motion(dense_rng, picture_type, model.partition_count(shape), 24)
+                    candidates.append({"shape": shape, "motions": motions,
+                                       "planes": noise_planes(dense_rng, planes, 12)})
+
             if (picture, mb_x) == (1, 2):
                 between = writes_that_change(writer, header, planes, candidates)
-            writer.macroblock(header, planes, candidates, before, inside, inside_at=rng.randint(0, 46))
+            detail = writer.macroblock(header, planes, candidates, before, inside, inside_at=rng.randint(0, 46))
+            if (picture, mb_x) in dense and detail["chosen"]["cbp"] != 0x3F:
+                raise RuntimeError("settings: dense macroblock %d of picture 1 leaves a block uncoded" % mb_x)
 
             # Land λ and enable writes between the first two candidates of this macroblock, for the next one
             if (picture, mb_x) == (1, 2):
