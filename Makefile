@@ -205,6 +205,8 @@ script-cases:
 	  openroad -exit -no_init scripts/check_pins.tcl; \
 	expect_failure check_floorplan 'chain 0 from scan_in.0. ends in a branch or a dead end' env CHECK_DB=$(CASE_DIR)/scan_out_on_scan_en.odb \
 	  CHECK_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl; \
+	expect_failure check_floorplan_utilization 'FAIL: utilization' env CHECK_DB=$(CASE_DB) CHECK_PENDING=/dev/null \
+	  CHECK_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl; \
 	expect_failure sim_x_reset 'X RESET FAIL' env X_RESET_FILES=$(CURDIR)/tests/cases/sim_x_reset/mdu.sv \
 	  X_RESET_WORK=$(CASE_DIR)/x_reset scripts/sim_x_reset.sh; \
 	expect_failure sim_scan_shift 'SCAN SHIFT FAIL' env SCAN_DB=$(CASE_DIR)/scan_enable_tied_low.odb \

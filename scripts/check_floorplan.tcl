@@ -132,8 +132,31 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set with_buffers [expr {100 * ($cell_area + $buffer_area + $macro_area) / $core_area}]
 puts [format "check_floorplan: utilization %.2f%% (%.2f%% with %.0f um2 of buffers)" $utilization $with_buffers $buffer_area]
+# A miss listed in the pending file under floorplan_utilization is reported
+# as open, and a row with nothing failing under it is an error, as sign-off
+# treats its own pending rows.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "$project/signoff/pending"}]
+set pending_row ""
+if {[file readable $pending_file]} {
+  set handle [open $pending_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^floorplan_utilization\s+(.*)$} $line -> reason]} {
+      set pending_row $reason
+    }
+  }
+  close $handle
+} else {
+  fail "cannot read $pending_file"
+}
+set miss [format "utilization %.2f%% is not within %.1f points of %s%%" $utilization $tolerance $target]
 if {abs($utilization - $target) > $tolerance} {
-  fail [format "utilization %.2f%% is not within %.1f points of %s%%" $utilization $tolerance $target]
+  if {$pending_row ne ""} {
+    puts "OPEN: $miss (pending: $pending_row)"
+  } else {
+    fail $miss
+  }
+} elseif {$pending_row ne ""} {
+  fail "the pending row floorplan_utilization stands, but utilization [format %.2f $utilization]% is within $tolerance points of $target%"
 }
 
 # List the layer and point of each wire vertex of a net

@@ -76,7 +76,7 @@ pending rows are those of the commit that adds them. The design is about
 | Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 635 cycles a macroblock in the workload's slowest picture (P, source and candidates all noise at QP 0), worst macroblock 635; the other pictures 527 (P, QP 22 to 36), 543 (B, QP 0 to 63), 629 and 603 (P and B, noise at QP 0 to 12) and 516 (candidates that each beat the last); all-noise rows at QP 43 to 56: 606.9 to 609.7. With five lanes, which the block is not built with, 645 (a miss of 5 cycles) | bench `+test=workload`, RTL of 671dc62; five lanes and QP 43 to 56 measured once on copies, not in the bench | met in RTL simulation at three lanes |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3, every luma block of the intra search's unit testbench, its loop stand-in set to the 37 cycles that the loop's testbench measures | `make check-turnaround`, in CI and `make signoff`, RTL of 671dc62 | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
-| Starting utilization | 52% | 52.25% over the frozen L core in run 17 (52.85% in runs 7 and 8) | `make check-floorplan`, run 17 | outline frozen at 52.01% (run 5) |
+| Starting utilization | 52% | 54.36% of the frozen L core without buffers in run 38 (RTL 671dc62), whose skip and rate changes added 4.4% of synthesized area; 52.25% in run 17, 52.01% when the outline was frozen (run 5) | `make check-floorplan`, run 38 | open (pending row `floorplan_utilization`), outline kept frozen |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
 | Routing | Metal1 to Metal5, no violation | run 35: 0 violations after the ECO stage's two antenna rounds, sign-off `routing` 6 of 6, `drc` 3 of 3 and `lvs` 12 of 12; run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25, 30, 34 and 35; 4 of 6, run 32 | met in runs 30, 34 and 35 |
 | Antennas | no violation | run 35: none after the ECO stage's two antenna rounds; run 34: 1 net over the ratio after one round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32, 34 and 35 | met in run 35 |
