@@ -1,0 +1,66 @@
+Runs 37 and 38: the skip rule and the dense-residual rate laid out
+==================================================================
+
+Runs 37 and 38 are ``make signoff`` from an empty build folder on a new
+machine, in a checkout of their own (``/work/wt_run``), after three RTL
+mends and the hand-off fix. Run 37 (``NUM_CORES=8``, commit c88bb2c, the
+first rate attempt) was stopped in global placement at 03:45 on 2026-12-24,
+once the second rate attempt had met 640 cycles, so that the block is laid
+out once with every mend. Run 38 (``NUM_CORES=10``, commit 671dc62) started
+at 03:46.
+
+Why
+---
+
+- A winning P or B skip went out with levels: macroblock (1,1) of a P
+  picture at QP 4 had cbp 0x3F and 129 pair beats, and its reconstruction
+  carried the residual, which a decoder never adds to a skip. The skip's
+  blocks now enter the loop with ``zero_levels``, which makes the
+  prediction their source, and the decision codes a skip with cbp 0 and
+  costs it without cbp or block bits (``+test=skip``).
+- With noise in the source and every candidate at QP 0 the unit took 884
+  cycles a macroblock at three lanes, against 640. The inter estimator
+  started only on the best candidate's levels and took one cycle a level.
+  Now either estimator takes a block of either kind, a block's walk starts
+  in the cycle it is taken, a third level buffer lets one block fill while
+  two are estimated, the decision waits for ``stores_done`` in place of the
+  youngest-block rule, and λ times the rate takes four bits a cycle.
+- The workload, which gave the sign-off goal its figure, held only P
+  macroblocks at QP 22 to 36. It now holds B pictures, every QP from 0 to 63,
+  dense residuals and the all-noise row, and its figure is the slowest
+  picture's rate.
+
+.. list-table:: Rate at three lanes (bench, ``+test=workload`` and the dense case)
+   :header-rows: 1
+
+   * - RTL
+     - All-noise row, QP 0
+     - Workload figure
+   * - f67cb02 (runs 17 to 36)
+     - 884.2
+     - 861 (new workload; 557 on the old one)
+   * - 3a688f7, estimators shared
+     - 731.7
+     - 725
+   * - 671dc62, with the store hold, the four-bit multiply and a third buffer
+     - 634.3
+     - 635
+
+Stages of run 38
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 326,650 cells with buffers, 4.02 mm2 (309,973 and 3.85 mm2 at 06c7783); sign-off ``size`` 153,280 without buffers and ties
+   * - floorplan
+     - frozen outline, utilization 54.36% without buffers (52.01% when it was frozen)
+   * - global placement
+     - 37 minutes; ``make check-floorplan`` on the placed database: 54.43%, every pin on its edge, macros and eight balanced chains pass
+   * - clock tree and its repair
+     - SRAM branches 1.149 ns (west) and 1.320 ns (east) ahead on the estimate; -0.575 ns, TNS -413.8 ns after repair, worst ``u_loop.u_level_buffer.est_level[6]``; 2,478 hold buffers
+   * - global route
+     - 0 overflow; -2.51 ns before repair, -0.824 ns after it (TNS -878 ns), worst ``u_est_inter.remaining[54]``; hold -0.126 ns at ``u_uprow_luma`` ``A_ADDR[3]`` after its repair

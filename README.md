@@ -307,29 +307,23 @@ with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs the model's
-self-checks, `signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks, the floorplan and scan
-target check, and `signoff run --early` on the placed database, and ends with a
-line of passed and failed steps. It takes about an hour on 8 threads, three
-times the 20 minutes aimed at, because the flow through placement alone takes
-about 40 minutes at the design's present size. A run of `.ci/run` from a
-fresh clone of commit 2f54784 (the register-naming synthesis on by default,
-the scan stitch of 32295f0 and the fitted layer table), with an empty HOME
-and no environment beyond PATH, passed all six steps in about 57 minutes
-beside a sign-off run, the own checks and a repair session (model 11 s, function group 497 s,
-flow through global placement 2,421 s, detailed placement 229 s, floorplan
-and scan check 21 s, early sign-off 146 s). The commits after it change only
-the ECO stage, the records and the documents. The run on 7867a43 before it
-passed in 50 min 22 s. An earlier such run on c58a7c5 stopped in the flow step's checks on
-the unset FLOW_HOME, which the Makefile now exports. `make script-cases` on run 8's final database:
-each of the six own checks failed on its bad case, as it must. The floorplan
-check's rule against a chain that passes from a synchronizer's first stage
-to the lockup latch failed on run 13's placed database, which has such a
-chain.
+self-checks, the luma turnaround check (`make check-turnaround`), the reset
+domain check (`make check-reset-domains`), `signoff run signoff/mdu.toml
+--only lock,design,bench,coverage,mutants`, the flow through global placement
+with its checks, detailed placement, the floorplan and scan target check, and
+`signoff run --early` on the placed database, and ends with a line of passed
+and failed steps. A miss that `signoff/pending` lists stands as open in the
+floorplan check, as in sign-off. The last run of `.ci/run` reported here
+passed in 3,056 s on the landing of 06c7783, before the turnaround and reset
+domain steps were added; the commits since then were not run through it on
+this machine. It takes about an hour on 8 threads, three times the 20 minutes
+aimed at, because the flow through placement alone takes about 40 minutes
+at the design's present size. `make script-cases` runs each own check on its
+bad case, which it must fail (run 38's results are in its record).
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve runs (sign-off allows at most twelve) |
 | `make model` | the reference model's self-checks |
 | `make cases` | writes the test vectors again from the model |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/mdu` |
