@@ -64,3 +64,47 @@ Stages of run 38
      - SRAM branches 1.149 ns (west) and 1.320 ns (east) ahead on the estimate; -0.575 ns, TNS -413.8 ns after repair, worst ``u_loop.u_level_buffer.est_level[6]``; 2,478 hold buffers
    * - global route
      - 0 overflow; -2.51 ns before repair, -0.824 ns after it (TNS -878 ns), worst ``u_est_inter.remaining[54]``; hold -0.126 ns at ``u_uprow_luma`` ``A_ADDR[3]`` after its repair
+   * - detailed route
+     - 49,381, 13,671 and 12,038 violations in the first passes, 0 at the end; two antenna rounds (403 nets and 631 diodes, then 13 nets and 20 diodes), 0 violations after each reroute; 1 h 11 min on 10 threads
+
+Global-route paths
+------------------
+
+On the global routes after repair (the flow's estimate with the project's
+layer table), 1,349 ``clk`` endpoints miss. They spread over most units, as
+the cell area grew 4.4% on the same outline: ``u_intra.u_ref`` 277,
+``u_inter`` 185 (candidate pieces and motion), ``u_inter.u_satd4`` 92,
+``u_loop.u_quant`` 86, the intra costs and SATD 165, and 122 in the two
+estimators' ``remaining`` masks. The worst are the estimators' masks:
+
+.. code-block:: text
+
+   Startpoint: u_loop.u_level_buffer.level[2][194]$_DFFE_PP_
+   Endpoint: u_est_inter.remaining[54]$_DFFE_PP_
+        2.932 v u_loop.u_level_buffer.level[2][194]$_DFFE_PP_/Q
+        3.467 ^ _323535_/Y (sg13g2_nor4_2)      nonzero test of a level
+        4.443 v _323537_/Y (sg13g2_nand3_1)
+        5.345 ^ _335694_/Y (sg13g2_a221oi_1)    buffer select
+        ...                                      highest set position, eight of eight
+   slack -0.90 ns
+
+A block's walk starts in the cycle it is taken, on the mask itself, so the
+nonzero test of every level, the three-buffer select and the walk's priority
+encoder now sit in one cycle. The test and the select take about 2.4 ns of
+it. The next step is to keep a nonzero flag for each level in its buffer,
+written with the level, so that the mask is a register and the walk keeps
+its n + 1 cycles. That needs another layout, which this session did not have
+time for.
+
+Routed base variant
+-------------------
+
+On sign-off's own extraction (the parasitics group alone, run by ``make
+eco``), the routed base variant reads setup -1.104 ns (TNS -180.8 ns) and hold
+-0.107 ns, against run 27's -0.648 ns and -0.019 ns on the RTL of f67cb02.
+
+The ECO stage (``flow/eco_repair.tcl``, as in runs 30 to 36) read that
+extraction and made 379, 72, 28 and 22 swaps in its first four sizing rounds.
+Its result and run 38's whole sign-off follow in this record once they end.
+No earlier ECO or metal patch applies to this layout: the ECO stage is the
+same script that ran on runs 30 to 36, and it runs inside ``make signoff``.

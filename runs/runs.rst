@@ -380,3 +380,23 @@ DRC is the detailed router's count.
      - 0 after the ECO stage's antenna round (2 diodes)
      - frozen L core
      - r36_leaf_buffers.rst
+   * - 37
+     - c88bb2c (skip rule, estimators shared; make signoff from an empty build folder, 8 threads)
+     - stopped in global placement once the second rate attempt met 640 cycles
+     -
+     -
+     -
+     -
+     -
+     - 313,970 synthesized cells with buffers
+     - r37_r38_skip_and_rate.rst
+   * - 38
+     - 671dc62 (skip rule, estimators shared, third level buffer, store hold, four-bit decision multiply; make signoff from an empty build folder, 10 threads)
+     - ECO stage running at this commit
+     - -0.575 after the tree; -2.51 at global route before repair, -0.824 after it; -1.104 routed before the ECO stage (sign-off extraction)
+     - -413.8 after the tree; -878.0 at global route after repair; -180.8 routed before the ECO stage
+     - -0.107 routed before the ECO stage
+     - 0
+     - 0 after two antenna rounds (651 diodes)
+     - 326,650 synthesized cells with buffers (153,280 without buffers and ties); 54.43% of the frozen L core placed
+     - r37_r38_skip_and_rate.rst

@@ -9,24 +9,30 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 30 (eco variant: the ECO stage of 3c5f12d on run 27, made by make final-picture)](doc/routed_run30.png)
+![Routed layout of run 30 (eco variant: the ECO stage of 3c5f12d on run 27, RTL f67cb02, made by make final-picture); run 38's picture is not yet made](doc/routed_run30.png)
 
-Run 27's layout, before the ECO stage, is in `doc/routed_run27.png`, and run 24's, which run 25 rebuilt, in `doc/routed_run24.png`.
+**Latest run (run 38, `make signoff` of 671dc62 from an empty build folder;
+`runs/r37_r38_skip_and_rate.rst`).** Run 38 lays out, once, the RTL with
+three mends: a P or B skip is now coded with zero levels, cbp 0 and its
+prediction as its reconstruction; the two estimators are shared between intra
+and inter blocks, with a third level buffer, so that dense residuals keep the
+rate (all-noise content at QP 0 takes 634.3 cycles a macroblock, against 884
+before); and the hand-off writes a standalone SDC for each mode with
+propagated clocks and the Liberty models from the functional one. The new
+RTL is 4.4% larger on the frozen outline (utilization 54.43% placed, pending)
+and its timing is worse than run 27's at every stage: -0.575 ns after the
+tree, -0.824 ns at global route after repair with no overflow, and -1.104 ns
+routed on sign-off's extraction (run 27: -0.648 ns), with the estimators'
+mask path at the top (a nonzero test, a three-buffer select and the walk's
+priority encoder in one cycle). The ECO stage of run 38 and its whole sign-off were still running when this commit was made, so no sign-off figure of run 38 is given here yet, and `runs/signoff.csv` is still run 35's.
 
-**Latest judged run (run 35, eco variant of run 27; `runs/r29_r30_repeaters_and_eco.rst`).**
-Run 35 is the ECO stage of 73abb14 (the head flow's stage) on run 27's
-routed database (the head flow of 655464e from run 25's placement), timed
-on sign-off's own slow and fast extraction of run 27. Every sign-off group
-judged it in one invocation from a checkout of 0780a4e
-(`signoff run signoff/mdu.toml -D variant=eco -j 6 --record`, 43 minutes),
-which wrote `runs/signoff.csv`: **SIGNOFF OPEN, 27 groups pass; open are
-size** (145,390 cells against 99,000) **and clocks** (92 register clock pins
-over the 150 ps slew limit at the typical corner, worst 540.7 ps). Setup
-(+0.072 ns), hold (+0.031 ns), routing, drc, lvs, antenna, electrical and
-IR all pass. The project's checks on run 35: the clock tree check passes the
-SRAM lead (1.001 ns) and every port register (worst -0.167 ns) and fails
-insertion (2.789 ns against 2.7); IR (VDD 26.10 mV, VSS 19.20 mV against
-32.4 mV), pins, reset and scan shift pass.
+**The previous layout, run 35 (RTL f67cb02, before the mends).** Run 35 is
+the ECO stage of 73abb14 on run 27's routed database. Every sign-off group
+judged it from a checkout of 0780a4e: SIGNOFF OPEN, 27 groups pass, open
+size (145,390 cells) and clocks (92 register clock pins over the 150 ps slew
+limit, worst 540.7 ps). Setup (+0.072 ns), hold (+0.031 ns), routing, drc,
+lvs, antenna, electrical and IR passed, and the project's checks failed only
+insertion (2.789 ns against 2.7).
 
 **Earlier runs of the same flow.** Run 32 is the first `make signoff`
 through all of its steps, from a build folder that began empty; its base
@@ -47,9 +53,10 @@ pins over their slew limit and setup -0.043 ns (SIGNOFF FAIL, 25 groups
 pass). That change is kept behind `CTS_LEAF_MOVE`, off by default, so the
 head flow repeats run 35.
 
-**State: not signed off.** The RTL was frozen at commit a31a67e, and four
-changes have been made since, each for a placed path group that a run
-reported (listed in `doc/plan.rst` under RTL freeze). Figures below name
+**State: not signed off.** The RTL was frozen at commit a31a67e, and six
+changes have been made since: four for placed path groups that runs
+reported, and the skip rule and the dense-residual rate for failing bench
+runs (listed in `doc/plan.rst` under RTL freeze). Figures below name
 their run, and simulation figures their commit; the run table
 (`runs/runs.rst`) gives each run's RTL and flow commits. Runs 24 and 25 are
 the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
