@@ -105,6 +105,11 @@ eco``), the routed base variant reads setup -1.104 ns (TNS -180.8 ns) and hold
 
 The ECO stage (``flow/eco_repair.tcl``, as in runs 30 to 36) read that
 extraction and made 379, 72, 28 and 22 swaps in its first four sizing rounds.
-Its result and run 38's whole sign-off follow in this record once they end.
+In all it made 522 cell swaps and 51 hold delay cells (422 cells new,
+resized or moved, wires cleared on 887 nets). On the read extraction, before
+its reroute, setup came to -0.652 ns (TNS -43.5 ns) and hold to +0.031 ns:
+the stage recovers about 0.45 ns, as it did on run 27 (0.72 ns), which is not
+enough from -1.104 ns. Run 38's whole sign-off follows in this record once it
+ends.
 No earlier ECO or metal patch applies to this layout: the ECO stage is the
 same script that ran on runs 30 to 36, and it runs inside ``make signoff``.
