@@ -109,7 +109,29 @@ In all it made 522 cell swaps and 51 hold delay cells (422 cells new,
 resized or moved, wires cleared on 887 nets). On the read extraction, before
 its reroute, setup came to -0.652 ns (TNS -43.5 ns) and hold to +0.031 ns:
 the stage recovers about 0.45 ns, as it did on run 27 (0.72 ns), which is not
-enough from -1.104 ns. Run 38's whole sign-off follows in this record once it
-ends.
+enough from -1.104 ns.
+
+The stage then stopped. Its incremental detailed route closed at 0
+violations, but in its first antenna round the global route of the nets with
+22 new diodes, run with Metal4 closed over the nine macros, ended on
+congestion:
+
+.. code-block:: text
+
+   ECO: antenna round 1
+   ECO: Metal4 closed over 9 macros for the global route
+   [INFO GRT-0015] Inserted 22 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: eco_repair.tcl, 205 GRT-0232
+
+So ``make signoff`` ended without an ECO variant, and ran neither the sign-off
+nor the project checks. The same antenna round passed on run 27's database
+(runs 34 to 36), where the channels held 4.4% less logic. The base variant,
+routed clean with its antennas repaired by the flow, was then given the whole
+sign-off on its own (``signoff run signoff/mdu.toml -D variant=base -j 8
+--record``, from the checkout of 671dc62), the project checks (``make
+project-checks FLOW_VARIANT=base``) and the hand-off (``make handoff
+FLOW_VARIANT=base`` from the checkout of a later commit with the same RTL
+and flow).
 No earlier ECO or metal patch applies to this layout: the ECO stage is the
 same script that ran on runs 30 to 36, and it runs inside ``make signoff``.
