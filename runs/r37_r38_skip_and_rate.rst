@@ -135,3 +135,29 @@ FLOW_VARIANT=base`` from the checkout of a later commit with the same RTL
 and flow).
 No earlier ECO or metal patch applies to this layout: the ECO stage is the
 same script that ran on runs 30 to 36, and it runs inside ``make signoff``.
+
+Sign-off of the base variant
+----------------------------
+
+.. code-block:: text
+
+   FAIL  slack        35 of 42 items passed
+         setup/func/slow_1p08V_125C: -1.1041 ns, u_inter.u_mv_pred.pending[0] to upnb_write_data[23]; 575 of 41585 endpoints miss
+         hold/func/fast_1p32V_m40C: -0.10657 ns, u_uprow_luma.read_data[7] to u_intra.u_ref.uprow_chroma_write_data[7]/SCD; 16 endpoints
+   FAIL  antenna      3 nets, worst sram_clock_east_3_out on Metal3 at u_cand1 A_CLK, ratio 613.86 against 200
+   OPEN  clocks       14 of 16 items passed
+   SIGNOFF FAIL mdu (not signed off): 25 passed; failed: antenna, slack; open: size, clocks
+
+Project checks (``make project-checks FLOW_VARIANT=base``): IR passes (VDD
+18.10 mV, VSS 21.10 mV against 32.4 mV), as do pins, scan shift, the luma
+turnaround (53 and 61 cycles) and the reset domains. The clock tree check
+fails: insertion 2.728 ns against 2.7, and 233 ports with a register more
+than 214 ps from the mean (worst ``ent_tdata[59]``, -0.394 ns); the SRAM
+lead is 1.036 ns. The four-state reset simulation fails: Icarus cannot
+elaborate ``mdu_level_buffer.sv`` with three buffers (variable indexes in
+constant expressions), so that check did not run on this RTL. The hand-off
+of the base variant was written and ``make check-handoff`` passed on it.
+
+Not done: the ECO stage's antenna round on this layout, the whole sign-off
+of an ECO variant, ``make script-cases`` on run 38's database, and the RTL
+step for the estimators' mask path.

@@ -392,7 +392,7 @@ DRC is the detailed router's count.
      - r37_r38_skip_and_rate.rst
    * - 38
      - 671dc62 (skip rule, estimators shared, third level buffer, store hold, four-bit decision multiply; make signoff from an empty build folder, 10 threads)
-     - ECO stage running at this commit
+     - GDS of the base variant; the ECO stage stopped on GRT-0232 in its antenna round; whole sign-off of the base variant: SIGNOFF FAIL, 25 groups pass, slack and antenna fail, open size and clocks
      - -0.575 after the tree; -2.51 at global route before repair, -0.824 after it; -1.104 routed before the ECO stage (sign-off extraction)
      - -413.8 after the tree; -878.0 at global route after repair; -180.8 routed before the ECO stage
      - -0.107 routed before the ECO stage

@@ -9,7 +9,7 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 30 (eco variant: the ECO stage of 3c5f12d on run 27, RTL f67cb02, made by make final-picture); run 38's picture is not yet made](doc/routed_run30.png)
+![Routed layout of run 38 (base variant, make signoff of 671dc62, made by make final-picture)](doc/routed_run38.png)
 
 **Latest run (run 38, `make signoff` of 671dc62 from an empty build folder;
 `runs/r37_r38_skip_and_rate.rst`).** Run 38 lays out, once, the RTL with
@@ -24,7 +24,7 @@ and its timing is worse than run 27's at every stage: -0.575 ns after the
 tree, -0.824 ns at global route after repair with no overflow, and -1.104 ns
 routed on sign-off's extraction (run 27: -0.648 ns), with the estimators'
 mask path at the top (a nonzero test, a three-buffer select and the walk's
-priority encoder in one cycle). The ECO stage of run 38 and its whole sign-off were still running when this commit was made, so no sign-off figure of run 38 is given here yet, and `runs/signoff.csv` is still run 35's.
+priority encoder in one cycle). Run 38's ECO stage reached -0.652 ns on the read extraction and then stopped in its first antenna round on global-route congestion (GRT-0232), so `make signoff` ended there. The routed base variant was then signed off on its own (`signoff run signoff/mdu.toml -D variant=base -j 8 --record`, from the checkout of 671dc62, which wrote `runs/signoff.csv`): **SIGNOFF FAIL, 25 groups pass; failed are slack** (setup -1.104 ns on 575 endpoints, hold -0.107 ns at the fast corner) **and antenna** (3 nets, worst `sram_clock_east_3_out` at ratio 613.9 against 200); open are size and clocks. Routing, drc, lvs, IR, electrical, gatesim, rtl, equiv, crossings and the rate goal (635) pass. The project checks on the base variant: IR (VDD 18.10 mV, VSS 21.10 mV), pins, scan shift, turnaround and reset domains pass; the clock tree check fails insertion (2.728 ns) and 233 port registers beyond 214 ps; the four-state reset simulation fails because Icarus cannot elaborate the three-buffer level buffer (variable indexes in `mdu_level_buffer.sv`). The hand-off of the base variant (`make handoff FLOW_VARIANT=base`) was written and `make check-handoff` passed on it.
 
 **The previous layout, run 35 (RTL f67cb02, before the mends).** Run 35 is
 the ECO stage of 73abb14 on run 27's routed database. Every sign-off group
