@@ -173,7 +173,15 @@ module mdu_mv_pred
         READ_VECTORS:  upnb_address <= {column, 1'b1};
         default:       upnb_address <= {column + 7'd1, 1'b1};
       endcase
-      upnb_write_data <= (access == WRITE_MODES) ? 64'(mode_word) : 64'({left_skip_source, left_vectors});
+    end
+  end
+
+  // Load the write word while a write is due
+  // Writes go ahead of reads, so the pending flags alone select the word and
+  // the access choice stays off these 64 flip-flops beside the memory.
+  always_ff @(posedge clk) begin
+    if (pending[WRITE_MODES] || pending[WRITE_VECTORS]) begin
+      upnb_write_data <= pending[WRITE_MODES] ? 64'(mode_word) : 64'({left_skip_source, left_vectors});
     end
   end
 
