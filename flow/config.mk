@@ -140,10 +140,11 @@ export MAX_ROUTING_LAYER = Metal5
 # Antennas, fill and detailed routing
 # The router's search passes stop at 8: in run 5 the count stood at about
 # 1,470 from the sixth pass on, beside the overflow that global routing left.
-# Antenna repair follows in up to two rounds, each rerunning the router: in
-# run 17 one round (646 diodes) left 15 nets over the ratio, and a second
-# round runs only while the check still finds one.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Antenna repair follows in up to four rounds, each rerunning the router
+# and each only while the check still finds a net over the ratio. In run 17
+# one round (646 diodes) left 15 nets, and in run 38 two rounds (651 diodes)
+# left 3, one of them the east SRAM clock branch at ratio 614.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 export DETAILED_ROUTE_END_ITERATION = 8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -195,11 +195,14 @@ for {set round 1} {$round <= 2} {incr round} {
 # Repair antennas on the new wires, in up to three rounds
 # The repair's own global route of the nets with new diodes also keeps off
 # the macros' Metal4. One round left one net over the ratio in run 34
-# (u_uprow_luma.read_data[17] on Metal3, 249 against 200 at sign-off).
+# (u_uprow_luma.read_data[17] on Metal3, 249 against 200 at sign-off). With
+# Metal4 closed, that global route overflows at the channels and stopped the
+# stage with GRT-0232 in run 38, so it may leave overflow as the stage's own
+# global routes do, and the detailed route after it resolves the wires.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   puts "ECO: antenna round $round"
   eco_close_macros
-  repair_antennas
+  repair_antennas -allow_congestion
   eco_open_macros
   eco_detailed_route $drc_report
 }
