@@ -12,6 +12,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(LAYER_RC_TCL)
 source [file join [file dirname [info script]] eco_sizing.tcl]
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
 
 # Time the SRAM clock pins on the built tree
 # A database whose SDC was written before the fix in the tree stage (run 17
@@ -82,6 +83,10 @@ pin_access
 # Each global_route call sets its pass count and congestion allowance anew
 set incremental_args {-congestion_iterations 5 -allow_congestion}
 global_route -start_incremental {*}$incremental_args
+
+# Bring the early port registers toward the mean
+set port_delays [eco_port_leaf_delays 0.15 3 sg13g2_buf_2]
+puts "ECO: $port_delays clock buffers in front of early port leaves"
 
 # Repair setup, then hold, on the read extraction
 # Setup keeps a margin (ECO_SETUP_MARGIN) for the rerouted wires of resized

@@ -237,3 +237,105 @@ proc eco_hold_delays {hold_margin setup_margin delay_cell} {
   }
   return $count
 }
+
+# Delay the leaves of early port registers
+# Port budgets count from the mean register arrival, and a port register may
+# sit at most 214 ps from it. The tree stage balances the ports on the
+# placement estimate, which misjudged them once routed: in run 38 the tree
+# stage read the ent_tdata registers 0.114 ns late on average and the
+# rec_tdata ones 0.038 ns early, and sign-off's extraction read them 0.213
+# and 0.295 ns early (233 ports beyond 214 ps). Here the offsets are read on
+# the extraction, as the midpoint of the derated arrivals, and each leaf that
+# clocks a port register more than the limit early gets a buffer in front of
+# its driver, round by round, until none is left or the rounds run out.
+proc eco_port_leaf_delays {limit rounds master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inserted 0
+  set index 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set middle [dict create]
+    set sum 0.0
+    foreach pin [get_pins [all_registers -clock_pins -clock [get_clocks clk]]] {
+      set cell_master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match RM_IHPSG13_* $cell_master] || [string match sg13g2_slgcp* $cell_master]} {
+        continue
+      }
+      set value [expr {[get_property $pin arrival_max_rise] / 1.05}]
+      dict set middle [get_full_name $pin] $value
+      set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [dict size $middle]}]
+    set early_leaves [dict create]
+    set worst 0.0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set skip 0
+      foreach pattern $::port_register_skipped {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      if {$skip} {
+        continue
+      }
+      set net [$bterm getNet]
+      set flops [expr {[$bterm getIoType] eq "INPUT" ? [first_flops $net] : [driving_flop $net]}]
+      foreach flop $flops {
+        if {![is_flop $flop]} {
+          continue
+        }
+        set pin_name "[$flop getName]/CLK"
+        if {![dict exists $middle $pin_name]} {
+          continue
+        }
+        set offset [expr {[dict get $middle $pin_name] - $mean}]
+        set worst [expr {min($worst, $offset)}]
+        if {$offset >= -$limit} {
+          continue
+        }
+        set leaf_name [[[$flop findITerm CLK] getNet] getName]
+        if {![dict exists $early_leaves $leaf_name] || $offset < [dict get $early_leaves $leaf_name]} {
+          dict set early_leaves $leaf_name $offset
+        }
+      }
+    }
+    puts [format "ECO: port registers, round %d: mean %.3f ns, worst %+.3f ns, %d leaves over %.3f ns early" \
+      $round $mean $worst [dict size $early_leaves] $limit]
+    if {[dict size $early_leaves] == 0} {
+      break
+    }
+    dict for {leaf_name offset} $early_leaves {
+      set driver ""
+      foreach iterm [[$block findNet $leaf_name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        puts [format "ECO: leaf %s is %.3f ns early but has no buffer driver, left as it is" $leaf_name $offset]
+        continue
+      }
+      while {[$block findInst eco_port_delay_$index] ne "NULL"} {
+        incr index
+      }
+      set name eco_port_delay_$index
+      set delay [odb::dbInst_create $block $master $name]
+      set delay_net [odb::dbNet_create $block ${name}_out]
+      $delay_net setSigType CLOCK
+      set driver_input [$driver findITerm A]
+      set parent_net [$driver_input getNet]
+      $driver_input disconnect
+      [$delay findITerm A] connect $parent_net
+      [$delay findITerm X] connect $delay_net
+      $driver_input connect $delay_net
+      $delay setLocation {*}[$driver getLocation]
+      $delay setPlacementStatus PLACED
+      incr inserted
+    }
+  }
+  return $inserted
+}
