@@ -84,23 +84,25 @@ module mdu_level_buffer (
   logic [BUFFERS-1:0][2:0]     block;
   logic [BUFFERS-1:0]          memory;
   logic [BUFFERS-1:0]          field;
-  logic [BUFFERS-1:0][BUFFERS-1:0] older;
+  logic [BUFFERS*BUFFERS-1:0]  older;
   logic [3:0]                  unstored;
   logic signed [11:0]          level [BUFFERS][64];
-  logic [BUFFERS-1:0][63:0]    nonzero;
+  logic [63:0]                 nonzero [BUFFERS];
 
   assign available       = occupied != 3'b111;
   assign allocate_buffer = !occupied[0] ? 2'd0 : !occupied[1] ? 2'd1 : 2'd2;
 
   // Pick the oldest buffer of a set
-  // older[a][b] is set while buffer a was allocated before buffer b.
+  // Bit BUFFERS * a + b of older is set while buffer a was allocated before
+  // buffer b. The order is kept flat because Icarus Verilog takes no two
+  // variable indexes into a packed array.
   function automatic logic [BUFFERS-1:0] oldest_of(input logic [BUFFERS-1:0] candidates,
-                                                   input logic [BUFFERS-1:0][BUFFERS-1:0] order);
+                                                   input logic [BUFFERS*BUFFERS-1:0] order);
     logic [BUFFERS-1:0] result;
     for (int b = 0; b < BUFFERS; b++) begin
       result[b] = candidates[b];
       for (int other = 0; other < BUFFERS; other++) begin
-        if (other != b && candidates[other] && order[other][b]) begin
+        if (other != b && candidates[other] && order[BUFFERS * other + b]) begin
           result[b] = 1'b0;
         end
       end
@@ -123,15 +125,17 @@ module mdu_level_buffer (
   endfunction
 
   // Register the row and its decoded write enables
-  logic [BUFFERS-1:0][7:0] write_enable;
+  logic [7:0]              write_enable [BUFFERS];
   logic signed [11:0]      write_level [8];
   logic                    write_last;
   logic [1:0]              write_buffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable <= '0;
-      write_last   <= 1'b0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        write_enable[b] <= 8'd0;
+      end
+      write_last <= 1'b0;
     end else begin
       for (int b = 0; b < BUFFERS; b++) begin
         for (int v = 0; v < 8; v++) begin
@@ -151,28 +155,26 @@ module mdu_level_buffer (
     end
   end
 
-  // Write each row into its scan positions
-  // A buffer's enables are copied out before the row is selected, because
-  // Icarus Verilog takes no further select behind a variable packed index.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BUFFERS; b++) begin
-      logic [7:0] row_enable;
-      row_enable = write_enable[b];
-      for (int n = 0; n < 64; n++) begin
-        logic [5:0] raster;
-        raster = raster_of(field[b], 6'(n));
-        if (row_enable[raster[5:3]]) begin
-          level[b][n] <= write_level[raster[2:0]];
-        end
-      end
+  // Write each row into its scan positions, with a nonzero flag per level
+  // The flags are tested on the registered row, so that the estimators'
+  // mask is a select of flip-flops.
+  logic [7:0] write_nonzero;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      write_nonzero[u] = write_level[u] != 12'sd0;
     end
   end
 
-  // Mark the nonzero levels
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS; b++) begin
       for (int n = 0; n < 64; n++) begin
-        nonzero[b][n] = level[b][n] != 12'sd0;
+        logic [5:0] raster;
+        raster = raster_of(field[b], 6'(n));
+        if (write_enable[b][raster[5:3]]) begin
+          level[b][n]   <= write_level[raster[2:0]];
+          nonzero[b][n] <= write_nonzero[raster[2:0]];
+        end
       end
     end
   end
@@ -399,8 +401,8 @@ module mdu_level_buffer (
         written[allocate_buffer]      <= 1'b0;
         estimated[allocate_buffer]    <= 1'b0;
         for (int other = 0; other < BUFFERS; other++) begin
-          older[allocate_buffer][other] <= 1'b0;
-          older[other][allocate_buffer] <= other != int'(allocate_buffer);
+          older[BUFFERS * int'(allocate_buffer) + other] <= 1'b0;
+          older[BUFFERS * other + int'(allocate_buffer)] <= other != int'(allocate_buffer);
         end
       end
       if (write_last) begin
