@@ -263,10 +263,23 @@ module mdu_level_buffer (
     end
   end
 
+  // Register which estimator reads each buffer
+  logic [BUFFERS-1:0] read_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first <= '0;
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        read_first[b] <= (holding[0] || take[0]) && take_buffer[0] == 2'(b);
+      end
+    end
+  end
+
   // Read each buffer for the estimator on it and register the level
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
-      read_index[b] = (est_valid[0] && estimate_buffer[0] == 2'(b)) ? est_index[0] : est_index[1];
+      read_index[b] = read_first[b] ? est_index[0] : est_index[1];
       read_level[b] = level[b][read_index[b]];
     end
     for (int k = 0; k < 2; k++) begin
@@ -291,7 +304,6 @@ module mdu_level_buffer (
   logic [BUFFERS-1:0]      summarized;
   logic [BUFFERS-1:0][4:0] last_word;
   logic [BUFFERS-1:0]      coded;
-  logic [BUFFERS-1:0]      unissued;
   logic [1:0]              issue_buffer;
   logic                    issue_active;
   logic [4:0]      word;
@@ -301,6 +313,9 @@ module mdu_level_buffer (
   logic            request_last;
   logic            issue_last;
   logic            any_level;
+  logic [BUFFERS-1:0] issued_now;
+  logic [BUFFERS-1:0] written_now;
+  logic [BUFFERS-1:0] free;
 
   // Summarize each full buffer a cycle after its last row
   // The last word and whether any level is nonzero are registered, which
@@ -323,12 +338,57 @@ module mdu_level_buffer (
     end
   end
 
+  // Choose the buffer to issue from a cycle ahead
+  // The oldest unissued buffer is taken from the next state of the buffers
+  // and registered, also one-hot for the data select, so that the write word
+  // is a 32:1 select of flip-flops per buffer. An allocation changes the
+  // order only against the new buffer, which is not summarized yet.
+  logic [BUFFERS-1:0] allocated_now;
+  logic [BUFFERS-1:0] occupied_next;
+  logic [BUFFERS-1:0] summarized_next;
+  logic [BUFFERS-1:0] issued_next;
+  logic [BUFFERS-1:0] unissued_next;
+  logic [BUFFERS-1:0] issue_select_next;
+  logic [BUFFERS-1:0] issue_select;
+
   always_comb begin
-    unissued     = occupied & summarized & ~issued;
-    issue_buffer = index_of(oldest_of(unissued, older));
-    issue_active = unissued != 3'b000;
-    any_level    = coded[issue_buffer];
-    issue_last   = word == last_word[issue_buffer];
+    for (int b = 0; b < BUFFERS; b++) begin
+      allocated_now[b] = allocate && allocate_buffer == 2'(b);
+    end
+    occupied_next     = (occupied | allocated_now) & ~free;
+    summarized_next   = (summarized & ~allocated_now) | (full & occupied);
+    issued_next       = (issued & ~allocated_now) | issued_now;
+    unissued_next     = occupied_next & summarized_next & ~issued_next;
+    issue_select_next = oldest_of(unissued_next, older);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_select <= '0;
+      issue_buffer <= 2'd0;
+      issue_active <= 1'b0;
+    end else begin
+      issue_select <= issue_select_next;
+      issue_buffer <= index_of(issue_select_next);
+      issue_active <= unissued_next != 3'b000;
+    end
+  end
+
+  always_comb begin
+    any_level  = coded[issue_buffer];
+    issue_last = word == last_word[issue_buffer];
+  end
+
+  // Select the word of the issuing buffer
+  logic [31:0] issue_data;
+
+  always_comb begin
+    issue_data = 32'd0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (issue_select[b]) begin
+        issue_data = issue_data | {16'(level[b][{word, 1'b1}]), 16'(level[b][{word, 1'b0}])};
+      end
+    end
   end
 
   assign issue = issue_active && any_level && !ent_busy[memory[issue_buffer]] && (!request_valid || lvl_grant);
@@ -337,7 +397,7 @@ module mdu_level_buffer (
     if (issue) begin
       lvl_select     <= memory[issue_buffer];
       lvl_address    <= {block[issue_buffer], word};
-      lvl_write_data <= {16'(level[issue_buffer][{word, 1'b1}]), 16'(level[issue_buffer][{word, 1'b0}])};
+      lvl_write_data <= issue_data;
       request_buffer <= issue_buffer;
       request_last   <= issue_last;
     end
@@ -367,10 +427,6 @@ module mdu_level_buffer (
   end
 
   // Track each buffer through its block's life
-  logic [BUFFERS-1:0] issued_now;
-  logic [BUFFERS-1:0] written_now;
-  logic [BUFFERS-1:0] free;
-
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       issued_now[b]    = issue_buffer == 2'(b) && issue_active &&
@@ -392,12 +448,12 @@ module mdu_level_buffer (
       older        <= '0;
       unstored     <= 4'd0;
     end else begin
-      unstored <= unstored + 4'(allocate) - 4'(block_stored);
+      unstored   <= unstored + 4'(allocate) - 4'(block_stored);
+      occupied   <= occupied_next;
+      summarized <= summarized_next;
+      issued     <= issued_next;
       if (allocate) begin
-        occupied[allocate_buffer]     <= 1'b1;
         full[allocate_buffer]         <= 1'b0;
-        issued[allocate_buffer]       <= 1'b0;
-        summarized[allocate_buffer]   <= 1'b0;
         written[allocate_buffer]      <= 1'b0;
         estimated[allocate_buffer]    <= 1'b0;
         for (int other = 0; other < BUFFERS; other++) begin
@@ -409,15 +465,6 @@ module mdu_level_buffer (
         full[write_buffer] <= 1'b1;
       end
       for (int b = 0; b < BUFFERS; b++) begin
-        if (full[b] && occupied[b]) begin
-          summarized[b] <= 1'b1;
-        end
-        if (free[b]) begin
-          occupied[b] <= 1'b0;
-        end
-        if (issued_now[b]) begin
-          issued[b] <= 1'b1;
-        end
         if (written_now[b]) begin
           written[b] <= 1'b1;
         end
