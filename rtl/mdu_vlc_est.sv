@@ -103,25 +103,48 @@ module mdu_vlc_est (
     return (value & (value - 8'd1)) == 8'd0;
   endfunction
 
-  // Find the highest nonzero position left, first its group of eight
+  // Find the highest nonzero position left
+  // Every group of eight is encoded at once and the highest nonempty group
+  // then picks its result, so that no select waits for the group number.
+  logic [7:0]      group_top;
+  logic [7:0][2:0] group_offset;
+  logic [7:0]      group_single;
+  logic [63:0]     kept;
+
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      group_any[g] = scan[8 * g +: 8] != 8'd0;
+      group_any[g]    = scan[8 * g +: 8] != 8'd0;
+      group_offset[g] = highest_of_eight(scan[8 * g +: 8]);
+      group_single[g] = at_most_one(scan[8 * g +: 8]);
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_top[g] = group_any[g] && (group_any >> (g + 1)) == 8'd0;
     end
   end
 
-  assign found    = group_any != 8'd0;
-  assign group    = highest_of_eight(group_any);
-  assign offset   = highest_of_eight(scan[8 * group +: 8]);
+  assign found = group_any != 8'd0;
+  assign group = highest_of_eight(group_any);
+
+  always_comb begin
+    offset = 3'd0;
+    for (int g = 0; g < 8; g++) begin
+      offset = offset | (group_top[g] ? group_offset[g] : 3'd0);
+    end
+  end
+
   assign position = {group, offset};
 
   // Spot the last position without waiting for the cleared mask
-  assign found_last = at_most_one(group_any) & at_most_one(scan[8 * group +: 8]);
+  assign found_last = at_most_one(group_any) & ((group_top & group_single) != 8'd0);
 
+  // Clear the highest set bit
   always_comb begin
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      remaining_next[bit_index] = scan[bit_index] & (6'(bit_index) != position);
+    for (int g = 0; g < 8; g++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        kept[8 * g + bit_index] = !group_top[g] || (scan[8 * g +: 8] >> (bit_index + 1)) != 8'd0;
+      end
     end
+    remaining_next = scan & kept;
   end
 
   // Walk the mask from the top, one position a cycle
