@@ -380,13 +380,22 @@ module mdu_level_buffer (
   end
 
   // Select the word of the issuing buffer
+  // The word number is also kept one-hot, so that the select is an AND-OR
+  // of flip-flops and no decoder of the word number drives every level. Bit
+  // 0 is stored inverted, so that every flip-flop clears to zero.
+  logic [31:0] word_hot;
+  logic [31:0] word_select;
   logic [31:0] issue_data;
+
+  assign word_select = word_hot ^ 32'd1;
 
   always_comb begin
     issue_data = 32'd0;
     for (int b = 0; b < BUFFERS; b++) begin
-      if (issue_select[b]) begin
-        issue_data = issue_data | {16'(level[b][{word, 1'b1}]), 16'(level[b][{word, 1'b0}])};
+      for (int j = 0; j < 32; j++) begin
+        if (issue_select[b] && word_select[j]) begin
+          issue_data = issue_data | {16'(level[b][2 * j + 1]), 16'(level[b][2 * j])};
+        end
       end
     end
   end
@@ -417,11 +426,13 @@ module mdu_level_buffer (
       request_valid <= 1'b0;
       lvl_req       <= 1'b0;
       word          <= 5'd0;
+      word_hot      <= 32'd0;
     end else begin
       request_valid <= request_valid_next;
       lvl_req       <= request_valid_next && !ent_busy[select_next];
       if (issue) begin
-        word <= issue_last ? 5'd0 : word + 5'd1;
+        word        <= issue_last ? 5'd0 : word + 5'd1;
+        word_hot    <= (issue_last ? 32'd1 : {word_select[30:0], word_select[31]}) ^ 32'd1;
       end
     end
   end
