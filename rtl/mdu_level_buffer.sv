@@ -84,23 +84,25 @@ module mdu_level_buffer (
   logic [BUFFERS-1:0][2:0]     block;
   logic [BUFFERS-1:0]          memory;
   logic [BUFFERS-1:0]          field;
-  logic [BUFFERS-1:0][BUFFERS-1:0] older;
+  logic [BUFFERS*BUFFERS-1:0]  older;
   logic [3:0]                  unstored;
   logic signed [11:0]          level [BUFFERS][64];
-  logic [BUFFERS-1:0][63:0]    nonzero;
+  logic [63:0]                 nonzero [BUFFERS];
 
   assign available       = occupied != 3'b111;
   assign allocate_buffer = !occupied[0] ? 2'd0 : !occupied[1] ? 2'd1 : 2'd2;
 
   // Pick the oldest buffer of a set
-  // older[a][b] is set while buffer a was allocated before buffer b.
+  // Bit BUFFERS * a + b of older is set while buffer a was allocated before
+  // buffer b. The order is kept flat because Icarus Verilog takes no two
+  // variable indexes into a packed array.
   function automatic logic [BUFFERS-1:0] oldest_of(input logic [BUFFERS-1:0] candidates,
-                                                   input logic [BUFFERS-1:0][BUFFERS-1:0] order);
+                                                   input logic [BUFFERS*BUFFERS-1:0] order);
     logic [BUFFERS-1:0] result;
     for (int b = 0; b < BUFFERS; b++) begin
       result[b] = candidates[b];
       for (int other = 0; other < BUFFERS; other++) begin
-        if (other != b && candidates[other] && order[other][b]) begin
+        if (other != b && candidates[other] && order[BUFFERS * other + b]) begin
           result[b] = 1'b0;
         end
       end
@@ -123,15 +125,17 @@ module mdu_level_buffer (
   endfunction
 
   // Register the row and its decoded write enables
-  logic [BUFFERS-1:0][7:0] write_enable;
+  logic [7:0]              write_enable [BUFFERS];
   logic signed [11:0]      write_level [8];
   logic                    write_last;
   logic [1:0]              write_buffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable <= '0;
-      write_last   <= 1'b0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        write_enable[b] <= 8'd0;
+      end
+      write_last <= 1'b0;
     end else begin
       for (int b = 0; b < BUFFERS; b++) begin
         for (int v = 0; v < 8; v++) begin
@@ -151,28 +155,26 @@ module mdu_level_buffer (
     end
   end
 
-  // Write each row into its scan positions
-  // A buffer's enables are copied out before the row is selected, because
-  // Icarus Verilog takes no further select behind a variable packed index.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BUFFERS; b++) begin
-      logic [7:0] row_enable;
-      row_enable = write_enable[b];
-      for (int n = 0; n < 64; n++) begin
-        logic [5:0] raster;
-        raster = raster_of(field[b], 6'(n));
-        if (row_enable[raster[5:3]]) begin
-          level[b][n] <= write_level[raster[2:0]];
-        end
-      end
+  // Write each row into its scan positions, with a nonzero flag per level
+  // The flags are tested on the registered row, so that the estimators'
+  // mask is a select of flip-flops.
+  logic [7:0] write_nonzero;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      write_nonzero[u] = write_level[u] != 12'sd0;
     end
   end
 
-  // Mark the nonzero levels
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS; b++) begin
       for (int n = 0; n < 64; n++) begin
-        nonzero[b][n] = level[b][n] != 12'sd0;
+        logic [5:0] raster;
+        raster = raster_of(field[b], 6'(n));
+        if (write_enable[b][raster[5:3]]) begin
+          level[b][n]   <= write_level[raster[2:0]];
+          nonzero[b][n] <= write_nonzero[raster[2:0]];
+        end
       end
     end
   end
@@ -261,10 +263,23 @@ module mdu_level_buffer (
     end
   end
 
+  // Register which estimator reads each buffer
+  logic [BUFFERS-1:0] read_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first <= '0;
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        read_first[b] <= (holding[0] || take[0]) && take_buffer[0] == 2'(b);
+      end
+    end
+  end
+
   // Read each buffer for the estimator on it and register the level
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
-      read_index[b] = (est_valid[0] && estimate_buffer[0] == 2'(b)) ? est_index[0] : est_index[1];
+      read_index[b] = read_first[b] ? est_index[0] : est_index[1];
       read_level[b] = level[b][read_index[b]];
     end
     for (int k = 0; k < 2; k++) begin
@@ -289,7 +304,6 @@ module mdu_level_buffer (
   logic [BUFFERS-1:0]      summarized;
   logic [BUFFERS-1:0][4:0] last_word;
   logic [BUFFERS-1:0]      coded;
-  logic [BUFFERS-1:0]      unissued;
   logic [1:0]              issue_buffer;
   logic                    issue_active;
   logic [4:0]      word;
@@ -299,6 +313,9 @@ module mdu_level_buffer (
   logic            request_last;
   logic            issue_last;
   logic            any_level;
+  logic [BUFFERS-1:0] issued_now;
+  logic [BUFFERS-1:0] written_now;
+  logic [BUFFERS-1:0] free;
 
   // Summarize each full buffer a cycle after its last row
   // The last word and whether any level is nonzero are registered, which
@@ -321,12 +338,66 @@ module mdu_level_buffer (
     end
   end
 
+  // Choose the buffer to issue from a cycle ahead
+  // The oldest unissued buffer is taken from the next state of the buffers
+  // and registered, also one-hot for the data select, so that the write word
+  // is a 32:1 select of flip-flops per buffer. An allocation changes the
+  // order only against the new buffer, which is not summarized yet.
+  logic [BUFFERS-1:0] allocated_now;
+  logic [BUFFERS-1:0] occupied_next;
+  logic [BUFFERS-1:0] summarized_next;
+  logic [BUFFERS-1:0] issued_next;
+  logic [BUFFERS-1:0] unissued_next;
+  logic [BUFFERS-1:0] issue_select_next;
+  logic [BUFFERS-1:0] issue_select;
+
   always_comb begin
-    unissued     = occupied & summarized & ~issued;
-    issue_buffer = index_of(oldest_of(unissued, older));
-    issue_active = unissued != 3'b000;
-    any_level    = coded[issue_buffer];
-    issue_last   = word == last_word[issue_buffer];
+    for (int b = 0; b < BUFFERS; b++) begin
+      allocated_now[b] = allocate && allocate_buffer == 2'(b);
+    end
+    occupied_next     = (occupied | allocated_now) & ~free;
+    summarized_next   = (summarized & ~allocated_now) | (full & occupied);
+    issued_next       = (issued & ~allocated_now) | issued_now;
+    unissued_next     = occupied_next & summarized_next & ~issued_next;
+    issue_select_next = oldest_of(unissued_next, older);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_select <= '0;
+      issue_buffer <= 2'd0;
+      issue_active <= 1'b0;
+    end else begin
+      issue_select <= issue_select_next;
+      issue_buffer <= index_of(issue_select_next);
+      issue_active <= unissued_next != 3'b000;
+    end
+  end
+
+  always_comb begin
+    any_level  = coded[issue_buffer];
+    issue_last = word == last_word[issue_buffer];
+  end
+
+  // Select the word of the issuing buffer
+  // The word number is also kept one-hot, so that the select is an AND-OR
+  // of flip-flops and no decoder of the word number drives every level. Bit
+  // 0 is stored inverted, so that every flip-flop clears to zero.
+  logic [31:0] word_hot;
+  logic [31:0] word_select;
+  logic [31:0] issue_data;
+
+  assign word_select = word_hot ^ 32'd1;
+
+  always_comb begin
+    issue_data = 32'd0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      for (int j = 0; j < 32; j++) begin
+        if (issue_select[b] && word_select[j]) begin
+          issue_data = issue_data | {16'(level[b][2 * j + 1]), 16'(level[b][2 * j])};
+        end
+      end
+    end
   end
 
   assign issue = issue_active && any_level && !ent_busy[memory[issue_buffer]] && (!request_valid || lvl_grant);
@@ -335,7 +406,7 @@ module mdu_level_buffer (
     if (issue) begin
       lvl_select     <= memory[issue_buffer];
       lvl_address    <= {block[issue_buffer], word};
-      lvl_write_data <= {16'(level[issue_buffer][{word, 1'b1}]), 16'(level[issue_buffer][{word, 1'b0}])};
+      lvl_write_data <= issue_data;
       request_buffer <= issue_buffer;
       request_last   <= issue_last;
     end
@@ -355,20 +426,18 @@ module mdu_level_buffer (
       request_valid <= 1'b0;
       lvl_req       <= 1'b0;
       word          <= 5'd0;
+      word_hot      <= 32'd0;
     end else begin
       request_valid <= request_valid_next;
       lvl_req       <= request_valid_next && !ent_busy[select_next];
       if (issue) begin
-        word <= issue_last ? 5'd0 : word + 5'd1;
+        word        <= issue_last ? 5'd0 : word + 5'd1;
+        word_hot    <= (issue_last ? 32'd1 : {word_select[30:0], word_select[31]}) ^ 32'd1;
       end
     end
   end
 
   // Track each buffer through its block's life
-  logic [BUFFERS-1:0] issued_now;
-  logic [BUFFERS-1:0] written_now;
-  logic [BUFFERS-1:0] free;
-
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       issued_now[b]    = issue_buffer == 2'(b) && issue_active &&
@@ -390,32 +459,23 @@ module mdu_level_buffer (
       older        <= '0;
       unstored     <= 4'd0;
     end else begin
-      unstored <= unstored + 4'(allocate) - 4'(block_stored);
+      unstored   <= unstored + 4'(allocate) - 4'(block_stored);
+      occupied   <= occupied_next;
+      summarized <= summarized_next;
+      issued     <= issued_next;
       if (allocate) begin
-        occupied[allocate_buffer]     <= 1'b1;
         full[allocate_buffer]         <= 1'b0;
-        issued[allocate_buffer]       <= 1'b0;
-        summarized[allocate_buffer]   <= 1'b0;
         written[allocate_buffer]      <= 1'b0;
         estimated[allocate_buffer]    <= 1'b0;
         for (int other = 0; other < BUFFERS; other++) begin
-          older[allocate_buffer][other] <= 1'b0;
-          older[other][allocate_buffer] <= other != int'(allocate_buffer);
+          older[BUFFERS * int'(allocate_buffer) + other] <= 1'b0;
+          older[BUFFERS * other + int'(allocate_buffer)] <= other != int'(allocate_buffer);
         end
       end
       if (write_last) begin
         full[write_buffer] <= 1'b1;
       end
       for (int b = 0; b < BUFFERS; b++) begin
-        if (full[b] && occupied[b]) begin
-          summarized[b] <= 1'b1;
-        end
-        if (free[b]) begin
-          occupied[b] <= 1'b0;
-        end
-        if (issued_now[b]) begin
-          issued[b] <= 1'b1;
-        end
         if (written_now[b]) begin
           written[b] <= 1'b1;
         end
