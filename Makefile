@@ -156,6 +156,13 @@ sim-scan-shift:
 check-turnaround:
 	TURNAROUND_WORK=$(WORK_HOME)/turnaround scripts/check_turnaround.sh
 
+# Rate at five intra lanes on the all-noise rows at QP 0, P and symmetric B,
+# each held to 640 cycles a macroblock by the bench's dense test
+.PHONY: check-rate-five-lanes
+check-rate-five-lanes:
+	BENCH_INTRA_LANES=5 BENCH_BUILD=$(WORK_HOME)/bench_five_lanes BENCH_JOBS=$(NUM_CORES) \
+	  tb/run_bench.sh "+test=dense +case=noise_p" "+test=dense +case=noise_b_symmetric"
+
 # No flip-flop of the RTL cleared asynchronously by the other clock domain's reset
 RESET_DOMAIN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -165,7 +172,8 @@ check-reset-domains:
 # Every project check, each run to its end
 project-checks:
 	@failed=0; \
-	for target in check-clock-tree check-ir check-pins sim-x-reset sim-scan-shift check-turnaround check-reset-domains; do \
+	for target in check-clock-tree check-ir check-pins sim-x-reset sim-scan-shift check-turnaround check-rate-five-lanes \
+	              check-reset-domains; do \
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "project checks: $$failed failed"; \

@@ -945,6 +945,25 @@ def noise_series():
     return writers
 
 
+def case_noise_p():
+    """One P row at QP 0 whose source and candidates are all random 8-bit noise."""
+    return dense_writer("noise_p", 9109, 0)
+
+
+def case_noise_b_symmetric():
+    """One B row at QP 0 of random 8-bit noise, every candidate symmetric."""
+    rng = random.Random(9209)
+    writer = CaseWriter("noise_b_symmetric")
+    writer.start_picture()
+    for mb_x, mb_y in picture_positions(model.PICTURE_WIDTH_MB):
+        header = writer.header(0, model.PIC_B, 0, mb_x, mb_y)
+        planes = noise_planes(rng)
+        candidates = [{"shape": model.SHAPE_SYMMETRIC, "motions": random_motion(rng, model.PIC_B, 1, 24),
+                       "planes": noise_planes(rng)} for _ in range(8)]
+        writer.macroblock(header, planes, candidates)
+    return writer
+
+
 def case_intra_few():
     rng = random.Random(2002)
     writer = CaseWriter("intra_few")
@@ -1814,7 +1833,7 @@ def main():
                                                                     writer.stats["pairs"]))
         return 0
     builders = (case_workload, case_intra_few, case_mixed, case_reset_pictures, case_settings,
-                case_neighbours, case_near_ties, case_skip)
+                case_neighbours, case_near_ties, case_skip, case_noise_p, case_noise_b_symmetric)
     if arguments.only:
         builders = [builder for builder in builders if builder.__name__[len("case_"):] in arguments.only]
     coverage = Coverage()

@@ -32,6 +32,7 @@ signoff_step() {
 
 step "model self-checks" python3 -m unittest discover -s model
 step "luma turnaround, loop and intra search unit testbenches" make --no-print-directory check-turnaround
+step "rate at five intra lanes, all-noise rows" make --no-print-directory check-rate-five-lanes
 step "reset domains of the RTL" make --no-print-directory check-reset-domains
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8

@@ -9,7 +9,9 @@ usage() {
   echo "  BENCH_BUILD sets the scratch folder (default build/bench), BENCH_JOBS the build jobs (default 2),"
   echo "  BENCH_ALL_RTL=1 adds every rtl/*.sv that design.json does not list,"
   echo "  BENCH_CASES reads the vectors from another folder than tests/cases,"
-  echo "  and BENCH_TIMEOUT stops a run after that many seconds (default 120)."
+  echo "  BENCH_TIMEOUT stops a run after that many seconds (default 120),"
+  echo "  and BENCH_INTRA_LANES builds the unit with that many intra lanes instead of the default of rtl/mdu.sv."
+  echo "  A RUN that starts with + is passed as it stands (\"+test=dense +case=noise_p\")."
 }
 if [ "${1:-}" = "-h" ]; then
   usage
@@ -46,6 +48,23 @@ if [ "${BENCH_ALL_RTL:-0}" = 1 ]; then
   done
 fi
 
+# Build another lane count from a copy of the top level, since Verilator
+# sets parameters of the testbench's top module only
+if [ -n "${BENCH_INTRA_LANES:-}" ]; then
+  mkdir -p "$build/rtl"
+  sed "s/^\(  parameter int INTRA_LANES = \)[0-9][0-9]*\$/\1$BENCH_INTRA_LANES/" "$root/rtl/mdu.sv" > "$build/rtl/mdu.sv"
+  if ! grep -q "^  parameter int INTRA_LANES = $BENCH_INTRA_LANES\$" "$build/rtl/mdu.sv"; then
+    echo "cannot set INTRA_LANES = $BENCH_INTRA_LANES in a copy of rtl/mdu.sv"
+    exit 1
+  fi
+  for index in "${!rtl[@]}"; do
+    if [ "${rtl[$index]}" = "$root/rtl/mdu.sv" ]; then
+      rtl[$index]=$build/rtl/mdu.sv
+    fi
+  done
+  echo "building with INTRA_LANES = $BENCH_INTRA_LANES"
+fi
+
 runs=()
 if [ $# -eq 0 ]; then
   while read -r line; do
@@ -53,7 +72,9 @@ if [ $# -eq 0 ]; then
   done < <(design_field 'd["bench"]["plusargs"]')
 else
   for run in "$@"; do
-    if [ "${run#*:}" != "$run" ]; then
+    if [ "${run#+}" != "$run" ]; then
+      runs+=("$run")
+    elif [ "${run#*:}" != "$run" ]; then
       runs+=("+test=${run%%:*} +seed=${run#*:}")
     else
       runs+=("+test=$run")
