@@ -526,9 +526,10 @@ each macro of a pair: bit 0 the low macro, bit 1 the high one), and holds them
 until a cycle in which ``grant`` is high. That cycle performs the access. Read
 data of a granted read is on the shared ``read_data`` in the second cycle after
 the grant, marked by the client's ``read_valid``. ``u_ctrl`` arbitrates each
-macro separately by fixed priority: the loop, then the intra search, the
-reconstruction output, the candidate input and the source input; for the levels
-memories, the loop's writer before the entropy output.
+macro separately by priority: the loop, then the intra search and the
+candidate input, which take turns while both ask, then the reconstruction
+output and the source input. For the levels memories the loop's writer goes
+before the entropy output.
 
 Transform loop
 ~~~~~~~~~~~~~~

@@ -34,7 +34,7 @@ module mdu_mb_ctrl
   output loop_cmd_t            inter_cmd,
   input  logic                 inter_cmd_ready,
 
-  // Source memory clients, highest priority first
+  // Source memory clients, the loop first and the source input last
   input  logic                 loop_src_req,
   input  logic                 loop_src_write,
   input  logic [5:0]           loop_src_address,
@@ -244,11 +244,28 @@ module mdu_mb_ctrl
   logic [SRC_CLIENTS-1:0]            src_granted;
   logic [SRC_CLIENTS-2:0]            src_read_stage;
   logic [SRC_CLIENTS-2:0]            src_read_done;
+  logic                              inter_turn;
 
-  assign src_request = {src_in_req, inter_src_req, rec_src_req, intra_src_req, loop_src_req};
+  // Alternate the intra search and the candidate reads while both ask. A
+  // fixed order either way costs the rate, since the intra search sets the
+  // pace at three lanes and the comparisons do at five.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inter_turn <= 1'b0;
+    end else if (intra_src_grant) begin
+      inter_turn <= 1'b1;
+    end else if (inter_src_grant) begin
+      inter_turn <= 1'b0;
+    end
+  end
+
+  // Place the reconstruction output's reads after the candidate reads, since
+  // they only feed the output of the previous macroblock
+  assign src_request = {src_in_req, rec_src_req, inter_src_req, intra_src_req & ~(inter_turn & inter_src_req),
+                        loop_src_req};
   assign src_writing = {1'b1, 1'b0, 1'b0, 1'b0, loop_src_write};
   assign src_claim   = {src_in_mask, 2'b11, 2'b11, intra_src_mask, loop_src_mask};
-  assign src_where   = {src_in_address, inter_src_address, rec_src_address, intra_src_address, loop_src_address};
+  assign src_where   = {src_in_address, rec_src_address, inter_src_address, intra_src_address, loop_src_address};
   assign src_data    = {src_in_write_data, 128'd0, 128'd0, 128'd0, loop_src_write_data};
 
   // Grant a client when no higher one wants any of its macros
@@ -287,8 +304,8 @@ module mdu_mb_ctrl
 
   assign loop_src_grant  = src_granted[0];
   assign intra_src_grant = src_granted[1];
-  assign rec_src_grant   = src_granted[2];
-  assign inter_src_grant = src_granted[3];
+  assign inter_src_grant = src_granted[2];
+  assign rec_src_grant   = src_granted[3];
   assign src_in_grant    = src_granted[4];
 
   // Mark source read data two cycles after the grant, the source input only writes
@@ -304,8 +321,8 @@ module mdu_mb_ctrl
 
   assign loop_src_read_valid  = src_read_done[0];
   assign intra_src_read_valid = src_read_done[1];
-  assign rec_src_read_valid   = src_read_done[2];
-  assign inter_src_read_valid = src_read_done[3];
+  assign inter_src_read_valid = src_read_done[2];
+  assign rec_src_read_valid   = src_read_done[3];
 
   // Candidate pair clients in priority order
   logic [CAND_CLIENTS-1:0]           cand_request;

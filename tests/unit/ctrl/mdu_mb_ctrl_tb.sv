@@ -232,6 +232,10 @@ module mdu_mb_ctrl_tb;
   int cand_grants [3];
   int lvl_grants  [2];
   int src_split  = 0;
+  int intra_yielded = 0;
+  localparam int SRC_ORDER [5] = '{0, 1, 3, 2, 4};
+  int intra_first = 0;
+  bit inter_turn = 1'b0;
   int lvl_parallel  = 0;
 
   // Drive random requests, each held until its grant
@@ -336,25 +340,33 @@ module mdu_mb_ctrl_tb;
     end
   end
 
-  // Check each grant against fixed priority and the shadow contents
+  // Check each grant against the priority order and the shadow contents
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      inter_turn = 1'b0;
+    end else begin
       logic [1:0] taken;
       logic [1:0] used;
 
-      // Source pair
+      // Source pair: the loop, the intra search and the candidate reads in
+      // turn, the reconstruction output, then the source input
       taken = 2'b00;
       used  = 2'b00;
-      for (int client = 0; client < 5; client++) begin
+      for (int rank = 0; rank < 5; rank++) begin
+        int client;
+        bit asks;
         bit blocked;
-        blocked = (src_mask[client] & taken) != 2'b00;
+        client = SRC_ORDER[rank];
+        asks = src_req[client] && !(client == 1 && inter_turn && src_req[3]);
+        blocked = !asks || (src_mask[client] & taken) != 2'b00;
         if (src_req[client] && (src_grant[client] == blocked)) begin
-          fail($sformatf("source client %0d grant %0d with higher requests on %b", client, src_grant[client], taken));
+          fail($sformatf("source client %0d grant %0d with higher requests on %b, turn %0d", client, src_grant[client],
+                         taken, inter_turn));
         end
         if (!src_req[client] && src_grant[client]) begin
           fail($sformatf("source client %0d granted without a request", client));
         end
-        if (src_req[client]) begin
+        if (asks) begin
           taken = taken | src_mask[client];
         end
         if (src_grant[client]) begin
@@ -384,6 +396,19 @@ module mdu_mb_ctrl_tb;
       end
       if (used == 2'b11 && $countones(src_grant) > 1) begin
         src_split++;
+      end
+
+      // Follow the turn between the intra search and the candidate reads
+      if (src_req[1] && src_req[3] && src_grant[3]) begin
+        intra_yielded++;
+      end
+      if (src_req[1] && src_req[3] && src_grant[1]) begin
+        intra_first++;
+      end
+      if (src_grant[1]) begin
+        inter_turn = 1'b1;
+      end else if (src_grant[3]) begin
+        inter_turn = 1'b0;
       end
       if (src_mem_enable != used) begin
         fail($sformatf("source macro enables %b for granted macros %b", src_mem_enable, used));
@@ -778,6 +803,11 @@ module mdu_mb_ctrl_tb;
     end
     if (src_grants[4] == 0 || cand_grants[2] == 0 || lvl_grants[1] == 0 || src_split == 0 || lvl_parallel == 0) begin
       fail("a low-priority client or a cycle with two clients on one pair was never seen");
+    end
+    $display("mdu_mb_ctrl_tb: intra and candidate reads both asking, intra first %0d times, candidate first %0d times",
+             intra_first, intra_yielded);
+    if (intra_first == 0 || intra_yielded == 0) begin
+      fail("the intra search and the candidate reads never each won while both asked");
     end
 
     $display("mdu_mb_ctrl_tb: schedule, %0d macroblocks", MACROBLOCKS);
