@@ -36,8 +36,8 @@ after the loop has taken them. The decision follows the last block's walk by
 14 cycles (5 for the estimate's result, 6 for the λ multiply of four bits a
 cycle, and 3 of handover), and is held until the loop's stores of the
 macroblock are in memory. Scene content meets 640 cycles with room to spare.
-A row whose source and candidates are all noise at QP 0 takes 634.3 cycles a
-macroblock (worst 635, commit bfc862d), within 640 by 5 cycles.
+A row whose source and candidates are all noise at QP 0 takes 610.4 cycles a
+macroblock with three lanes and 613.1 with five (commit cacd9e6).
 
 The table gives the average cycles a macroblock in steady state with three
 lanes, the built configuration, at commit bfc862d. Each case is one P row of
@@ -78,13 +78,18 @@ FOLDER`` and run one with ``+test=dense +case=NAME +case_root=FOLDER``.
      - 43, 44, 48, 56
      - 609.7, 609.7, 609.2, 606.9
 
-So 640 cycles hold for every case in the table with three lanes. With five
-lanes, which the requirements also accept, the intra search's reads lengthen
-the candidate-boundary pauses: the workload reads 645 and all-noise content
-at QP 0 644.2 cycles (worst 645), while QP 43 to 56 read 616.9 to 619.7 (RTL
-of 671dc62). The five-lane configuration therefore misses 640 by 5 cycles on
-all-noise content, and the block is built with three. The margin
-is smallest for all-noise content at QP 0 (5 cycles), where the three level
+So 640 cycles hold for every case in the table with three lanes. Five lanes,
+which the requirements also accept, meet 640 on the all-noise rows and the
+workload, the only content run at five lanes. The candidate reads that
+pace the comparisons share the source memories with the intra search, which
+at five lanes reads its rows in a shorter window, so the two take turns while
+both ask and the reconstruction output's reads wait for both. With that
+arbiter (commit cacd9e6) the all-noise rows at QP 0 take 610.4 cycles a
+macroblock with three lanes and 613.1 with five, both as a P row
+(``noise_p``) and as a B row of symmetric candidates
+(``noise_b_symmetric``), and the workload's slowest picture 611 and 614.
+``make check-rate-five-lanes`` holds both rows to 640 at five lanes. The
+margin is smallest for all-noise content at QP 0, where the three level
 buffers and the two estimators set the pace. The rate therefore depends on
 the number of nonzero levels in the best inter's blocks, on the estimators'
 one cycle a level, and on the loop's stores, which the decision waits for.
