@@ -104,7 +104,7 @@ pending rows are those of the commit that adds them. The design is about
 | Clock insertion | at most 2.7 ns | at the slow corner on the extraction: max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, 2.964 ns in run 36, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 36 | open (met in run 25) |
 | SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.001 ns in run 35, 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
 | Port registers | within 214 ps of the mean arrival (R9) | run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | met in runs 26, 27, 30 and 35 |
-| No unknown control output after reset | four-state simulation | none unknown | `scripts/sim_x_reset.sh`, checkouts of 99013d1 and ec9b779 | met |
+| No unknown control output after reset | four-state simulation | none unknown in 1,106 samples | `scripts/sim_x_reset.sh` in Icarus, RTL of f450ff2 (it could not elaborate the level buffer from 671dc62 to 59a0302) | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off runs of runs 25 and 30, RTL f67cb02 | met |
@@ -315,15 +315,15 @@ with the ihp-sg13g2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in
 
 The test command is `make ci` (`.ci/run` calls it). It runs the model's
 self-checks, the luma turnaround check (`make check-turnaround`), the reset
-domain check (`make check-reset-domains`), `signoff run signoff/mdu.toml
+domain check (`make check-reset-domains`), the rate at five intra lanes
+(`make check-rate-five-lanes`), `signoff run signoff/mdu.toml
 --only lock,design,bench,coverage,mutants`, the flow through global placement
 with its checks, detailed placement, the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a line of passed
 and failed steps. A miss that `signoff/pending` lists stands as open in the
 floorplan check, as in sign-off. The last run of `.ci/run` reported here
-passed in 3,056 s on the landing of 06c7783, before the turnaround and reset
-domain steps were added; the commits since then were not run through it on
-this machine. It takes about an hour on 8 threads, three times the 20 minutes
+passed in 3,788 s on the landing of 59a0302, before the five-lane rate step
+was added; the commits since then were not run through it on this machine. It takes about an hour on 8 threads, three times the 20 minutes
 aimed at, because the flow through placement alone takes about 40 minutes
 at the design's present size. `make script-cases` runs each own check on its
 bad case, which it must fail (run 38's results are in its record).
@@ -342,6 +342,7 @@ bad case, which it must fail (run 38's results are in its record).
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and the GDS |
 | `make project-checks` | the project's own checks: clock tree, IR drop against 32.4 mV, pins and scan shift on the routed database, four-state reset simulation, luma turnaround and reset domains on the RTL |
 | `make check-turnaround` | the loop's latency from its testbench, then the intra search's unit testbench at five and three lanes with that latency, which fails on a luma turnaround above 56 or 66 cycles (about 1 minute) |
+| `make check-rate-five-lanes` | the bench built with `INTRA_LANES` = 5 on the all-noise P and symmetric-B rows at QP 0, which fails above 640 cycles a macroblock |
 | `make check-reset-domains` | `scripts/check_reset_domains.py` on the RTL of `design.json`, which fails on a flip-flop cleared asynchronously by the other clock domain's reset |
 | `make final-picture` | the routed layout picture |
 | `make rc-correlation` | wire capacitance of the routed database, extracted against the flow's global-route estimate, with a fit for each layer (`scripts/rc_correlation.py`) |
