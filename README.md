@@ -340,7 +340,7 @@ bad case, which it must fail (run 38's results are in its record).
 | `make early` | sign-off's early checks on the placed database |
 | `make rtl-synth` | sign-off's `rtl` and `size` checks on the synthesized netlist of `FLOW_VARIANT`, in `build/signoff/rtl_VARIANT` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and the GDS |
-| `make project-checks` | the project's own checks: clock tree, IR drop against 32.4 mV, pins and scan shift on the routed database, four-state reset simulation, luma turnaround and reset domains on the RTL |
+| `make project-checks` | the project's own checks: clock tree, IR drop against 32.4 mV, pins and scan shift on the routed database, four-state reset simulation, luma turnaround, five-lane rate and reset domains on the RTL |
 | `make check-turnaround` | the loop's latency from its testbench, then the intra search's unit testbench at five and three lanes with that latency, which fails on a luma turnaround above 56 or 66 cycles (about 1 minute) |
 | `make check-rate-five-lanes` | the bench built with `INTRA_LANES` = 5 on the all-noise P and symmetric-B rows at QP 0, which fails above 640 cycles a macroblock |
 | `make check-reset-domains` | `scripts/check_reset_domains.py` on the RTL of `design.json`, which fails on a flip-flop cleared asynchronously by the other clock domain's reset |
