@@ -277,8 +277,8 @@ The unit takes the candidates of a macroblock only after it has started that
 macroblock. One beat can be taken before its macroblock has started. It waits
 in the input register, and a core reset loses it. The unit holds
 ``cand_tready`` low at each candidate boundary while it compares the finished
-candidate, for 11 to 19 cycles, longer where other work, such as the intra
-search's reads, takes the source memories. Once the streams are in step, a
+candidate, for 12 cycles, or up to 20 where the intra search or the transform
+loop is using the source or candidate memories. Once the streams are in step, a
 candidate whose ``mb_addr_low``, ``pic_first`` or ``pic_count`` does not match
 the macroblock in process, or whose beat 0 lacks ``first``, is received and
 dropped. A ``first`` in the middle of a candidate

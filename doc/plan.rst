@@ -654,7 +654,7 @@ eight candidates. Cycle numbers count from ``mb_start``.
    * - 224 to 300
      - intra chroma: SAD of four chroma modes over Cb and Cr (16 cycles), then Cb and Cr through the loop back to back
    * - 0 to about 300
-     - inter SATD of eight candidates at 16 pixels a cycle, with a pause of 11 to 19 cycles at each candidate boundary, longer where other work, such as the intra search's reads, takes the source memories
+     - inter SATD of eight candidates at 16 pixels a cycle, with a pause of 12 cycles at each candidate boundary, or up to 20 where the intra search or the transform loop is using the source or candidate memories
    * - 300 to 400
      - best inter's six blocks through the loop, one every 8 cycles while one of the three level buffers is free
    * - behind the loop
