@@ -36,65 +36,74 @@ after the loop has taken them. The decision follows the last block's walk by
 14 cycles (5 for the estimate's result, 6 for the λ multiply of four bits a
 cycle, and 3 of handover), and is held until the loop's stores of the
 macroblock are in memory. Scene content meets 640 cycles with room to spare.
-A row whose source and candidates are all noise at QP 0 takes 610.4 cycles a
-macroblock with three lanes and 613.1 with five (commit cacd9e6).
 
-The table gives the average cycles a macroblock in steady state with three
-lanes, the built configuration, at commit bfc862d. Each case is one P row of
-120 macroblocks with eight candidates each. Each noise case has a random 8-bit
-source and candidates within the given spread of it, and the mixed cases have
-QP 0 to 63 at random, half the macroblocks noise within 12 and half scene
-content. You can write these cases with ``model/gen_cases.py --noise-series
-FOLDER`` and run one with ``+test=dense +case=NAME +case_root=FOLDER``.
+The table gives the average cycles a macroblock in steady state at commit
+f450ff2, with three lanes (the built configuration) and with five. Each case
+is one row of 120 macroblocks with eight candidates each, P unless stated.
+Each noise case has a random 8-bit source and candidates within the given
+spread of it, and the mixed cases have QP 0 to 63 at random, half the
+macroblocks noise within 12 and half scene content. You can write the noise
+and mixed cases with ``model/gen_cases.py --noise-series FOLDER`` and run one
+with ``+test=dense +case=NAME +case_root=FOLDER``. ``noise_p`` and
+``noise_b_symmetric`` are among the test cases, and the all-noise rows of 60
+macroblocks are not part of that series. The workload's figures are the
+bench's rates of single pictures, rounded up.
 
-.. list-table:: Cycles a macroblock by content and QP, three lanes
+.. list-table:: Cycles a macroblock by content and QP
    :header-rows: 1
 
    * - Content
      - QP
-     - Cycles
+     - Three lanes
+     - Five lanes
    * - workload, scene content (picture 0)
      - 22 to 36
-     - 527
+     - 521
+     - 526
    * - source and candidates all noise (workload picture 4)
      - 0
-     - 634.3
+     - 611
+     - 614
+   * - source and candidates all noise, P (``noise_p``) and B with symmetric candidates (``noise_b_symmetric``)
+     - 0
+     - 610.4, 610.4
+     - 613.1, 613.1
    * - noise, candidates within 12
      - 0, 4, 8, 12, 16
-     - 603.8, 594.7, 588.9, 588.8, 588.2
+     - 612.9, 603.4, 593.5, 592.8, 592.2
+     - 611.5, 602.4, 596.9, 596.8, 596.2
    * - noise, candidates within 12
      - 20, 24, 28, 32, 40
-     - 587.7, 586.1, 579.9, 564.8, 513.0
+     - 591.6, 590.1, 583.9, 568.8, 516.0
+     - 595.7, 594.1, 587.9, 572.8, 521.0
    * - noise, candidates within 4
      - 0, 8, 16
-     - 589.1, 587.0, 581.7
+     - 594.7, 591.0, 585.7
+     - 597.1, 595.0, 589.7
    * - noise, candidates within 2
      - 0, 8, 16
-     - 588.2, 580.7, 538.3
+     - 592.2, 584.7, 541.5
+     - 596.2, 588.7, 546.3
    * - mixed, P and B pictures
      - 0 to 63
-     - 548.6, 539.8
-   * - source and candidates all noise, 60 macroblocks (RTL of 671dc62)
+     - 550.2, 542.4
+     - 553.9, 545.8
+   * - source and candidates all noise, 60 macroblocks
      - 43, 44, 48, 56
-     - 609.7, 609.7, 609.2, 606.9
+     - 583.7, 583.7, 583.3, 580.8
+     - 588.1, 588.1, 587.7, 585.2
 
-So 640 cycles hold for every case in the table with three lanes. Five lanes,
-which the requirements also accept, meet 640 on the all-noise rows and the
-workload, the only content run at five lanes. The candidate reads that
-pace the comparisons share the source memories with the intra search, which
-at five lanes reads its rows in a shorter window, so the two take turns while
-both ask and the reconstruction output's reads wait for both. With that
-arbiter (commit cacd9e6) the all-noise rows at QP 0 take 610.4 cycles a
-macroblock with three lanes and 613.1 with five, both as a P row
-(``noise_p``) and as a B row of symmetric candidates
-(``noise_b_symmetric``), and the workload's slowest picture 611 and 614.
-``make check-rate-five-lanes`` holds both rows to 640 at five lanes. The
-margin is smallest for all-noise content at QP 0, where the three level
-buffers and the two estimators set the pace. The rate therefore depends on
-the number of nonzero levels in the best inter's blocks, on the estimators'
-one cycle a level, and on the loop's stores, which the decision waits for.
-The workload run gives the slowest picture's rate as its figure, and the
-sign-off goal holds that figure to 640.
+Every case in the table meets 640 cycles at both lane counts. The candidate
+reads that pace the comparisons share the source memories with the intra
+search, which at five lanes reads its rows in a shorter window, so the two
+take turns while both ask and the reconstruction output's reads wait for
+both. ``make check-rate-five-lanes`` holds the two all-noise rows at QP 0 to
+640 at five lanes. The margin is smallest, about 27 cycles, for noise at QP
+0, where the three level buffers and the two estimators set the pace. The rate
+therefore depends on the number of nonzero levels in the best inter's blocks,
+on the estimators' one cycle a level, and on the loop's stores, which the
+decision waits for. The workload run gives the slowest picture's rate as its
+figure, and the sign-off goal holds that figure to 640.
 
 Function
 --------
