@@ -121,13 +121,13 @@ the others has a directed test, run on the design as it stands.
    * - R18
      - The dense rate was given for three lanes only. At five lanes the intra search's reads lengthen the candidate-boundary pauses to up to 19 cycles, so the inter loop starts later.
      - major
-     - Measured on a five-lane copy of the RTL: 644.2 cycles a macroblock on all-noise content at QP 0 and 645 in the workload, a miss of 5 cycles. The specification says so, and the block is built with three lanes (635 in the workload).
-     - ``+test=workload`` at the built three lanes; the five-lane figure was measured once by hand and is not in the bench.
+     - The intra search and the candidate reads now take turns at the source memories, and the reconstruction output reads after both. All-noise content at QP 0 takes 613.1 cycles a macroblock at five lanes and 610.4 at three, and the workload 614 and 611 (f450ff2).
+     - ``make check-rate-five-lanes`` at five lanes, which failed at 644.4 before the change; ``+test=workload`` at three.
    * - R19
      - The levels-memory writer must read a buffer, but each buffer was said to have one read port, held by its estimator. Read literally, a dense buffer turned over in 108 cycles and the dense rate came to about 662.
      - minor
      - The specification now states the writer's own read path, two levels a word, which writes a block's words while its estimate runs.
-     - The dense picture of ``+test=workload`` (634.3 cycles); the loop unit bench's buffer checks.
+     - The dense picture of ``+test=workload`` (611 cycles at f450ff2); the loop unit bench's buffer checks.
    * - R20
      - A block with no nonzero level has no level to read, so by the text its ``est_done`` never came and its buffer never became free.
      - minor
@@ -147,8 +147,8 @@ found the dense rate, the memory access counts, the decision multiply's
 width, the estimator timing and the turnaround consistent, and no fault in
 output stalls, back-to-back swaps of the levels memories or a QP change
 between macroblocks. It asked for all-noise content at QP 43 to 48, where
-the chroma QP differs from the luma QP: 609.2 to 609.7 cycles a macroblock
-at three lanes.
+the chroma QP differs from the luma QP: 583.3 to 583.7 cycles a macroblock
+at three lanes at f450ff2 (the Rate section of the specification).
 
 The first review found no fault in the macro area (580,476 um2), the L-shaped area,
 the pin counts against the edge lengths, the 56-cycle turnaround count, the

@@ -678,10 +678,8 @@ loop near 460 and the decision near 510.
 
 With dense residuals the estimators, not the loop, set the pace. A buffer
 turns over in about 76 cycles (11 to fill it and 65 to estimate 64 levels),
-and with three buffers a block fills while two are estimated. The workload's
-dense picture (P, QP 0, noise in the source and every candidate) takes 634.3
-cycles a macroblock with three lanes (commit bfc862d), against 731.7 with two
-buffers, the youngest-block rule and the bit-serial multiply (commit 3a688f7).
+and with three buffers a block fills while two are estimated. The rate that
+this gives by content and QP is in the Rate section.
 
 .. list-table:: Accesses in one slot, each macro of a pair
    :header-rows: 1
@@ -1022,7 +1020,7 @@ cycle, and each of them was proved equal to its earlier version with Yosys.
    * - A skip winner's six blocks enter the loop with ``zero_levels``, which makes the prediction their source, and the decision codes the skip with cbp 0 and costs it without cbp or block bits
      - ``+test=skip``: a winning P skip was sent with cbp 0x3F and 129 pair beats, and its reconstruction carried the residual
    * - Either estimator takes a block of either kind; a block's walk starts in the cycle it is taken; a third level buffer; the decision waits for ``stores_done`` in place of the youngest-block rule; λ times the rate four bits a cycle
-     - With noise in the source and candidates at QP 0 the unit took 884 cycles a macroblock against 640 (now 634.3 at three lanes); the review of this change is R17 to R21 of the design review
+     - With noise in the source and candidates at QP 0 the unit took 884 cycles a macroblock against 640 (611 at three lanes and 614 at five in the workload at f450ff2, with the arbiter's turns); the review of this change is R17 to R21 of the design review
 
 Power grid
 ----------

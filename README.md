@@ -80,7 +80,7 @@ pending rows are those of the commit that adds them. The design is about
 |---|---|---|---|---|
 | Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | run 25: -0.291 ns after the tree and its repair, -1.78 ns at global route before repair and -0.56 ns after it; routed: see the sign-off rows | runs 24 and 25 records | open |
 | Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -1.199 ns in run 17 (register-naming synthesis); -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8, 12 and 17 records | open |
-| Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 611 cycles a macroblock in the workload's slowest picture (P, source and candidates all noise at QP 0), worst interval between reconstruction packets 679 (picture 3); the other pictures 521 (P, QP 22 to 36), 542 (B, QP 0 to 63), 606 and 587 (P and B, noise at QP 0 to 12) and 509 (candidates that each beat the last). All-noise rows at QP 0, P and symmetric B: 610.4 at three lanes, 613.1 at five. With five lanes the workload gives 614. All-noise rows at QP 43 to 56: 606.9 to 609.7 (RTL of 671dc62) | bench `+test=workload` and `+test=dense` on `noise_p` and `noise_b_symmetric`, RTL of cacd9e6; five lanes in `make check-rate-five-lanes`, in CI and the project checks; QP 43 to 56 measured once on copies, not in the bench | met in RTL simulation at three and five lanes |
+| Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 611 cycles a macroblock in the workload's slowest picture (P, source and candidates all noise at QP 0), worst interval between reconstruction packets 679 (picture 3); the other pictures 521 (P, QP 22 to 36), 542 (B, QP 0 to 63), 606 and 587 (P and B, noise at QP 0 to 12) and 509 (candidates that each beat the last). All-noise rows at QP 0, P and symmetric B: 610.4 at three lanes, 613.1 at five. With five lanes the workload gives 614. All-noise rows of 60 macroblocks at QP 43 to 56: 580.8 to 583.7. Single macroblocks take up to 679 cycles at three lanes (657 in random P and B rows) and 652 at five; only the average is specified | bench `+test=workload` and `+test=dense` on `noise_p` and `noise_b_symmetric`, RTL of f450ff2 (the specification's Rate section has every row); five lanes in `make check-rate-five-lanes`, in CI and the project checks; the QP 43 to 56 rows were written by hand with the generator's dense-picture function and are not in the bench | met in RTL simulation at three and five lanes |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3, every luma block of the intra search's unit testbench, its loop stand-in set to the 37 cycles that the loop's testbench measures | `make check-turnaround`, in CI and `make signoff`, RTL of 671dc62 | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 54.36% of the frozen L core without buffers in run 38 (RTL 671dc62), whose skip and rate changes added 4.4% of synthesized area; 52.25% in run 17, 52.01% when the outline was frozen (run 5) | `make check-floorplan`, run 38 | open (pending row `floorplan_utilization`), outline kept frozen |
