@@ -967,6 +967,9 @@ module tb_xform_loop;
     end
     $display("tb: %0d blocks in %0d groups from %s", block_count, group_count, folder);
 
+    // Drive the reset high first, so that its fall is an edge in every simulator
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
