@@ -186,19 +186,16 @@ proc eco_reroute {names incremental_args} {
   global_route -end_incremental {*}$incremental_args
   eco_open_macros
 }
-proc eco_reroute_violations {report incremental_args} {
-  for {set round 1} {$round <= 2} {incr round} {
-    set names [eco_violating_nets $report]
-    if {[llength $names] == 0} {
-      break
-    }
-    puts "ECO: reroute $round of [llength $names] nets left in violation: $names"
-    eco_reroute $names $incremental_args
-    eco_detailed_route $report
-  }
-}
 eco_detailed_route $drc_report
-eco_reroute_violations $drc_report $incremental_args
+for {set round 1} {$round <= 2} {incr round} {
+  set names [eco_violating_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "ECO: reroute $round of [llength $names] nets left in violation: $names"
+  eco_reroute $names $incremental_args
+  eco_detailed_route $drc_report
+}
 
 # Repair antennas on the new wires, in up to three rounds
 # The repair's own global route of the nets with new diodes also keeps off
@@ -214,11 +211,6 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   eco_open_macros
   eco_detailed_route $drc_report
 }
-
-# Reroute the nets that the antenna rounds left in violation
-# On run 38's database the round's route left net98656, one of the nets
-# with a new diode, shorted to the supplies on Metal4 (4 shorts).
-eco_reroute_violations $drc_report $incremental_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set left [llength [eco_violating_nets $drc_report]]
 puts "ECO: [expr {$left == 0 ? "no net" : "$left nets"}] left in violation after the detailed route"
