@@ -400,3 +400,13 @@ DRC is the detailed router's count.
      - 0 after two antenna rounds (651 diodes)
      - 326,650 synthesized cells with buffers (153,280 without buffers and ties); 54.43% of the frozen L core placed
      - r37_r38_skip_and_rate.rst
+   * - 39
+     - f450ff2 (run 38's mends with the level buffer's flags and selects in flip-flops, the one-hot priority encoder, the vector predictor's write word, the arbiter's turns; four antenna rounds; ECO stage with port-leaf delays and antenna rounds that allow congestion; make signoff from an empty build folder, 10 threads)
+     - GDS of the eco variant; whole sign-off running at the time of this row
+     - -0.517 after the tree; -3.28 at global route before repair, -0.563 after it; -0.749 routed before the ECO stage (sign-off extraction); -0.393 after the ECO stage's repair on the read extraction
+     - -350.0 after the tree; -399.7 at global route after repair; -23.3 routed before the ECO stage; -2.71 after its repair
+     - -0.120 routed before the ECO stage; +0.030 after its repair
+     - 0
+     - 0 after two antenna rounds (529 diodes), and none after the ECO stage's antenna round (8 diodes)
+     - 324,107 synthesized cells with buffers; 54.46% of the frozen L core
+     - r39_pipelined_mends.rst

@@ -11,20 +11,33 @@ whose northeast corner belongs to motion estimation.
 
 ![Routed layout of run 38 (base variant, make signoff of 671dc62, made by make final-picture)](doc/routed_run38.png)
 
-**Latest run (run 38, `make signoff` of 671dc62 from an empty build folder;
-`runs/r37_r38_skip_and_rate.rst`).** Run 38 lays out, once, the RTL with
-three mends: a P or B skip is now coded with zero levels, cbp 0 and its
-prediction as its reconstruction; the two estimators are shared between intra
-and inter blocks, with a third level buffer, so that dense residuals keep the
-rate (all-noise content at QP 0 takes 634.3 cycles a macroblock, against 884
-before); and the hand-off writes a standalone SDC for each mode with
-propagated clocks and the Liberty models from the functional one. The new
-RTL is 4.4% larger on the frozen outline (utilization 54.43% placed, pending)
-and its timing is worse than run 27's at every stage: -0.575 ns after the
-tree, -0.824 ns at global route after repair with no overflow, and -1.104 ns
-routed on sign-off's extraction (run 27: -0.648 ns), with the estimators'
-mask path at the top (a nonzero test, a three-buffer select and the walk's
-priority encoder in one cycle). Run 38's ECO stage reached -0.652 ns on the read extraction and then stopped in its first antenna round on global-route congestion (GRT-0232), so `make signoff` ended there. The routed base variant was then signed off on its own (`signoff run signoff/mdu.toml -D variant=base -j 8 --record`, from the checkout of 671dc62, which wrote `runs/signoff.csv`): **SIGNOFF FAIL, 25 groups pass; failed are slack** (setup -1.104 ns on 575 endpoints, hold -0.107 ns at the fast corner) **and antenna** (3 nets, worst `sram_clock_east_3_out` at ratio 613.9 against 200); open are size and clocks. Routing, drc, lvs, IR, electrical, gatesim, rtl, equiv, crossings and the rate goal (635) pass. The project checks on the base variant: IR (VDD 18.10 mV, VSS 21.10 mV), pins, scan shift, turnaround and reset domains pass; the clock tree check fails insertion (2.728 ns) and 233 port registers beyond 214 ps; the four-state reset simulation fails because Icarus cannot elaborate the three-buffer level buffer (variable indexes in `mdu_level_buffer.sv`). The hand-off of the base variant (`make handoff FLOW_VARIANT=base`) was written and `make check-handoff` passed on it.
+**Latest run (run 39, `make signoff NUM_CORES=10` of f450ff2 from an empty
+build folder; `runs/r39_pipelined_mends.rst`).** Run 39 lays out, once, the
+skip rule, the dense-residual rate and the hand-off fixes of run 38 together
+with the RTL steps that run 38's sign-off asked for. The level buffer keeps a
+registered nonzero flag per level and drives its estimator and levels-memory
+paths from flip-flops, in a form that Icarus elaborates. The estimators'
+priority encoder codes its eight groups at once. The vector predictor's
+upper-neighbour write word is selected by the pending flags alone. The
+source-memory arbiter lets the intra search and the candidate reads take
+turns, so that five lanes meet the rate (613.1 cycles a macroblock on
+all-noise content at QP 0, 610.4 at three lanes). The flow now runs up to
+four antenna rounds, its ECO stage's antenna rounds allow congestion, and
+that stage delays the clock leaves of early port registers on sign-off's
+extraction. Stage by stage, run 39 is better than run 38: -0.517 ns after
+the tree, -0.563 ns at global route after repair (0 overflow, 873 failing
+endpoints against 1,342), detailed route clean with no antenna net left, and
+on sign-off's extraction the routed base reads setup -0.749 ns (TNS -23.3
+ns, against -1.104 ns and -180.8 ns) and hold -0.120 ns. The ECO stage
+reached setup -0.393 ns (TNS -2.71 ns) and hold +0.030 ns on the read
+extraction, put 8 buffers on early port leaves, and ended its antenna round
+with no net in violation. The whole sign-off of the ECO variant was still
+running when this text was written, so revision A's sign-off verdict on
+f450ff2 is not yet known; `runs/signoff.csv` is still run 38's base variant.
+
+**Run 38 (671dc62), the previous layout.** SIGNOFF FAIL, 25 groups pass;
+slack (setup -1.104 ns on 575 endpoints, hold -0.107 ns) and antenna (3 nets)
+failed, and its ECO stage stopped in its antenna round on GRT-0232.
 
 **The previous layout, run 35 (RTL f67cb02, before the mends).** Run 35 is
 the ECO stage of 73abb14 on run 27's routed database. Every sign-off group
