@@ -9,7 +9,7 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 38 (base variant, make signoff of 671dc62, made by make final-picture)](doc/routed_run38.png)
+![Routed layout of run 39 (eco variant, make signoff of f450ff2, made by make final-picture FLOW_VARIANT=eco)](doc/routed_run39.png)
 
 **Latest run (run 39, `make signoff NUM_CORES=10` of f450ff2 from an empty
 build folder; `runs/r39_pipelined_mends.rst`).** Run 39 lays out, once, the
