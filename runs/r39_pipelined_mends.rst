@@ -90,3 +90,69 @@ with ``-allow_congestion`` (15 diodes, no antenna net after it), but the
 round's detailed route left ``net98656`` with 4 Metal4 shorts to the
 supplies beside a macro. A reroute of that net with Metal4 closed, tried
 twice as a probe, left the same shorts, so it was not kept.
+
+Sign-off of the ECO variant
+---------------------------
+
+The whole sign-off (``signoff run signoff/mdu.toml -D variant=eco -j 6
+--record``, inside ``make signoff``, from the checkout of f450ff2; it wrote
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+         setup/func/slow_1p08V_125C: -0.37852 ns, u_inter.feed_stage[19] to u_inter.u_satd4.row_stage[14][9]; 18 of 42051 endpoints miss, by 3.063 ns in all
+   FAIL  electrical   11 of 19 items passed
+         slew: 4 pins over, worst u_uprow_luma.u_macro/A_CLK 1.078 ns (at most 0.5952) at the slow corner
+         capacitance: hold102114/X 304.7 fF (at most 300)
+   FAIL  rtl          3 of 6 items passed
+         957 of 20887 registers' next states differ from the RTL (u_loop.block_start, u_loop.entry_allowed, ...), 5 reg_rdata outputs, 35 macro inputs
+   OPEN  size         151,888 cells against 99,000
+   OPEN  clocks       74 of 20,733 clock pins over 150 ps at the typical corner, worst 362.2 ps
+   SIGNOFF FAIL mdu (not signed off): 24 passed; failed: rtl, slack, electrical; open: size, clocks
+
+Passed are antenna, routing, drc, lvs, equiv, gatesim (24 of 24), ir, power
+(261.5 mW), crossings, mutants, coverage and the rate goal (611), with hold
++0.030 ns at the fast corner.
+
+Setup: 13 of the 18 endpoints are in ``u_inter.u_satd4``, whose paths from
+``u_inter.feed_stage`` carry up to seven ``sg13g2_dlygate4sd3_1`` hold cells
+(about 0.7 to 1.0 ns each) that the tree stage's hold repair put there. The
+others are the loop clock gate's enable from ``u_est_inter.block_done``
+(-0.212 ns), the levels-memory word from ``issue_select`` (-0.133 ns), one
+source-memory enable (-0.107 ns) and ``est_level`` (-0.004 ns). A probe on
+the ECO variant with sign-off's extraction (not a project check) found 38
+hold cells on the failing paths, each with 0.07 to 0.98 ns of hold slack at
+its output with a faster cell in its place. With all of them replaced, the
+worst setup path read -2.70 ns, which was not explained, so no such step
+was added.
+
+Electrical: the west SRAM clock branch (five macros on one buffer)
+drives the upper-row SRAM clock pins at 1.078 ns of slew. Run 38 passed
+this group. The cause was not read out. Antenna diodes count as
+capacitance there, and this run's four antenna rounds may have put diodes
+on the branch.
+
+Netlist against RTL: the differing next states centre on the level buffer
+(``word_hot``, ``lvl_write_data``, ``issue_select``, ``occupied``) and the
+loop's entry that reads it. ``equiv`` (synthesized to final netlist)
+passes, and the bench passes on both netlists in ``gatesim``. Registers
+that the new level buffer holds twice (the word number binary and one-hot,
+the issuing buffer as an index and one-hot) may have been merged in
+synthesis, which would leave RTL registers without a partner. That is not
+confirmed, and the check fails.
+
+Project checks on the ECO variant
+---------------------------------
+
+The clock tree check fails: insertion 2.872 ns against 2.7, and 132 ports
+with a register more than 214 ps from the mean (worst ``ent_tdata[21]``,
+-0.311 ns; ``rec_tdata`` 109 ports, ``ent_tdata`` 11, ``src_tdata`` 10).
+The ECO stage had read the worst port register at -0.129 ns on sign-off's
+extraction. The check reads the final report's own extraction, and its
+register mean came out 0.094 ns lower. Sign-off's clocks group fails only
+on clock slew.
+
+Not done: an ECO step for the hold cells on setup paths, the west SRAM
+branch's slew, the cause of the ``rtl`` misses, ``make script-cases`` on
+this database, and the hand-off of run 39.

@@ -402,7 +402,7 @@ DRC is the detailed router's count.
      - r37_r38_skip_and_rate.rst
    * - 39
      - f450ff2 (run 38's mends with the level buffer's flags and selects in flip-flops, the one-hot priority encoder, the vector predictor's write word, the arbiter's turns; four antenna rounds; ECO stage with port-leaf delays and antenna rounds that allow congestion; make signoff from an empty build folder, 10 threads)
-     - GDS of the eco variant; whole sign-off running at the time of this row
+     - GDS of the eco variant; whole sign-off: SIGNOFF FAIL, 24 groups pass, rtl, slack (-0.379 ns, 18 endpoints) and electrical fail, open size and clocks
      - -0.517 after the tree; -3.28 at global route before repair, -0.563 after it; -0.749 routed before the ECO stage (sign-off extraction); -0.393 after the ECO stage's repair on the read extraction
      - -350.0 after the tree; -399.7 at global route after repair; -23.3 routed before the ECO stage; -2.71 after its repair
      - -0.120 routed before the ECO stage; +0.030 after its repair
