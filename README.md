@@ -85,7 +85,8 @@ the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 (setup -0.846 ns, against run 17's -2.382 ns); run 27's -0.648 ns is the
 best routed setup without the ECO stage, and runs 32, 34 and 35 meet setup
 and hold on their ECO variants.
-The sign-off figures of run 35 and `runs/signoff.csv` come from the
+`runs/signoff.csv` and the sign-off figures of run 39 come from the
+checkout of f450ff2, those of run 38 from 671dc62, those of run 35 from the
 checkout of 0780a4e (flow files of 73abb14), those of run 36 from 6c9d6f9,
 those of run 32 from 15273d0,
 those of run 34 from db21881, and those of run 30 from
