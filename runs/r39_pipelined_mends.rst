@@ -151,7 +151,10 @@ with a register more than 214 ps from the mean (worst ``ent_tdata[21]``,
 The ECO stage had read the worst port register at -0.129 ns on sign-off's
 extraction. The check reads the final report's own extraction, and its
 register mean came out 0.094 ns lower. Sign-off's clocks group fails only
-on clock slew.
+on clock slew. The other project checks pass on the ECO variant: IR (VDD
+21.80 mV, VSS 32.10 mV against 32.4 mV; run 38's base variant read 18.10
+and 21.10 mV), pins, scan shift, the four-state reset simulation, the luma
+turnaround, the five-lane rate run and the reset domains.
 
 Not done: an ECO step for the hold cells on setup paths, the west SRAM
 branch's slew, the cause of the ``rtl`` misses, ``make script-cases`` on

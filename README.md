@@ -42,7 +42,10 @@ buffer, while `equiv` and `gatesim` pass; cause not found). Size and clocks
 are open. Antenna, routing, drc, lvs, equiv, gatesim, ir, power, crossings
 and the rate goal (611) pass. The project's clock tree check fails insertion
 (2.872 ns) and 132 port registers beyond 214 ps on the final report's own
-extraction. Revision A is therefore not signed off at f450ff2.
+extraction. The other project checks pass: IR (VDD 21.80 mV, VSS 32.10 mV
+against 32.4 mV), pins, scan shift, the four-state reset simulation, the luma
+turnaround, the five-lane rate run and the reset domains. Revision A is
+therefore not signed off at f450ff2.
 
 **Run 38 (671dc62), the previous layout.** SIGNOFF FAIL, 25 groups pass;
 slack (setup -1.104 ns on 575 endpoints, hold -0.107 ns) and antenna (3 nets)
@@ -113,7 +116,7 @@ pending rows are those of the commit that adds them. The design is about
 | Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 39 (f450ff2, ECO variant): setup -0.379 ns on 18 endpoints, hold +0.030 ns. Met in run 35 (ECO stage of 73abb14 on run 27; sign-off `slack` 42 of 42, setup +0.072 ns, hold +0.031 ns), run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32, 34 and 35 | failed in run 39 (setup -0.379 ns); met in runs 32, 34 and 35 on the RTL before the mends |
 | Slew, capacitance, fanout | Liberty and SDC limits | run 39: 4 SRAM clock pins of the west branch over their slew limit (1.078 ns against 0.595 at the slow corner) and one hold cell at 304.7 fF against 300, so sign-off `electrical` fails. Runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | failed in run 39; met in runs 27 and 30 |
 | Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30, 32 and 35 (worst 540.7 ps in runs 32 and 35, 551.0 ps in runs 27 and 30, `u_uprow_chroma.read_data[38]`); 11 in run 36 (worst 263.8 ps, with the flow's `CTS_LEAF_MOVE` = 1, which lost insertion, SRAM clock slew and setup), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 36 | open |
-| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | runs 30 and 35: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25, 30 and 35 | met |
+| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 39: sign-off `ir` passes; VDD 21.80 mV and VSS 32.10 mV at 0.660 W (own check, 0.3 mV inside the limit on VSS). Runs 30 and 35: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25, 30 and 35 | met |
 | Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25 and 30 | met |
 | Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 25 and 30 | met |
