@@ -157,3 +157,6 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/pre_final_report.tcl
 export ECO_SETUP_MARGIN  ?= 0.08
 export ECO_HOLD_MARGIN   ?= 0.03
 export ECO_SIZING_ROUNDS ?= 8
+# Hold slack that a hold delay cell must keep through it when the stage gives
+# it a faster cell (above ECO_HOLD_MARGIN, since the cell's nets are rerouted)
+export ECO_RELAX_HOLD_MARGIN ?= 0.05

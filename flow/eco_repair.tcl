@@ -88,6 +88,15 @@ global_route -start_incremental {*}$incremental_args
 set port_delays [eco_port_leaf_delays 0.15 3 sg13g2_buf_2]
 puts "ECO: $port_delays clock buffers in front of early port leaves"
 
+# Macro clock pins over their slew limit get a buffer of their own, and hold
+# delay cells on failing setup paths or over their load limit get faster
+set splits [eco_split_macro_clock_nets sg13g2_buf_16]
+puts "ECO: $splits clock buffers for macro clock pins over their slew limit"
+set relaxed [eco_relax_hold_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_RELAX_HOLD_MARGIN)]
+puts "ECO: $relaxed faster steps of hold delay cells"
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+
 # Repair setup, then hold, on the read extraction
 # Setup keeps a margin (ECO_SETUP_MARGIN) for the rerouted wires of resized
 # cells. Hold keeps its own (ECO_HOLD_MARGIN), and an endpoint gets a further

@@ -339,3 +339,177 @@ proc eco_port_leaf_delays {limit rounds master_name} {
   }
   return $inserted
 }
+
+# Pins that a check of report_check_types lists as violators
+# The report gives one row a pin, its name first and VIOLATED last.
+proc eco_violating_pins {flag} {
+  sta::redirect_string_begin
+  report_check_types $flag -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s.*VIOLATED} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Faster cells for hold delay cells, in the order they are tried
+set ::eco_faster_steps {
+  sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4
+}
+
+# Try faster cells for one hold delay cell, one step at a time
+# A step stays while the hold slack through the cell's output keeps the hold
+# margin, the setup slack through it rises, and no path through a driver of
+# its input falls under the setup margin that it kept. With done_when, the
+# steps end once the given test holds.
+proc eco_relax_cell {inst hold_margin setup_margin done_when} {
+  set cell [get_property $inst ref_name]
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set drivers {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers $driver
+      }
+    }
+  }
+  set steps 0
+  while {![eval $done_when]} {
+    set index [lsearch -exact $::eco_faster_steps $cell]
+    if {$index < 0 || $index + 1 >= [llength $::eco_faster_steps]} {
+      break
+    }
+    set next [lindex $::eco_faster_steps [expr {$index + 1}]]
+    set setup_before [get_property $out slack_max]
+    set driver_slacks {}
+    foreach driver $drivers {
+      lappend driver_slacks [get_property $driver slack_max]
+    }
+    replace_cell $inst $next
+    set hold_after [get_property $out slack_min]
+    set setup_after [get_property $out slack_max]
+    set drivers_kept 1
+    foreach driver $drivers before $driver_slacks {
+      if {[get_property $driver slack_max] < min($before, $setup_margin) - 1e-4} {
+        set drivers_kept 0
+      }
+    }
+    if {$hold_after >= $hold_margin && $setup_after >= $setup_before - 1e-4 && $drivers_kept} {
+      puts [format "ECO relax: %s %s -> %s, setup %.4f -> %.4f ns, hold %.4f ns" \
+        [get_full_name $inst] $cell $next $setup_before $setup_after $hold_after]
+      set cell $next
+      incr steps
+    } else {
+      replace_cell $inst $cell
+      break
+    }
+  }
+  return $steps
+}
+
+# Relax hold delay cells on failing setup paths and on overloaded nets
+# The tree stage's hold repair strings delay cells on paths that it reads as
+# short, and on sign-off's extraction some of those paths miss setup: in run
+# 39, 13 of the 18 failing endpoints were u_inter.u_satd4 rows behind up to
+# seven dlygate4sd3 cells, each with 0.07 to 0.98 ns of hold slack through
+# it. Each such cell, and each delay cell over its capacitance limit (run 39:
+# hold102114 at 304.7 fF against 300), takes faster cells while the hold
+# slack through it keeps the hold margin.
+proc eco_relax_hold_cells {setup_margin hold_margin} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne "" && [string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+        lappend names [get_full_name $inst]
+      }
+    }
+  }
+  set steps 0
+  set names [lsort -unique $names]
+  puts "ECO relax: [llength $names] hold delay cells on setup paths under [format %.3f $setup_margin] ns"
+  foreach name $names {
+    set inst [get_cells $name]
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    incr steps [eco_relax_cell $inst $hold_margin $setup_margin \
+      [list expr "\[get_property [list $out] slack_max\] >= $setup_margin"]]
+  }
+  set overloaded {}
+  foreach pin_name [eco_violating_pins -max_capacitance] {
+    set inst [get_cells -quiet -of_objects [get_pins $pin_name]]
+    if {$inst ne "" && [string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+      lappend overloaded $pin_name
+    }
+  }
+  puts "ECO relax: [llength $overloaded] hold delay cells over their capacitance limit: $overloaded"
+  foreach pin_name $overloaded {
+    set inst [get_cells -of_objects [get_pins $pin_name]]
+    incr steps [eco_relax_cell $inst $hold_margin $setup_margin \
+      [list expr "\[lsearch -exact \[eco_violating_pins -max_capacitance\] [list $pin_name]\] < 0"]]
+  }
+  return $steps
+}
+
+# Split macro clock nets whose far pins exceed their slew limit
+# In run 39 sram_clock_west_4 (sg13g2_buf_16) drove the clock pins of five
+# SRAMs stacked over 860 um, and the two farthest (u_uprow_chroma and
+# u_uprow_luma) read 1.078 ns of slew against their 0.595 ns limit at the
+# slow corner. The violating pins of each such net move to a new buffer of
+# the given master beside them, whose input joins the old net.
+proc eco_split_macro_clock_nets {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net [dict create]
+  foreach pin_name [eco_violating_pins -max_slew] {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [file tail $pin_name]]
+    set net [$iterm getNet]
+    if {$iterm eq "NULL" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    dict lappend by_net [$net getName] $iterm
+  }
+  set inserted 0
+  dict for {net_name iterms} $by_net {
+    set net [$block findNet $net_name]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $iterms] + 4 * $dbu}]
+    set y [expr {$y / [llength $iterms]}]
+    set name eco_macro_clock_$inserted
+    while {[$block findInst $name] ne "NULL"} {
+      incr inserted
+      set name eco_macro_clock_$inserted
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_out]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    set moved {}
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $buffer_net
+      lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: %s on %s drives %s, at (%.1f, %.1f)" $name $net_name [join $moved {, }] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr inserted
+  }
+  return $inserted
+}
