@@ -88,10 +88,7 @@ global_route -start_incremental {*}$incremental_args
 set port_delays [eco_port_leaf_delays 0.15 3 sg13g2_buf_2]
 puts "ECO: $port_delays clock buffers in front of early port leaves"
 
-# Macro clock pins over their slew limit get a buffer of their own, and hold
-# delay cells on failing setup paths or over their load limit get faster
-set splits [eco_split_macro_clock_nets sg13g2_buf_16]
-puts "ECO: $splits clock buffers for macro clock pins over their slew limit"
+# Hold delay cells on failing setup paths or over their load limit get faster
 set relaxed [eco_relax_hold_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_RELAX_HOLD_MARGIN)]
 puts "ECO: $relaxed faster steps of hold delay cells"
 report_worst_slack -max -digits 4
@@ -108,6 +105,7 @@ puts "ECO: after repair, on the read extraction"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -digits 4
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN) -format end
 
 # Move only new and resized cells
 # Every other cell is locked around legalization, so that their wires stay.
