@@ -39,18 +39,24 @@ foreach name $::sram_clock_macros {
 set trunk [add_clock_buffer sram_clock_root $clock_net $pin_x [expr {$pin_y + 20.0}]]
 
 # Run a buffered trunk to each group, one buffer every 600 um, with the
-# group's buffer just below the macros' clock pins
+# group's buffer beside the middle of the macros' clock pins
+# The buffer stood 15 um below the lowest pin until run 39, where the west
+# column's five pins spread over 830 um above it and the two farthest
+# (u_uprow_chroma, u_uprow_luma) read 1.078 ns of slew against their 0.595
+# ns limit at sign-off. From the middle, the farthest pin is half as far.
 foreach side {west east} {
   set names [dict get $groups $side]
   set sum_x 0.0
   set low_y 1e9
+  set high_y -1e9
   foreach name $names {
     set box [[[$block findInst $name] findITerm A_CLK] getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set low_y [expr {min($low_y, [$box yMin] / double($dbu))}]
+    set high_y [expr {max($high_y, [$box yMax] / double($dbu))}]
   }
   set target_x [expr {$sum_x / [llength $names]}]
-  set target_y [expr {$low_y - 15.0}]
+  set target_y [expr {($low_y + $high_y) / 2.0}]
   set distance [expr {abs($target_x - $pin_x) + abs($target_y - $pin_y)}]
   set steps [expr {max(1, int(ceil($distance / 600.0)))}]
   set net $trunk
