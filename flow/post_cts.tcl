@@ -38,12 +38,16 @@ foreach name $::sram_clock_macros {
 # Start the branch at the clock pin, ahead of the register tree's root
 set trunk [add_clock_buffer sram_clock_root $clock_net $pin_x [expr {$pin_y + 20.0}]]
 
-# Run a buffered trunk to each group, one buffer every 600 um, with the
-# group's buffer beside the middle of the macros' clock pins
+# Run a buffered trunk to each group, one buffer every 700 um at most, with
+# the group's buffer beside the middle of the macros' clock pins
 # The buffer stood 15 um below the lowest pin until run 39, where the west
 # column's five pins spread over 830 um above it and the two farthest
 # (u_uprow_chroma, u_uprow_luma) read 1.078 ns of slew against their 0.595
 # ns limit at sign-off. From the middle, the farthest pin is half as far.
+# Buffers stood every 600 um at most then: with the longer trunk to the
+# middle that gave the west branch a fifth buffer and took its lead over the
+# registers from 1.138 to 1.011 ns on the tree's estimate of run 39's
+# placement, where 700 um keeps run 39's four and three.
 foreach side {west east} {
   set names [dict get $groups $side]
   set sum_x 0.0
@@ -58,7 +62,7 @@ foreach side {west east} {
   set target_x [expr {$sum_x / [llength $names]}]
   set target_y [expr {($low_y + $high_y) / 2.0}]
   set distance [expr {abs($target_x - $pin_x) + abs($target_y - $pin_y)}]
-  set steps [expr {max(1, int(ceil($distance / 600.0)))}]
+  set steps [expr {max(1, int(ceil($distance / 700.0)))}]
   set net $trunk
   for {set step 1} {$step <= $steps} {incr step} {
     set fraction [expr {double($step) / $steps}]
