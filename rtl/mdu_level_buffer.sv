@@ -365,14 +365,16 @@ module mdu_level_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_select <= '0;
-      issue_buffer <= 2'd0;
       issue_active <= 1'b0;
     end else begin
       issue_select <= issue_select_next;
-      issue_buffer <= index_of(issue_select_next);
       issue_active <= unissued_next != 3'b000;
     end
   end
+
+  // The index is a decode of the one-hot select, not a register of its own:
+  // its low bit would be a copy of issue_select[1], which synthesis merges
+  assign issue_buffer = index_of(issue_select);
 
   always_comb begin
     any_level  = coded[issue_buffer];
@@ -486,8 +488,11 @@ module mdu_level_buffer (
     end
   end
 
-  // Keep the clock while an offer is to be taken, and while an estimator
-  // reads, since its level is registered
-  assign busy = issue_active || request_valid || |take || |est_valid;
+  // Keep the clock while a block waits for an estimator or an offer is to be
+  // taken, and while an estimator reads, since its level is registered
+  // Only flip-flops feed the flag, since it reaches the loop's clock gate,
+  // whose clock pin sits at the top of its branch: a take needs a ready
+  // buffer, which is occupied and not yet estimated.
+  assign busy = issue_active || request_valid || |(occupied & ~estimated) || |est_valid;
 
 endmodule
