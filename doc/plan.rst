@@ -1021,6 +1021,10 @@ cycle, and each of them was proved equal to its earlier version with Yosys.
      - ``+test=skip``: a winning P skip was sent with cbp 0x3F and 129 pair beats, and its reconstruction carried the residual
    * - Either estimator takes a block of either kind; a block's walk starts in the cycle it is taken; a third level buffer; the decision waits for ``stores_done`` in place of the youngest-block rule; λ times the rate four bits a cycle
      - With noise in the source and candidates at QP 0 the unit took 884 cycles a macroblock against 640 (611 at three lanes and 614 at five in the workload at f450ff2, with the arbiter's turns); the review of this change is R17 to R21 of the design review
+   * - The level buffer keeps a registered nonzero flag per level, and its issue select, read select and one-hot word number in flip-flops; the estimators' priority encoder codes its eight groups at once; the vector predictor's upper-neighbour write word is selected by the pending flags; the source-memory arbiter lets the intra search and the candidate reads take turns
+     - Run 38's sign-off: setup -1.104 ns on 575 endpoints, led by the estimators' mask path and the vector predictor's write word; five intra lanes took 644.4 cycles a macroblock on all-noise content at QP 0; Icarus could not elaborate the level buffer
+   * - The level buffer's issuing index is a decode of its one-hot select, not a register; its busy flag for the loop's clock gate comes from flip-flops (a buffer occupied and not yet estimated stands in for the take logic)
+     - Run 39's sign-off: ``rtl`` failed once synthesis merged the index's low bit with ``issue_select[1]``; the loop clock gate's enable missed setup by 0.212 ns through the take logic
 
 Power grid
 ----------

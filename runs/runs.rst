@@ -410,3 +410,13 @@ DRC is the detailed router's count.
      - 0 after two antenna rounds (529 diodes), and none after the ECO stage's antenna round (8 diodes)
      - 324,107 synthesized cells with buffers; 54.46% of the frozen L core
      - r39_pipelined_mends.rst
+   * - 40
+     - f450ff2 (run 39's routed base variant; the ECO stage of 975a68c, which steps hold delay cells on failing setup paths and over their load limit to faster cells, 10 threads)
+     - GDS of the eco variant; whole sign-off: SIGNOFF FAIL, 24 groups pass, rtl (RTL f450ff2), slack (-0.173 ns, 6 endpoints) and electrical (west SRAM clock slew) fail, open size and clocks
+     - -0.749 before the stage (sign-off extraction); -0.597 after the faster hold cells; -0.287 after sizing on the read extraction; -0.173 at sign-off (6 endpoints)
+     - -23.3 before the stage; -0.599 after its repair; -0.616 at sign-off
+     - -0.120 before the stage; +0.030 after its repair
+     - 0
+     - 0 after five passes of the stage's detailed route and one antenna round
+     - 324,107 synthesized cells with buffers; 54.46% of the frozen L core
+     - r40_eco_hold_cells.rst

@@ -9,43 +9,44 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 39 (eco variant, make signoff of f450ff2, made by make final-picture FLOW_VARIANT=eco)](doc/routed_run39.png)
+![Routed layout of run 40 (eco variant of run 39's database, made by make final-picture FLOW_VARIANT=eco)](doc/routed_run40.png)
 
-**Latest run (run 39, `make signoff NUM_CORES=10` of f450ff2 from an empty
-build folder; `runs/r39_pipelined_mends.rst`).** Run 39 lays out, once, the
-skip rule, the dense-residual rate and the hand-off fixes of run 38 together
-with the RTL steps that run 38's sign-off asked for. The level buffer keeps a
-registered nonzero flag per level and drives its estimator and levels-memory
-paths from flip-flops, in a form that Icarus elaborates. The estimators'
-priority encoder codes its eight groups at once. The vector predictor's
-upper-neighbour write word is selected by the pending flags alone. The
-source-memory arbiter lets the intra search and the candidate reads take
-turns, so that five lanes meet the rate (613.1 cycles a macroblock on
-all-noise content at QP 0, 610.4 at three lanes). The flow now runs up to
-four antenna rounds, its ECO stage's antenna rounds allow congestion, and
-that stage delays the clock leaves of early port registers on sign-off's
-extraction. Stage by stage, run 39 is better than run 38: -0.517 ns after
-the tree, -0.563 ns at global route after repair (0 overflow, 873 failing
-endpoints against 1,342), detailed route clean with no antenna net left, and
-on sign-off's extraction the routed base reads setup -0.749 ns (TNS -23.3
-ns, against -1.104 ns and -180.8 ns) and hold -0.120 ns. The ECO stage
-reached setup -0.393 ns (TNS -2.71 ns) and hold +0.030 ns on the read
-extraction, put 8 buffers on early port leaves, and ended its antenna round
-with no net in violation. The whole sign-off of the ECO variant (from the
-checkout of f450ff2, which wrote `runs/signoff.csv`): **SIGNOFF FAIL, 24
-groups pass; failed are slack** (setup -0.379 ns on 18 endpoints, 13 of them
-in `u_inter.u_satd4` behind hold delay cells that the tree stage's hold
-repair inserted; hold +0.030 ns), **electrical** (the west SRAM clock
-branch at 1.078 ns of slew on 4 clock pins, one hold cell at 304.7 fF) **and
-rtl** (957 register next states differ from the RTL around the level
-buffer, while `equiv` and `gatesim` pass; cause not found). Size and clocks
-are open. Antenna, routing, drc, lvs, equiv, gatesim, ir, power, crossings
-and the rate goal (611) pass. The project's clock tree check fails insertion
-(2.872 ns) and 132 port registers beyond 214 ps on the final report's own
-extraction. The other project checks pass: IR (VDD 21.80 mV, VSS 32.10 mV
-against 32.4 mV), pins, scan shift, the four-state reset simulation, the luma
-turnaround, the five-lane rate run and the reset domains. Revision A is
-therefore not signed off at f450ff2.
+**Latest layout (run 40, `runs/r40_eco_hold_cells.rst`).** Run 40 is the
+ECO stage of 975a68c on run 39's routed database (`make signoff` of
+f450ff2). The stage now steps the tree stage's hold delay cells on failing
+setup paths, and delay cells over their load limit, to faster cells while
+the hold slack through them keeps 0.05 ns. On the read extraction it took
+setup from -0.749 ns to -0.287 ns (TNS -23.3 to -0.60 ns; run 39's stage
+reached -0.393 ns), hold to +0.030 ns, and its route and antenna round
+closed clean. The whole sign-off of the ECO variant (from run 39's checkout,
+RTL f450ff2, which wrote `runs/signoff.csv`): **SIGNOFF FAIL, 24 groups pass; failed are slack, electrical and rtl**. Slack fails on
+setup only (-0.173 ns on 6 endpoints, TNS -0.616 ns, against run 39's -0.379
+ns on 18): the loop clock gate's enable, three `u_inter.u_satd4.satd` bits
+and one levels-memory word; hold passes. Electrical fails on the four west
+SRAM clock pins (1.078 ns of slew against 0.595 ns); the capacitance miss is
+gone. Rtl fails as in run 39 (954 register next states). Size and clocks are
+open. The project's clock tree check fails insertion (2.872 ns) and 132 port
+registers beyond 214 ps (worst -0.315 ns); its other checks pass. Revision A
+is therefore not signed off.
+
+**The RTL at the head of main is newer than run 40's layout.** The rtl
+miss was traced by synthesizing the RTL commits since run 38 and judging
+each with `make rtl-synth`: ca06655 passes (7 of 7), 09a4a2e and every
+later commit fail (3 of 6). 09a4a2e registered the level buffer's issuing
+index beside its one-hot select, and synthesis merged the index's low bit
+with `issue_select[1]`. a12325e decodes the index from the select (f450ff2
+with that change alone passes `rtl-synth`, 7 of 7) and feeds the level
+buffer's busy flag, which reaches the loop clock gate, from flip-flops. The
+tree stage's SRAM branch now ends beside the middle of each column's clock
+pins (7d353a3), for the west slew. These changes are not laid out yet: run
+41, `make signoff NUM_CORES=10` of a12325e, was started in this session and
+had reached the clock tree (setup -0.257 ns on 4 endpoints after the tree's
+repair, against run 39's -0.517 ns on 219) when these figures were
+committed; it has no sign-off figures here.
+
+**Run 39 (f450ff2), the layout under run 40.** Its ECO variant: SIGNOFF
+FAIL, 24 groups pass; slack (setup -0.379 ns on 18 endpoints), electrical
+(the west SRAM branch and one hold cell at 304.7 fF) and rtl failed.
 
 **Run 38 (671dc62), the previous layout.** SIGNOFF FAIL, 25 groups pass;
 slack (setup -1.104 ns on 575 endpoints, hold -0.107 ns) and antenna (3 nets)
@@ -78,18 +79,18 @@ pins over their slew limit and setup -0.043 ns (SIGNOFF FAIL, 25 groups
 pass). That change is kept behind `CTS_LEAF_MOVE`, off by default, so the
 head flow repeats run 35.
 
-**State: not signed off.** The RTL was frozen at commit a31a67e, and six
+**State: not signed off.** The RTL was frozen at commit a31a67e, and eight
 changes have been made since: four for placed path groups that runs
-reported, and the skip rule and the dense-residual rate for failing bench
-runs (listed in `doc/plan.rst` under RTL freeze). Figures below name
+reported, the skip rule and the dense-residual rate for failing bench
+runs, the pipelining of run 39 and the level buffer change of a12325e (listed in `doc/plan.rst` under RTL freeze). Figures below name
 their run, and simulation figures their commit; the run table
 (`runs/runs.rst`) gives each run's RTL and flow commits. Runs 24 and 25 are
 the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 (setup -0.846 ns, against run 17's -2.382 ns); run 27's -0.648 ns is the
 best routed setup without the ECO stage, and runs 32, 34 and 35 meet setup
 and hold on their ECO variants.
-`runs/signoff.csv` and the sign-off figures of run 39 come from the
-checkout of f450ff2, those of run 38 from 671dc62, those of run 35 from the
+`runs/signoff.csv` and the sign-off figures of run 40 come from run 39's
+checkout at 975a68c (RTL f450ff2), those of run 39 from the checkout of f450ff2, those of run 38 from 671dc62, those of run 35 from the
 checkout of 0780a4e (flow files of 73abb14), those of run 36 from 6c9d6f9,
 those of run 32 from 15273d0,
 those of run 34 from db21881, and those of run 30 from
@@ -106,31 +107,31 @@ pending rows are those of the commit that adds them. The design is about
 |---|---|---|---|---|
 | Clock, slow corner with 5% OCV | 140 MHz (7.142 ns), setup uncertainty 214 ps | run 25: -0.291 ns after the tree and its repair, -1.78 ns at global route before repair and -0.56 ns after it; routed: see the sign-off rows | runs 24 and 25 records | open |
 | Placed timing of the present RTL | within about 5% of the period (-0.36 ns) | -1.199 ns in run 17 (register-naming synthesis); -0.644 ns in run 8 and -0.642 ns in run 12 (both f67cb02); best -0.567 ns at 61c24de (trial placement) | runs 7, 8, 12 and 17 records | open |
-| Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 611 cycles a macroblock in the workload's slowest picture (P, source and candidates all noise at QP 0), worst interval between reconstruction packets 679 (picture 3); the other pictures 521 (P, QP 22 to 36), 542 (B, QP 0 to 63), 606 and 587 (P and B, noise at QP 0 to 12) and 509 (candidates that each beat the last). All-noise rows at QP 0, P and symmetric B: 610.4 at three lanes, 613.1 at five. With five lanes the workload gives 614. All-noise rows of 60 macroblocks at QP 43 to 56: 580.8 to 583.7. Single macroblocks take up to 679 cycles at three lanes (657 in random P and B rows) and 652 at five; only the average is specified | bench `+test=workload` and `+test=dense` on `noise_p` and `noise_b_symmetric`, RTL of f450ff2 (the specification's Rate section has every row); five lanes in `make check-rate-five-lanes`, in CI and the project checks; the QP 43 to 56 rows were written by hand with the generator's dense-picture function and are not in the bench | met in RTL simulation at three and five lanes |
+| Rate with eight candidates | one macroblock per 640 cycles at any QP and content | 611 cycles a macroblock in the workload's slowest picture (P, source and candidates all noise at QP 0), worst interval between reconstruction packets 679 (picture 3); the other pictures 521 (P, QP 22 to 36), 542 (B, QP 0 to 63), 606 and 587 (P and B, noise at QP 0 to 12) and 509 (candidates that each beat the last). All-noise rows at QP 0, P and symmetric B: 610.4 at three lanes, 613.1 at five. With five lanes the workload gives 614. All-noise rows of 60 macroblocks at QP 43 to 56: 580.8 to 583.7. Single macroblocks take up to 679 cycles at three lanes (657 in random P and B rows) and 652 at five; only the average is specified | bench `+test=workload` and `+test=dense` on `noise_p` and `noise_b_symmetric`, RTL of f450ff2 (the specification's Rate section has every row; at a12325e the workload gives 611 and 679 again, and five lanes 613.1); five lanes in `make check-rate-five-lanes`, in CI and the project checks; the QP 43 to 56 rows were written by hand with the generator's dense-picture function and are not in the bench | met in RTL simulation at three and five lanes |
 | Luma turnaround | 56 cycles (5 lanes), 66 (3 lanes) | 53 at 5 lanes, 61 at 3, every luma block of the intra search's unit testbench, its loop stand-in set to the 37 cycles that the loop's testbench measures | `make check-turnaround`, in CI and `make signoff`, RTL of 671dc62 | met in RTL simulation |
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 151,888 cells without buffers and ties in run 39 (f450ff2); 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 54.46% in run 39 (f450ff2); 54.36% of the frozen L core without buffers in run 38 (RTL 671dc62), whose skip and rate changes added 4.4% of synthesized area; 52.25% in run 17, 52.01% when the outline was frozen (run 5) | `make check-floorplan`, run 38 | open (pending row `floorplan_utilization`), outline kept frozen |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
 | Routing | Metal1 to Metal5, no violation | run 35: 0 violations after the ECO stage's two antenna rounds, sign-off `routing` 6 of 6, `drc` 3 of 3 and `lvs` 12 of 12; run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25, 30, 34 and 35; 4 of 6, run 32 | met in runs 30, 34 and 35 |
 | Antennas | no violation | run 39: none (sign-off `antenna` passes, no net left after four detailed-route rounds and the ECO round). Run 35: none after the ECO stage's two antenna rounds; run 34: 1 net over the ratio after one round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32, 34 and 35 | met in runs 35 and 39 |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 39 (f450ff2, ECO variant): setup -0.379 ns on 18 endpoints, hold +0.030 ns. Met in run 35 (ECO stage of 73abb14 on run 27; sign-off `slack` 42 of 42, setup +0.072 ns, hold +0.031 ns), run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32, 34 and 35 | failed in run 39 (setup -0.379 ns); met in runs 32, 34 and 35 on the RTL before the mends |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 39: 4 SRAM clock pins of the west branch over their slew limit (1.078 ns against 0.595 at the slow corner) and one hold cell at 304.7 fF against 300, so sign-off `electrical` fails. Runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | failed in run 39; met in runs 27 and 30 |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 40 (ECO stage of 975a68c on run 39's database, RTL f450ff2): setup -0.173 ns on 6 endpoints (loop clock gate enable, three `u_inter.u_satd4.satd` bits, one levels-memory word), hold met; run 39 (f450ff2, ECO variant): setup -0.379 ns on 18 endpoints, hold +0.030 ns. Met in run 35 (ECO stage of 73abb14 on run 27; sign-off `slack` 42 of 42, setup +0.072 ns, hold +0.031 ns), run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32, 34 and 35 | failed in runs 39 and 40 (setup -0.173 ns in run 40); met in runs 32, 34 and 35 on the RTL before the mends |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 40: the same 4 west SRAM clock pins at 1.078 ns, and no capacitance miss. Run 39: 4 SRAM clock pins of the west branch over their slew limit (1.078 ns against 0.595 at the slow corner) and one hold cell at 304.7 fF against 300, so sign-off `electrical` fails. Runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | failed in runs 39 and 40; met in runs 27 and 30 |
 | Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30, 32 and 35 (worst 540.7 ps in runs 32 and 35, 551.0 ps in runs 27 and 30, `u_uprow_chroma.read_data[38]`); 11 in run 36 (worst 263.8 ps, with the flow's `CTS_LEAF_MOVE` = 1, which lost insertion, SRAM clock slew and setup), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 36 | open |
 | Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 39: sign-off `ir` passes; VDD 21.80 mV and VSS 32.10 mV at 0.660 W (own check, 0.3 mV inside the limit on VSS). Runs 30 and 35: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25, 30 and 35 | met |
 | Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25 and 30 | met |
 | Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 25 and 30 | met |
 | DRC | the kit's deck, clean | 0 markers in the main deck (3 of 3 items); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, runs 25 and 30 | met |
-| Netlist against RTL | final netlist equal to the RTL | fails on run 39's final netlist (957 register next states differ around the level buffer, cause not found; `equiv` and `gatesim` pass); passes on run 30's final netlist (7 of 7 items), 28 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits), as in run 25 | sign-off `rtl`, runs 25 and 30 | failed in run 39; met in runs 25 and 30, 28 points by simulation |
+| Netlist against RTL | final netlist equal to the RTL | fails on the final netlists of runs 39 and 40 (957 and 954 register next states differ; `equiv` and `gatesim` pass); cause found in this RTL: synthesis merged the level buffer's registered issuing index bit with `issue_select[1]` (09a4a2e); f450ff2 with the index decoded passes on its synthesized netlist (`make rtl-synth`, 7 of 7), and a12325e has the change, not yet laid out; passes on run 30's final netlist (7 of 7 items), 28 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits), as in run 25 | sign-off `rtl`, runs 25 and 30 | failed in runs 39 and 40 (RTL f450ff2); met in runs 25 and 30, 28 points by simulation |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, runs 25 and 30 | met |
 | Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | structure 7 of 7, crossings 9 of 9 (no chain end on a synchronizer's first stage) | sign-off `structure`, `crossings`, runs 25 and 30 | met |
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, runs 25 and 30 | met |
 | Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (placement 3 of 3, macros 15 of 15, grid 7 of 7, parasitics 3 of 3, corners 12 of 12, routing 6 of 6) | sign-off, runs 25 and 30 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain of the final netlist | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 25 | met |
-| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: 2.872 ns in run 39; max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, 2.964 ns in run 36, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 36 | open (met in run 25) |
+| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: 2.872 ns in runs 39 and 40; max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, 2.964 ns in run 36, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 36 | open (met in run 25) |
 | SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.001 ns in run 35, 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
-| Port registers | within 214 ps of the mean arrival (R9) | run 39: 132 ports beyond on the final report's extraction (worst `ent_tdata[21]`, -0.311 ns), after the ECO stage had balanced them to -0.129 ns on sign-off's extraction; run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | failed in run 39 (project check); met in runs 26, 27, 30 and 35 |
-| No unknown control output after reset | four-state simulation | none unknown in 1,106 samples | `scripts/sim_x_reset.sh` in Icarus, RTL of f450ff2 (it could not elaborate the level buffer from 671dc62 to 59a0302) | met |
+| Port registers | within 214 ps of the mean arrival (R9) | run 40: 132 ports beyond (worst `ent_tdata[21]`, -0.315 ns); the ECO stage's estimate before its buffers were routed read -0.129 ns, and a probe of the routed variant in the stage's own set-up reads -0.320 ns; run 39: 132 ports beyond on the final report's extraction (worst `ent_tdata[21]`, -0.311 ns); run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | failed in runs 39 and 40 (project check); met in runs 26, 27, 30 and 35 |
+| No unknown control output after reset | four-state simulation | none unknown in 1,106 samples | `scripts/sim_x_reset.sh` in Icarus, RTL of f450ff2 and again of a12325e (it could not elaborate the level buffer from 671dc62 to 59a0302) | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off runs of runs 25 and 30, RTL f67cb02 | met |
