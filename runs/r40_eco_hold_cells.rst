@@ -129,6 +129,9 @@ netlist):
    * - f450ff2 with ``issue_buffer`` decoded from ``issue_select``
      - 7 of 7
      - none (30 of 65,054 points on random cycles)
+   * - a12325e (that change, and the busy flag from flip-flops; run 41's synthesis)
+     - 7 of 7
+     - none (33 of 65,054 points on random cycles)
 
 09a4a2e registered the issuing buffer's index beside its one-hot select,
 and the index's low bit has the same next state as ``issue_select[1]``:
@@ -160,4 +163,10 @@ So the step's estimate, made before its buffers are routed and on the
 pre-stage extraction, is not borne out once the variant is routed and
 extracted again; it does not re-measure after routing.
 
-Not done: ``make script-cases`` and the hand-off on this database.
+``make script-cases FLOW_VARIANT=eco``: each of the 13 cases fails its check
+as it must, with the miss that it plants (0 wrong). ``make handoff
+FLOW_VARIANT=eco``: GDS, LEF, netlist, SPEF, each mode's SDC and the slow and
+fast Liberty models, each model written in a session of its own, and
+``check-handoff`` passes (both modes stand alone with no ideal latency;
+815 arcs in each model, none on test pins, the three reset arcs as in the
+functional mode).

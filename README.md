@@ -35,7 +35,8 @@ each with `make rtl-synth`: ca06655 passes (7 of 7), 09a4a2e and every
 later commit fail (3 of 6). 09a4a2e registered the level buffer's issuing
 index beside its one-hot select, and synthesis merged the index's low bit
 with `issue_select[1]`. a12325e decodes the index from the select (f450ff2
-with that change alone passes `rtl-synth`, 7 of 7) and feeds the level
+with that change alone passes `rtl-synth`, 7 of 7, and so does run 41's
+synthesis of a12325e) and feeds the level
 buffer's busy flag, which reaches the loop clock gate, from flip-flops. The
 tree stage's SRAM branch now ends beside the middle of each column's clock
 pins (7d353a3), for the west slew. These changes are not laid out yet: run
@@ -122,7 +123,7 @@ pending rows are those of the commit that adds them. The design is about
 | Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 25 and 30 | met |
 | DRC | the kit's deck, clean | 0 markers in the main deck (3 of 3 items); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, runs 25 and 30 | met |
-| Netlist against RTL | final netlist equal to the RTL | fails on the final netlists of runs 39 and 40 (957 and 954 register next states differ; `equiv` and `gatesim` pass); cause found in this RTL: synthesis merged the level buffer's registered issuing index bit with `issue_select[1]` (09a4a2e); f450ff2 with the index decoded passes on its synthesized netlist (`make rtl-synth`, 7 of 7), and a12325e has the change, not yet laid out; passes on run 30's final netlist (7 of 7 items), 28 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits), as in run 25 | sign-off `rtl`, runs 25 and 30 | failed in runs 39 and 40 (RTL f450ff2); met in runs 25 and 30, 28 points by simulation |
+| Netlist against RTL | final netlist equal to the RTL | fails on the final netlists of runs 39 and 40 (957 and 954 register next states differ; `equiv` and `gatesim` pass); cause found in this RTL: synthesis merged the level buffer's registered issuing index bit with `issue_select[1]` (09a4a2e); f450ff2 with the index decoded passes on its synthesized netlist (`make rtl-synth`, 7 of 7), and a12325e has the change (its synthesized netlist in run 41 passes too, 7 of 7), not yet laid out; passes on run 30's final netlist (7 of 7 items), 28 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits), as in run 25 | sign-off `rtl`, runs 25 and 30 | failed in runs 39 and 40 (RTL f450ff2); met in runs 25 and 30, 28 points by simulation |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, runs 25 and 30 | met |
 | Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | structure 7 of 7, crossings 9 of 9 (no chain end on a synchronizer's first stage) | sign-off `structure`, `crossings`, runs 25 and 30 | met |
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, runs 25 and 30 | met |
@@ -132,7 +133,7 @@ pending rows are those of the commit that adds them. The design is about
 | SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.001 ns in run 35, 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
 | Port registers | within 214 ps of the mean arrival (R9) | run 40: 132 ports beyond (worst `ent_tdata[21]`, -0.315 ns); the ECO stage's estimate before its buffers were routed read -0.129 ns, and a probe of the routed variant in the stage's own set-up reads -0.320 ns; run 39: 132 ports beyond on the final report's extraction (worst `ent_tdata[21]`, -0.311 ns); run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | failed in runs 39 and 40 (project check); met in runs 26, 27, 30 and 35 |
 | No unknown control output after reset | four-state simulation | none unknown in 1,106 samples | `scripts/sim_x_reset.sh` in Icarus, RTL of f450ff2 and again of a12325e (it could not elaborate the level buffer from 671dc62 to 59a0302) | met |
-| Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF (558 pins), Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, SDC; not yet checked against a top level | `make handoff`, run 8 with the ECO stage | made, not checked |
+| Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF, Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, each mode's SDC; `make check-handoff` passes on run 40 (both modes stand alone with propagated clocks and no ideal latency, models in the functional mode: 815 arcs, none on test pins); not checked against a top level | `make handoff FLOW_VARIANT=eco`, run 40 | made and checked by the project's own check; revision A not signed off |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off runs of runs 25 and 30, RTL f67cb02 | met |
 
