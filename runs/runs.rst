@@ -420,3 +420,13 @@ DRC is the detailed router's count.
      - 0 after five passes of the stage's detailed route and one antenna round
      - 324,107 synthesized cells with buffers; 54.46% of the frozen L core
      - r40_eco_hold_cells.rst
+   * - 41
+     - a12325e (the level buffer's issuing index decoded from its select and its busy flag from flip-flops; the tree stage's SRAM branch ending at the middle of each column; the ECO stage with faster hold cells; make signoff from an empty build folder, 10 threads)
+     - in progress at the landing of this row: routed base variant; ECO stage routing; no sign-off yet
+     - -0.257 after the tree (4 endpoints); -3.13 at global route before repair, -0.421 after it (603 endpoints); -0.584 routed before the ECO stage (sign-off extraction); after its repair no endpoint under 0.08 on the read extraction by report_checks, while report_worst_slack read -5.890 (not explained)
+     - -341.5 after the tree; -642.3 at global route before repair, -99.9 after it; -4.48 routed before the ECO stage
+     - +0.08 at global route after repair; -0.049 routed before the ECO stage; +0.034 after its repair
+     - 0
+     - 0 after two antenna rounds
+     - 325,170 synthesized cells with buffers
+     - r40_eco_hold_cells.rst (its last section)

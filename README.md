@@ -39,11 +39,13 @@ with that change alone passes `rtl-synth`, 7 of 7, and so does run 41's
 synthesis of a12325e) and feeds the level
 buffer's busy flag, which reaches the loop clock gate, from flip-flops. The
 tree stage's SRAM branch now ends beside the middle of each column's clock
-pins (7d353a3), for the west slew. These changes are not laid out yet: run
-41, `make signoff NUM_CORES=10` of a12325e, was started in this session and
-had reached the clock tree (setup -0.257 ns on 4 endpoints after the tree's
-repair, against run 39's -0.517 ns on 219) when these figures were
-committed; it has no sign-off figures here.
+pins (7d353a3), for the west slew. These changes are being laid out in run
+41, `make signoff NUM_CORES=10` of a12325e, started in this session. When
+this was committed it had routed its base variant clean (0 overflow, no
+antenna net left), which reads setup -0.584 ns (TNS -4.48 ns) and hold
+-0.049 ns on sign-off's extraction against run 39's -0.749 ns (TNS -23.3
+ns) and -0.120 ns, and its ECO stage was routing. Run 41 has no sign-off
+figures here (figures so far in `runs/r40_eco_hold_cells.rst`).
 
 **Run 39 (f450ff2), the layout under run 40.** Its ECO variant: SIGNOFF
 FAIL, 24 groups pass; slack (setup -0.379 ns on 18 endpoints), electrical
@@ -350,11 +352,11 @@ with its checks, detailed placement, the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a line of passed
 and failed steps. A miss that `signoff/pending` lists stands as open in the
 floorplan check, as in sign-off. The last run of `.ci/run` reported here
-passed in 3,788 s on the landing of 59a0302, before the five-lane rate step
-was added; the commits since then were not run through it on this machine. It takes about an hour on 8 threads, three times the 20 minutes
+passed in 4,929 s on the landing of fb86219, with the five-lane rate step;
+the commits since then were not run through it on this machine. It takes about an hour on 8 threads, three times the 20 minutes
 aimed at, because the flow through placement alone takes about 40 minutes
 at the design's present size. `make script-cases` runs each own check on its
-bad case, which it must fail (run 38's results are in its record).
+bad case, which it must fail (run 40's results are in its record: 13 of 13).
 
 | Command | What it does |
 |---|---|
