@@ -160,17 +160,18 @@ proc eco_upsize {margin rounds cells_per_path} {
           }
         }
         # Step up while each step gains
+        # The timer's worst and total slack come in seconds, the pins' in ns.
         while {$next ne ""} {
-          set worst [sta::worst_slack_cmd max]
-          set tns [sta::total_negative_slack_cmd max]
+          set worst [expr {1e9 * [sta::worst_slack_cmd max]}]
+          set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
           set driver_slacks {}
           foreach driver $drivers {
             lappend driver_slacks [get_property $driver slack_max]
           }
           replace_cell $inst $next
           set new_end [get_property $endpoint slack_max]
-          set new_worst [sta::worst_slack_cmd max]
-          set new_tns [sta::total_negative_slack_cmd max]
+          set new_worst [expr {1e9 * [sta::worst_slack_cmd max]}]
+          set new_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
           # No path through a driver may fall under the margin that it kept
           set drivers_kept 1
           foreach driver $drivers before $driver_slacks {
@@ -192,7 +193,8 @@ proc eco_upsize {margin rounds cells_per_path} {
       }
     }
     puts [format "ECO sizing round %d: %d endpoints under %.3f ns, %d swaps, worst setup %.4f ns, total %.4f ns" \
-      $round [llength $paths] $margin $round_swaps [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
+      $round [llength $paths] $margin $round_swaps [expr {1e9 * [sta::worst_slack_cmd max]}] \
+      [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
     if {$round_swaps == 0} {
       break
     }
