@@ -254,16 +254,21 @@ script-cases:
 # It starts from the base variant's final database and sign-off's own
 # extraction of it (the parasitics group alone, about 10 minutes), and ends
 # with the final report and the GDS of its own variant.
-ECO_PARASITICS := build/signoff/base_parasitics/parasitics
-ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mdu/eco
+# ECO_VARIANT names the variant that it writes, and ECO_PORT_LEAF_BUFFERS=0
+# keeps the clock tree as it is.
+ECO_VARIANT ?= eco
+ECO_PORT_LEAF_BUFFERS ?= 1
+ECO_PARASITICS := build/signoff/$(FLOW_VARIANT)_parasitics/parasitics
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mdu/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
+  ECO_PORT_LEAF_BUFFERS=$(ECO_PORT_LEAF_BUFFERS)
 
 .PHONY: eco
 eco:
 	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.spef
 	signoff run signoff/mdu.toml -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) \
-	  --out build/signoff/base_parasitics
+	  --out build/signoff/$(FLOW_VARIANT)_parasitics
 	test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
@@ -276,6 +281,37 @@ eco:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds
 
+# Revision B on revision A's final database (the variant eco)
+# The pin stage moves the candidate pins and reroutes their nets as the
+# variant revb_pins, and the ECO stage then repairs it against revision B's
+# budgets as the variant revb, with the clock tree kept.
+REVB_FROM = $(WORK_HOME)/results/ihp-sg13g2/mdu/eco
+REVB_PINS = $(WORK_HOME)/results/ihp-sg13g2/mdu/revb_pins
+ORFS_REVB_PINS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=revb_pins NUM_CORES=$(NUM_CORES)
+
+.PHONY: revb-pins revb signoff-revb
+revb-pins:
+	test -f $(REVB_FROM)/6_final.odb
+	rm -rf $(REVB_PINS)
+	mkdir -p $(REVB_PINS)
+	cp $(REVB_FROM)/6_final.odb $(REVB_PINS)/6_0_routed.odb
+	cp constraints/mdu_revb_flow.sdc $(REVB_PINS)/6_0_routed.sdc
+	cp $(REVB_FROM)/1_2_yosys.v $(REVB_FROM)/1_2_yosys.sdc $(REVB_PINS)/
+	$(ORFS_REVB_PINS) run RUN_SCRIPT=$(CURDIR)/flow/revb_pins.tcl RUN_LOG_NAME_STEM=6_0_revb_pins
+	test -f $(REVB_PINS)/6_1_fill.odb
+	$(ORFS_REVB_PINS) do-6_report
+
+revb: revb-pins
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=revb_pins ECO_VARIANT=revb ECO_PORT_LEAF_BUFFERS=0 NUM_CORES=$(NUM_CORES)
+
+# Sign-off of revision B, with the project checks on its variant
+signoff-revb:
+	@status=0; \
+	signoff run signoff/mdu_revb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/mdu_revb || status=1; \
+	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=revb CANDIDATE_PIN_EDGE=notch_west || status=1; \
+	exit $$status
+
 # Hand-off views of a finished variant
 # Each mode's SDC is written from the stage's database with the tree built and
 # read back against the session that wrote it. Each corner's timing model is
@@ -284,11 +320,13 @@ eco:
 # before routing has no SPEF, so the sessions estimate its parasitics from
 # the placement and the hand-off holds none (HANDOFF_STAGE=4_cts).
 HANDOFF_STAGE ?= 6_final
+HANDOFF_SDC_VARIABLES ?= $(if $(filter revb,$(FLOW_VARIANT)),$(CURDIR)/constraints/mdu_revb_budgets.sdc)
 HANDOFF_DIR = $(WORK_HOME)/handoff/$(FLOW_VARIANT)
 HANDOFF_WORK = $(WORK_HOME)/handoff_work/$(FLOW_VARIANT)
 HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_SPEF = $(wildcard $(RESULTS)/$(HANDOFF_STAGE).spef)
-HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF)
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  HANDOFF_SDC_VARIABLES=$(HANDOFF_SDC_VARIABLES)
 HANDOFF_CHECK_ENV = HANDOFF_SPEF_OPTIONAL=$(if $(filter 6_final,$(HANDOFF_STAGE))$(HANDOFF_SPEF),0,1)
 
 .PHONY: handoff check-handoff
@@ -325,8 +363,9 @@ check-handoff:
 	env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_WORK)/check \
 	  sta -no_init -no_splash -exit scripts/check_handoff.tcl
 
-# Clean build to the GDS, the ECO stage, the sign-off command and the
-# project's own checks on the ECO variant, which is revision A's final database
+# Clean build to the GDS, the ECO stage and revision B, then the sign-off
+# command and the project's own checks on revision A's final database (the
+# variant eco) and on revision B's (the variant revb)
 # The whole sign-off at 12 jobs ran out of the machine's 47 GB in run 25 (its
 # own process held 23 GB, its DRC, LVS, IR and routing jobs 25 GB more), so
 # it takes its own, smaller job count.
@@ -334,9 +373,11 @@ SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory finish FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory revb NUM_CORES=$(NUM_CORES)
 	@status=0; \
 	signoff run signoff/mdu.toml -D variant=eco -j $(SIGNOFF_JOBS) --record --out build/signoff/mdu || status=1; \
 	$(MAKE) --no-print-directory project-checks FLOW_VARIANT=eco || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	exit $$status
 
 .PHONY: formal

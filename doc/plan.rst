@@ -1083,3 +1083,21 @@ the macros, the outline and every other pin stay as they are. Because the
 candidate pins on both edges are packed toward the inside corner where the
 candidate input registers sit, the move lengthens no path by more than the
 corner region.
+
+The script runs in two stages on revision A's final database (the flow
+variant ``eco``). ``make revb-pins`` moves the pins, from 10 um above the
+inside corner at a pitch of 0.84 um on Metal3, clears the wires of their
+nets alone and routes them again, globally with Metal4 closed over the
+SRAMs and then in detail, with antenna repair, as the variant
+``revb_pins``. It reads revision B's flow constraints
+(``constraints/mdu_revb_flow.sdc``), which set the two budgets and source
+revision A's. ``make revb`` then runs revision A's ECO stage on that
+database, timed on sign-off's extraction of it, as the variant ``revb``:
+hold delay cells on failing setup paths step to faster cells, cells of the
+same function are resized, and hold delay cells are added, while no clock
+buffer is added (``ECO_PORT_LEAF_BUFFERS`` = 0). The sign-off configuration
+``signoff/mdu_revb.toml`` reads ``signoff/mdu_revb.limits.toml`` ahead of
+the locked limits, so that its candidate and entropy budgets bind, holds the
+ports, the logic, the clock tree and the outline to revision A's final
+database in its ``[frozen]`` table, and bounds the cells added, resized and
+moved to 500 by a goal.

@@ -85,8 +85,13 @@ set incremental_args {-congestion_iterations 5 -allow_congestion}
 global_route -start_incremental {*}$incremental_args
 
 # Bring the early port registers toward the mean
-set port_delays [eco_port_leaf_delays 0.15 3 sg13g2_buf_2]
-puts "ECO: $port_delays clock buffers in front of early port leaves"
+# Revision B keeps revision A's clock tree (ECO_PORT_LEAF_BUFFERS=0).
+if {![info exists ::env(ECO_PORT_LEAF_BUFFERS)] || $::env(ECO_PORT_LEAF_BUFFERS)} {
+  set port_delays [eco_port_leaf_delays 0.15 3 sg13g2_buf_2]
+  puts "ECO: $port_delays clock buffers in front of early port leaves"
+} else {
+  puts "ECO: clock tree kept, no port-leaf buffers"
+}
 
 # Hold delay cells on failing setup paths or over their load limit get faster
 set relaxed [eco_relax_hold_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_RELAX_HOLD_MARGIN)]

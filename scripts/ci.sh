@@ -36,6 +36,7 @@ step "rate at five intra lanes, all-noise rows" make --no-print-directory check-
 step "reset domains of the RTL" make --no-print-directory check-reset-domains
 step "sign-off lock, design, bench, coverage, mutants" \
   signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+step "revision B sign-off configuration" signoff validate signoff/mdu_revb.toml
 step "flow through global placement" make --no-print-directory ci-flow FLOW_VARIANT=ci NUM_CORES=8
 step "detailed placement" make --no-print-directory place FLOW_VARIANT=ci NUM_CORES=8
 step "floorplan and scan targets" make --no-print-directory check-floorplan FLOW_VARIANT=ci

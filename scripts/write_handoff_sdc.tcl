@@ -22,6 +22,12 @@ foreach macro {64x64 256x32 256x64} {
 read_db $database_file
 puts "write_handoff_sdc: [file tail $mode_file] on $database_file"
 
+# Read the variables that the mode SDC takes, such as revision B's budgets
+if {[info exists ::env(HANDOFF_SDC_VARIABLES)] && $::env(HANDOFF_SDC_VARIABLES) ne ""} {
+  source [file normalize $::env(HANDOFF_SDC_VARIABLES)]
+  puts "write_handoff_sdc: variables from [file tail $::env(HANDOFF_SDC_VARIABLES)]"
+}
+
 # Wrap every SDC command to record its evaluated arguments
 set sdc_commands {
   create_clock create_generated_clock group_path set_case_analysis set_clock_gating_check
