@@ -74,7 +74,8 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 pin_access
 set incremental_args {-congestion_iterations 5 -allow_congestion}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
+set tech [ord::get_db_tech]
+set metal4 [$tech findLayer Metal4]
 set obstructions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -82,6 +83,19 @@ foreach inst [$block getInsts] {
     lappend obstructions [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# Close the notch on every signal layer
+# The routers take the die's bounding box, and the shortest way from the new
+# pins to the candidate input cells south of the corner runs through the
+# notch: without this the detailed route left 25,366 violations among the
+# candidate nets at the inside corner (first pass). The obstructions stay
+# until the antenna repair has ended, so that no wire enters the notch.
+set notch_obstructions {}
+set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  lappend notch_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$notch_box]
+}
+
 global_route -start_incremental {*}$incremental_args
 foreach net $moved_nets {
   if {[$net getWire] ne "NULL"} {
@@ -102,6 +116,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/revb_pins_antennas.log
+foreach obstruction $notch_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Fill and count the cells that the stage changed
 # Antenna diodes are the only cells that it may add.
