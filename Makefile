@@ -254,15 +254,15 @@ script-cases:
 # It starts from the base variant's final database and sign-off's own
 # extraction of it (the parasitics group alone, about 10 minutes), and ends
 # with the final report and the GDS of its own variant.
-# ECO_VARIANT names the variant that it writes, and ECO_PORT_LEAF_BUFFERS=0
+# ECO_VARIANT names the variant that it writes, and ECO_CLOCK_BUFFERS=0
 # keeps the clock tree as it is.
 ECO_VARIANT ?= eco
-ECO_PORT_LEAF_BUFFERS ?= 1
+ECO_CLOCK_BUFFERS ?= 1
 ECO_PARASITICS := build/signoff/$(FLOW_VARIANT)_parasitics/parasitics
 ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/mdu/$(ECO_VARIANT)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
-  ECO_PORT_LEAF_BUFFERS=$(ECO_PORT_LEAF_BUFFERS)
+  ECO_CLOCK_BUFFERS=$(ECO_CLOCK_BUFFERS)
 
 .PHONY: eco
 eco:
@@ -303,7 +303,7 @@ revb-pins:
 	$(ORFS_REVB_PINS) do-6_report
 
 revb: revb-pins
-	$(MAKE) --no-print-directory eco FLOW_VARIANT=revb_pins ECO_VARIANT=revb ECO_PORT_LEAF_BUFFERS=0 NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=revb_pins ECO_VARIANT=revb ECO_CLOCK_BUFFERS=0 NUM_CORES=$(NUM_CORES)
 
 # Sign-off of revision B, with the project checks on its variant
 signoff-revb:

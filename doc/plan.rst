@@ -1095,7 +1095,7 @@ revision A's. ``make revb`` then runs revision A's ECO stage on that
 database, timed on sign-off's extraction of it, as the variant ``revb``:
 hold delay cells on failing setup paths step to faster cells, cells of the
 same function are resized, and hold delay cells are added, while no clock
-buffer is added (``ECO_PORT_LEAF_BUFFERS`` = 0). The sign-off configuration
+buffer is added (``ECO_CLOCK_BUFFERS`` = 0). The sign-off configuration
 ``signoff/mdu_revb.toml`` reads ``signoff/mdu_revb.limits.toml`` ahead of
 the locked limits, so that its candidate and entropy budgets bind, holds the
 ports, the logic, the clock tree and the outline to revision A's final

@@ -84,13 +84,16 @@ pin_access
 set incremental_args {-congestion_iterations 5 -allow_congestion}
 global_route -start_incremental {*}$incremental_args
 
-# Bring the early port registers toward the mean
-# Revision B keeps revision A's clock tree (ECO_PORT_LEAF_BUFFERS=0).
-if {![info exists ::env(ECO_PORT_LEAF_BUFFERS)] || $::env(ECO_PORT_LEAF_BUFFERS)} {
+# Bring the early port registers toward the mean, and buffer SRAM clock pins
+# over their slew limit
+# Revision B keeps revision A's clock tree (ECO_CLOCK_BUFFERS=0).
+if {![info exists ::env(ECO_CLOCK_BUFFERS)] || $::env(ECO_CLOCK_BUFFERS)} {
   set port_delays [eco_port_leaf_delays 0.15 3 sg13g2_buf_2]
   puts "ECO: $port_delays clock buffers in front of early port leaves"
+  set macro_buffers [eco_macro_clock_buffers sg13g2_buf_8]
+  puts "ECO: $macro_buffers clock buffers for SRAM clock pins over their slew limit"
 } else {
-  puts "ECO: clock tree kept, no port-leaf buffers"
+  puts "ECO: clock tree kept, no clock buffer added"
 }
 
 # Hold delay cells on failing setup paths or over their load limit get faster

@@ -342,6 +342,58 @@ proc eco_port_leaf_delays {limit rounds master_name} {
   return $inserted
 }
 
+# Give each SRAM clock pin over its slew limit a buffer beside it
+# In run 41 the tree stage's last west branch buffer drove five SRAM clock
+# pins from y = 1497 to 2325 um, and the wire to u_src0, whose pins face
+# south, runs round the east end of u_src1 and u_src0 to come back under
+# them: 0.768 ns of slew at its pin against 0.595 ns. The pin moves to a new
+# buffer, placed against the macro's pin edge and legalized with the other
+# new cells, whose input takes the old net. Run 40's first version put one
+# buffer at the middle of four such pins, in a channel between macros, and
+# its detailed route did not converge.
+proc eco_macro_clock_buffers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inserted 0
+  foreach pin_name [eco_violating_pins -max_slew] {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [file tail $pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set name eco_macro_clock_$inserted
+    while {[$block findInst $name] ne "NULL"} {
+      incr inserted
+      set name eco_macro_clock_$inserted
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_out]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm X] connect $buffer_net
+    set pin_box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] - [[$buffer getMaster] getHeight]}]
+    } else {
+      set y [$macro_box yMax]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: %s on %s drives %s, at (%.1f, %.1f) before legalization" $name [$net getName] $pin_name \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr inserted
+  }
+  return $inserted
+}
+
 # Pins that a check of report_check_types lists as violators
 # The report gives one row a pin, its name first and VIOLATED last.
 proc eco_violating_pins {flag} {
