@@ -73,7 +73,7 @@ puts [format "Revision B: %d candidate pins on the vertical edge from y %.2f to 
 remove_fillers
 source $::env(FASTROUTE_TCL)
 pin_access
-set incremental_args {-congestion_iterations 5 -allow_congestion}
+set route_args {-congestion_iterations 5 -allow_congestion -verbose}
 set tech [ord::get_db_tech]
 set metal4 [$tech findLayer Metal4]
 set obstructions {}
@@ -87,22 +87,26 @@ foreach inst [$block getInsts] {
 # Close the notch on every signal layer
 # The routers take the die's bounding box, and the shortest way from the new
 # pins to the candidate input cells south of the corner runs through the
-# notch: without this the detailed route left 25,366 violations among the
-# candidate nets at the inside corner (first pass). The obstructions stay
-# until the antenna repair has ended, so that no wire enters the notch.
+# notch. The obstructions stay until the antenna repair has ended.
 set notch_obstructions {}
 set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]]
 foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   lappend notch_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$notch_box]
 }
 
-global_route -start_incremental {*}$incremental_args
+# Route the candidate nets globally
+# A global route of the whole block takes only nets without wires, here the
+# candidate nets, and keeps every other net's guides. The incremental global
+# route that the ECO stage uses saw no change in these nets (a pin moved
+# before it started, wires cleared after), so that the detailed route kept
+# their old guides to the horizontal edge and left 25,366 violations at the
+# corner after its first pass, and 5,883 after its fourth.
 foreach net $moved_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_revb_pins.rpt
+global_route {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_revb_pins.rpt
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
