@@ -90,8 +90,12 @@ global_route -start_incremental {*}$incremental_args
 if {![info exists ::env(ECO_CLOCK_BUFFERS)] || $::env(ECO_CLOCK_BUFFERS)} {
   set port_delays [eco_port_leaf_delays 0.15 3 sg13g2_buf_2]
   puts "ECO: $port_delays clock buffers in front of early port leaves"
-  set macro_buffers [eco_macro_clock_buffers sg13g2_buf_8]
-  puts "ECO: $macro_buffers clock buffers for SRAM clock pins over their slew limit"
+  # Run 42 routed such a buffer's net across the SRAMs' Metal4 supply pins
+  # and stopped, so the step is off unless ECO_SRAM_CLOCK_BUFFERS is 1.
+  if {[info exists ::env(ECO_SRAM_CLOCK_BUFFERS)] && $::env(ECO_SRAM_CLOCK_BUFFERS)} {
+    set macro_buffers [eco_macro_clock_buffers sg13g2_buf_8]
+    puts "ECO: $macro_buffers clock buffers for SRAM clock pins over their slew limit"
+  }
 } else {
   puts "ECO: clock tree kept, no clock buffer added"
 }

@@ -171,54 +171,7 @@ fast Liberty models, each model written in a session of its own, and
 815 arcs in each model, none on test pins, the three reset arcs as in the
 functional mode).
 
-Run 41, in progress
--------------------
+Run 41
+------
 
-Run 41 is ``make signoff NUM_CORES=10`` of a12325e from an empty build
-folder, in a checkout of its own (``/work/wt_run41``), started in this
-session. It lays out the RTL change above with the tree stage's SRAM branch
-ending at the middle of each column and the ECO stage of this run. It had
-not finished when this record was written; its figures so far, from its
-logs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Run 41
-     - Run 39
-   * - synthesis
-     - 325,170 cells with buffers; ``make rtl-synth`` 7 of 7
-     - 324,107 cells; ``rtl-synth`` 3 of 6
-   * - after the tree and its repair
-     - -0.257 ns, TNS -341.5 ns, 4 endpoints, the worst the loop clock gate's enable
-     - -0.517 ns, TNS -350.0 ns, 219 endpoints
-   * - SRAM branch on the tree's estimate
-     - west 1.024 ns ahead of the register mean, east 1.282 ns (four and three buffers)
-     - west 1.138 ns, east 1.309 ns
-   * - global route, after repair
-     - 0 overflow, -0.421 ns (-3.13 ns before repair), TNS -99.9 ns, hold +0.08 ns
-     - 0 overflow, -0.65 ns (-3.28 ns before), TNS -167.9 ns
-   * - detailed route
-     - 0 violations, two antenna rounds, no antenna net left
-     - 0 violations, no antenna net left
-   * - routed base on sign-off's extraction
-     - setup -0.584 ns (TNS -4.48 ns), hold -0.049 ns
-     - setup -0.749 ns (TNS -23.3 ns), hold -0.120 ns
-
-Its ECO stage (a12325e's, the same as run 40's) then put 2 buffers in front
-of early port leaves (worst port register -0.163 to -0.127 ns on its
-estimate), stepped 9 hold delay cells of 24 on setup paths under 0.08 ns to
-faster cells, made 151 swaps and put 5 hold delay cells. On the read
-extraction ``report_checks`` then found no endpoint under 0.08 ns, and hold
-read +0.034 ns, while ``report_worst_slack -max`` read -5.890 ns (TNS
--107.5 ns) from the faster-cell step on. The earlier probe of run 39's ECO
-variant showed the same kind of disagreement (-2.70 ns against a worst path
-of -0.212 ns) after it replaced hold cells. It is not explained, and only
-sign-off's own timing of the routed variant will tell. The stage was routing
-when this record was written.
-
-The worst path at every stage before routing is the loop clock gate's
-enable: with the busy flag from flip-flops it is an OR of flip-flops, but the
-gate's clock pin sits at the top of its branch by the clock root while those
-flip-flops are clocked about 1.7 ns later across the die.
+Run 41, the layout of a12325e, has its own record (``r41_level_buffer_layout.rst``).
