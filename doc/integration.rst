@@ -98,7 +98,9 @@ Views
 
 For each revision the hand-off holds the views below. ``make handoff
 FLOW_VARIANT=eco`` writes them to ``build/mdu/handoff/eco`` from revision A's
-final database and then checks them. The current state of each view is in the
+final database, and ``make handoff FLOW_VARIANT=revb`` to
+``build/mdu/handoff/revb`` from revision B's, with revision B's budgets in
+its functional SDC, and each then checks them. The current state of each view is in the
 README.
 
 .. list-table:: Hand-off views

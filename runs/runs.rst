@@ -421,12 +421,22 @@ DRC is the detailed router's count.
      - 324,107 synthesized cells with buffers; 54.46% of the frozen L core
      - r40_eco_hold_cells.rst
    * - 41
-     - a12325e (the level buffer's issuing index decoded from its select and its busy flag from flip-flops; the tree stage's SRAM branch ending at the middle of each column; the ECO stage with faster hold cells; make signoff from an empty build folder, 10 threads)
-     - in progress at the landing of this row: routed base variant; ECO stage routing; no sign-off yet
-     - -0.257 after the tree (4 endpoints); -3.13 at global route before repair, -0.421 after it (603 endpoints); -0.584 routed before the ECO stage (sign-off extraction); after its repair no endpoint under 0.08 on the read extraction by report_checks, while report_worst_slack read -5.890 (not explained)
-     - -341.5 after the tree; -642.3 at global route before repair, -99.9 after it; -4.48 routed before the ECO stage
-     - +0.08 at global route after repair; -0.049 routed before the ECO stage; +0.034 after its repair
+     - a12325e (the level buffer's issuing index decoded from its select and its busy flag from flip-flops; the tree stage's SRAM branch ending at the middle of each column; the ECO stage with faster hold cells; make signoff from an empty build folder, 10 threads, its ECO stage run again from its first step in the next session)
+     - GDS of the eco variant; whole sign-off: SIGNOFF FAIL, 26 groups pass, electrical fails (u_src0 clock pin slew), open size and clocks; project checks: clock tree and IR fail
+     - -0.257 after the tree (4 endpoints); -3.13 at global route before repair, -0.421 after it; -0.584 routed before the ECO stage (sign-off extraction); +0.081 at sign-off
+     - -341.5 after the tree; -99.9 at global route after repair; -4.48 routed before the ECO stage; 0 at sign-off
+     - +0.08 at global route after repair; -0.049 routed before the ECO stage; +0.029 at sign-off (fast corner)
      - 0
-     - 0 after two antenna rounds
+     - 0 after two antenna rounds; the ECO stage's route 2,177 at its first pass, 0 at its fourth, one antenna round (11 diodes)
      - 325,170 synthesized cells with buffers
-     - r40_eco_hold_cells.rst (its last section)
+     - r41_level_buffer_layout.rst
+   * - 42
+     - a12325e (run 41's routed base; the ECO stage of 5fa76d9, with a buffer beside the SRAM clock pin over its slew limit, variant eco2, 8 threads)
+     - ECO stage's route; stopped with 1 net left in violation
+     - as run 41 before the route
+     -
+     -
+     - 0
+     - 44 Metal4 shorts of sram_clock_west_4_out, 22 with VDD, after two reroutes and the antenna round
+     -
+     - r41_level_buffer_layout.rst (its last section)

@@ -9,47 +9,50 @@ entropy coder and the chosen reconstruction to deblocking. It is one flat block
 on IHP SG13G2 at 140 MHz, with nine single-port SRAMs, in an L-shaped outline
 whose northeast corner belongs to motion estimation.
 
-![Routed layout of run 40 (eco variant of run 39's database, made by make final-picture FLOW_VARIANT=eco)](doc/routed_run40.png)
+![Routed layout of run 41 (eco variant, made by make final-picture FLOW_VARIANT=eco)](doc/routed_run41.png)
 
-**Latest layout (run 40, `runs/r40_eco_hold_cells.rst`).** Run 40 is the
-ECO stage of 975a68c on run 39's routed database (`make signoff` of
-f450ff2). The stage now steps the tree stage's hold delay cells on failing
-setup paths, and delay cells over their load limit, to faster cells while
-the hold slack through them keeps 0.05 ns. On the read extraction it took
-setup from -0.749 ns to -0.287 ns (TNS -23.3 to -0.60 ns; run 39's stage
-reached -0.393 ns), hold to +0.030 ns, and its route and antenna round
-closed clean. The whole sign-off of the ECO variant (from run 39's checkout,
-RTL f450ff2, which wrote `runs/signoff.csv`): **SIGNOFF FAIL, 24 groups pass; failed are slack, electrical and rtl**. Slack fails on
-setup only (-0.173 ns on 6 endpoints, TNS -0.616 ns, against run 39's -0.379
-ns on 18): the loop clock gate's enable, three `u_inter.u_satd4.satd` bits
-and one levels-memory word; hold passes. Electrical fails on the four west
-SRAM clock pins (1.078 ns of slew against 0.595 ns); the capacitance miss is
-gone. Rtl fails as in run 39 (954 register next states). Size and clocks are
-open. The project's clock tree check fails insertion (2.872 ns) and 132 port
-registers beyond 214 ps (worst -0.315 ns); its other checks pass. Revision A
-is therefore not signed off.
+**Latest layout (run 41, `runs/r41_level_buffer_layout.rst`).** Run 41 is
+`make signoff NUM_CORES=10` of a12325e, whose ECO stage was run again from
+its first step on the kept routed base after a session change. It lays out
+the level buffer change that mends the rtl miss of runs 39 and 40, and the
+tree stage's SRAM branch ending at the middle of each column. The whole
+sign-off of its ECO variant (from the checkout of f9f5e6e, which wrote
+`runs/signoff.csv`): **SIGNOFF FAIL, 26 groups pass; failed is electrical
+on one pin; size and clocks are open.** Setup (+0.081 ns), hold (+0.029 ns
+at the fast corner), rtl (7 of 7, 32 of 65,054 points on random cycles),
+routing, antenna, drc, lvs, ir and power (259.95 mW) pass. Electrical fails
+on `u_src0.u_macro/A_CLK` alone (0.768 ns of slew against 0.595 ns), the
+last of the west SRAM column's clock pins. The project's checks fail the
+clock tree (insertion 2.788 ns against 2.7, two candidate port registers
+beyond 214 ps, worst -0.312 ns) and IR (VSS 65.60 mV against 32.4 mV on one
+rail end east of `u_src0`, under two `sg13g2_buf_16` clock cells, at the
+timer's default activity); pins, scan shift, the four-state reset
+simulation, turnaround, the five-lane rate run and the reset domains pass.
+Revision A is therefore not signed off. Its hand-off views were written
+from this variant (`make handoff FLOW_VARIANT=eco`).
 
-**The RTL at the head of main is newer than run 40's layout.** The rtl
-miss was traced by synthesizing the RTL commits since run 38 and judging
-each with `make rtl-synth`: ca06655 passes (7 of 7), 09a4a2e and every
-later commit fail (3 of 6). 09a4a2e registered the level buffer's issuing
-index beside its one-hot select, and synthesis merged the index's low bit
-with `issue_select[1]`. a12325e decodes the index from the select (f450ff2
-with that change alone passes `rtl-synth`, 7 of 7, and so does run 41's
-synthesis of a12325e) and feeds the level
-buffer's busy flag, which reaches the loop clock gate, from flip-flops. The
-tree stage's SRAM branch now ends beside the middle of each column's clock
-pins (7d353a3), for the west slew. These changes are being laid out in run
-41, `make signoff NUM_CORES=10` of a12325e, started in this session. When
-this was committed it had routed its base variant clean (0 overflow, no
-antenna net left), which reads setup -0.584 ns (TNS -4.48 ns) and hold
--0.049 ns on sign-off's extraction against run 39's -0.749 ns (TNS -23.3
-ns) and -0.120 ns, and its ECO stage was routing. Run 41 has no sign-off
-figures here (figures so far in `runs/r40_eco_hold_cells.rst`).
+**Run 42 (stopped).** The ECO stage with a buffer beside the one SRAM pin
+over its slew limit (5fa76d9, variant `eco2`) routed that clock net across
+the SRAMs' Metal4 supply pins and left 44 shorts. It was the third missed
+attempt at the west SRAM clock slew, so the miss is listed in
+`signoff/pending` with run 41's figure, and the step is off by default
+(`ECO_SRAM_CLOCK_BUFFERS`).
 
-**Run 39 (f450ff2), the layout under run 40.** Its ECO variant: SIGNOFF
-FAIL, 24 groups pass; slack (setup -0.379 ns on 18 endpoints), electrical
-(the west SRAM branch and one hold cell at 304.7 fF) and rtl failed.
+**Revision B (run 43, `runs/r43_revision_b.rst`), in progress.** Its
+script runs on run 41's ECO variant: `make revb-pins` moved the 194
+candidate pins to the notch's vertical inner edge in revision A's order and
+routed their nets again, to 0 detailed-route violations and no antenna net
+after two antenna rounds (127 diodes, no cell moved). The ECO stage on it
+against revision B's budgets, with the clock tree kept, was running when
+this was committed, and revision B has no sign-off figures yet.
+
+**Runs 39 and 40 (f450ff2), the layouts before.** Run 40, the ECO stage of
+975a68c on run 39's database: SIGNOFF FAIL, 24 groups pass; slack (setup
+-0.173 ns on 6 endpoints), electrical (four west SRAM clock pins at
+1.078 ns) and rtl (954 registers) failed. The rtl miss came from 09a4a2e,
+whose registered issuing index synthesis merged with `issue_select[1]`
+(found by `make rtl-synth` on each RTL commit since run 38; a12325e mends
+it).
 
 **Run 38 (671dc62), the previous layout.** SIGNOFF FAIL, 25 groups pass;
 slack (setup -1.104 ns on 575 endpoints, hold -0.107 ns) and antenna (3 nets)
@@ -92,7 +95,8 @@ the first routed runs with the SRAM clock latency fix of run 17 (e48341d)
 (setup -0.846 ns, against run 17's -2.382 ns); run 27's -0.648 ns is the
 best routed setup without the ECO stage, and runs 32, 34 and 35 meet setup
 and hold on their ECO variants.
-`runs/signoff.csv` and the sign-off figures of run 40 come from run 39's
+`runs/signoff.csv` and the sign-off figures of run 41 come from the
+checkout of f9f5e6e (RTL and flow files of a12325e), those of run 40 from run 39's
 checkout at 975a68c (RTL f450ff2), those of run 39 from the checkout of f450ff2, those of run 38 from 671dc62, those of run 35 from the
 checkout of 0780a4e (flow files of 73abb14), those of run 36 from 6c9d6f9,
 those of run 32 from 15273d0,
@@ -115,28 +119,28 @@ pending rows are those of the commit that adds them. The design is about
 | Size | about 33,000 cells; sign-off ceiling 99,000 synthesized | 151,888 cells without buffers and ties in run 39 (f450ff2); 145,390 cells without buffers and ties (3 lanes, register-naming synthesis) | sign-off `size`, run 17 | open, above the ceiling |
 | Starting utilization | 52% | 54.46% in run 39 (f450ff2); 54.36% of the frozen L core without buffers in run 38 (RTL 671dc62), whose skip and rate changes added 4.4% of synthesized area; 52.25% in run 17, 52.01% when the outline was frozen (run 5) | `make check-floorplan`, run 38 | open (pending row `floorplan_utilization`), outline kept frozen |
 | Outline | L, northeast notch of about 40% of the width and 45% of the height | 3031.20 x 2472.12 um, notch 1212.48 x 1111.32 um (40.0%, 45.0%) | runs 5 to 8 | shape met, size open |
-| Routing | Metal1 to Metal5, no violation | run 35: 0 violations after the ECO stage's two antenna rounds, sign-off `routing` 6 of 6, `drc` 3 of 3 and `lvs` 12 of 12; run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off `routing` 6 of 6, runs 25, 30, 34 and 35; 4 of 6, run 32 | met in runs 30, 34 and 35 |
-| Antennas | no violation | run 39: none (sign-off `antenna` passes, no net left after four detailed-route rounds and the ECO round). Run 35: none after the ECO stage's two antenna rounds; run 34: 1 net over the ratio after one round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32, 34 and 35 | met in runs 35 and 39 |
-| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 40 (ECO stage of 975a68c on run 39's database, RTL f450ff2): setup -0.173 ns on 6 endpoints (loop clock gate enable, three `u_inter.u_satd4.satd` bits, one levels-memory word), hold met; run 39 (f450ff2, ECO variant): setup -0.379 ns on 18 endpoints, hold +0.030 ns. Met in run 35 (ECO stage of 73abb14 on run 27; sign-off `slack` 42 of 42, setup +0.072 ns, hold +0.031 ns), run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, runs 25, 27, 29, 30, 32, 34 and 35 | failed in runs 39 and 40 (setup -0.173 ns in run 40); met in runs 32, 34 and 35 on the RTL before the mends |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 40: the same 4 west SRAM clock pins at 1.078 ns, and no capacitance miss. Run 39: 4 SRAM clock pins of the west branch over their slew limit (1.078 ns against 0.595 at the slow corner) and one hold cell at 304.7 fF against 300, so sign-off `electrical` fails. Runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, runs 25 to 30 | failed in runs 39 and 40; met in runs 27 and 30 |
-| Clock slew and port-register skew | sign-off's clock limits | port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30, 32 and 35 (worst 540.7 ps in runs 32 and 35, 551.0 ps in runs 27 and 30, `u_uprow_chroma.read_data[38]`); 11 in run 36 (worst 263.8 ps, with the flow's `CTS_LEAF_MOVE` = 1, which lost insertion, SRAM clock slew and setup), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, runs 25 to 36 | open |
-| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 39: sign-off `ir` passes; VDD 21.80 mV and VSS 32.10 mV at 0.660 W (own check, 0.3 mV inside the limit on VSS). Runs 30 and 35: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25, 30 and 35 | met |
-| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25 and 30 | met |
-| Power | the workload on the final netlist with its parasitics | 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 30 and 17 | met |
+| Routing | Metal1 to Metal5, no violation | run 41: sign-off `routing` 6 of 6, `drc` 3 of 3 and `lvs` 12 of 12 on the ECO variant (its route 0 violations at the fourth pass, one antenna round); run 35: 0 violations after the ECO stage's two antenna rounds, sign-off `routing` 6 of 6, `drc` 3 of 3 and `lvs` 12 of 12; run 30: the ECO stage's incremental route closed at 0 violations after one antenna round (3 diodes); run 34 likewise (0 violations after one antenna round; sign-off `routing` 6 of 6); run 32 (ECO stage of 15273d0): 4 Metal4 shorts of two nets across `u_cand1` with its supply pins, so sign-off `routing` and `lvs` fail; run 31 stopped on the same shorts. The base flow: global route 0 overflow, detailed route 0 violations after two antenna rounds in runs 24 to 29 and 32 | sign-off, run 41; sign-off `routing` 6 of 6, runs 25, 30, 34 and 35; 4 of 6, run 32 | met in runs 30, 34, 35 and 41 |
+| Antennas | no violation | run 41: none (sign-off `antenna` passes). run 39: none (sign-off `antenna` passes, no net left after four detailed-route rounds and the ECO round). Run 35: none after the ECO stage's two antenna rounds; run 34: 1 net over the ratio after one round (`u_uprow_luma.read_data[17]`, 249 against 200); runs 30 and 32: none (532 diodes after two rounds in run 27, 3 and 16 more in the ECO stages) | sign-off `antenna`, runs 25, 30, 32, 34 and 35 | met in runs 35, 39 and 41 |
+| Setup and hold, both modes, slow, typical and fast corners | no negative slack | run 41 (make signoff of a12325e, ECO variant): setup +0.081 ns, hold +0.029 ns at the fast corner, sign-off `slack` 42 of 42; run 40 (ECO stage of 975a68c on run 39's database, RTL f450ff2): setup -0.173 ns on 6 endpoints (loop clock gate enable, three `u_inter.u_satd4.satd` bits, one levels-memory word), hold met; run 39 (f450ff2, ECO variant): setup -0.379 ns on 18 endpoints, hold +0.030 ns. Met in run 35 (ECO stage of 73abb14 on run 27; sign-off `slack` 42 of 42, setup +0.072 ns, hold +0.031 ns), run 34 (ECO stage of db21881 on run 27; sign-off `slack` passes, setup +0.072 ns, hold +0.031 ns) and in run 32 (make signoff, setup +0.089 ns, hold +0.027 ns). Run 30: setup -0.0038 ns on 1 of 39,719 endpoints, hold +0.026 ns. Run 27 without the ECO stage: setup -0.648 ns (32 endpoints), hold -0.019 ns (2 scan-input endpoints). Run 29: -1.221 ns. Run 25: -0.846 ns | sign-off `slack`, run 41; sign-off `slack`, runs 25, 27, 29, 30, 32, 34 and 35 | met in run 41; failed in runs 39 and 40 |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 41: one SRAM clock pin, `u_src0.u_macro/A_CLK`, at 0.768 ns against 0.595 ns (the west branch ending at the middle of the column; run 42 gave the pin its own buffer and its route failed); run 40: the same 4 west SRAM clock pins at 1.078 ns, and no capacitance miss. Run 39: 4 SRAM clock pins of the west branch over their slew limit (1.078 ns against 0.595 at the slow corner) and one hold cell at 304.7 fF against 300, so sign-off `electrical` fails. Runs 27 and 30: none over. Run 29: the upper-row SRAM clock pins at 0.394 and 0.386 ns against 0.38 at the fast corner. Run 25: the same pins at 0.493 and 0.489 ns against 0.476 at the typical corner. Run 26: 0.749 ns there and five clock drivers over the fanout of 8 | sign-off `electrical`, run 41; sign-off `electrical`, runs 25 to 30 | failed in run 41 (one pin; listed in `signoff/pending` after three attempts); met in runs 27 and 30 |
+| Clock slew and port-register skew | sign-off's clock limits | run 41: 99 register clock pins over 150 ps, worst 728.7 ps (`u_uprow_chroma.read_data[38]`), port-register skew passes; port-register skew passes; register clock pins over the 150 ps slew limit at the typical corner: 92 in runs 27, 30, 32 and 35 (worst 540.7 ps in runs 32 and 35, 551.0 ps in runs 27 and 30, `u_uprow_chroma.read_data[38]`); 11 in run 36 (worst 263.8 ps, with the flow's `CTS_LEAF_MOVE` = 1, which lost insertion, SRAM clock slew and setup), 74 in run 29 (worst 309.9 ps), 118 in run 25, 18 in run 26 | sign-off `clocks`, run 41; sign-off `clocks`, runs 25 to 36 | open |
+| Static IR drop | 3% per rail (32.4 mV at 1.08 V) | run 41: sign-off `ir` passes; own check VDD 17.80 mV, VSS 65.60 mV on one rail end east of `u_src0` (x 885 to 906 um, y 1527.12 um, two `sg13g2_buf_16` clock cells on it, fed from its east end only). run 39: sign-off `ir` passes; VDD 21.80 mV and VSS 32.10 mV at 0.660 W (own check, 0.3 mV inside the limit on VSS). Runs 30 and 35: sign-off `ir` passes (ideal supplies on the TopMetal1 pins); VDD 26.10 mV and VSS 19.20 mV at 0.709 W (own check), as in run 25 | sign-off `ir` and `scripts/check_ir.tcl`, runs 25, 30 and 35 | failed in run 41 by the own check (pending row `ir_drop`); sign-off `ir` passes |
+| Gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 runs pass | sign-off `gatesim`, runs 25, 30 and 41 | met |
+| Power | the workload on the final netlist with its parasitics | 259.95 mW in run 41; 240.79 mW (sign-off `power` 4 of 4, run 30); 242.20 mW in run 17 | runs 41, 30 and 17 | met |
 | LVS | every pin and port on its net | 12 of 12 items | sign-off `lvs`, runs 25 and 30 | met |
 | DRC | the kit's deck, clean | 0 markers in the main deck (3 of 3 items); the extra rules are left out, as at a release of over 10,000 cells, and density is not checked (no metal fill) | sign-off `drc`, runs 25 and 30 | met |
-| Netlist against RTL | final netlist equal to the RTL | fails on the final netlists of runs 39 and 40 (957 and 954 register next states differ; `equiv` and `gatesim` pass); cause found in this RTL: synthesis merged the level buffer's registered issuing index bit with `issue_select[1]` (09a4a2e); f450ff2 with the index decoded passes on its synthesized netlist (`make rtl-synth`, 7 of 7), and a12325e has the change (its synthesized netlist in run 41 passes too, 7 of 7), not yet laid out; passes on run 30's final netlist (7 of 7 items), 28 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits), as in run 25 | sign-off `rtl`, runs 25 and 30 | failed in runs 39 and 40 (RTL f450ff2); met in runs 25 and 30, 28 points by simulation |
+| Netlist against RTL | final netlist equal to the RTL | passes on run 41's final netlist (RTL a12325e, 7 of 7 items, 32 of 65,054 compare points on 20,000 random cycles, not a proof); fails on the final netlists of runs 39 and 40 (957 and 954 register next states differ; `equiv` and `gatesim` pass); cause found in this RTL: synthesis merged the level buffer's registered issuing index bit with `issue_select[1]` (09a4a2e); f450ff2 with the index decoded passes on its synthesized netlist (`make rtl-synth`, 7 of 7), and a12325e has the change (its synthesized netlist in run 41 passes too, 7 of 7), not yet laid out; passes on run 30's final netlist (7 of 7 items), 28 of 61,552 compare points resting on 20,000 random cycles, not a proof (`u_inter.u_satd4.satd` bits), as in run 25 | sign-off `rtl`, run 41; sign-off `rtl`, runs 25 and 30 | met in run 41, 32 points by simulation; failed in runs 39 and 40 |
 | Equivalence, synthesized to final netlist | proved | 6 of 6 items | sign-off `equiv`, runs 25 and 30 | met |
 | Structure and crossings | every latch, constant, unread input and crossing listed with its scheme | structure 7 of 7, crossings 9 of 9 (no chain end on a synchronizer's first stage) | sign-off `structure`, `crossings`, runs 25 and 30 | met |
 | Constraints | budgets, exceptions with reasons, nothing unconstrained | `sdc` 21 of 21, `constrained` 19 of 19, `exceptions` 3 of 3 | sign-off, runs 25 and 30 | met |
 | Placement, macros, grid, parasitics, corners, routing | sign-off's layout and timing set-up checks | all pass (placement 3 of 3, macros 15 of 15, grid 7 of 7, parasitics 3 of 3, corners 12 of 12, routing 6 of 6) | sign-off, runs 25 and 30 | met |
 | Pins, scan chains | by interface on their edges; eight chains | all pins on their edges in order; a pattern passes through every chain of the final netlist | `scripts/check_pins.tcl`, `scripts/sim_scan_shift.sh`, run 25 | met |
-| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: 2.872 ns in runs 39 and 40; max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, 2.964 ns in run 36, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 36 | open (met in run 25) |
+| Clock insertion | at most 2.7 ns | at the slow corner on the extraction: 2.788 ns in run 41, 2.872 ns in runs 39 and 40; max 2.789 ns in runs 27 and 35, 2.788 ns in run 30, 2.964 ns in run 36, at upper-row SRAM read registers behind a leaf buffer about 840 um from its driver; 2.662 ns in runs 24 and 25; 2.913 ns in run 26, 3.341 ns in run 29 | `scripts/check_clock_tree.tcl`, runs 25 to 36 | open (met in run 25) |
 | SRAM clock branch | about 1.1 ns ahead of the mean register arrival (R8) | on the extraction, against the script's band of 0.9 to 1.3 ns: 1.001 ns in run 35, 1.004 ns in run 30, 1.003 ns in run 27, 1.000 ns in runs 24 and 25, 1.197 ns in run 29; run 26 0.854 ns | `scripts/check_clock_tree.tcl`, runs 25 to 30 | met |
-| Port registers | within 214 ps of the mean arrival (R9) | run 40: 132 ports beyond (worst `ent_tdata[21]`, -0.315 ns); the ECO stage's estimate before its buffers were routed read -0.129 ns, and a probe of the routed variant in the stage's own set-up reads -0.320 ns; run 39: 132 ports beyond on the final report's extraction (worst `ent_tdata[21]`, -0.311 ns); run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | failed in runs 39 and 40 (project check); met in runs 26, 27, 30 and 35 |
+| Port registers | within 214 ps of the mean arrival (R9) | run 41: two beyond, `cand_tdata[34]` at -0.312 ns and `cand_tuser[48]` at -0.216 ns; run 40: 132 ports beyond (worst `ent_tdata[21]`, -0.315 ns); the ECO stage's estimate before its buffers were routed read -0.129 ns, and a probe of the routed variant in the stage's own set-up reads -0.320 ns; run 39: 132 ports beyond on the final report's extraction (worst `ent_tdata[21]`, -0.311 ns); run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | failed in runs 39 to 41 (project check; two ports in run 41); met in runs 26, 27, 30 and 35 |
 | No unknown control output after reset | four-state simulation | none unknown in 1,106 samples | `scripts/sim_x_reset.sh` in Icarus, RTL of f450ff2 and again of a12325e (it could not elaborate the level buffer from 671dc62 to 59a0302) | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF, Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, each mode's SDC; `make check-handoff` passes on run 40 (both modes stand alone with propagated clocks and no ideal latency, models in the functional mode: 815 arcs, none on test pins); not checked against a top level | `make handoff FLOW_VARIANT=eco`, run 40 | made and checked by the project's own check; revision A not signed off |
-| Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | not started | | open |
+| Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | run 43 on run 41's ECO variant: pins moved in order and their nets routed (0 violations, 127 diodes); ECO stage running at this commit | `make revb`, run 43 | open |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off runs of runs 25 and 30, RTL f67cb02 | met |
 
 ## Open items
@@ -378,8 +382,11 @@ bad case, which it must fail (run 40's results are in its record: 13 of 13).
 | `make rc-correlation` | wire capacitance of the routed database, extracted against the flow's global-route estimate, with a fit for each layer (`scripts/rc_correlation.py`) |
 | `make formal` | the formal proofs of `tests/formal/` and their wrong variants (about 15 minutes; not in CI) |
 | `make script-cases` | each own check on its bad case from `tests/cases/`, which it must fail |
-| `make eco` | timing repair on the routed database as the flow variant `eco`, with its final report and GDS |
-| `make handoff FLOW_VARIANT=eco` | the hand-off views in `build/mdu/handoff/eco`: GDS, abstract LEF, netlist, SPEF, a standalone SDC for each mode with propagated clocks, and Liberty models for the slow and the fast corner written from the functional one, each corner in a session of its own; `make check-handoff` then reads them alone |
-| `make signoff` | the flow from a clean checkout to the GDS, the ECO stage, the whole sign-off run on the ECO variant and the own checks |
+| `make eco` | timing repair on the routed database of `FLOW_VARIANT` (default `base`) as the variant `ECO_VARIANT` (default `eco`), timed on sign-off's own extraction, with its final report and GDS |
+| `make revb-pins` | revision B's pin stage on revision A's final database (variant `eco`): the candidate pins moved to the notch's vertical inner edge and their nets routed again, as the variant `revb_pins` |
+| `make revb` | the pin stage, then the ECO stage on it as the variant `revb` with the clock tree kept (`ECO_CLOCK_BUFFERS=0`) |
+| `make signoff-revb` | the whole sign-off of revision B (`signoff/mdu_revb.toml`) and the own checks on the variant `revb` |
+| `make handoff FLOW_VARIANT=eco` (or `revb`) | the hand-off views in `build/mdu/handoff/eco` (or `revb`): GDS, abstract LEF, netlist, SPEF, a standalone SDC for each mode with propagated clocks, and Liberty models for the slow and the fast corner written from the functional one, each corner in a session of its own; `make check-handoff` then reads them alone |
+| `make signoff` | the flow from a clean checkout to the GDS, the ECO stage and revision B, then the whole sign-off and the own checks of both revisions |
 
 `build/` is not committed. Every result rebuilds from the committed files.
