@@ -300,6 +300,7 @@ revb-pins:
 	cp $(REVB_FROM)/1_2_yosys.v $(REVB_FROM)/1_2_yosys.sdc $(REVB_PINS)/
 	$(ORFS_REVB_PINS) run RUN_SCRIPT=$(CURDIR)/flow/revb_pins.tcl RUN_LOG_NAME_STEM=6_0_revb_pins
 	test -f $(REVB_PINS)/6_1_fill.odb
+	cp $(REVB_PINS)/6_1_fill.sdc $(REVB_PINS)/6_final.sdc
 	$(ORFS_REVB_PINS) do-6_report
 
 revb: revb-pins
