@@ -440,3 +440,13 @@ DRC is the detailed router's count.
      - 44 Metal4 shorts of sram_clock_west_4_out, 22 with VDD, after two reroutes and the antenna round
      -
      - r41_level_buffer_layout.rst (its last section)
+   * - 43
+     - revision B on run 41's ECO variant (RTL a12325e): the pin stage of 7ff28f8 at 8 threads, the ECO stage of 6e609c6 with the clock tree kept at 12 threads
+     - GDS of the revb variant; sign-off groups timing, layout, decks, equiv, structure, crossings and frozen: all pass but electrical and clocks, open as in revision A
+     - +0.066 before the ECO stage (sign-off extraction, revision B's budgets); +0.080 after its repair on the read extraction; sign-off slack 42 of 42
+     - 0 before and after the ECO stage
+     - +0.029 before the ECO stage; +0.034 after its repair
+     - 0
+     - pin stage: 1,162 at its first pass, 0 at its fourth, two antenna rounds (127 diodes); ECO stage: 21, 12, 0
+     - 133 cells added, resized or moved against run 41's ECO variant
+     - r43_revision_b.rst
