@@ -124,4 +124,10 @@ revision B may not change. The project's own checks on the variant
 (194 pins, ``cand_tdata[0]`` 10.08 um from the corner, no reversal, widest
 step 0.84 um), and ``check-clock-tree`` fails as on revision A (insertion
 2.787 ns, ``cand_tdata[34]`` at -0.313 ns and ``cand_tuser[48]`` at
--0.218 ns). IR, scan shift and the hand-off of revision B were not run.
+-0.218 ns). IR and scan shift were not run on revision B.
+
+``make handoff FLOW_VARIANT=revb`` (checkout of 6e609c6) wrote revision B's
+GDS, LEF, netlist, SPEF, both modes' SDC and the slow and fast models, and
+``check-handoff`` passes: the functional SDC stands alone with candidates at
+3.71 ns and entropy at 3.57 ns, and each model has 815 arcs, none on test
+pins.
