@@ -111,9 +111,38 @@ from run 41's, on which they passed, by its diodes and its 6 ECO cells::
          corners, grid, power, exceptions, constrained, sdc, macros, lvs,
          drc, ir
 
-The ``routing`` check (about an hour on this block) had not ended when this
-record was committed. The pin stage's and the ECO stage's own detailed
-routes ended at 0 violations.
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PARTIAL mdu_revb (not signed off): 19 passed; open: clocks, electrical
+
+.. list-table:: Sign-off figures of revision B
+   :header-rows: 1
+
+   * - Figure
+     - Run 43 (revision B)
+     - Run 41 (revision A)
+   * - setup, slow corner
+     - +0.081 ns
+     - +0.081 ns
+   * - hold, fast corner
+     - +0.034 ns
+     - +0.029 ns
+   * - cells added, resized, moved (``frozen``)
+     - 1, 5, 3
+     -
+   * - nets rerouted (``frozen``)
+     - 616
+     -
+   * - power (workload)
+     - 259.99 mW
+     - 259.95 mW
+   * - wire
+     - 11,950,954 um
+     - 11,896,744 um
+
+The ``frozen`` figures leave out the 127 antenna diodes, which the stages'
+own counts include (133 cells). The goal that bounds the changed cells to
+500 was not evaluated, since goals were not in the groups run; by either
+count revision B is well inside it.
 
 So revision B meets setup and hold with its tighter budgets at every
 corner in both modes, keeps revision A's ports, logic, clock tree and

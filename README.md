@@ -49,7 +49,7 @@ the ECO stage on it, with the clock tree kept, read setup +0.066 ns and hold
 groups run on it (`--only timing,layout,decks,equiv,structure,crossings,frozen`,
 checkout of 6e609c6): frozen (ports, logic, clock tree, outline), slack
 (42 of 42), drc, lvs, antenna, ir and the rest pass; electrical and clocks
-are open on revision A's tree, as in revision A. The `routing` check had not ended when this was committed; the stages' own detailed routes closed at 0 violations. The function
+are open on revision A's tree, as in revision A. Routing passes (6 of 6); the verdict of these groups is SIGNOFF PARTIAL, 19 passed. Setup reads +0.081 ns and hold +0.034 ns, and sign-off's `frozen` figures count 1 cell added, 5 resized and 3 moved against revision A's final database (the 127 antenna diodes are not counted), with 616 nets rerouted. The function
 group, rtl and gatesim were not run on revision B. Its hand-off views
 (`make handoff FLOW_VARIANT=revb`) pass `check-handoff`.
 
@@ -147,7 +147,7 @@ pending rows are those of the commit that adds them. The design is about
 | Port registers | within 214 ps of the mean arrival (R9) | run 41: two beyond, `cand_tdata[34]` at -0.312 ns and `cand_tuser[48]` at -0.216 ns; run 40: 132 ports beyond (worst `ent_tdata[21]`, -0.315 ns); the ECO stage's estimate before its buffers were routed read -0.129 ns, and a probe of the routed variant in the stage's own set-up reads -0.320 ns; run 39: 132 ports beyond on the final report's extraction (worst `ent_tdata[21]`, -0.311 ns); run 35: all within, worst -0.167 ns (`src_tdata[2]`); run 30 -0.169 ns; run 27 -0.168 ns; run 29: four beyond (worst +0.247 ns); run 25: 21 candidate data ports 0.311 to 0.316 ns late | `scripts/check_clock_tree.tcl`, runs 25 to 35 | failed in runs 39 to 41 (project check; two ports in run 41); met in runs 26, 27, 30 and 35 |
 | No unknown control output after reset | four-state simulation | none unknown in 1,106 samples | `scripts/sim_x_reset.sh` in Icarus, RTL of f450ff2 and again of a12325e (it could not elaborate the level buffer from 671dc62 to 59a0302) | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF, Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, each mode's SDC; `make check-handoff` passes on run 41, as on run 40 (both modes stand alone with propagated clocks and no ideal latency, models in the functional mode: 815 arcs, none on test pins); not checked against a top level; revision B (run 43): the same views, its functional SDC with candidates at 3.71 ns and entropy at 3.57 ns, `make check-handoff` passes (815 arcs in each model, none on test pins) | `make handoff FLOW_VARIANT=eco`, runs 40 and 41 (the latter from the checkout of 7ff28f8); `make handoff FLOW_VARIANT=revb`, run 43 (checkout of 6e609c6) | made and checked by the project's own check for both revisions; neither revision signed off |
-| Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | run 43 on run 41's ECO variant: pins moved in order, 133 cells added, resized or moved by the stages' own counts; setup and hold met with its budgets (sign-off `slack` 42 of 42), `frozen` 4 of 4, electrical and clocks open as in revision A | `make revb` and sign-off groups, run 43 | not signed off (whole sign-off not run) |
+| Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | run 43 on run 41's ECO variant: pins moved in order; sign-off `frozen` 4 of 4 with 1 cell added, 5 resized and 3 moved (127 antenna diodes besides); setup +0.081 ns and hold +0.034 ns with its budgets (`slack` 42 of 42); routing, drc and lvs pass; electrical and clocks open as in revision A | `make revb` and sign-off groups, run 43 | not signed off (whole sign-off not run) |
 | Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off runs of runs 25 and 30, RTL f67cb02 | met |
 
 ## Open items
