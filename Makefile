@@ -96,7 +96,7 @@ bench:
 
 # Sign-off's function checks on the RTL
 signoff-function:
-	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 # Sign-off's rtl and size checks on the synthesized netlist
 # The rtl check reads the final netlist from the variant's 6_final.odb, so the

@@ -25,7 +25,7 @@ finding. A run named here but not yet passing is listed as open in the README.
      - With ``ent_tready`` low for 100 cycles the next intra block overwrote held levels, and with ``rec_tready`` low the next reconstruction overwrote unsent pixels.
      - critical
      - The levels memories swap roles by pointer after each decision. No writer passes the output reader: the loop or ``cand_tready`` stalls on the ``rec_busy`` and ``ent_busy`` flags.
-     - ``+test=stalls`` (two seeds) and ``+test=long_stalls``, checked against the model.
+     - ``+test=stalls`` (two seeds) and ``+test=long_stalls``, checked against the model; ``+test=entropy_hold`` (an extra run of the sign-off configuration), which holds ``ent_tready`` low alone for 1,500 to 4,000 cycles a few beats before a packet ends, so that a decided macroblock waits behind it while the next one writes its levels.
    * - R3
      - At three lanes the source buffer needed 544 accesses in a 480-cycle window.
      - major

@@ -473,7 +473,7 @@ Where requests meet
    * - Reconstruction and entropy output of one macroblock
      - Both start when the macroblock is decided, on their own streams, in either order. Each stream stalls only on its own ``tready``.
    * - Output stall and the next macroblock
-     - The next macroblock runs until it would overwrite data that has not been sent. The unit then holds ``cand_tready`` low, or stops its transform loop, until the data has gone. Nothing is dropped.
+     - The next macroblock runs until it would overwrite data that has not been sent. The unit then holds ``cand_tready`` low, or stops its transform loop, until the data has gone. Nothing is dropped. With ``ent_tready`` low, one decided macroblock can wait behind the packet on the port, and the levels of both packets are sent as decided.
    * - Candidate and source for one macroblock
      - Candidates are taken only after the whole source packet of their macroblock has been accepted and the previous macroblock has been decided. One beat can be taken before its macroblock has started. It waits in the input register, and a core reset loses it.
 

@@ -598,7 +598,8 @@ ends.
 A writer never passes an output reader. ``rec_busy`` marks each region that
 the reconstruction output still has to read (bits ``REGION_*`` of the
 package), and ``ent_busy`` each levels memory that the entropy output still has
-to read. A write into a busy region waits. A region becomes busy only in the cycle after
+to read, for the packet on the port until its last level word is read and for
+the decided packet queued behind it. A write into a busy region waits. A region becomes busy only in the cycle after
 ``decision_valid``, when every write of the decided macroblock has been granted
 and the next macroblock has not started. Writers register their requests, so a
 busy flag takes effect one cycle after it rises, and a writer that forms its

@@ -34,8 +34,8 @@ step "model self-checks" python3 -m unittest discover -s model
 step "luma turnaround, loop and intra search unit testbenches" make --no-print-directory check-turnaround
 step "rate at five intra lanes, all-noise rows" make --no-print-directory check-rate-five-lanes
 step "reset domains of the RTL" make --no-print-directory check-reset-domains
-step "sign-off lock, design, bench, coverage, mutants" \
-  signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+step "sign-off lock, design, bench, coverage, mutants, faults" \
+  signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants,faults -j 8
 step "revision B sign-off configuration" signoff validate signoff/mdu_revb.toml
 step "flow through global placement" make --no-print-directory ci-flow FLOW_VARIANT=ci NUM_CORES=8
 step "detailed placement" make --no-print-directory place FLOW_VARIANT=ci NUM_CORES=8

@@ -19,6 +19,21 @@ gds = "build/mdu/results/ihp-sg13g2/mdu/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
+# Runs beyond the twelve that design.json may list, from the same testbench.
+# They count for coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "mdu_tb"
+files = ["tb/mdu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=entropy_hold"]
+
+# The queued packet's held flag on the wrong levels memory, which the twelve
+# runs of design.json pass
+[[fault]]
+patch = "tests/cases/faults/ent_busy_queued_memory.patch"
+command = "tb/run_bench.sh entropy_hold"
+says = "ERROR case noise_p stream ent"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

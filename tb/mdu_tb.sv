@@ -50,6 +50,7 @@ module mdu_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LONG = 2;
+  localparam int READY_ENTROPY_HOLD = 3;
 
   // Scenarios
   localparam int SCENARIO_NONE = 0;
@@ -477,6 +478,9 @@ module mdu_tb;
       case_name = "mixed";
       ready_mode = READY_LONG;
       background_registers = 1'b1;
+    end else if (test_name == "entropy_hold") begin
+      case_name = "noise_p";
+      ready_mode = READY_ENTROPY_HOLD;
     end else if (test_name == "core_reset") begin
       case_name = "reset_pictures";
       src_gap_percent = 10;
@@ -1420,6 +1424,47 @@ module mdu_tb;
     end
   endtask
 
+  // Hold ent_tready low alone for several slots, a few beats before a packet ends
+  // Near its end the packet on the port has every level read, so only the held flag of the
+  // decided macroblock queued behind it keeps the next macroblock's levels out of that memory.
+  // The beats left at the start step through 1 to 8, and every third packet is taken, so the
+  // queued packet's levels lie in either memory.
+  localparam int HOLD_EPISODES = 16;
+
+  function automatic int ent_beats_left();
+    int index;
+    int beats;
+    index = out_index[ENT];
+    beats = 0;
+    while (out_kind(ENT, index) == 8'h00 || out_kind(ENT, index) == 8'h02) begin
+      if (out_kind(ENT, index) == 8'h00) begin
+        beats++;
+        if (out_last(ENT, index)) begin
+          return beats;
+        end
+      end
+      index++;
+    end
+    return 0;
+  endfunction
+
+  task automatic entropy_hold_update();
+    int length;
+    int beats_left;
+    if (long_episode < HOLD_EPISODES && cycle >= long_low_end[ENT] &&
+        out_packets_seen[ENT] >= 3 * long_episode + 1 && out_beat_in_packet[ENT] > 0) begin
+      beats_left = ent_beats_left();
+      if (beats_left == long_episode % 8 + 1) begin
+        length = random_range(1500, 4000);
+        long_low_start[ENT] = cycle;
+        long_low_end[ENT] = cycle + 64'(length);
+        note($sformatf("entropy hold %0d: ent_tready low for %0d cycles with %0d beats of packet %0d left, rec_tready high",
+                       long_episode + 1, length, beats_left, out_packets_seen[ENT]));
+        long_episode++;
+      end
+    end
+  endtask
+
   // Output readiness for the coming edge
   function automatic logic output_ready(input int stream, input logic current);
     if (ready_mode == READY_RANDOM) begin
@@ -1429,7 +1474,7 @@ module mdu_tb;
       end
       return random_percent(100 / 3);
     end
-    if (ready_mode == READY_LONG) begin
+    if (ready_mode == READY_LONG || ready_mode == READY_ENTROPY_HOLD) begin
       return !(cycle >= long_low_start[stream] && cycle < long_low_end[stream]);
     end
     return 1'b1;
@@ -1540,6 +1585,9 @@ module mdu_tb;
       @(negedge clk);
       if (ready_mode == READY_LONG) begin
         long_stall_update();
+      end
+      if (ready_mode == READY_ENTROPY_HOLD) begin
+        entropy_hold_update();
       end
       ent_tready = output_ready(ENT, ent_tready);
       rec_tready = output_ready(REC, rec_tready);
@@ -2211,6 +2259,9 @@ module mdu_tb;
       end
       if (ready_mode == READY_LONG && long_episode < LONG_EPISODES) begin
         fail($sformatf("only %0d of %0d long stalls happened before the output ended", long_episode, LONG_EPISODES));
+      end
+      if (ready_mode == READY_ENTROPY_HOLD && long_episode < HOLD_EPISODES) begin
+        fail($sformatf("only %0d of %0d entropy holds happened before the output ended", long_episode, HOLD_EPISODES));
       end
       if (report_figures) begin
         if (rec_last_count < 4 || rec_last_count > MAX_PACKETS) begin

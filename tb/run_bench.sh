@@ -4,7 +4,8 @@ set -u
 
 usage() {
   echo "usage: tb/run_bench.sh [-h] [RUN ...]"
-  echo "  Builds the testbench once, then runs every plusargs entry of design.json, or only the RUNs given."
+  echo "  Builds the testbench once, then runs every plusargs entry of design.json and the extra runs of"
+  echo "  signoff/mdu.toml, or only the RUNs given."
   echo "  A RUN is a test name (workload) or a test and seed (stalls:2)."
   echo "  BENCH_BUILD sets the scratch folder (default build/bench), BENCH_JOBS the build jobs (default 2),"
   echo "  BENCH_ALL_RTL=1 adds every rtl/*.sv that design.json does not list,"
@@ -70,6 +71,14 @@ if [ $# -eq 0 ]; then
   while read -r line; do
     runs+=("$line")
   done < <(design_field 'd["bench"]["plusargs"]')
+
+  # Add the extra runs of the sign-off configuration, from the same testbench
+  while read -r line; do
+    runs+=("$line")
+  done < <(python3 -c 'import sys, tomllib
+for bench in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []):
+    if bench["top"] == "mdu_tb":
+        print("\n".join(bench["plusargs"]))' "$root/signoff/mdu.toml")
 else
   for run in "$@"; do
     if [ "${run#+}" != "$run" ]; then
