@@ -148,7 +148,7 @@ pending rows are those of the commit that adds them. The design is about
 | No unknown control output after reset | four-state simulation | none unknown in 1,106 samples | `scripts/sim_x_reset.sh` in Icarus, RTL of f450ff2 and again of a12325e (it could not elaborate the level buffer from 671dc62 to 59a0302) | met |
 | Hand-off views | GDS, abstract and timing model of each revision | revision A: GDS, abstract LEF, Liberty models for the slow and fast corners, each written in a session of its own, netlist, SPEF, each mode's SDC; `make check-handoff` passes on run 41, as on run 40 (both modes stand alone with propagated clocks and no ideal latency, models in the functional mode: 815 arcs, none on test pins); not checked against a top level; revision B (run 43): the same views, its functional SDC with candidates at 3.71 ns and entropy at 3.57 ns, `make check-handoff` passes (815 arcs in each model, none on test pins) | `make handoff FLOW_VARIANT=eco`, runs 40 and 41 (the latter from the checkout of 7ff28f8); `make handoff FLOW_VARIANT=revb`, run 43 (checkout of 6e609c6) | made and checked by the project's own check for both revisions; neither revision signed off |
 | Revision B | candidates 3.71 ns on the notch's vertical edge, entropy 3.57 ns, at most 500 cells changed | run 43 on run 41's ECO variant: pins moved in order; sign-off `frozen` 4 of 4 with 1 cell added, 5 resized and 3 moved (127 antenna diodes besides); setup +0.081 ns and hold +0.034 ns with its budgets (`slack` 42 of 42); routing, drc and lvs pass; electrical and clocks open as in revision A | `make revb` and sign-off groups, run 43 | not signed off (whole sign-off not run) |
-| Sign-off function group | lock, design, bench, coverage, mutants | all pass, with the four known mutant survivors (see Open items) | sign-off runs of runs 25 and 30, RTL f67cb02 | met |
+| Sign-off function group | lock, design, bench, coverage, mutants, faults | all pass: coverage 98.3% of lines and 96.1% of branches, mutants 28 of 30 and 18 of 20 with the four known survivors (see Open items), faults 1 of 1 | `.ci/run` of eaf4177 from a clean clone (its function step, 662 s; lock is not applicable outside the project's folder) and `signoff run --only lock,design,bench,coverage,mutants` in the project's folder on the files that eaf4177 commits (lock 2 of 2, the same figures); RTL a12325e | met |
 
 ## Open items
 
@@ -278,9 +278,21 @@ pending rows are those of the commit that adds them. The design is about
   leaves them out for a block of over 10,000 cells; two of their seven parts
   had not ended after 3 h 34 min on run 6's GDS. Density is not checked,
   since the block carries no metal fill.
-- **Surviving mutants.** The draw on the present RTL (f67cb02, `signoff run
-  signoff/mdu.toml --only mutants`, 845 s on 3 cores) catches 28 of 30 over
-  all modules and 18 of 20 in control logic, and leaves four survivors.
+- **Entropy holds outside the release bench.** `+test=entropy_hold` holds
+  `ent_tready` low alone for 1,500 to 4,000 cycles, starting 1 to 8 beats
+  before the end of every third packet of `noise_p`, so that a decided
+  macroblock waits behind the packet on the port while the next one writes
+  its levels. It is the only run that fails when the queued packet's held
+  flag marks the wrong levels memory (`tests/cases/faults/ent_busy_queued_memory.patch`,
+  a `[[fault]]` of `signoff/mdu.toml`, which the faults group plants and which
+  the run catches at its third hold); the twelve runs of `design.json` pass
+  with that fault (`tb/run_bench.sh` on a patched copy of eaf4177). Sign-off takes at most twelve runs from `design.json`, so
+  this one is an `[[extra_bench]]`: it counts for coverage and mutants, and not
+  at a release.
+- **Surviving mutants.** The draw on the present RTL (a12325e, in the
+  `.ci/run` of eaf4177, 492 s at `-j 8`) catches 28 of 30 over all modules
+  and 18 of 20 in control logic, and leaves four survivors, the same four
+  as on f67cb02.
   `make formal` now passes, its nine checks giving their expected verdicts in
   898 s, and three of the survivors have a proof there, each with a variant
   that fails:
@@ -358,21 +370,22 @@ The test command is `make ci` (`.ci/run` calls it). It runs the model's
 self-checks, the luma turnaround check (`make check-turnaround`), the reset
 domain check (`make check-reset-domains`), the rate at five intra lanes
 (`make check-rate-five-lanes`), `signoff run signoff/mdu.toml
---only lock,design,bench,coverage,mutants`, the flow through global placement
+--only lock,design,bench,coverage,mutants,faults`, the flow through global placement
 with its checks, detailed placement, the floorplan and scan target check, and
 `signoff run --early` on the placed database, and ends with a line of passed
 and failed steps. A miss that `signoff/pending` lists stands as open in the
-floorplan check, as in sign-off. The last run of `.ci/run` reported here
-passed in 4,198 s on the landing of f9f5e6e; the commits since then, with
-the new step that validates revision B's sign-off configuration, were not
-run through it on this machine. It takes about an hour on 8 threads, three times the 20 minutes
-aimed at, because the flow through placement alone takes about 40 minutes
-at the design's present size. `make script-cases` runs each own check on its
+floorplan check, as in sign-off. The last run of `.ci/run` reported here,
+from a clean clone of eaf4177 with an empty `HOME`, passed all 10 steps in
+5,553 s: 662 s for the sign-off function step (faults included) and 4,351 s
+for the flow through global placement, against about 40 minutes for that
+step in the run of f9f5e6e (4,198 s in all); the cause of the difference was
+not looked into. CI thus takes well over the 20 minutes aimed at, because
+of the flow through placement at the design's present size. `make script-cases` runs each own check on its
 bad case, which it must fail (run 40's results are in its record: 13 of 13).
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs (sign-off allows at most twelve) |
+| `make bench` | builds the testbench with Verilator and runs the twelve runs of `design.json` (sign-off allows at most twelve) and the extra run `+test=entropy_hold` of `signoff/mdu.toml` |
 | `make model` | the reference model's self-checks |
 | `make cases` | writes the test vectors again from the model |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/mdu` |
